@@ -1,0 +1,44 @@
+module ram_1p_256x32 (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          men,
+  input  logic          en,
+  input  logic          we,
+  input  logic [7:0]   addr,
+  input  logic [31:0]  wdata,
+  output logic [31:0]  rdata
+);
+
+  logic [31:0] macro_dout;
+
+  // DLY tied high and BIST tied off as the datasheet asks
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(men),
+    .A_WEN(en & we),
+    .A_REN(en & ~we),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_dout),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0)
+  );
+
+  // Read data is registered at the macro pins (see ram_2p_512x32)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= macro_dout;
+    end
+  end
+
+endmodule

@@ -1,0 +1,44 @@
+module ram_1p_512x64 (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          men,
+  input  logic          en,
+  input  logic          we,
+  input  logic [8:0]   addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata
+);
+
+  logic [63:0] macro_dout;
+
+  // DLY tied high and BIST tied off as the datasheet asks
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(men),
+    .A_WEN(en & we),
+    .A_REN(en & ~we),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_dout),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+  // Read data is registered at the macro pins (see ram_2p_512x32)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= macro_dout;
+    end
+  end
+
+endmodule
