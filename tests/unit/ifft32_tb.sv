@@ -8,8 +8,7 @@ module tb;
   localparam int BEATS = 32;
   localparam int WORDS = SLOTS * BEATS;
   localparam int DRAIN_SLOTS = 2;
-  // The last vector slot is empty and only pushes the one before it out
-  localparam int CHECKED = (SLOTS - 1) * BEATS;
+  localparam int CHECKED = WORDS;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
