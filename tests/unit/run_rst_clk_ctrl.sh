@@ -11,5 +11,5 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   "$ROOT/rtl/lib/clock_mux.sv" "$ROOT/tb/cells/sg13g2_cells.sv" \
   "$ROOT/rtl/rst_clk_ctrl.sv" "$ROOT/tests/unit/rst_clk_ctrl_tb.sv" > "$BUILD/build.log" 2>&1 \
   || { cat "$BUILD/build.log"; exit 1; }
-"$BUILD/rst_clk_ctrl_tb" +seed="$SEED" +verilator+seed+"$SEED" | tee "$BUILD/run.log"
+"$BUILD/rst_clk_ctrl_tb" +seed="$SEED" +verilator+seed+"$SEED" +verilator+error+limit+10000 | tee "$BUILD/run.log"
 grep ' passed, ' "$BUILD/run.log" | tail -n 1 | grep -q ' 0 failed'
