@@ -94,7 +94,7 @@ module cordic
     end
   end
 
-  // Iteration step within a stage, the hand-off on step 3 falls in the cycle after each beat
+  // Iteration step, with the hand-off on step 3 in the cycle after each beat
   logic [1:0] step;
   logic       handoff;
 

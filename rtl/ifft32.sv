@@ -420,7 +420,7 @@ module ifft32
     end else begin
       out_start <= out_first;
       out_beat <= beat_delay[SPAN16_CYCLE] & (out_running | out_first);
-      out_valid <= out_first ? valid_mid : beat_delay[SPAN16_CYCLE] & out_running & slot_valid;
+      out_valid <= (out_first & valid_mid) | (beat_delay[SPAN16_CYCLE] & out_running & slot_valid & ~out_first);
     end
   end
 
