@@ -172,6 +172,20 @@ module apb_regs_tb;
     end
   end
 
+  // The held bank may not move between the toggle and the copy in clk_apb
+  realtime held_changed_at = 0;
+  realtime req_toggled_at = 0;
+
+  always @(dut.snap_held) held_changed_at = $realtime;
+  always @(dut.snap_req_q) req_toggled_at = $realtime;
+
+  always @(posedge clk_apb) begin
+    if (core_por_rst_n && apb_por_rst_n && dut.snap_new) begin
+      check(dut.snap_req_q == dut.snap_req_sync && held_changed_at <= req_toggled_at,
+            "held bank stable while clk_apb copies it");
+    end
+  end
+
   // Working configuration watch: cfg_changed accompanies every change
   logic [10:0] last_working;
   int working_changes = 0;

@@ -124,6 +124,8 @@ module rst_clk_ctrl_tb;
 
   // Edge counts per domain
   int core_edges = 0;
+  int core_edges_at_adc_rise;
+  int core_edges_at_out_rise;
   int adc_edges = 0;
   int out_edges = 0;
   int apb_edges = 0;
@@ -238,6 +240,26 @@ module rst_clk_ctrl_tb;
     if (apb_edges - apb_assert_apb < apb_len_min) apb_len_min = apb_edges - apb_assert_apb;
   end
 
+  // Internal release points, for the exact counter lengths
+  int core_ready_core = 0;
+  int adc_allow_adc = 0;
+  int out_allow_out = 0;
+
+  always @(posedge dut.apb_ready or negedge dut.core_quiesce_q) begin
+    #0.001;
+    core_ready_core = core_edges;
+  end
+
+  always @(posedge dut.adc_allow_q) begin
+    #0.001;
+    adc_allow_adc = adc_edges;
+  end
+
+  always @(posedge dut.out_allow_q) begin
+    #0.001;
+    out_allow_out = out_edges;
+  end
+
   always @(posedge core_quiesce) begin
     #0.001;
     quiesce_rise_core = core_edges;
@@ -259,6 +281,7 @@ module rst_clk_ctrl_tb;
       if (core_edges - apb_release_core < core_gap_min) core_gap_min = core_edges - apb_release_core;
       if (core_edges - apb_release_core > core_gap_max) core_gap_max = core_edges - apb_release_core;
       check(core_edges - apb_release_core >= 16, "core released 16 cycles after APB");
+      check(core_edges - core_ready_core == 16, "core counter releases on the 16th edge");
       if (core_edges - core_assert_core < core_len_min) core_len_min = core_edges - core_assert_core;
       check(core_edges - core_assert_core >= 16, "core reset at least 16 cycles");
     end
@@ -282,6 +305,7 @@ module rst_clk_ctrl_tb;
       check(!adc_reset_req, "ADC request low at release");
       if (adc_edges - core_release_adc < adc_gap_min) adc_gap_min = adc_edges - core_release_adc;
       check(adc_edges - core_release_adc >= 16, "ADC released 16 of its cycles after the core");
+      check(adc_edges - adc_allow_adc == 18, "ADC released on the 18th clk_adc edge after the permit");
       if (adc_edges - adc_assert_adc < adc_len_min) adc_len_min = adc_edges - adc_assert_adc;
       check(adc_edges - adc_assert_adc >= 16, "ADC reset at least 16 cycles");
     end
@@ -302,6 +326,7 @@ module rst_clk_ctrl_tb;
       check(!out_reset_req, "output request low at release");
       if (out_edges - core_release_out < out_gap_min) out_gap_min = out_edges - core_release_out;
       check(out_edges - core_release_out >= 16, "output released 16 of its cycles after the core");
+      check(out_edges - out_allow_out == 18, "output released on the 18th clk_out edge after the permit");
       if (out_edges - out_assert_out < out_len_min) out_len_min = out_edges - out_assert_out;
       check(out_edges - out_assert_out >= 16, "output reset at least 16 cycles");
     end
@@ -394,8 +419,6 @@ module rst_clk_ctrl_tb;
   endtask
 
   // Clock stop at a random phase, detection measured in clk_core cycles
-  int core_edges_at_adc_rise;
-  int core_edges_at_out_rise;
   int detect_max = 0;
   int detect_min = 1000;
 
