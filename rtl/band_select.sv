@@ -21,7 +21,10 @@ module band_select
   output logic [TAG_W-1:0] out_tag
 );
 
+  // Read by the testbench
+  // verilator lint_off UNUSEDPARAM
   localparam int LATENCY = 12;
+  // verilator lint_on UNUSEDPARAM
 
   function automatic logic [3:0] bitrev4(input logic [3:0] value);
     bitrev4 = {value[0], value[1], value[2], value[3]};

@@ -21,13 +21,18 @@ module transpose
   output logic [TAG_W-1:0] out_tag
 );
 
+  // Read by the testbench
+  // verilator lint_off UNUSEDPARAM
   localparam int LATENCY = 132;
+  // verilator lint_on UNUSEDPARAM
 
   function automatic logic [3:0] bitrev4(input logic [3:0] value);
     bitrev4 = {value[0], value[1], value[2], value[3]};
   endfunction
 
+  // verilator lint_off SYNCASYNCNET
   logic rst_core_n;
+  // verilator lint_on SYNCASYNCNET
 
   reset_retime u_reset (
     .clk(clk),
@@ -38,6 +43,7 @@ module transpose
   );
 
   // Macro enable, low while the core is in reset or in test mode
+  // The retimed reset is sampled here on purpose, so the enable falls one cycle into a core reset.
   logic macro_enable;
 
   always_ff @(posedge clk or negedge por_n) begin
