@@ -1,8 +1,9 @@
-// First FFT pass: one 16-point DFT per column of eight, streamed one sample a cycle.
+// First FFT pass: a 16-point DFT on each of the eight columns of a slot, one sample a cycle.
 // It is a radix-2^2 single-path delay feedback pipeline with butterfly spans 8, 4, 2 and 1,
 // a -j rotation in the second and fourth stages and a W16 multiply between the second and third.
 // Each butterfly halves its result, so the pass computes DFT/16 and delivers a column in
-// bit-reversed bin order (position q holds bin bitrev4(q)). Empty slots flow through with valid low.
+// bit-reversed bin order (position q holds bin bitrev4(q)). The valid bit travels with the data
+// through the butterflies, so an output is valid only when all 16 inputs of its column were.
 module fft_pass16 (
   input  logic        clk,
   input  logic        rst_n,
@@ -170,70 +171,79 @@ module fft_pass16 (
     end
   end
 
-  // W16 coefficients as {cos, sin}
-  // Index n1 + 4r is multiplied by W16^(n1 * bitrev2(r)).
-  function automatic logic [31:0] w16_coefficient(input logic [3:0] index);
-    logic [31:0] coefficient;
+  // W16 coefficients as {cos, cos - sin, cos + sin}
+  // Index n1 + 4r is multiplied by W16^(n1 * bitrev2(r)). The multiply takes three exact products,
+  // t = c(re + im), re' = t - im(c - s), im' = t - re(c + s), which match the four-product form.
+  function automatic logic [47:0] w16_coefficient(input logic [3:0] index);
+    logic [47:0] coefficient;
     case (index)
-      4'd5:    coefficient = {16'sd11585, 16'sd11585};
-      4'd6:    coefficient = {16'sd0, 16'sd16384};
-      4'd7:    coefficient = {-16'sd11585, 16'sd11585};
-      4'd9:    coefficient = {16'sd15137, 16'sd6270};
-      4'd10:   coefficient = {16'sd11585, 16'sd11585};
-      4'd11:   coefficient = {16'sd6270, 16'sd15137};
-      4'd13:   coefficient = {16'sd6270, 16'sd15137};
-      4'd14:   coefficient = {-16'sd11585, 16'sd11585};
-      4'd15:   coefficient = {-16'sd15137, -16'sd6270};
-      default: coefficient = {16'sd16384, 16'sd0};
+      4'd5:    coefficient = {16'sd11585, 16'sd0, 16'sd23170};
+      4'd6:    coefficient = {16'sd0, -16'sd16384, 16'sd16384};
+      4'd7:    coefficient = {-16'sd11585, -16'sd23170, 16'sd0};
+      4'd9:    coefficient = {16'sd15137, 16'sd8867, 16'sd21407};
+      4'd10:   coefficient = {16'sd11585, 16'sd0, 16'sd23170};
+      4'd11:   coefficient = {16'sd6270, -16'sd8867, 16'sd21407};
+      4'd13:   coefficient = {16'sd6270, -16'sd8867, 16'sd21407};
+      4'd14:   coefficient = {-16'sd11585, -16'sd23170, 16'sd0};
+      4'd15:   coefficient = {-16'sd15137, -16'sd8867, -16'sd21407};
+      default: coefficient = {16'sd16384, 16'sd16384, 16'sd16384};
     endcase
     return coefficient;
   endfunction
 
   // W16 multiply operands
-  logic [32:0]        operand_q;
+  logic [47:0]        coefficient;
+  logic signed [15:0] twiddle_re;
+  logic signed [15:0] twiddle_im;
+  logic signed [16:0] re_plus_im_q;
+  logic signed [15:0] re_q;
+  logic signed [15:0] im_q;
+  logic               operand_valid_q;
   logic signed [15:0] cos_q;
-  logic signed [15:0] sin_q;
-  logic [31:0]        coefficient;
+  logic signed [15:0] difference_q;
+  logic signed [15:0] sum_q;
 
   assign coefficient = w16_coefficient(twiddle_position);
+  assign twiddle_re = signed'(stage_out[1][15:0]);
+  assign twiddle_im = signed'(stage_out[1][31:16]);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      operand_q <= '0;
+      re_plus_im_q <= '0;
+      re_q <= '0;
+      im_q <= '0;
+      operand_valid_q <= 1'b0;
       cos_q <= '0;
-      sin_q <= '0;
+      difference_q <= '0;
+      sum_q <= '0;
     end else begin
-      operand_q <= stage_out[1];
-      cos_q <= signed'(coefficient[31:16]);
-      sin_q <= signed'(coefficient[15:0]);
+      re_plus_im_q <= 17'(twiddle_re) + 17'(twiddle_im);
+      re_q <= twiddle_re;
+      im_q <= twiddle_im;
+      operand_valid_q <= stage_out[1][32];
+      cos_q <= signed'(coefficient[47:32]);
+      difference_q <= signed'(coefficient[31:16]);
+      sum_q <= signed'(coefficient[15:0]);
     end
   end
 
   // W16 multiply products
-  logic signed [15:0] operand_re;
-  logic signed [15:0] operand_im;
-  logic signed [30:0] re_cos_q;
-  logic signed [30:0] im_sin_q;
-  logic signed [30:0] im_cos_q;
-  logic signed [30:0] re_sin_q;
+  logic signed [31:0] common_q;
+  logic signed [31:0] im_difference_q;
+  logic signed [31:0] re_sum_q;
   logic               product_valid_q;
-
-  assign operand_re = signed'(operand_q[15:0]);
-  assign operand_im = signed'(operand_q[31:16]);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      re_cos_q <= '0;
-      im_sin_q <= '0;
-      im_cos_q <= '0;
-      re_sin_q <= '0;
+      common_q <= '0;
+      im_difference_q <= '0;
+      re_sum_q <= '0;
       product_valid_q <= 1'b0;
     end else begin
-      re_cos_q <= 31'(operand_re * cos_q);
-      im_sin_q <= 31'(operand_im * sin_q);
-      im_cos_q <= 31'(operand_im * cos_q);
-      re_sin_q <= 31'(operand_re * sin_q);
-      product_valid_q <= operand_q[32];
+      common_q <= 32'(re_plus_im_q * cos_q);
+      im_difference_q <= 32'(im_q * difference_q);
+      re_sum_q <= 32'(re_q * sum_q);
+      product_valid_q <= operand_valid_q;
     end
   end
 
@@ -248,8 +258,8 @@ module fft_pass16 (
   logic [15:0]        result_re;
   logic [15:0]        result_im;
 
-  assign rounded_re = 32'(re_cos_q) + 32'(im_sin_q) + 32'sd8192;
-  assign rounded_im = 32'(im_cos_q) - 32'(re_sin_q) + 32'sd8192;
+  assign rounded_re = common_q - im_difference_q + 32'sd8192;
+  assign rounded_im = common_q - re_sum_q + 32'sd8192;
   assign scaled_re = rounded_re[31:14];
   assign scaled_im = rounded_im[31:14];
 

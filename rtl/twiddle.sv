@@ -94,79 +94,99 @@ module twiddle (
   end
 
   // Coefficient by quadrant
+  // The multiply takes three products: t = c(re + im), re' = t - im(c - s), im' = t - re(c + s).
+  // The products are exact, so the result equals the four-product form bit for bit.
   logic [4:0]         angle;
   logic signed [15:0] near;
   logic signed [15:0] far;
+  logic signed [15:0] near_plus_far;
+  logic signed [15:0] near_minus_far;
   logic signed [15:0] coefficient_cos;
-  logic signed [15:0] coefficient_sin;
+  logic signed [15:0] coefficient_difference;
+  logic signed [15:0] coefficient_sum;
 
   assign angle = exponent_q[4:0];
   assign near = signed'({1'b0, quarter_cos({1'b0, angle})});
   assign far = signed'({1'b0, quarter_cos(6'd32 - {1'b0, angle})});
+  assign near_plus_far = near + far;
+  assign near_minus_far = near - far;
 
   always_comb begin
     case (exponent_q[6:5])
       2'd0: begin
         coefficient_cos = near;
-        coefficient_sin = far;
+        coefficient_difference = near_minus_far;
+        coefficient_sum = near_plus_far;
       end
       2'd1: begin
         coefficient_cos = -far;
-        coefficient_sin = near;
+        coefficient_difference = -near_plus_far;
+        coefficient_sum = near_minus_far;
       end
       2'd2: begin
         coefficient_cos = -near;
-        coefficient_sin = -far;
+        coefficient_difference = -near_minus_far;
+        coefficient_sum = -near_plus_far;
       end
       default: begin
         coefficient_cos = far;
-        coefficient_sin = -near;
+        coefficient_difference = near_plus_far;
+        coefficient_sum = -near_minus_far;
       end
     endcase
   end
 
   // Multiplier operands
-  logic [32:0]        operand_q;
+  logic signed [15:0] input_re;
+  logic signed [15:0] input_im;
+  logic signed [16:0] re_plus_im_q;
+  logic signed [15:0] re_q;
+  logic signed [15:0] im_q;
+  logic               operand_valid_q;
   logic signed [15:0] cos_q;
-  logic signed [15:0] sin_q;
+  logic signed [15:0] difference_q;
+  logic signed [15:0] sum_q;
+
+  assign input_re = signed'(input_q[15:0]);
+  assign input_im = signed'(input_q[31:16]);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      operand_q <= '0;
+      re_plus_im_q <= '0;
+      re_q <= '0;
+      im_q <= '0;
+      operand_valid_q <= 1'b0;
       cos_q <= '0;
-      sin_q <= '0;
+      difference_q <= '0;
+      sum_q <= '0;
     end else begin
-      operand_q <= input_q;
+      re_plus_im_q <= 17'(input_re) + 17'(input_im);
+      re_q <= input_re;
+      im_q <= input_im;
+      operand_valid_q <= input_q[32];
       cos_q <= coefficient_cos;
-      sin_q <= coefficient_sin;
+      difference_q <= coefficient_difference;
+      sum_q <= coefficient_sum;
     end
   end
 
   // Products
-  logic signed [15:0] operand_re;
-  logic signed [15:0] operand_im;
-  logic signed [30:0] re_cos_q;
-  logic signed [30:0] im_sin_q;
-  logic signed [30:0] im_cos_q;
-  logic signed [30:0] re_sin_q;
+  logic signed [31:0] common_q;
+  logic signed [31:0] im_difference_q;
+  logic signed [31:0] re_sum_q;
   logic               product_valid_q;
-
-  assign operand_re = signed'(operand_q[15:0]);
-  assign operand_im = signed'(operand_q[31:16]);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      re_cos_q <= '0;
-      im_sin_q <= '0;
-      im_cos_q <= '0;
-      re_sin_q <= '0;
+      common_q <= '0;
+      im_difference_q <= '0;
+      re_sum_q <= '0;
       product_valid_q <= 1'b0;
     end else begin
-      re_cos_q <= 31'(operand_re * cos_q);
-      im_sin_q <= 31'(operand_im * sin_q);
-      im_cos_q <= 31'(operand_im * cos_q);
-      re_sin_q <= 31'(operand_re * sin_q);
-      product_valid_q <= operand_q[32];
+      common_q <= 32'(re_plus_im_q * cos_q);
+      im_difference_q <= 32'(im_q * difference_q);
+      re_sum_q <= 32'(re_q * sum_q);
+      product_valid_q <= operand_valid_q;
     end
   end
 
@@ -181,8 +201,8 @@ module twiddle (
   logic [15:0]        result_re;
   logic [15:0]        result_im;
 
-  assign rounded_re = 32'(re_cos_q) + 32'(im_sin_q) + 32'sd8192;
-  assign rounded_im = 32'(im_cos_q) - 32'(re_sin_q) + 32'sd8192;
+  assign rounded_re = common_q - im_difference_q + 32'sd8192;
+  assign rounded_im = common_q - re_sum_q + 32'sd8192;
   assign scaled_re = rounded_re[31:14];
   assign scaled_im = rounded_im[31:14];
 
