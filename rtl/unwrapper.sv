@@ -1,5 +1,5 @@
 // Per-channel phase unwrapper. Every channel's 64-bit state is read from its bank (channel c in bank
-// c mod 2 at address c >> 1), updated by the recursion over four pipeline stages and written back six
+// c mod 2 at address c >> 1), updated by the recursion over five pipeline stages and written back seven
 // cycles after the read, so a bank's read and write never share a cycle while channels are at least
 // four cycles apart. The frame history (H1, H2, K) is updated at frame start and gives each channel's
 // age; K counts the channels whose state write has actually reached the macro.
@@ -27,7 +27,7 @@ module unwrapper (
 );
 
   // Gauge phase in to rate out, in cycles (frame events take the same path)
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 9;
 
   logic rst_core_n;
 
@@ -95,12 +95,12 @@ module unwrapper (
   end
 
   // Channel and event pipeline; index k holds the values taken at the k-th edge after the input
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 9;
 
   logic        pipe_valid [1:DEPTH];
   logic [9:0]  pipe_channel [1:DEPTH];
-  logic [15:0] pipe_phase [1:3];
-  logic [1:0]  pipe_age [1:3];
+  logic [15:0] pipe_phase [1:4];
+  logic [1:0]  pipe_age [1:4];
   logic        pipe_start [1:DEPTH];
   logic        pipe_primed [1:DEPTH];
   logic        pipe_end [1:DEPTH];
@@ -116,7 +116,7 @@ module unwrapper (
         pipe_end[k] <= 1'b0;
         pipe_abort[k] <= 1'b0;
       end
-      for (int k = 1; k <= 3; k++) begin
+      for (int k = 1; k <= 4; k++) begin
         pipe_phase[k] <= '0;
         pipe_age[k] <= '0;
       end
@@ -137,7 +137,7 @@ module unwrapper (
         pipe_end[k] <= pipe_end[k-1];
         pipe_abort[k] <= pipe_abort[k-1];
       end
-      for (int k = 2; k <= 3; k++) begin
+      for (int k = 2; k <= 4; k++) begin
         pipe_phase[k] <= pipe_phase[k-1];
         pipe_age[k] <= pipe_age[k-1];
       end
@@ -146,7 +146,7 @@ module unwrapper (
 
   // State banks
   // Read pins are set at edge 1 (macro reads at edge 2, data registered at edge 3), write pins at
-  // edge 7 (macro writes at edge 8).
+  // edge 8 (macro writes at edge 9).
   logic [1:0]  read_request;
   logic [1:0]  write_request;
   logic [1:0]  bank_enable;
@@ -159,8 +159,8 @@ module unwrapper (
 
   assign read_request[0] = g_valid && !g_channel[0];
   assign read_request[1] = g_valid && g_channel[0];
-  assign write_request[0] = state_write && !pipe_channel[6][0];
-  assign write_request[1] = state_write && pipe_channel[6][0];
+  assign write_request[0] = state_write && !pipe_channel[7][0];
+  assign write_request[1] = state_write && pipe_channel[7][0];
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -175,7 +175,7 @@ module unwrapper (
         bank_enable[b] <= read_request[b] || write_request[b];
         bank_write[b] <= write_request[b];
         if (write_request[b]) begin
-          bank_address[b] <= pipe_channel[6][9:1];
+          bank_address[b] <= pipe_channel[7][9:1];
           bank_wdata[b] <= state_next;
         end else if (read_request[b]) begin
           bank_address[b] <= g_channel[9:1];
@@ -197,22 +197,32 @@ module unwrapper (
     );
   end
 
-  // The write of a channel lands at edge 8, so K counts it at the same edge
+  // The write of a channel lands at edge 9, so K counts it at the same edge
   assign write_commit = (bank_enable[0] && bank_write[0]) || (bank_enable[1] && bank_write[1]);
-  assign write_channel = pipe_channel[7];
+  assign write_channel = pipe_channel[8];
 
-  // Stage A (edge 4): unpack and form both phase errors
-  logic [63:0] state_read;
+  // Stage S (edge 4): bank select
+  // Registered on its own because the two banks sit at opposite edges of the block.
+  logic [51:0] state_read;
   logic [15:0] state_p;
   logic [15:0] state_r;
   logic [15:0] state_d;
   logic [3:0]  state_run;
 
-  assign state_read = pipe_channel[3][0] ? bank_rdata[1] : bank_rdata[0];
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      state_read <= '0;
+    end else begin
+      state_read <= pipe_channel[3][0] ? bank_rdata[1][51:0] : bank_rdata[0][51:0];
+    end
+  end
+
   assign state_p = state_read[15:0];
   assign state_r = state_read[31:16];
   assign state_d = state_read[47:32];
   assign state_run = state_read[51:48];
+
+  // Stage A (edge 5): both phase errors
 
   logic [15:0] a_error1;
   logic [15:0] a_error2;
@@ -232,17 +242,17 @@ module unwrapper (
       a_run <= '0;
       a_age <= '0;
     end else begin
-      a_error1 <= pipe_phase[3] - state_p - state_r;
-      a_error2 <= pipe_phase[3] - state_p - {state_r[14:0], 1'b0};
-      a_phase <= pipe_phase[3];
+      a_error1 <= pipe_phase[4] - state_p - state_r;
+      a_error2 <= pipe_phase[4] - state_p - {state_r[14:0], 1'b0};
+      a_phase <= pipe_phase[4];
       a_rate <= state_r;
       a_deviation <= state_d;
       a_run <= state_run;
-      a_age <= pipe_age[3];
+      a_age <= pipe_age[4];
     end
   end
 
-  // Stage B (edge 5): candidate rates and error magnitude
+  // Stage B (edge 6): candidate rates and error magnitude
   logic signed [16:0] b_sum1;
   logic signed [17:0] b_sum2;
   logic signed [16:0] b_half2;
@@ -294,7 +304,7 @@ module unwrapper (
     end
   end
 
-  // Stage C (edge 6): outlier test, deviation update and selection
+  // Stage C (edge 7): outlier test, deviation update and selection
   logic               c_outlier_next;
   logic signed [16:0] c_step;
   logic [16:0]        c_tracked;
@@ -350,8 +360,8 @@ module unwrapper (
     end
   end
 
-  // Stage D (edge 7): write pins are set from the state word, rate waits one edge for the write
-  assign state_write = pipe_valid[6];
+  // Stage D (edge 8): write pins are set from the state word, rate waits one edge for the write
+  assign state_write = pipe_valid[7];
   assign state_next = {12'd0, c_run, c_deviation, c_rate, c_phase};
 
   logic [15:0] d_out;
@@ -364,7 +374,7 @@ module unwrapper (
     end
   end
 
-  // Outputs (edge 8)
+  // Outputs (edge 9)
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       ch_valid <= 1'b0;
@@ -376,14 +386,14 @@ module unwrapper (
       fr_abort <= 1'b0;
       fr_count <= '0;
     end else begin
-      ch_valid <= pipe_valid[7];
-      ch_index <= pipe_channel[7];
+      ch_valid <= pipe_valid[8];
+      ch_index <= pipe_channel[8];
       ch_rate <= d_out;
-      fr_start <= pipe_start[7];
-      fr_primed <= pipe_primed[7];
-      fr_end <= pipe_end[7];
-      fr_abort <= pipe_abort[7];
-      if (pipe_end[7]) begin
+      fr_start <= pipe_start[8];
+      fr_primed <= pipe_primed[8];
+      fr_end <= pipe_end[8];
+      fr_abort <= pipe_abort[8];
+      if (pipe_end[8]) begin
         fr_count <= count;
       end
     end

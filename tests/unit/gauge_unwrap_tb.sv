@@ -253,7 +253,7 @@ module tb;
             $sformatf("rate %0d: channel %0d rate %04x, expected %0d %04x", rate_seen, ch_index, ch_rate,
                       rate_channel[rate_seen], rate_value[rate_seen]));
       entered = gauge_cycle.pop_front();
-      check(cycle_count - entered == 8, $sformatf("unwrapper latency %0d", cycle_count - entered));
+      check(cycle_count - entered == 9, $sformatf("unwrapper latency %0d", cycle_count - entered));
       rate_seen++;
     end
 
