@@ -260,6 +260,10 @@ module tb;
   logic        clr_req_last = 1'b0;
 
   always @(posedge clk_core) begin
+    if (core_rst_n) scoreboard_cycle();
+  end
+
+  task automatic scoreboard_cycle();
     core_cycles++;
     if (ring_clr_req && !clr_req_last) clears++;
     clr_req_last <= ring_clr_req;
@@ -285,7 +289,7 @@ module tb;
     if (stop_ack) check(!s_valid, "no read while stop_ack is high");
 
     if (seg_tag_strobe) close_slot();
-  end
+  endtask
 
   task automatic close_slot();
     int valid_beats;
@@ -576,6 +580,20 @@ module tb;
     repeat (20) @(posedge clk_adc);
     adc_cmd = 1'b0;
     wait (adc_rst_n === 1'b1);
+    wait_frames(2);
+
+    // Core reset alone in the middle of a record: the frame is dropped, the ring cleared, capture resumes
+    clears_before = clears;
+    wait_record_index(1500);
+    @(posedge clk_core_free);
+    core_rst_n = 1'b0;
+    repeat (20) @(posedge clk_core_free);
+    in_frame = 1'b0;
+    expect_base = -1;
+    core_rst_n = 1'b1;
+    wait (adc_req === 1'b1);
+    wait (adc_rst_n === 1'b1);
+    check(clears == clears_before + 1, "core reset runs one ring clear");
     wait_frames(2);
 
     $display("frames done %0d, aborted %0d (early %0d, lost %0d), ring clears %0d",
