@@ -140,6 +140,7 @@ module apb_regs (
   clock_gate u_held_config_gate (
     .clk(clk_apb),
     .enable(apply_load),
+    .reset_n(apb_por_rst_n),
     .test_enable(test_mode),
     .gclk(held_clk)
   );
@@ -173,6 +174,7 @@ module apb_regs (
   clock_gate u_working_config_gate (
     .clk(clk_core),
     .enable(core_load),
+    .reset_n(core_por_rst_n),
     .test_enable(test_mode),
     .gclk(working_clk)
   );
@@ -282,6 +284,7 @@ module apb_regs (
   clock_gate u_snap_core_gate (
     .clk(clk_core),
     .enable(snap_idle),
+    .reset_n(core_por_rst_n),
     .test_enable(test_mode),
     .gclk(snap_core_clk)
   );
@@ -323,6 +326,7 @@ module apb_regs (
   clock_gate u_snap_apb_gate (
     .clk(clk_apb),
     .enable(snap_new),
+    .reset_n(apb_por_rst_n),
     .test_enable(test_mode),
     .gclk(snap_apb_clk)
   );

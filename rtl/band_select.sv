@@ -123,6 +123,7 @@ module band_select
   clock_gate u_gate_first (
     .clk(clk),
     .enable(take_first),
+    .reset_n(rst_core_n),
     .test_enable(test_mode),
     .gclk(clk_first)
   );
@@ -130,6 +131,7 @@ module band_select
   clock_gate u_gate_second_even (
     .clk(clk),
     .enable(take_second_even),
+    .reset_n(rst_core_n),
     .test_enable(test_mode),
     .gclk(clk_second_even)
   );
@@ -137,6 +139,7 @@ module band_select
   clock_gate u_gate_second_odd (
     .clk(clk),
     .enable(take_second_odd),
+    .reset_n(rst_core_n),
     .test_enable(test_mode),
     .gclk(clk_second_odd)
   );
@@ -211,6 +214,7 @@ module band_select
   clock_gate u_gate_operand (
     .clk(clk),
     .enable(select),
+    .reset_n(rst_core_n),
     .test_enable(test_mode),
     .gclk(clk_operand)
   );
@@ -218,6 +222,7 @@ module band_select
   clock_gate u_gate_product (
     .clk(clk),
     .enable(pipe_beat[0]),
+    .reset_n(rst_core_n),
     .test_enable(test_mode),
     .gclk(clk_product)
   );
@@ -225,6 +230,7 @@ module band_select
   clock_gate u_gate_result (
     .clk(clk),
     .enable(pipe_beat[1]),
+    .reset_n(rst_core_n),
     .test_enable(test_mode),
     .gclk(clk_result)
   );

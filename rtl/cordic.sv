@@ -70,6 +70,7 @@ module cordic
   clock_gate u_gate_input (
     .clk(clk),
     .enable(in_beat),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_input)
   );
@@ -206,6 +207,7 @@ module cordic
   clock_gate u_gate_output (
     .clk(clk),
     .enable(done),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_output)
   );
@@ -222,6 +224,7 @@ module cordic
   clock_gate u_gate_slot (
     .clk(clk),
     .enable(done & stage_start[STAGES-1]),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_slot)
   );

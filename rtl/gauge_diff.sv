@@ -148,6 +148,7 @@ module gauge_diff
   clock_gate u_line_gate (
     .clk(clk),
     .enable(line_enable),
+    .reset_n(rst_core_n),
     .test_enable(test_mode),
     .gclk(line_clock)
   );

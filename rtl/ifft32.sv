@@ -127,6 +127,7 @@ module ifft32
   clock_gate u_gate_input (
     .clk(clk),
     .enable(in_beat),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_input)
   );
@@ -154,6 +155,7 @@ module ifft32
   clock_gate u_gate_slot_in (
     .clk(clk),
     .enable(last_input_beat),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_slot_in)
   );
@@ -201,6 +203,7 @@ module ifft32
   clock_gate u_gate_span1 (
     .clk(clk),
     .enable(beat_delay[SPAN1_CYCLE]),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_span1)
   );
@@ -256,6 +259,7 @@ module ifft32
   clock_gate u_gate_span2 (
     .clk(clk),
     .enable(beat_delay[SPAN2_CYCLE]),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_span2)
   );
@@ -263,6 +267,7 @@ module ifft32
   clock_gate u_gate_span4 (
     .clk(clk),
     .enable(beat_delay[SPAN4_CYCLE]),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_span4)
   );
@@ -270,6 +275,7 @@ module ifft32
   clock_gate u_gate_span8 (
     .clk(clk),
     .enable(beat_delay[SPAN8_CYCLE]),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_span8)
   );
@@ -277,6 +283,7 @@ module ifft32
   clock_gate u_gate_span16 (
     .clk(clk),
     .enable(beat_delay[SPAN16_CYCLE]),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_span16)
   );
@@ -396,6 +403,7 @@ module ifft32
   clock_gate u_gate_slot_out (
     .clk(clk),
     .enable(out_first),
+    .reset_n(reset_n),
     .test_enable(test_mode),
     .gclk(clk_slot_out)
   );

@@ -7,7 +7,7 @@
 module seg_reader
   import rivulet_pkg::*;
 #(
-  parameter int CHAIN_DRAIN = 8
+  parameter int CHAIN_DRAIN = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,
