@@ -1,0 +1,369 @@
+# Holds the placed design and the flow's settings to the floorplan and scan targets
+# Run once on the database at the start of placement (utilization) and once on the placed one (the rest).
+
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/libraries.tcl
+source $flow_dir/scan_domains.tcl
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set stage $::env(CHECK_STAGE)
+
+set faults 0
+proc fault {text} {
+  global faults
+  incr faults
+  puts "FAIL $text"
+}
+proc pass {text} {
+  puts "ok   $text"
+}
+proc finish {} {
+  global faults
+  if {$faults > 0} {
+    puts "check_floorplan: $faults faults"
+    exit 1
+  }
+  puts "check_floorplan: all checks passed"
+  exit 0
+}
+
+# Utilization at the start of placement, scan flops swapped in
+if {$stage eq "start"} {
+  set used 0.0
+  set scan_flops 0
+  set plain_flops 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set used [expr {$used + double([$box dx]) * [$box dy]}]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdfrbp* $master]} {
+      incr scan_flops
+    } elseif {[dict exists $scan_twin $master]} {
+      incr plain_flops
+    }
+  }
+  set core [$block getCoreArea]
+  set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+  if {abs($utilization - 100.0 * $target_utilization) > 2.0} {
+    fault [format "utilization at the start of placement %.1f%%, target %.0f%% +- 2" $utilization [expr {100.0 * $target_utilization}]]
+  } else {
+    pass [format "utilization at the start of placement %.1f%%" $utilization]
+  }
+  if {$plain_flops > 0 || $scan_flops == 0} {
+    fault "start of placement holds $plain_flops flops without scan and $scan_flops scan flops"
+  } else {
+    pass "$scan_flops flops swapped to scan before placement"
+  }
+  finish
+}
+
+# Outline
+set core [$block getCoreArea]
+set core_lx [$core xMin]
+set core_ly [$core yMin]
+set core_ux [$core xMax]
+set core_uy [$core yMax]
+set ratio [expr {double([$core dx]) / [$core dy]}]
+if {abs($ratio - $aspect_ratio) > 0.02} {
+  fault [format "core is %.3f : 1, target %.1f : 1 with the long side west to east" $ratio $aspect_ratio]
+} else {
+  pass [format "core %.1f x %.1f um, %.3f : 1" [um [$core dx]] [um [$core dy]] $ratio]
+}
+
+# Macros: orientation by the core edge they stand on, pins facing away from it, halos free of cells
+proc touching_edges {box} {
+  global core_lx core_ly core_ux core_uy
+  set edges {}
+  set slack [dbu 4.0]
+  if {[$box yMax] >= $core_uy - $slack} { lappend edges north }
+  if {[$box yMin] <= $core_ly + $slack} { lappend edges south }
+  if {[$box xMax] >= $core_ux - $slack && [$box dy] > [$box dx]} { lappend edges east }
+  if {[$box xMin] <= $core_lx + $slack && [$box dy] > [$box dx]} { lappend edges west }
+  return $edges
+}
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sides {north 0 south 0 east 0 west 0}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    set distances [list north [expr {[$box yMax] - $y}] south [expr {$y - [$box yMin]}] \
+      east [expr {[$box xMax] - $x}] west [expr {$x - [$box xMin]}]]
+    set nearest [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    dict incr sides $nearest
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $sides] 0]
+}
+set opposite {north south south north east west west east}
+set expected_orient {north R0 south MX east R270}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 7} {
+  fault "expected 7 SRAM macros, found [llength $macros]"
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  set edges [touching_edges $box]
+  set orient [$macro getOrient]
+  set facing [pin_side $macro]
+  if {[string match *out* $name]} {
+    set edge east
+  } else {
+    set edge [lindex $edges 0]
+  }
+  if {$edge eq ""} {
+    set in_band_ok [expr {$orient in {R0 MX}}]
+    if {!$in_band_ok} {
+      fault "$name in the band is $orient"
+    } else {
+      pass "$name in the band, $orient, pins $facing"
+    }
+    continue
+  }
+  set wanted [dict get $expected_orient $edge]
+  set wanted_facing [dict get $opposite $edge]
+  if {$orient ne $wanted || $facing ne $wanted_facing} {
+    fault "$name on the $edge edge is $orient with pins facing $facing, planned $wanted facing $wanted_facing"
+  } else {
+    pass "$name on the $edge edge, $orient, pins facing $facing"
+  }
+}
+
+set halo [dbu $macro_halo]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep_out [$macro getBBox]
+    if {[$box xMax] > [$keep_out xMin] - $halo && [$box xMin] < [$keep_out xMax] + $halo &&
+        [$box yMax] > [$keep_out yMin] - $halo && [$box yMin] < [$keep_out yMax] + $halo} {
+      if {$intruders < 5} {
+        fault "[$inst getName] lies within the halo of [$macro getName]"
+      }
+      incr intruders
+    }
+  }
+}
+if {$intruders == 0} {
+  pass "macro halos of $macro_halo um hold no cells"
+} elseif {$intruders > 5} {
+  fault "[expr {$intruders - 5}] more cells within halos"
+}
+
+# Pins by side
+set pin_sides {
+  west  {clk_adc adc_*}
+  north {clk_apb apb_* por_n}
+  east  {clk_out axis_*}
+  south {clk_core stop_* scan_* test_mode}
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wanted ""
+  foreach {side patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {$wanted eq "" && [string match $pattern $name]} {
+        set wanted $side
+      }
+    }
+  }
+  set pin_box [$bterm getBBox]
+  set die [$block getDieArea]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set distances [list north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
+    east [expr {[$die xMax] - $x}] west [expr {$x - [$die xMin]}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  if {$wanted eq "" || $side ne $wanted} {
+    fault "pin $name is on the $side edge, planned '$wanted'"
+    incr misplaced
+  }
+  foreach pin [$bterm getBPins] {
+    foreach pin_shape [$pin getBoxes] {
+      set layer [[$pin_shape getTechLayer] getName]
+      if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+        fault "pin $name is on $layer, above the signal layers"
+        incr misplaced
+      }
+    }
+  }
+}
+if {$misplaced == 0} {
+  pass "[llength [$block getBTerms]] pins on their planned sides and on Metal1 to Metal5"
+}
+
+# Routing layers for signals
+if {$signal_layers ne "Metal1-Metal5"} {
+  fault "the flow routes signals on $signal_layers, planned Metal1-Metal5"
+} else {
+  pass "signals set to Metal1-Metal5"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach layer [odb::dbWire_getLayers $wire] {
+    if {[$layer getRoutingLevel] > 5} {
+      fault "net [$net getName] is routed on [$layer getName]"
+    }
+  }
+}
+
+# Scan chains, traced from each scan_in port to the scan inputs and on from each flop's Q, through the buffers and
+# inverter pairs that repairs add
+proc loads_through_buffers {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    if {$current eq "NULL" || [dict exists $seen [$current getId]]} {
+      continue
+    }
+    dict set seen [$current getId] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend pending [$out getNet]
+          }
+        }
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc port_through_buffers {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set chained [dict create]
+set domain_chains [dict create]
+set total_chains 0
+for {set index 0} {$index < 8} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL"} {
+    fault "no port scan_in\[$index\]"
+    continue
+  }
+  set net [$bterm getNet]
+  set chain {}
+  set end_gate ""
+  while {1} {
+    set next ""
+    foreach iterm [loads_through_buffers $net] {
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$pin eq "SCD"} {
+        if {$next ne ""} {
+          fault "chain $index forks at [[$iterm getInst] getName]"
+        }
+        set next $inst
+      } elseif {[string match "*u_scan_out_gate_$index" [$inst getName]]} {
+        set end_gate $inst
+      }
+    }
+    if {$next eq "" || [dict exists $chained [$next getName]]} {
+      break
+    }
+    lappend chain $next
+    dict set chained [$next getName] $index
+    set net [[$next findITerm Q] getNet]
+  }
+  if {[llength $chain] == 0} {
+    fault "scan_in\[$index\] reaches no scan flop"
+    continue
+  }
+  incr total_chains
+  set domains {}
+  foreach inst $chain {
+    set domain [clock_domain [$inst findITerm CLK]]
+    if {$domain ni $domains} {
+      lappend domains $domain
+    }
+  }
+  set last [lindex $chain end]
+  set end_port ""
+  if {$end_gate ne ""} {
+    foreach iterm [$end_gate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set end_port [port_through_buffers [$iterm getNet]]
+      }
+    }
+  }
+  if {[llength $domains] != 1} {
+    fault "chain $index crosses clock domains: $domains"
+  } elseif {[is_sync_first_stage [$last getName]]} {
+    fault "chain $index ends on a synchronizer's first stage, [$last getName]"
+  } elseif {$end_port ne "scan_out\[$index\]"} {
+    fault "chain $index ([llength $chain] flops) ends at '$end_port', not at scan_out\[$index\] through u_scan_out_gate_$index"
+  } else {
+    dict incr domain_chains [lindex $domains 0]
+    pass [format "chain %d: %d flops in %s, ends at %s" $index [llength $chain] [lindex $domains 0] [$last getName]]
+  }
+}
+foreach {domain count} $scan_chains_per_domain {
+  set found [expr {[dict exists $domain_chains $domain] ? [dict get $domain_chains $domain] : 0}]
+  if {$found != $count} {
+    fault "$domain has $found good chains, planned $count"
+  }
+}
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    if {$unchained < 5} {
+      fault "[$inst getName] is on no chain"
+    }
+    incr unchained
+  }
+}
+if {$unchained == 0} {
+  pass "[dict size $chained] scan flops, each on one chain"
+}
+
+finish
