@@ -242,39 +242,50 @@ set_io_pin_constraint -pin_names $axis_pins \
 
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
-# Unit guides along the data flow: each unit's cells stay inside its band of the core
-set band_low [expr {$core_ly + min($frame_height, $state_height) + $macro_halo}]
-set band_high [expr {$core_uy - min($frame_height, $state_height) - $macro_halo}]
-set band_middle [expr {($core_ly + $core_uy) / 2.0}]
+# Unit guides for the units that face the pins. Each is a box against its pins, sized for its registers at a
+# low fill so that their logic fits beside them. Guides are fences to the placer, which closes them to every
+# other cell and to repair buffers, so the units of the processing chain are left to follow their macros.
+set guide_fill 0.35
 set guides [list \
-  {u_adc_capture* u_seg_reader*}                 $core_lx                              [expr {$frame_east + $macro_channel}]  $core_ly $core_uy \
-  {u_fft_pass16* u_twiddle*}                     [expr {$frame_east - 200.0}]          [expr {$transpose_east + 100.0}]       $core_ly $core_uy \
-  {u_transpose* u_fft_pass8*}                    [expr {$transpose_x - 100.0}]         [expr {$gap_middle + 100.0}]           $core_ly $core_uy \
-  {u_band_select* u_ifft32* u_cordic* u_gauge_diff*} [expr {$transpose_east - 100.0}]  [expr {$state_x + 200.0}]              $core_ly $core_uy \
-  {u_unwrapper* u_unwrap*}                       [expr {$state_x - 150.0}]             $core_ux                               $core_ly $core_uy \
-  {u_out_writer* u_axis_tx*}                     [expr {$state_x + $state_width / 2.0}] $core_ux                              $core_ly $core_uy \
-  {u_apb_regs*}                                  [expr {$gap_middle - 300.0}]          [expr {$gap_middle + 300.0}]           $band_middle $core_uy \
-  {u_rst_clk_ctrl*}                              [expr {$gap_middle - 300.0}]          [expr {$gap_middle + 300.0}]           $core_ly $band_middle]
+  u_adc_capture* west  [expr {$die_height / 2.0}] \
+  u_axis_tx*     east  [expr {($buffer_top + $state_north_y) / 2.0}] \
+  u_apb_regs*    north $gap_middle \
+  u_rst_clk_ctrl* south $gap_middle]
 set guide_index 0
-foreach {patterns x_low x_high y_low y_high} $guides {
+foreach {pattern edge middle} $guides {
   set members {}
+  set area 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend members $inst
-        break
-      }
+    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend members $inst
+      set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
     }
   }
   if {[llength $members] == 0} {
-    puts "Floorplan: no cells for guide $patterns"
+    puts "Floorplan: no cells for guide $pattern"
     continue
   }
-  set x_low [expr {max($x_low, $core_lx)}]
-  set x_high [expr {min($x_high, $core_ux)}]
+
+  # Along the edge the box spans the pin gap where there is one, and reaches into the core as far as it needs
+  set room [expr {$area / $guide_fill}]
+  switch $edge {
+    west - east {
+      set span [expr {$edge eq "west" ? 200.0 : $axis_high - $axis_low}]
+      set depth [expr {$room / $span}]
+      set y_low [expr {$middle - $span / 2.0}]
+      set y_high [expr {$middle + $span / 2.0}]
+      set x_low [expr {$edge eq "west" ? $core_lx : $core_ux - $depth}]
+      set x_high [expr {$edge eq "west" ? $core_lx + $depth : $core_ux}]
+    }
+    north - south {
+      set span [expr {$gap_high - $gap_low}]
+      set depth [expr {$room / $span}]
+      set x_low $gap_low
+      set x_high $gap_high
+      set y_low [expr {$edge eq "south" ? $core_ly : $core_uy - $depth}]
+      set y_high [expr {$edge eq "south" ? $core_ly + $depth : $core_uy}]
+    }
+  }
   set region [odb::dbRegion_create $block guide_$guide_index]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]
@@ -282,7 +293,8 @@ foreach {patterns x_low x_high y_low y_high} $guides {
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "Floorplan: guide %-40s %6d cells in x %.0f-%.0f" $patterns [llength $members] $x_low $x_high]
+  puts [format "Floorplan: guide %-16s %5d cells in x %.0f-%.0f, y %.0f-%.0f" $pattern [llength $members] \
+    $x_low $x_high $y_low $y_high]
   incr guide_index
 }
 

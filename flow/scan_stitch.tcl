@@ -81,7 +81,8 @@ foreach domain $scan_order {
   }
 }
 
-# Chain ends at the test_mode AND gates: the input that does not come from test_mode takes the chain's end
+# Chain ends at the AND gate behind each scan_out port: the input that does not come from test_mode takes the
+# chain's end
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -106,14 +107,24 @@ proc from_test_mode {net} {
 }
 
 proc scan_out_input {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
   set gate ""
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "*u_scan_out_gate_$index" [$inst getName]]} {
+  for {set depth 0} {$depth < 20 && $gate eq ""} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match *u_scan_out_gate* [$inst getName]]} {
       set gate $inst
+    } else {
+      break
     }
   }
   if {$gate eq ""} {
-    puts stderr "Scan stitch: no u_scan_out_gate_$index"
+    puts stderr "Scan stitch: scan_out\[$index\] is not driven by a u_scan_out_gate AND gate"
     exit 1
   }
   foreach iterm [$gate getITerms] {

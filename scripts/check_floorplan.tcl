@@ -304,7 +304,7 @@ for {set index 0} {$index < 8} {incr index} {
           fault "chain $index forks at [[$iterm getInst] getName]"
         }
         set next $inst
-      } elseif {[string match "*u_scan_out_gate_$index" [$inst getName]]} {
+      } elseif {[string match *u_scan_out_gate* [$inst getName]]} {
         set end_gate $inst
       }
     }
@@ -341,7 +341,7 @@ for {set index 0} {$index < 8} {incr index} {
   } elseif {[is_sync_first_stage [$last getName]]} {
     fault "chain $index ends on a synchronizer's first stage, [$last getName]"
   } elseif {$end_port ne "scan_out\[$index\]"} {
-    fault "chain $index ([llength $chain] flops) ends at '$end_port', not at scan_out\[$index\] through u_scan_out_gate_$index"
+    fault "chain $index ([llength $chain] flops) ends at '$end_port', not at scan_out\[$index\] through its AND gate"
   } else {
     dict incr domain_chains [lindex $domains 0]
     pass [format "chain %d: %d flops in %s, ends at %s" $index [llength $chain] [lindex $domains 0] [$last getName]]
