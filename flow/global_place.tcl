@@ -11,8 +11,7 @@ global_placement -timing_driven -density 0.62
 estimate_parasitics -placement
 report_worst_slack -max
 
-# The unit guides only steer global placement: legalization would treat them as fences and keep every other
-# cell out of them
+# The unit guides only steer global placement, so that repair buffers and legalization are free of them later
 foreach group [[ord::get_db_block] getGroups] {
   odb::dbGroup_destroy $group
 }
