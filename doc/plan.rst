@@ -1,0 +1,929 @@
+=========================
+Rivulet-DAS specification
+=========================
+
+Rivulet-DAS turns the backscatter of one fiber into strain rate. The ADC delivers 12-bit I/Q samples at
+80 MS/s, and a pulse marker opens each record of 4,096 samples (51.2 us). For every record the block sends
+one frame of 1,024 channels of 16-bit strain rate to the link framer over AXI4-Stream. The interrogator
+chip carries four copies, one per fiber. The block is one flat level, ``rivulet_das``, in IHP SG13G2, with
+seven SRAM macros and four functional clocks.
+
+What is seen at the ports and registers, the frame format, frame loss and the behaviour at resets are
+specified in *Rivulet-DAS ports and registers*. This document fixes everything inside: the arithmetic, the
+schedules, the memories, the clocks and resets, the floorplan and the clock trees. The reference model is
+bit-exact with the RTL and follows section Numerics to the bit.
+
+
+Processing chain
+================
+
+The core runs at 120 MHz and takes one complex sample per cycle. A record is cut into segments of
+SEG = 128 samples that overlap by a quarter, so each segment brings 96 new samples. Each segment gets a
+128-point FFT along range, done as a 16-point pass, a twiddle multiply and an 8-point pass with a transpose
+bank between the passes. From the 128 bins we keep the 32 around the programmed carrier bin ``k_c``, weight
+them with a fixed taper and take a 32-point inverse FFT with the carrier at DC. That gives 32 baseband
+samples at a quarter of the range rate. A CORDIC gives each sample's angle, the gauge stage differences it
+against the channel ``G`` places back, and the unwrapper compares that gauge phase with the previous
+pulse's and writes the strain rate.
+
+Every unit has a fixed latency, and the chain never stalls. Latencies are counted from a unit's input start
+to its output start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 56 16
+
+   * - Unit
+     - Clock
+     - Function
+     - Latency (cycles)
+   * - ``adc_capture``
+     - clk_adc
+     - pin registers, records, ring write, overrun
+     - 2
+   * - ``seg_reader``
+     - clk_core
+     - slot schedule, ring read in stride order, segment tag, ring clear, stop handshake
+     - 4 (slot start to first beat)
+   * - ``fft_pass16``
+     - clk_core
+     - 16-point radix-2\ :sup:`2` pass, single-path delay feedback
+     - 23
+   * - ``twiddle``
+     - clk_core
+     - W128 multiply
+     - 4
+   * - ``transpose``
+     - clk_core
+     - two single-port banks used in turn, band read order
+     - 132
+   * - ``fft_pass8``
+     - clk_core
+     - 8-point pass
+     - 14
+   * - ``band_select``
+     - clk_core
+     - 32 band bins in inverse-pass order, taper
+     - 12
+   * - ``ifft32``
+     - clk_core
+     - 32-point inverse pass, one beat every 4 cycles
+     - 138
+   * - ``cordic``
+     - clk_core
+     - vectoring CORDIC, 16-bit angle
+     - 18
+   * - ``gauge_diff``
+     - clk_core
+     - keep rule, 16-deep angle line, gauge difference
+     - 2
+   * - ``unwrapper``
+     - clk_core
+     - per-channel recursion, two state banks, frame history
+     - 9
+   * - ``out_writer``
+     - clk_core
+     - word pairing, frame admission, padding, output buffer write
+     - 1
+   * - ``axis_tx``
+     - clk_out
+     - output buffer read, AXI4-Stream port stage
+     - 3 (pointer seen to port)
+   * - ``apb_regs``
+     - clk_apb, clk_core
+     - APB4 slave, configuration transfer, status counters
+     -
+   * - ``rst_clk_ctrl``
+     - all
+     - clock muxes, reset sequencing, clock monitors, stop synchronizer
+     -
+
+Adding them up, output ``j`` of a segment leaves the CORDIC 345 + 4j cycles after its slot starts, and its
+channel reaches the output buffer write port at 357 + 4j. The last kept output of a segment (j = 27) is
+therefore written 465 cycles after its slot starts, which is 337 cycles after the slot ends.
+
+
+Numerics
+========
+
+This section is the bit-exact definition. In it, ``>>>`` is an arithmetic shift, that is floor division by a
+power of two, ``sat16`` clamps to [-32768, 32767] and ``wrap16`` keeps the low 16 bits as two's complement.
+
+Samples and segments
+--------------------
+
+I and Q are 12-bit two's complement. A chain word is ``{Q[15:0], I[15:0]}`` with the imaginary part in the
+upper half, and a sample enters the chain as ``x = {sample, 4'b0000}``, that is 16 times its value. Segment
+``s`` (0 to 42) covers record samples ``96s + n`` for ``n`` = 0 to 127. Samples at record index 4,096 or
+above read as zero, so the last segment ends 64 samples past the record.
+
+The 128-point FFT
+-----------------
+
+The transform is split as ``n = 8 n1 + n2`` and ``k = k1 + 16 k2``::
+
+   X[k1 + 16 k2] = sum over n2 of  W8^(n2 k2) W128^(n2 k1)  sum over n1 of  x[8 n1 + n2] W16^(n1 k1)
+
+with the scaling below, which makes the result DFT/128.
+
+A butterfly gives ``(a + b) >>> 1`` and ``(a - b) >>> 1`` on each component, with wide intermediates, so it
+never saturates. ``-j v`` maps ``(re, im)`` to ``(im, -re)`` on the wide values before the add.
+
+The forward twiddle ``W128^e`` (e = 0 to 127) has ``c = floor(16384 cos(2 pi e / 128) + 0.5)`` and
+``s = floor(16384 sin(2 pi e / 128) + 0.5)``, and the product of ``a + jb`` is::
+
+   re = sat16((a c + b s + 8192) >>> 14)
+   im = sat16((b c - a s + 8192) >>> 14)
+
+``W16^m`` is ``W128^(8m)`` and ``W8^m`` is ``W128^(16m)``. Every forward twiddle uses this formula, trivial
+ones included, and ``e = 0`` passes a value through exactly.
+
+The 16-point pass takes ``u[n1] = x[8 n1 + n2]`` in natural order of ``n1`` and runs four radix-2\ :sup:`2`
+decimation-in-frequency stages:
+
+1. Span 8: pairs ``(n, n + 8)`` for n = 0 to 7.
+2. Span 4: in each half ``h`` (0 or 8), pairs ``(h + n, h + n + 4)`` for n = 0 to 3, with ``b = -j b`` in the
+   half ``h = 8``. Then the element at ``n1 + 4r`` (n1, r = 0 to 3) is multiplied by
+   ``W16^(n1 bitrev2(r))``.
+3. Span 2: in each group ``4r`` to ``4r + 3``, pairs ``(4r + n, 4r + n + 2)`` for n = 0 and 1.
+4. Span 1: pairs ``(4r, 4r + 1)`` plain and pairs ``(4r + 2, 4r + 3)`` with ``b = -j b``.
+
+Output position ``q`` holds bin ``k1 = bitrev4(q)``, scaled DFT/16. The twiddle unit then multiplies column
+``n2``, bin ``k1`` by ``W128^(n2 k1)`` (e = 0 to 105).
+
+The 8-point pass takes ``y[n2]`` in natural order for each ``k1``:
+
+1. Span 4: pairs ``(n, n + 4)`` for n = 0 to 3, then ``p[n + 4]`` is multiplied by ``W8^n``.
+2. Span 2: in each half ``h`` (0 or 4), pairs ``(h + n, h + n + 2)`` for n = 0 and 1.
+3. Span 1: pairs ``(h, h + 1)`` plain and pairs ``(h + 2, h + 3)`` with ``b = -j b``.
+
+Output position ``q`` holds ``k2 = bitrev3(q)``, scaled DFT/8.
+
+Band select
+-----------
+
+The band is the 32 bins ``(k_c + m) mod 128`` for m = -16 to 15. With ``t = m + 16`` the taper is
+``w[t] = floor(32767 sin^2(pi (t + 0.5) / 32) + 0.5)`` and::
+
+   Z[m] = ((X.re w + 16384) >>> 15,  (X.im w + 16384) >>> 15)
+
+The inverse pass input is ``Y'[i] = Z[i]`` for i < 16 and ``Z[i - 32]`` for i >= 16, which puts the carrier
+at DC.
+
+The inverse FFT
+---------------
+
+The 32-point inverse pass is radix-2 decimation in time on bit-reversed input, so position ``p`` holds
+``Y'[bitrev5(p)]``. Stage ``L`` = 1, 2, 4, 8, 16 takes each group ``g`` of ``2L`` and, for r = 0 to L - 1,
+``a = v[g + r]`` and ``b = v[g + r + L]``::
+
+   t = b W32^(-(16 r / L))
+   v[g + r]     = (a + t) >>> 1
+   v[g + r + L] = (a - t) >>> 1
+
+The inverse twiddle ``W32^(-m)`` has ``c`` and ``s`` as above with angle ``2 pi m / 32``, and is applied
+with saturation even for m = 0::
+
+   re = sat16((a c - b s + 8192) >>> 14)
+   im = sat16((a s + b c + 8192) >>> 14)
+
+Output position ``p`` holds ``y[p]`` in natural order, scaled by 1/32.
+
+Position ``2q`` carries ``Y'[bitrev4(q)]`` and ``2q + 1`` carries ``Y'[bitrev4(q) + 16]``. Both come from the
+same 16-point bin ``k1 = (k_c + bitrev4(q)) mod 16``. The transpose therefore reads group ``q`` from
+``k1 = (bitrev4(q) + b) mod 16`` with ``b = k_c mod 16``, and each 8-point group holds exactly the two band
+bins that the inverse pass takes next, so band select needs only a small holding buffer.
+
+CORDIC
+------
+
+The vectoring CORDIC takes the 16-bit ``(re, im)`` with 20-bit signed ``x`` and ``y`` and a 16-bit ``z``
+that wraps::
+
+   if re < 0:  x = -re * 4,  y = -im * 4,  z = 0x8000
+   else:       x =  re * 4,  y =  im * 4,  z = 0
+   for i = 0 to 15:
+     if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+     else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+with ``A[i] = floor(atan(2^-i) 65536 / (2 pi) + 0.5)``. The angle is ``z``, and 0x4000 is +90 degrees.
+
+Keep rule and gauge
+-------------------
+
+Output ``j`` (0 to 31) of segment ``s`` lies at range sample ``96s + 4j`` and is channel ``c = 24s + j``.
+Overlap-save keeps these outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Segment
+     - Kept outputs
+     - Channels
+   * - 0
+     - j = 0 to 27
+     - 0 to 27
+   * - 1 to 41
+     - j = 4 to 27
+     - 24s + 4 to 24s + 27
+   * - 42
+     - j = 4 to 15
+     - 1,012 to 1,023
+
+That is 28 + 41 x 24 + 12 = 1,024 channels, each exactly once.
+
+With ``a[c]`` the angle of channel ``c``, the gauge phase is ``g[c] = wrap16(a[c] - a[c - G])``, with
+``a[c - G] = 0`` for ``c < G``. ``G`` is 1 to 16 and is programmed as ``G - 1``. The line of the last 16 angles
+is cleared at every frame start.
+
+Unwrapper
+---------
+
+Each channel keeps a 64-bit state word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - P
+     - last gauge phase
+   * - 31:16
+     - R
+     - last rate, signed
+   * - 47:32
+     - D
+     - running deviation, unsigned, at most 32,768
+   * - 51:48
+     - RUN
+     - outlier run count
+   * - 63:52
+     -
+     - zero
+
+A channel's age comes from the frame history (next section): 1 if ``c < H1``, otherwise 2 if ``c < H2``,
+otherwise 0. For gauge phase ``g`` the update is::
+
+   age 0 (prime):  out = 0x8000;  P' = g, R' = 0, D' = 2048, RUN' = 0
+
+   age 1:  e    = wrap16(g - P - R) as signed
+           rate = clamp(R + e, -32767, 32767),  mag = |e|
+           if mag > 4 D and RUN < 3:  out = R,     R' = R,    D' = D,                              RUN' = RUN + 1
+           else:                      out = rate,  R' = rate, D' = max(D + ((mag - D) >>> 3), 64), RUN' = 0
+           P' = g
+
+   age 2:  e2   = wrap16(g - P - 2R) as signed
+           rate = clamp((2R + e2) >>> 1, -32767, 32767)
+           out = rate,  R' = rate,  D' = D,  RUN' = 0,  P' = g
+
+The value 0x8000 is never a rate and means "no estimate". Age 2 covers a channel that the previous frame did
+not reach: we difference against the pulse before and report half the two-pulse rate.
+
+Frame history, missed pulses and priming
+----------------------------------------
+
+The unwrapper keeps ``H1``, ``H2`` and ``K`` (11 bits each, 0 to 1,024) on the power-on reset only. ``K``
+counts the channels whose state write has reached the macro in the current frame (``K = c + 1`` after
+channel ``c``). At every frame start the history moves by the tag's prime and missed fields, and then
+``K`` is cleared:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frame start
+     - History
+   * - prime, or missed = 2
+     - H1 = 0, H2 = 0
+   * - missed = 0
+     - H2 = H1, H1 = K
+   * - missed = 1
+     - H2 = K, H1 = 0
+
+All three are 0 after power-on, so the first frame primes whatever the SRAMs hold. No sequence number is
+stored per channel.
+
+The segment reader times the interval ``T`` between this frame's start and the previous one's in clk_core
+cycles, with a 15-bit saturating timer on the power-on reset that starts saturated. The nominal marker period
+is 6,144 cycles, and:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Interval
+     - missed
+   * - T < 9,216 (1.5 periods)
+     - 0
+   * - 9,216 <= T < 15,360 (2.5 periods)
+     - 1
+   * - T >= 15,360
+     - 2 (two or more)
+
+A frame starts at a slot decision, so ``T`` moves by a slot or two around the marker period. The
+thresholds sit half a period away from it. Note that the timer counts clk_core cycles, so it does not advance
+while clk_core is stopped.
+
+A frame primes when it is the first after power-on, when a new ``k_c`` or ``G`` takes effect with it, or when
+capture was lost while clk_core was stopped (an overrun or ADC reset seen while ``stop_ack`` is high).
+
+Output words
+------------
+
+Output word ``w`` (0 to 511) is ``{rate[2w + 1], rate[2w]}``. In a frame that ends with ``K`` channels,
+channels at or beyond ``K`` read 0x8000, so the padding word is 0x80008000, and the word that holds
+channel ``K - 1`` is ``{0x8000, rate[K - 1]}`` when ``K`` is odd.
+
+
+Segment length
+==============
+
+SEG is the sizing parameter. The model supports three values, and the RTL is built at 128.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 18 24
+
+   * - SEG
+     - Passes
+     - Band
+     - Segments
+     - Last segment keeps
+     - Core cycles per record
+   * - 64
+     - 8 x 8
+     - 16 bins
+     - 85
+     - j = 2 to 15
+     - 85 x 64 = 5,440
+   * - 128
+     - 16 x 8
+     - 32 bins
+     - 43
+     - j = 4 to 15
+     - 43 x 128 = 5,504
+   * - 256
+     - 16 x 16
+     - 64 bins
+     - 21
+     - j = 8 to 63
+     - 21 x 256 = 5,376
+
+Segments advance by ``3 SEG / 4`` samples, which is ``3 SEG / 16`` channels. Each segment gives ``SEG / 4``
+outputs and discards ``SEG / 32`` at each end. The first segment keeps its leading outputs and
+the last stops at channel 1,023, so every length gives 1,024 channels. At 256 each first-pass output holds
+four band bins, and a three-word reorder replaces the one-word hold of band select.
+
+
+Rates and margins
+=================
+
+A slot of 128 clk_core cycles reads one segment of 96 new samples, which is 96 / 128 x 120 MHz = 90 MS/s
+against the ADC's 80 MS/s, a margin of 12.5%. A record needs ``ceil((4,096 - 128) / 96) + 1`` = 43
+segments, or 43 x 128 = 5,504 cycles, and a marker period of 51.2 us is 6,144 cycles. That leaves 640
+cycles, or five slots, in every period.
+
+At 80 MS/s a slot brings 128 x 80 / 120 = 85.3 samples, and a reading slot takes 96. In the long run the
+reader therefore reads 85.3 / 96 = 8 of 9 slots, and it leaves a slot empty whenever the next segment is
+not yet in the ring. A frame counts as 5,504 cycles in ``FRAME_CYCLES`` however many empty slots fell inside
+it, because only reading slots are counted.
+
+
+Slot timeline and segment tag
+=============================
+
+The chain runs on a free-running slot of 128 clk_core cycles, counted from the release of the core reset.
+Every slot carries one segment or is empty, and empty slots push earlier data through, so the chain drains
+by itself.
+
+At slot cycle 126 the reader compares the ring occupancy, and at cycle 127 it decides the next slot.
+Segment ``s`` of the current record is read when all its samples are in the ring, that is when
+``written - base >= min(96s + 128, 4,096)``. A new record is present when ``written != base``, and its first
+segment is read once 128 of its samples are in. Beat ``b`` (0 to 127) of a reading slot reads sample
+``8 n1 + n2`` with ``n2 = b[6:4]`` and ``n1 = b[3:0]``, at ring address ``base + 96s + 8 n1 + n2``
+(modulo 1,024). Samples at record index 4,096 or above are not read and enter as zero.
+
+Each slot's final tag is published on ``seg_tag`` with a one-cycle strobe at cycle 4 of the next slot, one
+cycle after the slot's last beat, for every slot. The units before the transpose carry only a valid bit per
+beat. The transpose pairs each published tag with the slot that it is writing and hands it on with the data,
+and from the 8-point pass on every unit carries ``{start, valid, tag}`` aligned with its output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``SEG_VALID``
+     - the slot carries a segment of the frame
+   * - 1
+     - ``FIRST``
+     - first slot of a frame (may have ``SEG_VALID`` = 0 when the frame aborted before its first segment)
+   * - 2
+     - ``LAST``
+     - segment 42, the frame completes with 1,024 channels
+   * - 3
+     - ``ABORT``
+     - the frame ends aborted after this slot, whose ``SEG_VALID`` is 0
+   * - 9:4
+     - ``SEG_INDEX``
+     - segment index, 0 to 42
+   * - 10
+     - ``PRIME``
+     - with ``FIRST``, the frame primes
+   * - 12:11
+     - ``MISSED``
+     - with ``FIRST``, pulses missed before the frame (0, 1, 2 = two or more)
+   * - 19:13
+     - ``KC``
+     - carrier bin ``k_c``
+   * - 23:20
+     - ``GM1``
+     - gauge length minus one
+
+``k_c`` and ``G`` are taken from the working configuration when a frame's first slot is decided and travel
+with every slot of that frame. Each unit switches when the first slot of a frame reaches it, so the tail of
+the previous frame, still in the chain, keeps its own settings.
+
+When the reader finds a marker bit in a fresh sample of a segment it reads (record index above 0, and not in
+the 32 samples that overlap the previous segment), the slot becomes ``SEG_VALID = 0, ABORT = 1``. Its data is
+discarded, and the next record is based at the marker. After an overrun or an ADC reset, a frame whose
+remaining samples are not all in the ring ends with an abort slot. A frame never starts before the previous
+one has ended with ``LAST`` or ``ABORT``.
+
+
+Ring
+====
+
+The frame buffer is a ring of 1,024 samples in two dual-clock 512x32 banks, written in clk_adc and read in
+clk_core. Ring address ``A`` (10 bits) selects bank ``A[3]`` and word ``{A[9:4], A[2:0]}``, and a word is
+``{7'b0, marker, Q[11:0], I[11:0]}``. Within a column the stride order adds 8 to the address from beat to
+beat, so reads mostly alternate banks. Either bank can be read every cycle, so nothing depends on that,
+and a record may start at any ring address.
+
+Both pointers are 11-bit sample counts, binary inside each domain and Gray across, and only the power-on
+reset of their own clock clears them. A complete record advances a pointer by 4,096, which is 0 modulo
+2,048, so the next record starts at the same ring address. An early marker moves the base to the marker,
+and a clear returns both pointers to 0.
+
+``adc_capture`` writes a record's 4,096 samples one per clk_adc cycle and nothing outside a record. A marker
+inside an open record closes it and opens a new one at that sample. A record sample that finds the ring
+full (``wr_ptr - rd_ptr == 1,024``) sets the sticky overrun, closes the record and stops all writes until the
+clear handshake. The reader publishes as read pointer the oldest sample it still needs and moves it one
+step per clk_core cycle, so the Gray code never changes in more than one bit between two samples of the
+synchronizer. An assertion checks this.
+
+The ring holds 1,024 samples, which is 12.8 us at 80 MS/s. At a reading decision in steady state it holds
+128 to 218 samples from the segment's start: the 128 that the segment needs, up to 85.3 that arrive during
+one empty slot, and up to 4.7 more that are still in the pointer crossing. The reading slot adds 85.3 and
+frees 96, so at most 207 samples wait when a slot ends.
+
+A clear is a four-phase handshake. The core stops reading and raises ``ring_clr_req``. The ADC side, which
+then writes nothing, clears its pointer and overrun and raises ``ring_clr_ack``. The core clears its own
+pointer and drops the request, and the ADC side drops the acknowledgement. The handshake registers are on the
+power-on resets, so no domain reset cuts a clear.
+
+
+Output buffer
+=============
+
+The output buffer is one dual-clock 512x32 macro, written in clk_core and read in clk_out. Its pointers are
+10-bit, Gray across, and on the power-on resets only, and it has the same clear handshake as the ring.
+It holds data only, and ``axis_tlast`` is placed by counting words.
+
+A reading slot produces 24 channels, which is 12 words in 128 cycles or at most 11.25 M words/s, and 10 M
+words/s over a marker period. The port takes up to 100 M words/s. A depth of one frame, 512 words, lets the
+framer pause for 512 / 11.25 M = 45.5 us without losing a word, so a pause of about 1 us at a frame
+boundary costs nothing. The admission and padding rules that apply beyond that are part of the frame-loss
+rules in *Rivulet-DAS ports and registers*.
+
+``out_writer`` writes a word and its Gray pointer on the same clk_core edge. In clk_out the pointer passes
+two synchronizer flops, the read is issued in the next cycle, the macro output is registered at its pins,
+and the port register takes the word on the edge after. A word is therefore on ``axis_tdata`` within one
+clk_core cycle and five clk_out edges of its write while ``axis_tready`` is high, inside the required six.
+The output-path testbench measures this at random clock phases.
+
+
+State banks and SRAM read timing
+================================
+
+Channel ``c`` keeps its state in bank ``c mod 2`` at address ``c >> 1``. Channels enter the unwrapper on the
+4-cycle beat of the inverse pass, and a slot is 32 beats long, so the entries into one bank are a multiple of 4
+cycles and at least 8 cycles apart. The macro reads a channel's state on the second edge after the channel
+enters and takes its write on the ninth. A read and a write in one bank would need two entries 7 cycles
+apart, which is not a multiple of 4, so they never meet. Assertions check that no bank gets both in one
+cycle, and the write lands before the same channel's next read, a frame later.
+
+Read data goes straight from the macro into a register at its pins with no logic between, and the macro's
+clock pin must not arrive later than that register's clock. The budget at the slow corner is an estimate,
+because it rests on the SRAMs' Liberty models:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 512-word macros (ns)
+     - 256-word macros (ns)
+   * - clk_core period
+     - 8.333
+     - 8.333
+   * - setup uncertainty, 3%
+     - -0.250
+     - -0.250
+   * - read access at 1.08 V, 125 C
+     - -6.9
+     - -5.4
+   * - the same with the 5% late derate
+     - -7.245
+     - -5.707
+   * - left for register setup and clock skew
+     - 0.84
+     - 2.38
+
+If the frame-buffer or state reads still miss after the clock tree, the two banks of a pair are read on
+alternate cycles and their data taken as a two-cycle path. Macro inputs need 0.85 ns (address) to 1.2 ns
+(DIN, BM) of hold at the slow corner, which is about 300 pins, and the cell budget carries about 800 delay
+cells for them.
+
+
+Stop and restart
+================
+
+clk_core stops only through the stop handshake. ``stop_req`` is synchronized into clk_core. The reader
+finishes the slot in hand and then reads nothing more, and after ``D`` empty slots (``CHAIN_DRAIN``, 8 in
+the RTL) it raises ``stop_ack`` at a slot decision. While ``stop_req`` stays high, no segment is started.
+When it falls, ``stop_ack`` falls and reading resumes at the next decision. The chain itself needs 337
+cycles after the slot in hand ends (section Processing chain), which three slots cover.
+
+While clk_core is stopped the ADC keeps filling the ring. With ``A`` = 85.3 samples per slot, the samples
+that the ring must absorb are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Phase
+     - Samples
+     - Derivation
+   * - waiting when the slot in hand ends
+     - 207.3
+     - 218 + A - 96
+   * - arriving during the drain
+     - D A
+     - 682.7 at D = 8, 256 at D = 3
+   * - arriving after the restart before a segment frees any
+     - 285.3
+     - (131 + 3 x 128 + 9) x 2/3 - 64
+
+The restart term is the worst case. ``stop_req`` takes up to 131 cycles to reach a decision, and then a
+record's last segment, the empty slot that always follows it and the next record's first segment are read
+before the first 96 samples are released, 9 cycles later at the ADC side. The last segment frees the 64
+samples of its own record. The longest lossless stop, from ``stop_ack`` rising to ``stop_req`` falling with
+clk_core running, is then::
+
+   T = (1,024 - 207.3 - D A - 285.3) x 12.5 ns
+
+At ``D = 3`` this gives 274.7 samples, or 3.43 us. At the RTL's ``D = 8`` it is -152 samples: in the worst
+phase the ring overruns during the restart even when ``stop_req`` falls at once, and a stop is lossless only
+from a phase in which fewer samples wait. A stop beyond the bound overruns the ring, the frame in hand is
+aborted and padded, and the next frame primes. The ring testbench runs both drains and measures the stop at
+the bound and beyond it.
+
+
+Clock monitors
+==============
+
+clk_adc and clk_out are watched from clk_core. A toggle flop in each watched domain, on that domain's power-on
+reset, feeds a two-flop synchronizer in clk_core. While the clock runs, changes are seen at most
+three clk_core cycles apart, metastability included. After 8 clk_core cycles without a change the monitor
+asserts that domain's reset, which it does within 12 clk_core cycles of the last clock edge. When toggles
+return, the reset is released by the rules in section Resets.
+
+A stop shorter than the window, or one that falls wholly while clk_core is stopped, is not seen. The
+records then lose the samples of the stop without knowing it, so the rest of the record is shifted by that
+many samples. The next marker arrives inside the open record and aborts it as an early marker. Such a stop
+spoils the channels after the stop point in the interrupted frame and, because the next frame differences
+against them, the same channels in the next frame. The ``adc_clk_ok`` input covers stops that the ADC knows
+about.
+
+
+Memories
+========
+
+Every macro sits behind a wrapper. DLY pins are tied to 1 and the BIST pins are tied off. Each macro enable
+is a register on the power-on reset of its clock that falls on the first edge of its domain's reset, so no
+macro input moves at an asynchronous reset edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Instance
+     - Macro
+     - Write port
+     - Read port
+   * - ``u_frame_buffer/u_bank0``, ``u_bank1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - clk_adc
+     - clk_core
+   * - ``u_transpose/u_bank0``, ``u_bank1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - clk_core
+     - clk_core
+   * - ``u_unwrapper/g_bank[0].u_state``, ``g_bank[1].u_state``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - clk_core
+     - clk_core
+   * - ``u_out_buffer``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - clk_core
+     - clk_out
+
+The frame buffer holds the 1,024-sample ring, the transpose banks hold one slot each and are used in turn
+(128 of their 256 words), the state banks hold the even and odd channels, and the output buffer holds one
+frame of words.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - clk_core
+     - 8.333 ns
+     - south pin, from the chip's clock pad
+     - processing chain, ring read, output write, reset controller
+   * - clk_adc
+     - 12.5 ns
+     - west pin, forwarded with the ADC data
+     - capture and ring write
+   * - clk_out
+     - 10 ns
+     - east pin, from the framer
+     - output read and AXI4-Stream stage
+   * - clk_apb
+     - 20 ns
+     - north pin, from the control MCU
+     - APB4 slave and registers
+   * - scan_clk
+     - 40 ns
+     - south pin
+     - every register in ``shift``
+
+The four functional clocks are mutually asynchronous. clk_adc stops and restarts at any phase without
+notice, clk_out stops when the link drops, and clk_core stops only through the stop handshake. There are no
+divided or generated functional clocks.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 and the four functional clocks run. In
+``shift``, both are 1, a test clock mux at each domain's root selects scan_clk, every generated reset is
+replaced by ``por_n``, and every port is timed against scan_clk. Clock gates are sg13g2_slgcp_1 behind a
+wrapper with their test enable on ``test_mode``. They gate the held and working configuration, the status
+snapshot, and registers that move only on beats in band select, the inverse pass, the CORDIC and the gauge
+line.
+
+
+Resets
+======
+
+There are four domain resets (APB, core, ADC and output). Each asserts asynchronously and releases through a
+two-flop synchronizer in its own clock, and the core, ADC and output resets then pass a 16-cycle release
+counter. After ``por_n`` the domains are released in the order APB, core, then ADC and output, as required.
+The exact counts, each domain's sources and what a reset of each domain alone does are specified in
+*Rivulet-DAS ports and registers*, section Resets.
+
+Each domain also has a power-on reset, ``por_n`` through a two-flop synchronizer in its clock. Only this
+reset clears what two domains share or what must outlive a domain reset: the ring and output pointers, the
+clear handshakes, the configuration transfer and the working configuration, the status counters, the frame
+history and missed-pulse timer, the port word counter, the clock-monitor toggles and the macro enables. A
+domain reset therefore never makes a Gray pointer jump. After any reset that touches a shared pointer pair,
+the core runs the clear handshake with the partner, and the partner is released only when it is done.
+
+The core reset also resets the ADC and output domains, because both share a pointer pair with the core. An
+ADC or output reset leaves the core running. Its source is caught by a reset synchronizer in clk_core that
+holds it until clk_core has seen it, so a pulse of any length counts, even one that begins and ends while
+clk_core is stopped. The partner's reset still asserts at once, and its release waits until clk_core runs
+and has finished or aborted its frame and cleared the pointers. ``CTRL.CORE_RST`` is taken into clk_core
+and asserts the core reset on a clk_core edge, so a core reset requested while clk_core is stopped takes
+effect when clk_core runs again.
+
+The core reset fans out to about 4,800 flops. Every unit re-times it with one flop of its own
+(``reset_retime``), placed in the unit's region, so no reset net spans the die and every unit releases in the
+same cycle, one clk_core cycle after the controller. The recovery path is one unit wide.
+
+In ``shift`` a reset mux after every generated reset (each synchronizer output and each unit's re-timing
+flop) selects ``por_n``, so no flop in a chain drives a reset pin while shifting.
+
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 44 24
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - clk_adc
+     - clk_core
+     - ring write pointer (11-bit Gray), overrun, clear acknowledge, clock toggle
+     - two-flop synchronizer
+   * - clk_core
+     - clk_adc
+     - ring read pointer (11-bit Gray, one step a cycle), clear request
+     - two-flop synchronizer
+   * - clk_core
+     - clk_out
+     - output write pointer (10-bit Gray), clear request
+     - two-flop synchronizer
+   * - clk_out
+     - clk_core
+     - output read pointer (10-bit Gray), clear acknowledge, clock toggle
+     - two-flop synchronizer
+   * - clk_apb
+     - clk_core
+     - held configuration with a four-phase request
+     - qualified by the request
+   * - clk_core
+     - clk_apb
+     - status snapshot with a request toggle, apply acknowledgement
+     - qualified by the toggle, two-flop synchronizer
+   * - clk_core, clk_adc, clk_out
+     - clk_apb
+     - domain-in-reset levels, ``stop_ack``, clock-lost levels
+     - two-flop synchronizer
+   * - clk_apb, ports
+     - clk_core
+     - ``CTRL`` reset bits, ``adc_clk_ok``, ``por_n``, ``apb_rst_n``, ``stop_req``
+     - reset synchronizer, then two-flop synchronizer
+   * - clk_core
+     - clk_adc, clk_out
+     - release permits
+     - reset synchronizer
+   * - clk_core
+     - port
+     - ``stop_ack``
+     - registered, read asynchronously
+
+Every crossing and asynchronous port is bounded by ``set_max_delay -ignore_clock_latency`` of 6 ns with
+``set_false_path -hold``, which keeps the bits of a Gray pointer within one capture period of each other.
+Synchronizers are the two-flop ``sync2`` wrapper and reset synchronizers the ``reset_sync`` wrapper.
+
+
+Floorplan
+=========
+
+The outline is a 1.6 : 1 rectangle, long side west to east, sized so that cells and macros fill 52% of the
+core at the start of placement with the scan flops already swapped in. The estimate below is replaced by the
+synthesized netlist's area plus the scan-swap difference, and the outline is set at the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - 5,430 scan flops at 63.5
+     - 344,800
+   * - 25,700 other cells at about 11
+     - 282,700
+   * - 3 x 2P 512x32 (685.49 x 219.77)
+     - 451,950
+   * - 2 x 1P 256x32 (416.64 x 118.78)
+     - 98,980
+   * - 2 x 1P 512x64 (784.48 x 191.34)
+     - 300,210
+   * - total
+     - 1,478,640
+   * - core at 52%
+     - 2,843,540
+
+The core is then ``sqrt(2,843,540 x 1.6)`` = 2,133 um wide and 1,334 um high, snapped to the rows.
+
+Data flows west to east through a logic band in the middle, and the macros line the north and south edges
+with their pin edges facing the band. SRAM pins sit on the LEF bottom edge, so R0 faces south, MX faces north
+and R270 faces west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Macro
+     - Orientation
+     - Place
+   * - frame buffer bank 1
+     - R0
+     - north-west corner
+   * - frame buffer bank 0
+     - MX
+     - south-west corner
+   * - transpose bank 1
+     - R0
+     - north edge, 40 um east of frame buffer bank 1
+   * - transpose bank 0
+     - MX
+     - south edge, 40 um east of frame buffer bank 0
+   * - state bank 1
+     - R0
+     - north-east corner
+   * - state bank 0
+     - MX
+     - south-east corner
+   * - output buffer
+     - R270
+     - east edge, 100 um above state bank 0
+
+Each edge row takes 685.49 + 40 + 416.64 + 784.48 = 1,926.6 um of the 2,133, which leaves a gap of about
+206 um between the transpose bank and the state bank on each long edge. The north gap takes the 90 APB
+pins and ``por_n`` at about 1 um pitch, and the south gap takes ``clk_core``, the stop pins and scan (22
+pins). The 27 ADC pins sit in the middle of the west edge, in the 892 um between the frame buffers. The
+output buffer spans 295 to 980 um on the east edge, so the 36 AXI4-Stream pins sit in the 161 um between it
+and state bank 1. The 100 um channel below the output buffer leaves state bank 0's pins room for their
+capture registers. Pins on the west and east edges are on Metal3 and those on the north and south edges on
+Metal2.
+
+Macros keep a 20 um halo, and channels between macros are at least 40 um. If the synthesized core is too
+narrow for a 40 um gap, the transpose banks move into the band back to back, east of the frame buffers.
+
+The units that face pins get a guide box against their pins, sized for 35% fill: ADC capture at the west
+pins, the AXI4-Stream stage at the east pins, the APB registers under the north gap and the reset controller
+in the south gap by ``clk_core``. The placer treats a guide as a fence that shuts out every other cell, repair
+buffers included, so the processing chain gets no boxes. It follows the pin edges of its macros from west to
+east: capture and ring read, the two passes between the frame buffers and transpose banks, band select,
+inverse pass, CORDIC and gauge in the middle, the unwrapper between the state banks and the output stage at
+the east.
+
+
+Power grid
+==========
+
+Metal1 carries the standard-cell rails. Metal5 horizontal straps cross the SRAMs' Metal4 supply pins and
+join TopMetal1 vertical straps, which are the block's supply pins. The output buffer is turned, so its
+Metal4 supply pins run west to east, parallel to the Metal5 straps, and a macro grid joins them straight to
+the TopMetal1 straps that cross them. The chip's TopMetal2 lands on TopMetal1. Signals route on Metal1 to
+Metal5 only. Static IR drop is at most 3% on each rail at the workload's power, fed where the chip's
+TopMetal2 straps will cross. 
+
+Clocking
+========
+
+Each functional clock has its own tree, rooted at its test clock mux. Targets for every tree are a skew of at
+most 0.6 ns (0.5 ns on clk_out) and an insertion delay of at most 2.7 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Tree
+     - Sinks (estimate)
+     - Notes
+   * - clk_core
+     - about 4,800 flops, seven macro clock pins
+     - transpose and state banks, frame buffer read ports, output buffer write port
+   * - clk_adc
+     - about 120 flops, two frame buffer write ports
+     - short tree at the west edge
+   * - clk_out
+     - about 180 flops, the output buffer read port
+     - short tree at the east edge
+   * - clk_apb
+     - about 380 flops
+     - under the north gap
+
+The macro clock pins must not arrive later than the registers that take their read data. The frame buffers
+and the output buffer have one clock pin per port near the middle of their pin edge, where two domains' trees
+meet, so each port's registers cluster around that point.
+
+The port budgets fix two of the trees. The AXI4-Stream outputs have 6.5 ns of the 10 ns period outside the
+block, which leaves 10 - 6.5 - 0.3 = 3.2 ns for the clk_out insertion, the clock-to-output delay and the wire to
+the pin, so the port registers sit within about 100 um of the east pins on a short branch. The ADC inputs
+are captured against the clock at the pin with 0.5 ns of hold, so their hold needs input delay about equal
+to the clk_adc insertion at the input registers, which sit at the west pins on a short branch. For that
+reason the clk_adc and clk_out test muxes are placed at their own pins, not with the reset controller.
+
+The clock gates sit next to the registers they feed. Setup is checked at the slow corner (1.08 V, 125 C),
+hold there and at the fast corner, with 3% of each period as setup uncertainty, 50 ps of hold uncertainty
+and a 5% derate.
+
+
+Scan
+====
+
+Flops are swapped to mux-D scan flops after the floorplan, and the chains are stitched by placement after the
+first global placement. There are eight chains: five in clk_core and one each in clk_adc, clk_out and clk_apb,
+so no chain crosses a clock tree. No chain ends on a synchronizer's first stage. ``scan_out`` passes an AND
+gate with ``test_mode``, so it is 0 in ``func``. The transpose banks' enables also fall with ``test_mode``.
