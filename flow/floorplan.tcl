@@ -2,8 +2,9 @@
 
 source [file dirname [info script]]/libraries.tcl
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's technology and cell LEF, which sign-off reads too
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master $sram_masters {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }
@@ -53,8 +54,10 @@ set core_uy [um [$core yMax]]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+foreach layer {TopMetal1 TopMetal2} {
+  set pitch [um [[[$db getTech] findLayer $layer] getPitch]]
+  make_tracks $layer -x_offset [expr {$pitch / 2}] -x_pitch $pitch -y_offset [expr {$pitch / 2}] -y_pitch $pitch
+}
 
 # Macros by master and unit, bank 0 first
 proc find_macros {master_name pattern count} {

@@ -73,6 +73,12 @@ proc require_constrained {label} {
     if {$inst ne "NULL" && [string range $pin_name [expr {$slash + 1}] end] eq "SCD" && [[$inst findITerm SCD] getNet] eq "NULL"} {
       continue
     }
+
+    # An endpoint behind an asynchronous input is timed by its set_max_delay alone, which the setup check misses
+    tee -variable ::path_report -quiet [list report_checks -to $pin_name -format end]
+    if {[regexp {\((MET|VIOLATED)\)} $::path_report]} {
+      continue
+    }
     lappend untimed $pin_name
   }
   if {[llength $untimed] > 0} {
