@@ -71,6 +71,11 @@ set_max_delay 6.0 -ignore_clock_latency -to [get_ports stop_ack]
 # The handshake partner synchronizes stop_ack, so no hold requirement exists at the port
 set_false_path -hold -to [get_ports stop_ack]
 
+# Scan inputs
+# The chip holds scan_in static outside test; the chains' shift paths are timed in mode shift, so the
+# functional mode does not time the stitched path from scan_in into each chain's first scan input
+set_false_path -from [get_ports {scan_in[*]}]
+
 # Clock-domain crossings
 # Every crossing ends on a two-flop synchronizer or on data held stable by a synchronized qualifier, so
 # each is bounded to 6 ns of wire and cell delay, without clock latency, to keep Gray pointers coherent
@@ -81,8 +86,8 @@ foreach {launch capture} {
   clk_out clk_core
   clk_apb clk_core
   clk_core clk_apb
-  clk_apb clk_adc
-  clk_apb clk_out
+  clk_adc clk_apb
+  clk_out clk_apb
 } {
   set_max_delay 6.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   # Hold across unrelated clocks has no meaning; the synchronizer takes any arrival
