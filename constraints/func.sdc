@@ -72,9 +72,10 @@ set_max_delay 6.0 -ignore_clock_latency -to [get_ports stop_ack]
 set_false_path -hold -to [get_ports stop_ack]
 
 # Scan inputs
-# The chip holds scan_in static outside test; the chains' shift paths are timed in mode shift, so the
-# functional mode does not time the stitched path from scan_in into each chain's first scan input
-set_false_path -from [get_ports {scan_in[*]}]
+# The chip holds scan_in static outside test, and mode shift carries their real budget; here they are
+# timed as clk_core inputs with no outside delay, so that the stitched paths into the chains stay checked
+set_input_delay -clock clk_core -max 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
 
 # Clock-domain crossings
 # Every crossing ends on a two-flop synchronizer or on data held stable by a synchronized qualifier, so
