@@ -80,11 +80,10 @@ reaches is marked "not yet covered".
    * - R8 lossless clk_core stop was overstated
      - With the drain included the ring allows about 8 us, not 9.
      - minor
-     - The specification derives the bound from the designed drain (section Stop and restart). With the
-       RTL's drain of 8 slots the worst-case bound is below zero. A drain of 3 slots covers the chain
-       and gives 3.43 us.
-     - ``tests/unit/run_ring.sh`` at drains of 8 and 3 slots: at 3 a stop at the bound without loss, at
-       both a stop beyond it that aborts cleanly. The stop run at the top level: not yet covered.
+     - The specification derives the bound from the designed drain of 3 slots, which covers the chain's
+       337 cycles, and gives 3.43 us (section Stop and restart).
+     - ``tests/unit/run_ring.sh`` (a stop at the bound without loss, and one beyond it that aborts
+       cleanly). The stop run at the top level: not yet covered.
    * - R9 short clk_adc stops went undetected
      - A 20-cycle stop escaped the 32-cycle monitor, shifted the rest of the record and spoiled two
        frames.
@@ -212,5 +211,7 @@ reaches is marked "not yet covered".
        from the marker bit stored in the ring word and bases the next frame there. Either bank is read in
        a single cycle, so no bank alternation is needed, and the frame being written is aborted and
        padded.
-     - ``tests/unit/run_ring.sh`` (early markers at record index 2,000 and 50). The early-marker run at
-       the top level: not yet covered.
+     - ``tests/unit/run_ring.sh`` (early markers at record index 2,000 and 50). The hold-off for the
+       padding lets an early marker in segments 0 to 15 overrun the ring, so the next frame is lost as
+       well. This was seen with the marker at record index 50, and the run does not check it. The
+       early-marker run at the top level: not yet covered.

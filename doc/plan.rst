@@ -457,6 +457,19 @@ discarded, and the next record is based at the marker. After an overrun or an AD
 remaining samples are not all in the ring ends with an abort slot. A frame never starts before the previous
 one has ended with ``LAST`` or ``ABORT``.
 
+The output writer pads an aborted frame to 512 words at one word every other cycle, which takes up to 1,024
+cycles, and admits no new frame before that ends. The reader therefore holds the next frame's first segment
+for ``H = ceil((1,024 - K) / 128) + 1`` slots after an abort, where ``K`` is the channels that the aborted
+frame reached (``24s + 4`` for an abort in segment ``s`` >= 1, and 0 in segment 0). ``H`` is 9 at most.
+
+After an early marker the ring must hold the new record through the hold-off. When the abort is decided, up
+to ``306 - o`` of its samples are in the ring, ``o`` being the marker's offset in its segment (at least 32
+after segment 0), and at least ``216 - o``. Before the first segment after the hold-off frees any,
+``(124 + 128 H + 137) x 2/3 = 174 + 85.3 H`` more arrive. For a marker in segments 0 to 5 (``H`` = 9) that
+exceeds 1,024 in every phase, and for segments 6 to 15 (``H`` = 7 or 8) in the worst phase, so the ring
+overruns and the next frame is aborted as well. From segment 16 on (``H`` <= 6) the new record fits. An abort
+after an overrun or ADC reset is followed by a ring clear, so only early markers are affected.
+
 
 Ring
 ====
@@ -557,10 +570,10 @@ Stop and restart
 ================
 
 clk_core stops only through the stop handshake. ``stop_req`` is synchronized into clk_core. The reader
-finishes the slot in hand and then reads nothing more, and after ``D`` empty slots (``CHAIN_DRAIN``, 8 in
-the RTL) it raises ``stop_ack`` at a slot decision. While ``stop_req`` stays high, no segment is started.
-When it falls, ``stop_ack`` falls and reading resumes at the next decision. The chain itself needs 337
-cycles after the slot in hand ends (section Processing chain), which three slots cover.
+finishes the slot in hand and then reads nothing more, and after ``D`` empty slots it raises ``stop_ack``
+at a slot decision. While ``stop_req`` stays high, no segment is started. When it falls, ``stop_ack`` falls
+and reading resumes at the next decision. The drain must cover the 337 cycles that the chain needs after
+the slot in hand ends (section Processing chain), so ``D`` = 3 slots (384 cycles, ``CHAIN_DRAIN``).
 
 While clk_core is stopped the ADC keeps filling the ring. With ``A`` = 85.3 samples per slot, the samples
 that the ring must absorb are:
@@ -576,8 +589,8 @@ that the ring must absorb are:
      - 207.3
      - 218 + A - 96
    * - arriving during the drain
-     - D A
-     - 682.7 at D = 8, 256 at D = 3
+     - 256
+     - D x A
    * - arriving after the restart before a segment frees any
      - 285.3
      - (131 + 3 x 128 + 9) x 2/3 - 64
@@ -588,13 +601,11 @@ before the first 96 samples are released, 9 cycles later at the ADC side. The la
 samples of its own record. The longest lossless stop, from ``stop_ack`` rising to ``stop_req`` falling with
 clk_core running, is then::
 
-   T = (1,024 - 207.3 - D A - 285.3) x 12.5 ns
+   T = (1,024 - 207.3 - D A - 285.3) x 12.5 ns = 274.7 x 12.5 ns = 3.43 us
 
-At ``D = 3`` this gives 274.7 samples, or 3.43 us. At the RTL's ``D = 8`` it is -152 samples: in the worst
-phase the ring overruns during the restart even when ``stop_req`` falls at once, and a stop is lossless only
-from a phase in which fewer samples wait. A stop beyond the bound overruns the ring, the frame in hand is
-aborted and padded, and the next frame primes. The ring testbench runs both drains and measures the stop at
-the bound and beyond it.
+Each further slot of drain would cost 1.07 us of it, and a drain of 8 slots would leave no lossless stop at
+all. A stop beyond the bound overruns the ring, the frame in hand is aborted and padded, and the next frame
+primes. The ring testbench measures a stop at the bound and one beyond it.
 
 
 Clock monitors
@@ -871,8 +882,10 @@ the east.
 Power grid
 ==========
 
-Metal1 carries the standard-cell rails. Metal5 horizontal straps cross the SRAMs' Metal4 supply pins and
-join TopMetal1 vertical straps, which are the block's supply pins. The output buffer is turned, so its
+Metal1 carries the standard-cell rails, and Metal4 straps between the macros (40 um pitch, no wider than
+the narrowest row piece kept) carry them up to Metal5 straps across the whole core (40.32 um pitch). The
+Metal5 straps cross the upright SRAMs' Metal4 supply pins and join TopMetal1 vertical straps (80 um pitch),
+which are the block's supply pins. The output buffer is turned, so its
 Metal4 supply pins run west to east, parallel to the Metal5 straps, and a macro grid joins them straight to
 the TopMetal1 straps that cross them. The chip's TopMetal2 lands on TopMetal1. Signals route on Metal1 to
 Metal5 only. Static IR drop is at most 3% on each rail at the workload's power, fed where the chip's
