@@ -5,9 +5,8 @@ Rivulet-DAS ports and registers
 The block has four interfaces, one per functional clock, and each sits on its own edge of the die. The
 ADC interface on the west edge brings samples and a pulse marker in clk_adc. The APB4 slave on the north edge
 carries configuration and status in clk_apb. The AXI4-Stream source on the east edge sends one frame of 512
-words per accepted marker in clk_out. The south edge holds clk_core, the stop handshake and scan. This
-document gives everything that can be seen at these ports and registers, including what happens at resets
-and wherever two requests meet. How the design works inside is in *Rivulet-DAS specification*.
+words per accepted marker in clk_out. The south edge holds clk_core, the stop handshake and scan. How the
+design works inside is described in *Rivulet-DAS specification*.
 
 
 Ports

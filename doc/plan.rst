@@ -9,9 +9,8 @@ chip carries four copies, one per fiber. The block is one flat level, ``rivulet_
 seven SRAM macros and four functional clocks.
 
 What is seen at the ports and registers, the frame format, frame loss and the behaviour at resets are
-specified in *Rivulet-DAS ports and registers*. This document fixes everything inside: the arithmetic, the
-schedules, the memories, the clocks and resets, the floorplan and the clock trees. The reference model is
-bit-exact with the RTL and follows section Numerics to the bit.
+specified in *Rivulet-DAS ports and registers*. The reference model is bit-exact with the RTL and follows
+section Numerics to the bit.
 
 
 Processing chain
