@@ -73,8 +73,8 @@ set_false_path -hold -to [get_ports stop_ack]
 
 # Scan inputs
 # The chip holds scan_in static outside test, and mode shift carries their real budget; here they are
-# timed as clk_core inputs with no outside delay, so that the stitched paths into the chains stay checked
-set_input_delay -clock clk_core -max 0.0 [get_ports {scan_in[*]}]
+# timed as clk_core inputs with a nominal 2 ns outside delay, so that the stitched paths into the chains stay checked
+set_input_delay -clock clk_core -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
 
 # Clock-domain crossings

@@ -30,3 +30,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and test_mode low"
+
+# Scan inputs in mode func: held static by the chip outside test, timed against clk_core with a nominal 2 ns outside delay
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
