@@ -17,7 +17,7 @@ FLOW_COMMON := flow/libraries.tcl tools/tools.mk
 PNR_ENV = BUILD_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC))
 
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan eqcheck early \
-  ci-flow times clean FORCE
+  ci-flow test times clean FORCE
 
 all: detail_place check_floorplan
 
@@ -92,6 +92,10 @@ early: $(PNR)/placed.def
 ci-flow: $(PNR)/placed.odb
 	$(MAKE) check_floorplan
 	$(MAKE) eqcheck
+
+# Every check of continuous integration; the README's test command
+test:
+	BUILD=$(BUILD) bash tests/run_all.sh
 
 times:
 	@for log in $(SYNTH)/synth.log $(PNR)/*.log; do \

@@ -14,4 +14,4 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module tb -o fft_pass16_tb \
   "$root/rtl/fft_pass16.sv" "$root/tests/unit/fft_pass16_tb.sv" > build.log 2>&1 || { cat build.log; exit 1; }
 
 ./obj_dir/fft_pass16_tb +verilator+error+limit+1000 +verilator+quiet | tee run.log
-tail -n 1 run.log | grep -q " 0 failed"
+grep -Eq "^[0-9]+ passed, 0 failed$" run.log

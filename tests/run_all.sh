@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Every check that continuous integration runs, one after the other; a step that cannot run counts as failed.
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+LOGS=$BUILD/test_logs
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf '%-28s pass  %4d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf '%-28s FAIL  %4d s  (%s)\n' "$name" $((SECONDS - start)) "$LOGS/$name.log"
+    tail -15 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Reference model
+step model python3 -m pytest -q model
+
+# Generated test cases still equal their generator's output
+step cases python3 tests/cases/make_cases.py --check
+
+# Unit benches
+for script in tests/unit/run_*.sh; do
+  unit=$(basename "$script" .sh)
+  unit=${unit#run_}
+  step "unit_$unit" env BUILD_DIR="$BUILD/unit/$unit" bash "$script"
+done
+
+# Sign-off: lock, design description and the top-level bench, then mutants
+step signoff_bench signoff run signoff/rivulet_das.toml --only lock,design,bench --out "$BUILD/signoff_bench"
+step signoff_mutants signoff run signoff/rivulet_das.toml --only mutants --out "$BUILD/signoff_mutants"
+
+# Layout through placement, floorplan and scan targets, equivalence of the placed netlist
+step flow make ci-flow BUILD="$BUILD"
+step early signoff run signoff/rivulet_das.toml --early "$BUILD/pnr/placed.def" --out "$BUILD/signoff_early"
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
