@@ -13,9 +13,9 @@ Outline
 
 The outline is set at the first full pass of the flow, from the synthesized netlist's area with the scan
 flops swapped in, at 52% starting utilization and an aspect ratio of 1.6 : 1, long side west to east. The
-estimate is a core of 2,133 x 1,334 um inside a margin of 10.08 um (east and west) and 11.34 um (north and
-south), so the block is about 2,153 x 1,357 um, or 2.92 mm\ :sup:`2`. Four copies take about
-11.7 mm\ :sup:`2`. The figure moves with the netlist until the first full pass fixes it.
+first placement gave a core of 2,184.0 x 1,364.6 um inside a margin of 10.08 um (east and west) and 11.34 um
+(north and south), so the block is 2,204.2 x 1,387.3 um, or 3.06 mm\ :sup:`2`, and four copies take about
+12.2 mm\ :sup:`2`. The figure moves with the netlist until the first full pass fixes it.
 
 
 Pins

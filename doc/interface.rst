@@ -182,7 +182,7 @@ Inputs are driven by sg13g2_buf_4 and outputs see 10 fF unless stated. In mode `
      - 8
      - scan_clk
      - south
-     - ``shift`` only
+     - in ``func`` held static, timed against clk_core with 2 ns max and 0 min
    * - ``scan_out``
      - out
      - 8

@@ -798,31 +798,38 @@ Floorplan
 =========
 
 The outline is a 1.6 : 1 rectangle, long side west to east, sized so that cells and macros fill 52% of the
-core at the start of placement with the scan flops already swapped in. The estimate below is replaced by the
-synthesized netlist's area plus the scan-swap difference, and the outline is set at the first full pass.
+core at the start of placement with the scan flops already swapped in. The flow computes it from the
+synthesized netlist's area plus the scan-swap difference, and the outline is set at the first full pass. The
+plan's estimate and the first placement compare as follows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
-   * - Item
-     - Area (um\ :sup:`2`)
-   * - 5,430 scan flops at 63.5
-     - 344,800
-   * - 25,700 other cells at about 11
-     - 282,700
-   * - 3 x 2P 512x32 (685.49 x 219.77)
-     - 451,950
-   * - 2 x 1P 256x32 (416.64 x 118.78)
-     - 98,980
-   * - 2 x 1P 512x64 (784.48 x 191.34)
-     - 300,210
+   * - Area (um\ :sup:`2`)
+     - Estimate
+     - First placement
+   * - standard cells, scan flops swapped in
+     - 627,500
+     - 699,183
+   * - seven macros
+     - 851,130
+     - 851,130
    * - total
-     - 1,478,640
+     - 1,478,630
+     - 1,550,315
    * - core at 52%
-     - 2,843,540
+     - 2,843,520
+     - 2,981,375
+   * - core width x height (um)
+     - 2,133 x 1,334
+     - 2,184.0 x 1,364.6
 
-The core is then ``sqrt(2,843,540 x 1.6)`` = 2,133 um wide and 1,334 um high, snapped to the rows.
+The estimate counts 5,430 scan flops at 63.5 um\ :sup:`2` and 25,700 other cells at about 11 um\ :sup:`2`.
+The first placement has 601,771 um\ :sup:`2` of synthesized cells (35,573 cells, 6,711 registers) and
+97,412 um\ :sup:`2` more for the scan swap. The macros are 3 x 685.49 x 219.77 (2P 512x32), 2 x 416.64 x
+118.78 (1P 256x32) and 2 x 784.48 x 191.34 (1P 512x64). The width is ``sqrt(1.6 x core area)`` in whole
+sites, and the height follows in whole rows.
 
 Data flows west to east through a logic band in the middle, and the macros line the north and south edges
 with their pin edges facing the band. SRAM pins sit on the LEF bottom edge, so R0 faces south, MX faces north
@@ -857,11 +864,11 @@ and R270 faces west.
      - R270
      - east edge, 100 um above state bank 0
 
-Each edge row takes 685.49 + 40 + 416.64 + 784.48 = 1,926.6 um of the 2,133, which leaves a gap of about
-206 um between the transpose bank and the state bank on each long edge. The north gap takes the 90 APB
+Each edge row takes 685.49 + 40 + 416.64 + 784.48 = 1,926.6 um of the 2,184.0, which leaves a gap of
+256.8 um between the transpose bank and the state bank on each long edge. The north gap takes the 90 APB
 pins and ``por_n`` at about 1 um pitch, and the south gap takes ``clk_core``, the stop pins and scan (22
-pins). The 27 ADC pins sit in the middle of the west edge, in the 892 um between the frame buffers. The
-output buffer spans 295 to 980 um on the east edge, so the 36 AXI4-Stream pins sit in the 161 um between it
+pins). The 27 ADC pins sit in the middle of the west edge, in the 922 um between the frame buffers. The
+output buffer spans 295 to 980 um on the east edge, so the 36 AXI4-Stream pins sit in the 191 um between it
 and state bank 1. The 100 um channel below the output buffer leaves state bank 0's pins room for their
 capture registers. Pins on the west and east edges are on Metal3 and those on the north and south edges on
 Metal2.
