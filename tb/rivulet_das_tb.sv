@@ -128,7 +128,8 @@ module rivulet_das_tb;
   int errors;
   int seed;
   logic [31:0] random_state;
-  bit bench_ready;
+  // Initialised here so that no process starts on a random value before the main block runs
+  bit bench_ready = 1'b0;
 
   function automatic logic [31:0] random32();
     random_state = random_state ^ (random_state << 13);
