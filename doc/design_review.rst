@@ -26,8 +26,8 @@ reaches is marked "not yet covered".
      - serious
      - The last segment keeps outputs 4 to 15 only.
      - ``model/test_model.py`` (1,024 channels and 512 words a frame, every channel kept once). The
-       unwrapper's channel-order assertion in ``tests/unit/run_gauge_unwrap.sh``. 512 words a frame at
-       the top level: not yet covered.
+       unwrapper's channel-order assertion in ``tests/unit/run_gauge_unwrap.sh``. ``+test=workload``
+       (512 words in every frame).
    * - R2 keep rule and band order failed at SEG = 64 and 256
      - With symmetric discards, 21 segments at SEG = 256 reach channel 1,015 only. At 16 x 16 each
        first-pass output holds four band bins, which a one-word hold cannot order.
@@ -42,8 +42,8 @@ reaches is marked "not yet covered".
      - The reader counts frame cycles into ``FRAME_CYCLES``, read over APB and printed as
        ``FIGURE frame_cycles``. The output latency is measured by a testbench of the output path at
        random clock phases, and its goal left the limits.
-     - ``tests/unit/run_out_path.sh`` for the latency. ``FIGURE frame_cycles`` from the workload run:
-       not yet covered.
+     - ``tests/unit/run_out_path.sh`` for the latency, ``+test=workload`` for
+       ``FIGURE frame_cycles``.
    * - R4 priming after an abort or a core reset lost a second frame
      - After a clk_adc stop the next frame primed and sent 0x8000 in every channel. The acceptance run
        then lost eight frames where four may be lost.
@@ -51,16 +51,16 @@ reaches is marked "not yet covered".
      - A channel that the aborted frame did not reach takes the two-pulse difference, and priming
        happens only after power-on, a change of ``k_c`` or ``G``, two missed pulses or lost capture
        during a clk_core stop. The ages come from the frame history (S2).
-     - ``tests/unit/run_gauge_unwrap.sh`` (aborted frames and two-pulse differences against the model).
-       Frames after every stop and reset in the workload run: not yet covered.
+     - ``tests/unit/run_gauge_unwrap.sh`` (aborted frames and two-pulse differences against the model),
+       ``+test=workload`` (frames after every stop and reset), ``+test=adc_faults``.
    * - R5 configuration taken at frame start reached the previous frame's tail
      - The next frame's first segment enters while segments 41 and 42 of the previous frame are still in
        the chain, so a new ``k_c`` or ``G`` would reach up to 36 of its channels.
      - serious
      - ``k_c``, ``G`` and the prime flag travel with each slot in the segment tag.
      - ``tests/unit/run_transpose.sh``, ``run_fft_pass8.sh`` and ``run_band_select.sh`` (tag with each
-       slot), ``tests/unit/run_ring.sh`` (a new configuration primes the next frame). A change during
-       traffic at the top level: not yet covered.
+       slot), ``tests/unit/run_ring.sh`` (a new configuration primes the next frame), ``+test=config_change``
+       (both frames around each change).
    * - R6 an aborted frame's end could not reach clk_out
      - The buffer holds data only and 0x80008000 also fills primed frames, so after an abort
        ``axis_tlast`` would drift into the next frame.
@@ -68,44 +68,46 @@ reaches is marked "not yet covered".
      - Every frame is 512 words and ``axis_tlast`` is placed by count. Aborted frames are padded with
        0x80008000, and a packet cut by an output reset is closed by one 0x80008000 word with
        ``axis_tlast``.
-     - ``tests/unit/run_out_path.sh`` (aborted and odd-length frames, output reset in mid-packet). Every
-       frame after each stop and reset at the top level: not yet covered.
+     - ``tests/unit/run_out_path.sh`` (aborted and odd-length frames, output reset in mid-packet),
+       ``+test=workload``, ``+test=backpressure``.
    * - R7 ring read pointer jumped by 96
      - A segment frees 96 samples at once, which changes four Gray bits in one step. The ADC side could
        take any value between and see a false overrun or miss a real one.
      - minor
      - The core moves the published pointer one step per cycle.
-     - The ``read_pointer_one_step`` assertion of ``seg_reader``, active in ``tests/unit/run_ring.sh``,
-       which also fills the ring to overrun after a clk_core stop.
+     - The ``read_pointer_one_step`` assertion of ``seg_reader``, active in ``tests/unit/run_ring.sh``
+       and every top-level run. ``+test=stop`` fills the ring near full and to overrun after a clk_core
+       stop.
    * - R8 lossless clk_core stop was overstated
      - With the drain included the ring allows about 8 us, not 9.
      - minor
      - The specification derives the bound from the designed drain of 3 slots, which covers the chain's
        337 cycles, and gives 3.43 us (section Stop and restart).
-     - ``tests/unit/run_ring.sh`` (a stop at the bound without loss, and one beyond it that aborts
-       cleanly). The stop run at the top level: not yet covered.
+     - ``tests/unit/run_ring.sh`` and ``+test=stop`` (a stop at the bound without loss, and one beyond
+       it that aborts cleanly).
    * - R9 short clk_adc stops went undetected
      - A 20-cycle stop escaped the 32-cycle monitor, shifted the rest of the record and spoiled two
        frames.
      - serious
      - An 8-cycle monitor window, and a marker inside an open record aborts it. Stops below the window
        are listed in the specification, section Clock monitors.
-     - ``tests/unit/run_rst_clk_ctrl.sh`` (loss detected within 12 clk_core edges, at random phases).
-       Stops at the minimum detectable length at the top level: not yet covered.
+     - ``tests/unit/run_rst_clk_ctrl.sh`` (loss detected within 12 clk_core edges, at random phases),
+       ``+test=adc_faults`` (100 ns stops at random phases).
    * - R10 an ADC reset during the drain discarded a complete frame
      - Frame N's last segment is read up to 1.7 us into record N + 1, so an ADC reset there aborted N as
        well as N + 1.
      - serious
      - The core finishes every frame whose samples are all in the ring before it clears the ring.
-     - ``tests/unit/run_ring.sh`` (ADC reset while the previous frame drains, which completes).
+     - ``tests/unit/run_ring.sh`` and ``+test=adc_faults`` (ADC reset while the previous frame drains,
+       which completes).
    * - R11 each side's reset disturbed the configuration handshake
      - The request toggle and the held copy were reset with their domains, so an APB or core reset alone
        changed or mixed the core's configuration.
      - serious
      - The held copy, the handshake registers and the working configuration are on ``por_n`` only, and
        software commits with ``CTRL.APPLY``.
-     - ``tests/unit/run_apb_regs.sh`` (an APB reset right after APPLY, the transfer completes). Each
-       reset alone with a non-default configuration at the top level: not yet covered.
+     - ``tests/unit/run_apb_regs.sh`` (an APB reset right after APPLY, the transfer completes),
+       ``+test=reset_alone`` (each reset alone with a non-default configuration).
    * - R12 scan shift cleared its own chains
      - Unit reset registers and reset synchronizers in the chains drove asynchronous resets while
        shifting.
@@ -119,13 +121,14 @@ reaches is marked "not yet covered".
      - minor
      - Shared pointers are on ``por_n`` only and are realigned by a four-phase clear, so no Gray pointer
        jumps.
-     - ``tests/unit/run_rst_clk_ctrl.sh`` (each source alone and together, clear before every release).
-       Resets in each cycle of a crossing transfer at the top level: not yet covered.
+     - ``tests/unit/run_rst_clk_ctrl.sh`` (each source alone and together, clear before every release),
+       ``+test=reset_min`` (resets in each cycle of a configuration transfer and of the clears).
    * - R14 an abort word could overwrite a frame not yet sent
      - A frame that was not admitted wrote its abort word into a full buffer.
      - minor
      - Only admitted frames write, and padding replaces the single abort word.
-     - ``tests/unit/run_out_path.sh`` (``axis_tready`` low past a whole frame).
+     - ``tests/unit/run_out_path.sh`` and ``+test=backpressure`` (``axis_tready`` low past a whole
+       frame).
    * - R15 the output buffer faced the die edge
      - The macro's pins are on its LEF bottom edge, and R90 turns them east.
      - serious
@@ -141,7 +144,8 @@ reaches is marked "not yet covered".
      - A 40 um channel left about 97 of state bank 0's pins without room for their capture registers.
      - minor
      - A 100 um channel.
-     - Placed timing of the state read path: not yet covered.
+     - Placed slow-corner timing in run record placement 1 (clk_core met with ideal clocks). Timing after
+       the clock tree: not yet covered.
    * - R18 macro input hold was understated
      - DIN and BM need up to 1.2 ns of hold at the slow corner, on about 300 pins.
      - minor
@@ -152,15 +156,15 @@ reaches is marked "not yet covered".
      - minor
      - Corrected figures, and 52% is counted with the scan flops swapped in (specification, sections
        State banks and SRAM read timing, and Floorplan).
-     - ``scripts/check_floorplan.tcl`` (starting utilization). Placed slow-corner timing: not yet
-       covered.
+     - ``scripts/check_floorplan.tcl`` (starting utilization) and placed slow-corner timing in run
+       record placement 1, with ideal clocks.
    * - R20 the cell limit is twice the estimate
      - The review asked for ``cells = 31000`` in the locked limits.
      - not adopted
      - The locked ``cells`` is a ceiling at twice the estimate, because synthesis settings alone move the
        count by half. The 31,000-cell target is met by setting SEG and reported against the planned
        size.
-     - The first-synthesis count in the README: not yet covered.
+     - The first-synthesis count in run record placement 1. The README: not yet covered.
    * - R21 insertion delay and crossings were not in the limits
      - The review asked for both in the locked limits.
      - not adopted
@@ -176,8 +180,8 @@ reaches is marked "not yet covered".
        missed = 0 below 9,216 cycles, 1 below 15,360, else 2), the frame history shifts in the missed
        pulses, and capture lost while clk_core was stopped primes the next frame.
      - ``tests/unit/run_ring.sh`` (missed field against the measured interval),
-       ``tests/unit/run_gauge_unwrap.sh`` (history with one and two missed). A clk_adc stop spanning
-       one marker at the top level: not yet covered.
+       ``tests/unit/run_gauge_unwrap.sh`` (history with one and two missed), ``+test=adc_faults``
+       (stops that miss one and two markers).
    * - S2 an aborted priming frame left stale state
      - If a priming frame is aborted, the next frame uses state from the old carrier or gauge length.
        Random SRAM contents after power-on and an 8-bit sequence number that wraps add to it.
@@ -185,8 +189,8 @@ reaches is marked "not yet covered".
      - Fixed. Each channel's age comes from the processed-channel counts of the last two pulses (H1, H2,
        K), kept on ``por_n`` and cleared at power-on, at a change of ``k_c`` or ``G`` and after two
        missed pulses. No sequence number is stored.
-     - ``model/test_model.py`` (history rules, aborted frame and recovery). A run that aborts a priming
-       frame: not yet covered.
+     - ``model/test_model.py`` (history rules, aborted frame and recovery), ``+test=adc_faults`` (a
+       clk_adc stop in the priming frame).
    * - S3 a short framer pause discarded a frame
      - A framer pause of about 1 us at a frame boundary left words in the buffer at the next frame's first
        word, so that whole frame was not sent.
@@ -194,15 +198,16 @@ reaches is marked "not yet covered".
      - Fixed. A frame is admitted whenever no earlier frame owes words and the buffer is not full. If the
        buffer fills mid-frame, the rest of the frame becomes padding written as space returns, before
        another frame is admitted.
-     - ``tests/unit/run_out_path.sh`` (1 us pause at a frame boundary, backpressure past a frame). The
-       backpressure run at the top level: not yet covered.
+     - ``tests/unit/run_out_path.sh`` and ``+test=backpressure`` (1 us pause at a frame boundary,
+       backpressure past a frame).
    * - S4 the configuration was sampled without its handshake after a core reset
      - After a core reset the core took the held copy without the handshake, possibly while software
        was changing it.
      - serious
      - Fixed. The core's working configuration is on ``por_n`` only and is loaded only under the
        synchronized request, so a core reset needs no reload.
-     - A core reset alone with a non-default configuration and an APPLY right after it: not yet covered.
+     - ``+test=reset_alone`` (a core reset alone with a non-default configuration, no reload and no
+       prime). An APPLY right after the core reset: not yet covered.
    * - S5 an early marker could not open a record at ring address 0
      - The plan started every record at ring address 0 for bank alternation, which a marker inside an
        open record cannot do.
@@ -213,5 +218,5 @@ reaches is marked "not yet covered".
        padded.
      - ``tests/unit/run_ring.sh`` (early markers at record index 2,000 and 50). The hold-off for the
        padding lets an early marker in segments 0 to 15 overrun the ring, so the next frame is lost as
-       well. This was seen with the marker at record index 50, and the run does not check it. The
-       early-marker run at the top level: not yet covered.
+       well. This was seen with the marker at record index 50, and the run does not check it. An early
+       marker at the top level: not yet covered.

@@ -569,7 +569,8 @@ A reset of one domain alone
 The first cycle after a reset
 -----------------------------
 
-An access in the first cycle after each reset ends is served normally:
+A reset ends when its domain is released, which ``STATUS`` bits 1 to 3 show within 60 ns. An access in the
+first cycle after that is served normally:
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +579,11 @@ An access in the first cycle after each reset ends is served normally:
    * - Domain
      - First cycle after release
    * - APB
-     - An access whose setup phase ends on the first clk_apb edge after the release completes normally and
-       sees the reset values.
+     - The domain is released on the 2nd clk_apb edge with ``apb_presetn`` and ``por_n`` high, and an access
+       whose setup phase ends on the next edge completes normally and sees the reset values. An access
+       whose setup phase ends on the release edge or earlier is not served, although ``apb_pready`` is 1:
+       a read returns 0 and a write is lost. The first access after ``apb_presetn`` rises must therefore
+       end its setup phase on the 3rd clk_apb edge or later.
    * - core
      - APB accesses are not affected. An APPLY written just after the release is taken like any other,
        since the transfer is on the power-on reset.
