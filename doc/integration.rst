@@ -165,7 +165,8 @@ APB release, and the ADC and output domains 18 of their own clock edges after th
 shared pointers. The ADC and output domains wait for clk_adc and clk_out, so a copy whose ADC or link is not
 yet running keeps that domain in reset without holding up the rest. The chip can share ``por_n`` between the
 four copies, and they then release independently. ``apb_presetn`` may follow the APB bus reset, and an APB
-reset alone leaves the processing running.
+reset alone leaves the processing running. The block serves APB accesses from the 3rd clk_apb edge after
+``apb_presetn`` and ``por_n`` are both high, so the MCU must not start a transfer earlier.
 
 The minimum lengths of every reset source, the release counts and what each domain's reset does alone are
 in *Rivulet-DAS ports and registers*, section Resets. Software resets one domain with the ``CTRL`` bits.
