@@ -137,7 +137,6 @@ module seg_reader
   logic        frame_active;
   logic        end_issued;
   logic        lost_abort_issued;
-  logic [3:0]  holdoff;
   logic [5:0]  seg_index;
   logic [10:0] seg_start;
   logic [12:0] remaining;
@@ -230,8 +229,6 @@ module seg_reader
       end
     end else if (lost_abort_issued) begin
       dec_enter_clear = 1'b1;
-    end else if (holdoff != 4'd0) begin
-      dec_read = 1'b0;
     end else if (record_pending && lost_seen) begin
       if (lost_ready) begin
         dec_first = 1'b1;
@@ -311,21 +308,6 @@ module seg_reader
 
   assign clear_start = core_running & clearing & ~clear_started & clear_idle;
 
-  // Hold-off after an aborted frame
-  // The output writer pads an aborted frame to 512 words at one word every other cycle, up to 1,024
-  // cycles, and admits no new frame before that ends. The next frame's first segment therefore waits
-  // until the padding of the aborted one is certain to be done, one slot more than it can take; the ring
-  // holds the samples meanwhile and the reader catches up at 8 slots in 9.
-  function automatic logic [3:0] padding_slots(input logic [5:0] segments_read);
-    logic [10:0] channels;
-    logic [10:0] padding;
-    begin
-      channels = (segments_read == 6'd0) ? 11'd0 : (11'(segments_read) * 11'd24 + 11'd4);
-      padding = 11'd1151 - channels;
-      padding_slots = 4'(padding >> 7) + 4'd1;
-    end
-  endfunction
-
   // Frame control
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -334,7 +316,6 @@ module seg_reader
       frame_active <= 1'b0;
       end_issued <= 1'b0;
       lost_abort_issued <= 1'b0;
-      holdoff <= '0;
       seg_index <= '0;
       seg_start <= '0;
       remaining <= 13'(RECORD);
@@ -357,7 +338,6 @@ module seg_reader
       if (finalize && prev_exists && !prev_killed) begin
         if (prev_read && early_found) begin
           base <= early_pointer;
-          holdoff <= padding_slots(prev_tag[TAG_SEG_INDEX_MSB:TAG_SEG_INDEX_LSB]);
           frame_active <= 1'b0;
           end_issued <= 1'b0;
           lost_abort_issued <= 1'b0;
@@ -396,9 +376,6 @@ module seg_reader
         end
         if (dec_abort) begin
           lost_abort_issued <= 1'b1;
-          holdoff <= padding_slots(dec_seg_index);
-        end else if (holdoff != 4'd0) begin
-          holdoff <= holdoff - 4'd1;
         end
         if (dec_enter_clear) begin
           clearing <= 1'b1;

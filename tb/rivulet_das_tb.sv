@@ -473,16 +473,24 @@ module rivulet_das_tb;
     return 1'b0;
   endfunction
 
-  // The output disruption that may cut a frame of this pulse, or -1
+  // The output disruption that may cut a frame of this pulse, or -1; one that has not lost a frame
+  // yet is preferred
   function automatic int loss_event(input int pulse);
+    int first;
+    first = -1;
     for (int e = 0; e < event_count; e++) begin
       if ((event_kind[e] & (EV_OUTPUT | EV_CORE | EV_POR)) != 0 &&
           overlaps(marker_time(pulse), marker_time(pulse + 1) + 8000.0, event_start[e] - 1000.0,
                    event_end[e] + 3000.0)) begin
-        return e;
+        if (event_losses[e] == 0) begin
+          return e;
+        end
+        if (first < 0) begin
+          first = e;
+        end
       end
     end
-    return -1;
+    return first;
   endfunction
 
   function automatic int backpressure_event(input int pulse);
@@ -705,6 +713,9 @@ module rivulet_das_tb;
         packet_words[packet_count][w] = current_words[w];
       end
       packet_count++;
+      if (current_length != FRAME_WORDS) begin
+        $display("[%0t ns] packet %0d of %0d words", $time, packet_count - 1, current_length);
+      end
     end
     current_length = 0;
   endfunction
@@ -829,6 +840,9 @@ module rivulet_das_tb;
   endfunction
 
   function automatic void finalize_frame(input int slot, input bit aborted, input int channels);
+    if (aborted) begin
+      $display("[%0t ns] frame %0d ends after %0d channels", $time, slot, channels);
+    end
     frame_aborted[slot] = aborted;
     frame_channels[slot] = channels;
     frame_final[slot] = 1'b1;
@@ -867,6 +881,7 @@ module rivulet_das_tb;
     frame_pad_low[slot] = -1;
     frame_pad_high[slot] = -1;
     frame_count++;
+    $display("[%0t ns] frame %0d starts, pulse %0d", $time, slot, pulse);
   endfunction
 
   function automatic bit same_values(input logic [31:0] a [7], input logic [31:0] b [7]);
@@ -1041,6 +1056,18 @@ module rivulet_das_tb;
       #(300);
     end
   end
+
+  // Sweeps pause the poller so that their resets keep their spacing
+  task automatic poll_pause();
+    while (!poll_idle) begin
+      #(10);
+    end
+    poll_on = 1'b0;
+  endtask
+
+  task automatic poll_resume();
+    poll_on = 1'b1;
+  endtask
 
   // Expected words of each frame, in order, once its end is known
   int expected_next;
@@ -1572,7 +1599,8 @@ module rivulet_das_tb;
     pulses = 15;
 
     // APB reset in each cycle of the configuration transfer
-    wait_pulse(2, 4000.0);
+    wait_pulse(2, 8000.0);
+    poll_pause();
     for (int k = 0; k <= 12; k++) begin
       int config_index;
       logic [31:0] data;
@@ -1595,13 +1623,15 @@ module rivulet_das_tb;
         fail($sformatf("first read after a minimum APB reset: 0x%08h", data));
       end
       apb_wait_field(ADDR_CTRL, CTRL_APPLY, 32'h0, 10000.0, "configuration transfer after APB reset");
-      #(1500);
+      #(1200);
     end
+    poll_resume();
     ctrl_levels = 32'h0;
     add_config_change(pulse_at($realtime - 1000.0) + 1, 1);
 
     // core reset in each cycle of a ring clear
-    wait_pulse(4, 5000.0);
+    wait_pulse(4, 8000.0);
+    poll_pause();
     for (int k = 0; k <= 15; k++) begin
       int e;
       e = log_event(EV_CORE | EV_CAPTURE | EV_OUTPUT, $realtime);
@@ -1611,11 +1641,13 @@ module rivulet_das_tb;
       #(1000);
       out_reset_window = 1'b0;
       close_event(e, $realtime + 2000.0);
-      #(2000);
+      #(200);
     end
+    poll_resume();
 
     // clk_adc monitor and adc_clk_ok in each cycle of an ADC clear
-    wait_pulse(6, 5000.0);
+    wait_pulse(6, 8000.0);
+    poll_pause();
     for (int k = 0; k <= 15; k++) begin
       int e;
       e = log_event(EV_CAPTURE, $realtime);
@@ -1627,11 +1659,13 @@ module rivulet_das_tb;
       #3;
       adc_clk_ok = 1'b1;
       close_event(e, $realtime + 1000.0);
-      #(2000);
+      #(1200);
     end
+    poll_resume();
 
     // output reset in each cycle of an output clear
-    wait_pulse(8, 5000.0);
+    wait_pulse(8, 8000.0);
+    poll_pause();
     for (int k = 0; k <= 15; k++) begin
       int e;
       e = log_event(EV_OUTPUT, $realtime);
@@ -1641,8 +1675,9 @@ module rivulet_das_tb;
       #(1000);
       out_reset_window = 1'b0;
       close_event(e, $realtime + 2000.0);
-      #(2000);
+      #(200);
     end
+    poll_resume();
 
     // every reset at once, at minimum length
     wait_pulse(10, 20000.0);
