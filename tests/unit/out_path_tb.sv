@@ -240,11 +240,34 @@ module tb;
   bit          write_measured [$];
   bit          measure = 1'b0;
 
+  // Words reach the port in buffer-address order. A frame admitted while the one before it still pads
+  // writes beyond that frame's end, so writes are held by address until they are contiguous; a word that
+  // waited behind padding is not held to the latency limit.
+  real         held_time [int];
+  logic [31:0] held_data [int];
+  int          next_release = 0;
+
   always @(posedge clk_core) begin
     if (ob_wr_en && ob_wr_men) begin
-      write_time.push_back($realtime);
-      write_data.push_back(ob_wr_data);
-      write_measured.push_back(measure);
+      int address;
+      address = int'(ob_wr_addr);
+      if (address == next_release) begin
+        write_time.push_back($realtime);
+        write_data.push_back(ob_wr_data);
+        write_measured.push_back(measure);
+        next_release = (next_release + 1) % 512;
+        while (held_data.exists(next_release)) begin
+          write_time.push_back(held_time[next_release]);
+          write_data.push_back(held_data[next_release]);
+          write_measured.push_back(1'b0);
+          held_time.delete(next_release);
+          held_data.delete(next_release);
+          next_release = (next_release + 1) % 512;
+        end
+      end else begin
+        held_time[address] = $realtime;
+        held_data[address] = ob_wr_data;
+      end
     end
   end
 
@@ -382,6 +405,19 @@ module tb;
     measure = 1'b0;
     check(frames_dropped == 0, $sformatf("%0d frames dropped with axis_tready high", frames_dropped));
 
+    // An aborted frame followed one slot later by the next, as after an early marker: the next frame's
+    // words queue behind the padding and neither frame is lost
+    send_frame(frame_number, 52);
+    frame_number++;
+    repeat (128) @(negedge clk_core);
+    send_frame(frame_number, 1024);
+    frame_number++;
+    send_frame(frame_number, 0);
+    frame_number++;
+    repeat (128) @(negedge clk_core);
+    frames(1, 1024);
+    check(frames_dropped == 0, $sformatf("%0d frames dropped behind an aborted frame's padding", frames_dropped));
+
     // A 1 us pause of axis_tready at a frame boundary loses no frame
     fork
       frames(2, 1024);
@@ -429,6 +465,9 @@ module tb;
         write_time.delete();
         write_data.delete();
         write_measured.delete();
+        held_time.delete();
+        held_data.delete();
+        next_release = 0;
         void'(packet_frame.pop_front());
       end
     join
@@ -439,6 +478,7 @@ module tb;
 
     check(closing_words == 1, $sformatf("%0d closing words after the output reset", closing_words));
     check(write_data.size() == 0, $sformatf("%0d written words never left", write_data.size()));
+    check(held_data.size() == 0, $sformatf("%0d written words never became contiguous", held_data.size()));
     check(packet_frame.size() == 0, $sformatf("%0d admitted frames never left", packet_frame.size()));
     check(frames_sent == packets - closing_words, $sformatf("%0d frames sent, %0d packets", frames_sent, packets));
     check(frames_started == frames_sent + frames_dropped + 1,
