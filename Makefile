@@ -88,6 +88,66 @@ eqcheck: $(EQ_NETLIST) $(NETLIST)
 early: $(PNR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(PNR)/placed.def
 
+# Clock trees, routing and the sign-off views, timed in both modes at both corners
+.PHONY: cts route final gds clock_report images signoff
+SDC_SHIFT ?= constraints/shift.sdc
+TREE_COMMON := flow/corners.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) /opt/signoff/sdc.tcl
+TREE_ENV = $(PNR_ENV) SDC_SHIFT=$(abspath $(SDC_SHIFT))
+STAMP_INPUTS_cts := $(PNR)/placed.odb flow/cts.tcl $(TREE_COMMON)
+STAMP_INPUTS_route := $(PNR)/cts.odb flow/route.tcl $(TREE_COMMON)
+STAMP_INPUTS_final := $(PNR)/route.odb flow/final.tcl $(TREE_COMMON)
+STAMP_INPUTS_gds := $(PNR)/final.def flow/stream_gds.py
+$(foreach stage,cts route final gds,$(eval $(STAMPS)/$(stage).sha: $(STAMP_INPUTS_$(stage))))
+
+cts: $(PNR)/cts.odb
+route: $(PNR)/route.odb
+final: $(PNR)/final.odb
+gds: $(PNR)/final.gds
+
+$(PNR)/cts.odb $(PNR)/route.odb $(PNR)/final.odb: $(PNR)/%.odb: $(STAMPS)/%.sha
+	@mkdir -p $(PNR) $(BUILD)/reports
+	$(TREE_ENV) $(call place_route,flow/$*.tcl,$(PNR)/$*.log)
+
+$(PNR)/final.def $(PNR)/final.v $(PNR)/final.spef: $(PNR)/final.odb ;
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts, by KLayout
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+
+$(PNR)/final.gds: $(STAMPS)/gds.sha
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(PNR)/final.def -rd gds_file=$@ -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(PNR)/gds.log 2>&1 || { tail -20 $(PNR)/gds.log; exit 1; }
+	@tail -1 $(PNR)/gds.log
+
+# Skew, insertion delay and reset timing of each tree on the routed design
+clock_report: $(PNR)/final.odb
+	$(TREE_ENV) $(call place_route,scripts/clock_report.tcl,$(BUILD)/reports/clock_report.log)
+	@cat $(BUILD)/reports/clock_report.rpt
+
+# Pictures of the placed and routed layouts, cut to 64 colours
+images: $(PNR)/placed.def $(PNR)/final.def
+	@mkdir -p $(BUILD)/reports
+	for stage in placed final; do \
+	  IMAGE_DEF=$(PNR)/$$stage.def IMAGE_PNG=$(BUILD)/reports/$$stage.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/reports/$$stage.image.log 2>&1 \
+	    || { tail -20 $(BUILD)/reports/$$stage.image.log; exit 1; }; \
+	  convert $(BUILD)/reports/$$stage.png -colors 64 PNG8:$(BUILD)/reports/$$stage.png; \
+	done
+
+# The whole sign-off. It reads the files under build/; a build elsewhere gets a copy of the configuration
+# that points into it.
+SIGNOFF_CONFIG := $(if $(filter build,$(BUILD)),signoff/$(DESIGN).toml,$(BUILD)/signoff_config/$(DESIGN).toml)
+$(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
+	@mkdir -p $(dir $@)
+	sed 's|= "build/|= "$(abspath $(BUILD))/|' $< > $@
+
+signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff_full
+
 # What CI runs: placement with the chains, then the checks and the equivalence proof
 ci-flow: $(PNR)/placed.odb
 	$(MAKE) check_floorplan

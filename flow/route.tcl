@@ -1,0 +1,52 @@
+# Global route with timing repair on its wires, antenna repair, fill cells and detailed route
+
+source [file dirname [info script]]/corners.tcl
+read_db $build/pnr/cts.odb
+set ::clock_tree_built 1
+read_modes
+
+# Global route
+# Capacity is cut most on the lower layers, where the cells' pins crowd, so that detailed routing keeps room
+# there.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -verbose -congestion_report_file $build/reports/congestion.rpt
+
+estimate_parasitics -global_routing
+report_scenes $build/reports/groute_before_repair.rpt
+
+# Repairs on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_scenes $build/reports/groute_summary.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp
+check_antennas -report_file $build/reports/antenna_groute.rpt
+
+# Fill
+# Decap cells break Metal1 spacing on this kit, so plain fill cells are used.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose -report_file_name $build/pnr/check_route.rpt
+
+# Detailed route
+# Routing and the repair that reroutes are the only steps that get eight threads.
+set threads [ord::thread_count]
+set_thread_count 8
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# Hold on extracted wires
+# The SRAM address pins lose most of their hold margin between global and detailed routes.
+repair_routed_timing -hold_margin 0.1 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -repair_args -skip_pin_swap
+set_thread_count $threads
+
+check_antennas -report_file $build/reports/antenna_route.rpt
+write_db $build/pnr/route.odb
