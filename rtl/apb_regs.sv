@@ -80,8 +80,26 @@ module apb_regs (
   logic [6:0] carrier;
   logic [3:0] gauge;
 
-  assign write_ctrl = access & apb_pwrite & ~decode_error & (word == 10'd1);
-  assign write_config = access & apb_pwrite & ~decode_error & (word == 10'd2);
+  // Ready and completion
+  // PREADY is low while the APB domain is in reset and in the first cycle after it, so that a transfer
+  // whose setup phase fell inside the reset waits one cycle; that cycle then takes the setup's place.
+  logic ready_q;
+  logic late_setup;
+  logic complete;
+
+  assign late_setup = access & ~ready_q;
+  assign complete = access & ready_q;
+
+  always_ff @(posedge clk_apb or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= 1'b1;
+    end
+  end
+
+  assign write_ctrl = complete & apb_pwrite & ~decode_error & (word == 10'd1);
+  assign write_config = complete & apb_pwrite & ~decode_error & (word == 10'd2);
 
   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -378,7 +396,7 @@ module apb_regs (
     if (!apb_rst_n) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
-    end else if (setup) begin
+    end else if (setup || late_setup) begin
       apb_prdata <= (apb_pwrite || !mapped) ? 32'd0 : read_data;
       apb_pslverr <= decode_error;
     end else if (!access) begin
@@ -387,6 +405,6 @@ module apb_regs (
     end
   end
 
-  assign apb_pready = 1'b1;
+  assign apb_pready = ready_q;
 
 endmodule

@@ -78,6 +78,7 @@ module apb_regs_tb;
   // APB master, inputs driven 1 ns after the edge
   logic [31:0] read_value;
   logic read_error;
+  int ready_waits;
 
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
                             input logic [3:0] strb);
@@ -94,7 +95,13 @@ module apb_regs_tb;
     #1;
     apb_penable = 1'b1;
     @(posedge clk_apb);
-    check(apb_pready === 1'b1, "PREADY high");
+    // PREADY is low only in the first cycle after the APB domain leaves reset
+    ready_waits = 0;
+    while (apb_pready !== 1'b1 && ready_waits < 8) begin
+      ready_waits++;
+      @(posedge clk_apb);
+    end
+    check(apb_pready === 1'b1 && ready_waits <= 1, $sformatf("PREADY high after %0d wait states", ready_waits));
     read_value = apb_prdata;
     read_error = apb_pslverr;
     #1;
@@ -350,21 +357,44 @@ module apb_regs_tb;
     apb_rst_n = 1'b0;
     repeat (2) @(posedge clk_apb);
     // No transfer is taken and no output moves while the APB domain is in reset
-    fork
-      begin
-        apb_access(1'b1, 12'h008, 32'h0000_0000, 4'b1111);
-        apb_access(1'b0, 12'h000, 32'h0000_0000, 4'b0000);
-      end
-      begin
-        repeat (6) begin
-          @(negedge clk_apb);
-          check(apb_prdata === 32'd0 && apb_pslverr === 1'b0, "APB outputs quiet in reset");
-        end
-      end
-    join
+    // A write held in its access phase waits: PREADY stays low and nothing is written
     @(posedge clk_apb);
     #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = 12'h008;
+    apb_pwdata = 32'h0000_0000;
+    apb_pstrb = 4'b1111;
+    @(posedge clk_apb);
+    #1;
+    apb_penable = 1'b1;
+    repeat (6) begin
+      @(negedge clk_apb);
+      check(apb_prdata === 32'd0 && apb_pslverr === 1'b0 && apb_pready === 1'b0, "APB outputs quiet in reset");
+    end
+    // A read whose setup phase falls inside the reset is served once the domain is out of it
+    @(posedge clk_apb);
+    #1;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h008;
+    apb_pstrb = 4'b0000;
+    apb_penable = 1'b0;
+    @(posedge clk_apb);
+    #1;
+    apb_penable = 1'b1;
     apb_rst_n = 1'b1;
+    ready_waits = 0;
+    @(posedge clk_apb);
+    while (apb_pready !== 1'b1 && ready_waits < 8) begin
+      ready_waits++;
+      @(posedge clk_apb);
+    end
+    check(ready_waits == 1 && apb_prdata === 32'h0000_0320 && !apb_pslverr,
+          $sformatf("read held across the APB reset release: %0d waits, 0x%08h", ready_waits, apb_prdata));
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
     read_reg(12'h008, 32'h0000_0320, 1'b0, "CONFIG default in the first cycle after APB reset");
     apb_access(1'b0, 12'h004, 32'd0, 4'd0);
     check(read_value[31:1] == 31'd0 && !read_error, "CTRL reset bits default after APB reset");
