@@ -150,6 +150,9 @@ module rivulet_das (
   logic fr_abort;
   logic [10:0] fr_count;
   logic fr_primed;
+  logic st_end;
+  logic st_abort;
+  logic [10:0] st_count;
 
   // Output buffer
   logic ob_wr_men;
@@ -245,9 +248,9 @@ module rivulet_das (
     .frame_cycles(frame_cycles),
     .ev_frame_sent(ev_frame_sent),
     .ev_frame_dropped(ev_frame_dropped),
-    .fr_end(fr_end),
-    .fr_abort(fr_abort),
-    .fr_count(fr_count)
+    .fr_end(st_end),
+    .fr_abort(st_abort),
+    .fr_count(st_count)
   );
 
   // West: capture and ring
@@ -468,7 +471,10 @@ module rivulet_das (
     .fr_end(fr_end),
     .fr_abort(fr_abort),
     .fr_count(fr_count),
-    .fr_primed(fr_primed)
+    .fr_primed(fr_primed),
+    .st_end(st_end),
+    .st_abort(st_abort),
+    .st_count(st_count)
   );
 
   // East: output buffer and AXI4-Stream

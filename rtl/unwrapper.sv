@@ -23,7 +23,10 @@ module unwrapper (
   output logic        fr_end,
   output logic        fr_abort,
   output logic [10:0] fr_count,
-  output logic        fr_primed
+  output logic        fr_primed,
+  output logic        st_end,
+  output logic        st_abort,
+  output logic [10:0] st_count
 );
 
   // Gauge phase in to rate out, in cycles (frame events take the same path)
@@ -398,6 +401,36 @@ module unwrapper (
       end
     end
   end
+
+  // Frames cut by a core reset
+  // The chain's own frame end never comes for a frame that a core reset cuts, so a power-on-reset flag
+  // marks a frame as open and reports it to the status counters as aborted, with the channels written so
+  // far, in the first cycle of the core reset.
+  logic frame_open;
+  logic cut_end;
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      frame_open <= 1'b0;
+      cut_end <= 1'b0;
+    end else begin
+      cut_end <= 1'b0;
+      if (!rst_core_n) begin
+        if (frame_open) begin
+          frame_open <= 1'b0;
+          cut_end <= 1'b1;
+        end
+      end else if (f_start) begin
+        frame_open <= 1'b1;
+      end else if (pipe_end[8]) begin
+        frame_open <= 1'b0;
+      end
+    end
+  end
+
+  assign st_end = fr_end | cut_end;
+  assign st_abort = fr_abort | cut_end;
+  assign st_count = cut_end ? count : fr_count;
 
   // Channel order
   // Channels must arrive as 0, 1, 2, ... within a frame; a wrapped channel index would alias a state
