@@ -494,6 +494,33 @@ module seg_reader
     end
   end
 
+  // Restart window
+  // A capture loss that happened while clk_core was stopped reaches this clock only after the restart:
+  // the overrun and reset requests need their synchronizers, and a stopped clk_adc needs the monitor's
+  // 8 quiet cycles. Losses seen in the first 32 cycles after stop_ack falls still count as lost while
+  // stopped, whenever stop_req falls.
+  logic [5:0] restart_window;
+  logic       loss_level;
+  logic       loss_before;
+  logic       lost_while_stopped;
+
+  assign loss_level = overrun_sync | adc_reset_req;
+  assign lost_while_stopped = (stop_ack & loss_level) | ((restart_window != 6'd0) & loss_level & ~loss_before);
+
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      restart_window <= '0;
+      loss_before <= 1'b0;
+    end else begin
+      loss_before <= loss_level;
+      if (stop_ack) begin
+        restart_window <= 6'd32;
+      end else if (restart_window != 6'd0) begin
+        restart_window <= restart_window - 6'd1;
+      end
+    end
+  end
+
   // Missed pulse timer and prime, kept over a core reset
   always_ff @(posedge clk or negedge por_rst_n) begin
     if (!por_rst_n) begin
@@ -508,7 +535,7 @@ module seg_reader
 
       if (take_config) begin
         prime_pending <= 1'b0;
-      end else if (stop_ack && (overrun_sync || adc_reset_req)) begin
+      end else if (lost_while_stopped) begin
         prime_pending <= 1'b1;
       end
     end

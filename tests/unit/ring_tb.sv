@@ -596,6 +596,28 @@ module tb;
     check(clears == clears_before + 1, "core reset runs one ring clear");
     wait_frames(2);
 
+    // ADC reset raised while clk_core is stopped and stop_req dropped as the clock restarts: the loss
+    // reaches clk_core only after the restart, and the next frame still primes
+    wait_record_index(1000);
+    expect_prime = 1'b1;
+    stop_req = 1'b1;
+    wait (stop_ack === 1'b1);
+    @(negedge clk_core_free);
+    core_run = 1'b0;
+    #2us;
+    @(negedge clk_core_free);
+    core_run = 1'b1;
+    stop_req = 1'b0;
+    // The controller's request arrives as late as a stopped clk_adc is detected after the restart
+    repeat (12) @(posedge clk_core_free);
+    adc_cmd = 1'b1;
+    wait (ring_clear_done === 1'b1);
+    repeat (20) @(posedge clk_adc);
+    adc_cmd = 1'b0;
+    wait (adc_rst_n === 1'b1);
+    wait_frames(2);
+    check(!expect_prime, "a frame after the loss during the stop was tagged");
+
     $display("frames done %0d, aborted %0d (early %0d, lost %0d), ring clears %0d",
              frames_done, frames_aborted, early_aborts, lost_aborts, clears);
     $display("%0d passed, %0d failed", passed, failed);
