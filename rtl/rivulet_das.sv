@@ -78,7 +78,6 @@ module rivulet_das (
   logic cfg_taken;
   logic ev_frame_start;
   logic ev_frame_abort;
-  logic ev_frame_primed;
   logic ev_frame_done;
   logic [12:0] frame_cycles;
   logic ev_frame_sent;
@@ -243,7 +242,7 @@ module rivulet_das (
     .cfg_taken(cfg_taken),
     .ev_frame_start(ev_frame_start),
     .ev_frame_abort(ev_frame_abort),
-    .ev_frame_primed(ev_frame_primed),
+    .ev_frame_primed(fr_primed),
     .ev_frame_done(ev_frame_done),
     .frame_cycles(frame_cycles),
     .ev_frame_sent(ev_frame_sent),
@@ -316,7 +315,7 @@ module rivulet_das (
     .seg_tag_strobe(seg_tag_strobe),
     .ev_frame_start(ev_frame_start),
     .ev_frame_abort(ev_frame_abort),
-    .ev_frame_primed(ev_frame_primed),
+    .ev_frame_primed(),
     .ev_frame_done(ev_frame_done),
     .frame_cycles(frame_cycles)
   );
