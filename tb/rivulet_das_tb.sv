@@ -541,6 +541,9 @@ module rivulet_das_tb;
   bit frame_dropped [MAX_FRAMES];
   bit frame_expected_ready [MAX_FRAMES];
   bit frame_abort_pending [MAX_FRAMES];
+  bit frame_abort_counted [MAX_FRAMES];
+  bit frame_core_cut [MAX_FRAMES];
+  int frame_sent_words [MAX_FRAMES];
   real frame_abort_seen_ns [MAX_FRAMES];
   int frame_channels [MAX_FRAMES];
   int frame_state [MAX_FRAMES];
@@ -835,12 +838,15 @@ module rivulet_das_tb;
   endfunction
 
   function automatic void abort_frame(input int slot, input real seen);
+    frame_abort_counted[slot] = 1'b1;
     frame_abort_pending[slot] = 1'b1;
     frame_abort_seen_ns[slot] = seen;
   endfunction
 
   function automatic void finalize_frame(input int slot, input bit aborted, input int channels);
-    if (aborted) begin
+    if (frame_core_cut[slot]) begin
+      $display("[%0t ns] frame %0d cut by a core reset", $time, slot);
+    end else if (aborted) begin
       $display("[%0t ns] frame %0d ends after %0d channels", $time, slot, channels);
     end
     frame_aborted[slot] = aborted;
@@ -875,6 +881,9 @@ module rivulet_das_tb;
     frame_dropped[slot] = 1'b0;
     frame_expected_ready[slot] = 1'b0;
     frame_abort_pending[slot] = 1'b0;
+    frame_abort_counted[slot] = 1'b0;
+    frame_core_cut[slot] = 1'b0;
+    frame_sent_words[slot] = 0;
     frame_abort_seen_ns[slot] = 0.0;
     frame_channels[slot] = CHANNELS;
     frame_state[slot] = STATE_WAITING;
@@ -968,7 +977,7 @@ module rivulet_das_tb;
           abort_frame(previous, seen);
         end else begin
           if (previous >= 0) begin
-            finalize_frame(previous, frame_cut[previous], frame_cut[previous] ? int'(last_abort_channels) : CHANNELS);
+            finalize_frame(previous, frame_cut[previous], frame_core_cut[previous] ? 0 : CHANNELS);
           end
           abort_frame(frame_count - 1, seen);
         end
@@ -990,7 +999,7 @@ module rivulet_das_tb;
       int previous;
       previous = open_frame();
       if (previous >= 0) begin
-        finalize_frame(previous, frame_cut[previous], frame_cut[previous] ? int'(values[5]) : CHANNELS);
+        finalize_frame(previous, frame_cut[previous], frame_core_cut[previous] ? 0 : CHANNELS);
       end
       frame_starts(seen);
     end
@@ -1074,17 +1083,12 @@ module rivulet_das_tb;
   int last_started_pulse;
   int last_started_config;
 
-  function automatic void compute_expected(input int slot);
-    bit prime;
-    int missed;
-    int config_index;
-    config_index = frame_config[slot];
+  function automatic void frame_parameters(input int slot, output bit prime, output int missed);
     if (frame_after_por[slot]) begin
-      unwrap_reset();
       prime = 1'b1;
       missed = 0;
     end else begin
-      prime = frame_prime_forced[slot] || config_index != last_started_config;
+      prime = frame_prime_forced[slot] || frame_config[slot] != last_started_config;
       missed = frame_pulse[slot] - last_started_pulse - 1;
       if (missed > 2) begin
         missed = 2;
@@ -1093,9 +1097,15 @@ module rivulet_das_tb;
         missed = 0;
       end
     end
+  endfunction
+
+  function automatic void check_frame(input int slot, input bit prime);
     if (prime != frame_prime_seen[slot]) begin
       fail($sformatf("frame of pulse %0d: primed count says %0d, expected %0d", frame_pulse[slot],
                      frame_prime_seen[slot], prime));
+    end
+    if (frame_core_cut[slot] && frame_abort_counted[slot]) begin
+      fail($sformatf("frame of pulse %0d, cut by a core reset, was counted in FRAMES_ABORTED", frame_pulse[slot]));
     end
     if (frame_aborted[slot] && !frame_cut[slot] && !record_disturbed(frame_pulse[slot])) begin
       fail($sformatf("frame of pulse %0d aborted although its record was not disturbed", frame_pulse[slot]));
@@ -1109,16 +1119,131 @@ module rivulet_das_tb;
       fail($sformatf("ABORT_CHANNELS reads %0d", frame_channels[slot]));
       frame_channels[slot] = CHANNELS;
     end
-    unwrap_frame(slot, config_index, frame_pulse[slot], prime, missed, frame_channels[slot]);
+  endfunction
+
+  // A core reset leaves ABORT_CHANNELS alone, so the count of the frame it cut is the one under
+  // which the next frame matches. Until that frame arrives, the state before the cut is kept.
+  int pending_cut;
+  int cut_config;
+  int cut_pulse;
+  bit cut_prime;
+  int cut_missed;
+  int saved_phase [CHANNELS];
+  int saved_rate [CHANNELS];
+  int saved_deviation [CHANNELS];
+  int saved_run [CHANNELS];
+  int saved_history [3];
+
+  function automatic void save_state();
+    saved_phase = unwrap_phase;
+    saved_rate = unwrap_rate;
+    saved_deviation = unwrap_deviation;
+    saved_run = unwrap_run;
+    saved_history[0] = history_one;
+    saved_history[1] = history_two;
+    saved_history[2] = history_count;
+  endfunction
+
+  function automatic void restore_state();
+    unwrap_phase = saved_phase;
+    unwrap_rate = saved_rate;
+    unwrap_deviation = saved_deviation;
+    unwrap_run = saved_run;
+    history_one = saved_history[0];
+    history_two = saved_history[1];
+    history_count = saved_history[2];
+  endfunction
+
+  function automatic void compute_expected(input int slot);
+    bit prime;
+    int missed;
+    if (frame_after_por[slot]) begin
+      unwrap_reset();
+    end
+    frame_parameters(slot, prime, missed);
+    check_frame(slot, prime);
+    if (frame_core_cut[slot]) begin
+      // words before the cut are those of the whole frame
+      save_state();
+      cut_config = frame_config[slot];
+      cut_pulse = frame_pulse[slot];
+      cut_prime = prime;
+      cut_missed = missed;
+      unwrap_frame(slot, frame_config[slot], frame_pulse[slot], prime, missed, CHANNELS);
+      restore_state();
+      frame_channels[slot] = CHANNELS;
+      pending_cut = slot;
+    end else begin
+      unwrap_frame(slot, frame_config[slot], frame_pulse[slot], prime, missed, frame_channels[slot]);
+    end
     last_started_pulse = frame_pulse[slot];
-    last_started_config = config_index;
+    last_started_config = frame_config[slot];
     frame_expected_ready[slot] = 1'b1;
+  endfunction
+
+  function automatic int matching_words(input int packet, input int slot);
+    int count;
+    count = 0;
+    for (int w = 0; w < FRAME_WORDS; w++) begin
+      count += (packet_words[packet][w] === frame_words[slot][w]);
+    end
+    return count;
+  endfunction
+
+  // Settle the cut frame's count from the next frame's packet (or take 0 when there is none)
+  function automatic void resolve_cut(input int packet, input int slot);
+    bit prime;
+    int missed;
+    int best_count;
+    int best_score;
+    frame_parameters(slot, prime, missed);
+    check_frame(slot, prime);
+    best_count = 0;
+    best_score = -1;
+    if (packet >= 0) begin
+      for (int k = 0; k <= CHANNELS; k++) begin
+        int score;
+        restore_state();
+        unwrap_frame(pending_cut, cut_config, cut_pulse, cut_prime, cut_missed, k);
+        unwrap_frame(slot, frame_config[slot], frame_pulse[slot], prime, missed, frame_channels[slot]);
+        score = matching_words(packet, slot);
+        if (score > best_score) begin
+          best_score = score;
+          best_count = k;
+        end
+        if (score == FRAME_WORDS) begin
+          break;
+        end
+      end
+    end
+    if (best_score != FRAME_WORDS) begin
+      restore_state();
+      unwrap_frame(pending_cut, cut_config, cut_pulse, cut_prime, cut_missed, best_count);
+      unwrap_frame(slot, frame_config[slot], frame_pulse[slot], prime, missed, frame_channels[slot]);
+    end
+    frame_channels[pending_cut] = best_count;
+    $display("[%0t ns] frame of pulse %0d cut by the core reset after %0d channels", $time, cut_pulse,
+             best_count);
+    if (packet >= 0 && best_score != FRAME_WORDS) begin
+      fail($sformatf("no channel count of the frame of pulse %0d cut by a core reset explains the next frame",
+                     cut_pulse));
+    end
+    // every channel whose word reached the port had its state written before the reset
+    if (best_count < 2 * frame_sent_words[pending_cut] - 2) begin
+      fail($sformatf("frame of pulse %0d sent %0d words before the core reset but updated only %0d channels",
+                     cut_pulse, frame_sent_words[pending_cut], best_count));
+    end
+    last_started_pulse = frame_pulse[slot];
+    last_started_config = frame_config[slot];
+    frame_expected_ready[slot] = 1'b1;
+    pending_cut = -1;
+    expected_next = slot + 1;
   endfunction
 
   initial begin
     wait (bench_ready);
     forever begin
-      while (!(expected_next < frame_count && frame_final[expected_next])) begin
+      while (pending_cut >= 0 || !(expected_next < frame_count && frame_final[expected_next])) begin
         #(200);
       end
       compute_expected(expected_next);
@@ -1166,6 +1291,17 @@ module rivulet_das_tb;
       slot = match_next;
       waited = 0.0;
       while (!(slot < frame_count && frame_expected_ready[slot])) begin
+        if (pending_cut >= 0 && pending_cut == slot - 1 && slot < frame_count && frame_final[slot]) begin
+          if (frame_dropped[slot] || packet_length[packet] != FRAME_WORDS || frame_after_por[slot]) begin
+            if (!frame_after_por[slot]) begin
+              fail($sformatf("frame of pulse %0d after a core reset was not sent whole", frame_pulse[slot]));
+            end
+            resolve_cut(-1, slot);
+          end else begin
+            resolve_cut(packet, slot);
+          end
+          continue;
+        end
         #(200);
         waited += 200.0;
         if (waited > 150000.0) begin
@@ -1221,6 +1357,7 @@ module rivulet_das_tb;
           $display("[%0t ns] frame of pulse %0d cut after %0d words", $time, frame_pulse[slot],
                    packet_length[packet] - (packet_cut_by_por[packet] ? 0 : 1));
         end
+        frame_sent_words[slot] = packet_length[packet] - (packet_cut_by_por[packet] ? 0 : 1);
         mark_lost(slot, loss);
         match_next++;
         return;
@@ -1417,10 +1554,43 @@ module rivulet_das_tb;
     slot = open_frame();
     if (slot >= 0) begin
       frame_cut[slot] = 1'b1;
+      frame_core_cut[slot] = 1'b1;
     end
   endfunction
 
-  // APB reset alone; the first access follows in the cycle after release
+  // Called just after apb_presetn rises, with the bus held. The domain is released on the 2nd
+  // clk_apb edge: a write whose setup phase ends on the 1st is lost, and the read that follows it,
+  // in the first cycle after the release, is served and sees the reset value.
+  task automatic apb_first_accesses(input string what);
+    logic [31:0] data;
+    logic error;
+    apb_access(1'b1, ADDR_CONFIG, config_word(3), 4'hF, 1'b1, data, error);
+    apb_access(1'b0, ADDR_CONFIG, 0, 0, 1'b1, data, error);
+    if (data[11:0] !== CONFIG_RESET[11:0] || error !== 1'b0) begin
+      fail($sformatf("first read after %s: CONFIG 0x%08h, PSLVERR %b", what, data, error));
+    end
+    apb_access(1'b0, ADDR_ID, 0, 0, 1'b0, data, error);
+    if (data !== ID_VALUE) begin
+      fail($sformatf("ID reads 0x%08h after %s", data, what));
+    end
+  endtask
+
+  // Called just after apb_presetn rises: a read whose setup phase ends on the 1st edge returns 0,
+  // and the next one is served
+  task automatic apb_early_read(input string what);
+    logic [31:0] data;
+    logic error;
+    apb_access(1'b0, ADDR_ID, 0, 0, 1'b1, data, error);
+    if (data !== 32'h0) begin
+      fail($sformatf("a read before the APB release returns 0x%08h after %s", data, what));
+    end
+    apb_access(1'b0, ADDR_ID, 0, 0, 1'b1, data, error);
+    if (data !== ID_VALUE || error !== 1'b0) begin
+      fail($sformatf("first read after the APB release (%s): ID 0x%08h, PSLVERR %b", what, data, error));
+    end
+  endtask
+
+  // APB reset alone; accesses follow at once
   task automatic apb_reset(input int cycles);
     logic [31:0] data;
     logic error;
@@ -1435,16 +1605,9 @@ module rivulet_das_tb;
     #1;
     apb_quiet = 1'b0;
     apb_presetn = 1'b1;
-    apb_access(1'b0, ADDR_ID, 0, 0, 1'b1, data, error);
+    apb_first_accesses("APB reset");
     apb_in_reset = 1'b0;
-    if (data !== ID_VALUE || error !== 1'b0) begin
-      fail($sformatf("first read after APB reset: ID 0x%08h, PSLVERR %b", data, error));
-    end
-    apb_access(1'b0, ADDR_CONFIG, 0, 0, 1'b0, data, error);
     apb_release();
-    if (data[11:0] !== CONFIG_RESET[11:0]) begin
-      fail($sformatf("CONFIG reads 0x%08h after APB reset", data));
-    end
     ctrl_levels = 32'h0;
   endtask
 
@@ -1616,12 +1779,9 @@ module rivulet_das_tb;
       repeat (2) @(posedge clk_apb);
       #1;
       apb_presetn = 1'b1;
-      apb_access(1'b0, ADDR_ID, 0, 0, 1'b1, data, error);
+      apb_early_read("a minimum APB reset");
       apb_in_reset = 1'b0;
       apb_release();
-      if (data !== ID_VALUE || error !== 1'b0) begin
-        fail($sformatf("first read after a minimum APB reset: 0x%08h", data));
-      end
       apb_wait_field(ADDR_CTRL, CTRL_APPLY, 32'h0, 10000.0, "configuration transfer after APB reset");
       #(1200);
     end
@@ -1706,16 +1866,13 @@ module rivulet_das_tb;
           repeat (2) @(posedge clk_apb);
           #1;
           apb_presetn = 1'b1;
-          apb_access(1'b0, ADDR_ID, 0, 0, 1'b1, data, error);
+          apb_first_accesses("every reset at once");
           apb_in_reset = 1'b0;
         end
       join
       apb_release();
       ctrl_levels = 32'h0;
       out_disturbed = 1'b1;
-      if (data !== ID_VALUE) begin
-        fail("ID after every reset at once");
-      end
       close_event(e, $realtime + 2000.0);
     end
 
@@ -1968,11 +2125,16 @@ module rivulet_das_tb;
       int slot;
       slot = open_frame();
       if (slot >= 0) begin
-        finalize_frame(slot, frame_cut[slot], frame_cut[slot] ? int'(last_abort_channels) : CHANNELS);
+        finalize_frame(slot, frame_cut[slot], frame_core_cut[slot] ? 0 : CHANNELS);
       end
     end
     while (expected_next < frame_count || packet_checked < packet_count) begin
       #(1000);
+      if (pending_cut >= 0 && pending_cut == frame_count - 1 && packet_checked >= packet_count) begin
+        frame_channels[pending_cut] = 0;
+        pending_cut = -1;
+        expected_next = frame_count;
+      end
     end
     if (current_length != 0) begin
       fail($sformatf("%0d words left without TLAST at the end", current_length));
@@ -2115,6 +2277,7 @@ module rivulet_das_tb;
     frame_cycles_max = 0;
     frame_cycles_seen = 0;
     expected_next = 0;
+    pending_cut = -1;
     last_started_pulse = -1;
     last_started_config = 0;
     match_next = 0;
