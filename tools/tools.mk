@@ -29,3 +29,10 @@ define equivalence
 	  cat tools/eqcheck.yaml; } > $(3)/job.yaml
 	cd $$(realpath $(3)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 endef
+
+# $(call simulate,file list,top,log,arguments): the simulator, four states, the bench's seed from SIM_SEED
+simulate = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(THREADS) $(4) > $(3) 2>&1
+
+# $(call simulate_netlist,file list,top,log,arguments): as simulate, for a netlist on the kit's cell models
+# Their specify blocks are left out, since the check is logical and carries no delays.
+simulate_netlist = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(THREADS) -nospecify $(4) > $(3) 2>&1
