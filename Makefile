@@ -157,6 +157,36 @@ ci-flow: $(PNR)/placed.odb
 test:
 	BUILD=$(BUILD) bash tests/run_all.sh
 
+# Own simulations: scan shift through the stitched chains, and the four-state power-on reset of the RTL
+.PHONY: scan-sim reset-sim
+SIM_SEED ?= 1
+SCAN_SIM := $(BUILD)/scan_sim
+RESET_SIM := $(BUILD)/reset_sim
+SRAM_MODELS := $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist,\
+  $(KIT_LIBS)/sg13g2_sram/verilog/$(model).v)
+CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# $(call bench_result,log,exit status): the bench's errors and its last result line; fails unless both are clean
+bench_result = line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -n 1); \
+  grep -E 'ERROR|%Error' $(1) | awk '!seen[$$0]++' | head -n 20; \
+  [ -n "$$line" ] || { tail -n 20 $(1); line="0 passed, 1 failed"; }; \
+  echo "$$line"; [ $(2) -eq 0 ] && [ "$${line\#* passed, }" = "0 failed" ]
+
+scan-sim: $(PNR)/placed.v
+	@mkdir -p $(SCAN_SIM)
+	@printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(PNR)/placed.v tests/scan/scan_tb.sv > $(SCAN_SIM)/files.f
+	@$(call simulate_netlist,$(SCAN_SIM)/files.f,scan_tb,$(SCAN_SIM)/sim.log,+chains=$(PNR)/scan_chains.rpt +seed=$(SIM_SEED)); \
+	  status=$$?; $(call bench_result,$(SCAN_SIM)/sim.log,$$status)
+
+reset-sim: $(NETLIST)
+	@mkdir -p $(RESET_SIM)
+	@python3 tests/reset/register_list.py $(NETLIST) $(RESET_SIM)/registers.svh > /dev/null
+	@{ printf '%s\n' -DFUNCTIONAL +incdir+$(RESET_SIM); cat $(SYNTH)/files.f; \
+	  printf '%s\n' tb/cells/sg13g2_cells.sv $(SRAM_MODELS) tests/reset/reset_tb.sv; } > $(RESET_SIM)/files.f
+	@$(call simulate,$(RESET_SIM)/files.f,reset_tb,$(RESET_SIM)/sim.log,+seed=$(SIM_SEED)); \
+	  status=$$?; $(call bench_result,$(RESET_SIM)/sim.log,$$status)
+
 times:
 	@for log in $(SYNTH)/synth.log $(PNR)/*.log; do \
 	  [ -f $$log.time ] && printf "%-24s %8s s\n" $$(basename $$log .log) $$(cat $$log.time); done; true

@@ -46,6 +46,10 @@ step signoff_mutants signoff run signoff/rivulet_das.toml --only mutants --out "
 step flow make ci-flow BUILD="$BUILD"
 step early signoff run signoff/rivulet_das.toml --early "$BUILD/pnr/placed.def" --out "$BUILD/signoff_early"
 
+# Scan shift through the placed chains, and the four-state power-on reset of the RTL
+step scan_sim make scan-sim BUILD="$BUILD"
+step reset_sim make reset-sim BUILD="$BUILD"
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
