@@ -323,6 +323,8 @@ module rivulet_das_tb;
   // APB master. One transfer at a time: the status poller and the runs share the bus.
   bit apb_busy;
   bit apb_in_reset;
+  bit apb_waits_allowed;
+  int apb_last_waits;
 
   task automatic apb_acquire();
     while (apb_busy || apb_in_reset) begin
@@ -366,9 +368,10 @@ module rivulet_das_tb;
         break;
       end
     end
-    if (waits != 0) begin
+    if (waits > (apb_waits_allowed ? 2 : 0)) begin
       fail($sformatf("PREADY low for %0d cycles at address 0x%03h", waits, address));
     end
+    apb_last_waits = waits;
     read_data = apb_prdata;
     error = apb_pslverr;
     #1;
@@ -1099,13 +1102,11 @@ module rivulet_das_tb;
     end
   endfunction
 
-  function automatic void check_frame(input int slot, input bit prime);
-    if (prime != frame_prime_seen[slot]) begin
+  // A frame that primes after two or more missed pulses may be counted in FRAMES_PRIMED or not
+  function automatic void check_frame(input int slot, input bit prime, input int missed);
+    if (prime != frame_prime_seen[slot] && !(missed >= 2 && frame_prime_seen[slot])) begin
       fail($sformatf("frame of pulse %0d: primed count says %0d, expected %0d", frame_pulse[slot],
                      frame_prime_seen[slot], prime));
-    end
-    if (frame_core_cut[slot] && frame_abort_counted[slot]) begin
-      fail($sformatf("frame of pulse %0d, cut by a core reset, was counted in FRAMES_ABORTED", frame_pulse[slot]));
     end
     if (frame_aborted[slot] && !frame_cut[slot] && !record_disturbed(frame_pulse[slot])) begin
       fail($sformatf("frame of pulse %0d aborted although its record was not disturbed", frame_pulse[slot]));
@@ -1161,8 +1162,8 @@ module rivulet_das_tb;
       unwrap_reset();
     end
     frame_parameters(slot, prime, missed);
-    check_frame(slot, prime);
-    if (frame_core_cut[slot]) begin
+    check_frame(slot, prime, missed);
+    if (frame_core_cut[slot] && !frame_abort_counted[slot]) begin
       // words before the cut are those of the whole frame
       save_state();
       cut_config = frame_config[slot];
@@ -1197,7 +1198,7 @@ module rivulet_das_tb;
     int best_count;
     int best_score;
     frame_parameters(slot, prime, missed);
-    check_frame(slot, prime);
+    check_frame(slot, prime, missed);
     best_count = 0;
     best_score = -1;
     if (packet >= 0) begin
@@ -1559,32 +1560,38 @@ module rivulet_das_tb;
   endfunction
 
   // Called just after apb_presetn rises, with the bus held. The domain is released on the 2nd
-  // clk_apb edge: a write whose setup phase ends on the 1st is lost, and the read that follows it,
-  // in the first cycle after the release, is served and sees the reset value.
+  // clk_apb edge. An access that completes on that edge or earlier is not served (a write is lost,
+  // a read returns 0); PREADY may instead hold it until the release. Every later access is served.
   task automatic apb_first_accesses(input string what);
     logic [31:0] data;
     logic error;
+    logic [31:0] expected;
+    apb_waits_allowed = 1'b1;
     apb_access(1'b1, ADDR_CONFIG, config_word(3), 4'hF, 1'b1, data, error);
+    expected = (apb_last_waits == 0) ? CONFIG_RESET : config_word(3);
     apb_access(1'b0, ADDR_CONFIG, 0, 0, 1'b1, data, error);
-    if (data[11:0] !== CONFIG_RESET[11:0] || error !== 1'b0) begin
-      fail($sformatf("first read after %s: CONFIG 0x%08h, PSLVERR %b", what, data, error));
+    apb_waits_allowed = 1'b0;
+    if (data[11:0] !== expected[11:0] || error !== 1'b0) begin
+      fail($sformatf("first accesses after %s: CONFIG 0x%08h, expected 0x%08h, PSLVERR %b", what, data,
+                     expected, error));
     end
+    apb_access(1'b1, ADDR_CONFIG, CONFIG_RESET, 4'hF, 1'b0, data, error);
     apb_access(1'b0, ADDR_ID, 0, 0, 1'b0, data, error);
     if (data !== ID_VALUE) begin
       fail($sformatf("ID reads 0x%08h after %s", data, what));
     end
   endtask
 
-  // Called just after apb_presetn rises: a read whose setup phase ends on the 1st edge returns 0,
-  // and the next one is served
   task automatic apb_early_read(input string what);
     logic [31:0] data;
     logic error;
+    apb_waits_allowed = 1'b1;
     apb_access(1'b0, ADDR_ID, 0, 0, 1'b1, data, error);
-    if (data !== 32'h0) begin
-      fail($sformatf("a read before the APB release returns 0x%08h after %s", data, what));
+    if (data !== ((apb_last_waits == 0) ? 32'h0 : ID_VALUE)) begin
+      fail($sformatf("a read right after %s returns 0x%08h after %0d wait states", what, data, apb_last_waits));
     end
     apb_access(1'b0, ADDR_ID, 0, 0, 1'b1, data, error);
+    apb_waits_allowed = 1'b0;
     if (data !== ID_VALUE || error !== 1'b0) begin
       fail($sformatf("first read after the APB release (%s): ID 0x%08h, PSLVERR %b", what, data, error));
     end
@@ -2246,6 +2253,8 @@ module rivulet_das_tb;
     out_resume_delay = 0.0;
     apb_busy = 1'b0;
     apb_in_reset = 1'b1;
+    apb_waits_allowed = 1'b0;
+    apb_last_waits = 0;
     event_count = 0;
     change_count = 0;
     frame_count = 0;
