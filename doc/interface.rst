@@ -208,9 +208,13 @@ stops are listed in *Rivulet-DAS specification*, section Clock monitors.
 APB4 registers
 ==============
 
-The slave has no wait states (``apb_pready`` is always 1). ``apb_prdata`` and ``apb_pslverr`` are registered
-on the clk_apb edge that ends the setup phase and held through the access phase, so a read returns the
-register as it was on that edge. A write takes effect on the edge that ends the access phase.
+The slave inserts wait states only around its reset. ``apb_pready`` is 0 while the APB domain is in reset
+and in the first clk_apb cycle after the release, and 1 otherwise, so in normal operation every transfer
+takes two cycles. ``apb_prdata`` and ``apb_pslverr`` are registered on the clk_apb edge that ends the setup
+phase and held through the access phase, so a read returns the register as it was on that edge. A write
+takes effect on the edge that ends the access phase. A transfer whose setup phase fell inside the reset
+waits in its access phase; the first cycle after the release then stands in for its setup phase, and the
+transfer completes on the next edge.
 ``apb_pslverr`` is 1 for an address that is not word-aligned, an address above 0x028, and a write to a
 read-only register. Such an access has no effect and reads 0. ``apb_prdata`` is 0 for every write. Byte
 strobes are honoured on the read-write registers, a write with a byte's strobe low leaves that byte, and
@@ -579,11 +583,9 @@ first cycle after that is served normally:
    * - Domain
      - First cycle after release
    * - APB
-     - The domain is released on the 2nd clk_apb edge with ``apb_presetn`` and ``por_n`` high, and an access
-       whose setup phase ends on the next edge completes normally and sees the reset values. An access
-       whose setup phase ends on the release edge or earlier is not served, although ``apb_pready`` is 1:
-       a read returns 0 and a write is lost. The first access after ``apb_presetn`` rises must therefore
-       end its setup phase on the 3rd clk_apb edge or later.
+     - The domain is released on the 2nd clk_apb edge with ``apb_presetn`` and ``por_n`` high.
+       ``apb_pready`` is 0 up to the edge after the release, so an access started at any time after
+       ``apb_presetn`` rises is served and sees the reset values, with at most three wait states.
    * - core
      - APB accesses are not affected. An APPLY written just after the release is taken like any other,
        since the transfer is on the power-on reset.
