@@ -80,7 +80,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=stop",
+      "+test=config_change",
+      "+test=backpressure",
+      "+test=apb_map",
+      "+test=adc_faults"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,5 +1,6 @@
 // Sample ring of two dual-clock banks, written in clk_adc and read in clk_core.
 module frame_buffer (
+  input  logic        test_mode,
   input  logic        wr_clk,
   input  logic        wr_men,
   input  logic        wr_en,
@@ -28,6 +29,7 @@ module frame_buffer (
   logic [1:0]  unused_upper;
 
   ram_2p_512x32 u_bank0 (
+    .test_mode(test_mode),
     .wr_clk(wr_clk),
     .wr_men(wr_men),
     .wr_en(wr_en & ~wr_bank),
@@ -42,6 +44,7 @@ module frame_buffer (
   );
 
   ram_2p_512x32 u_bank1 (
+    .test_mode(test_mode),
     .wr_clk(wr_clk),
     .wr_men(wr_men),
     .wr_en(wr_en & wr_bank),

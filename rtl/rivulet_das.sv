@@ -273,6 +273,7 @@ module rivulet_das (
   );
 
   frame_buffer u_frame_buffer (
+    .test_mode(test_mode),
     .wr_clk(clk_adc_root),
     .wr_men(fb_wr_men),
     .wr_en(fb_wr_en),
@@ -502,6 +503,7 @@ module rivulet_das (
   );
 
   ram_2p_512x32 u_out_buffer (
+    .test_mode(test_mode),
     .wr_clk(clk_core_root),
     .wr_men(ob_wr_men),
     .wr_en(ob_wr_en),

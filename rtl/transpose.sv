@@ -191,6 +191,7 @@ module transpose
   end
 
   ram_1p_256x32 u_bank0 (
+    .test_mode(test_mode),
     .clk(clk),
     .rst_n(rst_core_n),
     .men(macro_enable),
@@ -202,6 +203,7 @@ module transpose
   );
 
   ram_1p_256x32 u_bank1 (
+    .test_mode(test_mode),
     .clk(clk),
     .rst_n(rst_core_n),
     .men(macro_enable),

@@ -189,6 +189,7 @@ module unwrapper (
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     ram_1p_512x64 u_state (
+      .test_mode(test_mode),
       .clk(clk),
       .rst_n(rst_core_n),
       .men(macro_enable),

@@ -1,4 +1,5 @@
 module ram_1p_512x64 (
+  input  logic        test_mode,
   input  logic          clk,
   input  logic          rst_n,
   input  logic          men,
@@ -11,10 +12,11 @@ module ram_1p_512x64 (
 
   logic [63:0] macro_dout;
 
-  // DLY tied high and BIST tied off as the datasheet asks
+  // DLY tied high and BIST tied off as the datasheet asks; test_mode disables the macro, since scan
+  // shift moves its inputs
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(men),
+    .A_MEN(men & ~test_mode),
     .A_WEN(en & we),
     .A_REN(en & ~we),
     .A_ADDR(addr),

@@ -1,4 +1,5 @@
 module ram_2p_512x32 (
+  input  logic        test_mode,
   input  logic        wr_clk,
   input  logic        wr_men,
   input  logic        wr_en,
@@ -15,10 +16,10 @@ module ram_2p_512x32 (
   logic [31:0] macro_dout;
   logic [31:0] unused_a_dout;
 
-  // Port A writes, port B reads; DLY tied high and BIST tied off as the datasheet asks
+  // Port A writes, port B reads; test_mode disables the macro, since scan shift moves its inputs; DLY tied high and BIST tied off as the datasheet asks
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK(wr_clk),
-    .A_MEN(wr_men),
+    .A_MEN(wr_men & ~test_mode),
     .A_WEN(wr_en),
     .A_REN(1'b0),
     .A_ADDR(wr_addr),
@@ -35,7 +36,7 @@ module ram_2p_512x32 (
     .A_BIST_DIN(32'd0),
     .A_BIST_BM(32'd0),
     .B_CLK(rd_clk),
-    .B_MEN(rd_men),
+    .B_MEN(rd_men & ~test_mode),
     .B_WEN(1'b0),
     .B_REN(rd_en),
     .B_ADDR(rd_addr),

@@ -106,6 +106,7 @@ module tb;
   );
 
   ram_2p_512x32 u_buffer (
+    .test_mode(1'b0),
     .wr_clk(clk_core),
     .wr_men(ob_wr_men),
     .wr_en(ob_wr_en),

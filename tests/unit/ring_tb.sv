@@ -160,6 +160,7 @@ module tb;
   );
 
   frame_buffer u_frame_buffer (
+    .test_mode(1'b0),
     .wr_clk(clk_adc),
     .wr_men(fb_wr_men),
     .wr_en(fb_wr_en),
