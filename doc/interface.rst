@@ -390,20 +390,21 @@ most 113 ns and its copy into clk_apb at most 80 ns, so an event shows in a read
 
 ``FRAMES_STARTED`` counts every frame start, including frames that abort before their first segment.
 ``FRAMES_ABORTED`` counts frames ended by an abort slot (an early marker, an overrun or an ADC reset with the
-record incomplete). A frame cut by a core reset is counted in neither ``FRAMES_ABORTED`` nor
-``FRAMES_SENT``. ``FRAMES_PRIMED`` counts frames whose tag carries the prime flag (power-on, a change of
-``k_c`` or ``G``, capture lost during a clk_core stop). A frame that primes because two or more pulses were
-missed is not counted there. ``FRAMES_SENT`` and ``FRAMES_DROPPED`` count frames written in full to the
-output buffer and frames refused at their start (section Frame loss).
+record incomplete) and frames cut by a core reset, which are counted in the first clk_core cycle of that
+reset. ``FRAMES_PRIMED`` counts frames in which every channel primes: the prime flag (power-on, a change of
+``k_c`` or ``G``, capture lost during a clk_core stop) or two or more missed pulses. ``FRAMES_SENT`` and
+``FRAMES_DROPPED`` count frames written in full to the output buffer and frames refused at their start
+(section Frame loss).
 
 ``FRAME_CYCLES`` holds the cycles of the last complete frame, counted as 128 times the number of slots that
 read one of its segments. A complete frame therefore reads 43 x 128 = 5,504, whatever the empty slots in
 between. The workload run reads it over APB and prints the largest value over its complete frames as
 ``FIGURE frame_cycles N``.
 
-``ABORT_CHANNELS`` holds ``K`` of the last frame that ended with an abort slot, the number of channels, from
-channel 0, whose state that frame updated (0 to 1,023). It is the count that a testbench needs to follow the
-two-pulse differences of the next frame. A core reset does not update it.
+``ABORT_CHANNELS`` holds ``K`` of the last aborted frame, the number of channels, from channel 0, whose state
+that frame updated (0 to 1,023). It is the count that a testbench needs to follow the two-pulse differences
+of the next frame. A frame cut by a core reset updates it too, with the channels written before the reset,
+since the stream cannot show that count.
 
 
 Frame format
