@@ -11,7 +11,7 @@ NO_ESTIMATE = 0x8000
 PAD_WORD = 0x80008000
 
 
-# Integer helpers
+# Integer arithmetic
 
 def sat16(value):
     return max(-32768, min(32767, value))

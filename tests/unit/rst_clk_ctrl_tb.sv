@@ -344,7 +344,7 @@ module rst_clk_ctrl_tb;
     end
   end
 
-  // Helpers
+  // Common tasks
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask
