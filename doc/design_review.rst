@@ -5,8 +5,9 @@ Rivulet-DAS design review
 Before design work the plan was checked against the requirements by working concrete cases through it and
 recomputing its budgets. Each row below is a fault that such a case showed, with its severity, the fix now
 in the specification or the reason for none, and the test or run that covers it. Rows R1 to R21 come from
-the first review of the plan, and rows S1 to S5 from a second reading of the same plan. A later change to
-the architecture gets the same review and its rows are added here.
+the first review of the plan, and rows S1 to S5 from a second reading of the same plan. Rows T1 to T3 are
+faults in the plan's rules that simulation of the RTL showed later. A later change to the architecture gets
+the same review and its rows are added here.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -114,7 +115,8 @@ reaches is marked "not yet covered".
      - serious
      - A reset mux after every generated reset selects ``por_n`` in ``shift``.
      - ``tests/unit/run_rst_clk_ctrl.sh`` (in ``test_mode`` every generated reset follows ``por_n``).
-       The scan shift simulation through every chain: not yet covered.
+       ``make scan-sim`` (``tests/scan``, shift through the eight placed chains with no scan flop's reset
+       pin moving).
    * - R13 the "one stage fewer" reset-status rule could not be built
      - Two-flop synchronizers left no stage to drop, and the 6 ns bound lets the status arrive in the
        same cycle as the pointer jump.
@@ -171,7 +173,8 @@ reaches is marked "not yet covered".
      - The command's latency figure counts one level's registers and not macro pins, so an own script
        measures insertion delay. Crossing entries follow the implementation and stand in the project's
        own sign-off configuration.
-     - The own clock script and the sign-off crossings check: not yet covered.
+     - ``make clock_report`` (``scripts/clock_report.tcl``, skew and insertion delay of each tree on the
+       routed design). The sign-off crossings check: not yet covered.
    * - S1 missed pulses were not counted
      - A pulse missed during a stop or reset was not counted, so the next frame differenced across two
        pulses and sent wrong rates as valid.
@@ -195,9 +198,9 @@ reaches is marked "not yet covered".
      - A framer pause of about 1 us at a frame boundary left words in the buffer at the next frame's first
        word, so that whole frame was not sent.
      - serious
-     - Fixed. A frame is admitted whenever no earlier frame owes words and the buffer is not full. If the
-       buffer fills mid-frame, the rest of the frame becomes padding written as space returns, before
-       another frame is admitted.
+     - Fixed. A frame is admitted when the buffer has room for its first word, or behind a frame that is
+       padding after its end (S5). If the buffer fills mid-frame, the rest of the frame becomes padding
+       written as space returns, before another frame is admitted.
      - ``tests/unit/run_out_path.sh`` and ``+test=backpressure`` (1 us pause at a frame boundary,
        backpressure past a frame).
    * - S4 the configuration was sampled without its handshake after a core reset
@@ -215,8 +218,36 @@ reaches is marked "not yet covered".
      - Fixed differently. Records are not tied to ring address 0. The reader finds the new record's start
        from the marker bit stored in the ring word and bases the next frame there. Either bank is read in
        a single cycle, so no bank alternation is needed, and the frame being written is aborted and
-       padded.
-     - ``tests/unit/run_ring.sh`` (early markers at record index 2,000 and 50). The hold-off for the
-       padding lets an early marker in segments 0 to 15 overrun the ring, so the next frame is lost as
-       well. This was seen with the marker at record index 50, and the run does not check it. An early
-       marker at the top level: not yet covered.
+       padded. The next frame starts one slot after the abort while the padding is still owed, so the
+       output writer queues its words behind the padding. These words are outside the output latency
+       limit. A first version held the reader back until the padding was done instead, which let the
+       ring overrun after an early marker in segments 0 to 15 and lost the next frame too.
+     - ``tests/unit/run_ring.sh`` (early markers at record index 2,000 and 50, each followed by a frame
+       based at the marker). ``tests/unit/run_out_path.sh`` (an aborted frame followed one slot later by
+       the next, neither dropped). An early marker at the top level: not yet covered.
+   * - T1 APB transfers at the reset release were lost
+     - With ``apb_pready`` always 1, a transfer that began in the two clk_apb edges between
+       ``apb_presetn`` rising and the domain's release completed as a read of 0 or a lost write.
+     - minor
+     - ``apb_pready`` is 0 while the APB domain is in reset and for one cycle after. A transfer whose
+       setup phase fell in the reset waits, and that cycle stands in for its setup.
+     - ``tests/unit/run_apb_regs.sh`` (a read held across the release is served), ``+test=reset_alone``
+       (accesses right after ``apb_presetn``).
+   * - T2 a capture loss during a stop was missed after the restart
+     - An overrun or ADC reset during a clk_core stop reaches clk_core only after the restart. If
+       ``stop_req`` fell with the restart, ``stop_ack`` was already low and the next frame did not prime.
+       The earlier rule asked the chip to hold ``stop_req`` for 16 cycles after the restart.
+     - serious
+     - A loss that begins in the first 32 clk_core cycles after ``stop_ack`` falls also primes the next
+       frame, and the rule on ``stop_req`` is dropped.
+     - ``tests/unit/run_ring.sh`` (ADC reset raised while clk_core is stopped and ``stop_req`` dropped as
+       the clock restarts).
+   * - T3 a frame cut by a core reset was not reported
+     - The chain's frame end never comes for such a frame, so ``ABORT_CHANNELS`` kept an older count and
+       a testbench could not follow the next frame's channel ages.
+     - minor
+     - The unwrapper marks an open frame with a flag on ``por_n`` and reports it to ``FRAMES_ABORTED``
+       and ``ABORT_CHANNELS`` in the first clk_core cycle of the reset.
+     - ``+test=workload`` and ``+test=reset_alone`` take the cut frame's count from ``ABORT_CHANNELS``.
+       They also pass when the report is missing, since they then find the count from the next frame, so
+       the report itself is not yet covered.

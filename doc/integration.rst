@@ -147,9 +147,9 @@ acquisitions:
    This takes at most 516 clk_core cycles (4.3 us).
 3. The chip stops clk_core cleanly. It may stay stopped for up to 3.43 us without losing data. A longer stop
    overruns the sample ring, the frame in hand is aborted and padded, and the next frame primes.
-4. To restart, the chip starts clk_core and keeps ``stop_req`` high for at least 16 clk_core cycles, so
-   that a loss of capture during the stop is seen while ``stop_ack`` is still high.
-5. The chip lowers ``stop_req``. ``stop_ack`` falls within 4 clk_core cycles, and the block resumes.
+4. To restart, the chip starts clk_core and lowers ``stop_req``, which it may do at once.
+   ``stop_ack`` falls within 4 clk_core cycles, and the block resumes. A loss of capture during the stop
+   still primes the next frame.
 
 ``stop_ack`` is low while the core is in reset, so a ``por_n`` during a stop drops it, and the chip must
 then run clk_core. A ``CTRL.CORE_RST`` written during a stop takes effect when clk_core runs again.
@@ -165,8 +165,8 @@ APB release, and the ADC and output domains 18 of their own clock edges after th
 shared pointers. The ADC and output domains wait for clk_adc and clk_out, so a copy whose ADC or link is not
 yet running keeps that domain in reset without holding up the rest. The chip can share ``por_n`` between the
 four copies, and they then release independently. ``apb_presetn`` may follow the APB bus reset, and an APB
-reset alone leaves the processing running. The block serves APB accesses from the 3rd clk_apb edge after
-``apb_presetn`` and ``por_n`` are both high, so the MCU must not start a transfer earlier.
+reset alone leaves the processing running. ``apb_pready`` is 0 while the APB domain is in reset and for one
+cycle after, so a transfer that the MCU starts before the release waits and is then served.
 
 The minimum lengths of every reset source, the release counts and what each domain's reset does alone are
 in *Rivulet-DAS ports and registers*, section Resets. Software resets one domain with the ``CTRL`` bits.
@@ -183,7 +183,7 @@ Scan
      - Use
    * - ``test_mode``
      - 0 in functional mode. At 1 the test clock muxes select ``scan_clk`` at every domain root, every
-       generated reset follows ``por_n``, and ``scan_out`` is enabled.
+       generated reset follows ``por_n``, every SRAM is disabled, and ``scan_out`` is enabled.
    * - ``scan_en``
      - 0 in functional mode, 1 to shift
    * - ``scan_clk``

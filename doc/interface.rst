@@ -258,7 +258,7 @@ strobes are honoured on the read-write registers, a write with a byte's strobe l
      - ``FRAMES_ABORTED``
      - RO
      - 0
-     - [15:0] frames that ended with an abort slot
+     - [15:0] frames that ended with an abort slot or were cut by a core reset
    * - 0x018
      - ``FRAMES_DROPPED``
      - RO
@@ -268,7 +268,7 @@ strobes are honoured on the read-write registers, a write with a byte's strobe l
      - ``FRAMES_PRIMED``
      - RO
      - 0
-     - [15:0] frames started with the prime flag
+     - [15:0] frames in which every channel primes
    * - 0x020
      - ``FRAME_CYCLES``
      - RO
@@ -416,7 +416,9 @@ a signed 16-bit strain rate, and 0x8000 means "no estimate", which a primed chan
 carries. The word 0x80008000 pads an aborted frame from channel ``K`` on, and the word holding channel
 ``K - 1`` is ``{0x8000, rate[K - 1]}`` when ``K`` is odd. Frames follow in marker order, and ``axis_tvalid``
 may fall between any two words. A word written by the core reaches the port within one clk_core cycle and
-six clk_out cycles while ``axis_tready`` is high.
+six clk_out cycles while ``axis_tready`` is high. The exception is a frame that starts while the aborted
+frame before it is still being padded. Words that it writes before the padding is complete wait in the
+buffer until then, and the limit does not apply to them.
 
 An output reset that cuts a packet is followed, once the domain is released, by one word 0x80008000 with
 ``axis_tlast`` high, so that packet is shorter than 512 words. The scoreboard should drop it.
@@ -437,15 +439,12 @@ Only the frame that an event interrupts may be lost, and every other frame match
    * - Early marker, ring overrun, ADC reset or clk_adc stop while the record is still being written
      - the ``K`` channels processed so far, then padding up to word 512, counted in ``FRAMES_ABORTED``
      - channels 0 to ``K - 1`` updated, the rest take the two-pulse difference in the next frame
-   * - Early marker in segments 0 to 15 of the record
-     - as above, and the new record can overrun the ring while the reader holds off for the padding, so
-       the next frame is aborted too (always in segments 0 to 5)
-     - as for two aborted frames
    * - The same after the record was complete in the ring
      - the frame in full, because the core finishes every frame whose samples are all in the ring
        before it clears the ring
      - unchanged
-   * - An earlier frame still owes words, or the output buffer is full, at the frame's start
+   * - At the frame's start the output buffer is full, an earlier frame cut by a full buffer is still
+       padding, or two earlier frames still owe words
      - nothing, counted in ``FRAMES_DROPPED``
      - the frame is processed
    * - The output buffer fills during an admitted frame
@@ -632,10 +631,12 @@ Where requests meet
    * - A marker during a record (early marker)
      - The record closes and a new one opens at the marker. The frame of the closed record is aborted
        when the core reads the segment that holds the marker, with ``K`` the channels of the segments
-       before it, and the next frame is based at the marker.
+       before it, and the next frame is based at the marker. That frame starts while the aborted one is
+       still being padded, waits behind the padding in the output buffer and is sent in full.
    * - Capture lost while clk_core is stopped
      - The ring overrun or ADC reset is seen when clk_core runs again, the frame in hand is aborted if
-       incomplete, and the next frame primes. ``stop_req`` must stay high for 16 clk_core cycles after
-       clk_core restarts, so that an ADC reset is seen while ``stop_ack`` is still high.
+       incomplete, and the next frame primes. ``stop_req`` may fall as soon as clk_core restarts, since a
+       loss that reaches clk_core just after the restart still counts (*Rivulet-DAS specification*,
+       section Frame history, missed pulses and priming).
    * - Two ``CTRL`` reset bits set together
      - Each domain follows its own sources, and the partner domains are released after the core.

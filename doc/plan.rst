@@ -328,7 +328,10 @@ thresholds sit half a period away from it. Note that the timer counts clk_core c
 while clk_core is stopped.
 
 A frame primes when it is the first after power-on, when a new ``k_c`` or ``G`` takes effect with it, or when
-capture was lost while clk_core was stopped (an overrun or ADC reset seen while ``stop_ack`` is high).
+capture was lost while clk_core was stopped. That is an overrun or ADC reset seen while ``stop_ack`` is high,
+or one that begins in the first 32 clk_core cycles after ``stop_ack`` falls. The window is needed because a
+loss during the stop reaches clk_core only after the restart, through its synchronizers or the clock
+monitor's 8 quiet cycles, and ``stop_req`` may fall as soon as clk_core runs.
 
 Output words
 ------------
@@ -457,17 +460,11 @@ remaining samples are not all in the ring ends with an abort slot. A frame never
 one has ended with ``LAST`` or ``ABORT``.
 
 The output writer pads an aborted frame to 512 words at one word every other cycle, which takes up to 1,024
-cycles, and admits no new frame before that ends. The reader therefore holds the next frame's first segment
-for ``H = ceil((1,024 - K) / 128) + 1`` slots after an abort, where ``K`` is the channels that the aborted
-frame reached (``24s + 4`` for an abort in segment ``s`` >= 1, and 0 in segment 0). ``H`` is 9 at most.
-
-After an early marker the ring must hold the new record through the hold-off. When the abort is decided, up
-to ``306 - o`` of its samples are in the ring, ``o`` being the marker's offset in its segment (at least 32
-after segment 0), and at least ``216 - o``. Before the first segment after the hold-off frees any,
-``(124 + 128 H + 137) x 2/3 = 174 + 85.3 H`` more arrive. For a marker in segments 0 to 5 (``H`` = 9) that
-exceeds 1,024 in every phase, and for segments 6 to 15 (``H`` = 7 or 8) in the worst phase, so the ring
-overruns and the next frame is aborted as well. From segment 16 on (``H`` <= 6) the new record fits. An abort
-after an overrun or ADC reset is followed by a ring clear, so only early markers are affected.
+cycles. After an early marker the next frame can start one slot after the abort slot, while that padding is
+still being written. The reader does not wait for it, because the writer queues the new frame behind the
+padding (section Output buffer). When the abort is decided, at most 306 samples of the new record are in the
+ring, and reading at the normal pace gains 10.7 samples a slot on the ADC, so the ring holds the new record
+with room to spare.
 
 
 Ring
@@ -512,14 +509,25 @@ It holds data only, and ``axis_tlast`` is placed by counting words.
 A reading slot produces 24 channels, which is 12 words in 128 cycles or at most 11.25 M words/s, and 10 M
 words/s over a marker period. The port takes up to 100 M words/s. A depth of one frame, 512 words, lets the
 framer pause for 512 / 11.25 M = 45.5 us without losing a word, so a pause of about 1 us at a frame
-boundary costs nothing. The admission and padding rules that apply beyond that are part of the frame-loss
-rules in *Rivulet-DAS ports and registers*.
+boundary costs nothing. What is lost beyond that is part of the frame-loss rules in *Rivulet-DAS ports and
+registers*.
+
+Every admitted frame owns the 512 buffer words from its base, and the next frame's base is 512 words
+further on. A frame is admitted with no frame in hand if the buffer has room for its first word. It is also
+admitted behind a frame that is padding after its end, once that frame's half word is written, because after
+an early marker the next frame starts while up to 512 padding words are still owed. Its words then land
+beyond the older frame's end as room allows, and the published write pointer steps over them one per cycle
+once the older frame is complete. At most one older frame pads ahead of the frame in hand, so a frame that
+starts while an older one still pads is not admitted. A frame cut by a full buffer pads before any other
+frame is admitted, so backpressure refuses frames rather than cutting each one.
 
 ``out_writer`` writes a word and its Gray pointer on the same clk_core edge. In clk_out the pointer passes
 two synchronizer flops, the read is issued in the next cycle, the macro output is registered at its pins,
 and the port register takes the word on the edge after. A word is therefore on ``axis_tdata`` within one
 clk_core cycle and five clk_out edges of its write while ``axis_tready`` is high, inside the required six.
-The output-path testbench measures this at random clock phases.
+This holds for every word written with no older frame padding ahead of it. Words queued behind padding
+wait until that padding is published, so the latency limit does not apply to them. The output-path
+testbench measures the latency at random clock phases.
 
 
 State banks and SRAM read timing
@@ -702,7 +710,8 @@ There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 and the fo
 replaced by ``por_n``, and every port is timed against scan_clk. Clock gates are sg13g2_slgcp_1 behind a
 wrapper with their test enable on ``test_mode``. They gate the held and working configuration, the status
 snapshot, and registers that move only on beats in band select, the inverse pass, the CORDIC and the gauge
-line.
+line. A gate also opens while its registers are in reset, so they take their reset value on a clock
+edge as well as at the asynchronous reset.
 
 
 Resets
@@ -717,9 +726,12 @@ The exact counts, each domain's sources and what a reset of each domain alone do
 Each domain also has a power-on reset, ``por_n`` through a two-flop synchronizer in its clock. Only this
 reset clears what two domains share or what must outlive a domain reset: the ring and output pointers, the
 clear handshakes, the configuration transfer and the working configuration, the status counters, the frame
-history and missed-pulse timer, the port word counter, the clock-monitor toggles and the macro enables. A
-domain reset therefore never makes a Gray pointer jump. After any reset that touches a shared pointer pair,
-the core runs the clear handshake with the partner, and the partner is released only when it is done.
+history and missed-pulse timer, the unwrapper's open-frame flag, the port word counter, the clock-monitor
+toggles and the macro enables. A domain reset therefore never makes a Gray pointer jump. After any reset
+that touches a shared pointer pair, the core runs the clear handshake with the partner, and the partner is
+released only when it is done. A frame that a core reset cuts never gets its abort slot, so the open-frame
+flag reports it to the status counters as aborted, with its ``K``, in the first clk_core cycle of the
+reset.
 
 The core reset also resets the ADC and output domains, because both share a pointer pair with the core. An
 ADC or output reset leaves the core running. Its source is caught by a reset synchronizer in clk_core that
@@ -945,4 +957,6 @@ Scan
 Flops are swapped to mux-D scan flops after the floorplan, and the chains are stitched by placement after the
 first global placement. There are eight chains: five in clk_core and one each in clk_adc, clk_out and clk_apb,
 so no chain crosses a clock tree. No chain ends on a synchronizer's first stage. ``scan_out`` passes an AND
-gate with ``test_mode``, so it is 0 in ``func``. The transpose banks' enables also fall with ``test_mode``.
+gate with ``test_mode``, so it is 0 in ``func``. Every SRAM is disabled while ``test_mode`` is high, because
+the macro inputs come from chain flops and move while shifting. The wrappers AND each macro enable with
+the inverted ``test_mode`` at the macro pins.
