@@ -91,7 +91,7 @@ early: $(PNR)/placed.def
 # Clock trees, routing and the sign-off views, timed in both modes at both corners
 .PHONY: cts route final gds clock_report images signoff
 SDC_SHIFT ?= constraints/shift.sdc
-TREE_COMMON := flow/corners.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) /opt/signoff/sdc.tcl
+TREE_COMMON := flow/corners.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) /opt/signoff/sdc.tcl
 TREE_ENV = $(PNR_ENV) SDC_SHIFT=$(abspath $(SDC_SHIFT))
 STAMP_INPUTS_cts := $(PNR)/placed.odb flow/cts.tcl $(TREE_COMMON)
 STAMP_INPUTS_route := $(PNR)/cts.odb flow/route.tcl $(TREE_COMMON)

@@ -17,6 +17,9 @@ source [file dirname [info script]]/libraries.tcl
 rename read_liberty {}
 rename read_liberty_view read_liberty
 
+# Steps that the router does its own way
+source [file dirname [info script]]/../tools/layout_hooks.tcl
+
 # Scenes, constraints and wire values
 # Mode func and mode shift each get a slow and a fast scene. Repairs then also see hold in shift, where every
 # tree runs on scan_clk and the crossings are timed.

@@ -32,9 +32,9 @@ estimate_parasitics -placement
 repair_design
 
 # Trees
-# Leaves drive at most 8 pins, the Liberty fanout limit. Without a skew bound the builder would spend skew on
+# Leaves drive at most 8 pins, the Liberty fanout limit. The skew bound keeps the builder from spending skew on
 # timing.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
+build_clock_trees 0.3 -sink_clustering_size 8
 
 # Port budgets follow the trees
 set ::clock_tree_built 1

@@ -8,8 +8,7 @@ set reports $build/reports
 
 check_placement -verbose -report_file_name $reports/final_placement.rpt
 set antennas [check_antennas -report_file $reports/final_antenna.rpt]
-tee -variable route_check [list detailed_route -check_only -output_drc $reports/final_drc.rpt]
-regexp {Number of violations = ([0-9]+)} $route_check -> markers
+set markers [route_markers $reports/final_drc.rpt]
 
 # Views before extraction, which drops the router's patches
 write_db $build/pnr/final.odb

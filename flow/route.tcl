@@ -44,8 +44,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # Hold on extracted wires
 # The SRAM address pins lose most of their hold margin between global and detailed routes.
-repair_routed_timing -hold_margin 0.1 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -repair_args -skip_pin_swap
+repair_extracted $platform/rcx_patterns.rules 0.1
 set_thread_count $threads
 
 check_antennas -report_file $build/reports/antenna_route.rpt
