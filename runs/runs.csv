@@ -1,3 +1,8 @@
 date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_um2,utilization_pct,cells,note
 2026-12-22,first-synthesis,cb47ce3,synthesis,,,,,,,,34306,first synthesis of the full RTL at SEG = 128 (6485 registers)
 2026-12-22,placement-1,fc4e71c,detailed placement,0.837,0.0,-0.639,,,2980243,53.5,40249,ideal clocks; hold left for the clock tree
+2026-12-22,cts-1a,fc4e71c,clock tree,,,,,,2980243,,,trees in mode func at slow alone with the muxes in the south gap; latency clk_out 0.88-0.99 ns and clk_apb 0.77-0.83 ns; no repair
+2026-12-22,route-1a,fc4e71c,routed,,0.0,0.016,0,0,2980243,54.5,,clk_adc and clk_out muxes at their pins; four scenes; worst setup 0.796 ns on extracted wires; hold at an SRAM address pin
+2026-12-22,route-1b,fc4e71c,routed,,0.0,0.100,0,0,2980243,54.5,,repair on extracted wires after detailed route; sign-off timing setup 0.906 and hold 0.085 ns; 34 ports without buffer
+2026-12-22,route-1c,fc4e71c,routed,0.884,0.0,0.100,0,0,2980243,54.3,42741,port buffers before the tree; worst setup 0.826 ns on clk_out
+2026-12-22,signoff-1,cd71f93,GDS,0.847,0.0,0.088,0,0,2980243,54.3,42986,whole sign-off: setup 0.853 and hold 0.088 ns; layout checks pass; fails on the RTL bench and the configuration
