@@ -16,7 +16,7 @@ SDC_FILES := $(SDC_FUNC) /opt/signoff/sdc.tcl
 FLOW_COMMON := flow/libraries.tcl tools/tools.mk
 PNR_ENV = BUILD_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC))
 
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan eqcheck early \
+.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan equivalence early \
   ci-flow test times clean FORCE
 
 all: detail_place check_floorplan
@@ -81,7 +81,7 @@ check_floorplan: $(PNR)/pdn.odb $(CHECK_PLACED)
 
 # Equivalence of the placed netlist with the RTL, scan enable held low
 EQ_NETLIST ?= $(PNR)/placed.v
-eqcheck: $(EQ_NETLIST) $(NETLIST)
+equivalence: $(EQ_NETLIST) $(NETLIST)
 	$(call equivalence,$(SYNTH)/files.f,$(EQ_NETLIST),$(BUILD)/equivalence)
 
 # Constraints and taps of the placed design
@@ -151,7 +151,7 @@ signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 # What CI runs: placement with the chains, then the checks and the equivalence proof
 ci-flow: $(PNR)/placed.odb
 	$(MAKE) check_floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # Every check of continuous integration; the README's test command
 test:

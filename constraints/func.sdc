@@ -73,9 +73,10 @@ set_false_path -hold -to [get_ports stop_ack]
 
 # Scan inputs
 # The chip holds scan_in static outside test, and mode shift carries their real budget; here they are
-# timed as clk_core inputs with a nominal 2 ns outside delay, so that the stitched paths into the chains stay checked
-set_input_delay -clock clk_core -max 2.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
+# timed against the mean clk_core arrival with a nominal 2 ns outside delay, so that the stitched paths into the chains stay checked
+set scan_clock [at_mean_arrival clk_core]
+set_input_delay {*}$scan_clock -max 2.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
 
 # Clock-domain crossings
 # Every crossing ends on a two-flop synchronizer or on data held stable by a synchronized qualifier, so

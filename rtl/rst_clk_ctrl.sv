@@ -302,8 +302,22 @@ module rst_clk_ctrl (
     end
   end
 
-  assign adc_clk_lost = (adc_quiet == 4'(MONITOR_CYCLES));
-  assign out_clk_lost = (out_quiet == 4'(MONITOR_CYCLES));
+  logic adc_lost_now;
+  logic out_lost_now;
+
+  assign adc_lost_now = (adc_quiet == 4'(MONITOR_CYCLES));
+  assign out_lost_now = (out_quiet == 4'(MONITOR_CYCLES));
+
+  // Status copies for clk_apb come straight from flops, as a synchronizer input must
+  always_ff @(posedge clk_core or negedge core_por_rst_n) begin
+    if (!core_por_rst_n) begin
+      adc_clk_lost <= 1'b0;
+      out_clk_lost <= 1'b0;
+    end else begin
+      adc_clk_lost <= adc_lost_now;
+      out_clk_lost <= out_lost_now;
+    end
+  end
 
   // Partner reset requests
   // A request rises only while the core's done flag is low and falls only once done is high and every
@@ -313,8 +327,8 @@ module rst_clk_ctrl (
   logic adc_req_q;
   logic out_req_q;
 
-  assign adc_source = adc_external | adc_clk_lost | core_in_reset | core_quiesce_q;
-  assign out_source = out_external | out_clk_lost | core_in_reset | core_quiesce_q;
+  assign adc_source = adc_external | adc_lost_now | core_in_reset | core_quiesce_q;
+  assign out_source = out_external | out_lost_now | core_in_reset | core_quiesce_q;
 
   always_ff @(posedge clk_core or negedge core_por_rst_n) begin
     if (!core_por_rst_n) begin
