@@ -1,4 +1,4 @@
-# Rivulet-DAS build: synthesis, floorplan, scan, power grid and placement
+# Rivulet-DAS build: synthesis, floorplan, scan, power grid, placement, clock trees, routing, GDS and sign-off
 # BUILD may be the build link or any empty folder. RTL_LIST may name a source list in place of design.json's.
 
 DESIGN := rivulet_das
@@ -145,8 +145,11 @@ $(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
 	@mkdir -p $(dir $@)
 	sed 's|= "build/|= "$(abspath $(BUILD))/|' $< > $@
 
+# The sign-off command first, then the own checks on the same build: clock skew, insertion and recovery
+# per domain, the scan shift through the chains and the four-state power-on
 signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff_full
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff_full; status=$$?; \
+	  $(MAKE) clock_report scan-sim reset-sim || status=1; exit $$status
 
 # What CI runs: placement with the chains, then the checks and the equivalence proof
 ci-flow: $(PNR)/placed.odb
