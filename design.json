@@ -53,7 +53,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -87,7 +87,9 @@
       "+test=config_change",
       "+test=backpressure",
       "+test=apb_map",
-      "+test=adc_faults"
+      "+test=adc_faults",
+      "+test=short_stop",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

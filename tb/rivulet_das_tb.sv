@@ -55,6 +55,7 @@ module rivulet_das_tb;
   localparam int EV_CORE = 4;
   localparam int EV_POR = 8;
   localparam int EV_BACKPRESSURE = 16;
+  localparam int EV_SHORT_STOP = 32;
 
   // Ports
   logic clk_core;
@@ -166,6 +167,7 @@ module rivulet_das_tb;
   bit core_run;
   bit adc_run;
   bit out_run;
+  bit apb_run;
   real adc_resume_delay;
   real out_resume_delay;
   real adc_offset;
@@ -225,12 +227,39 @@ module rivulet_das_tb;
     wait (bench_ready);
     #(0.1 * (random32() % 193));
     forever begin
+      if (!apb_run) begin
+        wait (apb_run);
+      end
       clk_apb = 1'b1;
       #(apb_period / 2.0);
       clk_apb = 1'b0;
       #(apb_period / 2.0);
     end
   end
+
+  // Test clock, only in the test_mode run
+  real scan_period;
+  bit scan_run;
+
+  initial begin
+    scan_clk = 1'b0;
+    scan_period = 40.0;
+    wait (bench_ready);
+    forever begin
+      if (!scan_run) begin
+        wait (scan_run);
+      end
+      scan_clk = 1'b1;
+      #(scan_period / 2.0);
+      scan_clk = 1'b0;
+      #(scan_period / 2.0);
+    end
+  end
+
+  // The APB master follows the clock that reaches the registers: scan_clk in test mode
+  logic bus_clk;
+
+  assign bus_clk = test_mode ? scan_clk : clk_apb;
 
   // Test data
   logic [23:0] adc_samples [CASE_PULSES * RECORD];
@@ -328,7 +357,7 @@ module rivulet_das_tb;
 
   task automatic apb_acquire();
     while (apb_busy || apb_in_reset) begin
-      @(posedge clk_apb);
+      @(posedge bus_clk);
     end
     apb_busy = 1'b1;
   endtask
@@ -344,7 +373,7 @@ module rivulet_das_tb;
                             output logic [31:0] read_data, output logic error);
     int waits;
     if (!now_in_cycle) begin
-      @(posedge clk_apb);
+      @(posedge bus_clk);
       #1;
     end
     apb_psel = 1'b1;
@@ -354,12 +383,12 @@ module rivulet_das_tb;
     apb_pwdata = write ? data : random32();
     apb_pstrb = write ? strobe : 4'h0;
     apb_pprot = 3'(random32());
-    @(posedge clk_apb);
+    @(posedge bus_clk);
     #1;
     apb_penable = 1'b1;
     waits = 0;
     forever begin
-      @(posedge clk_apb);
+      @(posedge bus_clk);
       if (apb_pready === 1'b1) begin
         break;
       end
@@ -552,6 +581,8 @@ module rivulet_das_tb;
   int frame_state [MAX_FRAMES];
   int frame_pad_low [MAX_FRAMES];
   int frame_pad_high [MAX_FRAMES];
+  int frame_spoil_low [MAX_FRAMES];
+  int frame_spoil_high [MAX_FRAMES];
   logic [31:0] frame_words [MAX_FRAMES][FRAME_WORDS];
 
   localparam int STATE_WAITING = 0;
@@ -810,8 +841,17 @@ module rivulet_das_tb;
     end
   end
 
+  // With no marker sent, the test mode run never sees a word
+  bit axis_tvalid_seen = 1'b0;
+
+  always @(posedge scan_clk) begin
+    if (test_mode === 1'b1 && por_n === 1'b1 && axis_tvalid !== 1'b0) begin
+      axis_tvalid_seen = 1'b1;
+    end
+  end
+
   always @(scan_out) begin
-    if (bench_ready && por_n === 1'b1 && scan_out !== 8'h00) begin
+    if (bench_ready && por_n === 1'b1 && test_mode === 1'b0 && scan_out !== 8'h00) begin
       fail($sformatf("scan_out is 0x%02h in functional mode", scan_out));
     end
   end
@@ -892,6 +932,8 @@ module rivulet_das_tb;
     frame_state[slot] = STATE_WAITING;
     frame_pad_low[slot] = -1;
     frame_pad_high[slot] = -1;
+    frame_spoil_low[slot] = -1;
+    frame_spoil_high[slot] = -1;
     frame_count++;
     $display("[%0t ns] frame %0d starts, pulse %0d", $time, slot, pulse);
   endfunction
@@ -1037,6 +1079,9 @@ module rivulet_das_tb;
     begin
       int cycles;
       cycles = int'(values[6]);
+      if (cycles == 0 && frame_cycles_seen != 0) begin
+        fail("FRAME_CYCLES returned to 0 without a power-on reset");
+      end
       if (cycles != 0 && cycles != frame_cycles_seen) begin
         frame_cycles_seen = cycles;
         if (cycles > frame_cycles_max) begin
@@ -1177,9 +1222,36 @@ module rivulet_das_tb;
     end else begin
       unwrap_frame(slot, frame_config[slot], frame_pulse[slot], prime, missed, frame_channels[slot]);
     end
+    mark_spoiled(slot);
     last_started_pulse = frame_pulse[slot];
     last_started_config = frame_config[slot];
     frame_expected_ready[slot] = 1'b1;
+  endfunction
+
+  // A clk_adc stop too short for the monitor shifts the rest of its record, which then ends at the next
+  // marker as an early abort. Words from the segment before the stop point up to the abort count are
+  // not compared in that frame, and neither are the same words of the next frame, which differences
+  // against them. The run primes the frame after that.
+  function automatic int short_stop_sample(input int pulse);
+    for (int e = 0; e < event_count; e++) begin
+      if ((event_kind[e] & EV_SHORT_STOP) != 0 && pulse_at(event_start[e]) == pulse) begin
+        return int'((event_start[e] - marker_time(pulse)) / 12.5);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void mark_spoiled(input int slot);
+    int sample;
+    sample = short_stop_sample(frame_pulse[slot]);
+    if (sample >= 0) begin
+      frame_spoil_low[slot] = sample < 128 ? 0 : 12 * ((sample - 128) / 96);
+      frame_spoil_high[slot] = (frame_channels[slot] + 1) / 2;
+    end else if (slot > 0 && frame_pulse[slot - 1] == frame_pulse[slot] - 1 &&
+                 short_stop_sample(frame_pulse[slot - 1]) >= 0) begin
+      frame_spoil_low[slot] = frame_spoil_low[slot - 1];
+      frame_spoil_high[slot] = frame_spoil_high[slot - 1];
+    end
   endfunction
 
   function automatic int matching_words(input int packet, input int slot);
@@ -1257,6 +1329,9 @@ module rivulet_das_tb;
 
   function automatic int first_difference(input int packet, input int slot);
     for (int w = 0; w < packet_length[packet] && w < FRAME_WORDS; w++) begin
+      if (w >= frame_spoil_low[slot] && w < frame_spoil_high[slot]) begin
+        continue;
+      end
       if (packet_words[packet][w] !== frame_words[slot][w]) begin
         return w;
       end
@@ -1423,7 +1498,7 @@ module rivulet_das_tb;
     #(1000);
     por_n = 1'b1;
     #(60);
-    @(posedge clk_apb);
+    @(posedge bus_clk);
     #1;
     apb_presetn = 1'b1;
     apb_in_reset = 1'b0;
@@ -1446,6 +1521,21 @@ module rivulet_das_tb;
     adc_resume_delay = 0.5 * adc_period;
     adc_run = 1'b1;
     close_event(e, start + gap_ns);
+  endtask
+
+  // Two clk_adc edges missed, too short for the monitor
+  task automatic short_stop_clk_adc();
+    int e;
+    real start;
+    @(posedge clk_adc);
+    start = $realtime;
+    adc_run = 1'b0;
+    e = log_event(EV_CAPTURE | EV_SHORT_STOP, start);
+    adc_resume_delay = 0.0;
+    wait_until(start + 2.5 * adc_period);
+    adc_resume_delay = 0.5 * adc_period;
+    adc_run = 1'b1;
+    close_event(e, start + 3.0 * adc_period);
   endtask
 
   task automatic stop_clk_out(input real stop_ns);
@@ -1537,7 +1627,7 @@ module rivulet_das_tb;
     apb_acquire();
     apb_access(1'b1, ADDR_CTRL, first, 4'hF, 1'b0, unused, error);
     apb_access(1'b1, ADDR_CTRL, 32'h0, 4'hF, 1'b0, unused, error);
-    repeat (gap) @(posedge clk_apb);
+    repeat (gap) @(posedge bus_clk);
     if (second != 0) begin
       if ((second & CTRL_CORE_RST) != 0) begin
         mark_core_cut();
@@ -1602,13 +1692,13 @@ module rivulet_das_tb;
     logic [31:0] data;
     logic error;
     apb_acquire();
-    @(posedge clk_apb);
+    @(posedge bus_clk);
     #1;
     apb_presetn = 1'b0;
     apb_in_reset = 1'b1;
     #1;
     apb_quiet = 1'b1;
-    repeat (cycles) @(posedge clk_apb);
+    repeat (cycles) @(posedge bus_clk);
     #1;
     apb_quiet = 1'b0;
     apb_presetn = 1'b1;
@@ -1657,7 +1747,7 @@ module rivulet_das_tb;
     #(low_ns);
     por_n = 1'b1;
     #(60);
-    @(posedge clk_apb);
+    @(posedge bus_clk);
     #1;
     apb_in_reset = 1'b0;
     last_started = 0;
@@ -1779,11 +1869,11 @@ module rivulet_das_tb;
       apb_write(ADDR_CONFIG, config_word(config_index));
       apb_acquire();
       apb_access(1'b1, ADDR_CTRL, CTRL_APPLY, 4'hF, 1'b0, data, error);
-      repeat (k) @(posedge clk_apb);
+      repeat (k) @(posedge bus_clk);
       #1;
       apb_presetn = 1'b0;
       apb_in_reset = 1'b1;
-      repeat (2) @(posedge clk_apb);
+      repeat (2) @(posedge bus_clk);
       #1;
       apb_presetn = 1'b1;
       apb_early_read("a minimum APB reset");
@@ -1870,7 +1960,7 @@ module rivulet_das_tb;
           #1;
           apb_presetn = 1'b0;
           apb_in_reset = 1'b1;
-          repeat (2) @(posedge clk_apb);
+          repeat (2) @(posedge bus_clk);
           #1;
           apb_presetn = 1'b1;
           apb_first_accesses("every reset at once");
@@ -1883,8 +1973,12 @@ module rivulet_das_tb;
       close_event(e, $realtime + 2000.0);
     end
 
-    // power-on reset at minimum length from a running state
+    // power-on reset at minimum length from a running state, in the cycle after an APPLY: the
+    // transfer is cut and the first frame after it primes with the reset configuration
     wait_pulse(12, 10000.0 + 0.1 * (random32() % 300000));
+    poll_pause();
+    apb_write(ADDR_CONFIG, config_word(3));
+    apb_write(ADDR_CTRL, CTRL_APPLY);
     por_pulse(1000.0);
   endtask
 
@@ -1956,6 +2050,22 @@ module rivulet_das_tb;
     wait_pulse(6, 41000.0);
     pause_ns = 1000.0;
     pause_word = FRAME_WORDS - 3;
+  endtask
+
+  task automatic run_short_stop();
+    pulses = 8;
+
+    // mid-record, then a configuration change primes the frame after the two spoiled ones
+    wait_pulse(1, 20000.0 + 0.01 * (random32() % 1000000));
+    short_stop_clk_adc();
+    wait_pulse(2, 25000.0);
+    apply_config(1);
+
+    // in the first segment
+    wait_pulse(4, 1000.0);
+    short_stop_clk_adc();
+    wait_pulse(5, 25000.0);
+    apply_config(0);
   endtask
 
   task automatic run_apb_map();
@@ -2114,6 +2224,103 @@ module rivulet_das_tb;
     stop_clk_adc(110000.0, 1'b1);
   endtask
 
+  // Functional capture in test mode (scan_en low): every domain runs on scan_clk and every reset follows
+  // por_n. The SRAMs are disabled, so no markers are sent and only the registers and the stop handshake
+  // are judged.
+  task automatic run_test_mode();
+    logic [31:0] data;
+    logic error;
+    real start;
+
+    // registers on scan_clk after power-on
+    apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in test mode");
+    apb_expect(ADDR_CTRL, 32'hF, 32'h0, "CTRL in test mode");
+    apb_expect(ADDR_CONFIG, 32'hF7F, CONFIG_RESET, "CONFIG in test mode");
+    apb_expect(ADDR_STATUS, 32'h7F, 32'h0, "STATUS in test mode");
+    apb_expect(ADDR_FRAMES_STARTED, 32'hFFFF, 32'h0, "FRAMES_STARTED in test mode");
+    apb_expect(ADDR_FRAME_CYCLES, 32'hFFFF, 32'h0, "FRAME_CYCLES in test mode");
+    apb_acquire();
+    apb_access(1'b1, ADDR_CONFIG, 32'hFFFF_F0AA, 4'b0001, 1'b0, data, error);
+    apb_access(1'b0, ADDR_CONFIG, 0, 0, 1'b0, data, error);
+    if (data !== 32'h0000_032A || error !== 1'b0) begin
+      fail($sformatf("CONFIG reads 0x%08h after a byte 0 write in test mode, PSLVERR %b", data, error));
+    end
+    apb_access(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, 1'b0, data, error);
+    if (error !== 1'b1) begin
+      fail("no PSLVERR on a write of STATUS in test mode");
+    end
+    apb_release();
+
+    // the configuration transfer needs the core clock
+    apb_write(ADDR_CONFIG, config_word(1));
+    apb_write(ADDR_CTRL, CTRL_APPLY);
+    apb_wait_field(ADDR_CTRL, CTRL_APPLY, 32'h0, 5000.0, "configuration transfer in test mode");
+
+    // stop handshake at the 4th slot decision, 512 scan_clk cycles
+    stop_req = 1'b1;
+    start = $realtime;
+    while (stop_ack !== 1'b1 && $realtime - start < 40000.0) begin
+      #(40);
+    end
+    if (stop_ack !== 1'b1) begin
+      fail("stop_ack did not rise in test mode");
+    end
+    apb_expect(ADDR_STATUS, 32'h10, 32'h10, "STATUS.STOP_ACK in test mode");
+
+    // apb_presetn reaches no register in test mode
+    apb_acquire();
+    @(posedge bus_clk);
+    #1;
+    apb_presetn = 1'b0;
+    repeat (4) @(posedge bus_clk);
+    #1;
+    apb_presetn = 1'b1;
+    apb_release();
+    apb_expect(ADDR_CONFIG, 32'hF7F, config_word(1), "CONFIG after apb_presetn in test mode");
+
+    // por_n resets every domain at once, and stop_ack rises again after the release
+    poll_pause();
+    apb_acquire();
+    por_n = 1'b0;
+    apb_in_reset = 1'b1;
+    #1;
+    if (stop_ack !== 1'b0 || apb_prdata !== 32'h0 || apb_pslverr !== 1'b0 || apb_pready !== 1'b0) begin
+      fail("outputs not cleared at once by por_n in test mode");
+    end
+    apb_quiet = 1'b1;
+    core_quiet = 1'b1;
+    #(1000);
+    apb_quiet = 1'b0;
+    core_quiet = 1'b0;
+    por_n = 1'b1;
+    apb_in_reset = 1'b0;
+    apb_release();
+    poll_resume();
+    apb_expect(ADDR_CONFIG, 32'hF7F, CONFIG_RESET, "CONFIG after por_n in test mode");
+    start = $realtime;
+    while (stop_ack !== 1'b1 && $realtime - start < 40000.0) begin
+      #(40);
+    end
+    if (stop_ack !== 1'b1) begin
+      fail("stop_ack did not rise after por_n in test mode");
+    end
+    stop_req = 1'b0;
+    start = $realtime;
+    while (stop_ack !== 1'b0 && $realtime - start < 2000.0) begin
+      #(40);
+    end
+    if (stop_ack !== 1'b0) begin
+      fail("stop_ack did not fall in test mode");
+    end
+  endtask
+
+  task automatic finish_test_mode();
+    #(2000);
+    if (axis_tvalid_seen) begin
+      fail("TVALID rose in test mode with no marker sent");
+    end
+  endtask
+
   // End of a run: let the last frame out, then account for every frame
   task automatic finish_run();
     real quiet_since;
@@ -2228,8 +2435,7 @@ module rivulet_das_tb;
     void'($value$plusargs("test=%s", test_name));
 
     stop_req = 1'b0;
-    scan_clk = 1'b0;
-    test_mode = 1'b0;
+    test_mode = (test_name == "test_mode");
     scan_en = 1'b0;
     scan_in = 8'h00;
     por_n = 1'b0;
@@ -2246,9 +2452,12 @@ module rivulet_das_tb;
     adc_q = 12'h0;
     adc_marker = 1'b0;
     axis_tready = 1'b1;
-    core_run = 1'b1;
-    adc_run = 1'b1;
-    out_run = 1'b1;
+    // in test mode only scan_clk runs, so every domain must take it through its test clock mux
+    core_run = !test_mode;
+    adc_run = !test_mode;
+    out_run = !test_mode;
+    apb_run = !test_mode;
+    scan_run = test_mode;
     adc_resume_delay = 0.0;
     out_resume_delay = 0.0;
     apb_busy = 1'b0;
@@ -2309,6 +2518,8 @@ module rivulet_das_tb;
       "backpressure": watchdog_ns = 700000.0;
       "apb_map": watchdog_ns = 400000.0;
       "adc_faults": watchdog_ns = 1100000.0;
+      "test_mode": watchdog_ns = 400000.0;
+      "short_stop": watchdog_ns = 700000.0;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
@@ -2336,10 +2547,16 @@ module rivulet_das_tb;
       "backpressure": run_backpressure();
       "apb_map": run_apb_map();
       "adc_faults": run_adc_faults();
+      "test_mode": run_test_mode();
+      "short_stop": run_short_stop();
       default: ;
     endcase
 
-    finish_run();
+    if (test_mode) begin
+      finish_test_mode();
+    end else begin
+      finish_run();
+    end
     if (test_name == "workload") begin
       $display("FIGURE frame_cycles %0d", frame_cycles_max);
     end
