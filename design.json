@@ -89,6 +89,7 @@
       "+test=apb_map",
       "+test=adc_faults",
       "+test=short_stop",
+      "+test=early_marker",
       "+test=test_mode"
     ]
   },

@@ -56,6 +56,7 @@ module rivulet_das_tb;
   localparam int EV_POR = 8;
   localparam int EV_BACKPRESSURE = 16;
   localparam int EV_SHORT_STOP = 32;
+  localparam int EV_EXTRA_MARKER = 64;
 
   // Ports
   logic clk_core;
@@ -304,6 +305,8 @@ module rivulet_das_tb;
   real adc_t0;
   int pulses;
   bit markers_on;
+  int extra_marker_pulse = -1;
+  int extra_marker_index = -1;
 
   function automatic real marker_time(input int pulse);
     return adc_t0 + PULSE_NS * pulse;
@@ -331,7 +334,7 @@ module rivulet_das_tb;
       word = adc_samples[(pulse % CASE_PULSES) * RECORD + index];
       adc_i <= word[11:0];
       adc_q <= word[23:12];
-      adc_marker <= (index == 0);
+      adc_marker <= (index == 0) || (pulse == extra_marker_pulse && index == extra_marker_index);
     end else begin
       adc_i <= 12'h0;
       adc_q <= 12'h0;
@@ -575,6 +578,7 @@ module rivulet_das_tb;
   bit frame_abort_pending [MAX_FRAMES];
   bit frame_abort_counted [MAX_FRAMES];
   bit frame_core_cut [MAX_FRAMES];
+  bit frame_extra [MAX_FRAMES];
   int frame_sent_words [MAX_FRAMES];
   real frame_abort_seen_ns [MAX_FRAMES];
   int frame_channels [MAX_FRAMES];
@@ -897,6 +901,16 @@ module rivulet_das_tb;
     frame_final[slot] = 1'b1;
   endfunction
 
+  // A frame opened by an extra marker shares the pulse of the frame that the marker aborted
+  function automatic bit extra_marker_before(input int pulse, input real seen);
+    for (int e = 0; e < event_count; e++) begin
+      if ((event_kind[e] & EV_EXTRA_MARKER) != 0 && pulse_at(event_start[e]) == pulse && event_start[e] < seen) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void frame_starts(input real seen);
     int slot;
     int pulse;
@@ -905,7 +919,9 @@ module rivulet_das_tb;
       return;
     end
     pulse = pulse_at(seen - 200.0);
-    if (slot > 0 && !por_pending_frame && pulse <= frame_pulse[slot - 1]) begin
+    frame_extra[slot] = slot > 0 && !frame_extra[slot - 1] && extra_marker_before(pulse, seen) &&
+                        frame_pulse[slot - 1] == pulse;
+    if (slot > 0 && !por_pending_frame && !frame_extra[slot] && pulse <= frame_pulse[slot - 1]) begin
       pulse = frame_pulse[slot - 1] + 1;
     end
     frame_pulse[slot] = pulse;
@@ -1018,7 +1034,8 @@ module rivulet_das_tb;
         bit new_one_disturbed;
         frame_starts(seen);
         new_one_disturbed = record_disturbed(frame_pulse[frame_count - 1]);
-        if (previous >= 0 && (record_disturbed(frame_pulse[previous]) && !new_one_disturbed)) begin
+        if (previous >= 0 && ((record_disturbed(frame_pulse[previous]) && !new_one_disturbed) ||
+                              frame_extra[frame_count - 1])) begin
           abort_frame(previous, seen);
         end else begin
           if (previous >= 0) begin
@@ -1231,7 +1248,8 @@ module rivulet_das_tb;
   // A clk_adc stop too short for the monitor shifts the rest of its record, which then ends at the next
   // marker as an early abort. Words from the segment before the stop point up to the abort count are
   // not compared in that frame, and neither are the same words of the next frame, which differences
-  // against them. The run primes the frame after that.
+  // against them. A frame opened by an extra marker holds samples of two pulses, so none of its
+  // channels are compared, nor the same channels of the next frame. The runs prime the frame after.
   function automatic int short_stop_sample(input int pulse);
     for (int e = 0; e < event_count; e++) begin
       if ((event_kind[e] & EV_SHORT_STOP) != 0 && pulse_at(event_start[e]) == pulse) begin
@@ -1244,11 +1262,11 @@ module rivulet_das_tb;
   function automatic void mark_spoiled(input int slot);
     int sample;
     sample = short_stop_sample(frame_pulse[slot]);
-    if (sample >= 0) begin
-      frame_spoil_low[slot] = sample < 128 ? 0 : 12 * ((sample - 128) / 96);
+    if (frame_extra[slot] || sample >= 0) begin
+      frame_spoil_low[slot] = (frame_extra[slot] || sample < 128) ? 0 : 12 * ((sample - 128) / 96);
       frame_spoil_high[slot] = (frame_channels[slot] + 1) / 2;
-    end else if (slot > 0 && frame_pulse[slot - 1] == frame_pulse[slot] - 1 &&
-                 short_stop_sample(frame_pulse[slot - 1]) >= 0) begin
+    end else if (slot > 0 && (frame_extra[slot - 1] || (frame_pulse[slot - 1] == frame_pulse[slot] - 1 &&
+                                                        short_stop_sample(frame_pulse[slot - 1]) >= 0))) begin
       frame_spoil_low[slot] = frame_spoil_low[slot - 1];
       frame_spoil_high[slot] = frame_spoil_high[slot - 1];
     end
@@ -2068,6 +2086,27 @@ module rivulet_das_tb;
     apply_config(0);
   endtask
 
+  task automatic run_early_marker();
+    pulses = 8;
+
+    // in segment 9, then a configuration change primes the frame after the two spoiled ones
+    extra_marker(1, 900);
+    wait_pulse(2, 25000.0);
+    apply_config(1);
+
+    // in segment 1, while the aborted frame pads the output buffer
+    extra_marker(4, 150);
+    wait_pulse(5, 25000.0);
+    apply_config(0);
+  endtask
+
+  // A marker at one sample of a pulse's record; it takes effect when that sample is presented
+  task automatic extra_marker(input int pulse, input int index);
+    extra_marker_pulse = pulse;
+    extra_marker_index = index;
+    void'(log_event(EV_CAPTURE | EV_EXTRA_MARKER, marker_time(pulse) + 12.5 * index));
+  endtask
+
   task automatic run_apb_map();
     logic [31:0] data;
     logic error;
@@ -2520,6 +2559,7 @@ module rivulet_das_tb;
       "adc_faults": watchdog_ns = 1100000.0;
       "test_mode": watchdog_ns = 400000.0;
       "short_stop": watchdog_ns = 700000.0;
+      "early_marker": watchdog_ns = 700000.0;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
@@ -2549,6 +2589,7 @@ module rivulet_das_tb;
       "adc_faults": run_adc_faults();
       "test_mode": run_test_mode();
       "short_stop": run_short_stop();
+      "early_marker": run_early_marker();
       default: ;
     endcase
 
