@@ -362,11 +362,13 @@ module out_writer (
     end
   end
 
-  // Pairing check: an odd channel always completes the word at the frame's own word count
+  // Pairing and rate checks: an odd channel always completes the word at the frame's own word count, and a
+  // padding word never follows another write in the next cycle. A data word may follow a padding word of
+  // the older frame at once, since the port takes one write a cycle.
   always_ff @(posedge clk) begin
     if (rst_core_n) begin
       assert (!(data_word && !writing_blocked && ch_index[9:1] != cur_count[8:0]));
-      assert (!(data_word && ob_wr_en));
+      assert (!((old_fill || cur_fill) && ob_wr_en));
     end
   end
 
