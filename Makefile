@@ -146,9 +146,10 @@ $(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
 	sed 's|= "build/|= "$(abspath $(BUILD))/|' $< > $@
 
 # The sign-off command first, then the own checks on the same build: clock skew, insertion and recovery
-# per domain, the scan shift through the chains and the four-state power-on
+# per domain, the scan shift through the chains and the four-state power-on. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff_full; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
 	  $(MAKE) clock_report scan-sim reset-sim || status=1; exit $$status
 
 # What CI runs: placement with the chains, then the checks and the equivalence proof
