@@ -41,6 +41,7 @@ done
 # Sign-off: lock, design description and the top-level bench, then mutants
 step signoff_bench signoff run signoff/rivulet_das.toml --only lock,design,bench --out "$BUILD/signoff_bench"
 step signoff_mutants signoff run signoff/rivulet_das.toml --only mutants --out "$BUILD/signoff_mutants"
+step signoff_coverage signoff run signoff/rivulet_das.toml --only coverage --out "$BUILD/signoff_coverage"
 
 # Layout through placement, floorplan and scan targets, equivalence of the placed netlist
 step flow make ci-flow BUILD="$BUILD"
