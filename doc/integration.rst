@@ -64,7 +64,9 @@ them inside. Its supply pins are vertical TopMetal1 straps, 3.28 um wide, with `
 80 um pitch across the whole core. The chip's TopMetal2 straps run west to east over the block
 and land on them with vias wherever they cross. The block routes signals on Metal1 to Metal5 only, so
 TopMetal2 is free over the whole block. The block keeps its static IR drop within 3% on each rail at the
-workload's power, fed at the crossings. The chip's own drop adds to this, so the chip's grid must keep its
+workload's power, fed at the crossings. Sign-off feeds each supply at its crossings with TopMetal2 straps
+taken 200 um apart for each supply (``scripts/power_sources.py`` writes the points from the routed DEF),
+so the chip's straps of each supply must be no further apart than that. The chip's own drop adds to this, so the chip's grid must keep its
 share of the total within what the chip allows.
 
 

@@ -1,5 +1,5 @@
 # Rivulet-DAS block sign-off: paths and lists that follow the implementation
-include = "signoff/rivulet_das.limits.toml"
+include = ["signoff/rivulet_das.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
