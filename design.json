@@ -16,6 +16,7 @@
     "rtl/adc_capture.sv",
     "rtl/frame_buffer.sv",
     "rtl/seg_reader.sv",
+    "rtl/complex_multiply.sv",
     "rtl/fft_pass16.sv",
     "rtl/twiddle.sv",
     "rtl/transpose.sv",

@@ -172,8 +172,7 @@ module fft_pass16 (
   end
 
   // W16 coefficients as {cos, cos - sin, cos + sin}
-  // Index n1 + 4r is multiplied by W16^(n1 * bitrev2(r)). The multiply takes three exact products,
-  // t = c(re + im), re' = t - im(c - s), im' = t - re(c + s), which match the four-product form.
+  // Index n1 + 4r is multiplied by W16^(n1 * bitrev2(r)).
   function automatic logic [47:0] w16_coefficient(input logic [3:0] index);
     logic [47:0] coefficient;
     case (index)
@@ -191,102 +190,22 @@ module fft_pass16 (
     return coefficient;
   endfunction
 
-  // W16 multiply operands
-  logic [47:0]        coefficient;
-  logic signed [15:0] twiddle_re;
-  logic signed [15:0] twiddle_im;
-  logic signed [16:0] re_plus_im_q;
-  logic signed [15:0] re_q;
-  logic signed [15:0] im_q;
-  logic               operand_valid_q;
-  logic signed [15:0] cos_q;
-  logic signed [15:0] difference_q;
-  logic signed [15:0] sum_q;
+  // W16 multiply
+  logic [47:0] coefficient;
 
   assign coefficient = w16_coefficient(twiddle_position);
-  assign twiddle_re = signed'(stage_out[1][15:0]);
-  assign twiddle_im = signed'(stage_out[1][31:16]);
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      re_plus_im_q <= '0;
-      re_q <= '0;
-      im_q <= '0;
-      operand_valid_q <= 1'b0;
-      cos_q <= '0;
-      difference_q <= '0;
-      sum_q <= '0;
-    end else begin
-      re_plus_im_q <= 17'(twiddle_re) + 17'(twiddle_im);
-      re_q <= twiddle_re;
-      im_q <= twiddle_im;
-      operand_valid_q <= stage_out[1][32];
-      cos_q <= signed'(coefficient[47:32]);
-      difference_q <= signed'(coefficient[31:16]);
-      sum_q <= signed'(coefficient[15:0]);
-    end
-  end
-
-  // W16 multiply products
-  logic signed [31:0] common_q;
-  logic signed [31:0] im_difference_q;
-  logic signed [31:0] re_sum_q;
-  logic               product_valid_q;
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      common_q <= '0;
-      im_difference_q <= '0;
-      re_sum_q <= '0;
-      product_valid_q <= 1'b0;
-    end else begin
-      common_q <= 32'(re_plus_im_q * cos_q);
-      im_difference_q <= 32'(im_q * difference_q);
-      re_sum_q <= 32'(re_q * sum_q);
-      product_valid_q <= operand_valid_q;
-    end
-  end
-
-  // W16 multiply rounding and saturation
-  // Bits below the rounding point are dropped
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [31:0] rounded_re;
-  logic signed [31:0] rounded_im;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [17:0] scaled_re;
-  logic signed [17:0] scaled_im;
-  logic [15:0]        result_re;
-  logic [15:0]        result_im;
-
-  assign rounded_re = common_q - im_difference_q + 32'sd8192;
-  assign rounded_im = common_q - re_sum_q + 32'sd8192;
-  assign scaled_re = rounded_re[31:14];
-  assign scaled_im = rounded_im[31:14];
-
-  always_comb begin
-    if (scaled_re > 18'sd32767) begin
-      result_re = 16'h7fff;
-    end else if (scaled_re < -18'sd32768) begin
-      result_re = 16'h8000;
-    end else begin
-      result_re = scaled_re[15:0];
-    end
-    if (scaled_im > 18'sd32767) begin
-      result_im = 16'h7fff;
-    end else if (scaled_im < -18'sd32768) begin
-      result_im = 16'h8000;
-    end else begin
-      result_im = scaled_im[15:0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      twiddle_out <= '0;
-    end else begin
-      twiddle_out <= {product_valid_q, result_im, result_re};
-    end
-  end
+  complex_multiply u_w16_multiply (
+    .clk(clk),
+    .rst_n(reset_n),
+    .in_valid(stage_out[1][32]),
+    .in_data(stage_out[1][31:0]),
+    .in_cos(coefficient[47:32]),
+    .in_difference(coefficient[31:16]),
+    .in_sum(coefficient[15:0]),
+    .out_valid(twiddle_out[32]),
+    .out_data(twiddle_out[31:0])
+  );
 
   assign out_valid = stage_out[3][32];
   assign out_data = stage_out[3][31:0];

@@ -21,16 +21,6 @@ module fft_pass8
 
   localparam int LATENCY = 14;
 
-  function automatic logic [15:0] sat16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      sat16 = 16'h7fff;
-    end else if (value < -18'sd32768) begin
-      sat16 = 16'h8000;
-    end else begin
-      sat16 = value[15:0];
-    end
-  endfunction
-
   // Operands are 16-bit values or their -j image, so 17 bits hold the sum and the difference
   function automatic logic [15:0] half_sum(input logic signed [16:0] a, input logic signed [16:0] b);
     half_sum = 16'((a + b) >>> 1);
@@ -147,7 +137,7 @@ module fft_pass8
           end
           2'd2: begin
             t1_mode <= TW_SWAP;
-            t1_pass <= {sat16(-a_re_wide), a_im};
+            t1_pass <= {saturate16(-a_re_wide), a_im};
           end
           2'd3: begin
             t1_mode <= TW_MULT;

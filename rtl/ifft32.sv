@@ -67,16 +67,6 @@ module ifft32
     end
   endfunction
 
-  function automatic logic signed [15:0] sat16(input logic signed [17:0] v);
-    if (v > 18'sd32767) begin
-      sat16 = 16'sh7fff;
-    end else if (v < -18'sd32768) begin
-      sat16 = 16'sh8000;
-    end else begin
-      sat16 = v[15:0];
-    end
-  endfunction
-
   // (a + t) >>> 1 and (a - t) >>> 1 on both halves of {im, re}
   function automatic logic [31:0] half_sum(input logic [31:0] a, input logic [31:0] t);
     logic [15:0] re;
@@ -385,7 +375,7 @@ module ifft32
       prod_re_sin <= 31'(mult_re * coef_sin);
       prod_im_cos <= 31'(mult_im * coef_cos);
       prod_second <= mult_second;
-      twiddled <= {sat16(rounded_im), sat16(rounded_re)};
+      twiddled <= {saturate16(rounded_im), saturate16(rounded_re)};
       twiddled_second <= prod_second;
     end
   end

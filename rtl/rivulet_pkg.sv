@@ -25,4 +25,15 @@ package rivulet_pkg;
   localparam int TAG_GM1_LSB = 20;
   localparam int TAG_GM1_MSB = 23;
 
+  // Clamp to [-32768, 32767]
+  function automatic logic [15:0] saturate16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
 endpackage

@@ -93,9 +93,7 @@ module twiddle (
     end
   end
 
-  // Coefficient by quadrant
-  // The multiply takes three products: t = c(re + im), re' = t - im(c - s), im' = t - re(c + s).
-  // The products are exact, so the result equals the four-product form bit for bit.
+  // Coefficient by quadrant, as {cos, cos - sin, cos + sin}
   logic [4:0]         angle;
   logic signed [15:0] near;
   logic signed [15:0] far;
@@ -136,102 +134,17 @@ module twiddle (
     endcase
   end
 
-  // Multiplier operands
-  logic signed [15:0] input_re;
-  logic signed [15:0] input_im;
-  logic signed [16:0] re_plus_im_q;
-  logic signed [15:0] re_q;
-  logic signed [15:0] im_q;
-  logic               operand_valid_q;
-  logic signed [15:0] cos_q;
-  logic signed [15:0] difference_q;
-  logic signed [15:0] sum_q;
-
-  assign input_re = signed'(input_q[15:0]);
-  assign input_im = signed'(input_q[31:16]);
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      re_plus_im_q <= '0;
-      re_q <= '0;
-      im_q <= '0;
-      operand_valid_q <= 1'b0;
-      cos_q <= '0;
-      difference_q <= '0;
-      sum_q <= '0;
-    end else begin
-      re_plus_im_q <= 17'(input_re) + 17'(input_im);
-      re_q <= input_re;
-      im_q <= input_im;
-      operand_valid_q <= input_q[32];
-      cos_q <= coefficient_cos;
-      difference_q <= coefficient_difference;
-      sum_q <= coefficient_sum;
-    end
-  end
-
-  // Products
-  logic signed [31:0] common_q;
-  logic signed [31:0] im_difference_q;
-  logic signed [31:0] re_sum_q;
-  logic               product_valid_q;
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      common_q <= '0;
-      im_difference_q <= '0;
-      re_sum_q <= '0;
-      product_valid_q <= 1'b0;
-    end else begin
-      common_q <= 32'(re_plus_im_q * cos_q);
-      im_difference_q <= 32'(im_q * difference_q);
-      re_sum_q <= 32'(re_q * sum_q);
-      product_valid_q <= operand_valid_q;
-    end
-  end
-
-  // Rounding and saturation
-  // Bits below the rounding point are dropped
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [31:0] rounded_re;
-  logic signed [31:0] rounded_im;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [17:0] scaled_re;
-  logic signed [17:0] scaled_im;
-  logic [15:0]        result_re;
-  logic [15:0]        result_im;
-
-  assign rounded_re = common_q - im_difference_q + 32'sd8192;
-  assign rounded_im = common_q - re_sum_q + 32'sd8192;
-  assign scaled_re = rounded_re[31:14];
-  assign scaled_im = rounded_im[31:14];
-
-  always_comb begin
-    if (scaled_re > 18'sd32767) begin
-      result_re = 16'h7fff;
-    end else if (scaled_re < -18'sd32768) begin
-      result_re = 16'h8000;
-    end else begin
-      result_re = scaled_re[15:0];
-    end
-    if (scaled_im > 18'sd32767) begin
-      result_im = 16'h7fff;
-    end else if (scaled_im < -18'sd32768) begin
-      result_im = 16'h8000;
-    end else begin
-      result_im = scaled_im[15:0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      out_valid <= 1'b0;
-      out_data <= '0;
-    end else begin
-      out_valid <= product_valid_q;
-      out_data <= {result_im, result_re};
-    end
-  end
+  complex_multiply u_multiply (
+    .clk(clk),
+    .rst_n(reset_n),
+    .in_valid(input_q[32]),
+    .in_data(input_q[31:0]),
+    .in_cos(coefficient_cos),
+    .in_difference(coefficient_difference),
+    .in_sum(coefficient_sum),
+    .out_valid(out_valid),
+    .out_data(out_data)
+  );
 
   // Slot start
   logic [LATENCY-1:0] start_line;
