@@ -123,6 +123,36 @@ $(PNR)/final.gds: $(STAMPS)/gds.sha
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(PNR)/gds.log 2>&1 || { tail -20 $(PNR)/gds.log; exit 1; }
 	@tail -1 $(PNR)/gds.log
 
+# Hand-off views for the chip: abstract, a timing model per corner, and the routed netlist, SPEF, mode
+# constraints and GDS. Each corner's model is written in a session of its own.
+.PHONY: views
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds
+VIEW_INPUTS := $(PNR)/final.odb $(PNR)/final.spef flow/views.tcl $(TREE_COMMON)
+
+# The content stamp stays beside the views, so that the run adds nothing elsewhere in the build
+$(VIEWS)/inputs.sha: $(VIEW_INPUTS) FORCE
+	@mkdir -p $(VIEWS)
+	@cat $(VIEW_INPUTS) | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+views: $(VIEW_FILES)
+	VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  $(call place_route,scripts/check_views.tcl,$(VIEWS)/check_views.log)
+	@grep -h '^FAIL\|^check_views' $(VIEWS)/check_views.log
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
+	$(TREE_ENV) $(call place_route,flow/views.tcl,$(VIEWS)/abstract.log)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha
+	$(TREE_ENV) VIEW_CORNER=$* $(call place_route,flow/views.tcl,$(VIEWS)/$*.log)
+
+$(foreach view,v spef gds,$(VIEWS)/$(DESIGN).$(view)): $(VIEWS)/$(DESIGN).%: $(PNR)/final.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
 # Skew, insertion delay and reset timing of each tree on the routed design
 clock_report: $(PNR)/final.odb
 	$(TREE_ENV) $(call place_route,scripts/clock_report.tcl,$(BUILD)/reports/clock_report.log)

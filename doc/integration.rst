@@ -203,28 +203,43 @@ after the first full pass. ``por_n`` must be high while shifting.
 Hand-off views
 ==============
 
+``make views`` writes the views into ``build/views`` from the routed database and reads them back in a fresh
+session. The check fails unless the abstract's pins match the netlist's ports, every model has the same pins
+with a clock-to-output arc on each output and a setup check on each timed input, and every clock-to-output
+falls from the slow to the typical to the fast model.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 12 30 58
 
    * - View
-     - Content
-     - Status
+     - File
+     - How it is made
    * - GDS
-     - the block's layout, SRAMs merged
-     - not yet produced, the flow ends at detailed placement
+     - ``rivulet_das.gds``
+     - the routed layout with the kit's cell and SRAM layouts merged, as ``make gds`` streams it
    * - LEF
-     - abstract with pins, supply straps and obstructions
-     - not yet produced
+     - ``rivulet_das.lef``
+     - abstract of the routed database (``write_abstract_lef``), with the signal pins, ``VDD`` and ``VSS``
+       as the TopMetal1 straps, and obstructions on Metal1 to TopMetal1
    * - Liberty
-     - timing model of the ports, per corner
-     - not yet produced
+     - ``rivulet_das_slow_1p08V_125C.lib``, ``rivulet_das_typ_1p20V_25C.lib``,
+       ``rivulet_das_fast_1p32V_m40C.lib``
+     - timing model of mode ``func`` (``write_timing_model``), each corner in a session of its own with only
+       that corner's libraries and the extracted SPEF, from the constraints without their
+       ``set_driving_cell`` lines
    * - Netlist
-     - gate-level Verilog with the scan chains
-     - synthesized and placed netlists are built (``make synth``, ``make detail_place``)
+     - ``rivulet_das.v``
+     - the routed gate-level Verilog with the scan chains
    * - SPEF
-     - extracted parasitics
-     - not yet produced, needs routing
+     - ``rivulet_das.spef``
+     - parasitics extracted from the routed layout, one extraction that serves all three corners
    * - SDC
-     - constraints for modes ``func`` and ``shift``
-     - exists (``constraints/func.sdc``, ``constraints/shift.sdc``)
+     - ``rivulet_das_func.sdc``, ``rivulet_das_shift.sdc``
+     - both modes as written after the clock trees (``write_sdc``), clocks propagated and port budgets taken
+       against the mean clock arrival
+
+The models leave out the input drivers, so the chip's own drivers count once. They hold no arcs for
+``test_mode``, ``scan_en``, ``scan_clk``, ``scan_out`` and the APB inputs that no register reads, and they leave
+out the exceptions that end on a port. Here these are the 6 ns bound and the hold exception on ``stop_ack``,
+which the chip must synchronize in any case.
