@@ -11,11 +11,11 @@ specified in *Rivulet-DAS ports and registers*, and the design in *Rivulet-DAS s
 Outline
 =======
 
-The outline is set at the first full pass of the flow, from the synthesized netlist's area with the scan
-flops swapped in, at 52% starting utilization and an aspect ratio of 1.6 : 1, long side west to east. The
-first placement gave a core of 2,184.0 x 1,364.6 um inside a margin of 10.08 um (east and west) and 11.34 um
-(north and south), so the block is 2,204.2 x 1,387.3 um, or 3.06 mm\ :sup:`2`, and four copies take about
-12.2 mm\ :sup:`2`. The figure moves with the netlist until the first full pass fixes it.
+The outline is sized from the synthesized netlist's area with the scan flops swapped in, at 52% starting
+utilization and an aspect ratio of 1.6 : 1, long side west to east. At RTL freeze the flow gives a core of
+2,188.8 x 1,368.36 um inside a margin of 10.08 um (east and west) and 11.34 um (north and south), so the
+block is 2,208.96 x 1,391.04 um, or 3.07 mm\ :sup:`2` (sign-off 3), and four copies take about
+12.3 mm\ :sup:`2`. This outline is the one the hand-off abstract carries.
 
 
 Pins
