@@ -12,9 +12,9 @@ Outline
 =======
 
 The outline is sized from the synthesized netlist's area with the scan flops swapped in, at 52% starting
-utilization and an aspect ratio of 1.6 : 1, long side west to east. At RTL freeze the flow gives a core of
-2,188.8 x 1,368.36 um inside a margin of 10.08 um (east and west) and 11.34 um (north and south), so the
-block is 2,208.96 x 1,391.04 um, or 3.07 mm\ :sup:`2` (sign-off 3), and four copies take about
+utilization and an aspect ratio of 1.6 : 1, long side west to east. The flow gives a core of
+2,187.84 x 1,368.36 um inside a margin of 10.08 um (east and west) and 11.34 um (north and south), so the
+block is 2,208.00 x 1,391.04 um, or 3.07 mm\ :sup:`2` (sign-off 4), and four copies take about
 12.3 mm\ :sup:`2`. This outline is the one the hand-off abstract carries.
 
 

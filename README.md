@@ -9,44 +9,45 @@ is one flat level, `rivulet_das`, in IHP SG13G2 at 120 MHz, with four clock doma
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of sign-off 3: frame buffers in the west corners, transpose banks beside them, state banks
+The routed layout of sign-off 4: frame buffers in the west corners, transpose banks beside them, state banks
 in the east corners and the output buffer turned on the east edge.
 
 ## Status
 
-The design is **not signed off**. The last whole run, `make signoff` at commit `bb75829`, ends in
-`SIGNOFF OPEN` with 28 checks passed and one open item: the mutant check's full draw catches 22 of 30
-mutants where 26 are needed, and the eight survivors change no port in any run (`signoff/pending` gives each
-reason). The block is a single flat level, so flat timing across a hierarchy does not arise.
+The design is **not signed off**. The last whole run, `make signoff` at commit `aa44b6b` (sign-off 4), ends in
+`SIGNOFF OPEN` with 28 checks passed and one open item: the mutant check's full draw catches 21 of 30
+mutants where 26 are needed. Eight survivors change no port in any run and one is a test gap
+(`signoff/pending` gives each reason). The block is a single flat level, so flat timing across a hierarchy does not arise.
 
 **RTL freeze** is declared at commit `c6fdbd1`. A later RTL change needs a reason from a report, a review or
-a failing test, named in its commit message.
+a failing test, named in its commit message; the one since (`aa44b6b`) answers the duplicate-code report and
+changes no behaviour.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells at the first synthesis, SEG = 128 | planned 31,000; ceiling 62,000 | 34,306 (35,912 in the flow) | first-synthesis `cb47ce3`; signoff-3 `bb75829` |
-| Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504 | signoff-3 bench, `bb75829` |
+| Cells at the first synthesis, SEG = 128 | planned 31,000; ceiling 62,000 | 34,306 (36,002 in the flow) | first-synthesis `cb47ce3`; signoff-4 `aa44b6b` |
+| Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504 | signoff-4 bench, `aa44b6b` |
 | Output latency, word written to port | 1 clk_core + 6 clk_out (68.3 ns) | 60.0 ns worst, 5 seeds | `tests/unit/run_out_path.sh`, `c6fdbd1` |
-| Setup at slow, 5% OCV, 3% uncertainty | >= 0 | +0.961 ns (func), +17.98 ns (shift) | signoff-3, `bb75829` |
-| Hold at slow and fast | >= 0 | +0.083 ns (func fast), +0.121 ns (shift fast) | signoff-3 |
-| Clock skew per domain (clk_out) | 0.6 ns (0.5 ns) | 0.131 ns worst (clk_out 0.091 ns), slow | own clock report, signoff-3 |
-| Insertion delay | 2.7 ns | 1.632 ns (clk_core, slow) | own clock report, signoff-3 |
-| Recovery and removal, every domain, both corners | >= 0 | recovery >= 1.995 ns, removal >= 0.224 ns | own clock report, signoff-3 |
-| Static IR drop per rail | 3% | 0.085% (1.02 mV) | `--only power,ir`, `feb8df3` |
-| Utilization at the start of placement | 52% | 52.0% (54.2% routed) | placement-1 `fc4e71c`; signoff-3 |
-| Outline | 1.6 : 1, long side west-east | die 2,208.96 x 1,391.04 um | signoff-3 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated; router and DRC markers 0 | signoff-3 |
-| DRC (kit deck with extra rules), LVS | clean | clean | signoff-3 |
-| Line and branch coverage of the bench | 90% | 98.2%, 97.6% | signoff-3 |
+| Setup at slow, 5% OCV, 3% uncertainty | >= 0 | +0.978 ns (func), +17.48 ns (shift) | signoff-4, `aa44b6b` |
+| Hold at slow and fast | >= 0 | +0.080 ns (func fast), +0.116 ns (shift fast) | signoff-4 |
+| Clock skew per domain (clk_out) | 0.6 ns (0.5 ns) | 0.144 ns worst (clk_out 0.032 ns), slow | own clock report, signoff-4 |
+| Insertion delay | 2.7 ns | 1.514 ns (clk_core, slow) | own clock report, signoff-4 |
+| Recovery and removal, every domain, both corners | >= 0 | recovery >= 1.886 ns, removal >= 0.220 ns | own clock report, signoff-4 |
+| Static IR drop per rail | 3% | 0.096% (1.15 mV) at the chip's TopMetal2 crossings | signoff-4 |
+| Utilization at the start of placement | 52% | 52.0% (54.3% routed) | placement-1 `fc4e71c`; signoff-4 |
+| Outline | 1.6 : 1, long side west-east | die 2,208.00 x 1,391.04 um | signoff-4 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated; router and DRC markers 0 | signoff-4 |
+| DRC (kit deck with extra rules), LVS | clean | clean | signoff-4 |
+| Line and branch coverage of the bench | 90% | 99.4%, 99.0% | signoff-4 |
 
-Per-domain recovery and removal slack from the own clock script (`make clock_report`, ns):
+Per-domain recovery and removal slack from the own clock script (`make clock_report`, sign-off 4 layout, ns):
 
 | Clock | Recovery slow / fast | Removal slow / fast |
 |---|---|---|
-| clk_core | 1.995 / 5.160 | 0.633 / 0.224 |
-| clk_adc | 4.215 / 5.264 | 0.758 / 0.271 |
-| clk_out | 3.644 / 5.020 | 0.771 / 0.278 |
-| clk_apb | 4.243 / 5.272 | 0.954 / 0.352 |
+| clk_core | 1.886 / 4.670 | 0.624 / 0.220 |
+| clk_adc | 3.095 / 4.801 | 0.727 / 0.259 |
+| clk_out | 2.776 / 4.668 | 0.745 / 0.268 |
+| clk_apb | 3.406 / 4.927 | 0.819 / 0.301 |
 
 SEG stays 128, the planned value. The first synthesis at SEG = 128 gave 34,306 cells, 11% over the planned
 31,000. Only SEG = 128 is built in the RTL; scaling the units that depend on SEG from their own counts puts
