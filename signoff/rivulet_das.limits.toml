@@ -87,3 +87,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 5504
+
+# Outline at RTL freeze: 1.6 : 1 at 52% starting utilization with the scan flops swapped in, 2,208.00 x 1,391.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 3071500
