@@ -140,19 +140,21 @@ reaches is marked "not yet covered".
      - Turned, its Metal4 supply pins run west to east, parallel to the Metal5 straps.
      - serious
      - A macro grid joins them straight to the TopMetal1 straps.
-     - The power-grid stage's check for an unconnected supply pin. The sign-off grid checks: not yet
-       covered.
+     - The power-grid stage's check for an unconnected supply pin, and the sign-off grid and IR-drop
+       checks on the routed layout (run record sign-off 4).
    * - R17 the output buffer crowded state bank 0's pins
      - A 40 um channel left about 97 of state bank 0's pins without room for their capture registers.
      - minor
      - A 100 um channel.
-     - Placed slow-corner timing in run record placement 1 (clk_core met with ideal clocks). Timing after
-       the clock tree: not yet covered.
+     - Placed slow-corner timing in run record placement 1 (clk_core met with ideal clocks), and the
+       sign-off slack check after the clock tree on the routed layout (run record sign-off 4, setup
+       +0.978 ns at the slow corner).
    * - R18 macro input hold was understated
      - DIN and BM need up to 1.2 ns of hold at the slow corner, on about 300 pins.
      - minor
      - About 800 delay cells in the cell budget.
-     - Hold at both corners after the first clock tree: not yet covered.
+     - The sign-off slack check at the slow, typical and fast corners on the routed layout, SRAM input
+       pins included (run record sign-off 4, hold +0.080 ns at the fast corner).
    * - R19 read-path derate and outline arithmetic
      - 6.9 ns derated by 5% is 7.2 ns, and the utilization basis mixed plain and scan flops.
      - minor
@@ -166,7 +168,8 @@ reaches is marked "not yet covered".
      - The locked ``cells`` is a ceiling at twice the estimate, because synthesis settings alone move the
        count by half. The 31,000-cell target is met by setting SEG and reported against the planned
        size.
-     - The first-synthesis count in run record placement 1. The README: not yet covered.
+     - The first-synthesis count in run record placement 1, and the README's cells row, which gives it
+       against the planned size.
    * - R21 insertion delay and crossings were not in the limits
      - The review asked for both in the locked limits.
      - not adopted
@@ -174,7 +177,8 @@ reaches is marked "not yet covered".
        measures insertion delay. Crossing entries follow the implementation and stand in the project's
        own sign-off configuration.
      - ``make clock_report`` (``scripts/clock_report.tcl``, skew and insertion delay of each tree on the
-       routed design). The sign-off crossings check: not yet covered.
+       routed design), and the sign-off crossings check with the project's crossing entries (run record
+       sign-off 4, 221 crossings).
    * - S1 missed pulses were not counted
      - A pulse missed during a stop or reset was not counted, so the next frame differenced across two
        pulses and sent wrong rates as valid.
@@ -224,7 +228,9 @@ reaches is marked "not yet covered".
        ring overrun after an early marker in segments 0 to 15 and lost the next frame too.
      - ``tests/unit/run_ring.sh`` (early markers at record index 2,000 and 50, each followed by a frame
        based at the marker). ``tests/unit/run_out_path.sh`` (an aborted frame followed one slot later by
-       the next, neither dropped). An early marker at the top level: not yet covered.
+       the next, neither dropped). ``+test=early_marker`` (extra markers at the top level in segments 9
+       and 1: the aborted frame's cut packet, and a frame based at the marker that follows at once while
+       the aborted one still pads).
    * - T1 APB transfers at the reset release were lost
      - With ``apb_pready`` always 1, a transfer that began in the two clk_apb edges between
        ``apb_presetn`` rising and the domain's release completed as a read of 0 or a lost write.

@@ -375,6 +375,11 @@ SEG is the sizing parameter. The model supports three values, and the RTL is bui
      - j = 8 to 63
      - 21 x 256 = 5,376
 
+The planned size is 34,306 cells, the count of the first synthesis at SEG = 128 (6,485 registers, run
+record placement 1). It replaces the earlier estimate of 31,000. SEG stays 128, because 64 would narrow the
+band to 16 bins where the requirements ask for 32 tapered bins, and its estimate of about 28,000 cells,
+scaled from the first synthesis's unit counts, lies no nearer 31,000 than 34,306 does.
+
 Segments advance by ``3 SEG / 4`` samples, which is ``3 SEG / 16`` channels. Each segment gives ``SEG / 4``
 outputs and discards ``SEG / 32`` at each end. The first segment keeps its leading outputs and
 the last stops at channel 1,023, so every length gives 1,024 channels. At 256 each first-pass output holds

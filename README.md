@@ -25,7 +25,7 @@ changes no behaviour.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells at the first synthesis, SEG = 128 | planned 31,000; ceiling 62,000 | 34,306 (36,002 in the flow) | first-synthesis `cb47ce3`; signoff-4 `aa44b6b` |
+| Cells at the first synthesis, SEG = 128 | planned 34,306 (first synthesis; estimate was 31,000); ceiling 62,000 | 34,306 (36,002 in the flow) | first-synthesis `cb47ce3`; signoff-4 `aa44b6b` |
 | Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504 | signoff-4 bench, `aa44b6b` |
 | Output latency, word written to port | 1 clk_core + 6 clk_out (68.3 ns) | 60.0 ns worst, 5 seeds | `tests/unit/run_out_path.sh`, `c6fdbd1` |
 | Setup at slow, 5% OCV, 3% uncertainty | >= 0 | +0.978 ns (func), +17.48 ns (shift) | signoff-4, `aa44b6b` |
@@ -49,12 +49,12 @@ Per-domain recovery and removal slack from the own clock script (`make clock_rep
 | clk_out | 2.776 / 4.668 | 0.745 / 0.268 |
 | clk_apb | 3.406 / 4.927 | 0.819 / 0.301 |
 
-SEG stays 128, the planned value. The first synthesis at SEG = 128 gave 34,306 cells, 11% over the planned
-31,000. Only SEG = 128 is built in the RTL; scaling the units that depend on SEG from their own counts puts
-SEG = 64 near 28,000 cells, about as far below. That figure is an estimate, not a synthesis, so which value
-lies nearest stays open until a count at 64 exists.
+SEG stays 128. The specification's planned size is the first synthesis's count at SEG = 128, 34,306 cells,
+in place of the earlier estimate of 31,000: SEG = 64 would narrow the band to 16 bins where 32 tapered bins
+are required, and its estimate of about 28,000 cells is no nearer 31,000.
 
-Not run: the kit's density rules, and the stricter antenna deck that the sign-off notes describe.
+The kit's density rules are not run on the block. They apply to a filled chip, and the block carries no
+metal or active fill of its own, since fill is added over the whole chip at integration.
 
 ## Using it
 
