@@ -103,8 +103,52 @@ Clocks
      - used only with ``test_mode`` high
 
 The four functional clocks are asynchronous to each other, and no phase relation is assumed. Each enters a
-test clock mux inside the block, and its tree starts there with an insertion delay of at most 2.7 ns and a
-skew of at most 0.6 ns (0.5 ns on clk_out). The block generates no clocks. A clock that stops must stop
+test clock mux at its pin inside the block (``test_mode`` selects ``scan_clk``), and its tree starts there
+with an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns (0.5 ns on clk_out). The port
+budgets of the ADC and AXI4-Stream ports are taken at the pin, so the chip balances its own side of each
+budget against the insertion delays below, from the clock report of the routed layout (``make
+clock_report``, sign-off 4). They run from the clock pin to the registers' clock pins, and to the SRAMs'
+clock pins in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Registers
+     - Slow, first
+     - Slow, last
+     - Fast, first
+     - Fast, last
+     - SRAMs, slow / fast
+   * - ``clk_core``
+     - 6,207
+     - 1.501 ns
+     - 1.632 ns
+     - 0.644 ns
+     - 0.696 ns
+     - 1.356 / 0.584 ns
+   * - ``clk_adc``
+     - 145
+     - 1.121 ns
+     - 1.132 ns
+     - 0.484 ns
+     - 0.492 ns
+     - 0.979 / 0.426 ns
+   * - ``clk_out``
+     - 232
+     - 0.862 ns
+     - 0.953 ns
+     - 0.383 ns
+     - 0.407 ns
+     - 0.843 / 0.350 ns
+   * - ``clk_apb``
+     - 185
+     - 1.411 ns
+     - 1.475 ns
+     - 0.623 ns
+     - 0.653 ns
+     - no SRAM The block generates no clocks. A clock that stops must stop
 cleanly, without a runt pulse. The block sees a stop of clk_adc or clk_out after 8 clk_core cycles and
 holds that domain in reset until the clock runs again.
 
@@ -194,11 +238,61 @@ Scan
      - chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``
 
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are held at 0 and ``scan_out`` is 0. In
-``shift``, both are 1 and every port is timed against scan_clk with 10 ns of input and output delay. There
-are eight chains: chains 0 to 4 hold clk_core flops, and chains 5 to 7 one each of clk_adc, clk_out and
-clk_apb, so no chain crosses a clock tree. The chains are stitched by placement, and their lengths are known
-after the first full pass. ``por_n`` must be high while shifting.
+``shift``, both are 1 and every port is timed against scan_clk with 10 ns of input and output delay.
 
+There are eight chains, stitched by placement. Each holds the flops of one functional clock, so no chain
+crosses a clock tree. The lengths below come from the scan stitch stage of sign-off 4's layout
+(``scan_chains.rpt``) and change only with the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chain
+     - Functional clock of its flops
+     - Length (flops)
+   * - 0 to 4
+     - ``clk_core``
+     - 1,241, 1,241, 1,242, 1,241, 1,242
+   * - 5
+     - ``clk_adc``
+     - 145
+   * - 6
+     - ``clk_out``
+     - 232
+   * - 7
+     - ``clk_apb``
+     - 185
+
+The longest chain needs 1,242 scan_clk cycles to load, about 50 us at 25 MHz. ``por_n`` must be high while
+shifting.
+
+Outside test the chip must hold ``test_mode`` and ``scan_en`` at 0, and ``scan_in`` at any static level.
+``scan_out`` is then 0, since each output leaves an AND gate with ``test_mode``. ``scan_clk`` may run or
+stop, because while ``test_mode`` is 0 it reaches only the test clock muxes. Every SRAM is disabled while
+``test_mode`` is 1.
+
+
+Placement
+=========
+
+The block is placed as a hard macro. R0 keeps every interface on its side: ADC west, APB north, AXI4-Stream
+east and clk_core with the test ports south. MX keeps the ADC and the stream on their sides and swaps the APB
+and south edges, which suits a copy placed below a shared APB bus. R180 and MY put the ADC on the east edge,
+away from a fiber's ADC on the west, and are not recommended.
+
+Four copies fit in one column of R0 blocks, each with its ADC to the west and its framer to the east, about
+2,208 um wide and 4 x 1,391 um plus the channels tall. The channel between two copies carries the APB pins of
+the lower one (91 on Metal2) and the south pins of the upper one (22 on Metal2) out to the chip's buses. On
+the two horizontal signal layers (Metal3 and Metal5) at a 0.42 um pitch, 113 wires need about 24 um, so a
+channel of 50 um leaves half the tracks free for the chip's own wiring.
+
+The chip should keep its standard cells at least 10 um from the block's edge, so that every edge pin keeps
+room for its access wire and, where needed, an antenna diode. The abstract obstructs Metal1 to TopMetal1
+where the block has shapes. Since the block's cells, wires and straps fill its whole core, the chip should
+also put a routing blockage on Metal1 to TopMetal1 over the whole outline, and route over the block only on
+TopMetal2. TopMetal2 is free over the whole block, apart from the chip's own supply straps described under
+Supplies.
 
 Hand-off views
 ==============
