@@ -182,6 +182,20 @@ signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
 	  $(MAKE) clock_report scan-sim reset-sim || status=1; exit $$status
 
+# Power of the workload at the slow and fast corners, for the integration notes. The whole sign-off reports
+# the typical corner; each other corner gets a configuration of its own and a power-only run.
+POWER_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+.PHONY: power-corners
+power-corners: $(PNR)/final.def $(SIGNOFF_CONFIG)
+	@mkdir -p $(BUILD)/signoff_config
+	@status=0; for corner in $(POWER_CORNERS); do \
+	  printf 'include = ["%s"]\nname = "$(DESIGN)_power_%s"\n[power]\ncorner = "%s"\n' \
+	    $(SIGNOFF_CONFIG) $$corner $$corner > $(BUILD)/signoff_config/power_$$corner.toml; \
+	  signoff run $(BUILD)/signoff_config/power_$$corner.toml --only power -j 4 \
+	    --out $(BUILD)/signoff_power_$$corner > $(BUILD)/signoff_power_$$corner.log 2>&1 || status=1; \
+	  grep -h 'power_mw\|SIGNOFF' $(BUILD)/signoff_power_$$corner.log | tail -n 3; \
+	done; exit $$status
+
 # What CI runs: placement with the chains, then the checks and the equivalence proof
 ci-flow: $(PNR)/placed.odb
 	$(MAKE) check_floorplan
