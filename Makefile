@@ -130,7 +130,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds
-VIEW_INPUTS := $(PNR)/final.odb $(PNR)/final.spef flow/views.tcl $(TREE_COMMON)
+VIEW_INPUTS := $(PNR)/final.odb $(PNR)/final.spef flow/views.tcl flow/abstract_antenna.tcl $(TREE_COMMON)
 
 # The content stamp stays beside the views, so that the run adds nothing elsewhere in the build
 $(VIEWS)/inputs.sha: $(VIEW_INPUTS) FORCE
@@ -145,6 +145,7 @@ views: $(VIEW_FILES)
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 	$(TREE_ENV) $(call place_route,flow/views.tcl,$(VIEWS)/abstract.log)
+	@grep -h '^antenna:' $(VIEWS)/abstract.log
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha
 	$(TREE_ENV) VIEW_CORNER=$* $(call place_route,flow/views.tcl,$(VIEWS)/$*.log)

@@ -12,6 +12,7 @@ if {![info exists ::env(VIEW_CORNER)] || $::env(VIEW_CORNER) eq ""} {
   # Abstract
   # Shapes merge into obstructions, while the TopMetal1 supply straps stay pins for the chip's TopMetal2 vias
   write_abstract_lef $views/rivulet_das.lef
+  source [file dirname [info script]]/abstract_antenna.tcl
 
   # Mode constraints with the trees' port budgets
   foreach mode {func shift} {
