@@ -141,7 +141,7 @@ $(VIEWS)/inputs.sha: $(VIEW_INPUTS) FORCE
 views: $(VIEW_FILES)
 	VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  $(call place_route,scripts/check_views.tcl,$(VIEWS)/check_views.log)
-	@grep -h '^FAIL\|^check_views' $(VIEWS)/check_views.log
+	@grep -h '^FAIL\|^abstract:\|^antenna:\|^check_views' $(VIEWS)/check_views.log
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 	$(TREE_ENV) $(call place_route,flow/views.tcl,$(VIEWS)/abstract.log)

@@ -76,6 +76,92 @@ if {$lef_pins ne [lsort [dict keys $ports]]} {
 puts "abstract: [format %.2f [um [$master getWidth]]] x [format %.2f [um [$master getHeight]]] um,\
   [llength $lef_pins] signal pins"
 
+# Antenna areas of the abstract
+# The expected areas are summed again from the routed netlist and the kit's cell and SRAM abstracts, so
+# they do not come from the database that the abstract was written from.
+proc largest_area {pairs} {
+  set largest 0.0
+  foreach pair $pairs {
+    set largest [expr {max($largest, [lindex $pair 0])}]
+  }
+  return $largest
+}
+
+set netlist [open $views/rivulet_das.v]
+set statements [split [read $netlist] ";"]
+close $netlist
+set port_cells {}
+set srams {}
+foreach statement $statements {
+  if {![regexp {^\s*([A-Za-z_]\w*)\s+(\S+)\s*\((.*)\)\s*$} $statement - cell_name - connections]} {
+    continue
+  }
+  if {[string match RM_IHPSG13_* $cell_name]} {
+    lappend srams $cell_name
+  }
+  foreach {- pin_name net_name} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $connections] {
+    if {[dict exists $ports $net_name]} {
+      dict lappend port_cells $net_name [list $cell_name $pin_name]
+    }
+  }
+}
+
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform_lef/sg13g2_stdcell.lef
+foreach sram [lsort -unique $srams] {
+  read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram.lef
+}
+
+set largest_gate {0.0 ""}
+set with_diff 0
+foreach name $lef_pins {
+  set expected_gate 0.0
+  set expected_diff 0.0
+  set cells [expr {[dict exists $port_cells $name] ? [dict get $port_cells $name] : {}}]
+  foreach cell $cells {
+    lassign $cell cell_name pin_name
+    set cell_master [[ord::get_db] findMaster $cell_name]
+    set cell_mterm [expr {$cell_master eq "NULL" ? "NULL" : [$cell_master findMTerm $pin_name]}]
+    if {$cell_mterm eq "NULL"} {
+      fail "antenna: $name reaches $cell_name/$pin_name, which the kit's abstracts lack"
+      continue
+    }
+    if {[$cell_mterm hasDefaultAntennaModel]} {
+      set expected_gate [expr {$expected_gate + [largest_area [[$cell_mterm getDefaultAntennaModel] getGateArea]]}]
+    }
+    set expected_diff [expr {$expected_diff + [largest_area [$cell_mterm getDiffArea]]}]
+  }
+  if {[llength $cells] == 0 && [dict get $ports $name] eq "output"} {
+    fail "antenna: output $name reaches no cell in the netlist"
+  }
+
+  set mterm [$master findMTerm $name]
+  set gate_areas {}
+  if {[$mterm hasDefaultAntennaModel]} {
+    set gate_areas [[$mterm getDefaultAntennaModel] getGateArea]
+  }
+  set diff_areas [$mterm getDiffArea]
+  if {[llength $gate_areas] != 1} {
+    fail "antenna: $name has [llength $gate_areas] ANTENNAGATEAREA values, not one (expected [format %.5f $expected_gate])"
+  } elseif {abs([largest_area $gate_areas] - $expected_gate) > 1e-4} {
+    fail "antenna: $name gate area [largest_area $gate_areas], the netlist gives [format %.5f $expected_gate]"
+  }
+  if {$expected_diff > 0 && [llength $diff_areas] != 1} {
+    fail "antenna: $name has a driver or diode ([format %.5f $expected_diff] um2) and\
+      [llength $diff_areas] ANTENNADIFFAREA values, not one"
+  } elseif {abs([largest_area $diff_areas] - $expected_diff) > 1e-4} {
+    fail "antenna: $name diffusion area [largest_area $diff_areas], the netlist gives [format %.5f $expected_diff]"
+  }
+
+  if {[dict get $ports $name] eq "input" && $expected_gate > [lindex $largest_gate 0]} {
+    set largest_gate [list $expected_gate $name]
+  }
+  if {$expected_diff > 0} {
+    incr with_diff
+  }
+}
+puts [format "antenna: largest input gate area %.4f um2 (%s), %d pins with diffusion area" {*}$largest_gate $with_diff]
+
 # Timing models
 # Ports without arcs in mode func: the test controls, the scan outputs held low, and the APB inputs that
 # no register reads
