@@ -141,6 +141,12 @@ foreach name $lef_pins {
     set gate_areas [[$mterm getDefaultAntennaModel] getGateArea]
   }
   set diff_areas [$mterm getDiffArea]
+  set pin_level [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getRoutingLevel]
+  foreach pair [concat $gate_areas $diff_areas] {
+    if {[[lindex $pair 1] getRoutingLevel] < $pin_level} {
+      fail "antenna: $name gives an area on [[lindex $pair 1] getName], below its pin"
+    }
+  }
   if {[llength $gate_areas] != 1} {
     fail "antenna: $name has [llength $gate_areas] ANTENNAGATEAREA values, not one (expected [format %.5f $expected_gate])"
   } elseif {abs([largest_area $gate_areas] - $expected_gate) > 1e-4} {
