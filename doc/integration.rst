@@ -203,43 +203,90 @@ after the first full pass. ``por_n`` must be high while shifting.
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views`` from the routed database and reads them back in a fresh
-session. The check fails unless the abstract's pins match the netlist's ports, every model has the same pins
-with a clock-to-output arc on each output and a setup check on each timed input, and every clock-to-output
-falls from the slow to the typical to the fast model.
+The chip team receives the block as the views below. ``make views`` collects them in ``build/views`` from the
+routed database and reads them back in a fresh session. The netlist, SPEF and GDS are copies of what the
+routing and GDS steps wrote, and the abstract, models and constraints are written by ``make views`` itself.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 58
+   :widths: 11 26 13 50
 
    * - View
      - File
-     - How it is made
-   * - GDS
-     - ``rivulet_das.gds``
-     - the routed layout with the kit's cell and SRAM layouts merged, as ``make gds`` streams it
-   * - LEF
+     - Target
+     - Contents
+   * - Abstract
      - ``rivulet_das.lef``
-     - abstract of the routed database (``write_abstract_lef``), with the signal pins, ``VDD`` and ``VSS``
-       as the TopMetal1 straps, and obstructions on Metal1 to TopMetal1
-   * - Liberty
+     - ``make views``
+     - outline, signal pins with their antenna areas, ``VDD`` and ``VSS`` as the TopMetal1 straps, and
+       obstructions on Metal1 to TopMetal1
+   * - Timing models
      - ``rivulet_das_slow_1p08V_125C.lib``, ``rivulet_das_typ_1p20V_25C.lib``,
        ``rivulet_das_fast_1p32V_m40C.lib``
-     - timing model of mode ``func`` (``write_timing_model``), each corner in a session of its own with only
-       that corner's libraries and the extracted SPEF, from the constraints without their
-       ``set_driving_cell`` lines
+     - ``make views``
+     - mode ``func`` at one corner each, written in a session with only that corner's libraries and the
+       extracted SPEF, from the constraints without their ``set_driving_cell`` lines
+   * - Constraints
+     - ``rivulet_das_func.sdc``, ``rivulet_das_shift.sdc``
+     - ``make views``
+     - both modes as written after the clock trees, with clocks propagated and port budgets taken against the
+       mean clock arrival
    * - Netlist
      - ``rivulet_das.v``
+     - ``make final``
      - the routed gate-level Verilog with the scan chains
    * - SPEF
      - ``rivulet_das.spef``
+     - ``make final``
      - parasitics extracted from the routed layout, one extraction that serves all three corners
-   * - SDC
-     - ``rivulet_das_func.sdc``, ``rivulet_das_shift.sdc``
-     - both modes as written after the clock trees (``write_sdc``), clocks propagated and port budgets taken
-       against the mean clock arrival
+   * - GDS
+     - ``rivulet_das.gds``
+     - ``make gds``
+     - the routed layout with the kit's cell and SRAM layouts merged
 
 The models leave out the input drivers, so the chip's own drivers count once. They hold no arcs for
 ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_out`` and the APB inputs that no register reads, and they leave
 out the exceptions that end on a port. Here these are the 6 ns bound and the hold exception on ``stop_ack``,
 which the chip must synchronize in any case.
+
+The check fails unless the abstract's pins match the netlist's ports, every signal pin carries the antenna
+areas described below, every model has the same pins with a clock-to-output arc on each output and a setup
+check on each timed input, and every clock-to-output falls from the slow to the typical to the fast model.
+
+Antenna areas
+-------------
+
+Every signal pin of the abstract carries an ``ANTENNAGATEAREA``, and every pin whose net has a driver or an
+antenna diode inside the block also carries an ``ANTENNADIFFAREA``. ``flow/abstract_antenna.tcl`` writes them
+from the routed database. The gate area is the sum of the gate areas of the cell and SRAM pins on the pin's
+net, and the diffusion area the sum over its drivers and diodes, both from the kit's LEF values. The areas are
+given on the highest layer that the net uses inside the block, because the gate or driver reaches the pin
+only once that layer is made. The partial metal and cut areas and the ``ANTENNAMAX*CAR`` ratios come from the
+abstract writer and describe the block's own wiring of the net. The view check sums the areas again from the
+routed netlist and the kit's abstracts, and fails on a pin where one is missing or differs.
+
+In the sign-off 4 layout, each input reaches a single cell, and most inputs have gate areas of 0.11 to
+0.23 um\ :sup:`2`. ``clk_apb`` and ``scan_clk`` drive larger buffers, with 0.7254 um\ :sup:`2` and
+1.4508 um\ :sup:`2`, the largest. ``adc_clk_ok`` also has an antenna diode of 2.0154 um\ :sup:`2`. The 26 APB inputs that no register reads reach no gate and have a gate area of 0. Each
+output is driven by one cell with 0.63 to 0.71 um\ :sup:`2` of diffusion.
+
+The chip's router treats each pin as the end of one of its own nets:
+
+* On a net into an input, the block's gate area is the gate that the chip's metal charges. The kit allows a
+  cumulative ratio of 200 between metal and gate area without diffusion, so a data input with
+  0.1807 um\ :sup:`2` of gate can take about 36 um\ :sup:`2` of metal, the block's own partial area included.
+  That is about 165 um of 0.20 um wide Metal3. A net that the chip shares between the four copies
+  (``clk_core``, ``clk_apb``, ``por_n``) sees the sum of their gate areas, four times the value of one pin.
+* On a net from an output, the diffusion of the block's driver discharges the chip's wires, so the kit's
+  diffusion rule applies to the chip's receivers on that net. With 0.6324 um\ :sup:`2` the allowed ratio rises
+  to about 12,600. The driver only reaches the pin from the layer that the area names, so it does not protect
+  the chip's wires below that layer.
+* The block's side of each net already meets the kit's rules (no antenna violation at sign-off 4), and the
+  chip repairs its own side. Where the
+  chip's metal exceeds the ratio allowed by the block's gate area, the chip places an antenna diode next to
+  the pin (``sg13g2_antennanp`` adds 2.0154 um\ :sup:`2` and lifts the ratio to about 40,000) or moves its
+  last wire into the pin to a higher layer.
+
+The chip's antenna check can warn that the unread APB inputs have no gate area. That is expected, since
+their nets end at the pin.
+
