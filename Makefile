@@ -142,6 +142,13 @@ views: $(VIEW_FILES)
 	VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  $(call place_route,scripts/check_views.tcl,$(VIEWS)/check_views.log)
 	@grep -h '^FAIL\|^abstract:\|^antenna:\|^check_views' $(VIEWS)/check_views.log
+	@python3 scripts/pin_table.py $(PIN_TABLE_INPUTS) doc/integration.rst --check
+
+# Pin table of the integration notes, from the abstract and the constraints of mode func as handed off
+.PHONY: pin_table
+PIN_TABLE_INPUTS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc
+pin_table: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/pin_table.py $(PIN_TABLE_INPUTS) doc/integration.rst
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 	$(TREE_ENV) $(call place_route,flow/views.tcl,$(VIEWS)/abstract.log)
