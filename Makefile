@@ -130,7 +130,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds
-VIEW_INPUTS := $(PNR)/final.odb $(PNR)/final.spef flow/views.tcl $(TREE_COMMON)
+VIEW_INPUTS := $(PNR)/final.odb $(PNR)/final.spef flow/views.tcl flow/abstract_antenna.tcl $(TREE_COMMON)
 
 # The content stamp stays beside the views, so that the run adds nothing elsewhere in the build
 $(VIEWS)/inputs.sha: $(VIEW_INPUTS) FORCE
@@ -141,10 +141,18 @@ $(VIEWS)/inputs.sha: $(VIEW_INPUTS) FORCE
 views: $(VIEW_FILES)
 	VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  $(call place_route,scripts/check_views.tcl,$(VIEWS)/check_views.log)
-	@grep -h '^FAIL\|^check_views' $(VIEWS)/check_views.log
+	@grep -h '^FAIL\|^abstract:\|^antenna:\|^check_views' $(VIEWS)/check_views.log
+	@python3 scripts/pin_table.py $(PIN_TABLE_INPUTS) doc/integration.rst --check
+
+# Pin table of the integration notes, from the abstract and the constraints of mode func as handed off
+.PHONY: pin_table
+PIN_TABLE_INPUTS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc
+pin_table: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/pin_table.py $(PIN_TABLE_INPUTS) doc/integration.rst
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 	$(TREE_ENV) $(call place_route,flow/views.tcl,$(VIEWS)/abstract.log)
+	@grep -h '^antenna:' $(VIEWS)/abstract.log
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha
 	$(TREE_ENV) VIEW_CORNER=$* $(call place_route,flow/views.tcl,$(VIEWS)/$*.log)

@@ -297,43 +297,1100 @@ Supplies.
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views`` from the routed database and reads them back in a fresh
-session. The check fails unless the abstract's pins match the netlist's ports, every model has the same pins
-with a clock-to-output arc on each output and a setup check on each timed input, and every clock-to-output
-falls from the slow to the typical to the fast model.
+The chip team receives the block as the views below. ``make views`` collects them in ``build/views`` from the
+routed database and reads them back in a fresh session. The netlist, SPEF and GDS are copies of what the
+routing and GDS steps wrote, and the abstract, models and constraints are written by ``make views`` itself.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 58
+   :widths: 11 26 13 50
 
    * - View
      - File
-     - How it is made
-   * - GDS
-     - ``rivulet_das.gds``
-     - the routed layout with the kit's cell and SRAM layouts merged, as ``make gds`` streams it
-   * - LEF
+     - Target
+     - Contents
+   * - Abstract
      - ``rivulet_das.lef``
-     - abstract of the routed database (``write_abstract_lef``), with the signal pins, ``VDD`` and ``VSS``
-       as the TopMetal1 straps, and obstructions on Metal1 to TopMetal1
-   * - Liberty
+     - ``make views``
+     - outline, signal pins with their antenna areas, ``VDD`` and ``VSS`` as the TopMetal1 straps, and
+       obstructions on Metal1 to TopMetal1
+   * - Timing models
      - ``rivulet_das_slow_1p08V_125C.lib``, ``rivulet_das_typ_1p20V_25C.lib``,
        ``rivulet_das_fast_1p32V_m40C.lib``
-     - timing model of mode ``func`` (``write_timing_model``), each corner in a session of its own with only
-       that corner's libraries and the extracted SPEF, from the constraints without their
-       ``set_driving_cell`` lines
+     - ``make views``
+     - mode ``func`` at one corner each, written in a session with only that corner's libraries and the
+       extracted SPEF, from the constraints without their ``set_driving_cell`` lines
+   * - Constraints
+     - ``rivulet_das_func.sdc``, ``rivulet_das_shift.sdc``
+     - ``make views``
+     - both modes as written after the clock trees, with clocks propagated and port budgets taken against the
+       mean clock arrival
    * - Netlist
      - ``rivulet_das.v``
+     - ``make final``
      - the routed gate-level Verilog with the scan chains
    * - SPEF
      - ``rivulet_das.spef``
+     - ``make final``
      - parasitics extracted from the routed layout, one extraction that serves all three corners
-   * - SDC
-     - ``rivulet_das_func.sdc``, ``rivulet_das_shift.sdc``
-     - both modes as written after the clock trees (``write_sdc``), clocks propagated and port budgets taken
-       against the mean clock arrival
+   * - GDS
+     - ``rivulet_das.gds``
+     - ``make gds``
+     - the routed layout with the kit's cell and SRAM layouts merged
 
 The models leave out the input drivers, so the chip's own drivers count once. They hold no arcs for
 ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_out`` and the APB inputs that no register reads, and they leave
 out the exceptions that end on a port. Here these are the 6 ns bound and the hold exception on ``stop_ack``,
 which the chip must synchronize in any case.
+
+The check fails unless the abstract's pins match the netlist's ports, every signal pin carries the antenna
+areas described below, every model has the same pins with a clock-to-output arc on each output and a setup
+check on each timed input, and every clock-to-output falls from the slow to the typical to the fast model.
+It also fails when the pin table below no longer matches the abstract, and ``make pin_table`` then writes it
+again.
+
+Antenna areas
+-------------
+
+Every signal pin of the abstract carries an ``ANTENNAGATEAREA``, and every pin whose net has a driver or an
+antenna diode inside the block also carries an ``ANTENNADIFFAREA``. ``flow/abstract_antenna.tcl`` writes them
+from the routed database. The gate area is the sum of the gate areas of the cell and SRAM pins on the pin's
+net, and the diffusion area the sum over its drivers and diodes, both from the kit's LEF values. The areas are
+given on the highest layer that the net uses inside the block, because the gate or driver reaches the pin
+only once that layer is made. The partial metal and cut areas and the ``ANTENNAMAX*CAR`` ratios come from the
+abstract writer and describe the block's own wiring of the net. The view check sums the areas again from the
+routed netlist and the kit's abstracts, and fails on a pin where one is missing or differs.
+
+In the sign-off 4 layout, each input reaches a single cell, and most inputs have gate areas of 0.11 to
+0.23 um\ :sup:`2`. ``clk_apb`` and ``scan_clk`` drive larger buffers, with 0.7254 um\ :sup:`2` and
+1.4508 um\ :sup:`2`, the largest. ``adc_clk_ok`` also has an antenna diode of 2.0154 um\ :sup:`2`. The 26 APB inputs that no register reads reach no gate and have a gate area of 0. Each
+output is driven by one cell with 0.63 to 0.71 um\ :sup:`2` of diffusion.
+
+The chip's router treats each pin as the end of one of its own nets:
+
+* On a net into an input, the block's gate area is the gate that the chip's metal charges. The kit allows a
+  cumulative ratio of 200 between metal and gate area without diffusion, so a data input with
+  0.1807 um\ :sup:`2` of gate can take about 36 um\ :sup:`2` of metal, the block's own partial area included.
+  That is about 165 um of 0.20 um wide Metal3. A net that the chip shares between the four copies
+  (``clk_core``, ``clk_apb``, ``por_n``) sees the sum of their gate areas, four times the value of one pin.
+* On a net from an output, the diffusion of the block's driver discharges the chip's wires, so the kit's
+  diffusion rule applies to the chip's receivers on that net. With 0.6324 um\ :sup:`2` the allowed ratio rises
+  to about 12,600. The driver only reaches the pin from the layer that the area names, so it does not protect
+  the chip's wires below that layer.
+* The block's side of each net already meets the kit's rules (no antenna violation at sign-off 4), and the
+  chip repairs its own side. Where the
+  chip's metal exceeds the ratio allowed by the block's gate area, the chip places an antenna diode next to
+  the pin (``sg13g2_antennanp`` adds 2.0154 um\ :sup:`2` and lifts the ratio to about 40,000) or moves its
+  last wire into the pin to a higher layer.
+
+The chip's antenna check can warn that the unread APB inputs have no gate area. That is expected, since
+their nets end at the pin.
+
+
+Pin table
+=========
+
+Every signal pin of the abstract is listed below with its place on the die edge and the clock that times it
+in mode func. In mode shift every port is timed against ``scan_clk`` instead. Each of the four copies has its
+pins at the same place relative to its own lower-left corner, and a mirrored or rotated copy moves them with
+it.
+
+.. Pin table generated by scripts/pin_table.py (make pin_table). Edit the script, not the table.
+
+This table is generated by ``scripts/pin_table.py`` (``make pin_table``) from the abstract and the hand-off
+constraints of mode func. The abstract is 2208.00 x 1391.04 um and has 176 signal pins, each a rectangle
+0.20 um wide and 0.72 um deep at the die edge. A position is the middle of the pin on the die edge, measured
+from the block's lower-left corner. Bus bits share a row where they sit next to each other at an even pitch.
+
+The clock column gives the clock that mode func's constraints time the port against, as
+``rivulet_das_func.sdc`` has them. A mean arrival means that the budget counts from the clock's mean arrival
+at the block's registers rather than from the pin. An asynchronous port has no clock but a bound on its wire
+and buffer delay, a port held at 0 is set by case analysis, and a port with none is not timed in mode func at
+all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 8 9 16 16 18
+
+   * - Pin
+     - Direction
+     - Side
+     - Layer
+     - x (um)
+     - y (um)
+     - Clock
+   * - ``adc_q[10]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 711.06
+     - clk_adc
+   * - ``adc_q[6]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 711.90
+     - clk_adc
+   * - ``adc_q[4]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 712.74
+     - clk_adc
+   * - ``adc_i[3]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 713.58
+     - clk_adc
+   * - ``clk_adc``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 714.42
+     - clock input
+   * - ``adc_i[10]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 715.26
+     - clk_adc
+   * - ``adc_q[1:0]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 716.94 to 718.62, pitch 1.68
+     - clk_adc
+   * - ``adc_q[9]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 720.30
+     - clk_adc
+   * - ``adc_i[4]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 721.14
+     - clk_adc
+   * - ``adc_q[8:7]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 721.98 to 722.82, pitch 0.84
+     - clk_adc
+   * - ``adc_q[5]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 723.66
+     - clk_adc
+   * - ``adc_q[3]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 724.50
+     - clk_adc
+   * - ``adc_i[7]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 725.34
+     - clk_adc
+   * - ``adc_q[2]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 726.18
+     - clk_adc
+   * - ``adc_q[11]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 727.02
+     - clk_adc
+   * - ``adc_i[1]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 727.86
+     - clk_adc
+   * - ``adc_marker``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 728.70
+     - clk_adc
+   * - ``adc_i[9:8]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 729.54 to 730.38, pitch 0.84
+     - clk_adc
+   * - ``adc_i[6:5]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 731.22 to 732.06, pitch 0.84
+     - clk_adc
+   * - ``adc_i[2]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 732.90
+     - clk_adc
+   * - ``adc_i[11]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 733.74
+     - clk_adc
+   * - ``adc_i[0]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 734.58
+     - clk_adc
+   * - ``adc_clk_ok``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 735.42
+     - asynchronous, 6 ns
+   * - ``apb_pwdata[0]``
+     - input
+     - north
+     - Metal2
+     - 1172.64
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[4]``
+     - input
+     - north
+     - Metal2
+     - 1173.60
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[10]``
+     - input
+     - north
+     - Metal2
+     - 1174.56
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[5]``
+     - input
+     - north
+     - Metal2
+     - 1175.52
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[11]``
+     - input
+     - north
+     - Metal2
+     - 1176.48
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[6]``
+     - input
+     - north
+     - Metal2
+     - 1177.44
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[9:8]``
+     - input
+     - north
+     - Metal2
+     - 1178.40 to 1179.36, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[2:1]``
+     - input
+     - north
+     - Metal2
+     - 1180.32 to 1181.28, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[3]``
+     - input
+     - north
+     - Metal2
+     - 1182.24
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[7]``
+     - input
+     - north
+     - Metal2
+     - 1183.20
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[31:28]``
+     - input
+     - north
+     - Metal2
+     - 1184.16 to 1187.04, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pstrb[1:0]``
+     - input
+     - north
+     - Metal2
+     - 1188.00 to 1188.96, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[27:26]``
+     - input
+     - north
+     - Metal2
+     - 1189.92 to 1190.88, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[17]``
+     - output
+     - north
+     - Metal2
+     - 1191.84
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[19]``
+     - output
+     - north
+     - Metal2
+     - 1192.80
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[25:23]``
+     - input
+     - north
+     - Metal2
+     - 1193.76 to 1195.68, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[16]``
+     - output
+     - north
+     - Metal2
+     - 1196.64
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``por_n``
+     - input
+     - north
+     - Metal2
+     - 1197.60
+     - 1391.04
+     - asynchronous, 6 ns
+   * - ``apb_pwdata[22]``
+     - input
+     - north
+     - Metal2
+     - 1198.56
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[20]``
+     - output
+     - north
+     - Metal2
+     - 1203.36
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwrite``
+     - input
+     - north
+     - Metal2
+     - 1205.28
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[0]``
+     - output
+     - north
+     - Metal2
+     - 1206.24
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``clk_apb``
+     - input
+     - north
+     - Metal2
+     - 1207.20
+     - 1391.04
+     - clock input
+   * - ``apb_prdata[3]``
+     - output
+     - north
+     - Metal2
+     - 1208.16
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pslverr``
+     - output
+     - north
+     - Metal2
+     - 1209.12
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[1]``
+     - output
+     - north
+     - Metal2
+     - 1210.08
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_psel``
+     - input
+     - north
+     - Metal2
+     - 1211.04
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[11]``
+     - output
+     - north
+     - Metal2
+     - 1212.00
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[2]``
+     - output
+     - north
+     - Metal2
+     - 1212.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pready``
+     - output
+     - north
+     - Metal2
+     - 1213.92
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_penable``
+     - input
+     - north
+     - Metal2
+     - 1214.88
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[7]``
+     - output
+     - north
+     - Metal2
+     - 1215.84
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[25]``
+     - output
+     - north
+     - Metal2
+     - 1217.76
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[1:0]``
+     - input
+     - north
+     - Metal2
+     - 1218.72 to 1219.68, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[14]``
+     - output
+     - north
+     - Metal2
+     - 1220.64
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[4]``
+     - output
+     - north
+     - Metal2
+     - 1221.60
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[12]``
+     - output
+     - north
+     - Metal2
+     - 1222.56
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[5]``
+     - input
+     - north
+     - Metal2
+     - 1223.52
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[3:2]``
+     - input
+     - north
+     - Metal2
+     - 1224.48 to 1225.44, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[4]``
+     - input
+     - north
+     - Metal2
+     - 1226.40
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[11:10]``
+     - input
+     - north
+     - Metal2
+     - 1227.36 to 1228.32, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[9]``
+     - output
+     - north
+     - Metal2
+     - 1229.28
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[6]``
+     - input
+     - north
+     - Metal2
+     - 1230.24
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[30]``
+     - output
+     - north
+     - Metal2
+     - 1231.20
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[9:7]``
+     - input
+     - north
+     - Metal2
+     - 1232.16 to 1234.08, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[22]``
+     - output
+     - north
+     - Metal2
+     - 1235.04
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[13]``
+     - output
+     - north
+     - Metal2
+     - 1236.00
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[5]``
+     - output
+     - north
+     - Metal2
+     - 1236.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[10]``
+     - output
+     - north
+     - Metal2
+     - 1237.92
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[28]``
+     - output
+     - north
+     - Metal2
+     - 1238.88
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[6]``
+     - output
+     - north
+     - Metal2
+     - 1239.84
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[8]``
+     - output
+     - north
+     - Metal2
+     - 1240.80
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[15]``
+     - output
+     - north
+     - Metal2
+     - 1241.76
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[18]``
+     - output
+     - north
+     - Metal2
+     - 1242.72
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_presetn``
+     - input
+     - north
+     - Metal2
+     - 1247.52
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[26]``
+     - output
+     - north
+     - Metal2
+     - 1251.36
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[23]``
+     - output
+     - north
+     - Metal2
+     - 1256.16
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[29]``
+     - output
+     - north
+     - Metal2
+     - 1257.12
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[24]``
+     - output
+     - north
+     - Metal2
+     - 1258.08
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[27]``
+     - output
+     - north
+     - Metal2
+     - 1259.04
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[31]``
+     - output
+     - north
+     - Metal2
+     - 1260.00
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[21]``
+     - output
+     - north
+     - Metal2
+     - 1260.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[21:19]``
+     - input
+     - north
+     - Metal2
+     - 1320.48 to 1322.40, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[18:12]``
+     - input
+     - north
+     - Metal2
+     - 1381.92 to 1387.68, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pstrb[3:2]``
+     - input
+     - north
+     - Metal2
+     - 1388.64 to 1389.60, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pprot[2:0]``
+     - input
+     - north
+     - Metal2
+     - 1390.56 to 1392.48, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``clk_out``
+     - input
+     - east
+     - Metal3
+     - 2208.00
+     - 1016.82
+     - clock input
+   * - ``axis_tdata[19]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1020.18
+     - clk_out
+   * - ``axis_tdata[24]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1021.02
+     - clk_out
+   * - ``axis_tdata[3]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1021.86
+     - clk_out
+   * - ``axis_tdata[23]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1022.70
+     - clk_out
+   * - ``axis_tdata[29:28]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1023.54 to 1028.58, pitch 5.04
+     - clk_out
+   * - ``axis_tdata[4]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1031.10
+     - clk_out
+   * - ``axis_tdata[26:25]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1034.46 to 1038.66, pitch 4.20
+     - clk_out
+   * - ``axis_tdata[1]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1041.18
+     - clk_out
+   * - ``axis_tdata[17]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1042.02
+     - clk_out
+   * - ``axis_tdata[15]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1043.70
+     - clk_out
+   * - ``axis_tvalid``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1045.38
+     - clk_out
+   * - ``axis_tdata[12]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1047.90
+     - clk_out
+   * - ``axis_tlast``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1048.74
+     - clk_out
+   * - ``axis_tready``
+     - input
+     - east
+     - Metal3
+     - 2208.00
+     - 1050.42
+     - clk_out
+   * - ``axis_tdata[14]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1052.10
+     - clk_out
+   * - ``axis_tdata[7]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1055.46
+     - clk_out
+   * - ``axis_tdata[22]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1057.14
+     - clk_out
+   * - ``axis_tdata[13]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1058.82
+     - clk_out
+   * - ``axis_tdata[5]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1063.86
+     - clk_out
+   * - ``axis_tdata[31]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1065.54
+     - clk_out
+   * - ``axis_tdata[10]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1067.22
+     - clk_out
+   * - ``axis_tdata[18]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1070.58
+     - clk_out
+   * - ``axis_tdata[21]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1073.10
+     - clk_out
+   * - ``axis_tdata[6]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1073.94
+     - clk_out
+   * - ``axis_tdata[27]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1078.14
+     - clk_out
+   * - ``axis_tdata[16]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1078.98
+     - clk_out
+   * - ``axis_tdata[11]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1079.82
+     - clk_out
+   * - ``axis_tdata[20]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1080.66
+     - clk_out
+   * - ``axis_tdata[0]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1084.02
+     - clk_out
+   * - ``axis_tdata[30]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1087.38
+     - clk_out
+   * - ``axis_tdata[8]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1088.22
+     - clk_out
+   * - ``axis_tdata[2]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1089.90
+     - clk_out
+   * - ``axis_tdata[9]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1090.74
+     - clk_out
+   * - ``stop_ack``
+     - output
+     - south
+     - Metal2
+     - 1172.64
+     - 0.00
+     - asynchronous, 6 ns
+   * - ``stop_req``
+     - input
+     - south
+     - Metal2
+     - 1173.60
+     - 0.00
+     - asynchronous, 6 ns
+   * - ``scan_en``
+     - input
+     - south
+     - Metal2
+     - 1174.56
+     - 0.00
+     - held at 0
+   * - ``scan_in[3:0]``
+     - input
+     - south
+     - Metal2
+     - 1175.52 to 1178.40, pitch 0.96
+     - 0.00
+     - clk_core (mean arrival)
+   * - ``scan_clk``
+     - input
+     - south
+     - Metal2
+     - 1204.32
+     - 0.00
+     - none in mode func
+   * - ``scan_out[7]``
+     - output
+     - south
+     - Metal2
+     - 1210.08
+     - 0.00
+     - none in mode func
+   * - ``scan_out[0]``
+     - output
+     - south
+     - Metal2
+     - 1211.04
+     - 0.00
+     - none in mode func
+   * - ``scan_out[2]``
+     - output
+     - south
+     - Metal2
+     - 1212.00
+     - 0.00
+     - none in mode func
+   * - ``scan_out[5]``
+     - output
+     - south
+     - Metal2
+     - 1212.96
+     - 0.00
+     - none in mode func
+   * - ``scan_out[3]``
+     - output
+     - south
+     - Metal2
+     - 1214.88
+     - 0.00
+     - none in mode func
+   * - ``clk_core``
+     - input
+     - south
+     - Metal2
+     - 1220.64
+     - 0.00
+     - clock input
+   * - ``scan_out[6]``
+     - output
+     - south
+     - Metal2
+     - 1268.64
+     - 0.00
+     - none in mode func
+   * - ``test_mode``
+     - input
+     - south
+     - Metal2
+     - 1316.64
+     - 0.00
+     - held at 0
+   * - ``scan_out[1]``
+     - output
+     - south
+     - Metal2
+     - 1345.44
+     - 0.00
+     - none in mode func
+   * - ``scan_out[4]``
+     - output
+     - south
+     - Metal2
+     - 1346.40
+     - 0.00
+     - none in mode func
+   * - ``scan_in[7:4]``
+     - input
+     - south
+     - Metal2
+     - 1389.60 to 1392.48, pitch 0.96
+     - 0.00
+     - clk_core (mean arrival)
+
+.. End of the generated pin table.
