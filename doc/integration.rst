@@ -156,8 +156,10 @@ holds that domain in reset until the clock runs again.
 Asynchronous inputs
 ===================
 
-Each asynchronous input has a 6 ns maximum delay from its pin to its first register, so it must arrive
-without glitches but with no timing relation to any clock.
+``por_n``, ``adc_clk_ok`` and ``stop_req`` have a 6 ns maximum delay from the pin to the first register,
+so each must arrive without glitches but with no timing relation to any clock. ``apb_presetn`` asserts the
+APB domain reset asynchronously too, but it comes with the APB bus and is timed with the other APB inputs
+against clk_apb.
 
 .. list-table::
    :header-rows: 1
