@@ -76,6 +76,34 @@ def make_pulses():
     return pulses
 
 
+# Overdriven ADC for the saturation run
+# The clipped tone reaches the 8-point pass above full scale, and its 0.05-bin offset turns its phase
+# from segment to segment, so each record meets every clamp there that can saturate. Its phase steps
+# from pulse to pulse, so consecutive frames clamp different values.
+SATURATION_PULSES = 4
+SATURATION_SEED = 3141
+SATURATION_CONFIG = (32, 4)
+SATURATION_CARRIER = 600
+SATURATION_TONE = 3000
+SATURATION_TONE_BIN = 24.05
+SATURATION_STEP = 1.9
+
+
+def make_saturation_pulses():
+    rng = np.random.default_rng(SATURATION_SEED)
+    n = np.arange(model.RECORD)
+    static_phase = 3.0 * smooth_noise(rng, model.RECORD, 60)
+    carrier = SATURATION_CARRIER * np.exp(1j * (2 * np.pi * K_TRUE * n / 128 + static_phase))
+    pulses = []
+    for pulse in range(SATURATION_PULSES):
+        tone = SATURATION_TONE * np.exp(1j * (2 * np.pi * SATURATION_TONE_BIN * n / 128 + SATURATION_STEP * pulse))
+        total = carrier + tone
+        i = np.clip(np.round(total.real), -2048, 2047).astype(int)
+        q = np.clip(np.round(total.imag), -2048, 2047).astype(int)
+        pulses.append(list(zip(i.tolist(), q.tolist())))
+    return pulses
+
+
 def sample_lines(pulses):
     return ["%06x" % (((q & 0xFFF) << 12) | (i & 0xFFF)) for pulse in pulses for i, q in pulse]
 
@@ -92,6 +120,16 @@ def build():
         unwrapper = model.Unwrapper()
         frames = [unwrapper.run_frame(gauges[p % PULSES]) for p in range(PULSES + 1)]
         files["frames_k%d_g%d.hex" % (k_c, G)] = ["%08x" % w for frame in frames for w in frame]
+
+    # saturation run, from power-on with the reset configuration
+    pulses = make_saturation_pulses()
+    k_c, G = SATURATION_CONFIG
+    gauges = [model.frame_gauge(pulse, k_c, G) for pulse in pulses]
+    unwrapper = model.Unwrapper()
+    frames = [unwrapper.run_frame(g) for g in gauges]
+    files["saturation_samples.hex"] = sample_lines(pulses)
+    files["saturation_gauge.hex"] = ["%04x" % g for frame in gauges for g in frame]
+    files["saturation_frames.hex"] = ["%08x" % w for frame in frames for w in frame]
     return files
 
 
