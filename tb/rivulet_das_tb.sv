@@ -2360,6 +2360,54 @@ module rivulet_das_tb;
     end
   endtask
 
+  // Saturation run
+  // The case replaces the first pulses of the stimulus and the gauge phases of carrier 32, G = 4, and
+  // every packet is also compared word for word with the model's frames.
+  localparam int SATURATION_PULSES = 4;
+  logic [15:0] saturation_gauge [SATURATION_PULSES * CHANNELS];
+  logic [31:0] saturation_frames [SATURATION_PULSES * FRAME_WORDS];
+
+  task automatic load_saturation();
+    $readmemh("tests/cases/saturation_samples.hex", adc_samples, 0, SATURATION_PULSES * RECORD - 1);
+    $readmemh("tests/cases/saturation_gauge.hex", saturation_gauge);
+    $readmemh("tests/cases/saturation_frames.hex", saturation_frames);
+    for (int i = 0; i < SATURATION_PULSES * CHANNELS; i++) begin
+      gauge_phase[i] = saturation_gauge[i];
+    end
+  endtask
+
+  task automatic run_saturation();
+    int mismatches;
+    pulses = SATURATION_PULSES;
+    wait_pulse(pulses, 20000.0);
+    while (packet_count < pulses && $realtime < marker_time(pulses) + 100000.0) begin
+      #(1000);
+    end
+    if (packet_count != pulses) begin
+      fail($sformatf("saturation: %0d packets for %0d pulses", packet_count, pulses));
+    end
+    mismatches = 0;
+    for (int p = 0; p < packet_count && p < pulses; p++) begin
+      if (packet_length[p] != FRAME_WORDS) begin
+        fail($sformatf("saturation: packet %0d has %0d words", p, packet_length[p]));
+      end
+      for (int w = 0; w < FRAME_WORDS; w++) begin
+        if (packet_words[p][w] !== saturation_frames[p * FRAME_WORDS + w]) begin
+          if (mismatches == 0) begin
+            $display("saturation: frame %0d word %0d is 0x%08h, the model's is 0x%08h", p, w,
+                     packet_words[p][w], saturation_frames[p * FRAME_WORDS + w]);
+          end
+          mismatches++;
+        end
+      end
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("saturation: %0d of %0d words differ from the model's frames", mismatches,
+                     pulses * FRAME_WORDS));
+    end
+    $display("saturation: %0d frames of %0d words compared with the model", pulses, FRAME_WORDS);
+  endtask
+
   // End of a run: let the last frame out, then account for every frame
   task automatic finish_run();
     real quiet_since;
@@ -2547,6 +2595,9 @@ module rivulet_das_tb;
 
     load_cases();
     check_reference_unwrapper();
+    if (test_name == "saturation") begin
+      load_saturation();
+    end
 
     case (test_name)
       "workload": watchdog_ns = 1200000.0;
@@ -2560,6 +2611,7 @@ module rivulet_das_tb;
       "test_mode": watchdog_ns = 400000.0;
       "short_stop": watchdog_ns = 700000.0;
       "early_marker": watchdog_ns = 700000.0;
+      "saturation": watchdog_ns = 400000.0;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
@@ -2590,6 +2642,7 @@ module rivulet_das_tb;
       "test_mode": run_test_mode();
       "short_stop": run_short_stop();
       "early_marker": run_early_marker();
+      "saturation": run_saturation();
       default: ;
     endcase
 
