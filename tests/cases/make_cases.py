@@ -104,6 +104,38 @@ def make_saturation_pulses():
     return pulses
 
 
+SATURATION_CLAMPS = {"real above", "real below", "imaginary above", "imaginary below", "negated real above"}
+
+
+def pass8_clamps(pulses):
+    """Clamps of the 8-point pass that the pulses reach, found from the span-4 differences."""
+    cosine = model.twiddle_fwd(16)[0]
+
+    def scaled(value):
+        return (value * cosine + 8192) >> 14
+
+    reached = set()
+    for samples in pulses:
+        for s in range(model.Geometry().segments):
+            x = model.segment_input(samples, s)
+            columns = [model.fft16([x[8 * n1 + n2] for n1 in range(16)]) for n2 in range(8)]
+            for q in range(16):
+                k1 = model.bitrev4(q)
+                y = [model.twiddle(n2, k1, columns[n2][q]) for n2 in range(8)]
+                d = [((y[n][0] - y[n + 4][0]) >> 1, (y[n][1] - y[n + 4][1]) >> 1) for n in range(4)]
+
+                # W8^1 and W8^3 share one clamp per part in the RTL
+                parts = (("real", scaled(d[1][0] + d[1][1])), ("imaginary", scaled(d[1][1] - d[1][0])),
+                         ("real", scaled(d[3][1] - d[3][0])), ("imaginary", scaled(-d[3][0] - d[3][1])),
+                         ("negated real", -d[2][0]))
+                for name, value in parts:
+                    if value > 32767:
+                        reached.add(name + " above")
+                    elif value < -32768:
+                        reached.add(name + " below")
+    return reached
+
+
 def sample_lines(pulses):
     return ["%06x" % (((q & 0xFFF) << 12) | (i & 0xFFF)) for pulse in pulses for i, q in pulse]
 
@@ -123,6 +155,9 @@ def build():
 
     # saturation run, from power-on with the reset configuration
     pulses = make_saturation_pulses()
+    missing = SATURATION_CLAMPS - pass8_clamps(pulses)
+    if missing:
+        raise SystemExit("saturation case misses these clamps of the 8-point pass: " + ", ".join(sorted(missing)))
     k_c, G = SATURATION_CONFIG
     gauges = [model.frame_gauge(pulse, k_c, G) for pulse in pulses]
     unwrapper = model.Unwrapper()
