@@ -66,8 +66,33 @@ and land on them with vias wherever they cross. The block routes signals on Meta
 TopMetal2 is free over the whole block. The block keeps its static IR drop within 3% on each rail at the
 workload's power, fed at the crossings. Sign-off feeds each supply at its crossings with TopMetal2 straps
 taken 200 um apart for each supply (``scripts/power_sources.py`` writes the points from the routed DEF),
-so the chip's straps of each supply must be no further apart than that. The chip's own drop adds to this, so the chip's grid must keep its
-share of the total within what the chip allows.
+so the chip's straps of each supply must be no further apart than that. Fed so, the block's own static drop
+is 1.15 mV (0.096%) on the worse rail at the typical corner (sign-off 4). The chip's own drop adds to this,
+so the chip's grid must keep its share of the total within what the chip allows.
+
+The power of one copy over the workload run (about 1 ms of the bench's 19 pulses, with clock stops and
+resets) comes from sign-off's power check on the routed layout with the run's switching activity. The
+whole sign-off reports the typical corner, and ``make power-corners`` runs the same check at the slow and
+fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Corner
+     - Power (mW)
+     - Run
+   * - slow, 1.08 V, 125 C
+     - 54.1
+     - ``make power-corners``, sign-off 4 layout
+   * - typical, 1.20 V, 25 C
+     - 65.9
+     - sign-off 4
+   * - fast, 1.32 V, -40 C
+     - 81.5
+     - ``make power-corners``, sign-off 4 layout
+
+Four copies take about four times as much, with clk_core and clk_apb shared.
 
 
 Clocks
@@ -274,6 +299,31 @@ Outside test the chip must hold ``test_mode`` and ``scan_en`` at 0, and ``scan_i
 stop, because while ``test_mode`` is 0 it reaches only the test clock muxes. Every SRAM is disabled while
 ``test_mode`` is 1.
 
+
+Output stream and frame loss
+============================
+
+Each accepted marker gives one packet of 512 words on the AXI4-Stream port, ``axis_tlast`` on the last, in
+marker order. A word that the core writes reaches the port within one clk_core cycle and six clk_out cycles
+(68.3 ns) while ``axis_tready`` is high. The one exception is a frame that starts while the aborted frame
+before it is still being padded, as after an early marker. Its words wait in the output buffer behind the
+padding and are not held to that limit. The output-path testbench measures 60.0 ns as the worst latency of
+the others (``tests/unit/run_out_path.sh``, five seeds).
+
+Only the frame that an event interrupts is lost, and the counters in the registers say what happened:
+
+* An early marker, a ring overrun, an ADC reset or a clk_adc stop while a record is being written aborts
+  that frame. It is sent with the channels done so far and padded with 0x80008000 to 512 words, and
+  counted in ``FRAMES_ABORTED`` with its channel count in ``ABORT_CHANNELS``.
+* A frame that finds the output buffer full at its start is not sent and is counted in ``FRAMES_DROPPED``. A
+  frame cut by a full buffer is padded as space returns.
+* An output reset or a clk_out stop ends the packet in hand. One closing word 0x80008000 with
+  ``axis_tlast`` follows the release, so that packet is short and the framer should drop it.
+* A core reset loses the frame in hand, which is counted in ``FRAMES_ABORTED`` too.
+* After power-on, a change of carrier or gauge length, capture lost during a clk_core stop or two missed
+  pulses, the next frame primes and carries 0x8000 in every channel (``FRAMES_PRIMED``).
+
+*Rivulet-DAS ports and registers*, section Frame loss, gives the full table.
 
 Placement
 =========
