@@ -1,4 +1,4 @@
-# Floorplan: outline from the netlist's area, macros by query, pins by side and unit guides
+# Floorplan: fixed outline, macros by query, pins by side and unit guides
 
 source [file dirname [info script]]/libraries.tcl
 
@@ -32,18 +32,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline at the target utilization, snapped to sites and rows
+# Outline held at its size at RTL freeze; the core the netlist would get at the target utilization is reported
+# beside it
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $scan_extra + $macro_area) / $target_utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
-puts [format "Floorplan: cells %.0f um2, scan swap %+.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $scan_extra $macro_area $core_width $core_height]
+set start_area [expr {$cell_area + $scan_extra + $macro_area}]
+set derived_width [expr {round(sqrt($start_area / $target_utilization * $aspect_ratio) / $site_width) * $site_width}]
+set derived_height [expr {round($derived_width / $aspect_ratio / $row_height) * $row_height}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set outline_report [format "Floorplan: cells %.0f um2, scan swap %+.0f um2, macros %.0f um2\n" $cell_area $scan_extra $macro_area]
+append outline_report [format "Floorplan: at %.0f%% the netlist asks for a core of %.2f x %.2f um\n" \
+  [expr {100.0 * $target_utilization}] $derived_width $derived_height]
+append outline_report [format "Floorplan: fixed die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% full at the start of placement" \
+  $die_width $die_height $core_width $core_height [expr {100.0 * $start_area / ($core_width * $core_height)}]]
+puts $outline_report
+file mkdir $build/reports
+set report [open $build/reports/floorplan_outline.rpt w]
+puts $report $outline_report
+close $report
 
 initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin_x}] [expr {$core_height + 2 * $core_margin_y}]] \
-  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 set core [$block getCoreArea]
 set core_lx [um [$core xMin]]
 set core_ly [um [$core yMin]]

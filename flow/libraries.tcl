@@ -30,6 +30,12 @@ set narrowest_row 40.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 
+# Outline at RTL freeze
+# The die and core stay at this size for every later netlist, ECOs included. The floorplan still sizes a core at
+# the target utilization from the netlist, but only reports it.
+set die_width 2208.00
+set die_height 1391.04
+
 # Scan targets
 set scan_chains_per_domain {clk_core 5 clk_adc 1 clk_out 1 clk_apb 1}
 set scan_order {clk_core clk_adc clk_out clk_apb}

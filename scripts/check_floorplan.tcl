@@ -1,5 +1,6 @@
 # Holds the placed design and the flow's settings to the floorplan and scan targets
-# Run once on the database at the start of placement (utilization) and once on the placed one (the rest).
+# Run once on the database at the start of placement (outline, utilization) and once on the placed one (outline and
+# the rest).
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/libraries.tcl
@@ -25,6 +26,22 @@ proc finish {} {
   }
   puts "check_floorplan: all checks passed"
   exit 0
+}
+
+# Outline at its RTL-freeze size, at both stages
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set wanted_die [list 0 0 [dbu $die_width] [dbu $die_height]]
+set wanted_core [list [dbu $core_margin_x] [dbu $core_margin_y] \
+  [dbu [expr {$die_width - $core_margin_x}]] [dbu [expr {$die_height - $core_margin_y}]]]
+foreach {name box wanted} [list die $die $wanted_die core $core $wanted_core] {
+  set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set found_um [lmap value $found {format %.2f [um $value]}]
+  if {$found ne $wanted} {
+    fault "$name is ($found_um) um, fixed at ([lmap value $wanted {format %.2f [um $value]}]) um"
+  } else {
+    pass "$name ($found_um) um"
+  }
 }
 
 # Utilization at the start of placement, scan flops swapped in
