@@ -88,23 +88,25 @@ equivalence: $(EQ_NETLIST) $(NETLIST)
 early: $(PNR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(PNR)/placed.def
 
-# Clock trees, routing and the sign-off views, timed in both modes at both corners
-.PHONY: cts route final gds clock_report images signoff
+# Clock trees, routing, the ECO on extracted wires and the sign-off views, timed in both modes at both corners
+.PHONY: cts route eco final gds clock_report images signoff
 SDC_SHIFT ?= constraints/shift.sdc
 TREE_COMMON := flow/corners.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) /opt/signoff/sdc.tcl
 TREE_ENV = $(PNR_ENV) SDC_SHIFT=$(abspath $(SDC_SHIFT))
 STAMP_INPUTS_cts := $(PNR)/placed.odb flow/cts.tcl $(TREE_COMMON)
 STAMP_INPUTS_route := $(PNR)/cts.odb flow/route.tcl $(TREE_COMMON)
-STAMP_INPUTS_final := $(PNR)/route.odb flow/final.tcl $(TREE_COMMON)
+STAMP_INPUTS_eco := $(PNR)/route.odb flow/eco.tcl $(TREE_COMMON)
+STAMP_INPUTS_final := $(PNR)/eco.odb flow/final.tcl $(TREE_COMMON)
 STAMP_INPUTS_gds := $(PNR)/final.def flow/stream_gds.py
-$(foreach stage,cts route final gds,$(eval $(STAMPS)/$(stage).sha: $(STAMP_INPUTS_$(stage))))
+$(foreach stage,cts route eco final gds,$(eval $(STAMPS)/$(stage).sha: $(STAMP_INPUTS_$(stage))))
 
 cts: $(PNR)/cts.odb
 route: $(PNR)/route.odb
+eco: $(PNR)/eco.odb
 final: $(PNR)/final.odb
 gds: $(PNR)/final.gds
 
-$(PNR)/cts.odb $(PNR)/route.odb $(PNR)/final.odb: $(PNR)/%.odb: $(STAMPS)/%.sha
+$(PNR)/cts.odb $(PNR)/route.odb $(PNR)/eco.odb $(PNR)/final.odb: $(PNR)/%.odb: $(STAMPS)/%.sha
 	@mkdir -p $(PNR) $(BUILD)/reports
 	$(TREE_ENV) $(call place_route,flow/$*.tcl,$(PNR)/$*.log)
 

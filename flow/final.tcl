@@ -1,7 +1,7 @@
 # Final checks, the sign-off views of the routed design, and its timing on extracted wires
 
 source [file dirname [info script]]/corners.tcl
-read_db $build/pnr/route.odb
+read_db $build/pnr/eco.odb
 set ::clock_tree_built 1
 read_modes
 set reports $build/reports

@@ -1,4 +1,5 @@
-# Global route with timing repair on its wires, antenna repair, fill cells and detailed route
+# Global route with timing repair on its wires, antenna repair, fill cells and detailed route; the repair on
+# extracted wires follows in the ECO stage
 
 source [file dirname [info script]]/corners.tcl
 read_db $build/pnr/cts.odb
@@ -37,14 +38,10 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose -report_file_name $build/pnr/check_route.rpt
 
 # Detailed route
-# Routing and the repair that reroutes are the only steps that get eight threads.
+# Routing, and the ECO's repair that reroutes, are the only steps that get eight threads.
 set threads [ord::thread_count]
 set_thread_count 8
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
-
-# Hold on extracted wires
-# The SRAM address pins lose most of their hold margin between global and detailed routes.
-repair_extracted $platform/rcx_patterns.rules 0.1
 set_thread_count $threads
 
 check_antennas -report_file $build/reports/antenna_route.rpt
