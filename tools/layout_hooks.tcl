@@ -6,7 +6,7 @@ proc build_clock_trees {max_skew args} {
   clock_tree_synthesis {*}$args -max_skew $max_skew
 }
 
-# Repair on extracted wires after detailed routing, which routes again what it changes
+# Repair on extracted wires in the ECO stage, which routes again what it changes
 proc repair_extracted {rules hold_margin} {
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
     -repair_args -skip_pin_swap
