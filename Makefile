@@ -125,6 +125,42 @@ $(PNR)/final.gds: $(STAMPS)/gds.sha
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(PNR)/gds.log 2>&1 || { tail -20 $(PNR)/gds.log; exit 1; }
 	@tail -1 $(PNR)/gds.log
 
+# Strict antenna check of the GDS, by a copy of the PDK's antenna deck that counts a driver only once a layer
+# at or below the one judged joins it. The copy is written into the build at run time. Ratios of cumulative
+# metal up to 220 may stand against the limit of 200; any other marker fails, and so does a missing run or report.
+# Single-threaded, it takes over ten minutes on the block.
+.PHONY: antenna-strict antenna-strict-test
+ANTENNA_GDS ?= $(PNR)/final.gds
+ANTENNA_TOP ?= $(DESIGN)
+ANTENNA_DIR ?= $(BUILD)/antenna_strict
+ANTENNA_THREADS ?= 1
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+antenna-strict: $(ANTENNA_GDS)
+	@mkdir -p $(ANTENNA_DIR)
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/antenna_strict.rpt
+	python3 scripts/antenna_strict.py deck $(KIT_DRC)/antenna.drc $(ANTENNA_DIR)/strict.drc
+	/usr/bin/time -o $(ANTENNA_DIR)/run.time -f %e klayout -b -r $(ANTENNA_DIR)/strict.drc \
+	  -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb \
+	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/run.log 2>&1 || { tail -20 $(ANTENNA_DIR)/run.log; exit 1; }
+	python3 scripts/antenna_strict.py report $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/antenna_strict.rpt
+
+# The check on inverters whose inputs carry Metal2 plates: ratios of 150 and 210 must pass, and 300 must fail
+ANTENNA_TEST := $(BUILD)/antenna_test
+antenna-strict-test:
+	@mkdir -p $(ANTENNA_TEST)
+	klayout -zz -r tests/cases/antenna_plates.py -rd cells=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  -rd out=$(ANTENNA_TEST)/within.gds -rd ratios="150 210"
+	klayout -zz -r tests/cases/antenna_plates.py -rd cells=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  -rd out=$(ANTENNA_TEST)/over.gds -rd ratios="150 210 300"
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_TEST)/within.gds ANTENNA_TOP=antenna_plates \
+	  ANTENNA_DIR=$(ANTENNA_TEST)/within
+	@if $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_TEST)/over.gds ANTENNA_TOP=antenna_plates \
+	  ANTENNA_DIR=$(ANTENNA_TEST)/over; then echo "antenna-strict-test: a ratio of 300 passed"; exit 1; fi
+	@grep -q '^FAIL   Ant.b_Metal2     ratio 300.0' $(ANTENNA_TEST)/over/antenna_strict.rpt \
+	  || { echo "antenna-strict-test: the ratio of 300 is not what failed"; exit 1; }
+	@echo "antenna-strict-test: 150 and 210 stand, 300 fails"
+
 # Hand-off views for the chip: abstract, a timing model per corner, and the routed netlist, SPEF, mode
 # constraints and GDS. Each corner's model is written in a session of its own.
 .PHONY: views

@@ -47,6 +47,9 @@ step signoff_coverage signoff run signoff/rivulet_das.toml --only coverage --out
 step flow make ci-flow BUILD="$BUILD"
 step early signoff run signoff/rivulet_das.toml --early "$BUILD/pnr/placed.def" --out "$BUILD/signoff_early"
 
+# Strict antenna check on planted plates
+step antenna_strict make antenna-strict-test BUILD="$BUILD"
+
 # Scan shift through the placed chains, and the four-state power-on reset of the RTL
 step scan_sim make scan-sim BUILD="$BUILD"
 step reset_sim make reset-sim BUILD="$BUILD"
