@@ -5,7 +5,6 @@ read_db $build/pnr/route.odb
 set ::clock_tree_built 1
 read_modes
 set reports $build/reports
-set block [ord::get_db_block]
 set scenes {func_slow func_fast shift_slow shift_fast}
 
 # Slack on extracted wires, read back from SPEF as in the final stage, since the session's own annotation after
@@ -21,6 +20,7 @@ proc worst_slacks {spef} {
   return $slacks
 }
 
+# A net counts as rerouted when its wire's length, element count or extent has changed
 proc layout_state {} {
   set masters {}
   set wires {}
