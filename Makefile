@@ -128,7 +128,7 @@ $(PNR)/final.gds: $(STAMPS)/gds.sha
 # Strict antenna check of the GDS, by a copy of the PDK's antenna deck that counts a driver only once a layer
 # at or below the one judged joins it. The copy is written into the build at run time. Ratios of cumulative
 # metal up to 220 may stand against the limit of 200; any other marker fails, and so does a missing run or report.
-# Single-threaded, it takes over ten minutes on the block.
+# Single-threaded, it took ten minutes on the block.
 .PHONY: antenna-strict antenna-strict-test
 ANTENNA_GDS ?= $(PNR)/final.gds
 ANTENNA_TOP ?= $(DESIGN)

@@ -68,7 +68,7 @@ KLayout, Magic and Netgen as the sign-off command uses them, and Python 3 with N
 | `make test` | the test command, which continuous integration runs (about 6 minutes): model checks, unit benches, sign-off of the bench, mutants and coverage, the flow through placement with its floorplan, scan and equivalence checks, the early sign-off run, the strict antenna check on planted plates, the scan shift and four-state reset simulations |
 | `make` | synthesis through detailed placement and the floorplan check |
 | `make gds` | clock trees, routing, the ECO on extracted wires and the GDS |
-| `make antenna-strict` | the strict antenna check of the GDS (over ten minutes); `make antenna-strict-test` shows it on planted plates |
+| `make antenna-strict` | the strict antenna check of the GDS (ten minutes); `make antenna-strict-test` shows it on planted plates |
 | `make signoff` | from a clean checkout to GDS, then the whole sign-off run and the own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make clock_report`, `make scan-sim`, `make reset-sim` | the own checks |
 
