@@ -11,11 +11,12 @@ specified in *Rivulet-DAS ports and registers*, and the design in *Rivulet-DAS s
 Outline
 =======
 
-The outline is sized from the synthesized netlist's area with the scan flops swapped in, at 52% starting
-utilization and an aspect ratio of 1.6 : 1, long side west to east. The flow gives a core of
-2,187.84 x 1,368.36 um inside a margin of 10.08 um (east and west) and 11.34 um (north and south), so the
-block is 2,208.00 x 1,391.04 um, or 3.07 mm\ :sup:`2` (sign-off 4), and four copies take about
-12.3 mm\ :sup:`2`. This outline is the one the hand-off abstract carries.
+The outline is fixed at 2,208.00 x 1,391.04 um (3.07 mm\ :sup:`2`), with a core of 2,187.84 x 1,368.36 um
+inside a margin of 10.08 um (east and west) and 11.34 um (north and south). It is the outline at RTL freeze,
+where the netlist's cells and macros, with the scan flops swapped in, filled 52% of the core at the start of
+placement, at an aspect ratio of 1.6 : 1 with the long side west to east. The floorplan holds it whatever
+the netlist, so an ECO does not move it, and four copies take about 12.3 mm\ :sup:`2`. The hand-off abstract
+carries this outline.
 
 
 Pins
