@@ -815,9 +815,11 @@ Floorplan
 =========
 
 The outline is a 1.6 : 1 rectangle, long side west to east, sized so that cells and macros fill 52% of the
-core at the start of placement with the scan flops already swapped in. The flow computes it from the
-synthesized netlist's area plus the scan-swap difference, and the outline is set at the first full pass. The
-plan's estimate and the first placement compare as follows:
+core at the start of placement with the scan flops already swapped in. That rule, applied to the netlist at
+RTL freeze, gives a die of 2,208.00 x 1,391.04 um around a core of 2,187.84 x 1,368.36 um, and the floorplan
+holds the outline there, so that a later netlist or an ECO cannot move it. The flow still computes the 52%
+sizing and reports it beside the fixed outline. The plan's estimate and the first placement compare as
+follows:
 
 .. list-table::
    :header-rows: 1
