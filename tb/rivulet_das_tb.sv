@@ -2361,6 +2361,314 @@ module rivulet_das_tb;
   endtask
 
   // End of a run: let the last frame out, then account for every frame
+  // Slot phase of the core. The slot timeline restarts at every core release, and stop_ack rises on a
+  // slot decision edge, so edges counted from that rise give the slot cycle.
+  longint core_edges = 0;
+  real last_core_edge_ns = 0.0;
+  longint ack_rise_edge = 0;
+  real ack_rise_ns = 0.0;
+
+  always @(posedge clk_core) begin
+    core_edges++;
+    last_core_edge_ns = $realtime;
+  end
+
+  always @(posedge stop_ack) begin
+    ack_rise_edge = core_edges;
+    ack_rise_ns = $realtime;
+  end
+
+  // Edges up to and including the clk_apb edge at which an access ended, called right after it
+  function automatic longint edges_at_access();
+    return (last_core_edge_ns > $realtime - 1.0 + 0.01) ? core_edges - 1 : core_edges;
+  endfunction
+
+  task automatic wait_ack(input bit level, input real limit_ns, input string what);
+    real start;
+    start = $realtime;
+    while (stop_ack !== level && $realtime - start < limit_ns) begin
+      #(5);
+    end
+    if (stop_ack !== level) begin
+      fail($sformatf("stop_ack did not go to %0b %s", level, what));
+    end
+  endtask
+
+  // Right after a reset asserts: no transfer offered, and stop_ack low
+  task automatic expect_reset_outputs(input string what);
+    if (stop_ack !== 1'b0 || axis_tvalid !== 1'b0) begin
+      fail($sformatf("stop_ack %b and TVALID %b %s", stop_ack, axis_tvalid, what));
+    end
+  endtask
+
+  // Back-to-back STATUS reads from now until CORE_IN_RESET reads 0. Returns the setup edges of the
+  // last read that showed the core in reset (or -1) and of the first that showed it released.
+  task automatic core_release_window(output real busy_ns, output real free_ns);
+    logic [31:0] data;
+    logic error;
+    real start;
+    bit first;
+    busy_ns = -1.0;
+    free_ns = -1.0;
+    start = $realtime;
+    first = 1'b1;
+    apb_acquire();
+    forever begin
+      apb_access(1'b0, ADDR_STATUS, 0, 0, !first, data, error);
+      first = 1'b0;
+      if (data[1] === 1'b1 && data[4] !== 1'b0) begin
+        fail("STATUS shows STOP_ACK while the core is in reset");
+      end
+      if (data[1] === 1'b0) begin
+        free_ns = $realtime - 1.0 - apb_period * (1 + apb_last_waits);
+        break;
+      end
+      busy_ns = $realtime - 1.0 - apb_period * (1 + apb_last_waits);
+      if ($realtime - start > 5000.0) begin
+        fail("STATUS.CORE_IN_RESET still set 5 us into the release");
+        break;
+      end
+    end
+    apb_release();
+  endtask
+
+  // stop_req was seen during the reset: stop_ack rises at the 4th slot decision, 512 edges after the
+  // units' release, which is one edge after the controller's. STATUS shows that release within 60 ns.
+  task automatic check_ack_after_release(input real busy_ns, input real free_ns, input string what);
+    real release_ns;
+    wait_ack(1'b1, 8000.0, $sformatf("after %s", what));
+    if (stop_ack !== 1'b1) begin
+      return;
+    end
+    release_ns = ack_rise_ns - 513.0 * core_period;
+    if (release_ns < busy_ns - 60.0 - 0.5 || (free_ns >= 0.0 && release_ns > free_ns + 0.5)) begin
+      fail($sformatf("stop_ack rose at %0.1f ns after %s, 513 edges after %0.1f ns, but STATUS saw the core released between %0.1f and %0.1f ns",
+                     ack_rise_ns, what, release_ns, busy_ns - 60.0, free_ns));
+    end
+  endtask
+
+  // A minimum CTRL core reset 1.5 us before a marker, with stop_req raised at once so that the first
+  // slot decisions after the release see it, and an APPLY in the access right after the read that saw
+  // the release. The marker's first segment is in the ring before stop_ack rises, but no segment may
+  // be read until stop_req falls. The APPLY repeats the working configuration, so the next frame does
+  // not prime and still tells the count of the frame that the reset cuts.
+  task automatic first_use_reset(input int config_index);
+    int e;
+    longint set_edges;
+    real busy_ns;
+    real free_ns;
+    logic [31:0] data;
+    logic [31:0] started;
+    logic error;
+
+    poll_pause();
+    e = log_event(EV_CORE | EV_CAPTURE | EV_OUTPUT, $realtime);
+    mark_core_cut();
+    out_reset_window = 1'b1;
+    apb_acquire();
+    apb_access(1'b1, ADDR_CTRL, CTRL_CORE_RST, 4'hF, 1'b0, data, error);
+    set_edges = edges_at_access();
+    stop_req = 1'b1;
+    apb_access(1'b1, ADDR_CTRL, 32'h0, 4'hF, 1'b0, data, error);
+    apb_release();
+    ctrl_levels = 32'h0;
+
+    wait (core_edges >= set_edges + 5);
+    #1;
+    expect_reset_outputs("on the 5th clk_core edge after CTRL.CORE_RST was set");
+    out_quiet = 1'b1;
+    core_quiet = 1'b1;
+    core_release_window(busy_ns, free_ns);
+    out_quiet = 1'b0;
+    core_quiet = 1'b0;
+    close_event(e, $realtime);
+    out_disturbed = 1'b1;
+
+    apb_acquire();
+    apb_access(1'b1, ADDR_CONFIG, config_word(config_index), 4'hF, 1'b1, data, error);
+    apb_access(1'b1, ADDR_CTRL, CTRL_APPLY, 4'hF, 1'b0, data, error);
+    apb_access(1'b0, ADDR_FRAMES_STARTED, 0, 0, 1'b0, started, error);
+    apb_release();
+    apb_wait_field(ADDR_CTRL, CTRL_APPLY, 32'h0, 2000.0, "configuration transfer right after a core reset");
+    add_config_change(pulse_at($realtime) + 1, config_index);
+
+    check_ack_after_release(busy_ns, free_ns, "a core reset with stop_req raised in it");
+    #(300);
+    apb_expect(ADDR_FRAMES_STARTED, 32'hFFFF, started, "FRAMES_STARTED between the release and stop_ack");
+    out_reset_window = 1'b0;
+    poll_resume();
+    stop_req = 1'b0;
+    wait_ack(1'b0, 2000.0, "after stop_req fell");
+  endtask
+
+  // Stop handshake, clk_core stopped, and a reset while it stands: a CTRL core reset waits for
+  // clk_core (STATUS and stop_ack unchanged) and asserts on the 4th or 5th edge after the restart;
+  // por_n resets at once. The loss that the core reset brings to the ADC domain falls in the restart
+  // window, so the next frame primes.
+  task automatic stopped_reset(input bit power_on_reset);
+    int e;
+    longint restart_edges;
+    real busy_ns;
+    real free_ns;
+    logic [31:0] data;
+    logic error;
+
+    stop_req = 1'b1;
+    wait_ack(1'b1, STOP_ACK_LIMIT_NS, "for a stop");
+    @(negedge clk_core);
+    core_run = 1'b0;
+    #(100);
+
+    if (power_on_reset) begin
+      fork
+        por_pulse(1000.0);
+        begin
+          wait (por_n === 1'b0);
+          #1;
+          expect_reset_outputs("at once on por_n with clk_core stopped");
+          if (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0 || apb_pready !== 1'b0) begin
+            fail("APB outputs not cleared at once by por_n with clk_core stopped");
+          end
+          core_quiet = 1'b1;
+          #(500);
+          core_run = 1'b1;
+          wait (por_n === 1'b1);
+          core_quiet = 1'b0;
+        end
+      join
+      stop_req = 1'b0;
+      return;
+    end
+
+    close_finished_frame();
+    poll_pause();
+    e = log_event(EV_CORE | EV_CAPTURE | EV_OUTPUT, $realtime);
+    out_reset_window = 1'b1;
+    apb_acquire();
+    apb_access(1'b1, ADDR_CTRL, CTRL_CORE_RST, 4'hF, 1'b0, data, error);
+    apb_access(1'b1, ADDR_CTRL, 32'h0, 4'hF, 1'b0, data, error);
+    apb_release();
+    ctrl_levels = 32'h0;
+    core_quiet = 1'b1;
+    #(200);
+    apb_expect(ADDR_STATUS, 32'h12, 32'h10, "STATUS while a CTRL core reset waits for clk_core");
+    core_quiet = 1'b0;
+    if (stop_ack !== 1'b1) begin
+      fail("stop_ack fell while clk_core was stopped");
+    end
+
+    restart_edges = core_edges;
+    core_run = 1'b1;
+    prime_after_ns = $realtime;
+    wait (core_edges >= restart_edges + 5);
+    #1;
+    expect_reset_outputs("on the 5th clk_core edge after the restart");
+    out_quiet = 1'b1;
+    core_quiet = 1'b1;
+    stop_req = 1'b0;
+    core_release_window(busy_ns, free_ns);
+    out_quiet = 1'b0;
+    core_quiet = 1'b0;
+    poll_resume();
+    #(1000);
+    out_reset_window = 1'b0;
+    out_disturbed = 1'b1;
+    close_event(e, $realtime + 1000.0);
+  endtask
+
+  // With markers off, the last frame has ended when no new one starts; a por_n would otherwise cut it
+  function automatic void close_finished_frame();
+    int slot;
+    slot = open_frame();
+    if (slot >= 0) begin
+      finalize_frame(slot, frame_cut[slot], frame_core_cut[slot] ? 0 : CHANNELS);
+    end
+  endfunction
+
+  // por_n in each of the 128 cycles of a slot, with stop_req held so that stop_ack marks the slot
+  // decisions. Markers are off and no frame is open, so the sweep costs no frame. After each release
+  // stop_ack must rise 512 edges after the units' release, and the frames after the sweep prime and
+  // must match.
+  task automatic por_phase_sweep();
+    int e;
+    real busy_ns;
+    real free_ns;
+
+    close_finished_frame();
+    poll_pause();
+    e = log_event(EV_POR | EV_CAPTURE | EV_OUTPUT | EV_CORE, $realtime);
+    stop_req = 1'b1;
+    wait_ack(1'b1, STOP_ACK_LIMIT_NS, "before the phase sweep");
+
+    for (int phase = 0; phase < 128; phase++) begin
+      wait (core_edges >= ack_rise_edge + ((phase == 0) ? 128 : phase));
+      #1;
+      apb_acquire();
+      por_n = 1'b0;
+      apb_in_reset = 1'b1;
+      #1;
+      expect_reset_outputs($sformatf("at once on por_n in slot cycle %0d", phase));
+      if (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0 || apb_pready !== 1'b0) begin
+        fail($sformatf("APB outputs not cleared at once by por_n in slot cycle %0d", phase));
+      end
+      apb_quiet = 1'b1;
+      core_quiet = 1'b1;
+      #(999);
+      apb_quiet = 1'b0;
+      por_n = 1'b1;
+      #(60);
+      @(posedge bus_clk);
+      #1;
+      apb_in_reset = 1'b0;
+      apb_release();
+      core_release_window(busy_ns, free_ns);
+      core_quiet = 1'b0;
+      check_ack_after_release(busy_ns, free_ns, $sformatf("por_n in slot cycle %0d", phase));
+    end
+    apb_expect(ADDR_FRAMES_STARTED, 32'hFFFF, 32'h0, "FRAMES_STARTED after the phase sweep");
+    stop_req = 1'b0;
+    wait_ack(1'b0, 2000.0, "after the phase sweep");
+
+    last_started = 0;
+    last_aborted = 0;
+    last_primed = 0;
+    last_dropped = 0;
+    last_sent = 0;
+    last_abort_channels = 0;
+    frame_cycles_seen = 0;
+    ctrl_levels = 32'h0;
+    por_pending_frame = 1'b1;
+    add_config_change(pulse_at($realtime) + 1, 0);
+    close_event(e, $realtime);
+    poll_resume();
+  endtask
+
+  task automatic run_reset_phase();
+    pulses = 30;
+    wait_pulse(2, -1500.0);
+    first_use_reset(0);
+
+    // markers are held off for a pulse (or for the sweep) from before its first sample, so that no
+    // frame is open at the reset
+    wait_pulse(4, -5.0);
+    markers_on = 1'b0;
+    wait_pulse(4, 15000.0);
+    stopped_reset(1'b0);
+    wait_pulse(5, -5.0);
+    markers_on = 1'b1;
+
+    wait_pulse(6, 20000.0);
+    stopped_reset(1'b1);
+
+    wait_pulse(9, -5.0);
+    markers_on = 1'b0;
+    wait_pulse(9, 15000.0);
+    por_phase_sweep();
+    wait_pulse(pulse_at($realtime) + 1, -5.0);
+    markers_on = 1'b1;
+    pulses = pulse_at($realtime) + 3;
+  endtask
+
   task automatic finish_run();
     real quiet_since;
     wait_pulse(pulses, 20000.0);
@@ -2560,6 +2868,7 @@ module rivulet_das_tb;
       "test_mode": watchdog_ns = 400000.0;
       "short_stop": watchdog_ns = 700000.0;
       "early_marker": watchdog_ns = 700000.0;
+      "reset_phase": watchdog_ns = 1700000.0;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
@@ -2590,6 +2899,7 @@ module rivulet_das_tb;
       "test_mode": run_test_mode();
       "short_stop": run_short_stop();
       "early_marker": run_early_marker();
+      "reset_phase": run_reset_phase();
       default: ;
     endcase
 
