@@ -92,7 +92,8 @@
       "+test=short_stop",
       "+test=early_marker",
       "+test=test_mode",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/plan.rst",
