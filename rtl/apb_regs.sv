@@ -43,6 +43,7 @@ module apb_regs (
 
   input  logic        ev_frame_start,
   input  logic        ev_frame_abort,
+  input  logic        ev_frame_cut,
   input  logic        ev_frame_primed,
   input  logic        ev_frame_done,
   input  logic [12:0] frame_cycles,
@@ -245,7 +246,7 @@ module apb_regs (
       if (ev_frame_sent) begin
         frames_sent <= frames_sent + 16'd1;
       end
-      if (ev_frame_abort) begin
+      if (ev_frame_abort || ev_frame_cut) begin
         frames_aborted <= frames_aborted + 16'd1;
       end
       if (ev_frame_dropped) begin

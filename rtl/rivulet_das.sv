@@ -152,6 +152,7 @@ module rivulet_das (
   logic st_end;
   logic st_abort;
   logic [10:0] st_count;
+  logic st_cut;
 
   // Output buffer
   logic ob_wr_men;
@@ -242,6 +243,7 @@ module rivulet_das (
     .cfg_taken(cfg_taken),
     .ev_frame_start(ev_frame_start),
     .ev_frame_abort(ev_frame_abort),
+    .ev_frame_cut(st_cut),
     .ev_frame_primed(fr_primed),
     .ev_frame_done(ev_frame_done),
     .frame_cycles(frame_cycles),
@@ -474,7 +476,8 @@ module rivulet_das (
     .fr_primed(fr_primed),
     .st_end(st_end),
     .st_abort(st_abort),
-    .st_count(st_count)
+    .st_count(st_count),
+    .st_cut(st_cut)
   );
 
   // East: output buffer and AXI4-Stream

@@ -26,7 +26,8 @@ module unwrapper (
   output logic        fr_primed,
   output logic        st_end,
   output logic        st_abort,
-  output logic [10:0] st_count
+  output logic [10:0] st_count,
+  output logic        st_cut
 );
 
   // Gauge phase in to rate out, in cycles (frame events take the same path)
@@ -432,6 +433,7 @@ module unwrapper (
   assign st_end = fr_end | cut_end;
   assign st_abort = fr_abort | cut_end;
   assign st_count = cut_end ? count : fr_count;
+  assign st_cut = cut_end;
 
   // Channel order
   // Channels must arrive as 0, 1, 2, ... within a frame; a wrapped channel index would alias a state

@@ -38,6 +38,7 @@ module apb_regs_tb;
   logic cfg_taken = 1'b0;
   logic ev_frame_start = 1'b0;
   logic ev_frame_abort = 1'b0;
+  logic ev_frame_cut = 1'b0;
   logic ev_frame_primed = 1'b0;
   logic ev_frame_done = 1'b0;
   logic [12:0] frame_cycles = '0;
@@ -141,7 +142,7 @@ module apb_regs_tb;
 
   always @(posedge clk_core) begin
     if (ev_frame_sent) sent_count++;
-    if (ev_frame_abort) aborted_count++;
+    if (ev_frame_abort || ev_frame_cut) aborted_count++;
     if (ev_frame_dropped) dropped_count++;
     if (ev_frame_primed) primed_count++;
     if (ev_frame_start) started_count++;
@@ -152,6 +153,7 @@ module apb_regs_tb;
     #1;
     ev_frame_sent = events_on && ($urandom_range(0, 3) == 0);
     ev_frame_abort = events_on && ($urandom_range(0, 4) == 0);
+    ev_frame_cut = events_on && !ev_frame_abort && ($urandom_range(0, 7) == 0);
     ev_frame_dropped = events_on && ($urandom_range(0, 5) == 0);
     ev_frame_primed = events_on && ($urandom_range(0, 6) == 0);
     ev_frame_start = events_on && ($urandom_range(0, 2) == 0);
