@@ -91,7 +91,8 @@
       "+test=adc_faults",
       "+test=short_stop",
       "+test=early_marker",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=reset_apply"
     ]
   },
   "spec": "doc/plan.rst",

@@ -942,6 +942,7 @@ module rivulet_das_tb;
     frame_abort_pending[slot] = 1'b0;
     frame_abort_counted[slot] = 1'b0;
     frame_core_cut[slot] = 1'b0;
+    frame_cut_reported[slot] = 1'b0;
     frame_sent_words[slot] = 0;
     frame_abort_seen_ns[slot] = 0.0;
     frame_channels[slot] = CHANNELS;
@@ -1452,6 +1453,10 @@ module rivulet_das_tb;
                    packet_length[packet] - (packet_cut_by_por[packet] ? 0 : 1));
         end
         frame_sent_words[slot] = packet_length[packet] - (packet_cut_by_por[packet] ? 0 : 1);
+        if (frame_cut_reported[slot] && frame_channels[slot] < 2 * frame_sent_words[slot] - 2) begin
+          fail($sformatf("frame of pulse %0d sent %0d words before the core reset but ABORT_CHANNELS reads %0d",
+                         frame_pulse[slot], frame_sent_words[slot], frame_channels[slot]));
+        end
         mark_lost(slot, loss);
         match_next++;
         return;
@@ -1601,7 +1606,7 @@ module rivulet_das_tb;
     start = $realtime;
     e = log_event(kind, start);
     if ((bits & CTRL_CORE_RST) != 0) begin
-      mark_core_cut();
+      cut_report_begin();
     end
     if ((bits & (CTRL_OUT_RST | CTRL_CORE_RST)) != 0) begin
       out_reset_window = 1'b1;
@@ -1609,6 +1614,13 @@ module rivulet_das_tb;
     apb_acquire();
     ctrl_levels = ctrl_levels | bits;
     apb_access(1'b1, ADDR_CTRL, ctrl_levels, 4'hF, 1'b0, unused, error);
+    if ((bits & CTRL_CORE_RST) != 0) begin
+      real write_edge;
+      write_edge = $realtime - 1.0;
+      fork
+        cut_report_check(write_edge);
+      join_none
+    end
     if (hold_ns > 0.0) begin
       apb_release();
       #(500);
@@ -1666,6 +1678,69 @@ module rivulet_das_tb;
       frame_core_cut[slot] = 1'b1;
     end
   endfunction
+
+  // Report of a frame cut by CTRL.CORE_RST. The reset asserts on the 4th or 5th clk_core edge after the
+  // write and reports the cut frame in its first cycle, so ABORT_CHANNELS must hold its count in a read
+  // whose setup phase ends 6 clk_core cycles and 250 ns after the write. The poller pauses from just before
+  // the write until that read, so no other frame's step is taken for this one.
+  localparam real REPORT_DELAY_NS = 250.0;
+
+  bit frame_cut_reported [MAX_FRAMES];
+  int cut_report_slot;
+  logic [31:0] cut_report_started;
+  logic [31:0] cut_report_aborted;
+
+  task automatic cut_report_begin();
+    poll_pause();
+    poll_status();
+    cut_report_slot = open_frame();
+    cut_report_started = last_started;
+    cut_report_aborted = last_aborted;
+    mark_core_cut();
+  endtask
+
+  task automatic cut_report_check(input real write_edge);
+    logic [31:0] started;
+    logic [31:0] aborted;
+    logic [31:0] channels;
+    int slot;
+    slot = cut_report_slot;
+    wait_until(write_edge + 6.0 * core_period + REPORT_DELAY_NS);
+    apb_read(ADDR_FRAMES_STARTED, started);
+    apb_read(ADDR_FRAMES_ABORTED, aborted);
+    apb_read(ADDR_ABORT_CHANNELS, channels);
+    if (started !== cut_report_started) begin
+      fail($sformatf("FRAMES_STARTED moved from %0d to %0d across a core reset; its report cannot be judged",
+                     cut_report_started, started));
+    end
+    if (slot < 0) begin
+      if (aborted !== cut_report_aborted) begin
+        fail($sformatf("FRAMES_ABORTED moved from %0d to %0d at a core reset with no frame open",
+                       cut_report_aborted, aborted));
+      end
+    end else begin
+      if (aborted !== cut_report_aborted && aborted !== cut_report_aborted + 32'd1) begin
+        fail($sformatf("frame of pulse %0d cut by a core reset: FRAMES_ABORTED moved from %0d to %0d",
+                       frame_pulse[slot], cut_report_aborted, aborted));
+      end
+      if ($isunknown(channels) || channels > 32'd1023) begin
+        fail($sformatf("frame of pulse %0d cut by a core reset: ABORT_CHANNELS reads %0d", frame_pulse[slot],
+                       channels));
+        channels = 32'd0;
+      end
+      // the next frame is compared bit for bit under this count
+      frame_cut_reported[slot] = 1'b1;
+      frame_abort_counted[slot] = 1'b1;
+      finalize_frame(slot, 1'b1, int'(channels));
+      $display("[%0t ns] frame of pulse %0d cut by the core reset, ABORT_CHANNELS %0d", $time, frame_pulse[slot],
+               channels);
+    end
+    if (aborted >= last_aborted) begin
+      last_aborted = aborted;
+    end
+    last_abort_channels = channels;
+    poll_resume();
+  endtask
 
   // Called just after apb_presetn rises, with the bus held. The domain is released on the 2nd
   // clk_apb edge. An access that completes on that edge or earlier is not served (a write is lost,
@@ -1820,6 +1895,257 @@ module rivulet_das_tb;
         break;
       end
     end
+  endtask
+
+  // Configuration transfers around a core reset. With stop_req high across the reset, stop_ack rises 512
+  // clk_core cycles after the units' release, which is taken as the end of the reset.
+  real last_core_edge;
+  real core_edge_period;
+  int core_edges;
+  int decision_count;
+  int release_edges;
+
+  always @(posedge clk_core) begin
+    if (last_core_edge > 0.0) begin
+      core_edge_period = $realtime - last_core_edge;
+    end
+    last_core_edge = $realtime;
+    core_edges++;
+  end
+
+  // First clk_core edge after a clk_apb edge, called just after that edge
+  function automatic real core_edge_after(input real apb_edge);
+    return (last_core_edge > apb_edge) ? last_core_edge : last_core_edge + core_edge_period;
+  endfunction
+
+  task automatic release_from_stop_ack(output real release_edge);
+    real start;
+    start = $realtime;
+    while (stop_ack !== 1'b1 && $realtime - start < STOP_ACK_LIMIT_NS) begin
+      #(1);
+    end
+    if (stop_ack !== 1'b1) begin
+      fail("stop_ack did not rise after the core reset");
+    end
+    release_edge = last_core_edge - 512.0 * core_edge_period;
+    decision_count = core_edges;
+    stop_req = 1'b0;
+    start = $realtime;
+    while (stop_ack !== 1'b0 && $realtime - start < 2000.0) begin
+      #(5);
+    end
+    if (stop_ack !== 1'b0) begin
+      fail("stop_ack did not fall after stop_req fell");
+    end
+  endtask
+
+  // An APPLY in the same write as CTRL.CORE_RST: the reset asserts on the 4th or 5th clk_core edge, before
+  // the transfer's acknowledgement is back. The transfer completes and the first frame after the reset
+  // primes with the new configuration.
+  task automatic apply_cut_by_core_reset(input int config_index);
+    int e;
+    logic [31:0] unused;
+    logic error;
+    real write_edge;
+    real zero_edge;
+    real first_core;
+    real release_edge;
+    e = log_event(EV_CORE | EV_CAPTURE | EV_OUTPUT, $realtime);
+    apb_write(ADDR_CONFIG, config_word(config_index));
+    cut_report_begin();
+    out_reset_window = 1'b1;
+    apb_acquire();
+    apb_access(1'b1, ADDR_CTRL, CTRL_APPLY | CTRL_CORE_RST, 4'hF, 1'b0, unused, error);
+    write_edge = $realtime - 1.0;
+    stop_req = 1'b1;
+    apb_access(1'b1, ADDR_CTRL, 32'h0, 4'hF, 1'b0, unused, error);
+    zero_edge = $realtime - 1.0;
+    first_core = core_edge_after(zero_edge);
+    apb_release();
+    cut_report_check(write_edge);
+    release_from_stop_ack(release_edge);
+    release_edges = int'((release_edge - first_core) / core_edge_period) + 1;
+    $display("[%0t ns] core reset ends %0d clk_core edges after CTRL.CORE_RST is cleared", $time, release_edges);
+    apb_wait_field(ADDR_CTRL, CTRL_APPLY, 32'h0, 10000.0, "APPLY written with CTRL.CORE_RST");
+    add_config_change(pulse_at($realtime) + 1, config_index);
+    out_reset_window = 1'b0;
+    out_disturbed = 1'b1;
+    close_event(e, $realtime + 1000.0);
+  endtask
+
+  // An APPLY whose access phase ends on the first clk_apb edge after the core reset ends. The edge is
+  // predicted from the release seen in the previous step and confirmed from stop_ack afterwards.
+  task automatic apply_after_core_reset(input int config_index);
+    int e;
+    logic [31:0] unused;
+    logic error;
+    real write_edge;
+    real zero_edge;
+    real predicted;
+    real target;
+    real apply_edge;
+    real release_edge;
+    e = log_event(EV_CORE | EV_CAPTURE | EV_OUTPUT, $realtime);
+    apb_write(ADDR_CONFIG, config_word(config_index));
+    cut_report_begin();
+    out_reset_window = 1'b1;
+    apb_acquire();
+    apb_access(1'b1, ADDR_CTRL, CTRL_CORE_RST, 4'hF, 1'b0, unused, error);
+    write_edge = $realtime - 1.0;
+    stop_req = 1'b1;
+    apb_access(1'b1, ADDR_CTRL, 32'h0, 4'hF, 1'b0, unused, error);
+    zero_edge = $realtime - 1.0;
+    predicted = core_edge_after(zero_edge) + real'(release_edges - 1) * core_edge_period;
+    target = zero_edge + apb_period * $ceil((predicted - zero_edge) / apb_period + 0.001);
+    wait_until(target - 2.0 * apb_period + 1.0);
+    apb_access(1'b1, ADDR_CTRL, CTRL_APPLY, 4'hF, 1'b1, unused, error);
+    apply_edge = $realtime - 1.0;
+    apb_release();
+    cut_report_check(write_edge);
+    release_from_stop_ack(release_edge);
+    if (apply_edge <= release_edge || apply_edge > release_edge + apb_period + 0.01) begin
+      fail($sformatf("APPLY ends at %0.3f ns, not in the first clk_apb cycle after the core reset ends at %0.3f ns",
+                     apply_edge, release_edge));
+    end else begin
+      $display("[%0t ns] APPLY ends %0.3f ns after the core reset, on the first clk_apb edge", $time,
+               apply_edge - release_edge);
+    end
+    apb_wait_field(ADDR_CTRL, CTRL_APPLY, 32'h0, 10000.0, "APPLY just after a core reset");
+    add_config_change(pulse_at($realtime) + 1, config_index);
+    out_reset_window = 1'b0;
+    out_disturbed = 1'b1;
+    close_event(e, $realtime + 1000.0);
+  endtask
+
+  // Slot decisions, counted in clk_core edges from one that stop_ack marked
+  function automatic real decision_after(input real t);
+    int count;
+    count = decision_count + 128 * ((core_edges - decision_count) / 128 + 1);
+    while (last_core_edge + real'(count - core_edges) * core_edge_period <= t) begin
+      count += 128;
+    end
+    return last_core_edge + real'(count - core_edges) * core_edge_period;
+  endfunction
+
+  // A lossless stop whose length moves the slot decisions onto target (modulo one slot). clk_core keeps its
+  // phase while stopped, so skipping N edges delays every later decision by N cycles.
+  task automatic align_decision(input real target);
+    real start;
+    real stop_edge;
+    int skip;
+    stop_req = 1'b1;
+    start = $realtime;
+    while (stop_ack !== 1'b1 && $realtime - start < STOP_ACK_LIMIT_NS) begin
+      #(1);
+    end
+    if (stop_ack !== 1'b1) begin
+      fail("stop_ack did not rise for the slot alignment");
+    end
+    decision_count = core_edges;
+    skip = int'($floor((target - last_core_edge) / core_edge_period + 0.5)) % 128;
+    if (skip < 16) begin
+      skip += 128;
+    end
+    @(negedge clk_core);
+    stop_edge = $realtime;
+    core_run = 1'b0;
+    wait_until(stop_edge + (real'(skip) + 0.25) * core_edge_period);
+    core_run = 1'b1;
+    @(posedge clk_core);
+    stop_req = 1'b0;
+    start = $realtime;
+    while (stop_ack !== 1'b0 && $realtime - start < 2000.0) begin
+      #(5);
+    end
+    if (stop_ack !== 1'b0) begin
+      fail("stop_ack did not fall after the slot alignment");
+    end
+  endtask
+
+  // Ends of a record. Segment 41 needs record samples up to 4,063 and segment 42 those up to 4,095. A slot
+  // decision is placed 200 ns after sample 4,063, so segment 41 is read there, and the disruption follows
+  // 30 to 50 ns after that decision, before sample 4,095 is captured.
+  localparam real SEGMENT_41_NS = 12.5 * 4063.0;
+
+  function automatic int frame_of_pulse(input int pulse);
+    for (int f = frame_count - 1; f >= 0; f--) begin
+      if (frame_pulse[f] == pulse) begin
+        return f;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic last_slot_decision(input int pulse, output real decision);
+    wait_pulse(pulse - 1, 30000.0);
+    align_decision(marker_time(pulse) + SEGMENT_41_NS + 200.0);
+    decision = decision_after(marker_time(pulse) + SEGMENT_41_NS + 100.0);
+  endtask
+
+  // Capture lost after segment 41 was read: the frame ends with an abort slot in place of segment 42, with
+  // 1,012 channels, and the next marker falls inside the ADC reset
+  task automatic expect_last_slot_abort(input int pulse, input string what);
+    int slot;
+    wait_pulse(pulse + 1, 20000.0);
+    slot = frame_of_pulse(pulse);
+    if (slot < 0 || !frame_final[slot] || !frame_aborted[slot] || frame_channels[slot] != 1012) begin
+      fail($sformatf("%s: frame of pulse %0d does not end with 1,012 channels (%0d)", what, pulse,
+                     slot < 0 ? -1 : frame_channels[slot]));
+    end
+  endtask
+
+  task automatic adc_reset_on_last_slot(input int pulse);
+    real decision;
+    last_slot_decision(pulse, decision);
+    wait_until(decision - 2000.0);
+    poll_pause();
+    wait_until(decision - 10.0);
+    ctrl_reset(CTRL_ADC_RST, 0.0);
+    poll_resume();
+    expect_last_slot_abort(pulse, "ADC reset in segment 42");
+  endtask
+
+  task automatic adc_stop_on_last_slot(input int pulse);
+    real decision;
+    last_slot_decision(pulse, decision);
+    wait_until(decision + 30.0);
+    stop_clk_adc(ADC_GAP_MIN_NS, 1'b1);
+    expect_last_slot_abort(pulse, "clk_adc stop in segment 42");
+  endtask
+
+  // stop_req after segment 41 was read, and clk_core stopped beyond the lossless bound: that record is
+  // complete in the ring, so its frame is sent whole, the next record overruns and its frame aborts before
+  // its first segment, and the frame after primes
+  task automatic core_stop_on_last_slot(input int pulse);
+    real decision;
+    real ack_ns;
+    int slot;
+    last_slot_decision(pulse, decision);
+    wait_until(decision + 30.0);
+    stop_core(STOP_BEYOND_NS, 1'b1, ack_ns);
+    wait_pulse(pulse + 2, 20000.0);
+    slot = frame_of_pulse(pulse);
+    if (slot < 0 || !frame_final[slot] || frame_aborted[slot]) begin
+      fail($sformatf("core stop after segment 41: frame of pulse %0d is not complete", pulse));
+    end
+    slot = frame_of_pulse(pulse + 1);
+    if (slot < 0 || !frame_aborted[slot] || frame_channels[slot] != 0) begin
+      fail($sformatf("core stop after segment 41: frame of pulse %0d does not abort before its first segment",
+                     pulse + 1));
+    end
+  endtask
+
+  task automatic run_reset_apply();
+    pulses = 17;
+    wait_pulse(1, 20000.0);
+    apply_cut_by_core_reset(1);
+    wait_pulse(3, 20000.0);
+    apply_after_core_reset(3);
+    wait_pulse(5, 20000.0);
+    apply_after_core_reset(2);
+    adc_reset_on_last_slot(7);
+    adc_stop_on_last_slot(10);
+    core_stop_on_last_slot(13);
   endtask
 
   // Runs
@@ -2560,6 +2886,7 @@ module rivulet_das_tb;
       "test_mode": watchdog_ns = 400000.0;
       "short_stop": watchdog_ns = 700000.0;
       "early_marker": watchdog_ns = 700000.0;
+      "reset_apply": watchdog_ns = 1100000.0;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
@@ -2590,6 +2917,7 @@ module rivulet_das_tb;
       "test_mode": run_test_mode();
       "short_stop": run_short_stop();
       "early_marker": run_early_marker();
+      "reset_apply": run_reset_apply();
       default: ;
     endcase
 
