@@ -6,6 +6,9 @@ module tb;
   localparam real CORE_PERIOD = 8.333;
   localparam real OUT_PERIOD = 10.0;
   localparam real LATENCY_LIMIT = CORE_PERIOD + 6.0 * OUT_PERIOD;
+  // A word queued behind an aborted frame's padding waits for at most the whole padding (512 words at one
+  // every other cycle), then one cycle for the published pointer to step over it, then the normal limit
+  localparam real QUEUED_LIMIT = 1024.0 * CORE_PERIOD + CORE_PERIOD + LATENCY_LIMIT;
   localparam int FRAME_PERIOD = 6144;
   localparam logic [31:0] PAD_WORD = 32'h8000_8000;
 
@@ -239,13 +242,16 @@ module tb;
   real         write_time [$];
   logic [31:0] write_data [$];
   bit          write_measured [$];
+  bit          write_queued [$];
   bit          measure = 1'b0;
+  bit          measure_queued = 1'b0;
 
   // Words reach the port in buffer-address order. A frame admitted while the one before it still pads
   // writes beyond that frame's end, so writes are held by address until they are contiguous; a word that
   // waited behind padding is not held to the latency limit.
   real         held_time [int];
   logic [31:0] held_data [int];
+  bit          held_measured [int];
   int          next_release = 0;
 
   always @(posedge clk_core) begin
@@ -256,18 +262,22 @@ module tb;
         write_time.push_back($realtime);
         write_data.push_back(ob_wr_data);
         write_measured.push_back(measure);
+        write_queued.push_back(1'b0);
         next_release = (next_release + 1) % 512;
         while (held_data.exists(next_release)) begin
           write_time.push_back(held_time[next_release]);
           write_data.push_back(held_data[next_release]);
           write_measured.push_back(1'b0);
+          write_queued.push_back(held_measured[next_release]);
           held_time.delete(next_release);
           held_data.delete(next_release);
+          held_measured.delete(next_release);
           next_release = (next_release + 1) % 512;
         end
       end else begin
         held_time[address] = $realtime;
         held_data[address] = ob_wr_data;
+        held_measured[address] = measure_queued;
       end
     end
   end
@@ -275,6 +285,8 @@ module tb;
   // Port side: order, latency, framing
   real         worst_latency = 0.0;
   int          measured_words = 0;
+  real         worst_queued = 0.0;
+  int          queued_words = 0;
   int          port_words = 0;
   int          packet_length = 0;
   logic [31:0] packet [512];
@@ -331,10 +343,20 @@ module tb;
         real latency;
         logic [31:0] data;
         bit measured;
+        bit queued;
         latency = $realtime - write_time.pop_front();
         data = write_data.pop_front();
         measured = write_measured.pop_front();
+        queued = write_queued.pop_front();
         check(data == axis_tdata, $sformatf("port word %08x, written %08x", axis_tdata, data));
+        if (queued) begin
+          queued_words++;
+          if (latency > worst_queued) begin
+            worst_queued = latency;
+          end
+          check(latency <= QUEUED_LIMIT + 0.001, $sformatf("word %08x queued behind padding waited %.3f ns", data,
+                                                          latency));
+        end
         if (measured && measure) begin
           measured_words++;
           if (latency > worst_latency) begin
@@ -408,6 +430,7 @@ module tb;
 
     // An aborted frame followed one slot later by the next, as after an early marker: the next frame's
     // words queue behind the padding and neither frame is lost
+    measure_queued = 1'b1;
     send_frame(frame_number, 52);
     frame_number++;
     repeat (128) @(negedge clk_core);
@@ -417,7 +440,9 @@ module tb;
     frame_number++;
     repeat (128) @(negedge clk_core);
     frames(1, 1024);
+    measure_queued = 1'b0;
     check(frames_dropped == 0, $sformatf("%0d frames dropped behind an aborted frame's padding", frames_dropped));
+    check(queued_words > 0, "no word queued behind an aborted frame's padding");
 
     // A 1 us pause of axis_tready at a frame boundary loses no frame
     fork
@@ -466,8 +491,10 @@ module tb;
         write_time.delete();
         write_data.delete();
         write_measured.delete();
+        write_queued.delete();
         held_time.delete();
         held_data.delete();
+        held_measured.delete();
         next_release = 0;
         void'(packet_frame.pop_front());
       end
@@ -488,6 +515,8 @@ module tb;
     $display("frames started %0d, dropped %0d, sent %0d, cut %0d, packets %0d, port words %0d", frames_started,
              frames_dropped, frames_sent, cut_frames, packets, port_words);
     $display("LATENCY worst %.3f ns over %0d words (limit %.3f ns)", worst_latency, measured_words, LATENCY_LIMIT);
+    $display("FIGURE queued_wait_cycles %.1f over %0d words queued behind padding after an early marker (limit %.1f)",
+             worst_queued / CORE_PERIOD, queued_words, QUEUED_LIMIT / CORE_PERIOD);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "out_path_tb failed");

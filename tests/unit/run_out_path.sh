@@ -18,6 +18,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 status=0
 for seed in $seeds; do
   "$build/obj/out_path_tb" +seed="$seed" > "$build/seed_$seed.log" 2>&1 || status=1
-  grep -E "^seed|LATENCY|frames started|passed|Error" "$build/seed_$seed.log" | head -12
+  grep -E "^seed|LATENCY|FIGURE|frames started|passed|Error" "$build/seed_$seed.log" | head -12
 done
 exit $status
