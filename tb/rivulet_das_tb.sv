@@ -1680,9 +1680,10 @@ module rivulet_das_tb;
   endfunction
 
   // Report of a frame cut by CTRL.CORE_RST. The reset asserts on the 4th or 5th clk_core edge after the
-  // write and reports the cut frame in its first cycle, so ABORT_CHANNELS must hold its count in a read
-  // whose setup phase ends 6 clk_core cycles and 250 ns after the write. The poller pauses from just before
-  // the write until that read, so no other frame's step is taken for this one.
+  // write and reports the cut frame in its first cycle, so FRAMES_ABORTED must have counted it and
+  // ABORT_CHANNELS must hold its count in a read whose setup phase ends 6 clk_core cycles and 250 ns after
+  // the write. The poller pauses from just before the write until that read, so no other frame's step is
+  // taken for this one.
   localparam real REPORT_DELAY_NS = 250.0;
 
   bit frame_cut_reported [MAX_FRAMES];
@@ -1719,9 +1720,9 @@ module rivulet_das_tb;
                        cut_report_aborted, aborted));
       end
     end else begin
-      if (aborted !== cut_report_aborted && aborted !== cut_report_aborted + 32'd1) begin
-        fail($sformatf("frame of pulse %0d cut by a core reset: FRAMES_ABORTED moved from %0d to %0d",
-                       frame_pulse[slot], cut_report_aborted, aborted));
+      if (aborted !== cut_report_aborted + 32'd1) begin
+        fail($sformatf("frame of pulse %0d cut by a core reset: FRAMES_ABORTED reads %0d %0.0f ns after the reset, expected %0d",
+                       frame_pulse[slot], aborted, $realtime - write_edge, cut_report_aborted + 32'd1));
       end
       if ($isunknown(channels) || channels > 32'd1023) begin
         fail($sformatf("frame of pulse %0d cut by a core reset: ABORT_CHANNELS reads %0d", frame_pulse[slot],
