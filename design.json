@@ -93,7 +93,8 @@
       "+test=early_marker",
       "+test=test_mode",
       "+test=saturation",
-      "+test=reset_phase"
+      "+test=reset_phase",
+      "+test=reset_apply"
     ]
   },
   "spec": "doc/plan.rst",
