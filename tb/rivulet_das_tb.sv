@@ -2735,18 +2735,10 @@ module rivulet_das_tb;
     $display("saturation: %0d frames of %0d words compared with the model", pulses, FRAME_WORDS);
   endtask
 
-  // End of a run: let the last frame out, then account for every frame
   // Slot phase of the core. The slot timeline restarts at every core release, and stop_ack rises on a
   // slot decision edge, so edges counted from that rise give the slot cycle.
-  longint core_edges = 0;
-  real last_core_edge_ns = 0.0;
   longint ack_rise_edge = 0;
   real ack_rise_ns = 0.0;
-
-  always @(posedge clk_core) begin
-    core_edges++;
-    last_core_edge_ns = $realtime;
-  end
 
   always @(posedge stop_ack) begin
     ack_rise_edge = core_edges;
@@ -2755,7 +2747,7 @@ module rivulet_das_tb;
 
   // Edges up to and including the clk_apb edge at which an access ended, called right after it
   function automatic longint edges_at_access();
-    return (last_core_edge_ns > $realtime - 1.0 + 0.01) ? core_edges - 1 : core_edges;
+    return (last_core_edge > $realtime - 1.0 + 0.01) ? core_edges - 1 : core_edges;
   endfunction
 
   task automatic wait_ack(input bit level, input real limit_ns, input string what);
@@ -3044,6 +3036,7 @@ module rivulet_das_tb;
     pulses = pulse_at($realtime) + 3;
   endtask
 
+  // End of a run: let the last frame out, then account for every frame
   task automatic finish_run();
     real quiet_since;
     wait_pulse(pulses, 20000.0);
