@@ -308,7 +308,9 @@ Each accepted marker gives one packet of 512 words on the AXI4-Stream port, ``ax
 marker order. A word that the core writes reaches the port within one clk_core cycle and six clk_out cycles
 (68.3 ns) while ``axis_tready`` is high. The one exception is a frame that starts while the aborted frame
 before it is still being padded, as after an early marker. Its words wait in the output buffer behind the
-padding and are not held to that limit. The output-path testbench measures 60.0 ns as the worst latency of
+padding and are not held to that limit. The output-path testbench measures their longest wait from write to
+port as 995.7 clk_core cycles (8.3 us) after an early marker, over five seeds, and fails above 1,033 cycles,
+which is 512 padding words at one every other cycle plus the normal limit. The output-path testbench measures 60.0 ns as the worst latency of
 the others (``tests/unit/run_out_path.sh``, five seeds).
 
 Only the frame that an event interrupts is lost, and the counters in the registers say what happened:

@@ -464,8 +464,8 @@ discarded, and the next record is based at the marker. After an overrun or an AD
 remaining samples are not all in the ring ends with an abort slot. A frame never starts before the previous
 one has ended with ``LAST`` or ``ABORT``.
 
-The output writer pads an aborted frame to 512 words at one word every other cycle, which takes up to 1,024
-cycles. After an early marker the next frame can start one slot after the abort slot, while that padding is
+The output writer pads an aborted frame to 512 words at one word every other cycle, which takes about 1,024
+cycles, and somewhat longer while a queued frame's own words take write cycles in between. After an early marker the next frame can start one slot after the abort slot, while that padding is
 still being written. The reader does not wait for it, because the writer queues the new frame behind the
 padding (section Output buffer). When the abort is decided, at most 306 samples of the new record are in the
 ring, and reading at the normal pace gains 10.7 samples a slot on the ADC, so the ring holds the new record
@@ -532,7 +532,10 @@ and the port register takes the word on the edge after. A word is therefore on `
 clk_core cycle and five clk_out edges of its write while ``axis_tready`` is high, inside the required six.
 This holds for every word written with no older frame padding ahead of it. Words queued behind padding
 wait until that padding is published, so the latency limit does not apply to them. The output-path
-testbench measures the latency at random clock phases.
+testbench measures the latency at random clock phases. It also measures the longest wait of a queued word
+from its write to the port, after an early marker, and fails above 1,033 clk_core cycles: 512 padding words
+at one every other cycle, one cycle for the published pointer to step over the word, and the normal limit.
+Over five seeds the longest wait was 995.7 cycles (``FIGURE queued_wait_cycles``).
 
 
 State banks and SRAM read timing

@@ -27,7 +27,7 @@ changes no behaviour.
 |---|---|---|---|
 | Cells at the first synthesis, SEG = 128 | planned 34,306 (first synthesis; estimate was 31,000); ceiling 62,000 | 34,306 (36,002 in the flow) | first-synthesis `cb47ce3`; signoff-4 `aa44b6b` |
 | Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504 | signoff-4 bench, `aa44b6b` |
-| Output latency, word written to port | 1 clk_core + 6 clk_out (68.3 ns) | 60.0 ns worst, 5 seeds | `tests/unit/run_out_path.sh`, `c6fdbd1` |
+| Output latency, word written to port | 1 clk_core + 6 clk_out (68.3 ns); words queued behind an aborted frame's padding are exempt | 60.0 ns worst, 5 seeds; queued words wait up to 995.7 clk_core cycles after an early marker (bound 1,033) | `tests/unit/run_out_path.sh`, `c6fdbd1`; queued wait `9643382` |
 | Setup at slow, 5% OCV, 3% uncertainty | >= 0 | +0.978 ns (func), +17.48 ns (shift) | signoff-4, `aa44b6b` |
 | Hold at slow and fast | >= 0 | +0.080 ns (func fast), +0.116 ns (shift fast) | signoff-4 |
 | Clock skew per domain (clk_out) | 0.6 ns (0.5 ns) | 0.144 ns worst (clk_out 0.032 ns), slow | own clock report, signoff-4 |
