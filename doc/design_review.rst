@@ -214,7 +214,11 @@ reaches is marked "not yet covered".
      - Fixed. The core's working configuration is on ``por_n`` only and is loaded only under the
        synchronized request, so a core reset needs no reload.
      - ``+test=reset_alone`` (a core reset alone with a non-default configuration, no reload and no
-       prime). An APPLY right after the core reset: not yet covered.
+       prime). The same run's configuration transfers around a core reset: an APPLY in the same write as
+       ``CTRL.CORE_RST``, so the transfer is in flight when the reset asserts, and two APPLY writes that end
+       on the first clk_apb edge after the core reset ends, placed from ``stop_ack``. Each transfer
+       completes, and the first frame after the reset primes with the new configuration and matches bit
+       for bit.
    * - S5 an early marker could not open a record at ring address 0
      - The plan started every record at ring address 0 for bank alternation, which a marker inside an
        open record cannot do.
@@ -254,6 +258,9 @@ reaches is marked "not yet covered".
      - minor
      - The unwrapper marks an open frame with a flag on ``por_n`` and reports it to ``FRAMES_ABORTED``
        and ``ABORT_CHANNELS`` in the first clk_core cycle of the reset.
-     - ``+test=workload`` and ``+test=reset_alone`` take the cut frame's count from ``ABORT_CHANNELS``.
-       They also pass when the report is missing, since they then find the count from the next frame, so
-       the report itself is not yet covered.
+     - ``+test=workload`` and ``+test=reset_alone`` read ``FRAMES_ABORTED`` and ``ABORT_CHANNELS`` 6 clk_core
+       cycles and 250 ns after each ``CTRL.CORE_RST`` write, when the report must be published, and fail
+       if the cut frame is not counted. The next frame must match bit for bit under that count. The check
+       first failed on the RTL, which counted the cut only in ``ABORT_CHANNELS``, and the status counter
+       now takes the unwrapper's cut report too. A scratch copy of the RTL without the report fails both
+       runs.
