@@ -474,89 +474,40 @@ all.
      - x (um)
      - y (um)
      - Clock
-   * - ``adc_q[10]``
-     - input
-     - west
-     - Metal3
-     - 0.00
-     - 711.06
-     - clk_adc
-   * - ``adc_q[6]``
-     - input
-     - west
-     - Metal3
-     - 0.00
-     - 711.90
-     - clk_adc
-   * - ``adc_q[4]``
-     - input
-     - west
-     - Metal3
-     - 0.00
-     - 712.74
-     - clk_adc
-   * - ``adc_i[3]``
-     - input
-     - west
-     - Metal3
-     - 0.00
-     - 713.58
-     - clk_adc
    * - ``clk_adc``
      - input
      - west
      - Metal3
      - 0.00
-     - 714.42
+     - 699.30
      - clock input
-   * - ``adc_i[10]``
+   * - ``adc_q[9:1]``
      - input
      - west
      - Metal3
      - 0.00
-     - 715.26
+     - 714.42 to 721.14, pitch 0.84
      - clk_adc
-   * - ``adc_q[1:0]``
+   * - ``adc_q[10]``
      - input
      - west
      - Metal3
      - 0.00
-     - 716.94 to 718.62, pitch 1.68
+     - 721.98
      - clk_adc
-   * - ``adc_q[9]``
+   * - ``adc_i[8]``
      - input
      - west
      - Metal3
      - 0.00
-     - 720.30
+     - 722.82
      - clk_adc
-   * - ``adc_i[4]``
+   * - ``adc_i[1:0]``
      - input
      - west
      - Metal3
      - 0.00
-     - 721.14
-     - clk_adc
-   * - ``adc_q[8:7]``
-     - input
-     - west
-     - Metal3
-     - 0.00
-     - 721.98 to 722.82, pitch 0.84
-     - clk_adc
-   * - ``adc_q[5]``
-     - input
-     - west
-     - Metal3
-     - 0.00
-     - 723.66
-     - clk_adc
-   * - ``adc_q[3]``
-     - input
-     - west
-     - Metal3
-     - 0.00
-     - 724.50
+     - 723.66 to 724.50, pitch 0.84
      - clk_adc
    * - ``adc_i[7]``
      - input
@@ -565,63 +516,77 @@ all.
      - 0.00
      - 725.34
      - clk_adc
-   * - ``adc_q[2]``
+   * - ``adc_i[10]``
      - input
      - west
      - Metal3
      - 0.00
      - 726.18
      - clk_adc
-   * - ``adc_q[11]``
+   * - ``adc_i[2]``
      - input
      - west
      - Metal3
      - 0.00
      - 727.02
      - clk_adc
-   * - ``adc_i[1]``
+   * - ``adc_q[11]``
      - input
      - west
      - Metal3
      - 0.00
      - 727.86
      - clk_adc
-   * - ``adc_marker``
+   * - ``adc_i[11]``
      - input
      - west
      - Metal3
      - 0.00
      - 728.70
      - clk_adc
-   * - ``adc_i[9:8]``
+   * - ``adc_i[6]``
      - input
      - west
      - Metal3
      - 0.00
-     - 729.54 to 730.38, pitch 0.84
+     - 729.54
      - clk_adc
-   * - ``adc_i[6:5]``
+   * - ``adc_q[0]``
      - input
      - west
      - Metal3
      - 0.00
-     - 731.22 to 732.06, pitch 0.84
+     - 730.38
      - clk_adc
-   * - ``adc_i[2]``
+   * - ``adc_i[9]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 731.22
+     - clk_adc
+   * - ``adc_i[4]``
+     - input
+     - west
+     - Metal3
+     - 0.00
+     - 732.06
+     - clk_adc
+   * - ``adc_marker``
      - input
      - west
      - Metal3
      - 0.00
      - 732.90
      - clk_adc
-   * - ``adc_i[11]``
+   * - ``adc_i[5]``
      - input
      - west
      - Metal3
      - 0.00
      - 733.74
      - clk_adc
-   * - ``adc_i[0]``
+   * - ``adc_i[3]``
      - input
      - west
      - Metal3
@@ -642,438 +607,424 @@ all.
      - 1172.64
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[4]``
+   * - ``apb_pwdata[11]``
      - input
      - north
      - Metal2
      - 1173.60
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[10]``
+   * - ``apb_pwdata[4]``
      - input
      - north
      - Metal2
      - 1174.56
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[5]``
+   * - ``apb_pwdata[10]``
      - input
      - north
      - Metal2
      - 1175.52
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[11]``
+   * - ``apb_pwdata[6:5]``
      - input
      - north
      - Metal2
-     - 1176.48
+     - 1176.48 to 1177.44, pitch 0.96
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[6]``
+   * - ``apb_pwdata[2]``
      - input
      - north
      - Metal2
-     - 1177.44
+     - 1178.40
      - 1391.04
      - clk_apb (mean arrival)
    * - ``apb_pwdata[9:8]``
      - input
      - north
      - Metal2
-     - 1178.40 to 1179.36, pitch 0.96
+     - 1179.36 to 1180.32, pitch 0.96
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[2:1]``
+   * - ``apb_pstrb[1]``
      - input
      - north
      - Metal2
-     - 1180.32 to 1181.28, pitch 0.96
+     - 1181.28
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[3]``
+   * - ``apb_pwdata[1]``
      - input
      - north
      - Metal2
      - 1182.24
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[7]``
+   * - ``apb_pstrb[0]``
      - input
      - north
      - Metal2
      - 1183.20
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[31:28]``
+   * - ``apb_pwdata[3]``
      - input
      - north
      - Metal2
-     - 1184.16 to 1187.04, pitch 0.96
+     - 1184.16
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pstrb[1:0]``
+   * - ``apb_pwdata[7]``
      - input
      - north
      - Metal2
-     - 1188.00 to 1188.96, pitch 0.96
+     - 1185.12
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[27:26]``
+   * - ``apb_pwdata[31:29]``
      - input
      - north
      - Metal2
-     - 1189.92 to 1190.88, pitch 0.96
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[17]``
-     - output
-     - north
-     - Metal2
-     - 1191.84
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[19]``
-     - output
-     - north
-     - Metal2
-     - 1192.80
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_pwdata[25:23]``
-     - input
-     - north
-     - Metal2
-     - 1193.76 to 1195.68, pitch 0.96
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[16]``
-     - output
-     - north
-     - Metal2
-     - 1196.64
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``por_n``
-     - input
-     - north
-     - Metal2
-     - 1197.60
-     - 1391.04
-     - asynchronous, 6 ns
-   * - ``apb_pwdata[22]``
-     - input
-     - north
-     - Metal2
-     - 1198.56
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[20]``
-     - output
-     - north
-     - Metal2
-     - 1203.36
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_pwrite``
-     - input
-     - north
-     - Metal2
-     - 1205.28
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[0]``
-     - output
-     - north
-     - Metal2
-     - 1206.24
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``clk_apb``
-     - input
-     - north
-     - Metal2
-     - 1207.20
-     - 1391.04
-     - clock input
-   * - ``apb_prdata[3]``
-     - output
-     - north
-     - Metal2
-     - 1208.16
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_pslverr``
-     - output
-     - north
-     - Metal2
-     - 1209.12
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[1]``
-     - output
-     - north
-     - Metal2
-     - 1210.08
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_psel``
-     - input
-     - north
-     - Metal2
-     - 1211.04
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[11]``
-     - output
-     - north
-     - Metal2
-     - 1212.00
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[2]``
-     - output
-     - north
-     - Metal2
-     - 1212.96
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_pready``
-     - output
-     - north
-     - Metal2
-     - 1213.92
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_penable``
-     - input
-     - north
-     - Metal2
-     - 1214.88
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[7]``
-     - output
-     - north
-     - Metal2
-     - 1215.84
+     - 1186.08 to 1188.00, pitch 0.96
      - 1391.04
      - clk_apb (mean arrival)
    * - ``apb_prdata[25]``
      - output
      - north
      - Metal2
-     - 1217.76
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_paddr[1:0]``
-     - input
-     - north
-     - Metal2
-     - 1218.72 to 1219.68, pitch 0.96
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[14]``
-     - output
-     - north
-     - Metal2
-     - 1220.64
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[4]``
-     - output
-     - north
-     - Metal2
-     - 1221.60
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[12]``
-     - output
-     - north
-     - Metal2
-     - 1222.56
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_paddr[5]``
-     - input
-     - north
-     - Metal2
-     - 1223.52
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_paddr[3:2]``
-     - input
-     - north
-     - Metal2
-     - 1224.48 to 1225.44, pitch 0.96
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_paddr[4]``
-     - input
-     - north
-     - Metal2
-     - 1226.40
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_paddr[11:10]``
-     - input
-     - north
-     - Metal2
-     - 1227.36 to 1228.32, pitch 0.96
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[9]``
-     - output
-     - north
-     - Metal2
-     - 1229.28
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_paddr[6]``
-     - input
-     - north
-     - Metal2
-     - 1230.24
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[30]``
-     - output
-     - north
-     - Metal2
-     - 1231.20
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_paddr[9:7]``
-     - input
-     - north
-     - Metal2
-     - 1232.16 to 1234.08, pitch 0.96
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[22]``
-     - output
-     - north
-     - Metal2
-     - 1235.04
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[13]``
-     - output
-     - north
-     - Metal2
-     - 1236.00
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[5]``
-     - output
-     - north
-     - Metal2
-     - 1236.96
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[10]``
-     - output
-     - north
-     - Metal2
-     - 1237.92
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[28]``
-     - output
-     - north
-     - Metal2
-     - 1238.88
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[6]``
-     - output
-     - north
-     - Metal2
-     - 1239.84
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[8]``
-     - output
-     - north
-     - Metal2
-     - 1240.80
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[15]``
-     - output
-     - north
-     - Metal2
-     - 1241.76
+     - 1188.96
      - 1391.04
      - clk_apb (mean arrival)
    * - ``apb_prdata[18]``
      - output
      - north
      - Metal2
-     - 1242.72
+     - 1189.92
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[28]``
+     - input
+     - north
+     - Metal2
+     - 1190.88
      - 1391.04
      - clk_apb (mean arrival)
    * - ``apb_presetn``
      - input
      - north
      - Metal2
-     - 1247.52
+     - 1191.84
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_prdata[26]``
+   * - ``apb_pwdata[27]``
+     - input
+     - north
+     - Metal2
+     - 1192.80
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwrite``
+     - input
+     - north
+     - Metal2
+     - 1193.76
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[26]``
+     - input
+     - north
+     - Metal2
+     - 1194.72
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[28]``
      - output
      - north
      - Metal2
-     - 1251.36
+     - 1195.68
      - 1391.04
      - clk_apb (mean arrival)
+   * - ``apb_prdata[30]``
+     - output
+     - north
+     - Metal2
+     - 1196.64
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pslverr``
+     - output
+     - north
+     - Metal2
+     - 1197.60
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[22]``
+     - output
+     - north
+     - Metal2
+     - 1198.56
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_psel``
+     - input
+     - north
+     - Metal2
+     - 1199.52
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pready``
+     - output
+     - north
+     - Metal2
+     - 1200.48
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_penable``
+     - input
+     - north
+     - Metal2
+     - 1201.44
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[0]``
+     - output
+     - north
+     - Metal2
+     - 1202.40
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``por_n``
+     - input
+     - north
+     - Metal2
+     - 1203.36
+     - 1391.04
+     - asynchronous, 6 ns
+   * - ``apb_prdata[1]``
+     - output
+     - north
+     - Metal2
+     - 1204.32
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``clk_apb``
+     - input
+     - north
+     - Metal2
+     - 1205.28
+     - 1391.04
+     - clock input
    * - ``apb_prdata[23]``
      - output
      - north
      - Metal2
-     - 1256.16
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[29]``
-     - output
-     - north
-     - Metal2
-     - 1257.12
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[24]``
-     - output
-     - north
-     - Metal2
-     - 1258.08
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[27]``
-     - output
-     - north
-     - Metal2
-     - 1259.04
-     - 1391.04
-     - clk_apb (mean arrival)
-   * - ``apb_prdata[31]``
-     - output
-     - north
-     - Metal2
-     - 1260.00
+     - 1206.24
      - 1391.04
      - clk_apb (mean arrival)
    * - ``apb_prdata[21]``
      - output
      - north
      - Metal2
-     - 1260.96
+     - 1207.20
      - 1391.04
      - clk_apb (mean arrival)
-   * - ``apb_pwdata[21:19]``
+   * - ``apb_paddr[1:0]``
      - input
      - north
      - Metal2
-     - 1320.48 to 1322.40, pitch 0.96
+     - 1208.16 to 1209.12, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[2]``
+     - output
+     - north
+     - Metal2
+     - 1210.08
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[8:5]``
+     - input
+     - north
+     - Metal2
+     - 1211.04 to 1213.92, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[9]``
+     - input
+     - north
+     - Metal2
+     - 1214.88
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[4:3]``
+     - input
+     - north
+     - Metal2
+     - 1215.84 to 1216.80, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[11:10]``
+     - input
+     - north
+     - Metal2
+     - 1217.76 to 1218.72, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_paddr[2]``
+     - input
+     - north
+     - Metal2
+     - 1219.68
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[11]``
+     - output
+     - north
+     - Metal2
+     - 1220.64
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[3]``
+     - output
+     - north
+     - Metal2
+     - 1221.60
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[10:9]``
+     - output
+     - north
+     - Metal2
+     - 1222.56 to 1223.52, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[16]``
+     - output
+     - north
+     - Metal2
+     - 1224.48
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[20]``
+     - output
+     - north
+     - Metal2
+     - 1225.44
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[6]``
+     - output
+     - north
+     - Metal2
+     - 1226.40
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[8]``
+     - output
+     - north
+     - Metal2
+     - 1227.36
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[4]``
+     - output
+     - north
+     - Metal2
+     - 1228.32
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[14:13]``
+     - output
+     - north
+     - Metal2
+     - 1229.28 to 1230.24, pitch 0.96
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[12]``
+     - output
+     - north
+     - Metal2
+     - 1231.20
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[7]``
+     - output
+     - north
+     - Metal2
+     - 1232.16
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[15]``
+     - output
+     - north
+     - Metal2
+     - 1233.12
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[29]``
+     - output
+     - north
+     - Metal2
+     - 1234.08
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[31]``
+     - output
+     - north
+     - Metal2
+     - 1235.04
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[5]``
+     - output
+     - north
+     - Metal2
+     - 1236.00
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[24]``
+     - output
+     - north
+     - Metal2
+     - 1239.84
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[27]``
+     - output
+     - north
+     - Metal2
+     - 1240.80
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[19]``
+     - output
+     - north
+     - Metal2
+     - 1241.76
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[17]``
+     - output
+     - north
+     - Metal2
+     - 1242.72
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_prdata[26]``
+     - output
+     - north
+     - Metal2
+     - 1243.68
+     - 1391.04
+     - clk_apb (mean arrival)
+   * - ``apb_pwdata[25:19]``
+     - input
+     - north
+     - Metal2
+     - 1320.48 to 1326.24, pitch 0.96
      - 1391.04
      - clk_apb (mean arrival)
    * - ``apb_pwdata[18:12]``
@@ -1102,238 +1053,231 @@ all.
      - east
      - Metal3
      - 2208.00
-     - 1016.82
+     - 1015.14
      - clock input
-   * - ``axis_tdata[19]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1020.18
-     - clk_out
-   * - ``axis_tdata[24]``
+   * - ``axis_tdata[23]``
      - output
      - east
      - Metal3
      - 2208.00
      - 1021.02
      - clk_out
-   * - ``axis_tdata[3]``
+   * - ``axis_tdata[12]``
      - output
      - east
      - Metal3
      - 2208.00
      - 1021.86
      - clk_out
-   * - ``axis_tdata[23]``
+   * - ``axis_tdata[18]``
      - output
      - east
      - Metal3
      - 2208.00
      - 1022.70
      - clk_out
-   * - ``axis_tdata[29:28]``
+   * - ``axis_tdata[30]``
      - output
      - east
      - Metal3
      - 2208.00
-     - 1023.54 to 1028.58, pitch 5.04
-     - clk_out
-   * - ``axis_tdata[4]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1031.10
-     - clk_out
-   * - ``axis_tdata[26:25]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1034.46 to 1038.66, pitch 4.20
-     - clk_out
-   * - ``axis_tdata[1]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1041.18
-     - clk_out
-   * - ``axis_tdata[17]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1042.02
-     - clk_out
-   * - ``axis_tdata[15]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1043.70
-     - clk_out
-   * - ``axis_tvalid``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1045.38
-     - clk_out
-   * - ``axis_tdata[12]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1047.90
-     - clk_out
-   * - ``axis_tlast``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1048.74
-     - clk_out
-   * - ``axis_tready``
-     - input
-     - east
-     - Metal3
-     - 2208.00
-     - 1050.42
-     - clk_out
-   * - ``axis_tdata[14]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1052.10
-     - clk_out
-   * - ``axis_tdata[7]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1055.46
-     - clk_out
-   * - ``axis_tdata[22]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1057.14
-     - clk_out
-   * - ``axis_tdata[13]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1058.82
-     - clk_out
-   * - ``axis_tdata[5]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1063.86
-     - clk_out
-   * - ``axis_tdata[31]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1065.54
-     - clk_out
-   * - ``axis_tdata[10]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1067.22
-     - clk_out
-   * - ``axis_tdata[18]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1070.58
-     - clk_out
-   * - ``axis_tdata[21]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1073.10
-     - clk_out
-   * - ``axis_tdata[6]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1073.94
-     - clk_out
-   * - ``axis_tdata[27]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1078.14
-     - clk_out
-   * - ``axis_tdata[16]``
-     - output
-     - east
-     - Metal3
-     - 2208.00
-     - 1078.98
+     - 1025.22
      - clk_out
    * - ``axis_tdata[11]``
      - output
      - east
      - Metal3
      - 2208.00
-     - 1079.82
+     - 1031.10
      - clk_out
-   * - ``axis_tdata[20]``
+   * - ``axis_tdata[19]``
      - output
      - east
      - Metal3
      - 2208.00
-     - 1080.66
+     - 1032.78
      - clk_out
-   * - ``axis_tdata[0]``
+   * - ``axis_tdata[6]``
      - output
      - east
      - Metal3
      - 2208.00
-     - 1084.02
+     - 1034.46
      - clk_out
-   * - ``axis_tdata[30]``
+   * - ``axis_tdata[27]``
      - output
      - east
      - Metal3
      - 2208.00
-     - 1087.38
+     - 1035.30
      - clk_out
-   * - ``axis_tdata[8]``
+   * - ``axis_tdata[22]``
      - output
      - east
      - Metal3
      - 2208.00
-     - 1088.22
+     - 1042.02
+     - clk_out
+   * - ``axis_tdata[10:9]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1042.86 to 1043.70, pitch 0.84
+     - clk_out
+   * - ``axis_tdata[17]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1044.54
+     - clk_out
+   * - ``axis_tdata[13]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1050.42
+     - clk_out
+   * - ``axis_tdata[28]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1052.10
+     - clk_out
+   * - ``axis_tlast``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1053.78
+     - clk_out
+   * - ``axis_tready``
+     - input
+     - east
+     - Metal3
+     - 2208.00
+     - 1056.30
+     - clk_out
+   * - ``axis_tdata[15]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1057.14
+     - clk_out
+   * - ``axis_tvalid``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1057.98
+     - clk_out
+   * - ``axis_tdata[29]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1059.66
+     - clk_out
+   * - ``axis_tdata[3]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1060.50
+     - clk_out
+   * - ``axis_tdata[5]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1061.34
+     - clk_out
+   * - ``axis_tdata[16]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1062.18
+     - clk_out
+   * - ``axis_tdata[31]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1063.02
      - clk_out
    * - ``axis_tdata[2]``
      - output
      - east
      - Metal3
      - 2208.00
-     - 1089.90
+     - 1068.06
      - clk_out
-   * - ``axis_tdata[9]``
+   * - ``axis_tdata[24]``
      - output
      - east
      - Metal3
      - 2208.00
-     - 1090.74
+     - 1069.74
+     - clk_out
+   * - ``axis_tdata[26]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1070.58
+     - clk_out
+   * - ``axis_tdata[14]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1072.26
+     - clk_out
+   * - ``axis_tdata[8:7]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1077.30 to 1078.98, pitch 1.68
+     - clk_out
+   * - ``axis_tdata[1]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1081.50
+     - clk_out
+   * - ``axis_tdata[4]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1083.18
+     - clk_out
+   * - ``axis_tdata[0]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1085.70
+     - clk_out
+   * - ``axis_tdata[21:20]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1086.54 to 1087.38, pitch 0.84
+     - clk_out
+   * - ``axis_tdata[25]``
+     - output
+     - east
+     - Metal3
+     - 2208.00
+     - 1088.22
      - clk_out
    * - ``stop_ack``
      - output
@@ -1356,90 +1300,76 @@ all.
      - 1174.56
      - 0.00
      - held at 0
-   * - ``scan_in[3:0]``
-     - input
-     - south
-     - Metal2
-     - 1175.52 to 1178.40, pitch 0.96
-     - 0.00
-     - clk_core (mean arrival)
-   * - ``scan_clk``
-     - input
-     - south
-     - Metal2
-     - 1204.32
-     - 0.00
-     - none in mode func
-   * - ``scan_out[7]``
+   * - ``scan_out[3:2]``
      - output
      - south
      - Metal2
-     - 1210.08
-     - 0.00
-     - none in mode func
-   * - ``scan_out[0]``
-     - output
-     - south
-     - Metal2
-     - 1211.04
-     - 0.00
-     - none in mode func
-   * - ``scan_out[2]``
-     - output
-     - south
-     - Metal2
-     - 1212.00
-     - 0.00
-     - none in mode func
-   * - ``scan_out[5]``
-     - output
-     - south
-     - Metal2
-     - 1212.96
-     - 0.00
-     - none in mode func
-   * - ``scan_out[3]``
-     - output
-     - south
-     - Metal2
-     - 1214.88
-     - 0.00
-     - none in mode func
-   * - ``clk_core``
-     - input
-     - south
-     - Metal2
-     - 1220.64
-     - 0.00
-     - clock input
-   * - ``scan_out[6]``
-     - output
-     - south
-     - Metal2
-     - 1268.64
-     - 0.00
-     - none in mode func
-   * - ``test_mode``
-     - input
-     - south
-     - Metal2
-     - 1316.64
-     - 0.00
-     - held at 0
-   * - ``scan_out[1]``
-     - output
-     - south
-     - Metal2
-     - 1345.44
+     - 1175.52 to 1176.48, pitch 0.96
      - 0.00
      - none in mode func
    * - ``scan_out[4]``
      - output
      - south
      - Metal2
-     - 1346.40
+     - 1177.44
      - 0.00
      - none in mode func
+   * - ``scan_in[3:0]``
+     - input
+     - south
+     - Metal2
+     - 1178.40 to 1181.28, pitch 0.96
+     - 0.00
+     - clk_core (mean arrival)
+   * - ``scan_clk``
+     - input
+     - south
+     - Metal2
+     - 1212.96
+     - 0.00
+     - none in mode func
+   * - ``scan_out[6:5]``
+     - output
+     - south
+     - Metal2
+     - 1231.20 to 1232.16, pitch 0.96
+     - 0.00
+     - none in mode func
+   * - ``scan_out[7]``
+     - output
+     - south
+     - Metal2
+     - 1233.12
+     - 0.00
+     - none in mode func
+   * - ``scan_out[0]``
+     - output
+     - south
+     - Metal2
+     - 1236.00
+     - 0.00
+     - none in mode func
+   * - ``clk_core``
+     - input
+     - south
+     - Metal2
+     - 1241.76
+     - 0.00
+     - clock input
+   * - ``scan_out[1]``
+     - output
+     - south
+     - Metal2
+     - 1316.64
+     - 0.00
+     - none in mode func
+   * - ``test_mode``
+     - input
+     - south
+     - Metal2
+     - 1321.44
+     - 0.00
+     - held at 0
    * - ``scan_in[7:4]``
      - input
      - south
