@@ -349,6 +349,26 @@ also put a routing blockage on Metal1 to TopMetal1 over the whole outline, and r
 TopMetal2. TopMetal2 is free over the whole block, apart from the chip's own supply straps described under
 Supplies.
 
+Open items and checks not run
+=============================
+
+The block is not signed off. Sign-off passes every check but one: the mutant check's full draw, where the
+testbench catches 21 of 30 mutants and 26 are needed. Two of the nine survivors are equivalent to the
+design, which the check's proof could not decide, and seven change no port under any input that the
+specification allows. The README and the run record of the mutant attempts give each survivor's cause.
+
+Some checks were left out or see only part of the block:
+
+* The kit's density rules are not run, since they apply to the filled chip. The block has no fill.
+* DRC and LVS treat the SRAMs as black boxes, and the crossings check does not look inside the dual-port
+  SRAM, whose ports take unrelated clocks.
+* The equivalence checks compare the netlists with ``scan_en`` and ``test_mode`` at 0. The scan chains are
+  covered by the project's own shift simulation through all eight chains.
+* The IR drop is static and assumes the chip's TopMetal2 straps described under Supplies. Power is taken
+  from a simulation without cell delays, so glitch power is left out.
+* The stricter antenna deck covers the block's own nets. The chip's wires into the block's pins are the
+  chip's to check, with the antenna areas of the abstract.
+
 Hand-off views
 ==============
 
