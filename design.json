@@ -92,9 +92,7 @@
       "+test=short_stop",
       "+test=early_marker",
       "+test=test_mode",
-      "+test=saturation",
-      "+test=reset_phase",
-      "+test=reset_apply"
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

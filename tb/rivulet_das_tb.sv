@@ -2136,17 +2136,21 @@ module rivulet_das_tb;
     end
   endtask
 
-  task automatic run_reset_apply();
-    pulses = 17;
-    wait_pulse(1, 20000.0);
+  // Second part of reset_alone, with pulses counted from first. It starts from the reset configuration,
+  // so that every APPLY below changes the configuration and its frame must prime.
+  task automatic reset_apply_steps(input int first);
+    pulses = first + 17;
+    wait_pulse(first, -3000.0);
+    apply_config(0);
+    wait_pulse(first + 1, 20000.0);
     apply_cut_by_core_reset(1);
-    wait_pulse(3, 20000.0);
+    wait_pulse(first + 3, 20000.0);
     apply_after_core_reset(3);
-    wait_pulse(5, 20000.0);
+    wait_pulse(first + 5, 20000.0);
     apply_after_core_reset(2);
-    adc_reset_on_last_slot(7);
-    adc_stop_on_last_slot(10);
-    core_stop_on_last_slot(13);
+    adc_reset_on_last_slot(first + 7);
+    adc_stop_on_last_slot(first + 10);
+    core_stop_on_last_slot(first + 13);
   endtask
 
   // Runs
@@ -3010,26 +3014,28 @@ module rivulet_das_tb;
     poll_resume();
   endtask
 
-  task automatic run_reset_phase();
-    pulses = 30;
-    wait_pulse(2, -1500.0);
+  // Second part of reset_min, with pulses counted from first. The first part ends with a power-on reset,
+  // so the working configuration is the reset one, as first_use_reset expects.
+  task automatic reset_phase_steps(input int first);
+    pulses = first + 30;
+    wait_pulse(first + 2, -1500.0);
     first_use_reset(0);
 
     // markers are held off for a pulse (or for the sweep) from before its first sample, so that no
     // frame is open at the reset
-    wait_pulse(4, -5.0);
+    wait_pulse(first + 4, -5.0);
     markers_on = 1'b0;
-    wait_pulse(4, 15000.0);
+    wait_pulse(first + 4, 15000.0);
     stopped_reset(1'b0);
-    wait_pulse(5, -5.0);
+    wait_pulse(first + 5, -5.0);
     markers_on = 1'b1;
 
-    wait_pulse(6, 20000.0);
+    wait_pulse(first + 6, 20000.0);
     stopped_reset(1'b1);
 
-    wait_pulse(9, -5.0);
+    wait_pulse(first + 9, -5.0);
     markers_on = 1'b0;
-    wait_pulse(9, 15000.0);
+    wait_pulse(first + 9, 15000.0);
     por_phase_sweep();
     wait_pulse(pulse_at($realtime) + 1, -5.0);
     markers_on = 1'b1;
@@ -3229,8 +3235,8 @@ module rivulet_das_tb;
 
     case (test_name)
       "workload": watchdog_ns = 1200000.0;
-      "reset_alone": watchdog_ns = 800000.0;
-      "reset_min": watchdog_ns = 950000.0;
+      "reset_alone": watchdog_ns = 1750000.0;
+      "reset_min": watchdog_ns = 2500000.0;
       "stop": watchdog_ns = 700000.0;
       "config_change": watchdog_ns = 750000.0;
       "backpressure": watchdog_ns = 700000.0;
@@ -3240,8 +3246,6 @@ module rivulet_das_tb;
       "short_stop": watchdog_ns = 700000.0;
       "early_marker": watchdog_ns = 700000.0;
       "saturation": watchdog_ns = 400000.0;
-      "reset_phase": watchdog_ns = 1700000.0;
-      "reset_apply": watchdog_ns = 1100000.0;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
@@ -3260,10 +3264,17 @@ module rivulet_das_tb;
     power_on();
     poll_on = 1'b1;
 
+    // reset_alone and reset_min go on with a second part from the pulse at which the first would end
     case (test_name)
       "workload": run_workload();
-      "reset_alone": run_reset_alone();
-      "reset_min": run_reset_min();
+      "reset_alone": begin
+        run_reset_alone();
+        reset_apply_steps(pulses);
+      end
+      "reset_min": begin
+        run_reset_min();
+        reset_phase_steps(pulses);
+      end
       "stop": run_stop();
       "config_change": run_config();
       "backpressure": run_backpressure();
@@ -3273,8 +3284,6 @@ module rivulet_das_tb;
       "short_stop": run_short_stop();
       "early_marker": run_early_marker();
       "saturation": run_saturation();
-      "reset_phase": run_reset_phase();
-      "reset_apply": run_reset_apply();
       default: ;
     endcase
 
