@@ -68,7 +68,7 @@ TopMetal2 is free over the whole block. The block keeps its static IR drop withi
 workload's power, fed at the crossings. Sign-off feeds each supply at its crossings with TopMetal2 straps
 taken 200 um apart for each supply (``scripts/power_sources.py`` writes the points from the routed DEF),
 so the chip's straps of each supply must be no further apart than that. Fed so, the block's own static drop
-is 1.15 mV (0.096%) on the worse rail at the typical corner (sign-off 4). The chip's own drop adds to this,
+is 0.94 mV (0.078%) on the worse rail at the typical corner (sign-off 5). The chip's own drop adds to this,
 so the chip's grid must keep its share of the total within what the chip allows.
 
 The power of one copy over the workload run (about 1 ms of the bench's 19 pulses, with clock stops and
@@ -133,7 +133,7 @@ test clock mux at its pin inside the block (``test_mode`` selects ``scan_clk``),
 with an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns (0.5 ns on clk_out). The port
 budgets of the ADC and AXI4-Stream ports are taken at the pin, so the chip balances its own side of each
 budget against the insertion delays below, from the clock report of the routed layout (``make
-clock_report``, sign-off 4). They run from the clock pin to the registers' clock pins, and to the SRAMs'
+clock_report``, sign-off 5). They run from the clock pin to the registers' clock pins, and to the SRAMs'
 clock pins in the last column.
 
 .. list-table::
@@ -149,31 +149,31 @@ clock pins in the last column.
      - SRAMs, slow / fast
    * - ``clk_core``
      - 6,207
-     - 1.501 ns
-     - 1.632 ns
-     - 0.644 ns
-     - 0.696 ns
-     - 1.356 / 0.584 ns
+     - 1.512 ns
+     - 1.654 ns
+     - 0.662 ns
+     - 0.715 ns
+     - 1.381 / 0.602 ns
    * - ``clk_adc``
      - 145
-     - 1.121 ns
-     - 1.132 ns
-     - 0.484 ns
-     - 0.492 ns
-     - 0.979 / 0.426 ns
+     - 1.015 ns
+     - 1.024 ns
+     - 0.440 ns
+     - 0.446 ns
+     - 0.872 / 0.380 ns
    * - ``clk_out``
      - 232
-     - 0.862 ns
-     - 0.953 ns
-     - 0.383 ns
-     - 0.407 ns
-     - 0.843 / 0.350 ns
+     - 0.903 ns
+     - 0.962 ns
+     - 0.394 ns
+     - 0.419 ns
+     - 0.841 / 0.357 ns
    * - ``clk_apb``
      - 185
-     - 1.411 ns
-     - 1.475 ns
-     - 0.623 ns
-     - 0.653 ns
+     - 1.352 ns
+     - 1.452 ns
+     - 0.599 ns
+     - 0.644 ns
      - no SRAM The block generates no clocks. A clock that stops must stop
 cleanly, without a runt pulse. The block sees a stop of clk_adc or clk_out after 8 clk_core cycles and
 holds that domain in reset until the clock runs again.
@@ -269,7 +269,7 @@ There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are held at 0 an
 ``shift``, both are 1 and every port is timed against scan_clk with 10 ns of input and output delay.
 
 There are eight chains, stitched by placement. Each holds the flops of one functional clock, so no chain
-crosses a clock tree. The lengths below come from the scan stitch stage of sign-off 4's layout
+crosses a clock tree. The lengths below come from the scan stitch stage of sign-off 5's layout
 (``scan_chains.rpt``) and change only with the netlist.
 
 .. list-table::
@@ -436,9 +436,10 @@ only once that layer is made. The partial metal and cut areas and the ``ANTENNAM
 abstract writer and describe the block's own wiring of the net. The view check sums the areas again from the
 routed netlist and the kit's abstracts, and fails on a pin where one is missing or differs.
 
-In the sign-off 4 layout, each input reaches a single cell, and most inputs have gate areas of 0.11 to
+In the sign-off 5 layout, each input reaches a single cell, and most inputs have gate areas of 0.11 to
 0.23 um\ :sup:`2`. ``clk_apb`` and ``scan_clk`` drive larger buffers, with 0.7254 um\ :sup:`2` and
-1.4508 um\ :sup:`2`, the largest. ``adc_clk_ok`` also has an antenna diode of 2.0154 um\ :sup:`2`. The 26 APB inputs that no register reads reach no gate and have a gate area of 0. Each
+1.6640 um\ :sup:`2`, the largest. No input has an antenna diode in this layout, so no input carries a
+diffusion area. The 26 APB inputs that no register reads reach no gate and have a gate area of 0. Each
 output is driven by one cell with 0.63 to 0.71 um\ :sup:`2` of diffusion.
 
 The chip's router treats each pin as the end of one of its own nets:
@@ -452,7 +453,7 @@ The chip's router treats each pin as the end of one of its own nets:
   diffusion rule applies to the chip's receivers on that net. With 0.6324 um\ :sup:`2` the allowed ratio rises
   to about 12,600. The driver only reaches the pin from the layer that the area names, so it does not protect
   the chip's wires below that layer.
-* The block's side of each net already meets the kit's rules (no antenna violation at sign-off 4), and the
+* The block's side of each net already meets the kit's rules (no antenna violation at sign-off 5, with the sign-off check and the stricter deck), and the
   chip repairs its own side. Where the
   chip's metal exceeds the ratio allowed by the block's gate area, the chip places an antenna diode next to
   the pin (``sg13g2_antennanp`` adds 2.0154 um\ :sup:`2` and lifts the ratio to about 40,000) or moves its

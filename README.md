@@ -9,45 +9,56 @@ is one flat level, `rivulet_das`, in IHP SG13G2 at 120 MHz, with four clock doma
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of sign-off 4: frame buffers in the west corners, transpose banks beside them, state banks
+The routed layout of sign-off 5: frame buffers in the west corners, transpose banks beside them, state banks
 in the east corners and the output buffer turned on the east edge.
 
 ## Status
 
-The design is **not signed off**. The last whole run, `make signoff` at commit `aa44b6b` (sign-off 4), ends in
-`SIGNOFF OPEN` with 28 checks passed and one open item: the mutant check's full draw catches 21 of 30
-mutants where 26 are needed. Eight survivors change no port in any run and one is a test gap
-(`signoff/pending` gives each reason). The block is a single flat level, so flat timing across a hierarchy does not arise.
+This is **release 1.0** (release notes in `doc/release_notes.rst`), and the design is **not signed off**.
+The release's sign-off run, `make signoff` from a clean checkout at commit `acc62b8` (sign-off 5), ends in
+`SIGNOFF OPEN` with 28 checks passed and one open item, the mutant check's full draw: the testbench
+catches 21 of 30 mutants where 26 are needed. Two survivors are equivalent to the design, which the
+check's proof leaves undecided, and seven change no port under any input that the specification allows.
+`signoff/pending` and run record mutants 1 give each cause and the three attempts on it. Since the
+sign-off commit only documents have changed.
+
+Closed since sign-off 4: the outline is fixed at its size at RTL freeze and checked, the repair on
+extracted wires is an ECO stage of its own, the stricter antenna deck runs in `make signoff` (no
+violations), the abstract carries antenna areas on every signal pin, and review rows S4 and T3 have
+tests. The T3 test found that `FRAMES_ABORTED` missed frames cut by a core reset, and that was fixed.
 
 **RTL freeze** is declared at commit `c6fdbd1`. A later RTL change needs a reason from a report, a review or
-a failing test, named in its commit message; the one since (`aa44b6b`) answers the duplicate-code report and
-changes no behaviour.
+a failing test, named in its commit message. There are two since: `aa44b6b` answers the duplicate-code
+report and changes no behaviour, and `9465381` counts a frame cut by a core reset in `FRAMES_ABORTED`, for
+the failing review row T3 check.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells at the first synthesis, SEG = 128 | planned 34,306 (first synthesis; estimate was 31,000); ceiling 62,000 | 34,306 (36,002 in the flow) | first-synthesis `cb47ce3`; signoff-4 `aa44b6b` |
-| Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504 | signoff-4 bench, `aa44b6b` |
+| Cells at the first synthesis, SEG = 128 | planned 34,306 (first synthesis; estimate was 31,000); ceiling 62,000 | 34,306 (36,034 in the flow at sign-off 5) | first-synthesis `cb47ce3`; signoff-5 `acc62b8` |
+| Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504 | signoff-5 bench, `acc62b8` |
 | Output latency, word written to port | 1 clk_core + 6 clk_out (68.3 ns); words queued behind an aborted frame's padding are exempt | 60.0 ns worst, 5 seeds; queued words wait up to 995.7 clk_core cycles after an early marker (bound 1,033) | `tests/unit/run_out_path.sh`, `c6fdbd1`; queued wait `9643382` |
-| Setup at slow, 5% OCV, 3% uncertainty | >= 0 | +0.978 ns (func), +17.48 ns (shift) | signoff-4, `aa44b6b` |
-| Hold at slow and fast | >= 0 | +0.080 ns (func fast), +0.116 ns (shift fast) | signoff-4 |
-| Clock skew per domain (clk_out) | 0.6 ns (0.5 ns) | 0.144 ns worst (clk_out 0.032 ns), slow | own clock report, signoff-4 |
-| Insertion delay | 2.7 ns | 1.514 ns (clk_core, slow) | own clock report, signoff-4 |
-| Recovery and removal, every domain, both corners | >= 0 | recovery >= 1.886 ns, removal >= 0.220 ns | own clock report, signoff-4 |
-| Static IR drop per rail | 3% | 0.096% (1.15 mV) at the chip's TopMetal2 crossings | signoff-4 |
-| Utilization at the start of placement | 52% | 52.0% (54.3% routed) | placement-1 `fc4e71c`; signoff-4 |
-| Outline | 1.6 : 1, long side west-east | die 2,208.00 x 1,391.04 um | signoff-4 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated; router and DRC markers 0 | signoff-4 |
-| DRC (kit deck with extra rules), LVS | clean | clean | signoff-4 |
-| Line and branch coverage of the bench | 90% | 99.4%, 99.0% | signoff-4 |
+| Setup at slow, 5% OCV, 3% uncertainty | >= 0 | +0.848 ns (func), +18.09 ns (shift) | signoff-5, `acc62b8` |
+| Hold at slow, typical and fast | >= 0 | +0.064 ns (func fast), +0.113 ns (shift fast) | signoff-5 |
+| Clock skew per domain (clk_out) | 0.6 ns (0.5 ns) | 0.142 ns worst (clk_core), clk_out 0.059 ns, slow | own clock report, signoff-5 |
+| Insertion delay | 2.7 ns | 1.654 ns (clk_core, slow) | own clock report, signoff-5 |
+| Recovery and removal, every domain, both corners | >= 0 | recovery >= 2.383 ns, removal >= 0.227 ns | own clock report, signoff-5 |
+| Static IR drop per rail | 3% | 0.078% (0.94 mV) at the chip's TopMetal2 crossings | signoff-5 |
+| Utilization at the start of placement | 52% | 52.0% (54.2% routed) | placement-1 `fc4e71c`; signoff-5 |
+| Outline | 1.6 : 1, long side west-east; at most 3,071,500 um2 | die 2,208.00 x 1,391.04 um (3,071,416 um2), fixed | signoff-5 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated; router and DRC markers 0 | signoff-5 |
+| DRC (kit deck with extra rules), LVS | clean | clean | signoff-5 |
+| Antenna, stricter deck of the sign-off notes | ratio at most 200 (220 may stand) | no violation | `make antenna-strict`, signoff-5 layout |
+| Line and branch coverage of the bench | 90% | 99.6%, 99.3% | signoff-5 |
+| Power of the workload, typical corner | no limit | 65.8 mW | signoff-5 |
 
-Per-domain recovery and removal slack from the own clock script (`make clock_report`, sign-off 4 layout, ns):
+Per-domain recovery and removal slack from the own clock script (`make clock_report`, sign-off 5 layout, ns):
 
 | Clock | Recovery slow / fast | Removal slow / fast |
 |---|---|---|
-| clk_core | 1.886 / 4.670 | 0.624 / 0.220 |
-| clk_adc | 3.095 / 4.801 | 0.727 / 0.259 |
-| clk_out | 2.776 / 4.668 | 0.745 / 0.268 |
-| clk_apb | 3.406 / 4.927 | 0.819 / 0.301 |
+| clk_core | 2.828 / 4.742 | 0.645 / 0.227 |
+| clk_adc | 3.223 / 4.854 | 0.776 / 0.279 |
+| clk_out | 2.383 / 4.509 | 0.745 / 0.267 |
+| clk_apb | 3.298 / 4.884 | 0.950 / 0.355 |
 
 SEG stays 128. The specification's planned size is the first synthesis's count at SEG = 128, 34,306 cells,
 in place of the earlier estimate of 31,000: SEG = 64 would narrow the band to 16 bins where 32 tapered bins
