@@ -76,18 +76,20 @@ KLayout, Magic and Netgen as the sign-off command uses them, and Python 3 with N
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which continuous integration runs (about 6 minutes): model checks, unit benches, sign-off of the bench, mutants and coverage, the flow through placement with its floorplan, scan and equivalence checks, the early sign-off run, the strict antenna check on planted plates, the scan shift and four-state reset simulations |
+| `make test` | the test command, which continuous integration runs (about 10 minutes): model checks, unit benches, sign-off of the bench, mutants and coverage, the flow through placement with its floorplan, scan and equivalence checks, the early sign-off run, the strict antenna check on planted plates, the scan shift and four-state reset simulations |
 | `make` | synthesis through detailed placement and the floorplan check |
 | `make gds` | clock trees, routing, the ECO on extracted wires and the GDS |
 | `make antenna-strict` | the strict antenna check of the GDS (ten minutes); `make antenna-strict-test` shows it on planted plates |
-| `make signoff` | from a clean checkout to GDS, then the whole sign-off run and the own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | from a clean checkout to GDS, then the whole sign-off run and the own checks, the strict antenna deck and the hand-off views (about 55 minutes; `SIGNOFF_FLAGS=--record` records the figures) |
+| `make views` | the hand-off views from the routed database, read back and checked (listed in the integration notes); `make pin_table` writes the integration notes' pin table from the abstract |
+| `make power-corners` | the workload's power at the slow and fast corners, for the integration notes |
 | `make clock_report`, `make scan-sim`, `make reset-sim` | the own checks |
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), the review table, integration notes |
+| `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), the review table, integration notes, release notes |
 | `rtl/` | the RTL, one module per file; `rtl/lib` holds the wrappers for SRAMs, synchronizers, clock gates and test muxes |
 | `model/` | the bit-exact reference model and its checks |
 | `tb/`, `tests/` | the top-level testbench, unit benches, scan and reset simulations, test cases |
