@@ -84,14 +84,14 @@ fast corners.
      - Power (mW)
      - Run
    * - slow, 1.08 V, 125 C
-     - 54.1
-     - ``make power-corners``, sign-off 4 layout
+     - 54.0
+     - ``make power-corners``, sign-off 5 layout
    * - typical, 1.20 V, 25 C
-     - 65.9
-     - sign-off 4
+     - 65.8
+     - sign-off 5
    * - fast, 1.32 V, -40 C
-     - 81.5
-     - ``make power-corners``, sign-off 4 layout
+     - 81.3
+     - ``make power-corners``, sign-off 5 layout
 
 Four copies take about four times as much, with clk_core and clk_apb shared.
 

@@ -72,6 +72,6 @@ stand in the abstract, and the view check, which sums them again from the netlis
 ``make signoff`` took 54 minutes.
 
 ``make power-corners`` on the same build gave the workload's power at the slow corner as 53.99 mW and at the
-fast corner as @FAST@ mW (typical 65.78 mW above).
+fast corner as 81.34 mW (typical 65.78 mW above).
 
 Not run: the kit's density rules, which apply to the filled chip.
