@@ -242,8 +242,36 @@ four copies, and they then release independently. ``apb_presetn`` may follow the
 reset alone leaves the processing running. ``apb_pready`` is 0 while the APB domain is in reset and for one
 cycle after, so a transfer that the MCU starts before the release waits and is then served.
 
-The minimum lengths of every reset source, the release counts and what each domain's reset does alone are
-in *Rivulet-DAS ports and registers*, section Resets. Software resets one domain with the ``CTRL`` bits.
+Each reset source has a minimum length. A pulse only has to pass the reset tree cleanly, because the block
+then runs its full release sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Source
+     - Minimum
+     - Domain held in reset at least
+   * - ``por_n`` low
+     - 1 us
+     - every domain, through its full release sequence
+   * - ``apb_presetn`` low
+     - 2 clk_apb cycles
+     - 2 clk_apb cycles
+   * - ``adc_clk_ok`` low
+     - 2 clk_adc cycles
+     - 18 clk_adc cycles after the ring clear
+   * - ``CTRL.CORE_RST``
+     - one write of 1, then a write of 0
+     - 17 clk_core cycles, and the ADC and output domains until their clears
+   * - ``CTRL.ADC_RST``, ``CTRL.OUT_RST``
+     - one write of 1, then a write of 0
+     - 18 clk_adc or clk_out cycles after the ring or output buffer clear
+
+``adc_clk_ok`` tells the block that clk_adc is valid. The chip lowers it while the ADC clock is absent or
+unstable, and the ADC domain then stays in reset and the frame being captured aborts. The release counts
+and what each domain's reset does alone are in *Rivulet-DAS ports and registers*, section Resets. Software
+resets one domain with the ``CTRL`` bits.
 
 
 Scan
