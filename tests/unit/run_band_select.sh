@@ -1,19 +1,10 @@
 #!/bin/sh
 # Band select unit test: generated slots, Verilator build and run
-set -e
-root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${BUILD_DIR:-$root/build}/unit/band_select
-seed=${SEED:-1}
-mkdir -p "$work"
-cd "$work"
+. "$(dirname "$0")/unit_steps.sh"
+unit_work band_select
 
 python3 "$root/tests/unit/band_path_vectors.py" --seed "$seed" --out .
-
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module tb -o band_select_tb \
-  "$root/rtl/rivulet_pkg.sv" "$root/rtl/lib/reset_mux.sv" "$root/rtl/lib/reset_retime.sv" \
-  "$root/rtl/lib/clock_gate.sv" "$root/tb/cells/sg13g2_cells.sv" \
-  "$root/rtl/band_select.sv" "$root/tests/unit/band_select_tb.sv" > build.log 2>&1 || { cat build.log; exit 1; }
-
-./obj_dir/band_select_tb $(cat sizes.txt) +verilator+error+limit+1000 +verilator+quiet | tee run.log
+build_stream band_select --timescale 1ns/1ps "$root/rtl/lib/clock_gate.sv" "$root/rtl/band_select.sv"
+run_bench run.log ./obj_dir/band_select_tb $(cat sizes.txt)
 ! grep -q "%Error" run.log
 tail -n 2 run.log | grep -q " 0 failed"

@@ -1,18 +1,9 @@
 #!/bin/sh
 # Unit test of fft_pass16: model vectors, Verilator build and run
-set -e
-root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${BUILD_DIR:-$root/build}/unit/fft_pass16
-seed=${SEED:-1}
-mkdir -p "$work"
-cd "$work"
+. "$(dirname "$0")/unit_steps.sh"
+unit_work fft_pass16
 
 python3 "$root/tests/unit/pass16_vectors.py" fft_pass16 --seed "$seed" --out .
-
-verilator --binary --timing -j 4 -Wno-fatal --top-module tb -o fft_pass16_tb \
-  "$root/rtl/lib/reset_mux.sv" "$root/rtl/lib/reset_retime.sv" "$root/tb/cells/sg13g2_cells.sv" \
-  "$root/rtl/rivulet_pkg.sv" "$root/rtl/complex_multiply.sv" \
-  "$root/rtl/fft_pass16.sv" "$root/tests/unit/fft_pass16_tb.sv" > build.log 2>&1 || { cat build.log; exit 1; }
-
-./obj_dir/fft_pass16_tb +verilator+error+limit+1000 +verilator+quiet | tee run.log
+build_stream fft_pass16 "$root/rtl/complex_multiply.sv" "$root/rtl/fft_pass16.sv"
+run_bench run.log ./obj_dir/fft_pass16_tb
 grep -Eq "^[0-9]+ passed, 0 failed$" run.log

@@ -1,18 +1,9 @@
 #!/bin/sh
 # Inverse pass unit test: model vectors, Verilator build and run
-set -e
-root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${BUILD_DIR:-$root/build}/unit/ifft32
-seed=${SEED:-1}
-mkdir -p "$work"
-cd "$work"
+. "$(dirname "$0")/unit_steps.sh"
+unit_work ifft32
 
 python3 "$root/tests/unit/ifft32_vectors.py" --seed "$seed" --out .
-
-verilator --binary --timing -j 4 -Wno-fatal --top-module tb -o ifft32_tb \
-  "$root/rtl/rivulet_pkg.sv" "$root/rtl/lib/reset_mux.sv" "$root/rtl/lib/reset_retime.sv" \
-  "$root/rtl/lib/clock_gate.sv" "$root/tb/cells/sg13g2_cells.sv" "$root/rtl/ifft32.sv" \
-  "$root/tests/unit/ifft32_tb.sv" > build.log 2>&1 || { cat build.log; exit 1; }
-
-./obj_dir/ifft32_tb +verilator+error+limit+1000 +verilator+quiet | tee run.log
+build_stream ifft32 "$root/rtl/lib/clock_gate.sv" "$root/rtl/ifft32.sv"
+run_bench run.log ./obj_dir/ifft32_tb
 tail -n 2 run.log | grep -q " 0 failed"

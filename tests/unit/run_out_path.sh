@@ -1,19 +1,16 @@
 #!/bin/sh
 # Output path testbench: Verilator build, then one run per seed
-set -e
-root=$(cd "$(dirname "$0")/../.." && pwd)
+. "$(dirname "$0")/unit_steps.sh"
 build=${BUILD_DIR:-/var/cache/rivulet/work/D}/out_path
 seeds=${SEEDS:-"1 2 3 4 5"}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+build_bench "$build/build.log" -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module tb --Mdir "$build/obj" -o out_path_tb \
   "$root/rtl/lib/reset_retime.sv" "$root/rtl/lib/reset_mux.sv" "$root/rtl/lib/sync2.sv" \
   "$root/rtl/lib/ram_2p_512x32.sv" "$root/rtl/out_writer.sv" "$root/rtl/axis_tx.sv" \
   "$root/tests/unit/out_path_tb.sv" "$root/tb/cells/sg13g2_cells.sv" \
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 status=0
 for seed in $seeds; do

@@ -1,20 +1,15 @@
 #!/bin/sh
 # Ring path test: capture, frame buffer and segment reader, at the default drain and at a short one
-set -e
-root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${BUILD_DIR:-$root/build}/unit/ring
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-mkdir -p "$work"
-cd "$work"
+. "$(dirname "$0")/unit_steps.sh"
+unit_work ring
 
 for drain in ${DRAINS:-8 3}; do
-  verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --top-module tb -GDRAIN=$drain \
-    --Mdir obj_$drain -o ring_tb \
+  build_bench build_$drain.log -DFUNCTIONAL --top-module tb -GDRAIN=$drain --Mdir obj_$drain -o ring_tb \
     "$root/rtl/rivulet_pkg.sv" "$root/rtl/lib/sync2.sv" "$root/rtl/lib/reset_mux.sv" \
     "$root/rtl/lib/reset_retime.sv" "$root/rtl/lib/ram_2p_512x32.sv" "$root/tb/cells/sg13g2_cells.sv" \
     "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$root/rtl/adc_capture.sv" "$root/rtl/frame_buffer.sv" "$root/rtl/seg_reader.sv" \
-    "$root/tests/unit/ring_tb.sv" > build_$drain.log 2>&1 || { cat build_$drain.log; exit 1; }
-  ./obj_$drain/ring_tb +verilator+error+limit+1000 +verilator+quiet | tee run_$drain.log
+    "$root/tests/unit/ring_tb.sv"
+  run_bench run_$drain.log ./obj_$drain/ring_tb
   tail -n 2 run_$drain.log | grep -q " 0 failed"
 done
