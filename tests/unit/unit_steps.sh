@@ -21,7 +21,7 @@ build_bench() {
 build_stream() {
   name=$1
   shift
-  build_bench build.log --top-module tb -o "${name}_tb" \
+  build_bench build.log -I"$root/tests/unit" --top-module tb -o "${name}_tb" \
     "$root/rtl/rivulet_pkg.sv" "$root/rtl/lib/reset_mux.sv" "$root/rtl/lib/reset_retime.sv" \
     "$root/tb/cells/sg13g2_cells.sv" "$@" "$root/tests/unit/${name}_tb.sv"
 }
