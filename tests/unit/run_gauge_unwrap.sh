@@ -1,7 +1,7 @@
 #!/bin/sh
 # Gauge difference and unwrapper testbench: model vectors, Verilator build and run
 . "$(dirname "$0")/unit_steps.sh"
-build=${BUILD_DIR:-/var/cache/rivulet/work/D}/gauge_unwrap
+build=${BUILD_DIR:-$root/build/unit}/gauge_unwrap
 mkdir -p "$build"
 
 python3 "$root/tests/unit/gen_unwrap_vectors.py" "$build" "$seed"

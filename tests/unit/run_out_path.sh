@@ -1,7 +1,7 @@
 #!/bin/sh
 # Output path testbench: Verilator build, then one run per seed
 . "$(dirname "$0")/unit_steps.sh"
-build=${BUILD_DIR:-/var/cache/rivulet/work/D}/out_path
+build=${BUILD_DIR:-$root/build/unit}/out_path
 seeds=${SEEDS:-"1 2 3 4 5"}
 mkdir -p "$build"
 

@@ -38,7 +38,7 @@ run_bench() {
 seeded_bench() {
   name=$1
   shift
-  build=${BUILD_DIR:-${TMPDIR:-/tmp}/rivulet_unit}/$name
+  build=${BUILD_DIR:-$root/build/unit}/$name
   mkdir -p "$build"
   build_bench "$build/build.log" --timescale 1ns/1ps -Wno-lint -Wno-style \
     --top-module "${name}_tb" --Mdir "$build" -o "${name}_tb" "$@" "$root/tests/unit/${name}_tb.sv"
