@@ -872,6 +872,17 @@ module rivulet_das_tb;
   int frame_cycles_max;
   int frame_cycles_seen;
 
+  // Counter values the poller steps from, as at power-on
+  function automatic void clear_poll_history();
+    last_started = 0;
+    last_aborted = 0;
+    last_primed = 0;
+    last_dropped = 0;
+    last_sent = 0;
+    last_abort_channels = 0;
+    frame_cycles_seen = 0;
+  endfunction
+
   // ABORT_CHANNELS follows an abort once the frame has left the chain, so the count is taken this
   // long after FRAMES_ABORTED moved
   localparam real ABORT_SETTLE_NS = 8000.0;
@@ -899,6 +910,16 @@ module rivulet_das_tb;
     frame_aborted[slot] = aborted;
     frame_channels[slot] = channels;
     frame_final[slot] = 1'b1;
+  endfunction
+
+  // Ends the open frame, if any, complete or as cut by a core reset: when the next frame starts, at the end
+  // of a run, and before a reset with markers off, where a por_n would otherwise cut it
+  function automatic void close_finished_frame();
+    int slot;
+    slot = open_frame();
+    if (slot >= 0) begin
+      finalize_frame(slot, frame_cut[slot], frame_core_cut[slot] ? 0 : CHANNELS);
+    end
   endfunction
 
   // A frame opened by an extra marker shares the pulse of the frame that the marker aborted
@@ -1059,11 +1080,7 @@ module rivulet_das_tb;
     end
 
     for (int n = 0; n < new_frames; n++) begin
-      int previous;
-      previous = open_frame();
-      if (previous >= 0) begin
-        finalize_frame(previous, frame_cut[previous], frame_core_cut[previous] ? 0 : CHANNELS);
-      end
+      close_finished_frame();
       frame_starts(seen);
     end
 
@@ -1669,6 +1686,24 @@ module rivulet_das_tb;
     ctrl_levels = 32'h0;
   endtask
 
+  // A second CTRL reset pulse in each of 16 clk_apb cycles after a first one, with the poller paused so
+  // that the pulses keep their spacing
+  task automatic ctrl_pulse_sweep(input int kind, input logic [31:0] first, input logic [31:0] second);
+    poll_pause();
+    for (int k = 0; k <= 15; k++) begin
+      int e;
+      e = log_event(kind, $realtime);
+      out_reset_window = 1'b1;
+      ctrl_pulse_pair(first, second, k);
+      out_disturbed = 1'b1;
+      #(1000);
+      out_reset_window = 1'b0;
+      close_event(e, $realtime + 2000.0);
+      #(200);
+    end
+    poll_resume();
+  endtask
+
   // The frame open when the core reset lands is cut; its count comes from ABORT_CHANNELS
   function automatic void mark_core_cut();
     int slot;
@@ -1802,6 +1837,25 @@ module rivulet_das_tb;
     ctrl_levels = 32'h0;
   endtask
 
+  // apb_presetn at its minimum length, low from 1 ns on until 1 ns after the second clk_apb edge
+  task automatic apb_reset_minimum();
+    #1;
+    apb_presetn = 1'b0;
+    apb_in_reset = 1'b1;
+    repeat (2) @(posedge bus_clk);
+    #1;
+    apb_presetn = 1'b1;
+  endtask
+
+  // adc_clk_ok at its minimum length, low from 3 ns on until 3 ns after the second clk_adc edge
+  task automatic adc_clk_ok_minimum();
+    #3;
+    adc_clk_ok = 1'b0;
+    repeat (2) @(posedge clk_adc);
+    #3;
+    adc_clk_ok = 1'b1;
+  endtask
+
   task automatic adc_clk_ok_low(input real low_ns);
     int e;
     real start;
@@ -1814,6 +1868,15 @@ module rivulet_das_tb;
     adc_clk_ok = 1'b1;
     close_event(e, $realtime);
   endtask
+
+  // Bench state once a power-on reset from a running state is released: counters, CTRL and the working
+  // configuration are back at their reset values, and the next frame primes
+  function automatic void power_on_released();
+    clear_poll_history();
+    ctrl_levels = 32'h0;
+    por_pending_frame = 1'b1;
+    add_config_change(pulse_at($realtime) + 1, 0);
+  endfunction
 
   task automatic por_pulse(input real low_ns);
     int e;
@@ -1844,16 +1907,7 @@ module rivulet_das_tb;
     @(posedge bus_clk);
     #1;
     apb_in_reset = 1'b0;
-    last_started = 0;
-    last_aborted = 0;
-    last_primed = 0;
-    last_dropped = 0;
-    last_sent = 0;
-    last_abort_channels = 0;
-    frame_cycles_seen = 0;
-    ctrl_levels = 32'h0;
-    por_pending_frame = 1'b1;
-    add_config_change(pulse_at($realtime) + 1, 0);
+    power_on_released();
     close_event(e, $realtime + 2000.0);
     poll_on = 1'b1;
   endtask
@@ -1919,99 +1973,80 @@ module rivulet_das_tb;
     return (last_core_edge > apb_edge) ? last_core_edge : last_core_edge + core_edge_period;
   endfunction
 
-  task automatic release_from_stop_ack(output real release_edge);
+  // Polls stop_ack until it reaches level, and fails with message if it has not within limit_ns. Where the
+  // edge count at the rise matters, the step is 1 ns.
+  task automatic wait_ack(input bit level, input real limit_ns, input string message, input real step_ns = 5.0);
     real start;
     start = $realtime;
-    while (stop_ack !== 1'b1 && $realtime - start < STOP_ACK_LIMIT_NS) begin
-      #(1);
+    while (stop_ack !== level && $realtime - start < limit_ns) begin
+      #(step_ns);
     end
-    if (stop_ack !== 1'b1) begin
-      fail("stop_ack did not rise after the core reset");
-    end
-    release_edge = last_core_edge - 512.0 * core_edge_period;
-    decision_count = core_edges;
-    stop_req = 1'b0;
-    start = $realtime;
-    while (stop_ack !== 1'b0 && $realtime - start < 2000.0) begin
-      #(5);
-    end
-    if (stop_ack !== 1'b0) begin
-      fail("stop_ack did not fall after stop_req fell");
+    if (stop_ack !== level) begin
+      fail(message);
     end
   endtask
 
-  // An APPLY in the same write as CTRL.CORE_RST: the reset asserts on the 4th or 5th clk_core edge, before
-  // the transfer's acknowledgement is back. The transfer completes and the first frame after the reset
-  // primes with the new configuration.
-  task automatic apply_cut_by_core_reset(input int config_index);
+  task automatic release_from_stop_ack(output real release_edge);
+    wait_ack(1'b1, STOP_ACK_LIMIT_NS, "stop_ack did not rise after the core reset", 1.0);
+    release_edge = last_core_edge - 512.0 * core_edge_period;
+    decision_count = core_edges;
+    stop_req = 1'b0;
+    wait_ack(1'b0, 2000.0, "stop_ack did not fall after stop_req fell");
+  endtask
+
+  // An APPLY placed against a core reset. With in_reset_write it goes in the same write as CTRL.CORE_RST,
+  // and the reset asserts on the 4th or 5th clk_core edge, before the transfer's acknowledgement is back;
+  // the length of that reset is kept. Otherwise the APPLY's access phase ends on the first clk_apb edge
+  // after the core reset ends, predicted from the length kept before and confirmed from stop_ack
+  // afterwards. Either way the transfer completes and the first frame after the reset primes with the new
+  // configuration.
+  task automatic apply_at_core_reset(input int config_index, input bit in_reset_write);
     int e;
     logic [31:0] unused;
     logic error;
     real write_edge;
     real zero_edge;
     real first_core;
+    real apply_edge;
     real release_edge;
+
     e = log_event(EV_CORE | EV_CAPTURE | EV_OUTPUT, $realtime);
     apb_write(ADDR_CONFIG, config_word(config_index));
     cut_report_begin();
     out_reset_window = 1'b1;
     apb_acquire();
-    apb_access(1'b1, ADDR_CTRL, CTRL_APPLY | CTRL_CORE_RST, 4'hF, 1'b0, unused, error);
+    apb_access(1'b1, ADDR_CTRL, in_reset_write ? (CTRL_APPLY | CTRL_CORE_RST) : CTRL_CORE_RST, 4'hF, 1'b0,
+               unused, error);
     write_edge = $realtime - 1.0;
     stop_req = 1'b1;
     apb_access(1'b1, ADDR_CTRL, 32'h0, 4'hF, 1'b0, unused, error);
     zero_edge = $realtime - 1.0;
     first_core = core_edge_after(zero_edge);
+    if (!in_reset_write) begin
+      real predicted;
+      real target;
+      predicted = first_core + real'(release_edges - 1) * core_edge_period;
+      target = zero_edge + apb_period * $ceil((predicted - zero_edge) / apb_period + 0.001);
+      wait_until(target - 2.0 * apb_period + 1.0);
+      apb_access(1'b1, ADDR_CTRL, CTRL_APPLY, 4'hF, 1'b1, unused, error);
+      apply_edge = $realtime - 1.0;
+    end
     apb_release();
     cut_report_check(write_edge);
     release_from_stop_ack(release_edge);
-    release_edges = int'((release_edge - first_core) / core_edge_period) + 1;
-    $display("[%0t ns] core reset ends %0d clk_core edges after CTRL.CORE_RST is cleared", $time, release_edges);
-    apb_wait_field(ADDR_CTRL, CTRL_APPLY, 32'h0, 10000.0, "APPLY written with CTRL.CORE_RST");
-    add_config_change(pulse_at($realtime) + 1, config_index);
-    out_reset_window = 1'b0;
-    out_disturbed = 1'b1;
-    close_event(e, $realtime + 1000.0);
-  endtask
 
-  // An APPLY whose access phase ends on the first clk_apb edge after the core reset ends. The edge is
-  // predicted from the release seen in the previous step and confirmed from stop_ack afterwards.
-  task automatic apply_after_core_reset(input int config_index);
-    int e;
-    logic [31:0] unused;
-    logic error;
-    real write_edge;
-    real zero_edge;
-    real predicted;
-    real target;
-    real apply_edge;
-    real release_edge;
-    e = log_event(EV_CORE | EV_CAPTURE | EV_OUTPUT, $realtime);
-    apb_write(ADDR_CONFIG, config_word(config_index));
-    cut_report_begin();
-    out_reset_window = 1'b1;
-    apb_acquire();
-    apb_access(1'b1, ADDR_CTRL, CTRL_CORE_RST, 4'hF, 1'b0, unused, error);
-    write_edge = $realtime - 1.0;
-    stop_req = 1'b1;
-    apb_access(1'b1, ADDR_CTRL, 32'h0, 4'hF, 1'b0, unused, error);
-    zero_edge = $realtime - 1.0;
-    predicted = core_edge_after(zero_edge) + real'(release_edges - 1) * core_edge_period;
-    target = zero_edge + apb_period * $ceil((predicted - zero_edge) / apb_period + 0.001);
-    wait_until(target - 2.0 * apb_period + 1.0);
-    apb_access(1'b1, ADDR_CTRL, CTRL_APPLY, 4'hF, 1'b1, unused, error);
-    apply_edge = $realtime - 1.0;
-    apb_release();
-    cut_report_check(write_edge);
-    release_from_stop_ack(release_edge);
-    if (apply_edge <= release_edge || apply_edge > release_edge + apb_period + 0.01) begin
+    if (in_reset_write) begin
+      release_edges = int'((release_edge - first_core) / core_edge_period) + 1;
+      $display("[%0t ns] core reset ends %0d clk_core edges after CTRL.CORE_RST is cleared", $time, release_edges);
+    end else if (apply_edge <= release_edge || apply_edge > release_edge + apb_period + 0.01) begin
       fail($sformatf("APPLY ends at %0.3f ns, not in the first clk_apb cycle after the core reset ends at %0.3f ns",
                      apply_edge, release_edge));
     end else begin
       $display("[%0t ns] APPLY ends %0.3f ns after the core reset, on the first clk_apb edge", $time,
                apply_edge - release_edge);
     end
-    apb_wait_field(ADDR_CTRL, CTRL_APPLY, 32'h0, 10000.0, "APPLY just after a core reset");
+    apb_wait_field(ADDR_CTRL, CTRL_APPLY, 32'h0, 10000.0,
+                   in_reset_write ? "APPLY written with CTRL.CORE_RST" : "APPLY just after a core reset");
     add_config_change(pulse_at($realtime) + 1, config_index);
     out_reset_window = 1'b0;
     out_disturbed = 1'b1;
@@ -2031,17 +2066,10 @@ module rivulet_das_tb;
   // A lossless stop whose length moves the slot decisions onto target (modulo one slot). clk_core keeps its
   // phase while stopped, so skipping N edges delays every later decision by N cycles.
   task automatic align_decision(input real target);
-    real start;
     real stop_edge;
     int skip;
     stop_req = 1'b1;
-    start = $realtime;
-    while (stop_ack !== 1'b1 && $realtime - start < STOP_ACK_LIMIT_NS) begin
-      #(1);
-    end
-    if (stop_ack !== 1'b1) begin
-      fail("stop_ack did not rise for the slot alignment");
-    end
+    wait_ack(1'b1, STOP_ACK_LIMIT_NS, "stop_ack did not rise for the slot alignment", 1.0);
     decision_count = core_edges;
     skip = int'($floor((target - last_core_edge) / core_edge_period + 0.5)) % 128;
     if (skip < 16) begin
@@ -2054,13 +2082,7 @@ module rivulet_das_tb;
     core_run = 1'b1;
     @(posedge clk_core);
     stop_req = 1'b0;
-    start = $realtime;
-    while (stop_ack !== 1'b0 && $realtime - start < 2000.0) begin
-      #(5);
-    end
-    if (stop_ack !== 1'b0) begin
-      fail("stop_ack did not fall after the slot alignment");
-    end
+    wait_ack(1'b0, 2000.0, "stop_ack did not fall after the slot alignment");
   endtask
 
   // Ends of a record. Segment 41 needs record samples up to 4,063 and segment 42 those up to 4,095. A slot
@@ -2143,11 +2165,11 @@ module rivulet_das_tb;
     wait_pulse(first, -3000.0);
     apply_config(0);
     wait_pulse(first + 1, 20000.0);
-    apply_cut_by_core_reset(1);
+    apply_at_core_reset(1, 1'b1);
     wait_pulse(first + 3, 20000.0);
-    apply_after_core_reset(3);
+    apply_at_core_reset(3, 1'b0);
     wait_pulse(first + 5, 20000.0);
-    apply_after_core_reset(2);
+    apply_at_core_reset(2, 1'b0);
     adc_reset_on_last_slot(first + 7);
     adc_stop_on_last_slot(first + 10);
     core_stop_on_last_slot(first + 13);
@@ -2219,12 +2241,7 @@ module rivulet_das_tb;
       apb_acquire();
       apb_access(1'b1, ADDR_CTRL, CTRL_APPLY, 4'hF, 1'b0, data, error);
       repeat (k) @(posedge bus_clk);
-      #1;
-      apb_presetn = 1'b0;
-      apb_in_reset = 1'b1;
-      repeat (2) @(posedge bus_clk);
-      #1;
-      apb_presetn = 1'b1;
+      apb_reset_minimum();
       apb_early_read("a minimum APB reset");
       apb_in_reset = 1'b0;
       apb_release();
@@ -2237,19 +2254,7 @@ module rivulet_das_tb;
 
     // core reset in each cycle of a ring clear
     wait_pulse(4, 8000.0);
-    poll_pause();
-    for (int k = 0; k <= 15; k++) begin
-      int e;
-      e = log_event(EV_CORE | EV_CAPTURE | EV_OUTPUT, $realtime);
-      out_reset_window = 1'b1;
-      ctrl_pulse_pair(CTRL_ADC_RST, CTRL_CORE_RST, k);
-      out_disturbed = 1'b1;
-      #(1000);
-      out_reset_window = 1'b0;
-      close_event(e, $realtime + 2000.0);
-      #(200);
-    end
-    poll_resume();
+    ctrl_pulse_sweep(EV_CORE | EV_CAPTURE | EV_OUTPUT, CTRL_ADC_RST, CTRL_CORE_RST);
 
     // clk_adc monitor and adc_clk_ok in each cycle of an ADC clear
     wait_pulse(6, 8000.0);
@@ -2259,11 +2264,7 @@ module rivulet_das_tb;
       e = log_event(EV_CAPTURE, $realtime);
       ctrl_pulse_pair(CTRL_ADC_RST, 32'h0, 0);
       repeat (k) @(posedge clk_adc);
-      #3;
-      adc_clk_ok = 1'b0;
-      repeat (2) @(posedge clk_adc);
-      #3;
-      adc_clk_ok = 1'b1;
+      adc_clk_ok_minimum();
       close_event(e, $realtime + 1000.0);
       #(1200);
     end
@@ -2271,19 +2272,7 @@ module rivulet_das_tb;
 
     // output reset in each cycle of an output clear
     wait_pulse(8, 8000.0);
-    poll_pause();
-    for (int k = 0; k <= 15; k++) begin
-      int e;
-      e = log_event(EV_OUTPUT, $realtime);
-      out_reset_window = 1'b1;
-      ctrl_pulse_pair(CTRL_OUT_RST, CTRL_OUT_RST, k);
-      out_disturbed = 1'b1;
-      #(1000);
-      out_reset_window = 1'b0;
-      close_event(e, $realtime + 2000.0);
-      #(200);
-    end
-    poll_resume();
+    ctrl_pulse_sweep(EV_OUTPUT, CTRL_OUT_RST, CTRL_OUT_RST);
 
     // every reset at once, at minimum length
     wait_pulse(10, 20000.0);
@@ -2299,19 +2288,10 @@ module rivulet_das_tb;
       fork
         begin
           @(posedge clk_adc);
-          #3;
-          adc_clk_ok = 1'b0;
-          repeat (2) @(posedge clk_adc);
-          #3;
-          adc_clk_ok = 1'b1;
+          adc_clk_ok_minimum();
         end
         begin
-          #1;
-          apb_presetn = 1'b0;
-          apb_in_reset = 1'b1;
-          repeat (2) @(posedge bus_clk);
-          #1;
-          apb_presetn = 1'b1;
+          apb_reset_minimum();
           apb_first_accesses("every reset at once");
           apb_in_reset = 1'b0;
         end
@@ -2600,7 +2580,6 @@ module rivulet_das_tb;
   task automatic run_test_mode();
     logic [31:0] data;
     logic error;
-    real start;
 
     // registers on scan_clk after power-on
     apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in test mode");
@@ -2628,13 +2607,7 @@ module rivulet_das_tb;
 
     // stop handshake at the 4th slot decision, 512 scan_clk cycles
     stop_req = 1'b1;
-    start = $realtime;
-    while (stop_ack !== 1'b1 && $realtime - start < 40000.0) begin
-      #(40);
-    end
-    if (stop_ack !== 1'b1) begin
-      fail("stop_ack did not rise in test mode");
-    end
+    wait_ack(1'b1, 40000.0, "stop_ack did not rise in test mode", 40.0);
     apb_expect(ADDR_STATUS, 32'h10, 32'h10, "STATUS.STOP_ACK in test mode");
 
     // apb_presetn reaches no register in test mode
@@ -2667,21 +2640,9 @@ module rivulet_das_tb;
     apb_release();
     poll_resume();
     apb_expect(ADDR_CONFIG, 32'hF7F, CONFIG_RESET, "CONFIG after por_n in test mode");
-    start = $realtime;
-    while (stop_ack !== 1'b1 && $realtime - start < 40000.0) begin
-      #(40);
-    end
-    if (stop_ack !== 1'b1) begin
-      fail("stop_ack did not rise after por_n in test mode");
-    end
+    wait_ack(1'b1, 40000.0, "stop_ack did not rise after por_n in test mode", 40.0);
     stop_req = 1'b0;
-    start = $realtime;
-    while (stop_ack !== 1'b0 && $realtime - start < 2000.0) begin
-      #(40);
-    end
-    if (stop_ack !== 1'b0) begin
-      fail("stop_ack did not fall in test mode");
-    end
+    wait_ack(1'b0, 2000.0, "stop_ack did not fall in test mode", 40.0);
   endtask
 
   task automatic finish_test_mode();
@@ -2754,21 +2715,18 @@ module rivulet_das_tb;
     return (last_core_edge > $realtime - 1.0 + 0.01) ? core_edges - 1 : core_edges;
   endfunction
 
-  task automatic wait_ack(input bit level, input real limit_ns, input string what);
-    real start;
-    start = $realtime;
-    while (stop_ack !== level && $realtime - start < limit_ns) begin
-      #(5);
-    end
-    if (stop_ack !== level) begin
-      fail($sformatf("stop_ack did not go to %0b %s", level, what));
-    end
-  endtask
-
   // Right after a reset asserts: no transfer offered, and stop_ack low
   task automatic expect_reset_outputs(input string what);
     if (stop_ack !== 1'b0 || axis_tvalid !== 1'b0) begin
       fail($sformatf("stop_ack %b and TVALID %b %s", stop_ack, axis_tvalid, what));
+    end
+  endtask
+
+  // Right after por_n falls, the APB outputs are cleared as well
+  task automatic expect_por_outputs(input string when);
+    expect_reset_outputs({"at once on por_n ", when});
+    if (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0 || apb_pready !== 1'b0) begin
+      fail({"APB outputs not cleared at once by por_n ", when});
     end
   endtask
 
@@ -2803,11 +2761,20 @@ module rivulet_das_tb;
     apb_release();
   endtask
 
+  // A CTRL core reset holds the output and core domains still until STATUS shows the release
+  task automatic quiet_until_core_release(output real busy_ns, output real free_ns);
+    out_quiet = 1'b1;
+    core_quiet = 1'b1;
+    core_release_window(busy_ns, free_ns);
+    out_quiet = 1'b0;
+    core_quiet = 1'b0;
+  endtask
+
   // stop_req was seen during the reset: stop_ack rises at the 4th slot decision, 512 edges after the
   // units' release, which is one edge after the controller's. STATUS shows that release within 60 ns.
   task automatic check_ack_after_release(input real busy_ns, input real free_ns, input string what);
     real release_ns;
-    wait_ack(1'b1, 8000.0, $sformatf("after %s", what));
+    wait_ack(1'b1, 8000.0, $sformatf("stop_ack did not go to 1 after %s", what));
     if (stop_ack !== 1'b1) begin
       return;
     end
@@ -2847,11 +2814,7 @@ module rivulet_das_tb;
     wait (core_edges >= set_edges + 5);
     #1;
     expect_reset_outputs("on the 5th clk_core edge after CTRL.CORE_RST was set");
-    out_quiet = 1'b1;
-    core_quiet = 1'b1;
-    core_release_window(busy_ns, free_ns);
-    out_quiet = 1'b0;
-    core_quiet = 1'b0;
+    quiet_until_core_release(busy_ns, free_ns);
     close_event(e, $realtime);
     out_disturbed = 1'b1;
 
@@ -2869,7 +2832,7 @@ module rivulet_das_tb;
     out_reset_window = 1'b0;
     poll_resume();
     stop_req = 1'b0;
-    wait_ack(1'b0, 2000.0, "after stop_req fell");
+    wait_ack(1'b0, 2000.0, "stop_ack did not go to 0 after stop_req fell");
   endtask
 
   // Stop handshake, clk_core stopped, and a reset while it stands: a CTRL core reset waits for
@@ -2885,7 +2848,7 @@ module rivulet_das_tb;
     logic error;
 
     stop_req = 1'b1;
-    wait_ack(1'b1, STOP_ACK_LIMIT_NS, "for a stop");
+    wait_ack(1'b1, STOP_ACK_LIMIT_NS, "stop_ack did not go to 1 for a stop");
     @(negedge clk_core);
     core_run = 1'b0;
     #(100);
@@ -2896,10 +2859,7 @@ module rivulet_das_tb;
         begin
           wait (por_n === 1'b0);
           #1;
-          expect_reset_outputs("at once on por_n with clk_core stopped");
-          if (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0 || apb_pready !== 1'b0) begin
-            fail("APB outputs not cleared at once by por_n with clk_core stopped");
-          end
+          expect_por_outputs("with clk_core stopped");
           core_quiet = 1'b1;
           #(500);
           core_run = 1'b1;
@@ -2934,27 +2894,14 @@ module rivulet_das_tb;
     wait (core_edges >= restart_edges + 5);
     #1;
     expect_reset_outputs("on the 5th clk_core edge after the restart");
-    out_quiet = 1'b1;
-    core_quiet = 1'b1;
     stop_req = 1'b0;
-    core_release_window(busy_ns, free_ns);
-    out_quiet = 1'b0;
-    core_quiet = 1'b0;
+    quiet_until_core_release(busy_ns, free_ns);
     poll_resume();
     #(1000);
     out_reset_window = 1'b0;
     out_disturbed = 1'b1;
     close_event(e, $realtime + 1000.0);
   endtask
-
-  // With markers off, the last frame has ended when no new one starts; a por_n would otherwise cut it
-  function automatic void close_finished_frame();
-    int slot;
-    slot = open_frame();
-    if (slot >= 0) begin
-      finalize_frame(slot, frame_cut[slot], frame_core_cut[slot] ? 0 : CHANNELS);
-    end
-  endfunction
 
   // por_n in each of the 128 cycles of a slot, with stop_req held so that stop_ack marks the slot
   // decisions. Markers are off and no frame is open, so the sweep costs no frame. After each release
@@ -2969,7 +2916,7 @@ module rivulet_das_tb;
     poll_pause();
     e = log_event(EV_POR | EV_CAPTURE | EV_OUTPUT | EV_CORE, $realtime);
     stop_req = 1'b1;
-    wait_ack(1'b1, STOP_ACK_LIMIT_NS, "before the phase sweep");
+    wait_ack(1'b1, STOP_ACK_LIMIT_NS, "stop_ack did not go to 1 before the phase sweep");
 
     for (int phase = 0; phase < 128; phase++) begin
       wait (core_edges >= ack_rise_edge + ((phase == 0) ? 128 : phase));
@@ -2978,10 +2925,7 @@ module rivulet_das_tb;
       por_n = 1'b0;
       apb_in_reset = 1'b1;
       #1;
-      expect_reset_outputs($sformatf("at once on por_n in slot cycle %0d", phase));
-      if (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0 || apb_pready !== 1'b0) begin
-        fail($sformatf("APB outputs not cleared at once by por_n in slot cycle %0d", phase));
-      end
+      expect_por_outputs($sformatf("in slot cycle %0d", phase));
       apb_quiet = 1'b1;
       core_quiet = 1'b1;
       #(999);
@@ -2998,18 +2942,9 @@ module rivulet_das_tb;
     end
     apb_expect(ADDR_FRAMES_STARTED, 32'hFFFF, 32'h0, "FRAMES_STARTED after the phase sweep");
     stop_req = 1'b0;
-    wait_ack(1'b0, 2000.0, "after the phase sweep");
+    wait_ack(1'b0, 2000.0, "stop_ack did not go to 0 after the phase sweep");
 
-    last_started = 0;
-    last_aborted = 0;
-    last_primed = 0;
-    last_dropped = 0;
-    last_sent = 0;
-    last_abort_channels = 0;
-    frame_cycles_seen = 0;
-    ctrl_levels = 32'h0;
-    por_pending_frame = 1'b1;
-    add_config_change(pulse_at($realtime) + 1, 0);
+    power_on_released();
     close_event(e, $realtime);
     poll_resume();
   endtask
@@ -3056,13 +2991,7 @@ module rivulet_das_tb;
         #(1000);
       end
     end
-    begin
-      int slot;
-      slot = open_frame();
-      if (slot >= 0) begin
-        finalize_frame(slot, frame_cut[slot], frame_core_cut[slot] ? 0 : CHANNELS);
-      end
-    end
+    close_finished_frame();
     while (expected_next < frame_count || packet_checked < packet_count) begin
       #(1000);
       if (pending_cut >= 0 && pending_cut == frame_count - 1 && packet_checked >= packet_count) begin
@@ -3207,14 +3136,8 @@ module rivulet_das_tb;
     core_quiet = 1'b0;
     poll_on = 1'b0;
     poll_idle = 1'b1;
-    last_started = 0;
-    last_aborted = 0;
-    last_primed = 0;
-    last_dropped = 0;
-    last_sent = 0;
-    last_abort_channels = 0;
+    clear_poll_history();
     frame_cycles_max = 0;
-    frame_cycles_seen = 0;
     expected_next = 0;
     pending_cut = -1;
     last_started_pulse = -1;
