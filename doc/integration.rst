@@ -385,6 +385,10 @@ testbench catches 21 of 30 mutants and 26 are needed. Two of the nine survivors 
 design, which the check's proof could not decide, and seven change no port under any input that the
 specification allows. The README and the run record of the mutant attempts give each survivor's cause.
 
+The figures in these notes come from sign-off 5 (commit ``acc62b8``). Release 1.0 is commit ``02193a6``,
+whose RTL, constraints and flow are the same, and its release run from a clean checkout gave the same
+layout figures and clock table.
+
 Some checks were left out or see only part of the block:
 
 * The kit's density rules are not run, since they apply to the filled chip. The block has no fill.

@@ -12,3 +12,4 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-23,eco-1,12a8f06,eco,0.978,0.0,0.080,,,2993753,54.3,43055,ECO stage after routing and fixed outline; sign-off slack electrical antenna placement only; strict antenna deck 0 markers
 2026-12-23,signoff-5,acc62b8,sign-off,0.848,0.0,0.064,0,0,2993753,54.2,43295,make signoff for release 1.0 from a clean clone: SIGNOFF OPEN with mutants (all 21 of 30) the only open item; strict antenna 0 markers; views read back; figures recorded
 2026-12-23,signoff-6,3418e49,sign-off,0.848,0.0,0.064,0,0,2993753,54.2,43295,make signoff from a clean clone on a new machine: SIGNOFF OPEN with mutants (all 21 of 30) the only open item; runs/signoff.csv unchanged (every figure of signoff-5 reproduced); own checks pass
+2026-12-23,release-1,02193a6,release,0.848,0.0,0.064,0,0,2993753,54.2,43295,make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF FAIL with mutants (all 21 of 30) the only failed check; record 16 of 16 figures equal to signoff-5; own checks pass

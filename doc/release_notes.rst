@@ -1,0 +1,54 @@
+=============================
+Rivulet-DAS release 1.0 notes
+=============================
+
+Release 1.0 hands the block ``rivulet_das`` to chip integration as a routed hard macro, one copy per fiber.
+It is built at SEG = 128 in IHP SG13G2 for 120 MHz, with four clock domains and seven SRAMs, on a fixed
+outline of 2,208.00 x 1,391.04 um.
+
+The release is **not signed off**. Release 1.0 is commit ``02193a6``. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of that commit (run record release 1), ends in ``SIGNOFF
+FAIL``: 29 checks pass, and the mutant check's full draw fails, because the release bars let no item stay
+open. Every figure that the run compared with the committed record (``runs/signoff.csv``, written by
+sign-off 5 at ``acc62b8``) came back the same, and the own checks on the same build pass. Since
+``acc62b8`` the benches have shared scaffolding in place of copies, CI sets the tool roots when the
+environment lacks them, and documents have changed; the RTL, constraints and flow have not.
+
+Contents
+========
+
+* The RTL, one module per file, with the SRAM, synchronizer, clock-gate and test-mux wrappers.
+* The bit-exact reference model, the top-level testbench with twelve runs, the unit testbenches and
+  the test cases with their generator.
+* Constraints for modes ``func`` and ``shift``, the flow from synthesis to GDS with its ECO stage, and
+  the sign-off configuration with the specification's locked limits.
+* The specification, the ports and registers, the review table, the integration notes and these notes.
+
+Hand-off views
+==============
+
+``make views`` builds them from the routed database and reads each back. The integration notes list them
+with their contents: the abstract LEF with antenna areas on every signal pin, a timing model for the slow,
+typical and fast corners, the routed netlist, the SPEF, the constraints of both modes and the GDS. The
+views themselves are build results and are not committed, so the chip team builds them from this commit.
+
+Known misses and limitations
+============================
+
+* The mutant check's full draw catches 21 of 30 mutants, where 26 are needed. Two survivors are
+  equivalent to the design but the check's proof leaves them undecided, and seven change no port under
+  any input the specification allows (run record mutants 1).
+* One RTL change came after the RTL freeze: ``FRAMES_ABORTED`` now counts a frame cut by a core reset, as
+  the register description requires (commit ``9465381``, found by the review row T3 check).
+* Pin positions follow the netlist, so the pin table in the integration notes belongs to this release's
+  layout.
+* The kit's density rules are not run, since they apply to the filled chip.
+* From random start states the RTL's own assertions can stop a simulation at its first clock edge (the
+  testbench notes give the cause).
+* The release run leaves the kit's extra DRC rules out, as the sign-off command does for a release of
+  over 10,000 cells. Sign-offs 5 and 6 ran them on the same layout, with no violation.
+* Four mutants of the control draw survive (92, 100, 104 and 105). The draw passes at 16 of 20, and no
+  further test was written for them.
+* The abstract carries total gate and diffusion areas only. Partial metal areas and ratios are left to
+  the chip's router, and on two pins the antenna script's area or layer differs from the abstract
+  writer's own (run record views 1).

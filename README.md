@@ -14,13 +14,20 @@ in the east corners and the output buffer turned on the east edge.
 
 ## Status
 
-This is **release 1.0** (release notes in `doc/release_notes.rst`), and the design is **not signed off**.
-The release's sign-off run, `make signoff` from a clean checkout at commit `acc62b8` (sign-off 5), ends in
-`SIGNOFF OPEN` with 28 checks passed and one open item, the mutant check's full draw: the testbench
-catches 21 of 30 mutants where 26 are needed. Two survivors are equivalent to the design, which the
-check's proof leaves undecided, and seven change no port under any input that the specification allows.
-`signoff/pending` and run record mutants 1 give each cause and the three attempts on it. Since the
-sign-off commit only documents have changed.
+This is **release 1.0**, commit `02193a6` (release notes in `doc/release_notes.rst`), and the design is
+**not signed off**. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
+commit, ends in `SIGNOFF FAIL`: 29 checks pass, and the one that fails is the mutant check's full draw,
+which the release bars do not let stay open. The testbench catches 21 of 30 mutants where 26 are needed.
+Two survivors are equivalent to the design, which the check's proof leaves undecided, and seven change no
+port under any input that the specification allows. `signoff/pending` and run record mutants 1 give each
+cause and the three attempts on it. Without the release bars the same item leaves the run `SIGNOFF OPEN`
+(sign-offs 5 and 6).
+
+The figures below were measured by sign-off 5 at `acc62b8` and recorded in `runs/signoff.csv`. Sign-off 6
+at `3418e49` and the release run at `02193a6`, each from a clean checkout, gave the same figures, and the
+release run compared them with the record. Since `acc62b8` the benches share their scaffolding, CI sets
+the tool roots when the environment lacks them, and documents have changed. The RTL, constraints and flow
+are the same.
 
 Closed since sign-off 4: the outline is fixed at its size at RTL freeze and checked, the repair on
 extracted wires is an ECO stage of its own, the stricter antenna deck runs in `make signoff` (no
@@ -76,11 +83,11 @@ KLayout, Magic and Netgen as the sign-off command uses them, and Python 3 with N
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which continuous integration runs (about 10 minutes): model checks, unit benches, sign-off of the bench, mutants and coverage, the flow through placement with its floorplan, scan and equivalence checks, the early sign-off run, the strict antenna check on planted plates, the scan shift and four-state reset simulations |
+| `make test` | the test command, which continuous integration runs (10 to 17 minutes): model checks, unit benches, sign-off of the bench, mutants and coverage, the flow through placement with its floorplan, scan and equivalence checks, the early sign-off run, the strict antenna check on planted plates, the scan shift and four-state reset simulations |
 | `make` | synthesis through detailed placement and the floorplan check |
 | `make gds` | clock trees, routing, the ECO on extracted wires and the GDS |
 | `make antenna-strict` | the strict antenna check of the GDS (ten minutes); `make antenna-strict-test` shows it on planted plates |
-| `make signoff` | from a clean checkout to GDS, then the whole sign-off run and the own checks, the strict antenna deck and the hand-off views (about 55 minutes; `SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | from a clean checkout to GDS, then the whole sign-off run and the own checks, the strict antenna deck and the hand-off views (55 to 70 minutes on 4 cores; `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with the record) |
 | `make views` | the hand-off views from the routed database, read back and checked (listed in the integration notes); `make pin_table` writes the integration notes' pin table from the abstract |
 | `make power-corners` | the workload's power at the slow and fast corners, for the integration notes |
 | `make clock_report`, `make scan-sim`, `make reset-sim` | the own checks |
