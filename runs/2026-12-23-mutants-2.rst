@@ -67,6 +67,7 @@ control                   16 of 20 (80 %)        16 of 20 (80 %)
        ``por_n`` release with no edge, and there the flop only delays the next ring clear by one
        scan_clk cycle, which no port shows in that mode.
 
-Not run: the whole sign-off, and the mutant check at a release (``--release``). The probes are not part of
+Not run on the branch: the whole sign-off. The release run (run record release 1) made the mutant check
+with the release bars on the same bench and drew the same survivors. The probes are not part of
 the project. Survivor 92 was not probed beyond the sign-off's own runs of the mutant, and no formal proof
 was tried for any of the four.
