@@ -47,8 +47,9 @@ Known misses and limitations
   testbench notes give the cause).
 * The release run leaves the kit's extra DRC rules out, as the sign-off command does for a release of
   over 10,000 cells. Sign-offs 5 and 6 ran them on the same layout, with no violation.
-* Four mutants of the control draw survive (92, 100, 104 and 105). The draw passes at 16 of 20, and no
-  further test was written for them.
+* Four mutants of the control draw survive (92, 100, 104 and 105), and the draw passes at 16 of 20. None
+  of them changes a port under an input that the specification allows within a run's time, so no test
+  was added (run record mutants 2).
 * The abstract carries total gate and diffusion areas only. Partial metal areas and ratios are left to
   the chip's router, and on two pins the antenna script's area or layer differs from the abstract
   writer's own (run record views 1).
