@@ -46,8 +46,9 @@ control                   16 of 20 (80 %)        16 of 20 (80 %)
        gets PSLVERR) and clear only on ``por_n``, and a frame is sent at most once per record of 4,096
        clk_adc samples at 12.5 ns, so the first difference comes after 1.68 s of simulated time. The
        bench simulates about 470 us per CPU second on the RTL (measured in ``workload``), so one
-       such run would take about an hour of CPU, against 20 s for all twelve now and the mutant
-       check's limit of 27 s of CPU per run.
+       such run would take about an hour of CPU, against 20 s for all twelve now and the bench's
+       budget of 40 s for all runs together (``seconds`` in ``design.json``), which the mutant check
+       repeats for every mutant.
    * - 104: the enable of ``gauge_diff.gauge_select_q`` inverted
      - A probe in a scratch copy of the RTL over all twelve runs: on every kept, valid beat that is not
        a frame's first, the slot tag's G must equal the frame's select.

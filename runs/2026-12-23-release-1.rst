@@ -16,11 +16,10 @@ and compared the run's figures with the committed record. It ran the own checks 
       rebuilt, levels, faults
 
 The verdict is the expected one. The release bars let no item stay open, so the pending mutant row, which
-leaves a normal run ``SIGNOFF OPEN``, fails here. Every other check passed, among them two that only a
-release run makes. ``record`` found each of the 14 recorded figures the same as sign-off 5's (setup
-+0.847892 ns, hold +0.063846 ns, power 65.78 mW, die 3,071,416 um2 and the rest), and ``macros`` found the
-seven SRAMs inside the die, on grid, without overlap, and with supplies, LEF, Liberty and model in
-agreement. The synthesized netlist and the routed DEF were the same, byte for byte, as sign-off 6's.
+leaves a normal run ``SIGNOFF OPEN``, fails here. Every other check passed. The one more than sign-off 6's
+28 is ``record``, which a release run compares where a recording run only writes: it found each of the
+14 recorded figures the same as sign-off 5's (setup +0.847892 ns, hold +0.063846 ns, power 65.78 mW, die
+3,071,416 um2 and the rest). The synthesized netlist and the routed DEF were the same, byte for byte, as sign-off 6's.
 
 =================================  ===================  ===================
 Figure                             Sign-off 6           Release 1

@@ -10,6 +10,10 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-23,signoff-3,bb75829,sign-off,0.961,0.0,0.083,0,0,2995066,54.2,43034,make signoff at RTL freeze: SIGNOFF OPEN with mutants (all) the only open item; figures recorded
 2026-12-23,signoff-4,aa44b6b,sign-off,0.978,0.0,0.080,0,0,2993800,54.3,43061,make signoff after the shared complex multiply: SIGNOFF OPEN with mutants (all 21 of 30) the only open item; figures recorded
 2026-12-23,eco-1,12a8f06,eco,0.978,0.0,0.080,,,2993753,54.3,43055,ECO stage after routing and fixed outline; sign-off slack electrical antenna placement only; strict antenna deck 0 markers
+2026-12-23,mutants-1,92803b0,bench,,,,,,,,,better tests on the nine full-draw survivors: signoff --only mutants 21 of 30 (control 16 of 20) before and after; T3 check found the FRAMES_ABORTED fault (fixed 9465381)
+2026-12-23,views-1,c6612e4,views,,,,,,,,,make views on the sign-off 4 layout: antenna areas on all 176 signal pins; view check seen to fail on a missing value; pin table generated
 2026-12-23,signoff-5,acc62b8,sign-off,0.848,0.0,0.064,0,0,2993753,54.2,43295,make signoff for release 1.0 from a clean clone: SIGNOFF OPEN with mutants (all 21 of 30) the only open item; strict antenna 0 markers; views read back; figures recorded
 2026-12-23,signoff-6,3418e49,sign-off,0.848,0.0,0.064,0,0,2993753,54.2,43295,make signoff from a clean clone on a new machine: SIGNOFF OPEN with mutants (all 21 of 30) the only open item; runs/signoff.csv unchanged (every figure of signoff-5 reproduced); own checks pass
+2026-12-23,bench-refactor-1,62bf635,bench,,,,,,,,,shared unit and top-level bench scaffolding: same logs and port traces; coverage 99.59/99.25%; control 16 of 20 and full 21 of 30 unchanged
 2026-12-23,release-1,02193a6,release,0.848,0.0,0.064,0,0,2993753,54.2,43295,make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF FAIL with mutants (all 21 of 30) the only failed check; record 16 of 16 figures equal to signoff-5; own checks pass
+2026-12-23,mutants-2,35cfdc9,bench,,,,,,,,,control-draw survivors 92 100 104 105 worked from the RTL: none shows at a port under allowed inputs; draws 16 of 20 and 21 of 30 unchanged

@@ -45,18 +45,19 @@ the failing review row T3 check.
 | Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504 | signoff-5 bench, `acc62b8` |
 | Output latency, word written to port | 1 clk_core + 6 clk_out (68.3 ns); words queued behind an aborted frame's padding are exempt | 60.0 ns worst, 5 seeds; queued words wait up to 995.7 clk_core cycles after an early marker (bound 1,033) | `tests/unit/run_out_path.sh`, `c6fdbd1`; queued wait `9643382` |
 | Setup at slow, 5% OCV, 3% uncertainty | >= 0 | +0.848 ns (func), +18.09 ns (shift) | signoff-5, `acc62b8` |
-| Hold at slow, typical and fast | >= 0 | +0.064 ns (func fast), +0.113 ns (shift fast) | signoff-5 |
-| Clock skew per domain (clk_out) | 0.6 ns (0.5 ns) | 0.142 ns worst (clk_core), clk_out 0.059 ns, slow | own clock report, signoff-5 |
-| Insertion delay | 2.7 ns | 1.654 ns (clk_core, slow) | own clock report, signoff-5 |
-| Recovery and removal, every domain, both corners | >= 0 | recovery >= 2.383 ns, removal >= 0.227 ns | own clock report, signoff-5 |
-| Static IR drop per rail | 3% | 0.078% (0.94 mV) at the chip's TopMetal2 crossings | signoff-5 |
-| Utilization at the start of placement | 52% | 52.0% (54.2% routed) | placement-1 `fc4e71c`; signoff-5 |
-| Outline | 1.6 : 1, long side west-east; at most 3,071,500 um2 | die 2,208.00 x 1,391.04 um (3,071,416 um2), fixed | signoff-5 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated; router and DRC markers 0 | signoff-5 |
-| DRC (kit deck with extra rules), LVS | clean | clean | signoff-5 |
-| Antenna, stricter deck of the sign-off notes | ratio at most 200 (220 may stand) | no violation | `make antenna-strict`, signoff-5 layout |
-| Line and branch coverage of the bench | 90% | 99.6%, 99.3% | signoff-5 |
-| Power of the workload, typical corner | no limit | 65.8 mW | signoff-5 |
+| Hold at slow, typical and fast | >= 0 | +0.064 ns (func fast), +0.113 ns (shift fast) | signoff-5 `acc62b8` |
+| Clock skew per domain (clk_out) | 0.6 ns (0.5 ns) | 0.142 ns worst (clk_core), clk_out 0.059 ns, slow | own clock report, signoff-5 `acc62b8` |
+| Insertion delay | 2.7 ns | 1.654 ns (clk_core, slow) | own clock report, signoff-5 `acc62b8` |
+| Recovery and removal, every domain, both corners | >= 0 | recovery >= 2.383 ns, removal >= 0.227 ns | own clock report, signoff-5 `acc62b8` |
+| Static IR drop per rail | 3% | 0.078% (0.94 mV) at the chip's TopMetal2 crossings | signoff-5 `acc62b8` |
+| Utilization at the start of placement | 52% | 52.0% (54.2% routed) | placement-1 `fc4e71c`; signoff-5 `acc62b8` |
+| Outline | 1.6 : 1, long side west-east; at most 3,071,500 um2 | die 2,208.00 x 1,391.04 um (3,071,416 um2), fixed | signoff-5 `acc62b8` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated; router and DRC markers 0 | signoff-5 `acc62b8` |
+| DRC (kit deck with extra rules), LVS | clean | clean | signoff-5 `acc62b8` |
+| Antenna, stricter deck of the sign-off notes | ratio at most 200 (220 may stand) | no violation | `make antenna-strict`, signoff-5 `acc62b8` layout |
+| Line and branch coverage of the bench | 90% | 99.6%, 99.3% | signoff-5 `acc62b8` |
+| Mutant check, full draw (control draw) | at least 85% caught (control 70%) | 70%, 21 of 30: **open**, in `signoff/pending` (control 80%, 16 of 20) | signoff-5 `acc62b8`; release-1 `02193a6` |
+| Power of the workload, typical corner | no limit | 65.8 mW | signoff-5 `acc62b8` |
 
 Per-domain recovery and removal slack from the own clock script (`make clock_report`, sign-off 5 layout, ns):
 
