@@ -215,8 +215,8 @@ phase and held through the access phase, so a read returns the register as it wa
 takes effect on the edge that ends the access phase. A transfer whose setup phase fell inside the reset
 waits in its access phase; the first cycle after the release then stands in for its setup phase, and the
 transfer completes on the next edge.
-``apb_pslverr`` is 1 for an address that is not word-aligned, an address above 0x028, and a write to a
-read-only register. Such an access has no effect and reads 0. ``apb_prdata`` is 0 for every write. Byte
+``apb_pslverr`` is 1 for an address that is not word-aligned, an address above the last register (0x028 in
+release 1.0, 0x02C in revision 1.1), and a write to a read-only register. Such an access has no effect and reads 0. ``apb_prdata`` is 0 for every write. Byte
 strobes are honoured on the read-write registers, a write with a byte's strobe low leaves that byte, and
 ``apb_pprot`` is ignored. Unused bits read 0 and ignore writes.
 
@@ -232,8 +232,8 @@ strobes are honoured on the read-write registers, a write with a byte's strobe l
    * - 0x000
      - ``ID``
      - RO
-     - 0x5244_0001
-     - block identifier
+     - 0x5244_0001 (1.0), 0x5244_0002 (1.1)
+     - block identifier, which tells the revision
    * - 0x004
      - ``CTRL``
      - RW
@@ -284,9 +284,15 @@ strobes are honoured on the read-write registers, a write with a byte's strobe l
      - RO
      - 0
      - [15:0] frames started
+   * - 0x02C
+     - ``OUTLIER``
+     - RW
+     - 0x0000_0301
+     - outlier factor and run limit (revision 1.1 only)
 
-The resets in the table are the values after ``por_n``. An APB reset alone returns ``CTRL[3:1]`` and
-``CONFIG`` to them and leaves the rest, as section Resets describes.
+The resets in the table are the values after ``por_n``. An APB reset alone returns ``CTRL[3:1]``,
+``CONFIG`` and, in revision 1.1, ``OUTLIER`` to them and leaves the rest, as section Resets describes.
+Release 1.0 has no register at 0x02C, and an access there gets ``apb_pslverr``.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -301,7 +307,8 @@ The resets in the table are the values after ``por_n``. An APB reset alone retur
      - ``APPLY``
      - RW
      - 0
-     - A write of 1 copies ``CONFIG`` into the held copy and starts a transfer to the core. Reads 1
+     - A write of 1 copies ``CONFIG`` (and in revision 1.1 ``OUTLIER``) into the held copy and starts a
+       transfer to the core. Reads 1
        while the transfer is pending. A write of 1 while it is pending is ignored, and a write of 0 does
        nothing.
    * - 1
@@ -346,6 +353,37 @@ All four bits are written through byte strobe 0.
 APPLY write, and the core's working copy within 4 clk_core cycles of it. The first frame whose first slot is
 decided after that uses the new values, and it primes if either value changed. An APPLY with unchanged
 values primes nothing. The held copy, the transfer and the working copy are on the power-on reset only.
+
+.. list-table:: OUTLIER (revision 1.1)
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 1:0
+     - ``FACTOR``
+     - RW
+     - 1
+     - a phase error is an outlier when ``mag > D << (FACTOR + 1)``, so the factor on the running deviation
+       is 2, 4, 8 or 16 (byte strobe 0)
+   * - 11:8
+     - ``RUN_LIMIT``
+     - RW
+     - 3
+     - outliers held in a row before the next is taken, 0 to 15; 0 turns rejection off (byte strobe 1)
+
+``OUTLIER`` reaches the core with ``CONFIG`` in the same held copy, transfer and working copy, so both
+arrive together. The frame that first uses a new ``OUTLIER`` is the frame that first uses a new ``CARRIER``
+or ``GAUGE`` from the same APPLY, and every channel of that frame is judged with it, although the unwrapper
+works on the frame several slots after the reader decided it. A transfer that changes only ``OUTLIER``
+primes nothing, so every channel keeps its state and its ``RUN`` count. A lowered ``RUN_LIMIT`` applies to
+counts already at or above it, whose next outlier is taken. At its reset value ``OUTLIER`` gives the fixed
+rule of release 1.0 (``mag > 4 D`` and ``RUN < 3``), so software that never writes it sees the behaviour of
+1.0 whatever it writes to the other registers. The rule is given in *Rivulet-DAS specification*, section
+Unwrapper.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -551,8 +589,8 @@ A reset of one domain alone
      - What it does
      - What it leaves
    * - APB
-     - ``CTRL[3:1]`` and ``CONFIG`` return to their reset values, so a domain held by a ``CTRL`` bit is
-       released. Writes in reset are lost and reads return 0.
+     - ``CTRL[3:1]``, ``CONFIG`` and, in revision 1.1, ``OUTLIER`` return to their reset values, so a
+       domain held by a ``CTRL`` bit is released. Writes in reset are lost and reads return 0.
      - a pending APPLY transfer, which completes, the held and working configuration, the counters, and
        every other domain
    * - core
@@ -609,8 +647,12 @@ Where requests meet
    * - An APB access against a core status update
      - The counters are read-only and a write gets ``apb_pslverr`` with no effect. A read returns one
        whole snapshot, older or newer. The order is free.
-   * - A ``CONFIG`` write while APPLY is pending
-     - ``CONFIG`` changes and the held copy does not. The transfer in flight carries the earlier value.
+   * - A ``CONFIG`` or ``OUTLIER`` write while APPLY is pending
+     - The register changes and the held copy does not. The transfer in flight carries the earlier value.
+   * - A transfer that lands while a channel holds an outlier run (revision 1.1)
+     - The frames already decided keep the setting they carry. The first frame decided after the load judges
+       the channel's next step with the new ``FACTOR`` and compares its ``RUN`` count with the new
+       ``RUN_LIMIT``.
    * - ``CTRL.APPLY`` while a transfer is pending
      - The APPLY is ignored and the held copy never changes mid-transfer. Reset bits written in the same
        access take effect.

@@ -271,7 +271,7 @@ otherwise 0. For gauge phase ``g`` the update is::
 
    age 1:  e    = wrap16(g - P - R) as signed
            rate = clamp(R + e, -32767, 32767),  mag = |e|
-           if mag > 4 D and RUN < 3:  out = R,     R' = R,    D' = D,                              RUN' = RUN + 1
+           if mag > T and RUN < L:    out = R,     R' = R,    D' = D,                              RUN' = RUN + 1
            else:                      out = rate,  R' = rate, D' = max(D + ((mag - D) >>> 3), 64), RUN' = 0
            P' = g
 
@@ -281,6 +281,23 @@ otherwise 0. For gauge phase ``g`` the update is::
 
 The value 0x8000 is never a rate and means "no estimate". Age 2 covers a channel that the previous frame did
 not reach: we difference against the pulse before and report half the two-pulse rate.
+
+The outlier threshold ``T`` and the run limit ``L`` differ between the two revisions of the block. Release
+1.0 has them fixed at ``T = 4 D`` and ``L = 3``. In revision 1.1 they come from the register ``OUTLIER``
+(*Rivulet-DAS ports and registers*, section APB4 registers), with ``T = D << (FACTOR + 1)`` and
+``L = RUN_LIMIT``, so the factor on ``D`` is 2, 4, 8 or 16. ``OUTLIER`` resets to ``FACTOR = 1`` and
+``RUN_LIMIT = 3``, which is the 1.0 rule, and ``RUN_LIMIT = 0`` turns rejection off. A step is an outlier
+only while ``RUN < L``, so a limit lowered under a count already reached lets the next outlier through.
+A channel holds at most ``L`` outliers in a row, so ``RUN`` never passes 15.
+
+In revision 1.1 one setting of ``OUTLIER`` judges every channel of a frame. It is taken from the working
+configuration together with ``k_c`` and ``G`` when the frame's first slot is decided, travels in that
+slot's tag (section Slot timeline and segment tag), and is latched by the unwrapper at the frame start.
+Because a frame starts only once the previous frame has left the unwrapper's pipeline, no channel of one
+frame is judged with the next frame's setting, although the unwrapper works on a frame several slots after
+the reader decided it. For example, a channel with ``D = 64`` that meets a phase error of 300 LSB holds it as an outlier at
+``FACTOR = 0`` (``T = 128``) and ``FACTOR = 1`` (``T = 256``), and takes it at once at ``FACTOR = 2``
+(``T = 512``).
 
 Frame history, missed pulses and priming
 ----------------------------------------
@@ -327,7 +344,8 @@ A frame starts at a slot decision, so ``T`` moves by a slot or two around the ma
 thresholds sit half a period away from it. Note that the timer counts clk_core cycles, so it does not advance
 while clk_core is stopped.
 
-A frame primes when it is the first after power-on, when a new ``k_c`` or ``G`` takes effect with it, or when
+A frame primes when it is the first after power-on, when a new ``k_c`` or ``G`` takes effect with it (a new
+outlier setting alone primes nothing), or when
 capture was lost while clk_core was stopped. That is an overrun or ADC reset seen while ``stop_ack`` is high,
 or one that begins in the first 32 clk_core cycles after ``stop_ack`` falls. The window is needed because a
 loss during the stop reaches clk_core only after the restart, through its synchronizers or the clock
@@ -440,7 +458,7 @@ and from the 8-point pass on every unit carries ``{start, valid, tag}`` aligned 
      - the frame ends aborted after this slot, whose ``SEG_VALID`` is 0
    * - 9:4
      - ``SEG_INDEX``
-     - segment index, 0 to 42
+     - segment index, 0 to 42 (revision 1.1: outlier setting when ``FIRST`` = 1)
    * - 10
      - ``PRIME``
      - with ``FIRST``, the frame primes
@@ -453,6 +471,11 @@ and from the 8-point pass on every unit carries ``{start, valid, tag}`` aligned 
    * - 23:20
      - ``GM1``
      - gauge length minus one
+
+In revision 1.1, a slot with ``FIRST`` = 1 carries the frame's outlier setting in bits 9:4 in place of
+``SEG_INDEX``, which is always 0 on such a slot: ``FACTOR`` in bits 5:4 and ``RUN_LIMIT`` in bits 9:6. Only
+the gauge stage reads ``SEG_INDEX``, and it takes the index as 0 on a ``FIRST`` slot and hands the setting to
+the unwrapper with the frame start. The overlay widens no tag register along the chain.
 
 ``k_c`` and ``G`` are taken from the working configuration when a frame's first slot is decided and travel
 with every slot of that frame. Each unit switches when the first slot of a frame reaches it, so the tail of
