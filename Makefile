@@ -286,6 +286,9 @@ times:
 	@for log in $(SYNTH)/synth.log $(PNR)/*.log; do \
 	  [ -f $$log.time ] && printf "%-24s %8s s\n" $$(basename $$log .log) $$(cat $$log.time); done; true
 
+# Functional ECO 1: the patched copy, its synthesis and the ECO stage on the base's routed database
+include eco/eco.mk
+
 clean:
 	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(BUILD)/equivalence $(BUILD)/reports
 
