@@ -7,7 +7,9 @@ recomputing its budgets. Each row below is a fault that such a case showed, with
 in the specification or the reason for none, and the test or run that covers it. Rows R1 to R21 come from
 the first review of the plan, and rows S1 to S5 from a second reading of the same plan. Rows T1 to T3 are
 faults in the plan's rules that simulation of the RTL showed later. A later change to the architecture gets
-the same review and its rows are added here.
+the same review and its rows are added here. Rows E1 to E11 belong to revision 1.1, the programmable outlier
+rule made as an ECO on release 1.0: E1 to E4 were found while the change was planned, and E5 to E11 by a
+reading of the requirements and the revised specification alone, before the RTL patch was written.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -264,3 +266,79 @@ reaches is marked "not yet covered".
        first failed on the RTL, which counted the cut only in ``ABORT_CHANNELS``, and the status counter
        now takes the unwrapper's cut report too. A scratch copy of the RTL without the report fails both
        runs.
+   * - E1 outlier fields in ``CONFIG``
+     - Fields placed in the unused bits of ``CONFIG`` would turn rejection off at the first ``CONFIG``
+       write of 1.0 software, which writes zeros there, and a ``GAUGE`` write through byte strobe 1
+       alone would set the factor.
+     - serious
+     - The fields live in a register of their own, ``OUTLIER`` at 0x02C.
+     - The unchanged 1.0 runs, with their ``CONFIG`` writes, pass on the patched block
+       (run record eco1 bench).
+   * - E2 existing checks compare whole words that the change moves
+     - ``ID`` and ``apb_pslverr`` at 0x02C change, so the 1.0 expectations fail on the patched block.
+     - serious
+     - The patch changes exactly these expectations: ``ID`` in the top-level bench, the APB unit bench and
+       the four-state reset simulation, and ``apb_pslverr`` at 0x02C in ``+test=apb_map``.
+     - The run record eco1 bench lists each changed line.
+   * - E3 limits 7 to 15 go untested
+     - The standard stimulus never holds more than six outliers in a row, so limits 7 to 15 give the same
+       words and bits 2 and 3 of ``RUN_LIMIT`` could be lost unseen.
+     - serious
+     - Mid-stream limits 4 and 8, and a case with at least 16 outlier-sized steps in a row, so that
+       ``RUN`` reaches 15 at limit 15.
+     - A planted fault that ties either bit to 0 at any stage of its path fails a run (run record eco1
+       bench).
+   * - E4 CI time with both copies
+     - Lock, design, bench and mutants on both copies would take CI well past 20 minutes.
+     - minor
+     - CI runs the mutant draw on the patched copy only, since the base RTL is locked and its bench stays
+       as it is. ``make signoff`` still runs the base draw.
+     - ``tests/run_all.sh``.
+   * - E5 the threshold's width was not given
+     - With ``D`` up to 32,768, a threshold ``D << (FACTOR + 1)`` kept in 16, 17 or 18 bits wraps. At
+       ``D`` = 16,400 and the reset setting a 16-bit compare gives ``T`` = 64, so a step of 1,000 that
+       1.0 takes would be held.
+     - serious
+     - ``T`` is exact, 20 bits unsigned, and ``mag`` is compared at that width. The RTL compares 21 bits.
+     - ``model/test_model.py`` (each factor at ``D`` = 16,384 and 32,768 against the exact rule); the
+       equivalence of the patched unwrapper's rule with 1.0's at the reset setting rests on the
+       unchanged 1.0 runs.
+   * - E6 two transfers before one frame
+     - A ``CARRIER`` change applied and then an ``OUTLIER``-only transfer before the next frame's
+       decision: a flag recomputed at each load would clear, and that frame would difference carrier-40
+       phases against carrier-32 state without priming.
+     - serious
+     - A frame primes when its ``k_c`` or ``G`` differs from the previous decided frame's. The change flag
+       set by a load stays set until the next first slot is decided, as in 1.0.
+     - ``+test=config_change`` (run record eco1 bench).
+   * - E7 the working copy's reset value was not given
+     - Software that never writes ``CTRL.APPLY`` runs on the working copy. With a zero reset there, the
+       rule before the first APPLY would be ``FACTOR`` = 0 and rejection off.
+     - serious
+     - On ``por_n`` the held and working copies take the registers' reset values (``CONFIG`` 0x320,
+       ``OUTLIER`` 0x301).
+     - ``+test=workload`` and the other 1.0 runs, whose frames before any APPLY must match the 1.0 rule.
+   * - E8 the crossing table said every load primes
+     - "The load wins, and the next frame primes" contradicts an ``OUTLIER``-only transfer, which primes
+       nothing.
+     - minor
+     - The row now says the frame primes only if ``k_c`` or ``G`` changed.
+     - ``+test=config_change`` (an ``OUTLIER``-only APPLY counts no primed frame).
+   * - E9 the in-progress row named the wrong frame
+     - A transfer that loads after frame N's decision but before the unwrapper reaches a channel of frame
+       N: the row suggested that the channel's next step already used the new setting.
+     - minor
+     - The row says the first frame decided after the load judges the channel's step in that frame.
+     - ``+test=config_change`` (a transfer during an outlier run).
+   * - E10 the reason given for frame alignment was wrong
+     - At the next frame's decision the previous frame's last channels are still about 100 cycles short of
+       the unwrapper, so the working copy cannot be handed to it directly.
+     - minor
+     - The setting rides in the first slot's tag and is latched when that tag reaches the unwrapper.
+     - ``+test=config_change`` and ``+test=workload`` (mid-stream changes checked word for word).
+   * - E11 the frame that first uses an ``OUTLIER``-only transfer was not defined
+     - An APPLY that loads within 4 clk_core cycles of a first-slot decision shows no port event, so a
+       testbench cannot tell which frame used it.
+     - minor
+     - The interface states the window, in which the order is free; outside it the frame is given.
+     - The bench applies such transfers away from the window.

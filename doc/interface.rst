@@ -352,7 +352,10 @@ All four bits are written through byte strobe 0.
 ``CONFIG`` reaches the core only through ``CTRL.APPLY``. The held copy is loaded on the access edge of the
 APPLY write, and the core's working copy within 4 clk_core cycles of it. The first frame whose first slot is
 decided after that uses the new values, and it primes if either value changed. An APPLY with unchanged
-values primes nothing. The held copy, the transfer and the working copy are on the power-on reset only.
+values primes nothing, and a change that has not yet been taken by a frame still primes the next frame
+whatever later transfers carry. The held copy, the transfer and the working copy are on the power-on reset
+only, where they take the registers' reset values (``CONFIG`` 0x0000_0320 and, in revision 1.1, ``OUTLIER``
+0x0000_0301).
 
 .. list-table:: OUTLIER (revision 1.1)
    :header-rows: 1
@@ -379,7 +382,9 @@ values primes nothing. The held copy, the transfer and the working copy are on t
 arrive together. The frame that first uses a new ``OUTLIER`` is the frame that first uses a new ``CARRIER``
 or ``GAUGE`` from the same APPLY, and every channel of that frame is judged with it, although the unwrapper
 works on the frame several slots after the reader decided it. A transfer that changes only ``OUTLIER``
-primes nothing, so every channel keeps its state and its ``RUN`` count. A lowered ``RUN_LIMIT`` applies to
+primes nothing, so every channel keeps its state and its ``RUN`` count. No port shows which frame first
+used such a transfer. A frame whose first slot is decided more than 4 clk_core cycles after the APPLY
+access edge uses it, one decided before that edge does not, and between the two the order is free. A lowered ``RUN_LIMIT`` applies to
 counts already at or above it, whose next outlier is taken. At its reset value ``OUTLIER`` gives the fixed
 rule of release 1.0 (``mag > 4 D`` and ``RUN < 3``), so software that never writes it sees the behaviour of
 1.0 whatever it writes to the other registers. The rule is given in *Rivulet-DAS specification*, section
@@ -650,14 +655,15 @@ Where requests meet
    * - A ``CONFIG`` or ``OUTLIER`` write while APPLY is pending
      - The register changes and the held copy does not. The transfer in flight carries the earlier value.
    * - A transfer that lands while a channel holds an outlier run (revision 1.1)
-     - The frames already decided keep the setting they carry. The first frame decided after the load judges
-       the channel's next step with the new ``FACTOR`` and compares its ``RUN`` count with the new
-       ``RUN_LIMIT``.
+     - The frames already decided keep the setting they carry, even where the unwrapper reaches the channel
+       after the load. The first frame decided after the load judges the channel's step in that frame with
+       the new ``FACTOR`` and compares its ``RUN`` count with the new ``RUN_LIMIT``.
    * - ``CTRL.APPLY`` while a transfer is pending
      - The APPLY is ignored and the held copy never changes mid-transfer. Reset bits written in the same
        access take effect.
    * - The core taking a configuration in the cycle the working copy loads
-     - The load wins, and the next frame primes with the new values.
+     - The load wins, and the next frame uses the new values. It primes if ``k_c`` or ``G`` changed (in
+       revision 1.1 a change of ``OUTLIER`` alone primes nothing).
    * - A ``CTRL`` reset bit against an APB access in flight
      - The ``CTRL`` bits never reset the APB domain, so the access completes normally. An APPLY in the
        same write completes even though the core is held in reset.

@@ -285,17 +285,21 @@ not reach: we difference against the pulse before and report half the two-pulse 
 The outlier threshold ``T`` and the run limit ``L`` differ between the two revisions of the block. Release
 1.0 has them fixed at ``T = 4 D`` and ``L = 3``. In revision 1.1 they come from the register ``OUTLIER``
 (*Rivulet-DAS ports and registers*, section APB4 registers), with ``T = D << (FACTOR + 1)`` and
-``L = RUN_LIMIT``, so the factor on ``D`` is 2, 4, 8 or 16. ``OUTLIER`` resets to ``FACTOR = 1`` and
+``L = RUN_LIMIT``, so the factor on ``D`` is 2, 4, 8 or 16. ``T`` is exact: with ``D`` at most 32,768 it
+needs 20 bits unsigned (at most 2\ :sup:`19`), and ``mag`` (0 to 32,768) is compared with it at that width, so
+no setting wraps it. ``OUTLIER`` resets to ``FACTOR = 1`` and
 ``RUN_LIMIT = 3``, which is the 1.0 rule, and ``RUN_LIMIT = 0`` turns rejection off. A step is an outlier
 only while ``RUN < L``, so a limit lowered under a count already reached lets the next outlier through.
 A channel holds at most ``L`` outliers in a row, so ``RUN`` never passes 15.
 
 In revision 1.1 one setting of ``OUTLIER`` judges every channel of a frame. It is taken from the working
 configuration together with ``k_c`` and ``G`` when the frame's first slot is decided, travels in that
-slot's tag (section Slot timeline and segment tag), and is latched by the unwrapper at the frame start.
-Because a frame starts only once the previous frame has left the unwrapper's pipeline, no channel of one
-frame is judged with the next frame's setting, although the unwrapper works on a frame several slots after
-the reader decided it. For example, a channel with ``D = 64`` that meets a phase error of 300 LSB holds it as an outlier at
+slot's tag (section Slot timeline and segment tag), and is latched by the unwrapper when that tag reaches it
+as the frame start. Slots stay in order along the chain, so the previous frame's last channel has left the
+unwrapper's pipeline by then, and no channel of one frame is judged with the next frame's setting. Note that
+the working copy itself must not reach the unwrapper directly: at the next frame's decision the tail of the
+previous frame is still some 100 cycles short of it. On ``por_n`` the held and working copies take the
+register's reset value, so frames before the first APPLY use the 1.0 rule too. For example, a channel with ``D = 64`` that meets a phase error of 300 LSB holds it as an outlier at
 ``FACTOR = 0`` (``T = 128``) and ``FACTOR = 1`` (``T = 256``), and takes it at once at ``FACTOR = 2``
 (``T = 512``).
 
@@ -344,8 +348,9 @@ A frame starts at a slot decision, so ``T`` moves by a slot or two around the ma
 thresholds sit half a period away from it. Note that the timer counts clk_core cycles, so it does not advance
 while clk_core is stopped.
 
-A frame primes when it is the first after power-on, when a new ``k_c`` or ``G`` takes effect with it (a new
-outlier setting alone primes nothing), or when
+A frame primes when it is the first after power-on, when its ``k_c`` or ``G`` differs from the previous
+decided frame's (a new outlier setting alone primes nothing, and the change flag set by a load stays set
+until the next first slot is decided, whatever later loads carry), or when
 capture was lost while clk_core was stopped. That is an overrun or ADC reset seen while ``stop_ack`` is high,
 or one that begins in the first 32 clk_core cycles after ``stop_ack`` falls. The window is needed because a
 loss during the stop reaches clk_core only after the restart, through its synchronizers or the clock
