@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-23 15:37:23.572298632 +0000
-+++ b/tb/README.rst	2026-12-23 16:34:05.793295902 +0000
-@@ -197,3 +197,42 @@
++++ b/tb/README.rst	2026-12-23 17:33:58.597399496 +0000
+@@ -197,3 +197,43 @@
  give ``por_n`` a falling edge just after time 0 made the bench's own reference check fail at time 0
  and was not kept. The sign-off's bench check runs the RTL from ones, and its mutant check runs from
  random starts on a netlist without assertions, where every run passes.
@@ -28,11 +28,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +config_change             A second part from pulse 11: a return to carrier 32 and G = 4 primes the frame
 +                          of pulse 11, from which the outlier case of ``tests/cases`` replaces the
 +                          stimulus for 26 pulses. APPLY writes that change ``OUTLIER`` alone set factor 2
-+                          with limit 1, limit 8, limit 4 (landing on a run of 4), factor 16 with limit 15
-+                          and limit 0. Two ranges of channels then hold 15 outliers in a row. After frame
-+                          16 of the case the APB domain alone is reset: ``OUTLIER`` must read 0x0000_0301
-+                          while the later frames keep limit 15. Besides the scoreboard, every word of the
-+                          26 packets must equal the model's frames. The run simulates 1.9 ms.
++                          with limit 1, factor 8 with limit 8, limit 4 (landing on a run of 4), factor 16
++                          with limit 15 and limit 0. Two ranges of channels then hold 15 outliers in a
++                          row. After frame 16 of the case the APB domain alone is reset: ``OUTLIER`` must
++                          read 0x0000_0301 while the later frames keep limit 15. Besides the scoreboard,
++                          every word of the 26 packets must equal the model's frames. The run simulates
++                          1.9 ms.
 +apb_map                   ``OUTLIER`` reads 0x0000_0301 after power-on and after writes to other
 +                          addresses, takes byte 0 and byte 1 under their strobes alone, reads 0x0F03
 +                          after a write of ones, and leaves ``CONFIG``. PSLVERR stays on 0x030.
@@ -46,7 +47,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +(a lost strobe, a lost APB reset, a tied bit) fail ``apb_map`` as well.
 diff -ruN a/tb/rivulet_das_tb.sv b/tb/rivulet_das_tb.sv
 --- a/tb/rivulet_das_tb.sv	2026-12-23 15:37:23.572580070 +0000
-+++ b/tb/rivulet_das_tb.sv	2026-12-23 15:45:41.910663605 +0000
++++ b/tb/rivulet_das_tb.sv	2026-12-23 17:31:59.789480159 +0000
 @@ -15,8 +15,10 @@
    localparam logic [11:0] ADDR_FRAME_CYCLES = 12'h020;
    localparam logic [11:0] ADDR_ABORT_CHANNELS = 12'h024;
@@ -69,7 +70,7 @@ diff -ruN a/tb/rivulet_das_tb.sv b/tb/rivulet_das_tb.sv
 +  localparam int OUTLIER_CHANGES = 5;
 +  localparam int OUTLIER_APB_RESET_FRAME = 16;
 +  localparam int OUTLIER_CHANGE_FRAME [OUTLIER_CHANGES] = '{1, 3, 6, 8, 24};
-+  localparam logic [31:0] OUTLIER_CHANGE_WORD [OUTLIER_CHANGES] = '{32'h100, 32'h801, 32'h401, 32'hF03, 32'h001};
++  localparam logic [31:0] OUTLIER_CHANGE_WORD [OUTLIER_CHANGES] = '{32'h100, 32'h802, 32'h401, 32'hF03, 32'h001};
 +  logic [23:0] outlier_samples [OUTLIER_PULSES * RECORD];
 +  logic [15:0] outlier_gauge [OUTLIER_PULSES * CHANNELS];
 +  logic [31:0] outlier_frames [OUTLIER_PULSES * FRAME_WORDS];
