@@ -30,3 +30,42 @@ $(ECO_SRC)/sources.sha: FORCE
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_SRC)/files.f
+
+# The patch: the functional difference of the two netlists, as edits to the routed database
+ECO_PNR := $(ECO_BUILD)/pnr
+ECO_UNITS := u_apb_regs. u_seg_reader. u_gauge_diff. u_unwrapper.
+ECO_LIBERTY := $(CELL_LIB) $(SRAM_LIBS)
+ECO_ENV = $(TREE_ENV) ECO_DIR=$(abspath $(ECO_BUILD))
+
+$(ECO_PNR)/eco_edits.tcl: $(NETLIST) eco-synth flow/eco_patch.py
+	@mkdir -p $(ECO_PNR)
+	PYTHONHASHSEED=0 python3 flow/eco_patch.py $(NETLIST) $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --patched-units $(ECO_UNITS) \
+	  --tcl $@.new --report $(ECO_PNR)/eco_patch.rpt
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+# ECO stages on the base's signed database, each saving its own
+.PHONY: eco1-place eco1-route
+STAMP_INPUTS_eco1_place := $(PNR)/final.odb $(ECO_PNR)/eco_edits.tcl flow/eco1.tcl $(TREE_COMMON)
+STAMP_INPUTS_eco1_route := $(ECO_PNR)/eco1_groute.odb flow/eco1_route.tcl $(TREE_COMMON)
+$(foreach stage,eco1_place eco1_route,$(eval $(ECO_BUILD)/stamps/$(stage).sha: $(STAMP_INPUTS_$(stage))))
+$(ECO_BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(ECO_BUILD)/stamps
+	@cat $(STAMP_INPUTS_$*) | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+eco1-place: $(ECO_PNR)/eco1_groute.odb
+$(ECO_PNR)/eco1_groute.odb: $(ECO_BUILD)/stamps/eco1_place.sha
+	$(ECO_ENV) $(call place_route,flow/eco1.tcl,$(ECO_PNR)/eco1_place.log)
+
+eco1-route: $(ECO_PNR)/final.odb
+$(ECO_PNR)/final.odb: $(ECO_BUILD)/stamps/eco1_route.sha
+	$(ECO_ENV) $(call place_route,flow/eco1_route.tcl,$(ECO_PNR)/eco1_route.log)
+$(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/final.odb ;
+
+# GDS of the ECO layout, as the base's
+.PHONY: eco1-gds
+eco1-gds: $(ECO_PNR)/final.gds
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO_PNR)/final.def -rd gds_file=$@ -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(ECO_PNR)/gds.log 2>&1 || { tail -20 $(ECO_PNR)/gds.log; exit 1; }
+	@tail -1 $(ECO_PNR)/gds.log
