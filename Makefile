@@ -227,7 +227,8 @@ $(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
 # runs/signoff.csv.
 signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
-	  $(MAKE) clock_report scan-sim reset-sim antenna-strict views || status=1; exit $$status
+	  $(MAKE) clock_report scan-sim reset-sim antenna-strict views || status=1; \
+	  $(MAKE) eco1-signoff || status=1; exit $$status
 
 # Power of the workload at the slow and fast corners, for the integration notes. The whole sign-off reports
 # the typical corner; each other corner gets a configuration of its own and a power-only run.
@@ -268,17 +269,19 @@ bench_result = line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -n 
   [ -n "$$line" ] || { tail -n 20 $(1); line="0 passed, 1 failed"; }; \
   echo "$$line"; [ $(2) -eq 0 ] && [ "$${line\#* passed, }" = "0 failed" ]
 
-scan-sim: $(PNR)/placed.v
+SCAN_NETLIST ?= $(PNR)/placed.v
+scan-sim: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_SIM)
-	@printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(PNR)/placed.v tests/scan/scan_tb.sv > $(SCAN_SIM)/files.f
+	@printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/scan_tb.sv > $(SCAN_SIM)/files.f
 	@$(call simulate_netlist,$(SCAN_SIM)/files.f,scan_tb,$(SCAN_SIM)/sim.log,+chains=$(PNR)/scan_chains.rpt +seed=$(SIM_SEED)); \
 	  status=$$?; $(call bench_result,$(SCAN_SIM)/sim.log,$$status)
 
+RESET_TESTS ?= tests/reset
 reset-sim: $(NETLIST)
 	@mkdir -p $(RESET_SIM)
-	@python3 tests/reset/register_list.py $(NETLIST) $(RESET_SIM)/registers.svh > /dev/null
+	@python3 $(RESET_TESTS)/register_list.py $(NETLIST) $(RESET_SIM)/registers.svh > /dev/null
 	@{ printf '%s\n' -DFUNCTIONAL +incdir+$(RESET_SIM); cat $(SYNTH)/files.f; \
-	  printf '%s\n' tb/cells/sg13g2_cells.sv $(SRAM_MODELS) tests/reset/reset_tb.sv; } > $(RESET_SIM)/files.f
+	  printf '%s\n' tb/cells/sg13g2_cells.sv $(SRAM_MODELS) $(RESET_TESTS)/reset_tb.sv; } > $(RESET_SIM)/files.f
 	@$(call simulate,$(RESET_SIM)/files.f,reset_tb,$(RESET_SIM)/sim.log,+seed=$(SIM_SEED)); \
 	  status=$$?; $(call bench_result,$(RESET_SIM)/sim.log,$$status)
 

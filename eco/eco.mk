@@ -69,3 +69,41 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO_PNR)/final.def -rd gds_file=$@ -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(ECO_PNR)/gds.log 2>&1 || { tail -20 $(ECO_PNR)/gds.log; exit 1; }
 	@tail -1 $(ECO_PNR)/gds.log
+
+# The own checks on the ECO layout, with the base's targets pointed at the ECO build. Its databases are made by
+# the ECO stages above, never by the base's stage rules, which -o keeps from running there.
+.PHONY: eco1-checks eco1-views eco1-signoff eco1-equivalence
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_PNR)/final.odb -o $(ECO_PNR)/final.def \
+  -o $(ECO_PNR)/final.gds -o $(ECO_PNR)/final.v -o $(ECO_PNR)/final.spef -o $(ECO_NETLIST)
+eco1-checks: $(ECO_PNR)/final.gds eco-synth
+	status=0; \
+	$(ECO_MAKE) clock_report || status=1; \
+	$(ECO_MAKE) scan-sim SCAN_NETLIST=$(ECO_PNR)/final.v || status=1; \
+	$(ECO_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset || status=1; \
+	$(ECO_MAKE) antenna-strict || status=1; \
+	exit $$status
+
+eco1-views: $(ECO_PNR)/final.gds
+	$(ECO_MAKE) views
+
+# The ECO netlist against the patched RTL, scan enable held low
+eco1-equivalence: $(ECO_PNR)/final.v eco-synth
+	$(ECO_MAKE) equivalence EQ_NETLIST=$(ECO_PNR)/final.v
+
+# Sign-off of the ECO, after the base's in make signoff
+eco1-signoff: $(ECO_PNR)/final.gds eco-synth
+	signoff run signoff/rivulet_das-eco1.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff_full; status=$$?; \
+	  $(MAKE) eco1-checks eco1-views || status=1; exit $$status
+
+# Four-state power-on of the patched RTL, for continuous integration
+.PHONY: eco1-reset-sim
+eco1-reset-sim: eco-synth
+	$(ECO_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset
+
+# Picture of the ECO layout with the cells that the base lacks in red
+.PHONY: eco1-image
+eco1-image: $(ECO_PNR)/final.def $(PNR)/final.def
+	@mkdir -p $(ECO_BUILD)/reports
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(PNR)/final.def > $(ECO_BUILD)/base_cells.txt
+	python3 scripts/eco_image.py $(ECO_PNR)/final.def $(ECO_BUILD)/base_cells.txt $(ECO_BUILD)/reports/eco1.png 900 \
+	  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)

@@ -38,10 +38,20 @@ for script in tests/unit/run_*.sh; do
   step "unit_$unit" env BUILD_DIR="$BUILD/unit/$unit" bash "$script"
 done
 
-# Sign-off: lock, design description and the top-level bench, then mutants
+# Revision 1.1: the patched copy, its model, outlier case and the unit benches that the patch changes
+step eco_sources make eco-sources BUILD="$BUILD"
+step eco_model python3 -m pytest -q "$BUILD/eco1/src/model"
+step eco_cases python3 tests/cases/make_outlier_case.py --check
+for unit in apb_regs gauge_unwrap; do
+  step "eco_unit_$unit" env BUILD_DIR="$BUILD/eco1/unit/$unit" bash "$BUILD/eco1/src/tests/unit/run_$unit.sh"
+done
+
+# Sign-off: lock, design description and the top-level bench on both copies. The base RTL is locked and its
+# bench stays as it is, so mutants and coverage run on the patched copy only.
 step signoff_bench signoff run signoff/rivulet_das.toml --only lock,design,bench --out "$BUILD/signoff_bench"
-step signoff_mutants signoff run signoff/rivulet_das.toml --only mutants --out "$BUILD/signoff_mutants"
-step signoff_coverage signoff run signoff/rivulet_das.toml --only coverage --out "$BUILD/signoff_coverage"
+step signoff_eco_bench signoff run signoff/rivulet_das-eco1.toml --only lock,design,bench --out "$BUILD/signoff_eco_bench"
+step signoff_eco_mutants signoff run signoff/rivulet_das-eco1.toml --only mutants --out "$BUILD/signoff_eco_mutants"
+step signoff_eco_coverage signoff run signoff/rivulet_das-eco1.toml --only coverage --out "$BUILD/signoff_eco_coverage"
 
 # Layout through placement, floorplan and scan targets, equivalence of the placed netlist
 step flow make ci-flow BUILD="$BUILD"
@@ -53,6 +63,7 @@ step antenna_strict make antenna-strict-test BUILD="$BUILD"
 # Scan shift through the placed chains, and the four-state power-on reset of the RTL
 step scan_sim make scan-sim BUILD="$BUILD"
 step reset_sim make reset-sim BUILD="$BUILD"
+step eco_reset_sim make eco1-reset-sim BUILD="$BUILD"
 
 echo
 if [ "$failed" -ne 0 ]; then
