@@ -377,6 +377,26 @@ also put a routing blockage on Metal1 to TopMetal1 over the whole outline, and r
 TopMetal2. TopMetal2 is free over the whole block, apart from the chip's own supply straps described under
 Supplies.
 
+Revision 1.1
+============
+
+Revision 1.1 adds the programmable outlier rule (register ``OUTLIER`` at 0x02C, ``ID`` 0x5244_0002), made as
+a functional ECO on the routed layout of release 1.0. For the chip it changes little:
+
+* No pin, macro, outline or power-grid shape moves, and the pin table below holds for both revisions. The
+  abstract is rebuilt from the ECO layout (``make eco1-views``) and has the same pins and antenna areas
+  as far as the new wires leave them.
+* The timing views, netlist, SPEF and GDS are new and must replace those of 1.0. The clock insertion
+  delays of the clock table change only where new flops joined a leaf. Three leaf buffers were added for
+  them.
+* Scan chains 2, 3 and 7 are longer by 6, 12 and 12 flops (1,248, 1,253 and 197). The other five are
+  unchanged.
+* Software sees the new register and the new ``ID``. Until ``OUTLIER`` is written, the block behaves as
+  release 1.0, apart from ``apb_pslverr``, which now marks addresses above 0x02C.
+
+The ECO's sign-off, run record ECO 1, gives its figures, the cells that it added, removed and resized, and
+what was not run.
+
 Open items and checks not run
 =============================
 
