@@ -45,6 +45,21 @@ proc output_net {inst pin} {
   return [$iterm getNet]
 }
 
+# An input port reaches logic only through its port buffer, so new loads join the buffer's output
+proc past_input_buffer {net} {
+  if {[llength [$net getBTerms]] == 0} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  puts stderr "ECO: the port net [$net getName] has no port buffer"
+  exit 1
+}
+
 proc source_net {kind args} {
   switch $kind {
     base {
@@ -77,7 +92,7 @@ proc source_net {kind args} {
         }
         set net [$bterm getNet]
       }
-      return $net
+      return [past_input_buffer $net]
     }
     cell {
       lassign $args inst_name pin
@@ -168,9 +183,36 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [$inst getLocation]
   }
 }
+# A new flop sits beside the nearest existing flop of its own clock, so that its clock leaf stays short; the new
+# gates then settle between the placed cells around them.
 set fresh [new_cells]
+set anchored {}
+foreach item $tree_pins {
+  lassign $item inst_name pin siblings
+  if {$pin ne "CLK"} {
+    continue
+  }
+  set inst [find_inst $inst_name]
+  set centre [neighbour_centre $inst $placed]
+  set best ""
+  foreach sibling_name $siblings {
+    if {![dict exists $placed [[find_inst $sibling_name] getName]]} {
+      continue
+    }
+    lassign [dict get $placed [[find_inst $sibling_name] getName]] x y
+    set score [expr {$centre eq "" ? 0 : abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $x $y]
+    }
+  }
+  dict set placed [$inst getName] [lrange $best 1 2]
+  dict set anchored [$inst getName] 1
+}
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $fresh {
+    if {[dict exists $anchored [$inst getName]]} {
+      continue
+    }
     set centre [neighbour_centre $inst $placed]
     if {$centre ne ""} {
       dict set placed [$inst getName] [list [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]]
@@ -208,7 +250,7 @@ foreach item $tree_pins {
   lassign $item inst_name pin siblings
   set inst [find_inst $inst_name]
   set best ""
-  set full ""
+  set full_leaves {}
   foreach sibling_name [concat $siblings [dict keys $leaf_buffers]] {
     set sibling [find_inst $sibling_name]
     set net [[$sibling findITerm [expr {[dict exists $leaf_buffers $sibling_name] ? "X" : $pin}]] getNet]
@@ -217,9 +259,7 @@ foreach item $tree_pins {
     }
     set score [distance $inst $sibling]
     if {$pin eq "CLK" && [sinks $net] >= 8} {
-      if {$full eq "" || $score < [lindex $full 0]} {
-        set full [list $score $net]
-      }
+      lappend full_leaves [list $score $net]
       continue
     }
     if {$best eq "" || $score < [lindex $best 0]} {
@@ -227,9 +267,20 @@ foreach item $tree_pins {
     }
   }
   if {$best eq ""} {
-    set leaf_net [lindex $full 1]
-    set driver [$leaf_net getFirstOutput]
-    set leaf_inst [$driver getInst]
+    # The new leaf hangs from the nearest full leaf's parent that has room for one more sink
+    set leaf_inst ""
+    foreach candidate [lsort -integer -index 0 $full_leaves] {
+      set driver [[lindex $candidate 1] getFirstOutput]
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {[sinks $parent] < 8} {
+        set leaf_inst [$driver getInst]
+        break
+      }
+    }
+    if {$leaf_inst eq ""} {
+      puts stderr "ECO: no parent with room for a new leaf for $inst_name/$pin"
+      exit 1
+    }
     set buffer_name "eco1_clock_leaf_[dict size $leaf_buffers]"
     set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $buffer_name]
     lassign [$inst getLocation] x y
