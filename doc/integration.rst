@@ -384,15 +384,13 @@ Revision 1.1 adds the programmable outlier rule (register ``OUTLIER`` at 0x02C, 
 a functional ECO on the routed layout of release 1.0. For the chip it changes little:
 
 * No pin, macro, outline or power-grid shape moves, and the pin table below holds for both revisions. The
-  abstract is rebuilt from the ECO layout (``make eco1-views``) and has the same pins and antenna areas
-  as far as the new wires leave them.
+  abstract is rebuilt from the ECO layout (``make eco1-views``), and the check that it runs finds its pin
+  table equal to the one below.
 * The timing views, netlist, SPEF and GDS are new and must replace those of 1.0. Three clock leaf
-  buffers were added for the new flops. The latest clk_core arrival at the slow corner is now 1.925 ns,
-  at the working configuration copy, whose gated branch took six new flops and two of the new leaves
-  (1.654 ns in 1.0), and the clk_core skew at the slow corner is 0.412 ns (0.142 ns in 1.0), both within
-  the limits of 2.7 ns and 0.6 ns. Run record ECO 1 gives the ECO's clock report for every domain.
-* Scan chains 2, 3 and 7 are longer by 6, 12 and 12 flops (1,248, 1,253 and 197). The other five are
-  unchanged.
+  buffers were added for the new flops. At the slow corner the latest clk_core arrival is now 1.768 ns
+  (1.654 ns in 1.0) and the clk_core skew 0.255 ns (0.142 ns in 1.0), both within the limits of 2.7 ns
+  and 0.6 ns. Run record ECO 1 gives the ECO's clock report for every domain.
+* Scan chains 2 and 7 are longer by 18 and 12 flops (1,260 and 197). The other six are unchanged.
 * Software sees the new register and the new ``ID``. Until ``OUTLIER`` is written, the block behaves as
   release 1.0, apart from ``apb_pslverr``, which now marks addresses above 0x02C.
 

@@ -1,6 +1,49 @@
-=============================
-Rivulet-DAS release 1.0 notes
-=============================
+=========================
+Rivulet-DAS release notes
+=========================
+
+Release 1.1
+===========
+
+Release 1.1 is revision 1.1 of ``rivulet_das``: release 1.0 with a programmable outlier rule, made as a
+functional ECO on the routed database of release 1.0. Its commit is named in the README. Release 1.0's
+sources, flow and layout are unchanged, and ``make`` still builds them byte for byte.
+
+Changes
+-------
+
+* A new read-write register ``OUTLIER`` at 0x02C holds ``FACTOR`` (bits 1:0, reset 1) and ``RUN_LIMIT``
+  (bits 11:8, reset 3). A phase error is an outlier when ``mag > D << (FACTOR + 1)`` and the channel has
+  held fewer than ``RUN_LIMIT`` outliers in a row, so 0 turns rejection off. ``CTRL.APPLY`` copies it with
+  ``CONFIG``, and the frame that first uses it is the one that first uses a new ``CARRIER`` or ``GAUGE``
+  from the same transfer. A change of ``OUTLIER`` alone primes nothing.
+* ``ID`` reads 0x5244_0002, and ``apb_pslverr`` now marks addresses above 0x02C.
+* Until ``OUTLIER`` is written, the block behaves as release 1.0.
+* The layout keeps every pin, macro, the outline and the power grid. 541 cells were added, 238 removed
+  and none moved, and scan chains 2 and 7 are longer (run record ECO 1 and the integration notes).
+
+Status
+------
+
+Release 1.1 is **not signed off**, for the same reason as release 1.0: the mutant check's full draw
+catches 21 of 30 mutants on the patched RTL, with the survivors of release 1.0, where 26 are needed. Its
+other results are in run record ECO 1. The recorded ``make signoff`` from a clean checkout and the
+``--release`` runs of both configurations were not run for this release.
+
+Known misses of release 1.1
+---------------------------
+
+* The mutant full draw, as above (``signoff/pending``).
+* The patch is found by comparing two synthesized netlists by function. Outside the four units that the
+  patch touches, a register input whose random-pattern values agree is taken as unchanged without a
+  proof; the equivalence check of the ECO netlist against the patched RTL covers that.
+* The clk_core skew rose from 0.142 to 0.255 ns and its insertion from 1.654 to 1.768 ns at the slow
+  corner, within their limits.
+* The planted faults that show each new bench check failing ran on a stimulus schedule one change older
+  than the committed one (run record ECO 1 bench). The mutant draw ran on the committed schedule.
+
+Release 1.0
+===========
 
 Release 1.0 hands the block ``rivulet_das`` to chip integration as a routed hard macro, one copy per fiber.
 It is built at SEG = 128 in IHP SG13G2 for 120 MHz, with four clock domains and seven SRAMs, on a fixed
@@ -15,7 +58,7 @@ sign-off 5 at ``acc62b8``) came back the same, and the own checks on the same bu
 environment lacks them, and documents have changed; the RTL, constraints and flow have not.
 
 Contents
-========
+--------
 
 * The RTL, one module per file, with the SRAM, synchronizer, clock-gate and test-mux wrappers.
 * The bit-exact reference model, the top-level testbench with twelve runs, the unit testbenches and
@@ -25,7 +68,7 @@ Contents
 * The specification, the ports and registers, the review table, the integration notes and these notes.
 
 Hand-off views
-==============
+--------------
 
 ``make views`` builds them from the routed database and reads each back. The integration notes list them
 with their contents: the abstract LEF with antenna areas on every signal pin, a timing model for the slow,
@@ -33,7 +76,7 @@ typical and fast corners, the routed netlist, the SPEF, the constraints of both 
 views themselves are build results and are not committed, so the chip team builds them from this commit.
 
 Known misses and limitations
-============================
+----------------------------
 
 * The mutant check's full draw catches 21 of 30 mutants, where 26 are needed. Two survivors are
   equivalent to the design but the check's proof leaves them undecided, and seven change no port under
