@@ -83,7 +83,9 @@ eco1-checks: $(ECO_PNR)/final.gds eco-synth
 	$(ECO_MAKE) antenna-strict || status=1; \
 	exit $$status
 
+# The copied views are taken afresh, since -o hides the dates that would renew them
 eco1-views: $(ECO_PNR)/final.gds
+	rm -f $(foreach view,v spef gds,$(ECO_BUILD)/views/$(DESIGN).$(view))
 	$(ECO_MAKE) views
 
 # The ECO netlist against the patched RTL, scan enable held low
