@@ -95,7 +95,27 @@ The clk_core skew rose from 0.142 to 0.255 ns and its insertion from 1.654 to 1.
 sign-off 5's clock report). The scan shift simulation of the ECO netlist with its chain lengths passes (10 passed), and so does the
 four-state reset simulation of the patched RTL (17 passed).
 
-SIGNOFF_FIGURES
+ECO sign-off 2 (``signoff run signoff/rivulet_das-eco1.toml --record`` on the working build at
+``2a424d9``), worst slack in ns from the sign-off's own timing of each mode and corner:
+
+==========  ======  ======  ========  =======
+Scene       Setup   Hold    Recovery  Removal
+==========  ======  ======  ========  =======
+func slow   0.849   0.248   2.340     0.664
+func typ    1.757   0.154   3.763     0.381
+func fast   2.260   0.064   4.552     0.229
+shift slow  19.025  0.196   18.073    2.120
+shift typ   22.843  0.132   22.225    1.261
+shift fast  25.008  0.092   24.568    0.799
+==========  ======  ======  ========  =======
+
+Release 1.0 (sign-offs 5 and 6) had setup +0.848 ns and hold +0.064 ns in mode func, +18.09 and +0.113 ns
+in mode shift. In ECO sign-off 2 these passed: lock, design, size, structure, crossings, equiv, antenna, grid,
+frozen (0 cells moved; 238 removals and 33 clock-tree additions allowed as the patch's own), routing,
+parasitics, electrical, corners, slack, lvs, exceptions, clocks, constrained, sdc, macros, placement,
+coverage, power, bench, drc, ir, rtl and gatesim. Its mutant check had not finished when this record was
+written; on the same RTL, CI's run at ``2acc844`` caught 21 of 30 (the pending row). The first ECO sign-off,
+on the layout of ``0f4b8bb``, is below.
 
 What failed first
 -----------------

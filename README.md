@@ -14,7 +14,34 @@ in the east corners and the output buffer turned on the east edge.
 
 ## Status
 
-This is **release 1.0**, commit `02193a6` (release notes in `doc/release_notes.rst`), and the design is
+**Release 1.1** is revision 1.1 of the block: release 1.0 with a programmable outlier rule (register
+`OUTLIER` at 0x02C, `ID` 0x5244_0002), made as a functional ECO on the routed database of release 1.0
+(`eco/`, `flow/eco1.tcl`, `flow/eco1_route.tcl`; release notes in `doc/release_notes.rst`, run record
+ECO 1). No pin, macro, outline or power-grid shape moved. It is **not signed off**, for the same reason as
+release 1.0: the mutant check's full draw catches 21 of 30 mutants on the patched RTL, with release 1.0's survivors,
+where 26 are needed (`signoff/pending`). The ECO's sign-off run (ECO sign-off 2, at `2a424d9` on the working
+build, not a clean checkout) passed every other check that had finished when this was written, including
+frozen, DRC, LVS, slack, clocks, electrical, equivalence, RTL, gate simulation, coverage, power and IR; its
+mutant check was still running. The recorded `make signoff` from a clean checkout and the `--release` runs
+of both configurations were not run. The equivalence checker proves the ECO netlist equal to the patched
+RTL, and the own checks pass on the ECO layout.
+
+![ECO 1 layout, new cells in red](runs/eco1-layout.png)
+
+| Revision 1.1 target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Setup, slow, func / shift | >= 0 | +0.849 / +19.025 ns (1.0: +0.848 / +18.09) | ECO sign-off 2, `2a424d9` |
+| Hold, fast, func / shift | >= 0 | +0.064 / +0.092 ns (1.0: +0.064 / +0.113) | ECO sign-off 2, `2a424d9` |
+| Recovery / removal, all corners | >= 0 | >= 2.340 / >= 0.229 ns | ECO sign-off 2, `2a424d9` |
+| Frozen: pins, pin order, outline, placement, clock tree | unchanged but the patch's own cells | pass; 0 cells moved | ECO sign-off 2, `2a424d9` |
+| ECO size goals (twice the estimate) | added 1,120, removed 880, nets 1,860 | 541, 238, 1,342 | frozen check, `2a424d9` layout |
+| DRC (kit deck), LVS, router markers, antennas | clean | clean; strict antenna deck 0 markers | ECO sign-off 2; `make eco1-checks`, `2a424d9` |
+| Clock skew / insertion, clk_core slow | 0.6 / 2.7 ns | 0.255 / 1.768 ns (1.0: 0.142 / 1.654) | `make eco1-checks`, `2a424d9` |
+| Equivalence of the ECO netlist with the patched RTL | proved | proved | `make eco1-equivalence`, `2a424d9` |
+| Coverage of the patched RTL, lines / branches | 90% | 99.59% / 99.27% | ECO sign-off 2 and CI |
+| Mutant check on the patched RTL, full (control) | 85% (70%) | 70%, 21 of 30: **open** (control 80%) | CI at `2acc844` |
+
+Release 1.0 follows. It is commit `02193a6` (release notes in `doc/release_notes.rst`), and the design is
 **not signed off**. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
 commit, ends in `SIGNOFF FAIL`: 29 checks pass, and the one that fails is the mutant check's full draw,
 which the release bars do not let stay open. The testbench catches 21 of 30 mutants where 26 are needed.
@@ -79,19 +106,23 @@ metal or active fill of its own, since fill is added over the whole chip at inte
 
 Tools: the `signoff` command (the project's sign-off; only its `SIGNOFF PASS` signs off), the team's
 synthesis, layout, simulation and equivalence tools described in `tools/README.rst`, OpenROAD, Verilator,
-KLayout, Magic and Netgen as the sign-off command uses them, and Python 3 with NumPy and pytest.
+KLayout, Magic and Netgen as the sign-off command uses them, Python 3 with NumPy and pytest, and the z3
+solver, which the ECO stage uses to find its patch.
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which continuous integration runs (10 to 17 minutes): model checks, unit benches, sign-off of the bench, mutants and coverage, the flow through placement with its floorplan, scan and equivalence checks, the early sign-off run, the strict antenna check on planted plates, the scan shift and four-state reset simulations |
+| `make test` | the test command, which continuous integration runs (about 20 minutes): model checks, unit benches, the patched copy with its model, outlier case and changed unit benches, sign-off of the bench on release 1.0 and revision 1.1, mutants and coverage on revision 1.1, the flow through placement with its floorplan, scan and equivalence checks, the early sign-off run, the strict antenna check on planted plates, the scan shift and four-state reset simulations (the latter on both revisions) |
 | `make` | synthesis through detailed placement and the floorplan check |
 | `make gds` | clock trees, routing, the ECO on extracted wires and the GDS |
 | `make antenna-strict` | the strict antenna check of the GDS (ten minutes); `make antenna-strict-test` shows it on planted plates |
-| `make signoff` | from a clean checkout to GDS, then the whole sign-off run and the own checks, the strict antenna deck and the hand-off views (55 to 70 minutes on 4 cores; `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with the record) |
+| `make signoff` | from a clean checkout to GDS, then the whole sign-off run and the own checks, the strict antenna deck and the hand-off views, first for release 1.0 and then for the ECO (about two and a half hours on 4 cores; `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with the record) |
 | `make views` | the hand-off views from the routed database, read back and checked (listed in the integration notes); `make pin_table` writes the integration notes' pin table from the abstract |
 | `make power-corners` | the workload's power at the slow and fast corners, for the integration notes |
 | `make clock_report`, `make scan-sim`, `make reset-sim` | the own checks |
+| `make eco-sources`, `make eco-synth` | revision 1.1: the patched copy of the sources under `build/eco1/src`, and its synthesis |
+| `make eco1-place`, `make eco1-route`, `make eco1-gds` | the ECO stages on release 1.0's routed database, and the ECO's GDS |
+| `make eco1-signoff`, `make eco1-checks`, `make eco1-views`, `make eco1-equivalence`, `make eco1-image` | the ECO's sign-off with its own checks and views (run by `make signoff` after the base's), the proof of the ECO netlist against the patched RTL, and the picture |
 
 ## Where things are
 
@@ -103,6 +134,7 @@ KLayout, Magic and Netgen as the sign-off command uses them, and Python 3 with N
 | `tb/`, `tests/` | the top-level testbench, unit benches, scan and reset simulations, test cases |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/`, `scripts/` | layout stages and own checks |
+| `eco/` | revision 1.1: the patches to the RTL, testbench and model, the patched copy's design description and its make rules |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the open items |
 | `runs/` | the run table and a record of each run that decided something |
