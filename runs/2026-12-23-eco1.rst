@@ -113,8 +113,9 @@ Release 1.0 (sign-offs 5 and 6) had setup +0.848 ns and hold +0.064 ns in mode f
 in mode shift. In ECO sign-off 2 these passed: lock, design, size, structure, crossings, equiv, antenna, grid,
 frozen (0 cells moved; 238 removals and 33 clock-tree additions allowed as the patch's own), routing,
 parasitics, electrical, corners, slack, lvs, exceptions, clocks, constrained, sdc, macros, placement,
-coverage, power, bench, drc, ir, rtl and gatesim. Its mutant check had not finished when this record was
-written; on the same RTL, CI's run at ``2acc844`` caught 21 of 30 (the pending row). The first ECO sign-off,
+coverage, power, bench, drc, ir, rtl, gatesim and goals (29 in all), and the run ended in ``SIGNOFF OPEN``
+with the mutant draw (21 of 30, the pending row) the one open item. It wrote its figures to
+``runs/signoff.csv`` (setup 0.849 ns, hold 0.064 ns, power 65.91 mW, 36,118 synthesized cells). The first ECO sign-off,
 on the layout of ``0f4b8bb``, is below.
 
 What failed first

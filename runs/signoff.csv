@@ -13,3 +13,17 @@ rivulet_das,setup_slack_ns,0.847892
 rivulet_das,synth_cells,36034
 rivulet_das,timed_endpoints,41088
 rivulet_das,wire_length_um,1.9341e+06
+rivulet_das-eco1,bench_frame_cycles,5504
+rivulet_das-eco1,cell_area_um2,776277
+rivulet_das-eco1,core_area_um2,2.99375e+06
+rivulet_das-eco1,die_area_um2,3.07142e+06
+rivulet_das-eco1,excepted_endpoints,472
+rivulet_das-eco1,exceptions,10
+rivulet_das-eco1,hold_slack_ns,0.064253
+rivulet_das-eco1,max_delays_ns,6
+rivulet_das-eco1,period_ns,8.333
+rivulet_das-eco1,power_mw,65.9107
+rivulet_das-eco1,setup_slack_ns,0.848669
+rivulet_das-eco1,synth_cells,36118
+rivulet_das-eco1,timed_endpoints,41272
+rivulet_das-eco1,wire_length_um,1.98344e+06

@@ -19,10 +19,10 @@ in the east corners and the output buffer turned on the east edge.
 (`eco/`, `flow/eco1.tcl`, `flow/eco1_route.tcl`; release notes in `doc/release_notes.rst`, run record
 ECO 1). No pin, macro, outline or power-grid shape moved. It is **not signed off**, for the same reason as
 release 1.0: the mutant check's full draw catches 21 of 30 mutants on the patched RTL, with release 1.0's survivors,
-where 26 are needed (`signoff/pending`). The ECO's sign-off run (ECO sign-off 2, at `2a424d9` on the working
-build, not a clean checkout) passed every other check that had finished when this was written, including
-frozen, DRC, LVS, slack, clocks, electrical, equivalence, RTL, gate simulation, coverage, power and IR; its
-mutant check was still running. The recorded `make signoff` from a clean checkout and the `--release` runs
+where 26 are needed (`signoff/pending`). The ECO's sign-off run (ECO sign-off 2, `--record`, at `2a424d9` on the
+working build, not a clean checkout) ends in `SIGNOFF OPEN`: 29 checks pass, among them frozen, goals, DRC,
+LVS, slack, clocks, electrical, equivalence, RTL, gate simulation, coverage, power and IR, and the mutant
+draw (21 of 30) is the one open item. Its figures are recorded in `runs/signoff.csv`. The recorded `make signoff` from a clean checkout and the `--release` runs
 of both configurations were not run. The equivalence checker proves the ECO netlist equal to the patched
 RTL, and the own checks pass on the ECO layout.
 
@@ -39,7 +39,7 @@ RTL, and the own checks pass on the ECO layout.
 | Clock skew / insertion, clk_core slow | 0.6 / 2.7 ns | 0.255 / 1.768 ns (1.0: 0.142 / 1.654) | `make eco1-checks`, `2a424d9` |
 | Equivalence of the ECO netlist with the patched RTL | proved | proved | `make eco1-equivalence`, `2a424d9` |
 | Coverage of the patched RTL, lines / branches | 90% | 99.59% / 99.27% | ECO sign-off 2 and CI |
-| Mutant check on the patched RTL, full (control) | 85% (70%) | 70%, 21 of 30: **open** (control 80%) | CI at `2acc844` |
+| Mutant check on the patched RTL, full (control) | 85% (70%) | 70%, 21 of 30: **open** (control 80%) | ECO sign-off 2, `2a424d9`; CI at `2acc844` |
 
 Release 1.0 follows. It is commit `02193a6` (release notes in `doc/release_notes.rst`), and the design is
 **not signed off**. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
