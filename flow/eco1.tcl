@@ -229,11 +229,31 @@ foreach inst $fresh {
   $inst setPlacementStatus PLACED
 }
 
-# Tree pins: the sibling whose net is nearest; a leaf net keeps at most eight sinks
+# Tree pins: a reset pin joins the nearest sibling's net. A clock pin joins the leaf whose delay grows least, since
+# the nearest leaf can be a weak inverter: its load in sink pins and wire (about 12 um of wire to a clock pin)
+# over its drive strength, the distance breaking ties. A leaf net keeps at most eight sinks.
 proc distance {inst other} {
   lassign [$inst getLocation] x y
   lassign [$other getLocation] ox oy
   return [expr {abs($x - $ox) + abs($y - $oy)}]
+}
+proc leaf_cost {net inst} {
+  set driver [[$net getFirstOutput] getInst]
+  if {![regexp {_([0-9]+)$} [[$driver getMaster] getName] -> drive]} {
+    set drive 1
+  }
+  lassign [$inst getLocation] x_low y_low
+  set x_high $x_low
+  set y_high $y_low
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  set wire [um [expr {$x_high - $x_low + $y_high - $y_low}]]
+  return [expr {([sinks $net] + 1 + $wire / 12.0) / $drive}]
 }
 # Where every leaf of the tree is full, a new leaf buffer of the same kind hangs from the full leaf's parent.
 set leaf_buffers {}
@@ -253,7 +273,11 @@ foreach item $tree_pins {
   set full_leaves {}
   foreach sibling_name [concat $siblings [dict keys $leaf_buffers]] {
     set sibling [find_inst $sibling_name]
-    set net [[$sibling findITerm [expr {[dict exists $leaf_buffers $sibling_name] ? "X" : $pin}]] getNet]
+    if {[dict exists $leaf_buffers $sibling_name]} {
+      set net [[$sibling getFirstOutput] getNet]
+    } else {
+      set net [[$sibling findITerm $pin] getNet]
+    }
     if {[dict exists $leaf_buffers $sibling_name] && [dict get $leaf_buffers $sibling_name] ne "$pin [lindex $siblings 0]"} {
       continue
     }
@@ -262,8 +286,9 @@ foreach item $tree_pins {
       lappend full_leaves [list $score $net]
       continue
     }
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net]
+    set cost [expr {$pin eq "CLK" ? [leaf_cost $net $inst] : 0}]
+    if {$best eq "" || $cost < [lindex $best 2] - 1e-9 || ($cost < [lindex $best 2] + 1e-9 && $score < [lindex $best 0])} {
+      set best [list $score $net $cost]
     }
   }
   if {$best eq ""} {
@@ -290,7 +315,11 @@ foreach item $tree_pins {
     [$buffer findITerm A] connect $parent
     set net [odb::dbNet_create $block "${buffer_name}_net"]
     $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
     dict set leaf_buffers $buffer_name "$pin [lindex $siblings 0]"
     touch $parent
     set best [list 0 $net]

@@ -95,6 +95,31 @@ The clk_core skew rose from 0.142 to 0.255 ns and its insertion from 1.654 to 1.
 sign-off 5's clock report). The scan shift simulation of the ECO netlist with its chain lengths passes (10 passed), and so does the
 four-state reset simulation of the patched RTL (17 passed).
 
+Clock tree after the ECO
+------------------------
+
+The first sinks of clk_core did not move (``u_rst_clk_ctrl.u_adc_catch.stage2`` at 1.512 ns in both). The
+last ones were all in the working copy of ``CONFIG`` (``u_apb_regs.working_config``), a register of 17
+flops behind its own clock gate. Its small tree has an ``sg13g2_inv_1`` root driving three leaves, and
+the ECO hung five new flops on the nearest of them, ``clkbuf_leaf_2__00432_``, itself an ``inv_1`` with
+two sinks. One of them was legalized 57 um from that leaf. Bits 3 and 10 on that leaf went from 1.654 to
+1.767 ns, and every other sink of the gated tree moved by less than 0.06 ns. No trunk net gained a load
+and no leaf buffer sits deeper than its siblings. The three new leaf buffers (on clk_apb and on other
+leaves of clk_core) end near their siblings' arrival.
+
+The stage now hangs a new clock pin on the leaf whose delay grows least, by the leaf's sink pins and
+wire (about 12 um of wire to a clock pin) over its drive strength, with distance only breaking ties. On
+the working build this gave, at the slow corner, clk_core skew 0.201 ns and insertion 1.714 ns in the own
+clock report, and 0.288 ns of skew in the sign-off's clocks figure (``--only clocks,slack,frozen,electrical``,
+all passed, setup and hold unchanged at +0.849 and +0.064 ns, 539 cells added). The other domains are
+unchanged within 3 ps.
+
+A second change was tried and dropped: a new leaf from the same parent whenever a leaf would end up
+costlier than the slowest leaf of its tree before the ECO. The gated tree then got a fourth leaf for all
+six new flops, and its ``inv_1`` root, driving four leaves, made every sink of that tree later (1.709
+and 1.764 ns). The root is a cell of release 1.0's tree, which the frozen rules keep, so the remaining
+0.06 ns above 1.0 comes from the six new sinks on that small gated tree and stays.
+
 ECO sign-off 2 (``signoff run signoff/rivulet_das-eco1.toml --record`` on the working build at
 ``2a424d9``), worst slack in ns from the sign-off's own timing of each mode and corner:
 
