@@ -103,9 +103,8 @@ last ones were all in the working copy of ``CONFIG`` (``u_apb_regs.working_confi
 flops behind its own clock gate. Its small tree has an ``sg13g2_inv_1`` root driving three leaves, and
 the ECO hung five new flops on the nearest of them, ``clkbuf_leaf_2__00432_``, itself an ``inv_1`` with
 two sinks. One of them was legalized 57 um from that leaf. Bits 3 and 10 on that leaf went from 1.654 to
-1.767 ns, and every other sink of the gated tree moved by less than 0.06 ns. No trunk net gained a load
-and no leaf buffer sits deeper than its siblings. The three new leaf buffers (on clk_apb and on other
-leaves of clk_core) end near their siblings' arrival.
+1.767 ns, and every other sink of the gated tree moved by less than 0.06 ns. The three new leaf buffers
+hang from parents with room, at their siblings' level, and none of them drives one of these last sinks.
 
 The stage now hangs a new clock pin on the leaf whose delay grows least, by the leaf's sink pins and
 wire (about 12 um of wire to a clock pin) over its drive strength, with distance only breaking ties. On
