@@ -13,8 +13,10 @@ PNR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
 NETLIST := $(SYNTH)/$(DESIGN).v
 SDC_FILES := $(SDC_FUNC) /opt/signoff/sdc.tcl
-FLOW_COMMON := flow/libraries.tcl tools/tools.mk
-PNR_ENV = BUILD_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC))
+FLOW_LEVEL ?=
+FLOW_COMMON := flow/libraries.tcl tools/tools.mk $(if $(FLOW_LEVEL),flow/level_$(FLOW_LEVEL).tcl)
+LEVEL_ENV := $(if $(FLOW_LEVEL),FLOW_LEVEL=$(FLOW_LEVEL))
+PNR_ENV = BUILD_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) $(LEVEL_ENV)
 
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan equivalence early \
   ci-flow test times clean FORCE
@@ -30,7 +32,9 @@ $(SYNTH)/files.f: FORCE
 
 # Content stamps: a stage is redone when what it reads has changed, whatever the files' dates
 STAMP_INPUTS_synth := $(SYNTH)/files.f $(SDC_FILES) $(TOOL_FILES)
-STAMP_INPUTS_floorplan := $(NETLIST) flow/floorplan.tcl flow/constraints.tcl $(FLOW_COMMON) $(SDC_FILES)
+LEVEL_FLOORPLAN_INPUTS ?=
+STAMP_INPUTS_floorplan := $(NETLIST) flow/floorplan.tcl flow/constraints.tcl $(FLOW_COMMON) $(SDC_FILES) \
+  $(LEVEL_FLOORPLAN_INPUTS)
 STAMP_INPUTS_scan_swap := $(PNR)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
 STAMP_INPUTS_pdn := $(PNR)/scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
 STAMP_INPUTS_global_place := $(PNR)/pdn.odb flow/global_place.tcl flow/constraints.tcl $(FLOW_COMMON) $(SDC_FILES)
@@ -73,9 +77,9 @@ $(PNR)/placed.v $(PNR)/placed.def: $(PNR)/placed.odb
 # Floorplan and scan targets, on the database at the start of placement and on the placed one
 CHECK_PLACED ?= $(PNR)/placed.odb
 check_floorplan: $(PNR)/pdn.odb $(CHECK_PLACED)
-	BUILD_DIR=$(abspath $(BUILD)) CHECK_STAGE=start CHECK_DB=$(abspath $(PNR)/pdn.odb) \
+	$(LEVEL_ENV) BUILD_DIR=$(abspath $(BUILD)) CHECK_STAGE=start CHECK_DB=$(abspath $(PNR)/pdn.odb) \
 	  $(call place_route,scripts/check_floorplan.tcl,$(PNR)/check_start.log)
-	BUILD_DIR=$(abspath $(BUILD)) CHECK_STAGE=placed CHECK_DB=$(abspath $(CHECK_PLACED)) \
+	$(LEVEL_ENV) BUILD_DIR=$(abspath $(BUILD)) CHECK_STAGE=placed CHECK_DB=$(abspath $(CHECK_PLACED)) \
 	  $(call place_route,scripts/check_floorplan.tcl,$(PNR)/check_placed.log)
 	@grep -h '^FAIL\|^check_floorplan' $(PNR)/check_start.log $(PNR)/check_placed.log
 
@@ -177,7 +181,7 @@ $(VIEWS)/inputs.sha: $(VIEW_INPUTS) FORCE
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 views: $(VIEW_FILES)
-	VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	$(LEVEL_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  $(call place_route,scripts/check_views.tcl,$(VIEWS)/check_views.log)
 	@grep -h '^FAIL\|^abstract:\|^antenna:\|^check_views' $(VIEWS)/check_views.log
 	@python3 scripts/pin_table.py $(PIN_TABLE_INPUTS) doc/integration.rst --check
@@ -291,6 +295,9 @@ times:
 
 # Functional ECO 1: the patched copy, its synthesis and the ECO stage on the base's routed database
 include eco/eco.mk
+
+# Compact derivative: revision 1.1 laid out again in a smaller outline
+include compact/compact.mk
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(BUILD)/equivalence $(BUILD)/reports

@@ -125,11 +125,19 @@ set frame_east [expr {$frame_x + $frame_width}]
 set transpose_x [snap_x [expr {$frame_east + $macro_channel}] ceil]
 set transpose_east [expr {$transpose_x + $transpose_width}]
 
-# East: state banks in the corners, the output buffer turned to face west above state bank 0
-set state_x [snap_x [expr {$core_ux - $state_width}]]
-set state_north_y [snap_y [expr {$core_uy - $state_height}]]
+# East: the output buffer turned to face west, and the state banks in the edge rows. In the block's arrangement
+# the state banks take the east corners and the buffer stands above state bank 0. The compact one keeps the east
+# column for the buffer alone, centred, with the state banks one channel west of it, so that the port corner
+# above the buffer stays free for the output stage.
 set buffer_x [snap_x [expr {$core_ux - $buffer_height}]]
-set buffer_y [snap_y [expr {$core_ly + $state_height + $output_buffer_lift}] ceil]
+if {$state_bank_column eq "corner"} {
+  set state_x [snap_x [expr {$core_ux - $state_width}]]
+  set buffer_y [snap_y [expr {$core_ly + $state_height + $output_buffer_lift}] ceil]
+} else {
+  set state_x [snap_x [expr {$buffer_x - $macro_channel - $state_width}]]
+  set buffer_y [snap_y [expr {($core_ly + $core_uy - $buffer_width) / 2.0}]]
+}
+set state_north_y [snap_y [expr {$core_uy - $state_height}]]
 set buffer_top [expr {$buffer_y + $buffer_width}]
 
 # A core too narrow for the transpose banks in the edge rows takes them into the band, back to back
@@ -212,49 +220,54 @@ foreach {name x y orient} $placements {
     [expr {[$box xMax] + [dbu $macro_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}]]
 }
 
-# Pins by side, each group centred on its gap
+# Pins: from the level's committed pin plan where it has one, else by side, each group centred on its gap
 set die_height [um [[$block getDieArea] yMax]]
-set pin_span_per_pin 1.0
-proc span_around {middle low high count} {
-  global pin_span_per_pin
-  set half [expr {max(($high - $low) / 2.0, $count * $pin_span_per_pin / 2.0 + 5.0)}]
-  return [format "%.2f-%.2f" [expr {$middle - $half}] [expr {$middle + $half}]]
-}
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-
-set adc_pins [ports_matching {clk_adc adc_*}]
-set adc_low [expr {$core_ly + $frame_height + $macro_halo}]
-set adc_high [expr {$frame_north_y - $macro_halo}]
-set_io_pin_constraint -pin_names $adc_pins \
-  -region left:[span_around [expr {$die_height / 2.0}] [expr {$die_height / 2.0 - 40}] [expr {$die_height / 2.0 + 40}] [llength $adc_pins]]
-
-set apb_pins [ports_matching {clk_apb apb_* por_n}]
+set axis_low [expr {$buffer_top + $macro_halo}]
+set axis_high [expr {$state_bank_column eq "corner" ? $state_north_y - $macro_halo : $core_uy}]
 set gap_low [expr {$gap_west + $macro_halo}]
 set gap_high [expr {$state_x - $macro_halo}]
 set gap_middle [expr {($gap_west + $state_x) / 2.0}]
-set_io_pin_constraint -pin_names $apb_pins -region top:[span_around $gap_middle $gap_low $gap_high [llength $apb_pins]]
+if {$pin_plan ne ""} {
+  source [file dirname [info script]]/pin_plan.tcl
+  place_pin_plan $pin_plan
+} else {
+  set pin_span_per_pin 1.0
+  proc span_around {middle low high count} {
+    global pin_span_per_pin
+    set half [expr {max(($high - $low) / 2.0, $count * $pin_span_per_pin / 2.0 + 5.0)}]
+    return [format "%.2f-%.2f" [expr {$middle - $half}] [expr {$middle + $half}]]
+  }
+  proc ports_matching {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          lappend names [$bterm getName]
+          break
+        }
+      }
+    }
+    return $names
+  }
 
-set south_pins [ports_matching {clk_core stop_* scan_* test_mode}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[span_around $gap_middle $gap_low $gap_high [llength $south_pins]]
+  set adc_pins [ports_matching {clk_adc adc_*}]
+  set adc_low [expr {$core_ly + $frame_height + $macro_halo}]
+  set adc_high [expr {$frame_north_y - $macro_halo}]
+  set_io_pin_constraint -pin_names $adc_pins \
+    -region left:[span_around [expr {$die_height / 2.0}] [expr {$die_height / 2.0 - 40}] [expr {$die_height / 2.0 + 40}] [llength $adc_pins]]
 
-set axis_pins [ports_matching {clk_out axis_*}]
-set axis_low [expr {$buffer_top + $macro_halo}]
-set axis_high [expr {$state_north_y - $macro_halo}]
-set_io_pin_constraint -pin_names $axis_pins \
-  -region right:[span_around [expr {($buffer_top + $state_north_y) / 2.0}] $axis_low $axis_high [llength $axis_pins]]
+  set apb_pins [ports_matching {clk_apb apb_* por_n}]
+  set_io_pin_constraint -pin_names $apb_pins -region top:[span_around $gap_middle $gap_low $gap_high [llength $apb_pins]]
 
-place_pins -hor_layers Metal3 -ver_layers Metal2
+  set south_pins [ports_matching {clk_core stop_* scan_* test_mode}]
+  set_io_pin_constraint -pin_names $south_pins -region bottom:[span_around $gap_middle $gap_low $gap_high [llength $south_pins]]
+
+  set axis_pins [ports_matching {clk_out axis_*}]
+  set_io_pin_constraint -pin_names $axis_pins \
+    -region right:[span_around [expr {($buffer_top + $state_north_y) / 2.0}] $axis_low $axis_high [llength $axis_pins]]
+
+  place_pins -hor_layers Metal3 -ver_layers Metal2
+}
 
 # Unit guides for the units that face the pins. Each is a box against its pins, sized for its registers at a
 # low fill so that their logic fits beside them. Guides are fences to the placer, which closes them to every
@@ -262,7 +275,7 @@ place_pins -hor_layers Metal3 -ver_layers Metal2
 set guide_fill 0.35
 set guides [list \
   u_adc_capture* west  [expr {$die_height / 2.0}] \
-  u_axis_tx*     east  [expr {($buffer_top + $state_north_y) / 2.0}] \
+  u_axis_tx*     east  [expr {($axis_low + $axis_high) / 2.0}] \
   u_apb_regs*    north $gap_middle \
   u_rst_clk_ctrl* south $gap_middle]
 set guide_index 0
@@ -310,6 +323,11 @@ foreach {pattern edge middle} $guides {
   puts [format "Floorplan: guide %-16s %5d cells in x %.0f-%.0f, y %.0f-%.0f" $pattern [llength $members] \
     $x_low $x_high $y_low $y_high]
   incr guide_index
+}
+
+# Spare cells of a level that has them, placed and fixed before global placement
+if {$spare_cells} {
+  source [file dirname [info script]]/spares.tcl
 }
 
 source [file dirname [info script]]/constraints.tcl

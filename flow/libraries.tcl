@@ -36,12 +36,23 @@ set core_margin_y 11.34
 set die_width 2208.00
 set die_height 1391.04
 
+# Arrangement of the east macros, the pin plan and spare cells; the block places its pins by side and has no
+# spares
+set state_bank_column corner
+set pin_plan ""
+set spare_cells 0
+
 # Scan targets
 set scan_chains_per_domain {clk_core 5 clk_adc 1 clk_out 1 clk_apb 1}
 set scan_order {clk_core clk_adc clk_out clk_apb}
 
 # Signals stay on Metal1 to Metal5, and the grid owns TopMetal1
 set signal_layers Metal1-Metal5
+
+# A derivative level's own outline and arrangement
+if {[info exists ::env(FLOW_LEVEL)]} {
+  source [file dirname [info script]]/level_$::env(FLOW_LEVEL).tcl
+}
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]

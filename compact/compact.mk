@@ -1,0 +1,61 @@
+# Compact derivative of revision 1.1: the patched copy synthesized again and laid out in its own outline, with a
+# committed pin plan and spare cells. Every stage is the block's, run in the derivative's build folder with the
+# level's settings.
+
+COMPACT := compact
+COMPACT_BUILD := $(BUILD)/$(COMPACT)
+COMPACT_PNR := $(COMPACT_BUILD)/pnr
+COMPACT_INPUTS := flow/compact_pins.csv flow/pin_plan.tcl flow/spares.tcl
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_LIST=$(ECO_SRC)/files.f FLOW_LEVEL=$(COMPACT) \
+  LEVEL_FLOORPLAN_INPUTS="$(COMPACT_INPUTS)"
+
+.PHONY: compact-synth compact-place compact-gds compact-checks compact-views compact-signoff compact-equivalence \
+  compact-ci-flow compact-pins compact-spares compact-images
+
+compact-synth: eco-sources
+	$(COMPACT_MAKE) synth
+
+# Placement with the chains, and the floorplan check at its start and end
+compact-place: compact-synth
+	$(COMPACT_MAKE) detail_place check_floorplan
+
+compact-gds: compact-synth
+	$(COMPACT_MAKE) gds
+
+# The routed pins against the plan, and the spare groups
+compact-pins: $(COMPACT_PNR)/final.def
+	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_PNR)/final.def
+
+compact-spares: $(COMPACT_PNR)/final.def
+	python3 scripts/check_spares.py $(COMPACT_PNR)/final.def $(COMPACT_PNR)/scan_chains.rpt
+
+# The own checks on the compact layout
+compact-checks: compact-gds
+	status=0; \
+	$(COMPACT_MAKE) clock_report || status=1; \
+	$(COMPACT_MAKE) scan-sim SCAN_NETLIST=$(COMPACT_PNR)/final.v || status=1; \
+	$(COMPACT_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset || status=1; \
+	$(COMPACT_MAKE) antenna-strict || status=1; \
+	$(COMPACT_MAKE) check_floorplan CHECK_PLACED=$(COMPACT_PNR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory compact-pins compact-spares || status=1; \
+	exit $$status
+
+compact-views: compact-gds
+	$(COMPACT_MAKE) views PIN_TABLE_SECTION=compact
+
+compact-equivalence: compact-place
+	$(COMPACT_MAKE) equivalence
+
+# Continuous integration: placement with its floorplan, pin plan and spare checks, and the placed netlist's proof
+compact-ci-flow: compact-place
+	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_PNR)/placed.def
+	python3 scripts/check_spares.py $(COMPACT_PNR)/placed.def $(COMPACT_PNR)/scan_chains.rpt
+	$(COMPACT_MAKE) equivalence
+
+# Sign-off of the derivative, after revision 1.1's in make signoff
+compact-signoff: compact-gds
+	signoff run signoff/rivulet_das-compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(COMPACT_BUILD)/signoff_full; status=$$?; \
+	  $(MAKE) compact-checks compact-views || status=1; exit $$status
+
+compact-images: compact-gds
+	$(COMPACT_MAKE) images
