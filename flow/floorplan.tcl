@@ -140,13 +140,14 @@ if {$state_bank_column eq "corner"} {
 set state_north_y [snap_y [expr {$core_uy - $state_height}]]
 set buffer_top [expr {$buffer_y + $buffer_width}]
 
-# A core too narrow for the transpose banks in the edge rows takes them into the band, back to back
+# A core too narrow for the transpose banks in the edge rows takes them into the band, back to back one channel
+# apart
 set edge_gap [expr {$state_x - $transpose_east}]
 set transpose_in_band [expr {$edge_gap < $macro_channel}]
 if {$transpose_in_band} {
-  set band_middle [snap_y [expr {($core_ly + $core_uy) / 2.0}]]
-  set transpose_south_y [expr {$band_middle - $transpose_height}]
-  set transpose_north_y $band_middle
+  set band_middle [expr {($core_ly + $core_uy) / 2.0}]
+  set transpose_south_y [snap_y [expr {$band_middle - $macro_channel / 2.0 - $transpose_height}]]
+  set transpose_north_y [snap_y [expr {$band_middle + $macro_channel / 2.0}] ceil]
   set transpose_south_orient R0
   set transpose_north_orient MX
   set edge_gap [expr {$state_x - $frame_east}]
