@@ -33,6 +33,9 @@ endef
 # $(call simulate,file list,top,log,arguments): the simulator, four states, the bench's seed from SIM_SEED
 simulate = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(THREADS) $(4) > $(3) 2>&1
 
+# The simulator as a command for scripts, which add -f FILES, --top and the plusargs
+SIM_COMMAND = poppy sim --seed $(SIM_SEED) --threads $(THREADS)
+
 # $(call simulate_netlist,file list,top,log,arguments): as simulate, for a netlist on the kit's cell models
 # Their specify blocks are left out, since the check is logical and carries no delays.
 simulate_netlist = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(THREADS) -nospecify $(4) > $(3) 2>&1
