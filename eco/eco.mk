@@ -109,3 +109,10 @@ eco1-image: $(ECO_PNR)/final.def $(PNR)/final.def
 	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(PNR)/final.def > $(ECO_BUILD)/base_cells.txt
 	python3 scripts/eco_image.py $(ECO_PNR)/final.def $(ECO_BUILD)/base_cells.txt $(ECO_BUILD)/reports/eco1.png 900 \
 	  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+# Planted faults of revision 1.1, each on its own copy of the patched sources, through the top-level runs
+# and the unit benches of the module it changes. FAULTS may list fault numbers to run only those.
+.PHONY: eco1-faults
+FAULTS ?=
+eco1-faults: eco-sources
+	@SIMULATE="$(SIM_COMMAND)" SIM_MODELS="$(SRAM_MODELS)" BUILD=$(BUILD) bash tests/eco_faults/run.sh $(FAULTS)
