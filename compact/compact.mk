@@ -10,7 +10,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_LIST=$(EC
   LEVEL_FLOORPLAN_INPUTS="$(COMPACT_INPUTS)"
 
 .PHONY: compact-synth compact-place compact-gds compact-checks compact-views compact-signoff compact-equivalence \
-  compact-ci-flow compact-pins compact-spares compact-images
+  compact-ci-flow compact-pins compact-spares compact-images compact-pin-plan
 
 compact-synth: eco-sources
 	$(COMPACT_MAKE) synth
@@ -25,6 +25,10 @@ compact-gds: compact-synth
 # The routed pins against the plan, and the spare groups
 compact-pins: $(COMPACT_PNR)/final.def
 	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_PNR)/final.def
+
+# The pin plan from the top's ports
+compact-pin-plan:
+	python3 scripts/pin_plan.py
 
 compact-spares: $(COMPACT_PNR)/final.def
 	python3 scripts/check_spares.py $(COMPACT_PNR)/final.def $(COMPACT_PNR)/scan_chains.rpt
