@@ -10,7 +10,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_LIST=$(EC
   LEVEL_FLOORPLAN_INPUTS="$(COMPACT_INPUTS)"
 
 .PHONY: compact-synth compact-place compact-gds compact-checks compact-views compact-signoff compact-equivalence \
-  compact-ci-flow compact-pins compact-spares compact-images compact-pin-plan
+  compact-ci-flow compact-pins compact-spares compact-images compact-pin-plan compact-pins-test
 
 compact-synth: eco-sources
 	$(COMPACT_MAKE) synth
@@ -29,6 +29,24 @@ compact-pins: $(COMPACT_PNR)/final.def
 # The pin plan from the top's ports
 compact-pin-plan:
 	python3 scripts/pin_plan.py
+
+# The pin check on the placed DEF, and on a copy with clk_core one Metal2 track (480 units) east, which it must
+# fail for that pin
+COMPACT_PINS_TEST := $(COMPACT_BUILD)/pins_test
+compact-pins-test: compact-place
+	@mkdir -p $(COMPACT_PINS_TEST)
+	python3 scripts/pin_plan.py --check
+	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_PNR)/placed.def
+	awk '/^PINS /{pins = 1} /^END PINS/{pins = 0} pins && $$1 == "-" {pin = $$2} \
+	  pins && pin == "clk_core" && ($$2 == "FIXED" || $$2 == "PLACED") {$$4 += 480} {print}' \
+	  $(COMPACT_PNR)/placed.def > $(COMPACT_PINS_TEST)/moved.def
+	@if cmp -s $(COMPACT_PNR)/placed.def $(COMPACT_PINS_TEST)/moved.def; then \
+	  echo "compact-pins-test: clk_core was not moved in the copy"; exit 1; fi
+	@python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_PINS_TEST)/moved.def \
+	  > $(COMPACT_PINS_TEST)/moved.log; status=$$?; cat $(COMPACT_PINS_TEST)/moved.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL moved: clk_core ' $(COMPACT_PINS_TEST)/moved.log; then \
+	    echo "compact-pins-test: the copy with clk_core one track east was not failed for that pin"; exit 1; fi
+	@echo "compact-pins-test: the placed pins match the plan, and clk_core one track east fails"
 
 compact-spares: $(COMPACT_PNR)/final.def
 	python3 scripts/check_spares.py $(COMPACT_PNR)/final.def $(COMPACT_PNR)/scan_chains.rpt
