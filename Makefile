@@ -184,11 +184,20 @@ views: $(VIEW_FILES)
 	$(LEVEL_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  $(call place_route,scripts/check_views.tcl,$(VIEWS)/check_views.log)
 	@grep -h '^FAIL\|^abstract:\|^antenna:\|^check_views' $(VIEWS)/check_views.log
-	@python3 scripts/pin_table.py $(PIN_TABLE_INPUTS) doc/integration.rst --check
+	@$(PIN_TABLE_CHECK)
 
-# Pin table of the integration notes, from the abstract and the constraints of mode func as handed off
+# Pin table of the integration notes, from the abstract and the constraints of mode func as handed off.
+# PIN_TABLE_SECTION=compact checks the compact derivative's table against its pin plan instead.
 .PHONY: pin_table
 PIN_TABLE_INPUTS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc
+PIN_TABLE_SECTION ?=
+ifeq ($(PIN_TABLE_SECTION),)
+PIN_TABLE_CHECK = python3 scripts/pin_table.py $(PIN_TABLE_INPUTS) doc/integration.rst --check
+else ifeq ($(PIN_TABLE_SECTION),compact)
+PIN_TABLE_CHECK = python3 scripts/pin_plan.py --check --table doc/integration.rst
+else
+$(error PIN_TABLE_SECTION=$(PIN_TABLE_SECTION) names no pin table of the integration notes)
+endif
 pin_table: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/pin_table.py $(PIN_TABLE_INPUTS) doc/integration.rst
 

@@ -10,7 +10,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_LIST=$(EC
   LEVEL_FLOORPLAN_INPUTS="$(COMPACT_INPUTS)"
 
 .PHONY: compact-synth compact-place compact-gds compact-checks compact-views compact-signoff compact-equivalence \
-  compact-ci-flow compact-pins compact-spares compact-images compact-pin-plan compact-pins-test
+  compact-ci-flow compact-pins compact-spares compact-images compact-pin-plan compact-pin-table compact-pins-test
 
 compact-synth: eco-sources
 	$(COMPACT_MAKE) synth
@@ -26,9 +26,12 @@ compact-gds: compact-synth
 compact-pins: $(COMPACT_PNR)/final.def
 	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_PNR)/final.def
 
-# The pin plan from the top's ports
+# The pin plan from the top's ports, and its table in the integration notes
 compact-pin-plan:
 	python3 scripts/pin_plan.py
+
+compact-pin-table: compact-pin-plan
+	python3 scripts/pin_plan.py --table doc/integration.rst
 
 # The pin check on the placed DEF, and on a copy with clk_core one Metal2 track (480 units) east, which it must
 # fail for that pin
