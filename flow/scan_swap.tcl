@@ -12,6 +12,9 @@ set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {![dict exists $scan_twin $master_name]} {
     if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match *lgcp* $master_name]} {
       incr kept

@@ -53,6 +53,9 @@ if {$stage eq "start"} {
     set box [$inst getBBox]
     set used [expr {$used + double([$box dx]) * [$box dy]}]
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[string match sg13g2_sdfrbp* $master]} {
       incr scan_flops
     } elseif {[dict exists $scan_twin $master]} {
@@ -372,7 +375,8 @@ foreach {domain count} $scan_chains_per_domain {
 }
 set unchained 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+      ![dict exists $chained [$inst getName]]} {
     if {$unchained < 5} {
       fault "[$inst getName] is on no chain"
     }

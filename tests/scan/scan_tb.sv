@@ -10,17 +10,27 @@ package scan_watch;
 endpackage
 
 // Bound into every scan flop: a reset pin that leaves 1 while the chains shift is a failure
+// Spare flops (instances spare_*) are on no chain and their reset is tied high, so the watch leaves them out.
 module scan_reset_watch (
   input logic reset_n
 );
+  localparam string SPARE_PATH = "scan_tb.dut.spare_";
+  string path;
+  bit spare;
+
+  initial begin
+    path = $sformatf("%m");
+    spare = path.len() > SPARE_PATH.len() && path.substr(0, SPARE_PATH.len() - 1) == SPARE_PATH;
+  end
+
   always @(scan_watch::probe) begin
-    if (reset_n === 1'b0) begin
+    if (!spare && reset_n === 1'b0) begin
       scan_watch::held_in_reset++;
     end
   end
 
   always @(reset_n) begin
-    if (scan_watch::shifting && reset_n !== 1'b1) begin
+    if (!spare && scan_watch::shifting && reset_n !== 1'b1) begin
       scan_watch::reset_hits++;
       if (scan_watch::reset_hits <= 10) begin
         $display("reset pin at %b while shifting: %m at %t", reset_n, $realtime);
