@@ -10,3 +10,6 @@ set die_height 1205.82
 set state_bank_column beside_buffer
 set pin_plan [file dirname [info script]]/compact_pins.csv
 set spare_cells 1
+
+# Spare groups: every point of the standard-cell area within this distance of a group
+set spare_reach 150.0
