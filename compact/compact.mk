@@ -10,7 +10,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_LIST=$(EC
   LEVEL_FLOORPLAN_INPUTS="$(COMPACT_INPUTS)"
 
 .PHONY: compact-synth compact-place compact-gds compact-checks compact-views compact-signoff compact-equivalence \
-  compact-ci-flow compact-pins compact-spares compact-images
+  compact-ci-flow compact-pins compact-spares compact-spares-test compact-images
 
 compact-synth: eco-sources
 	$(COMPACT_MAKE) synth
@@ -28,6 +28,25 @@ compact-pins: $(COMPACT_PNR)/final.def
 
 compact-spares: $(COMPACT_PNR)/final.def
 	python3 scripts/check_spares.py $(COMPACT_PNR)/final.def $(COMPACT_PNR)/scan_chains.rpt
+
+# The spare check on the placed layout with its spare table, and on a copy with one spare input taken off its
+# tie net, which must fail on that input
+SPARES_TEST := $(COMPACT_BUILD)/spares_test
+SPARES_UNTIED_CELL := spare_0_flop_0
+SPARES_UNTIED_PIN := SCE
+compact-spares-test: compact-synth
+	$(COMPACT_MAKE) detail_place
+	@mkdir -p $(SPARES_TEST)
+	python3 scripts/check_spares.py $(COMPACT_PNR)/placed.def $(COMPACT_PNR)/scan_chains.rpt --table $(SPARES_TEST)/spares.csv
+	sed 's/ ( $(SPARES_UNTIED_CELL) $(SPARES_UNTIED_PIN) )//' $(COMPACT_PNR)/placed.def > $(SPARES_TEST)/untied.def
+	@if cmp -s $(COMPACT_PNR)/placed.def $(SPARES_TEST)/untied.def; then \
+	  echo "compact-spares-test: $(SPARES_UNTIED_CELL)/$(SPARES_UNTIED_PIN) is on no net of the placed DEF"; exit 1; fi
+	@if python3 scripts/check_spares.py $(SPARES_TEST)/untied.def $(COMPACT_PNR)/scan_chains.rpt > $(SPARES_TEST)/untied.log; \
+	  then cat $(SPARES_TEST)/untied.log; echo "compact-spares-test: the untied spare passed"; exit 1; fi
+	@cat $(SPARES_TEST)/untied.log
+	@grep -q '^FAIL $(SPARES_UNTIED_CELL)/$(SPARES_UNTIED_PIN) is on no net' $(SPARES_TEST)/untied.log \
+	  || { echo "compact-spares-test: the untied input is not what failed"; exit 1; }
+	@echo "compact-spares-test: the placed spares pass, and $(SPARES_UNTIED_CELL)/$(SPARES_UNTIED_PIN) untied fails"
 
 # The own checks on the compact layout
 compact-checks: compact-gds
