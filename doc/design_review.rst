@@ -9,7 +9,8 @@ the first review of the plan, and rows S1 to S5 from a second reading of the sam
 faults in the plan's rules that simulation of the RTL showed later. A later change to the architecture gets
 the same review and its rows are added here. Rows E1 to E11 belong to revision 1.1, the programmable outlier
 rule made as an ECO on release 1.0: E1 to E4 were found while the change was planned, and E5 to E11 by a
-reading of the requirements and the revised specification alone, before the RTL patch was written.
+reading of the requirements and the revised specification alone, before the RTL patch was written. Rows C1
+to C6 belong to the compact derivative (release 2.0), from one reading of its plan before its layout.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -342,3 +343,50 @@ reaches is marked "not yet covered".
      - minor
      - The interface states the window, in which the order is free; outside it the frame is given.
      - The bench applies such transfers away from the window.
+   * - C1 transpose banks in front of the frame buffers' pins
+     - With a transpose bank 40 um below frame buffer bank 1, both halos fill the channel, and 82 of the
+       frame buffer's 124 pins (both clocks, every address and enable, 18 bits of read data) face no row.
+       Read data bit 0 would need 434 um of wire, 79 fF against the pin's 64 fF limit, with nowhere for a
+       buffer or the capture register.
+     - serious
+     - The transpose banks stand back to back in the band east of the frame buffers, clear of their pin
+       edges, with 230 um of rows in front of each frame buffer pin edge.
+     - The floorplan check (``make compact-place``) and the routed timing of the frame buffer read paths
+       in the compact sign-off.
+   * - C2 east column too short
+     - State bank, channel, output buffer and state bank take 1,113 of the 1,183 um core height, which
+       leaves about 30 um of rows for 36 pins and about 140 output flops, and the 40 um channel under the
+       buffer leaves 64 of state bank 0's pins without capture registers. Moving the buffer west in R270
+       turns its pins away from the port strip.
+     - serious
+     - The output buffer keeps the east edge alone, centred, and both state banks stand one channel west
+       of its column in the edge rows, so every state-bank pin faces rows and the AXI4-Stream corner above
+       the buffer is about 240 x 232 um.
+     - The floorplan check, the east port budgets and the state-bank read paths in the compact sign-off.
+   * - C3 spare flops break scan stitching and the scan checks
+     - The stitcher traces every scan flop's clock, and a spare's tied clock leads to no chain, so the stage
+       stops. The floorplan check and the scan shift bench would also count spares as unchained flops.
+     - serious
+     - Spares are scan flops named ``spare_*``, left out by the scan swap, the stitcher, the floorplan check
+       and the scan shift bench, and the spare check confirms that each is on no chain and tied.
+     - The scan shift simulation of the compact netlist and ``make compact-spares-test`` (the spare check
+       fails on a spare left untied).
+   * - C4 the outline target of the derivative
+     - The block's own check holds starting utilization at 52% within 2 points, and no layout meets both
+       52% and a die of 2,330,000 um\ :sup:`2`.
+     - serious
+     - The derivative's outline (70% within 2 points, die at most 2,330,000 um\ :sup:`2`) is its own target,
+       set in its level settings and written in the specification's section Compact derivative. The own
+       floorplan check takes each level's target, and release 1.0 and revision 1.1 keep 52%.
+     - The floorplan check of each level (``make check_floorplan``, ``make compact-place``).
+   * - C5 one-sided wording
+     - "At least 70%" did not match a two-sided check.
+     - minor
+     - The target reads 70% within 2 points, with the die goal as the cap.
+     - The floorplan check.
+   * - C6 area per copy
+     - A figure of area per copy in the chip was not supported once the channels between stacked copies
+       are counted.
+     - minor
+     - The specification states the block's outline only.
+     - None needed.

@@ -998,3 +998,165 @@ so no chain crosses a clock tree. No chain ends on a synchronizer's first stage.
 gate with ``test_mode``, so it is 0 in ``func``. Every SRAM is disabled while ``test_mode`` is high, because
 the macro inputs come from chain flops and move while shifting. The wrappers AND each macro enable with
 the inverted ``test_mode`` at the macro pins.
+
+
+Compact derivative
+==================
+
+A second interrogator chip has less room for each fiber. Revision 1.1 fills its core to 52% with cells and
+macros, so its standard cells take only about a third of the free core. The compact derivative, release
+2.0, is revision 1.1 unchanged in function (the same patched RTL and bench, ``ID`` 0x5244_0002) laid out
+again from synthesis in an outline 24% smaller, with a committed pin plan and spare cells for later
+metal-only ECOs. It is a new layout, not an ECO. Release 1.0 and revision 1.1 keep their outline and their
+52%, and the derivative's outline is a target of its own, ``rivulet_das-compact``.
+
+Outline
+-------
+
+The outline is a 1.6 : 1 rectangle, long side west to east, sized so that cells and macros fill 70% of the
+core (within 2 points) at the start of placement, by the block's own measure: synthesized cells with the
+scan flops and the spare cells swapped in, plus the macros, over the core. The die may not exceed
+2,330,000 um\ :sup:`2`. The derivative's level settings hold the outline fixed, as the block's do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Area (um\ :sup:`2`)
+     - Compact derivative
+   * - synthesized cells of revision 1.1 (36,118 cells)
+     - 609,234
+   * - scan swap
+     - 98,689
+   * - spare cells with their tie cells
+     - 11,685
+   * - seven macros
+     - 851,132
+   * - total
+     - 1,570,740
+   * - core, 3,946 sites x 313 rows
+     - 1,894.08 x 1,183.14 um = 2,240,962
+   * - die, with the block's core margins of 10.08 and 11.34 um
+     - 1,914.24 x 1,205.82 um = 2,308,233
+
+That is 70.1% at the start of placement, and the die is 24.8% below release 1.0's 3,071,416 um\ :sup:`2`.
+
+Macro arrangement
+-----------------
+
+The block's arrangement does not fit. Its north row needs 685.5 + 40 + 416.6 + 784.5 um of macros and
+channels, and with a pin gap that is more than the 1,894 um core. Every signal pin of the 512x32 macros lies
+on one long edge, so nothing may stand in front of that edge (review C1), and the output buffer's column at
+the east edge must stay its own (review C2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Macro
+     - Orientation
+     - Place
+   * - frame buffer bank 1
+     - R0
+     - north-west corner, pins facing the band
+   * - frame buffer bank 0
+     - MX
+     - south-west corner, pins facing the band
+   * - transpose bank 0, bank 1
+     - R0, MX
+     - in the band, 40 um east of the frame buffers and one channel apart back to back, pins facing south
+       and north
+   * - state bank 1
+     - R0
+     - north edge, east side 40 um west of the output buffer's column
+   * - state bank 0
+     - MX
+     - south edge, the same column
+   * - output buffer
+     - R270
+     - east edge, alone in its column, centred (257.0 to 942.5 um)
+
+The frame buffers' pin edges face the band at 231 and 971 um, and the transpose banks stand between 461 and
+742 um, so 230 um of rows lie in front of each pin edge. The gaps on the north and south edges between a
+frame buffer and a state bank are 1,894.08 - 685.49 - 784.48 - 219.77 - 40 = 164.3 um, 164.1 um on the
+site grid. They take the APB pins and ``por_n`` (north) and ``clk_core``, the stop pins and scan (south), and
+the APB registers and reset controller have their guides there. The ADC pins sit at the middle of the west
+edge. The AXI4-Stream pins sit on the east edge in the corner of about 240 x 232 um above the output buffer,
+where the output stage and its registers have room within 100 um of the pins. Every state-bank pin faces
+open rows, and the output buffer's pins face the band between the state banks, so data still flow west to
+east.
+
+The halos, channels, unit guides, power grid pitches, clock trees, scan chains and repair are the block's.
+The grid has 23 VDD and 24 VSS TopMetal1 straps over the smaller core, and the feed points follow them.
+
+Pin plan
+--------
+
+Every signal pin is placed from a committed table (name, edge, layer, offset), not by the pin placer. Each
+interface is one group on its edge, buses in bit order at one pitch within the group, with the group's
+clock pin at its middle, so a bus longer than half its group runs on either side of the clock. Pins keep the
+block's layers and shapes, Metal3 on the west and east edges and Metal2 on the north and south edges, on track
+centres at a pitch of three tracks, which leaves two free tracks beside each pin. The north group is the one
+exception at two tracks, because its 91 pins at three tracks would need 129.6 um of the 124.1 um between the
+halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 26 14
+
+   * - Group
+     - Pins
+     - Layer
+     - Pitch (um)
+     - Span (um)
+     - Clock at (um)
+   * - west, ADC
+     - 27
+     - Metal3
+     - 1.26
+     - y 586.74 to 619.50
+     - 603.12
+   * - north, APB and ``por_n``
+     - 91
+     - Metal2
+     - 0.96
+     - x 734.40 to 820.80
+     - 777.60
+   * - east, AXI4-Stream
+     - 36
+     - Metal3
+     - 1.26
+     - y 1,057.14 to 1,101.24
+     - 1,078.56
+   * - south, ``clk_core``, stop and scan
+     - 22
+     - Metal2
+     - 1.44
+     - x 763.20 to 793.44
+     - 777.60
+
+The plan lives in a committed table that a script writes from the top's ports and these groups, and the
+floorplan places each pin from it and stops on a port missing from the table, a pin off its track or a pin
+facing a halo. The integration notes' pin table is generated from the plan, and an own check compares the
+routed DEF with it.
+
+Spare cells
+-----------
+
+A spare group holds two NAND2, two NOR2, two inverters, an AOI21, an OAI21, a MUX2, a buffer of drive 4
+and two scan flops with reset (``sg13g2_sdfrbpq_1``), 12 cells in two abutted rows, 37.44 x 7.56 um, with one
+tie-high cell for both reset pins and four tie-low cells for the other inputs (at most eight loads each).
+Scan enable, scan data, data and clock are tied low and reset is held inactive, and no output is loaded.
+The cells are placed and fixed before global placement, marked do-not-touch so that repair and buffer
+removal leave them alone, and named ``spare_<group>_<cell>``.
+
+Groups go one to a tile. Tiles of at most 150 x sqrt(2) = 212 um on a side put every point within 150 um of
+the tile's centre, which on this core gives 9 x 6 tiles and 40 groups, as a tile under macros and halos has
+no rows and gets none. That would be 480 cells, 1.3% of the netlist's 36,125. The tiles are cut finer until
+the spares reach 1.5%, which gives 10 x 6 tiles of 189.4 x 197.2 um and 46 groups (552 cells and 230 tie
+cells, 11,685 um\ :sup:`2`). A group sits at the free spot nearest its tile's centre, and the farthest row
+point from a group is 136.6 um away, at the south-east corner of the core.
+
+Spare flops are scan flops on no chain, so the scan stitcher, the floorplan check and the scan shift bench
+leave out the ``spare_`` prefix (review C3), and the spare check confirms that each is on no chain and tied.
+A spare table (name, type, place) goes into the hand-off.

@@ -11,5 +11,7 @@ set state_bank_column beside_buffer
 set pin_plan [file dirname [info script]]/compact_pins.csv
 set spare_cells 1
 
-# Spare groups: every point of the standard-cell area within this distance of a group
+# Spare groups: every point of the standard-cell area within this distance of a group, and spare cells (ties
+# apart) at least this share of the netlist's cells
 set spare_reach 150.0
+set spare_share 0.015

@@ -86,133 +86,155 @@ proc cut_intervals {intervals boxes y_low y_high} {
   return $intervals
 }
 
-# Tiles of at most spare_reach * sqrt(2) on a side put every point within spare_reach of its tile's centre. On
-# the compact core (1,894.08 x 1,183.14 um, reach 150 um) that is 9 x 6 tiles of 210.5 x 197.2 um. The 14 tiles
-# that lie wholly under macros and halos have no rows and get no group, which leaves 40 groups of 12 cells (480,
-# or 1.3% of the patched netlist's 36,125 cells). A tile whose centre is no free standard-cell area takes the free
-# spot nearest it, so the spread is measured below on the rows themselves.
+# Tiles of at most spare_reach * sqrt(2) on a side put every point within spare_reach of its tile's centre, and a
+# tile with no rows gets no group. Where that gives fewer spare cells than spare_share of the netlist's cells, the
+# tiles are cut finer, along whichever side is longer. On the compact core (1,894.08 x 1,183.14 um, reach 150 um)
+# the reach alone gives 9 x 6 tiles and 40 groups of 12 cells (1.3% of 36,125). For 1.5% the core takes 10 x 6
+# tiles of 189.4 x 197.2 um, 46 of them with rows. A tile whose centre is no free standard-cell area takes the
+# free spot nearest it, so the spread is measured below on the rows themselves.
+set cells_per_group 0
+foreach cells $spare_rows {
+  foreach {role master_name} $cells {
+    if {![string match tie* $role]} {
+      incr cells_per_group
+    }
+  }
+}
+set netlist_cells [llength [$block getInsts]]
+proc tiles_with_rows {columns tile_rows} {
+  global core_box x_origin row_pieces row_dbu
+  set tile_dx [expr {double([$core_box dx]) / $columns}]
+  set tile_dy [expr {double([$core_box dy]) / $tile_rows}]
+  set tiles {}
+  for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set tile_xl [expr {$x_origin + $column * $tile_dx}]
+      set tile_xh [expr {$tile_xl + $tile_dx}]
+      set tile_yl [expr {[$core_box yMin] + $tile_row * $tile_dy}]
+      set tile_yh [expr {$tile_yl + $tile_dy}]
+      dict for {y pieces} $row_pieces {
+        if {$y + $row_dbu > $tile_yl && $y < $tile_yh && [llength [overlap_intervals $pieces [list [list $tile_xl $tile_xh]]]] > 0} {
+          lappend tiles [list $column $tile_row $tile_xl $tile_xh $tile_yl $tile_yh]
+          break
+        }
+      }
+    }
+  }
+  return $tiles
+}
 set tile_side [expr {$spare_reach * sqrt(2.0)}]
 set columns [expr {int(ceil([um [$core_box dx]] / $tile_side - 1e-9))}]
 set tile_rows [expr {int(ceil([um [$core_box dy]] / $tile_side - 1e-9))}]
-set tile_dx [expr {double([$core_box dx]) / $columns}]
-set tile_dy [expr {double([$core_box dy]) / $tile_rows}]
+set tiles [tiles_with_rows $columns $tile_rows]
+while {[llength $tiles] * $cells_per_group < $spare_share * $netlist_cells} {
+  if {double([$core_box dx]) / $columns >= double([$core_box dy]) / $tile_rows} {
+    incr columns
+  } else {
+    incr tile_rows
+  }
+  set tiles [tiles_with_rows $columns $tile_rows]
+}
 
 set centres {}
 set group 0
 set spare_count 0
 set tie_count 0
 set spare_area 0.0
-for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set tile_xl [expr {$x_origin + $column * $tile_dx}]
-    set tile_xh [expr {$tile_xl + $tile_dx}]
-    set tile_yl [expr {[$core_box yMin] + $tile_row * $tile_dy}]
-    set tile_yh [expr {$tile_yl + $tile_dy}]
-    set has_rows 0
-    dict for {y pieces} $row_pieces {
-      if {$y + $row_dbu > $tile_yl && $y < $tile_yh && [llength [overlap_intervals $pieces [list [list $tile_xl $tile_xh]]]] > 0} {
-        set has_rows 1
-        break
+foreach tile $tiles {
+  lassign $tile column tile_row tile_xl tile_xh tile_yl tile_yh
+  # Free spot nearest the tile's centre, on whole sites and rows
+  set centre_x [expr {($tile_xl + $tile_xh) / 2.0}]
+  set centre_y [expr {($tile_yl + $tile_yh) / 2.0}]
+  set best ""
+  dict for {y pieces} $row_pieces {
+    set intervals $pieces
+    for {set level 1} {$level < [llength $spare_rows]} {incr level} {
+      set upper [expr {$y + $level * $row_dbu}]
+      set intervals [expr {[dict exists $row_pieces $upper] ? [overlap_intervals $intervals [dict get $row_pieces $upper]] : {}}]
+    }
+    foreach interval [cut_intervals $intervals $taken $y [expr {$y + $group_height}]] {
+      lassign $interval low high
+      set low [expr {$x_origin + int(ceil(double($low - $x_origin) / $site_dbu)) * $site_dbu}]
+      set high [expr {$x_origin + int(floor(double($high - $x_origin) / $site_dbu)) * $site_dbu}]
+      if {$high - $low < $group_width} {
+        continue
+      }
+      set x [expr {$centre_x - $group_width / 2.0}]
+      set x [expr {$x_origin + round(($x - $x_origin) / $site_dbu) * $site_dbu}]
+      set x [expr {min(max($x, $low), $high - $group_width)}]
+      set distance [expr {hypot($x + $group_width / 2.0 - $centre_x, $y + $group_height / 2.0 - $centre_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
       }
     }
-    if {!$has_rows} {
-      continue
-    }
+  }
+  if {$best eq ""} {
+    puts stderr "Spares: no free spot for the group of tile $column, $tile_row"
+    exit 1
+  }
+  lassign $best distance group_x group_y
+  lappend taken [list $group_x $group_y [expr {$group_x + $group_width}] [expr {$group_y + $group_height}]]
+  lappend centres [list [expr {$group_x + $group_width / 2.0}] [expr {$group_y + $group_height / 2.0}]]
 
-    # Free spot nearest the tile's centre, on whole sites and rows
-    set centre_x [expr {($tile_xl + $tile_xh) / 2.0}]
-    set centre_y [expr {($tile_yl + $tile_yh) / 2.0}]
-    set best ""
-    dict for {y pieces} $row_pieces {
-      set intervals $pieces
-      for {set level 1} {$level < [llength $spare_rows]} {incr level} {
-        set upper [expr {$y + $level * $row_dbu}]
-        set intervals [expr {[dict exists $row_pieces $upper] ? [overlap_intervals $intervals [dict get $row_pieces $upper]] : {}}]
-      }
-      foreach interval [cut_intervals $intervals $taken $y [expr {$y + $group_height}]] {
-        lassign $interval low high
-        set low [expr {$x_origin + int(ceil(double($low - $x_origin) / $site_dbu)) * $site_dbu}]
-        set high [expr {$x_origin + int(floor(double($high - $x_origin) / $site_dbu)) * $site_dbu}]
-        if {$high - $low < $group_width} {
+  # Cells, tie nets and placement
+  set high_net [odb::dbNet_create $block spare_${group}_hi]
+  set group_nets [list $high_net]
+  set group_insts {}
+  set low_net ""
+  set loads 0
+  set y $group_y
+  foreach cells $spare_rows {
+    set x $group_x
+    foreach {role master_name} $cells {
+      set master [$db findMaster $master_name]
+      set inst [odb::dbInst_create $block $master spare_${group}_$role]
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation $x $y
+      # FIRM is written as FIXED in DEF
+      $inst setPlacementStatus FIRM
+      lappend group_insts $inst
+      set x [expr {$x + [$master getWidth]}]
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      switch -glob $role {
+        tiehi {
+          [$inst findITerm L_HI] connect $high_net
+          incr tie_count
           continue
         }
-        set x [expr {$centre_x - $group_width / 2.0}]
-        set x [expr {$x_origin + round(($x - $x_origin) / $site_dbu) * $site_dbu}]
-        set x [expr {min(max($x, $low), $high - $group_width)}]
-        set distance [expr {hypot($x + $group_width / 2.0 - $centre_x, $y + $group_height / 2.0 - $centre_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $x $y]
+        tielo_* {
+          set low_net [odb::dbNet_create $block spare_${group}_lo_[string range $role 6 end]]
+          lappend group_nets $low_net
+          [$inst findITerm L_LO] connect $low_net
+          set loads 0
+          incr tie_count
+          continue
         }
       }
-    }
-    if {$best eq ""} {
-      puts stderr "Spares: no free spot for the group of tile $column, $tile_row"
-      exit 1
-    }
-    lassign $best distance group_x group_y
-    lappend taken [list $group_x $group_y [expr {$group_x + $group_width}] [expr {$group_y + $group_height}]]
-    lappend centres [list [expr {$group_x + $group_width / 2.0}] [expr {$group_y + $group_height / 2.0}]]
-
-    # Cells, tie nets and placement
-    set high_net [odb::dbNet_create $block spare_${group}_hi]
-    set group_nets [list $high_net]
-    set group_insts {}
-    set low_net ""
-    set loads 0
-    set y $group_y
-    foreach cells $spare_rows {
-      set x $group_x
-      foreach {role master_name} $cells {
-        set master [$db findMaster $master_name]
-        set inst [odb::dbInst_create $block $master spare_${group}_$role]
-        $inst setOrient [dict get $row_orient $y]
-        $inst setLocation $x $y
-        # FIRM is written as FIXED in DEF
-        $inst setPlacementStatus FIRM
-        lappend group_insts $inst
-        set x [expr {$x + [$master getWidth]}]
-        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-        switch -glob $role {
-          tiehi {
-            [$inst findITerm L_HI] connect $high_net
-            incr tie_count
-            continue
-          }
-          tielo_* {
-            set low_net [odb::dbNet_create $block spare_${group}_lo_[string range $role 6 end]]
-            lappend group_nets $low_net
-            [$inst findITerm L_LO] connect $low_net
-            set loads 0
-            incr tie_count
-            continue
-          }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
         }
-        foreach iterm [$inst getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-            $iterm connect $high_net
-          } else {
-            $iterm connect $low_net
-            incr loads
-          }
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          $iterm connect $high_net
+        } else {
+          $iterm connect $low_net
+          incr loads
         }
-        if {$loads > $spare_tie_fanout} {
-          puts stderr "Spares: [$low_net getName] drives $loads inputs, over the fanout limit of $spare_tie_fanout"
-          exit 1
-        }
-        incr spare_count
       }
-      set y [expr {$y + $row_dbu}]
+      if {$loads > $spare_tie_fanout} {
+        puts stderr "Spares: [$low_net getName] drives $loads inputs, over the fanout limit of $spare_tie_fanout"
+        exit 1
+      }
+      incr spare_count
     }
-
-    # Do-not-touch comes last, since the database refuses to connect pins of such cells and nets
-    foreach object [concat $group_insts $group_nets] {
-      $object setDoNotTouch 1
-    }
-    incr group
+    set y [expr {$y + $row_dbu}]
   }
+
+  # Do-not-touch comes last, since the database refuses to connect pins of such cells and nets
+  foreach object [concat $group_insts $group_nets] {
+    $object setDoNotTouch 1
+  }
+  incr group
 }
 
 # Spread: the rows sampled on a 10 um grid, with each row piece's ends
@@ -252,8 +274,8 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
-puts [format "Spares: %d groups, %d cells and %d tie cells, %.0f um2, %.2f%% of %d cells, every row within %.1f um of a group" \
-  $group $spare_count $tie_count $spare_area [expr {100.0 * $spare_count / $cells}] $cells [um $worst]]
+puts [format "Spares: %d groups in %d x %d tiles, %d cells and %d tie cells, %.0f um2, %.2f%% of %d cells, every row within %.1f um of a group" \
+  $group $columns $tile_rows $spare_count $tie_count $spare_area [expr {100.0 * $spare_count / $cells}] $cells [um $worst]]
 if {[um $worst] > $spare_reach} {
   puts stderr [format "Spares: (%.1f, %.1f) um is %.1f um from the nearest group, over the reach of %.0f um" \
     [um [lindex $worst_at 0]] [um [lindex $worst_at 1]] [um $worst] $spare_reach]

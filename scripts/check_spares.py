@@ -110,7 +110,7 @@ def read_chains(path):
 
 
 def plan_groups(rows, row_height, reach):
-    """Tiles of at most reach * sqrt(2) on a side over the rows' extent; each tile with a row holds one group."""
+    """Tiles of at most reach * sqrt(2) on a side over the rows' extent; each tile with a row needs a group."""
     x_low = min(row[0] for row in rows)
     y_low = min(row[1] for row in rows)
     x_high = max(row[0] + row[3] * row[4] for row in rows)
@@ -173,8 +173,9 @@ def main():
         return 1
 
     expected, columns, tile_rows = plan_groups(rows, row_height, args.reach)
-    if len(groups) != expected:
-        fault("%d spare groups, planned %d, one in each tile with rows of %d x %d" % (len(groups), expected, columns, tile_rows))
+    if len(groups) < expected:
+        fault("%d spare groups, fewer than the %d tiles with rows of %d x %d that the reach needs"
+              % (len(groups), expected, columns, tile_rows))
 
     # Group contents, placement and orientation on the rows
     row_at = {}

@@ -57,6 +57,15 @@ step signoff_eco_coverage signoff run signoff/rivulet_das-eco1.toml --only cover
 step flow make ci-flow BUILD="$BUILD"
 step early signoff run signoff/rivulet_das.toml --early "$BUILD/pnr/placed.def" --out "$BUILD/signoff_early"
 
+# Compact derivative: its pin plan against the RTL, placement with the floorplan, pin plan and spare checks,
+# the placed netlist's proof and the shift through its chains; each own check fails on its planted fault
+step compact_pin_plan python3 scripts/pin_plan.py --check
+step compact_flow make compact-ci-flow BUILD="$BUILD"
+step compact_pins_test make compact-pins-test BUILD="$BUILD"
+step compact_spares_test make compact-spares-test BUILD="$BUILD"
+step compact_early signoff run signoff/rivulet_das-compact.toml --early "$BUILD/compact/pnr/placed.def" \
+  --out "$BUILD/signoff_compact_early"
+
 # Strict antenna check on planted plates
 step antenna_strict make antenna-strict-test BUILD="$BUILD"
 
