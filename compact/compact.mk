@@ -11,7 +11,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_LIST=$(EC
 
 .PHONY: compact-synth compact-place compact-gds compact-checks compact-views compact-signoff compact-equivalence \
   compact-ci-flow compact-pins compact-spares compact-spares-test compact-images compact-pin-plan compact-pin-table \
-  compact-pins-test
+  compact-pins-test compact-spare-table
 
 compact-synth: eco-sources
 	$(COMPACT_MAKE) synth
@@ -85,8 +85,17 @@ compact-checks: compact-gds
 	$(MAKE) --no-print-directory compact-pins compact-spares || status=1; \
 	exit $$status
 
+# Hand-off views, with the spare table beside them and its group table in the integration notes
+COMPACT_SPARE_TABLE := $(COMPACT_BUILD)/views/$(DESIGN)_spares.csv
 compact-views: compact-gds
 	$(COMPACT_MAKE) views PIN_TABLE_SECTION=compact
+	python3 scripts/check_spares.py $(COMPACT_PNR)/final.def $(COMPACT_PNR)/scan_chains.rpt --table $(COMPACT_SPARE_TABLE)
+	python3 scripts/spare_table.py $(COMPACT_SPARE_TABLE) doc/integration.rst --check
+
+compact-spare-table: compact-gds
+	@mkdir -p $(dir $(COMPACT_SPARE_TABLE))
+	python3 scripts/check_spares.py $(COMPACT_PNR)/final.def $(COMPACT_PNR)/scan_chains.rpt --table $(COMPACT_SPARE_TABLE)
+	python3 scripts/spare_table.py $(COMPACT_SPARE_TABLE) doc/integration.rst
 
 compact-equivalence: compact-place
 	$(COMPACT_MAKE) equivalence
