@@ -236,12 +236,14 @@ $(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
 
 # The sign-off command first, then the own checks on the same build: clock skew, insertion and recovery
 # per domain, the scan shift through the chains, the four-state power-on, the strict antenna deck, and
-# the hand-off views with their read-back. Revision 1.1 and the compact derivative follow, each with its
-# own checks and views. SIGNOFF_FLAGS=--record writes the run's figures to
+# the hand-off views with their read-back, and the floorplan check (utilization at the start of placement,
+# outline, pins and chains) on the databases at the start and end of placement. Revision 1.1 and the compact derivative follow, each with its own
+# checks and views. SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv.
 signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
 	  $(MAKE) clock_report scan-sim reset-sim antenna-strict views || status=1; \
+	  $(MAKE) check_floorplan || status=1; \
 	  $(MAKE) eco1-signoff || status=1; \
 	  $(MAKE) compact-signoff || status=1; exit $$status
 

@@ -81,7 +81,7 @@ compact-checks: compact-gds
 	$(COMPACT_MAKE) scan-sim SCAN_NETLIST=$(COMPACT_PNR)/final.v || status=1; \
 	$(COMPACT_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset || status=1; \
 	$(COMPACT_MAKE) antenna-strict || status=1; \
-	$(COMPACT_MAKE) check_floorplan CHECK_PLACED=$(COMPACT_PNR)/final.odb || status=1; \
+	$(COMPACT_MAKE) check_floorplan || status=1; \
 	$(MAKE) --no-print-directory compact-pins compact-spares || status=1; \
 	exit $$status
 

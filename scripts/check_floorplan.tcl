@@ -230,25 +230,11 @@ if {$misplaced == 0} {
   pass "[llength [$block getBTerms]] pins on their planned sides and on Metal1 to Metal5"
 }
 
-# Routing layers for signals
+# Routing layers for signals. The routed wires' layers are the sign-off's routing check, against its top layer.
 if {$signal_layers ne "Metal1-Metal5"} {
   fault "the flow routes signals on $signal_layers, planned Metal1-Metal5"
 } else {
   pass "signals set to Metal1-Metal5"
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach layer [odb::dbWire_getLayers $wire] {
-    if {[$layer getRoutingLevel] > 5} {
-      fault "net [$net getName] is routed on [$layer getName]"
-    }
-  }
 }
 
 # Scan chains, traced from each scan_in port to the scan inputs and on from each flop's Q, through the buffers and
