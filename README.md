@@ -112,17 +112,22 @@ solver, which the ECO stage uses to find its patch.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which continuous integration runs (about 20 minutes): model checks, unit benches, the patched copy with its model, outlier case and changed unit benches, sign-off of the bench on release 1.0 and revision 1.1, mutants and coverage on revision 1.1, the flow through placement with its floorplan, scan and equivalence checks, the early sign-off run, the strict antenna check on planted plates, the scan shift and four-state reset simulations (the latter on both revisions) |
+| `make test` | the test command, which continuous integration runs (about 20 minutes): model checks, unit benches, the patched copy with its model, outlier case and changed unit benches, sign-off of the bench on release 1.0 and revision 1.1, mutants and coverage on revision 1.1, the flow through placement with its floorplan, scan and equivalence checks, the early sign-off run, the compact derivative's pin plan, placement with its floorplan, pin plan and spare checks, placed-netlist proof, planted pin and spare faults and early sign-off run, the strict antenna check on planted plates, the scan shift and four-state reset simulations (the latter on both revisions) |
 | `make` | synthesis through detailed placement and the floorplan check |
 | `make gds` | clock trees, routing, the ECO on extracted wires and the GDS |
 | `make antenna-strict` | the strict antenna check of the GDS (ten minutes); `make antenna-strict-test` shows it on planted plates |
-| `make signoff` | from a clean checkout to GDS, then the whole sign-off run and the own checks, the strict antenna deck and the hand-off views, first for release 1.0 and then for the ECO (about two and a half hours on 4 cores; `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with the record) |
+| `make signoff` | from a clean checkout to GDS, then the whole sign-off run and the own checks, the strict antenna deck and the hand-off views, first for release 1.0, then for the ECO and then for the compact derivative (about three and a half hours on 4 cores; `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with the record) |
 | `make views` | the hand-off views from the routed database, read back and checked (listed in the integration notes); `make pin_table` writes the integration notes' pin table from the abstract |
 | `make power-corners` | the workload's power at the slow and fast corners, for the integration notes |
 | `make clock_report`, `make scan-sim`, `make reset-sim` | the own checks |
 | `make eco-sources`, `make eco-synth` | revision 1.1: the patched copy of the sources under `build/eco1/src`, and its synthesis |
 | `make eco1-place`, `make eco1-route`, `make eco1-gds` | the ECO stages on release 1.0's routed database, and the ECO's GDS |
 | `make eco1-signoff`, `make eco1-checks`, `make eco1-views`, `make eco1-equivalence`, `make eco1-image` | the ECO's sign-off with its own checks and views (run by `make signoff` after the base's), the proof of the ECO netlist against the patched RTL, and the picture |
+| `make eco1-faults` | the nineteen planted faults of revision 1.1, each in its own copy, through the bench runs and unit benches that must catch it (about six minutes) |
+| `make compact-place`, `make compact-gds` | the compact derivative: the patched copy synthesized again and laid out in `build/compact` with its floorplan, pin plan and spare groups, through placement and the floorplan check, or to GDS |
+| `make compact-signoff`, `make compact-checks`, `make compact-views`, `make compact-images` | the derivative's sign-off with its own checks (clock report, scan shift, four-state reset, strict antenna deck, floorplan, pin plan and spare checks) and views with the spare table (run by `make signoff` after revision 1.1's), and its pictures |
+| `make compact-ci-flow`, `make compact-pins-test`, `make compact-spares-test` | what CI runs of the derivative: placement with the floorplan, pin plan and spare checks and the placed netlist's proof, and the pin and spare checks on planted faults |
+| `make compact-pin-plan`, `make compact-pin-table`, `make compact-spare-table` | the pin plan from the top's ports, and the integration notes' pin and spare group tables |
 
 ## Where things are
 
@@ -135,6 +140,7 @@ solver, which the ECO stage uses to find its patch.
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/`, `scripts/` | layout stages and own checks |
 | `eco/` | revision 1.1: the patches to the RTL, testbench and model, the patched copy's design description and its make rules |
+| `compact/` | the compact derivative's make rules; its level settings, pin plan and spare stage are in `flow/` |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the open items |
 | `runs/` | the run table and a record of each run that decided something |
