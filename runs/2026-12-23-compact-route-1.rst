@@ -47,7 +47,8 @@ on this layout).
 The own checks on this layout pass: clock report (0 failures), scan shift through the eight chains of the
 routed netlist (10 passed), four-state reset of the patched RTL (17 passed), the strict antenna deck on the GDS (0 markers, 525 s
 at 4 threads), the pin plan and spare checks. The floorplan check, run there on the routed database,
-stopped in its chain tracing, which follows the clock only through a placed design's nets, so
+stopped with a script error in its chain tracing (a lookup on the tree-built netlist found nothing; not
+looked into further), so
 ``make compact-checks`` now runs it on the databases at the start and end of placement, where it passes. Power, IR drop and the kit's decks are in the sign-off record.
 
 Not run at this stage: the sign-off command.
