@@ -387,9 +387,10 @@ a functional ECO on the routed layout of release 1.0. For the chip it changes li
   abstract is rebuilt from the ECO layout (``make eco1-views``), and the check that it runs finds its pin
   table equal to the one below.
 * The timing views, netlist, SPEF and GDS are new and must replace those of 1.0. Three clock leaf
-  buffers were added for the new flops. At the slow corner the latest clk_core arrival is now 1.768 ns
-  (1.654 ns in 1.0) and the clk_core skew 0.255 ns (0.142 ns in 1.0), both within the limits of 2.7 ns
-  and 0.6 ns. Run record ECO 1 gives the ECO's clock report for every domain.
+  buffers were added for the new flops. At the slow corner the latest clk_core arrival is now 1.714 ns
+  (1.654 ns in 1.0) and the clk_core skew 0.201 ns (0.142 ns in 1.0), both within the limits of 2.7 ns
+  and 0.6 ns (release 1.1 run). Run record ECO 1 explains the rise and gives the ECO's clock report for
+  every domain.
 * Scan chains 2 and 7 are longer by 18 and 12 flops (1,260 and 197). The other six are unchanged.
 * Software sees the new register and the new ``ID``. Until ``OUTLIER`` is written, the block behaves as
   release 1.0, apart from ``apb_pslverr``, which now marks addresses above 0x02C.

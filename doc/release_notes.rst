@@ -25,10 +25,12 @@ Changes
 Status
 ------
 
-Release 1.1 is **not signed off**, for the same reason as release 1.0: the mutant check's full draw
-catches 21 of 30 mutants on the patched RTL, with the survivors of release 1.0, where 26 are needed. Its
-other results are in run record ECO 1. The recorded ``make signoff`` from a clean checkout and the
-``--release`` runs of both configurations were not run for this release.
+Release 1.1 is commit ``277ae97``. It is released but **not signed off**, for the same reason as release
+1.0: the mutant check's full draw catches 21 of 30 mutants on the patched RTL, with the survivors of
+release 1.0, where 26 are needed. Its release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout, run record release 1.1) ends in ``SIGNOFF FAIL`` on both configurations with that draw the only
+failed check. Every recorded figure agreed with the run within its tolerance, and the own checks and views
+passed on both layouts.
 
 Known misses of release 1.1
 ---------------------------
@@ -37,10 +39,11 @@ Known misses of release 1.1
 * The patch is found by comparing two synthesized netlists by function. Outside the four units that the
   patch touches, a register input whose random-pattern values agree is taken as unchanged without a
   proof; the equivalence check of the ECO netlist against the patched RTL covers that.
-* The clk_core skew rose from 0.142 to 0.255 ns and its insertion from 1.654 to 1.768 ns at the slow
-  corner, within their limits.
-* The planted faults that show each new bench check failing ran on a stimulus schedule one change older
-  than the committed one (run record ECO 1 bench). The mutant draw ran on the committed schedule.
+* The clk_core skew rose from 0.142 to 0.201 ns and its insertion from 1.654 to 1.714 ns at the slow
+  corner, within their limits. The six new flops of the configuration's working copy hang on a small gated
+  tree whose root inverter the frozen rules keep (run record ECO 1, section Clock tree after the ECO).
+* The nineteen planted faults of the new bench checks are committed (``make eco1-faults``) and were run
+  again on the committed stimulus schedule: every one is caught (run record ECO 1 bench).
 
 Release 1.0
 ===========

@@ -160,7 +160,7 @@ before the run above:
 Not run
 -------
 
-* The recorded ``make signoff`` from a clean checkout and the ``--release`` runs of both configurations,
-  which together take about three hours on 4 cores, did not fit this session. The sign-off above ran on
-  the working build.
+* The sign-off above ran on the working build. The release run from a clean checkout came later, at
+  ``277ae97`` with the leaf rule above, and its figures agreed with this record within the tolerance of
+  the record check (run record release 1.1).
 * The kit's density rules, as for the base.

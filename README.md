@@ -14,17 +14,20 @@ in the east corners and the output buffer turned on the east edge.
 
 ## Status
 
-**Release 1.1** is revision 1.1 of the block: release 1.0 with a programmable outlier rule (register
-`OUTLIER` at 0x02C, `ID` 0x5244_0002), made as a functional ECO on the routed database of release 1.0
-(`eco/`, `flow/eco1.tcl`, `flow/eco1_route.tcl`; release notes in `doc/release_notes.rst`, run record
-ECO 1). No pin, macro, outline or power-grid shape moved. It is **not signed off**, for the same reason as
-release 1.0: the mutant check's full draw catches 21 of 30 mutants on the patched RTL, with release 1.0's survivors,
-where 26 are needed (`signoff/pending`). The ECO's sign-off run (ECO sign-off 2, `--record`, at `2a424d9` on the
-working build, not a clean checkout) ends in `SIGNOFF OPEN`: 29 checks pass, among them frozen, goals, DRC,
-LVS, slack, clocks, electrical, equivalence, RTL, gate simulation, coverage, power and IR, and the mutant
-draw (21 of 30) is the one open item. Its figures are recorded in `runs/signoff.csv`. The recorded `make signoff` from a clean checkout and the `--release` runs
-of both configurations were not run. The equivalence checker proves the ECO netlist equal to the patched
-RTL, and the own checks pass on the ECO layout.
+**Release 1.1** is commit `277ae97`: revision 1.1 of the block, release 1.0 with a programmable outlier
+rule (register `OUTLIER` at 0x02C, `ID` 0x5244_0002), made as a functional ECO on the routed database of
+release 1.0 (`eco/`, `flow/eco1.tcl`, `flow/eco1_route.tcl`; release notes in `doc/release_notes.rst`, run
+records ECO 1 and release 1.1). No pin, macro, outline or power-grid shape moved. It is released but **not
+signed off**, for the same reason as release 1.0: the mutant check's full draw catches 21 of 30 mutants on
+the patched RTL, with release 1.0's survivors, where 26 are needed (`signoff/pending`). Its release run,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `277ae97` (run record release 1.1, 98
+minutes), ends in `SIGNOFF FAIL` on each configuration with the mutant draw the only failed check: 29
+checks pass on release 1.0 and 30 on revision 1.1, frozen, goals, DRC, LVS, slack, clocks, equivalence and
+the record comparison among them, and the own checks and views pass on both layouts. Every figure lay
+within its tolerance of the record, so none was recorded again. The figures below come from ECO sign-off 2
+(`2a424d9`, `--record`) where the release run agreed with them, and from the release run where the ECO
+stage's leaf rule (`9a87582`) changed them. The planted faults of the 1.1 bench (`make eco1-faults`) are
+all caught on the committed bench.
 
 ![ECO 1 layout, new cells in red](runs/eco1-layout.png)
 
@@ -34,12 +37,12 @@ RTL, and the own checks pass on the ECO layout.
 | Hold, fast, func / shift | >= 0 | +0.064 / +0.092 ns (1.0: +0.064 / +0.113) | ECO sign-off 2, `2a424d9` |
 | Recovery / removal, all corners | >= 0 | >= 2.340 / >= 0.229 ns | ECO sign-off 2, `2a424d9` |
 | Frozen: pins, pin order, outline, placement, clock tree | unchanged but the patch's own cells | pass; 0 cells moved | ECO sign-off 2, `2a424d9` |
-| ECO size goals (twice the estimate) | added 1,120, removed 880, nets 1,860 | 541, 238, 1,342 | frozen check, `2a424d9` layout |
-| DRC (kit deck), LVS, router markers, antennas | clean | clean; strict antenna deck 0 markers | ECO sign-off 2; `make eco1-checks`, `2a424d9` |
-| Clock skew / insertion, clk_core slow | 0.6 / 2.7 ns | 0.255 / 1.768 ns (1.0: 0.142 / 1.654) | `make eco1-checks`, `2a424d9` |
+| ECO size goals (twice the estimate) | added 1,120, removed 880, nets 1,860 | 539, 238, 1,343 | frozen check, release 1.1 run, `277ae97` |
+| DRC (kit deck), LVS, router markers, antennas | clean | clean; strict antenna deck 0 markers | ECO sign-off 2, `2a424d9`; release 1.1 run with its own checks, `277ae97` |
+| Clock skew / insertion, clk_core slow | 0.6 / 2.7 ns | 0.201 / 1.714 ns (1.0: 0.142 / 1.654) | own clock report, release 1.1 run, `277ae97` |
 | Equivalence of the ECO netlist with the patched RTL | proved | proved | `make eco1-equivalence`, `2a424d9` |
 | Coverage of the patched RTL, lines / branches | 90% | 99.59% / 99.27% | ECO sign-off 2 and CI |
-| Mutant check on the patched RTL, full (control) | 85% (70%) | 70%, 21 of 30: **open** (control 80%) | ECO sign-off 2, `2a424d9`; CI at `2acc844` |
+| Mutant check on the patched RTL, full (control) | 85% (70%) | 70%, 21 of 30: **open** (control 80%) | ECO sign-off 2, `2a424d9`; release 1.1 run, `277ae97` |
 
 Release 1.0 follows. It is commit `02193a6` (release notes in `doc/release_notes.rst`), and the design is
 **not signed off**. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
