@@ -13,6 +13,20 @@ rivulet_das,setup_slack_ns,0.847892
 rivulet_das,synth_cells,36034
 rivulet_das,timed_endpoints,41088
 rivulet_das,wire_length_um,1.9341e+06
+rivulet_das-compact,bench_frame_cycles,5504
+rivulet_das-compact,cell_area_um2,786114
+rivulet_das-compact,core_area_um2,2.24096e+06
+rivulet_das-compact,die_area_um2,2.30823e+06
+rivulet_das-compact,excepted_endpoints,472
+rivulet_das-compact,exceptions,10
+rivulet_das-compact,hold_slack_ns,0.084829
+rivulet_das-compact,max_delays_ns,6
+rivulet_das-compact,period_ns,8.333
+rivulet_das-compact,power_mw,66.0451
+rivulet_das-compact,setup_slack_ns,0.78954
+rivulet_das-compact,synth_cells,36118
+rivulet_das-compact,timed_endpoints,41272
+rivulet_das-compact,wire_length_um,1.92475e+06
 rivulet_das-eco1,bench_frame_cycles,5504
 rivulet_das-eco1,cell_area_um2,776277
 rivulet_das-eco1,core_area_um2,2.99375e+06
