@@ -20,3 +20,6 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-23,eco1-signoff-1,0f4b8bb,eco sign-off,0.743,0.0,0.039,0,,,54.0,,first ECO layout: clocks (slew 257 ps at new working-copy flops) and electrical (fanout 9 at a clock buffer; 16 ports without buffer) fail; frozen passes
 2026-12-23,eco1-signoff-2,2a424d9,eco sign-off,0.849,0.0,0.064,0,0,2993750,54.0,,ECO on release 1.0: SIGNOFF OPEN with 29 passed and mutants (21 of 30) open; 541 cells added 238 removed 0 moved 1342 nets rerouted; recorded
 2026-12-23,release-1.1,277ae97,release,0.849,0.0,0.064,0,0,2993753,54.0,,make signoff SIGNOFF_FLAGS=--release from a clean clone: release 1.0 and revision 1.1 each SIGNOFF FAIL with mutants (all 21 of 30) the only failed check; record 16 of 16 on both; own checks and views pass; 98 min
+2026-12-23,compact-placement-1,7706385,detailed placement,0.833,0.0,-0.642,,,2240962,72.0,41520,compact derivative at 70.1% start utilization with its pin plan and 46 spare groups; ideal clocks
+2026-12-23,compact-route-1,7706385,route,0.754,0.0,0.100,0,0,2240962,73.0,44078,compact derivative routed: no global-route overflow at the end; 0 router violations; own checks and strict antenna deck clean
+2026-12-24,compact-signoff-1,4c68df2,sign-off,0.790,0.0,0.085,0,0,2240962,73.1,44071,make compact-signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF OPEN with 28 passed and mutants (21 of 30) open; own checks and views pass; recorded
