@@ -2,6 +2,47 @@
 Rivulet-DAS release notes
 =========================
 
+Release 2.0
+===========
+
+Release 2.0 is the compact derivative of ``rivulet_das``: revision 1.1 laid out again from synthesis in an
+outline 24.8% smaller, for a chip with less room for each fiber. Its commit is named in the README. The
+RTL, testbench, registers and ``ID`` (0x5244_0002) are revision 1.1's, and releases 1.0 and 1.1 keep their
+outline and still build byte for byte.
+
+Changes
+-------
+
+* Die 1,914.24 x 1,205.82 um (2,308,233 um\ :sup:`2`) at 70.1% starting utilization, against 3,071,416
+  um\ :sup:`2` at 52%. The transpose banks stand back to back in the band, the state banks one channel west
+  of the output buffer, and the output buffer alone on the east edge (specification, section Compact
+  derivative).
+* Every pin is placed from a committed pin plan (``flow/compact_pins.csv``, written by
+  ``scripts/pin_plan.py``), one group per interface on the block's edges, buses in bit order at one pitch
+  and each group's clock at its middle. Every offset differs from releases 1.0 and 1.1.
+* 46 groups of spare cells (552 cells and 230 tie cells), fixed, tied and on no scan chain, so that every
+  point of the rows lies within 137 um of a group. The hand-off carries a spare table.
+* The scan chains have 1,245 flops in each clk_core chain and 145, 232 and 197 in the others.
+
+Status
+------
+
+Release 2.0 is **not signed off**, for the reason of releases 1.0 and 1.1: the mutant check's full draw,
+which judges revision 1.1's RTL and bench, catches 21 of 30 where 26 are needed. Its recorded sign-off from
+a clean checkout (run record compact sign-off 1) ends in ``SIGNOFF OPEN`` with 28 checks passed, and its
+release run (run record release 2.0) in ``SIGNOFF FAIL`` with that draw the only failed check. The own
+checks and views pass on the layout.
+
+Known misses of release 2.0
+---------------------------
+
+* The mutant full draw, as for releases 1.0 and 1.1 (``signoff/pending``).
+* Power is not lower than revision 1.1's, though the wires are 3% shorter: the sign-off's workload power
+  is 66.05 mW against 65.91, and the routed wire capacitance is 1% higher. Which nets carry the
+  difference was not looked into.
+* The floorplan check runs on the databases at the start and end of placement. On the routed database its
+  chain tracing stops with a script error, which was not looked into.
+
 Release 1.1
 ===========
 

@@ -23,3 +23,4 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-23,compact-placement-1,7706385,detailed placement,0.833,0.0,-0.642,,,2240962,72.0,41520,compact derivative at 70.1% start utilization with its pin plan and 46 spare groups; ideal clocks
 2026-12-23,compact-route-1,7706385,route,0.754,0.0,0.100,0,0,2240962,73.0,44078,compact derivative routed: no global-route overflow at the end; 0 router violations; own checks and strict antenna deck clean
 2026-12-24,compact-signoff-1,4c68df2,sign-off,0.790,0.0,0.085,0,0,2240962,73.1,44071,make compact-signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF OPEN with 28 passed and mutants (21 of 30) open; own checks and views pass; recorded
+2026-12-24,release-2.0,a885ace,release,0.790,0.0,0.085,0,0,2240962,73.1,44071,make compact-signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF FAIL with mutants (all 21 of 30) the only failed check; record 16 of 16; own checks and views pass; 46 min

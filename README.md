@@ -14,6 +14,38 @@ in the east corners and the output buffer turned on the east edge.
 
 ## Status
 
+**Release 2.0** is commit `a885ace`: the compact derivative, revision 1.1 unchanged in function laid out
+again from synthesis in an outline 24.8% smaller (1,914.24 x 1,205.82 um at 70.1% starting utilization),
+with a committed pin plan and 46 groups of spare cells (`compact/`, `flow/level_compact.tcl`,
+`flow/compact_pins.csv`, `flow/spares.tcl`; specification section Compact derivative, review rows C1 to C6,
+release notes, run records compact placement 1, compact route 1 and compact sign-off 1). It is **not signed
+off**, for the reason of releases 1.0 and 1.1: the mutant draw on revision 1.1's RTL and bench catches 21 of
+30 where 26 are needed (`signoff/pending`). Its recorded sign-off from a clean checkout (compact sign-off 1,
+`4c68df2`) ends in `SIGNOFF OPEN` with 28 checks passed and that draw the one open item. Its release run, `make compact-signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of `a885ace` (run record release 2.0, 46 minutes), ends in `SIGNOFF FAIL` with that draw the
+only failed check (29 passed, the record comparison among them), the same routed layout byte for byte, and
+every own check and view passing. The derivative's function, registers and `ID` are revision 1.1's.
+Release 1.0 and revision 1.1 keep their outline and 52%, and still build byte for byte.
+
+![Compact derivative, routed](runs/compact-layout.png)
+
+| Release 2.0 target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Outline | 1.6 : 1, long side west-east; die at most 2,330,000 um2 | 1,914.24 x 1,205.82 um, 2,308,229 um2 (1.0: 3,071,416) | compact sign-off 1, `4c68df2` |
+| Utilization at the start of placement | 70% within 2 points | 70.1% (73.1% routed) | floorplan check and compact sign-off 1, `4c68df2` |
+| Setup, slow, func / shift | >= 0 | +0.790 / +18.608 ns (1.1: +0.849 / +18.087) | compact sign-off 1, `4c68df2` |
+| Hold, fast, func / shift | >= 0 | +0.085 / +0.119 ns (1.1: +0.064 / +0.086) | compact sign-off 1, `4c68df2` |
+| Clock skew per domain (clk_out), insertion | 0.6 ns (0.5 ns), 2.7 ns | clk_core 0.160 ns, clk_out 0.041 ns; insertion 1.649 ns (slow) | own clock report, `4c68df2` |
+| Recovery / removal, every domain, both corners | >= 0 | >= 2.163 / >= 0.209 ns | own clock report, `4c68df2` |
+| Static IR drop per rail | 3% | 0.093% (1.11 mV) | compact sign-off 1, `4c68df2` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated; router and DRC markers 0 | compact sign-off 1, `4c68df2` |
+| DRC (kit deck), LVS, strict antenna deck | clean | clean; strict deck 0 markers | compact sign-off 1 and its own checks, `4c68df2` |
+| Pin plan: every pin from the committed table | exact | 176 of 176 pins as planned in the routed DEF | `make compact-pins`, `4c68df2` |
+| Spare cells: about 1.5%, every point within 150 um | as stated | 46 groups, 552 cells (1.50% of the netlist) and 230 ties; 136.4 um worst | `make compact-spares`, `4c68df2` |
+| Core cycles per frame; coverage | 5,504; 90% | 5,504; 99.59% lines, 99.27% branches | compact sign-off 1, `4c68df2` |
+| Mutant check, full draw (control) | 85% (70%) | 70%, 21 of 30: **open** (control 80%) | compact sign-off 1, `4c68df2` |
+| Power of the workload, typical corner | no limit | 66.05 mW (1.1: 65.91) | compact sign-off 1, `4c68df2` |
+
 **Release 1.1** is commit `277ae97`: revision 1.1 of the block, release 1.0 with a programmable outlier
 rule (register `OUTLIER` at 0x02C, `ID` 0x5244_0002), made as a functional ECO on the routed database of
 release 1.0 (`eco/`, `flow/eco1.tcl`, `flow/eco1_route.tcl`; release notes in `doc/release_notes.rst`, run
