@@ -46,6 +46,16 @@ Release 1.0 and revision 1.1 keep their outline and 52%, and still build byte fo
 | Mutant check, full draw (control) | 85% (70%) | 70%, 21 of 30: **open** (control 80%) | compact sign-off 1, `4c68df2` |
 | Power of the workload, typical corner | no limit | 66.05 mW (1.1: 65.91) | compact sign-off 1, `4c68df2` |
 
+Open or not run for release 2.0: the mutant draw above; one `make signoff` of all three levels in a single
+run (each level had its clean-checkout runs separately: release 1.1's release run for 1.0 and 1.1, compact
+sign-off 1 and the release 2.0 run for the derivative); a comparison of the derivative's abstract LEF with
+the pin plan (the pin check reads the routed DEF); the floorplan check on the routed database, where its
+chain tracing stops with a script error (it runs on the databases at the start and end of placement). The
+derivative's power is not lower than 1.1's though its wires are 3% shorter, and that was not looked into.
+The configuration `signoff/rivulet_das-compact.toml` includes the locked limits of the derivative together
+with the modes, macros and crossings that all levels share (`signoff/rivulet_das.common.toml`) and its own
+feed points (`signoff/power_sources-compact.toml`, generated from its routed DEF).
+
 **Release 1.1** is commit `277ae97`: revision 1.1 of the block, release 1.0 with a programmable outlier
 rule (register `OUTLIER` at 0x02C, `ID` 0x5244_0002), made as a functional ECO on the routed database of
 release 1.0 (`eco/`, `flow/eco1.tcl`, `flow/eco1_route.tcl`; release notes in `doc/release_notes.rst`, run
