@@ -270,6 +270,24 @@ def updated_doc(path, rows):
     return text, text[:start] + section(rows) + text[stop + len(END) + 1:]
 
 
+def settle(check, path, current, wanted, differs, matches, written, unchanged):
+    """Compares or writes one generated file; False where a check finds it stale."""
+    if check:
+        if current != wanted:
+            print(f"FAIL pin plan: {differs}")
+            for line in list(difflib.unified_diff(current.splitlines(), wanted.splitlines(), path, "generated",
+                                                  lineterm="", n=0))[:20]:
+                print(f"  {line}")
+            return False
+        print(f"pin plan: {matches}")
+    elif current != wanted:
+        open(path, "w").write(wanted)
+        print(f"pin plan: {written}")
+    elif unchanged:
+        print(f"pin plan: {unchanged}")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=RTL, help="top-level source with the port list")
@@ -283,34 +301,18 @@ def main():
         committed = open(args.plan).read()
     except FileNotFoundError:
         committed = ""
-    failed = False
-    if args.check:
-        if committed != wanted:
-            print(f"FAIL pin plan: {args.plan} differs from what scripts/pin_plan.py writes; run make compact-pin-plan")
-            for line in list(difflib.unified_diff(committed.splitlines(), wanted.splitlines(), args.plan,
-                                                  "generated", lineterm="", n=0))[:20]:
-                print(f"  {line}")
-            failed = True
-        else:
-            print(f"pin plan: {args.plan} matches {args.rtl}, {len(wanted.splitlines()) - len(HEADER) - 1} pins")
-    elif committed != wanted:
-        open(args.plan, "w").write(wanted)
-        print(f"pin plan: {args.plan} written")
-    else:
-        print(f"pin plan: {args.plan} unchanged")
+    failed = not settle(args.check, args.plan, committed, wanted,
+                        f"{args.plan} differs from what scripts/pin_plan.py writes; run make compact-pin-plan",
+                        f"{args.plan} matches {args.rtl}, {len(wanted.splitlines()) - len(HEADER) - 1} pins",
+                        f"{args.plan} written", f"{args.plan} unchanged")
 
     if args.table:
         text, updated = updated_doc(args.table, read_plan(args.plan))
-        if args.check:
-            if updated != text:
-                print(f"FAIL pin plan: the compact derivative pin table in {args.table} differs from {args.plan}; "
-                      f"run make compact-pin-table")
-                failed = True
-            else:
-                print(f"pin plan: the compact derivative pin table in {args.table} matches {args.plan}")
-        elif updated != text:
-            open(args.table, "w").write(updated)
-            print(f"pin plan: table written into {args.table}")
+        failed |= not settle(args.check, args.table, text, updated,
+                             f"the compact derivative pin table in {args.table} differs from {args.plan}; "
+                             f"run make compact-pin-table",
+                             f"the compact derivative pin table in {args.table} matches {args.plan}",
+                             f"table written into {args.table}", None)
     sys.exit(1 if failed else 0)
 
 
