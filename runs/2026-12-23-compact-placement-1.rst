@@ -21,8 +21,8 @@ Worst setup paths per clock at placement, slow corner, ideal clocks (``placed_se
     clk_apb   +7.015  apb_paddr[8] -> u_apb_regs.run_limit[2]
     recovery  +2.244  u_cordic.u_reset.release_q -> u_cordic.y[1][8]
 
-The worst clk_core path is now inside the twiddle multiply, no longer on a macro read, and the output
-stage gained 0.15 ns from its corner above the output buffer. Hold is not judged before the tree (-0.64 ns
+The worst clk_core path is now inside the twiddle multiply, no longer on a macro read, and the worst
+clk_out path has 0.15 ns more slack than in the block; why was not traced. Hold is not judged before the tree (-0.64 ns
 into the SRAMs with ideal clocks, as in the block).
 
 ==============================  =====================  =====================

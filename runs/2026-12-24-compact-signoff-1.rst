@@ -59,7 +59,7 @@ Static IR drop, worst rail          0.078% (0.94 mV)       0.093% (1.11 mV)
 ==================================  =====================  =====================
 
 Power did not fall with the wires. The routed wire is 3% shorter, but its capacitance is 1% higher, with
-more of it on Metal2 and Metal3 and less on Metal4, and switching and sequential power rose by 0.05 and
+more of it on Metal3 and Metal5 and less on Metal2 and Metal4 (Metal5 169,229 against 121,506 um), and switching and sequential power rose by 0.05 and
 0.14 mW. Which nets carry the difference was not looked into.
 
 Own checks and views on the same build, all passed (the make ended with exit 0 after 3,354 s in all):
