@@ -312,6 +312,8 @@ include eco/eco.mk
 # Compact derivative: revision 1.1 laid out again in a smaller outline
 include compact/compact.mk
 
+include eco2/eco2.mk
+
 clean:
 	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(BUILD)/equivalence $(BUILD)/reports
 
