@@ -27,3 +27,6 @@ $(ECO2_SRC)/sources.sha: $(ECO_SRC)/sources.sha FORCE
 ECO2_NETLIST := $(ECO2_BUILD)/synth/$(DESIGN).v
 eco2-synth: eco2-sources
 	$(MAKE) --no-print-directory synth BUILD=$(ECO2_BUILD) RTL_LIST=$(ECO2_SRC)/files.f
+
+# Bench, planted faults and the four-state reset of revision 2.1
+include eco2/bench.mk

@@ -1,0 +1,1 @@
+# Revision 2.1 bench targets
