@@ -18,3 +18,9 @@ proc route_markers {report} {
   regexp {Number of violations = ([0-9]+)} $::route_check -> markers
   return $markers
 }
+
+# Detailed route of a metal-only ECO: antennas are cured by metal bridges alone, and with timing left out no
+# repeater is placed, so the route adds no cell
+proc route_metal_only {report} {
+  detailed_route -output_drc $report -verbose 1 -bridge_antennas -no_timing
+}
