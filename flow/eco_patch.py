@@ -316,6 +316,32 @@ def distinct(value):
     return DISTINCT <= ones <= PATTERNS - DISTINCT
 
 
+def compare(base, patched, solver, patched_units):
+    """Registers added and removed, and the register inputs and output ports whose function changed"""
+    base_points = base.endpoints()
+    patched_points = patched.endpoints()
+    new_cells = sorted(name for name in patched.instances
+                       if not patched.is_combinational(name) and name not in base.instances)
+    gone_cells = sorted(name for name in base.instances
+                        if not base.is_combinational(name) and name not in patched.instances)
+    changed = []
+    to_prove = []
+    for point, net in sorted(patched_points.items()):
+        if point[0] in new_cells:
+            continue
+        if point not in base_points:
+            changed.append(point)
+        elif base.signature(base_points[point]) == patched.signature(net):
+            continue
+        elif base.value(base_points[point]) != patched.value(net):
+            changed.append(point)
+        elif point[0].startswith(tuple(patched_units)):
+            to_prove.append(point)
+    proved = solver.equal_many([(base_points[point], patched_points[point]) for point in to_prove])
+    changed = sorted(changed + [point for point, equal in zip(to_prove, proved) if not equal])
+    return new_cells, gone_cells, changed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("base", help="netlist that the routed database was built from")
@@ -356,25 +382,7 @@ def main():
         if value not in base_by_value or (not buffered and base_by_value[value][1]):
             base_by_value[value] = (net, buffered)
 
-    new_cells = sorted(name for name in patched.instances
-                       if not patched.is_combinational(name) and name not in base.instances)
-    gone_cells = sorted(name for name in base.instances
-                        if not base.is_combinational(name) and name not in patched.instances)
-    changed = []
-    to_prove = []
-    for point, net in sorted(patched_points.items()):
-        if point[0] in new_cells:
-            continue
-        if point not in base_points:
-            changed.append(point)
-        elif base.signature(base_points[point]) == patched.signature(net):
-            continue
-        elif base.value(base_points[point]) != patched.value(net):
-            changed.append(point)
-        elif point[0].startswith(tuple(arguments.patched_units)):
-            to_prove.append(point)
-    proved = solver.equal_many([(base_points[point], patched_points[point]) for point in to_prove])
-    changed = sorted(changed + [point for point, equal in zip(to_prove, proved) if not equal])
+    new_cells, gone_cells, changed = compare(base, patched, solver, arguments.patched_units)
 
     # Copy each changed cone down to the nets whose values the base already has
     copied = {}
