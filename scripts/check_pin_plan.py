@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Signal pins of a DEF against a committed pin plan: edge, layer and offset of each, exactly."""
+"""Signal pins of a DEF or an abstract LEF against a committed pin plan: edge, layer and offset of each, exactly."""
 
 import argparse
 import re
@@ -9,8 +9,9 @@ EDGES = ("west", "east", "north", "south")
 
 
 def unparsable(path, text):
+    kind = "abstract" if path.lower().endswith(".lef") else "DEF"
     print(f"FAIL {path}: {text}")
-    print("check_pin_plan: the DEF could not be read, nothing checked")
+    print(f"check_pin_plan: the {kind} could not be read, nothing checked")
     sys.exit(2)
 
 
@@ -92,6 +93,63 @@ def read_def(path):
     return int(units.group(1)), die, pins
 
 
+def read_lef(path):
+    """Signal pins of the one macro of an abstract, in database units, with the outline as the die."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        unparsable(path, error.strerror)
+    text = re.sub(r"#[^\n]*", "", text)
+    units = re.search(r"^\s*UNITS\b.*?\bDATABASE\s+MICRONS\s+(\d+)\s*;.*?^\s*END\s+UNITS\b", text, re.M | re.S)
+    macros = re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)
+    if not units or len(macros) != 1:
+        unparsable(path, f"no UNITS DATABASE MICRONS, or {len(macros)} macros where one is wanted")
+    units = int(units.group(1))
+    body = macros[0][1]
+
+    def dbu(value):
+        return round(float(value) * units)
+
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+    origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", body, re.M)
+    if not size:
+        unparsable(path, f"macro {macros[0][0]} has no SIZE")
+    # Shapes are shifted by the origin onto the outline, which then spans 0,0 to the size
+    shift = (dbu(origin.group(1)), dbu(origin.group(2))) if origin else (0, 0)
+    die = (0, 0, dbu(size.group(1)), dbu(size.group(2)))
+
+    pins = {}
+    for name, entry in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+        use = re.search(r"^\s*USE\s+(\w+)\s*;", entry, re.M)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        shapes = []
+        others = 0
+        for port in re.findall(r"^\s*PORT\b(.*?)^\s*END\b", entry, re.M | re.S):
+            layer = None
+            for statement in port.split(";"):
+                words = statement.split()
+                if not words:
+                    continue
+                if words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] == "RECT":
+                    numbers = words[3:] if words[1] == "MASK" else words[1:]
+                    try:
+                        x1, y1, x2, y2 = (dbu(value) for value in numbers)
+                    except ValueError:
+                        unparsable(path, f"cannot read the shape '{statement.strip()}' of pin {name}")
+                    shapes.append((layer, (min(x1, x2) + shift[0], min(y1, y2) + shift[1],
+                                           max(x1, x2) + shift[0], max(y1, y2) + shift[1])))
+                elif words[0] != "CLASS":
+                    others += 1
+        name = name.replace("\\", "")
+        if name in pins:
+            unparsable(path, f"pin {name} is given twice")
+        pins[name] = {"shapes": shapes, "layers": len(shapes) + others, "places": len(shapes)}
+    return units, die, pins
+
+
 def edge_of(rect, die):
     """Die edges that the shape lies against."""
     x1, y1, x2, y2 = rect
@@ -103,25 +161,30 @@ def edge_of(rect, die):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("plan", help="pin plan, rows of name, edge, layer and offset in um")
-    parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF of the design")
+    parser.add_argument("layout", metavar="DEF_OR_LEF",
+                        help="placed or routed DEF of the design, or its abstract (a name ending in .lef)")
     args = parser.parse_args()
 
     plan = read_plan(args.plan)
-    units, die, pins = read_def(args.def_file)
+    kind = "abstract" if args.layout.lower().endswith(".lef") else "DEF"
+    units, die, pins = (read_lef if kind == "abstract" else read_def)(args.layout)
     faults = []
     for name in sorted(set(plan) - set(pins)):
-        faults.append(f"missing: {name} is planned on the {plan[name][0]} edge and is no pin of the DEF")
+        faults.append(f"missing: {name} is planned on the {plan[name][0]} edge and is no pin of the {kind}")
     for name in sorted(set(pins) - set(plan)):
-        faults.append(f"extra: {name} is a signal pin of the DEF and is not in the plan")
+        faults.append(f"extra: {name} is a signal pin of the {kind} and is not in the plan")
 
     for name in sorted(set(plan) & set(pins)):
         edge, layer, offset = plan[name]
         pin = pins[name]
         if pin["places"] == 0:
-            faults.append(f"unplaced: {name} has no placed location")
+            faults.append(f"unplaced: {name} has no {'rectangle' if kind == 'abstract' else 'placed location'}")
             continue
         if len(pin["shapes"]) != 1 or pin["layers"] != pin["places"]:
-            faults.append(f"shapes: {name} has {pin['layers']} shapes at {pin['places']} places, planned one")
+            if kind == "abstract":
+                faults.append(f"shapes: {name} has {pin['layers']} port shapes, planned one rectangle")
+            else:
+                faults.append(f"shapes: {name} has {pin['layers']} shapes at {pin['places']} places, planned one")
             continue
         found_layer, rect = pin["shapes"][0]
         if found_layer != layer:
@@ -141,10 +204,10 @@ def main():
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
-        print(f"check_pin_plan: {len(faults)} {'fault' if len(faults) == 1 else 'faults'}, {len(pins)} signal pins in {args.def_file} against "
+        print(f"check_pin_plan: {len(faults)} {'fault' if len(faults) == 1 else 'faults'}, {len(pins)} signal pins in {args.layout} against "
               f"{len(plan)} in {args.plan}")
         sys.exit(1)
-    print(f"check_pin_plan: all {len(plan)} signal pins of {args.def_file} on their planned edge, layer and offset")
+    print(f"check_pin_plan: all {len(plan)} signal pins of {args.layout} on their planned edge, layer and offset")
 
 
 if __name__ == "__main__":
