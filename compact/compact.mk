@@ -11,7 +11,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_LIST=$(EC
 
 .PHONY: compact-synth compact-place compact-gds compact-checks compact-views compact-signoff compact-equivalence \
   compact-ci-flow compact-pins compact-spares compact-spares-test compact-images compact-pin-plan compact-pin-table \
-  compact-pins-test compact-spare-table
+  compact-pins-test compact-spare-table compact-abstract-pins-test
 
 compact-synth: eco-sources
 	$(COMPACT_MAKE) synth
@@ -85,12 +85,33 @@ compact-checks: compact-gds
 	$(MAKE) --no-print-directory compact-pins compact-spares || status=1; \
 	exit $$status
 
-# Hand-off views, with the spare table beside them and its group table in the integration notes
+# Hand-off views, with the abstract's pins against the plan, the spare table beside them and its group table in
+# the integration notes
 COMPACT_SPARE_TABLE := $(COMPACT_BUILD)/views/$(DESIGN)_spares.csv
+COMPACT_ABSTRACT := $(COMPACT_BUILD)/views/$(DESIGN).lef
 compact-views: compact-gds
 	$(COMPACT_MAKE) views PIN_TABLE_SECTION=compact
+	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_ABSTRACT)
 	python3 scripts/check_spares.py $(COMPACT_PNR)/final.def $(COMPACT_PNR)/scan_chains.rpt --table $(COMPACT_SPARE_TABLE)
 	python3 scripts/spare_table.py $(COMPACT_SPARE_TABLE) doc/integration.rst --check
+
+# The abstract's pin check, on the abstract and on a copy with clk_core one Metal2 track (0.48 um) east, which it
+# must fail for that pin. The abstract comes from the routed layout, which CI does not build, so make signoff runs
+# this after the derivative's views.
+ABSTRACT_PINS_TEST := $(COMPACT_BUILD)/abstract_pins_test
+compact-abstract-pins-test: compact-gds
+	$(COMPACT_MAKE) $(COMPACT_ABSTRACT)
+	@mkdir -p $(ABSTRACT_PINS_TEST)
+	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_ABSTRACT)
+	awk '/^ *PIN clk_core$$/{pin = 1} /^ *END clk_core$$/{pin = 0} pin && $$1 == "RECT" {$$2 += 0.48; $$4 += 0.48} {print}' \
+	  $(COMPACT_ABSTRACT) > $(ABSTRACT_PINS_TEST)/moved.lef
+	@if cmp -s $(COMPACT_ABSTRACT) $(ABSTRACT_PINS_TEST)/moved.lef; then \
+	  echo "compact-abstract-pins-test: clk_core was not moved in the copy"; exit 1; fi
+	@python3 scripts/check_pin_plan.py flow/compact_pins.csv $(ABSTRACT_PINS_TEST)/moved.lef \
+	  > $(ABSTRACT_PINS_TEST)/moved.log; status=$$?; cat $(ABSTRACT_PINS_TEST)/moved.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL moved: clk_core ' $(ABSTRACT_PINS_TEST)/moved.log; then \
+	    echo "compact-abstract-pins-test: the copy with clk_core one track east was not failed for that pin"; exit 1; fi
+	@echo "compact-abstract-pins-test: the abstract's pins match the plan, and clk_core one track east fails"
 
 compact-spare-table: compact-gds
 	@mkdir -p $(dir $(COMPACT_SPARE_TABLE))
@@ -109,7 +130,7 @@ compact-ci-flow: compact-place
 # Sign-off of the derivative, after revision 1.1's in make signoff
 compact-signoff: compact-gds
 	signoff run signoff/rivulet_das-compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(COMPACT_BUILD)/signoff_full; status=$$?; \
-	  $(MAKE) compact-checks compact-views || status=1; exit $$status
+	  $(MAKE) compact-checks compact-views compact-abstract-pins-test || status=1; exit $$status
 
 compact-images: compact-gds
 	$(COMPACT_MAKE) images
