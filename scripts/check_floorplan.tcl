@@ -1,6 +1,6 @@
-# Holds the placed design and the flow's settings to the floorplan and scan targets
-# Run once on the database at the start of placement (outline, utilization) and once on the placed one (outline and
-# the rest).
+# Holds the placed or routed design and the flow's settings to the floorplan and scan targets
+# CHECK_STAGE=start judges the outline, utilization and scan swap at the start of placement and records the macro
+# places in CHECK_MACROS; placed and routed judge the outline and the rest, with the macros held to that record.
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/libraries.tcl
@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set stage $::env(CHECK_STAGE)
 
 set faults 0
+set refused {}
 proc fault {text} {
   global faults
   incr faults
@@ -18,17 +19,27 @@ proc fault {text} {
 proc pass {text} {
   puts "ok   $text"
 }
+proc refuse {item text} {
+  lappend ::refused $item
+  puts "n/a  $item: $text"
+}
 proc finish {} {
-  global faults
+  global faults refused
+  set not_judged [expr {[llength $refused] > 0 ? ", not judged here: [join $refused {, }]" : ""}]
   if {$faults > 0} {
-    puts "check_floorplan: $faults faults"
+    puts "check_floorplan: $faults faults$not_judged"
     exit 1
   }
-  puts "check_floorplan: all checks passed"
+  puts "check_floorplan: all checks passed$not_judged"
   exit 0
 }
 
-# Outline at its RTL-freeze size, at both stages
+if {$stage ni {start placed routed}} {
+  fault "CHECK_STAGE is '$stage', not start, placed or routed"
+  finish
+}
+
+# Outline at its RTL-freeze size, at every stage
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set wanted_die [list 0 0 [dbu $die_width] [dbu $die_height]]
@@ -74,7 +85,37 @@ if {$stage eq "start"} {
   } else {
     pass "$scan_flops flops swapped to scan before placement"
   }
+
+  # Macro places for the later stages
+  if {[info exists ::env(CHECK_MACROS)] && $::env(CHECK_MACROS) ne ""} {
+    set record [open $::env(CHECK_MACROS) w]
+    set recorded 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        puts $record [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
+        incr recorded
+      }
+    }
+    close $record
+    pass "$recorded macro places recorded"
+  }
   finish
+}
+
+# Utilization is set for the start of placement. Later databases also hold clock tree, repair, antenna and fill
+# cells, so their figure says nothing about the target and is only reported.
+if {$stage eq "routed"} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      set used [expr {$used + double([$box dx]) * [$box dy]}]
+    }
+  }
+  set core [$block getCoreArea]
+  refuse utilization [format "set for the start of placement and judged there; the routed database adds clock\
+    tree, repair and antenna cells (%.1f%% of the core without fill)" \
+    [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]]
 }
 
 # Outline
@@ -130,6 +171,42 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] != 7} {
   fault "expected 7 SRAM macros, found [llength $macros]"
+}
+
+# Macro places and orientations as at the start of placement
+set record_file [expr {[info exists ::env(CHECK_MACROS)] ? $::env(CHECK_MACROS) : ""}]
+if {$record_file eq "" || [catch {open $record_file} record]} {
+  fault "no record of the macro places at the start of placement (CHECK_MACROS '$record_file')"
+} else {
+  set recorded {}
+  foreach line [split [read $record] "\n"] {
+    if {[llength $line] == 4} {
+      dict set recorded [lindex $line 0] [lrange $line 1 3]
+    }
+  }
+  close $record
+  set moved 0
+  foreach macro $macros {
+    set name [$macro getName]
+    set found [list {*}[$macro getLocation] [$macro getOrient]]
+    if {![dict exists $recorded $name]} {
+      fault "$name is no macro of the start of placement"
+      incr moved
+    } elseif {$found ne [dict get $recorded $name]} {
+      lassign [dict get $recorded $name] x y orient
+      fault [format "%s is at (%.2f %.2f) um %s, placed at (%.2f %.2f) um %s at the start of placement" $name \
+        [um [lindex $found 0]] [um [lindex $found 1]] [lindex $found 2] [um $x] [um $y] $orient]
+      incr moved
+    }
+    dict unset recorded $name
+  }
+  foreach name [dict keys $recorded] {
+    fault "$name, a macro at the start of placement, is missing"
+    incr moved
+  }
+  if {$moved == 0} {
+    pass "[llength $macros] macros where they stood at the start of placement"
+  }
 }
 foreach macro $macros {
   set name [$macro getName]
@@ -239,6 +316,21 @@ if {$signal_layers ne "Metal1-Metal5"} {
 
 # Scan chains, traced from each scan_in port to the scan inputs and on from each flop's Q, through the buffers and
 # inverter pairs that repairs add
+# Output of a buffer, inverter or delay cell, or "" for any other cell. Buffers and delay cells drive X and
+# inverters Y, so the output is found by direction, never by name.
+proc repeater_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match {sg13g2_[bi][un][fv]_*} $master] && ![string match sg13g2_dlygate* $master]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc loads_through_buffers {net} {
   set found {}
   set pending [list $net]
@@ -253,13 +345,9 @@ proc loads_through_buffers {net} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set inst [$iterm getInst]
-      if {[string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal]} {
-            lappend pending [$out getNet]
-          }
-        }
+      set out [repeater_output [$iterm getInst]]
+      if {$out ne ""} {
+        lappend pending [$out getNet]
       } else {
         lappend found $iterm
       }
@@ -275,17 +363,50 @@ proc port_through_buffers {net} {
     }
     set next "NULL"
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm X] getNet]
-        }
+      set out [repeater_output [$iterm getInst]]
+      if {[$iterm isInputSignal] && $out ne ""} {
+        set next [$out getNet]
       }
     }
     set net $next
   }
   return ""
+}
+
+# Clock port of a flop and the inverters on the way. The stitcher's clock_domain follows buffers only, which is
+# all that a placed design has, while the routed clock trees also hold inverter pairs.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  set inverters 0
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $inverters]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      set net [[$driver findITerm A0] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[repeater_output $driver] ne ""} {
+      if {[string match sg13g2_inv_* $master]} {
+        incr inverters
+      }
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list "" $inverters]
 }
 
 set chained [dict create]
@@ -327,10 +448,17 @@ for {set index 0} {$index < 8} {incr index} {
   }
   incr total_chains
   set domains {}
+  set untraced {}
+  set inverted {}
   foreach inst $chain {
-    set domain [clock_domain [$inst findITerm CLK]]
-    if {$domain ni $domains} {
+    lassign [clock_root [$inst findITerm CLK]] domain inverters
+    if {$domain eq ""} {
+      lappend untraced [$inst getName]
+    } elseif {$domain ni $domains} {
       lappend domains $domain
+    }
+    if {$inverters % 2} {
+      lappend inverted [$inst getName]
     }
   }
   set last [lindex $chain end]
@@ -342,7 +470,11 @@ for {set index 0} {$index < 8} {incr index} {
       }
     }
   }
-  if {[llength $domains] != 1} {
+  if {[llength $untraced] > 0} {
+    fault "chain $index holds [llength $untraced] flops whose clock leads to no clock port, [lindex $untraced 0] first"
+  } elseif {[llength $inverted] > 0} {
+    fault "chain $index holds [llength $inverted] flops clocked through an odd number of inverters, [lindex $inverted 0] first"
+  } elseif {[llength $domains] != 1} {
     fault "chain $index crosses clock domains: $domains"
   } elseif {[is_sync_first_stage [$last getName]]} {
     fault "chain $index ends on a synchronizer's first stage, [$last getName]"
@@ -361,13 +493,17 @@ foreach {domain count} $scan_chains_per_domain {
 }
 set unchained 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+  set master [[$inst getMaster] getName]
+  if {([string match sg13g2_sdfrbp* $master] || [dict exists $scan_twin $master]) && ![string match spare_* [$inst getName]] &&
       ![dict exists $chained [$inst getName]]} {
     if {$unchained < 5} {
-      fault "[$inst getName] is on no chain"
+      fault "[$inst getName] ($master) is on no chain"
     }
     incr unchained
   }
+}
+if {$unchained > 5} {
+  fault "[expr {$unchained - 5}] more flops on no chain"
 }
 if {$unchained == 0} {
   pass "[dict size $chained] scan flops, each on one chain"
