@@ -74,14 +74,57 @@ $(PNR)/scan_stitch.v $(PNR)/placed.v $(PNR)/placed.def: %: ;
 $(PNR)/scan_stitch.v: $(PNR)/scan_stitch.odb
 $(PNR)/placed.v $(PNR)/placed.def: $(PNR)/placed.odb
 
-# Floorplan and scan targets, on the database at the start of placement and on the placed one
+# Floorplan and scan targets on the database at the start of placement, which also records the macro places, then
+# on the placed database and, where CHECK_ROUTED names one, the routed database. Either can be left out by naming
+# none.
+CHECK_START ?= $(PNR)/pdn.odb
 CHECK_PLACED ?= $(PNR)/placed.odb
-check_floorplan: $(PNR)/pdn.odb $(CHECK_PLACED)
-	$(LEVEL_ENV) BUILD_DIR=$(abspath $(BUILD)) CHECK_STAGE=start CHECK_DB=$(abspath $(PNR)/pdn.odb) \
+CHECK_ROUTED ?=
+CHECK_ENV = $(LEVEL_ENV) BUILD_DIR=$(abspath $(BUILD)) CHECK_MACROS=$(abspath $(PNR)/check_macros.txt)
+CHECK_LOGS = $(PNR)/check_start.log $(if $(CHECK_PLACED),$(PNR)/check_placed.log) \
+  $(if $(CHECK_ROUTED),$(PNR)/check_routed.log)
+check_floorplan: $(CHECK_START) $(CHECK_PLACED) $(CHECK_ROUTED)
+	$(CHECK_ENV) CHECK_STAGE=start CHECK_DB=$(abspath $(CHECK_START)) \
 	  $(call place_route,scripts/check_floorplan.tcl,$(PNR)/check_start.log)
-	$(LEVEL_ENV) BUILD_DIR=$(abspath $(BUILD)) CHECK_STAGE=placed CHECK_DB=$(abspath $(CHECK_PLACED)) \
-	  $(call place_route,scripts/check_floorplan.tcl,$(PNR)/check_placed.log)
-	@grep -h '^FAIL\|^check_floorplan' $(PNR)/check_start.log $(PNR)/check_placed.log
+	$(if $(CHECK_PLACED),$(CHECK_ENV) CHECK_STAGE=placed CHECK_DB=$(abspath $(CHECK_PLACED)) \
+	  $(call place_route,scripts/check_floorplan.tcl,$(PNR)/check_placed.log))
+	$(if $(CHECK_ROUTED),$(CHECK_ENV) CHECK_STAGE=routed CHECK_DB=$(abspath $(CHECK_ROUTED)) \
+	  $(call place_route,scripts/check_floorplan.tcl,$(PNR)/check_routed.log))
+	@grep -h '^FAIL\|^n/a\|^check_floorplan' $(CHECK_LOGS)
+
+# The routed check on copies of the routed database with a fault planted, each of which it must fail on: frame
+# buffer bank 0 moved 10 um east along its edge, which keeps its edge, orientation and pin side, and a die 0.96 um
+# wider. CI builds no routed layout, so make signoff runs this on the compact derivative.
+.PHONY: floorplan-routed-test
+FLOORPLAN_TEST := $(BUILD)/floorplan_test
+FLOORPLAN_FAULT_moved := ^FAIL u_frame_buffer.u_bank0.u_macro is at .* at the start of placement$$
+FLOORPLAN_FAULT_wider := ^FAIL die is .*, fixed at
+floorplan-routed-test: $(CHECK_START) $(PNR)/final.odb
+	@mkdir -p $(FLOORPLAN_TEST)
+	$(CHECK_ENV) CHECK_STAGE=start CHECK_DB=$(abspath $(CHECK_START)) \
+	  $(call place_route,scripts/check_floorplan.tcl,$(FLOORPLAN_TEST)/start.log)
+	$(CHECK_ENV) CHECK_STAGE=routed CHECK_DB=$(abspath $(PNR)/final.odb) \
+	  $(call place_route,scripts/check_floorplan.tcl,$(FLOORPLAN_TEST)/routed.log)
+	@grep -h '^FAIL\|^check_floorplan' $(FLOORPLAN_TEST)/start.log $(FLOORPLAN_TEST)/routed.log
+	@for fault in moved wider; do \
+	  FAULT=$$fault FAULT_DB=$(abspath $(PNR)/final.odb) FAULT_OUT=$(abspath $(FLOORPLAN_TEST))/$$fault.odb \
+	    $(call place_route,tests/floorplan/plant_fault.tcl,$(FLOORPLAN_TEST)/$$fault.plant.log); \
+	done
+	@status=0; for fault in moved wider; do \
+	  log=$(FLOORPLAN_TEST)/$$fault.log; \
+	  case $$fault in moved) pattern='$(FLOORPLAN_FAULT_moved)';; *) pattern='$(FLOORPLAN_FAULT_wider)';; esac; \
+	  if ( $(CHECK_ENV) CHECK_STAGE=routed CHECK_DB=$(abspath $(FLOORPLAN_TEST))/$$fault.odb \
+	      $(call place_route,scripts/check_floorplan.tcl,$$log) ) > /dev/null; then \
+	    echo "floorplan-routed-test: the copy with the $$fault fault passed"; status=1; \
+	  elif grep -q '^check_floorplan: [0-9]* faults' $$log && grep -q "$$pattern" $$log; then \
+	    grep -h "$$pattern\|^check_floorplan" $$log; \
+	  else \
+	    grep -v '^read ' $$log | tail -n 10; \
+	    echo "floorplan-routed-test: the copy with the $$fault fault did not fail on it"; status=1; \
+	  fi; \
+	  rm -f $(FLOORPLAN_TEST)/$$fault.odb; \
+	done; exit $$status
+	@echo "floorplan-routed-test: the routed database passes, and the moved macro and the wider die each fail"
 
 # Equivalence of the placed netlist with the RTL, scan enable held low
 EQ_NETLIST ?= $(PNR)/placed.v
@@ -237,13 +280,13 @@ $(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
 # The sign-off command first, then the own checks on the same build: clock skew, insertion and recovery
 # per domain, the scan shift through the chains, the four-state power-on, the strict antenna deck, and
 # the hand-off views with their read-back, and the floorplan check (utilization at the start of placement,
-# outline, pins and chains) on the databases at the start and end of placement. Revision 1.1 and the compact derivative follow, each with its own
-# checks and views. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv.
+# outline, macros, pins and chains) on the databases at the start and end of placement and on the routed one.
+# Revision 1.1 and the compact derivative follow, each with its own checks and views. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
 	  $(MAKE) clock_report scan-sim reset-sim antenna-strict views || status=1; \
-	  $(MAKE) check_floorplan || status=1; \
+	  $(MAKE) check_floorplan CHECK_ROUTED=$(PNR)/final.odb || status=1; \
 	  $(MAKE) eco1-signoff || status=1; \
 	  $(MAKE) compact-signoff || status=1; exit $$status
 

@@ -11,7 +11,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_LIST=$(EC
 
 .PHONY: compact-synth compact-place compact-gds compact-checks compact-views compact-signoff compact-equivalence \
   compact-ci-flow compact-pins compact-spares compact-spares-test compact-images compact-pin-plan compact-pin-table \
-  compact-pins-test compact-spare-table compact-abstract-pins-test
+  compact-pins-test compact-spare-table compact-abstract-pins-test compact-floorplan-test
 
 compact-synth: eco-sources
 	$(COMPACT_MAKE) synth
@@ -81,7 +81,7 @@ compact-checks: compact-gds
 	$(COMPACT_MAKE) scan-sim SCAN_NETLIST=$(COMPACT_PNR)/final.v || status=1; \
 	$(COMPACT_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset || status=1; \
 	$(COMPACT_MAKE) antenna-strict || status=1; \
-	$(COMPACT_MAKE) check_floorplan || status=1; \
+	$(COMPACT_MAKE) check_floorplan CHECK_ROUTED=$(COMPACT_PNR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory compact-pins compact-spares || status=1; \
 	exit $$status
 
@@ -113,6 +113,10 @@ compact-abstract-pins-test: compact-gds
 	    echo "compact-abstract-pins-test: the copy with clk_core one track east was not failed for that pin"; exit 1; fi
 	@echo "compact-abstract-pins-test: the abstract's pins match the plan, and clk_core one track east fails"
 
+# The routed floorplan check on its planted faults, which needs the routed layout
+compact-floorplan-test: compact-gds
+	$(COMPACT_MAKE) floorplan-routed-test
+
 compact-spare-table: compact-gds
 	@mkdir -p $(dir $(COMPACT_SPARE_TABLE))
 	python3 scripts/check_spares.py $(COMPACT_PNR)/final.def $(COMPACT_PNR)/scan_chains.rpt --table $(COMPACT_SPARE_TABLE)
@@ -130,7 +134,7 @@ compact-ci-flow: compact-place
 # Sign-off of the derivative, after revision 1.1's in make signoff
 compact-signoff: compact-gds
 	signoff run signoff/rivulet_das-compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(COMPACT_BUILD)/signoff_full; status=$$?; \
-	  $(MAKE) compact-checks compact-views compact-abstract-pins-test || status=1; exit $$status
+	  $(MAKE) compact-checks compact-views compact-abstract-pins-test compact-floorplan-test || status=1; exit $$status
 
 compact-images: compact-gds
 	$(COMPACT_MAKE) images

@@ -81,6 +81,8 @@ eco1-checks: $(ECO_PNR)/final.gds eco-synth
 	$(ECO_MAKE) scan-sim SCAN_NETLIST=$(ECO_PNR)/final.v || status=1; \
 	$(ECO_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset || status=1; \
 	$(ECO_MAKE) antenna-strict || status=1; \
+	$(ECO_MAKE) check_floorplan CHECK_START=$(abspath $(PNR)/pdn.odb) CHECK_PLACED= CHECK_ROUTED=$(ECO_PNR)/final.odb \
+	  || status=1; \
 	exit $$status
 
 # The copied views are taken afresh, since -o hides the dates that would renew them
