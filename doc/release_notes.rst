@@ -6,9 +6,14 @@ Release 2.0
 ===========
 
 Release 2.0 is the compact derivative of ``rivulet_das``: revision 1.1 laid out again from synthesis in an
-outline 24.8% smaller, for a chip with less room for each fiber. Its commit is named in the README. The
+outline 24.8% smaller, for a chip with less room for each fiber. Release 2.0 is commit ``a885ace``. The
 RTL, testbench, registers and ``ID`` (0x5244_0002) are revision 1.1's, and releases 1.0 and 1.1 keep their
-outline and still build byte for byte.
+outline and 52% and still build byte for byte.
+
+The derivative's make rules are in ``compact/``, and its level settings, pin plan and spare stage in
+``flow/level_compact.tcl``, ``flow/compact_pins.csv`` and ``flow/spares.tcl``. The specification describes
+it in section Compact derivative, review rows C1 to C6 cover it, and run records compact placement 1,
+compact route 1, compact sign-off 1 and release 2.0 give its runs.
 
 Changes
 -------
@@ -19,19 +24,35 @@ Changes
   derivative).
 * Every pin is placed from a committed pin plan (``flow/compact_pins.csv``, written by
   ``scripts/pin_plan.py``), one group per interface on the block's edges, buses in bit order at one pitch
-  and each group's clock at its middle. Every offset differs from releases 1.0 and 1.1.
-* 46 groups of spare cells (552 cells and 230 tie cells), fixed, tied and on no scan chain, so that every
-  point of the rows lies within 137 um of a group. The hand-off carries a spare table.
+  and each group's clock at its middle. Every offset differs from releases 1.0 and 1.1. The pin check
+  (``make compact-pins`` at ``4c68df2``) finds all 176 pins as planned in the routed DEF.
+* 46 groups of spare cells (552 cells and 230 tie cells), fixed, tied and on no scan chain. The target was
+  about 1.5% of the netlist with every point of the rows within 150 um of a group. The spare check
+  (``make compact-spares`` at ``4c68df2``) gives 1.50% and 136.4 um as the farthest point. The hand-off
+  carries a spare table.
 * The scan chains have 1,245 flops in each clk_core chain and 145, 232 and 197 in the others.
+* The sign-off configuration ``signoff/rivulet_das-compact.toml`` includes the derivative's locked limits,
+  the modes, macros and crossings that every level shares (``signoff/rivulet_das.common.toml``) and its own
+  feed points (``signoff/power_sources-compact.toml``, generated from its routed DEF).
 
 Status
 ------
 
 Release 2.0 is **not signed off**, for the reason of releases 1.0 and 1.1: the mutant check's full draw,
-which judges revision 1.1's RTL and bench, catches 21 of 30 where 26 are needed. Its recorded sign-off from
-a clean checkout (run record compact sign-off 1) ends in ``SIGNOFF OPEN`` with 28 checks passed, and its
-release run (run record release 2.0) in ``SIGNOFF FAIL`` with that draw the only failed check. The own
-checks and views pass on the layout.
+which judges revision 1.1's RTL and bench, catches 21 of 30 where 26 are needed (``signoff/pending``).
+
+Its recorded sign-off, compact sign-off 1 at ``4c68df2`` from a clean checkout, ends in ``SIGNOFF OPEN``
+with 28 checks passed and that draw the one open item. Its figures are those recorded in
+``runs/signoff.csv``. The release run, ``make compact-signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of ``a885ace`` (run record release 2.0, 46 minutes), ends in ``SIGNOFF FAIL`` with that draw the
+only failed check. 29 checks passed there, the record comparison among them, the routed layout was the same
+as compact sign-off 1's byte for byte, and every own check and view passed. The own checks of the
+derivative are the clock report, scan shift, four-state reset, strict antenna deck, floorplan, pin plan and
+spare checks, and ``make signoff`` runs its sign-off, checks and views after revision 1.1's.
+
+Compact sign-off 1 compares the derivative with revision 1.1's release run (``277ae97``). Setup in modes
+func and shift is +0.790 and +18.608 ns against +0.849 and +18.087 ns, hold at the fast corner +0.085 and
++0.119 ns against +0.064 and +0.086 ns, and the workload's power 66.05 mW against 65.91 mW.
 
 Known misses of release 2.0
 ---------------------------
@@ -42,13 +63,19 @@ Known misses of release 2.0
   difference was not looked into.
 * The floorplan check runs on the databases at the start and end of placement. On the routed database its
   chain tracing stops with a script error, which was not looked into.
+* The derivative's abstract LEF was not compared with the pin plan. The pin check reads the routed DEF.
+* No single ``make signoff`` of all three levels was run. Each level had its clean-checkout runs
+  separately: release 1.1's release run for releases 1.0 and 1.1, and compact sign-off 1 and the release
+  2.0 run for the derivative.
 
 Release 1.1
 ===========
 
 Release 1.1 is revision 1.1 of ``rivulet_das``: release 1.0 with a programmable outlier rule, made as a
-functional ECO on the routed database of release 1.0. Its commit is named in the README. Release 1.0's
-sources, flow and layout are unchanged, and ``make`` still builds them byte for byte.
+functional ECO on the routed database of release 1.0. Release 1.0's sources, flow and layout are
+unchanged, and ``make`` still builds them byte for byte. The patches and make rules are in ``eco/`` and the
+ECO stages in ``flow/eco1.tcl`` and ``flow/eco1_route.tcl``. Run records ECO 1, ECO 1 bench and release 1.1
+describe the work.
 
 Changes
 -------
@@ -60,18 +87,29 @@ Changes
   from the same transfer. A change of ``OUTLIER`` alone primes nothing.
 * ``ID`` reads 0x5244_0002, and ``apb_pslverr`` now marks addresses above 0x02C.
 * Until ``OUTLIER`` is written, the block behaves as release 1.0.
-* The layout keeps every pin, macro, the outline and the power grid. 541 cells were added, 238 removed
-  and none moved, and scan chains 2 and 7 are longer (run record ECO 1 and the integration notes).
+* No pin, macro, outline or power-grid shape moved. ECO sign-off 2 counted 541 cells added, 238 removed
+  and none moved, and scan chains 2 and 7 are longer (run record ECO 1 and the integration notes). The
+  frozen check (pins, pin order, outline, placement and clock tree unchanged but for the patch's own
+  cells) passed there with 0 cells moved.
+* The ECO size goals, twice the estimate, are 1,120 cells added, 880 removed and 1,860 nets rerouted. The
+  frozen check of the release run, after the ECO stage's leaf rule of ``9a87582``, counted 539, 238 and
+  1,343.
+* The ECO netlist is proved equal to the patched RTL (``make eco1-equivalence`` at ``2a424d9``).
 
 Status
 ------
 
 Release 1.1 is commit ``277ae97``. It is released but **not signed off**, for the same reason as release
 1.0: the mutant check's full draw catches 21 of 30 mutants on the patched RTL, with the survivors of
-release 1.0, where 26 are needed. Its release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout, run record release 1.1) ends in ``SIGNOFF FAIL`` on both configurations with that draw the only
-failed check. Every recorded figure agreed with the run within its tolerance, and the own checks and views
-passed on both layouts.
+release 1.0, where 26 are needed (``signoff/pending``). Its release run (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of ``277ae97``, run record release 1.1, 98 minutes) ends in
+``SIGNOFF FAIL`` on both configurations with that draw the only failed check. 29 checks passed on release
+1.0 and 30 on revision 1.1, among them frozen, goals, DRC, LVS, slack, clocks, equivalence and the record
+comparison. Every recorded figure agreed with the run within its tolerance, so none was recorded again, and the
+own checks and views passed on both layouts.
+
+The figures of revision 1.1 come from ECO sign-off 2 (``2a424d9``, ``--record``) where the release run
+agreed with them, and from the release run where the ECO stage's leaf rule (``9a87582``) changed them.
 
 Known misses of release 1.1
 ---------------------------
@@ -96,10 +134,50 @@ outline of 2,208.00 x 1,391.04 um.
 The release is **not signed off**. Release 1.0 is commit ``02193a6``. Its release run, ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of that commit (run record release 1), ends in ``SIGNOFF
 FAIL``: 29 checks pass, and the mutant check's full draw fails, because the release bars let no item stay
-open. Every figure that the run compared with the committed record (``runs/signoff.csv``, written by
-sign-off 5 at ``acc62b8``) came back the same, and the own checks on the same build pass. Since
-``acc62b8`` the benches have shared scaffolding in place of copies, CI sets the tool roots when the
-environment lacks them, and documents have changed; the RTL, constraints and flow have not.
+open. The testbench catches 21 of 30 mutants where 26 are needed, and ``signoff/pending`` and run record
+mutants 1 give the cause of each survivor and the three attempts on it. Without the release bars the same
+item leaves the run ``SIGNOFF OPEN`` (sign-offs 5 and 6).
+
+The figures were measured by sign-off 5 at ``acc62b8`` and recorded in ``runs/signoff.csv``. Sign-off 6
+at ``3418e49`` and the release run, each from a clean checkout, gave the same figures, and the release run
+compared them with the record. The own checks on the same build pass. Since ``acc62b8`` the benches have
+shared scaffolding in place of copies, CI sets the tool roots when the environment lacks them, and
+documents have changed; the RTL, constraints and flow have not.
+
+The routed layout of sign-off 5 (``runs/layout.png``) has the frame buffers in the west corners, the
+transpose banks beside them, the state banks in the east corners and the output buffer turned on the east
+edge.
+
+Closed since sign-off 4
+-----------------------
+
+* The outline is fixed at its size at RTL freeze and checked.
+* The repair on extracted wires is an ECO stage of its own.
+* The stricter antenna deck runs in ``make signoff`` and finds no violation.
+* The abstract carries antenna areas on every signal pin.
+* Review rows S4 and T3 have tests. The T3 test found that ``FRAMES_ABORTED`` missed frames cut by a core
+  reset, and that was fixed.
+
+RTL freeze
+----------
+
+RTL freeze was declared at commit ``c6fdbd1``. A later RTL change needs a reason from a report, a review or
+a failing test, named in its commit message. Two came after it. ``aa44b6b`` answers the duplicate-code
+report and changes no behaviour, and ``9465381`` counts a frame cut by a core reset in ``FRAMES_ABORTED``,
+as the register description requires, for the failing review row T3 check.
+
+Further figures
+---------------
+
+* The first synthesis at SEG = 128 (``cb47ce3``) gave 34,306 cells, and the flow had
+  36,034 at sign-off 5 (``acc62b8``), against a ceiling of 62,000. The specification takes 34,306 as the
+  planned size in place of the earlier estimate of 31,000. SEG stays 128, because SEG = 64 would narrow
+  the band to 16 bins where 32 tapered bins are required, and its estimate of about 28,000 cells is no
+  nearer 31,000.
+* The output latency from a word's write to the port must stay within 1 clk_core and 6 clk_out cycles
+  (68.3 ns). The output-path testbench (``tests/unit/run_out_path.sh`` at ``c6fdbd1``) measured 60.0 ns
+  as the worst over 5 seeds. Words queued behind an aborted frame's padding are exempt, and they wait up
+  to 995.7 clk_core cycles after an early marker, against a bound of 1,033 (``9643382``).
 
 Contents
 --------
@@ -125,11 +203,11 @@ Known misses and limitations
 * The mutant check's full draw catches 21 of 30 mutants, where 26 are needed. Two survivors are
   equivalent to the design but the check's proof leaves them undecided, and seven change no port under
   any input the specification allows (run record mutants 1).
-* One RTL change came after the RTL freeze: ``FRAMES_ABORTED`` now counts a frame cut by a core reset, as
-  the register description requires (commit ``9465381``, found by the review row T3 check).
+* One behavioural RTL change came after the RTL freeze, ``9465381`` (section RTL freeze above).
 * Pin positions follow the netlist, so the pin table in the integration notes belongs to this release's
   layout.
-* The kit's density rules are not run, since they apply to the filled chip.
+* The kit's density rules are not run, since they apply to the filled chip. The block carries no metal or
+  active fill of its own, because fill is added over the whole chip at integration.
 * From random start states the RTL's own assertions can stop a simulation at its first clock edge (the
   testbench notes give the cause).
 * The release run leaves the kit's extra DRC rules out, as the sign-off command does for a release of
