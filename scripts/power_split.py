@@ -506,8 +506,8 @@ def main(argv):
                        ("of it on Metal5 (um)", "flop_metal5_um"), ("wire capacitance, layout SPEF (pF)", "flop_wire_pf"),
                        ("switching power (mW)", "flop_switching_mw")):
         values = [sum(r[k][key] for k in r) for r in rows]
-        lines.append([label] + [f"{v:,.3f}" if key == "flop_switching_mw" else f"{v:,.0f}" if "um" in key or key == "flop_nets" else f"{v:,.2f}" for v in values]
-                     + [f"{values[-1] - values[0]:+,.3f}" if key == "flop_switching_mw" else f"{values[-1] - values[0]:+,.2f}"])
+        digits = 3 if key == "flop_switching_mw" else 0 if "um" in key or key == "flop_nets" else 2
+        lines.append([label] + [f"{v:,.{digits}f}" for v in values] + [f"{values[-1] - values[0]:+,.{digits}f}"])
     table("Nets that flops drive", ["figure"] + names + ["difference"], lines)
 
     lines = []
@@ -556,6 +556,28 @@ def main(argv):
           f"{same_rate:,} with the same activity)",
           ["unit", "flops", "wire pF", "Metal5 um", "nets that grew mW", "nets that shrank mW", "switching mW"], lines)
 
+    # Clock tree cells by master
+    mixes = []
+    for layout in layouts:
+        mix = collections.defaultdict(collections.Counter)
+        for net, kind in layout.net_class.items():
+            driver = layout.driver.get(net)
+            if not kind.startswith("clock") or not driver:
+                continue
+            internal, switching, _ = layout.instance_power.get(driver[0], (0.0, 0.0, 0.0))
+            row = mix[(kind.replace("clock ", ""), layout.cells[driver[0]])]
+            row["cells"] += 1
+            row["power_mw"] += (internal + switching) * 1e3
+        mixes.append(mix)
+    lines = []
+    for key in sorted(set().union(*mixes)):
+        rows_here = [m[key] for m in mixes]
+        lines.append([f"{key[0]} {key[1]}"] + [f"{r['cells']:,}" for r in rows_here]
+                     + [f"{r['power_mw']:.3f}" for r in rows_here]
+                     + [f"{rows_here[-1]['power_mw'] - rows_here[0]['power_mw']:+.3f}"])
+    table("Clock tree cells by master, with their internal and switching power (mW)",
+          ["domain and master"] + [f"cells {n}" for n in names] + [f"power {n}" for n in names] + ["difference"], lines)
+
     groups = [layout.instance_rows() for layout in layouts]
     group_kinds = sorted(set().union(*groups),
                          key=lambda k: -max(g[k]["internal_mw"] + g[k]["switching_mw"] for g in groups))
@@ -596,14 +618,14 @@ def main(argv):
 
     if nets_file:
         with open(nets_file, "w") as out:
-            out.write("layout\tnet\tclass\tdriver_cell\tlayout_wire_pf\tsignoff_wire_pf\tpin_pf\trate_per_s\t"
+            out.write("layout\tnet\tclass\tdriver\tdriver_cell\tlayout_wire_pf\tsignoff_wire_pf\tpin_pf\trate_per_s\t"
                       + "\t".join(LAYERS) + "\n")
             for layout in layouts:
                 for net, kind in layout.net_class.items():
                     driver = layout.driver.get(net)
                     rate = layout.activity.get(f"{driver[0]}.{driver[1]}", 0.0) if driver else \
                         layout.activity.get(layout.ports.get(net, ""), 0.0)
-                    out.write("\t".join([layout.name, net, kind,
+                    out.write("\t".join([layout.name, net, kind, driver[0] if driver else "PIN",
                                          layout.cells.get(driver[0], "") if driver else "PIN",
                                          f"{layout.layout_caps.get(net, 0.0):.6g}",
                                          f"{layout.signoff_caps.get(net, 0.0):.6g}",
