@@ -24,3 +24,4 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-23,compact-route-1,7706385,route,0.754,0.0,0.100,0,0,2240962,73.0,44078,compact derivative routed: no global-route overflow at the end; 0 router violations; own checks and strict antenna deck clean
 2026-12-24,compact-signoff-1,4c68df2,sign-off,0.790,0.0,0.085,0,0,2240962,73.1,44071,make compact-signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF OPEN with 28 passed and mutants (21 of 30) open; own checks and views pass; recorded
 2026-12-24,release-2.0,a885ace,release,0.790,0.0,0.085,0,0,2240962,73.1,44071,make compact-signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF FAIL with mutants (all 21 of 30) the only failed check; record 16 of 16; own checks and views pass; 46 min
+2026-12-24,compact-power,0df6e50,power,,,,,,,,,signoff --only power on revision 1.1 and the derivative: 65.91 and 66.05 mW; +0.124 mW is switching on flop outputs of the FFT datapath (longer routes with more Metal5 and coupling); clock trees +0.016 mW in all; spare ties 5.2 pF with no power
