@@ -7,8 +7,9 @@ layouts' capacitance by net class and their sign-off power by cell group and clo
 carry the difference. The layouts are the signed ones, read in place: revision 1.1's routed DEF has sha256
 ``a7b22c03...`` (run record release 1.1), the derivative's ``802949020f38...`` (compact sign-off 1).
 
-What was run, from the worktree at ``0df6e50`` with a build folder of links to the two layouts, one run after
-the other::
+What was run, from the worktree at ``0df6e50``, one run after the other. The build folder held trees of links
+to the signed files (``cp -rs`` of ``build/compact/synth`` and ``pnr``, and of ``build/eco1/synth``, ``pnr``
+and ``src``), so that the configurations' paths resolve::
 
     signoff run signoff/rivulet_das-compact.toml --only power --out build/so_power_compact -j 4
     signoff run signoff/rivulet_das-eco1.toml --only power --out build/so_power_eco1 -j 4

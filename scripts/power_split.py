@@ -467,7 +467,7 @@ def main(argv):
 
     names = [layout.name for layout in layouts]
     rows = [layout.rows() for layout in layouts]
-    kinds = sorted(set().union(*rows), key=lambda k: -max(r[k]["wire_pf"] for r in rows))
+    kinds = sorted(set().union(*rows), key=lambda k: (-max(r[k]["wire_pf"] for r in rows), k))
 
     def compare(title, key, scale, digits, kinds_shown):
         lines = []
@@ -545,7 +545,7 @@ def main(argv):
         row["shrank_mw"] += min(after[1] - before[1], 0.0)
     lines = []
     total = collections.Counter()
-    for unit in sorted(by_unit, key=lambda u: -by_unit[u]["power_mw"]):
+    for unit in sorted(by_unit, key=lambda u: (-by_unit[u]["power_mw"], u)):
         row = by_unit[unit]
         total.update(row)
         lines.append([unit, f"{row['flops']:,}", f"{row['wire_pf']:+.2f}", f"{row['metal5_um']:+,.0f}",
@@ -580,7 +580,7 @@ def main(argv):
 
     groups = [layout.instance_rows() for layout in layouts]
     group_kinds = sorted(set().union(*groups),
-                         key=lambda k: -max(g[k]["internal_mw"] + g[k]["switching_mw"] for g in groups))
+                         key=lambda k: (-max(g[k]["internal_mw"] + g[k]["switching_mw"] for g in groups), k))
     lines = []
     sums = [collections.Counter() for _ in groups]
     for kind in group_kinds:
