@@ -330,10 +330,11 @@ bench_result = line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -n 
   echo "$$line"; [ $(2) -eq 0 ] && [ "$${line\#* passed, }" = "0 failed" ]
 
 SCAN_NETLIST ?= $(PNR)/placed.v
+SCAN_PLUSARGS ?=
 scan-sim: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_SIM)
 	@printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/scan_tb.sv > $(SCAN_SIM)/files.f
-	@$(call simulate_netlist,$(SCAN_SIM)/files.f,scan_tb,$(SCAN_SIM)/sim.log,+chains=$(PNR)/scan_chains.rpt +seed=$(SIM_SEED)); \
+	@$(call simulate_netlist,$(SCAN_SIM)/files.f,scan_tb,$(SCAN_SIM)/sim.log,+chains=$(PNR)/scan_chains.rpt +seed=$(SIM_SEED) $(SCAN_PLUSARGS)); \
 	  status=$$?; $(call bench_result,$(SCAN_SIM)/sim.log,$$status)
 
 RESET_TESTS ?= tests/reset

@@ -67,5 +67,109 @@ $(ECO2_PNR)/final.gds: $(ECO2_PNR)/final.def flow/stream_gds.py
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(ECO2_PNR)/gds.log 2>&1 || { tail -20 $(ECO2_PNR)/gds.log; exit 1; }
 	@tail -1 $(ECO2_PNR)/gds.log
 
+# The own checks on the ECO layout, with the block's targets pointed at the ECO build and the derivative's level
+# settings. Its databases are made by the ECO stages above, never by the block's stage rules, which -o keeps
+# from running there.
+.PHONY: eco2-checks eco2-spares eco2-spares-test eco2-masks eco2-masks-test eco2-views eco2-signoff eco2-equivalence \
+  eco2-image
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) FLOW_LEVEL=$(COMPACT) -o $(ECO2_PNR)/final.odb \
+  -o $(ECO2_PNR)/final.def -o $(ECO2_PNR)/final.gds -o $(ECO2_PNR)/final.v -o $(ECO2_PNR)/final.spef -o $(ECO2_NETLIST)
+ECO2_SPARES = python3 scripts/check_spares.py $(1) $(ECO2_PNR)/scan_chains.rpt --edits $(ECO2_PNR)/eco2_edits.csv \
+  --flags $(ECO2_PNR)/spare_flags.txt
+eco2-checks: $(ECO2_PNR)/final.gds eco2-synth
+	status=0; \
+	$(ECO2_MAKE) clock_report || status=1; \
+	grep -o '^spare_[0-9]*_flop_[0-9]*' $(ECO2_PNR)/eco2_edits.csv | sort -u > $(ECO2_BUILD)/used_flops.txt; \
+	$(ECO2_MAKE) scan-sim SCAN_NETLIST=$(ECO2_PNR)/final.v SCAN_PLUSARGS=+used_spares=$(ECO2_BUILD)/used_flops.txt \
+	  || status=1; \
+	$(ECO2_MAKE) reset-sim RESET_TESTS=$(ECO2_SRC)/tests/reset || status=1; \
+	$(ECO2_MAKE) antenna-strict || status=1; \
+	$(ECO2_MAKE) check_floorplan CHECK_START=$(abspath $(COMPACT_PNR)/pdn.odb) CHECK_PLACED= \
+	  CHECK_ROUTED=$(ECO2_PNR)/final.odb || status=1; \
+	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(ECO2_PNR)/final.def || status=1; \
+	$(MAKE) --no-print-directory eco2-spares eco2-masks || status=1; \
+	exit $$status
+
+# Used spares connected as the edit list gives, every other spare tied and do-not-touch
+eco2-spares: $(ECO2_PNR)/final.def
+	$(call ECO2_SPARES,$(ECO2_PNR)/final.def)
+
+# The spare check on a copy of the ECO's DEF with an unused spare's input moved from its tie net onto a net of the
+# patch, a connection that the edit list does not give, which it must fail on
+ECO2_SPARES_TEST := $(ECO2_BUILD)/spares_test
+ECO2_UNLISTED_CELL := spare_0_inv_0
+ECO2_UNLISTED_NET := eco2_net_0
+eco2-spares-test: $(ECO2_PNR)/final.def
+	@mkdir -p $(ECO2_SPARES_TEST)
+	sed -e 's/ ( $(ECO2_UNLISTED_CELL) A )//' -e 's/^\(    - $(ECO2_UNLISTED_NET) \)/\1( $(ECO2_UNLISTED_CELL) A ) /' \
+	  $(ECO2_PNR)/final.def > $(ECO2_SPARES_TEST)/unlisted.def
+	@if [ $$(grep -c '( $(ECO2_UNLISTED_CELL) A )' $(ECO2_SPARES_TEST)/unlisted.def) -ne 1 ] \
+	    || ! grep -q '^    - $(ECO2_UNLISTED_NET) ( $(ECO2_UNLISTED_CELL) A )' $(ECO2_SPARES_TEST)/unlisted.def; then \
+	  echo "eco2-spares-test: $(ECO2_UNLISTED_CELL)/A was not moved onto $(ECO2_UNLISTED_NET) in the copy"; exit 1; fi
+	@if $(call ECO2_SPARES,$(ECO2_SPARES_TEST)/unlisted.def) > $(ECO2_SPARES_TEST)/unlisted.log; then \
+	  cat $(ECO2_SPARES_TEST)/unlisted.log; echo "eco2-spares-test: the unlisted connection passed"; exit 1; fi
+	@cat $(ECO2_SPARES_TEST)/unlisted.log
+	@grep -q '^FAIL $(ECO2_UNLISTED_CELL)/A is on net $(ECO2_UNLISTED_NET), not a spare_\* net, and the edit list does not give it' \
+	  $(ECO2_SPARES_TEST)/unlisted.log || { echo "eco2-spares-test: the unlisted connection is not what failed"; exit 1; }
+	@echo "eco2-spares-test: the ECO's spares pass, and $(ECO2_UNLISTED_CELL)/A on $(ECO2_UNLISTED_NET) fails"
+
+# Mask layers whose shapes differ from release 2.0's GDS; a base layer among them fails
+eco2-masks: $(ECO2_PNR)/final.gds $(COMPACT_PNR)/final.gds
+	@mkdir -p $(ECO2_BUILD)/reports
+	python3 scripts/mask_count.py $(COMPACT_PNR)/final.gds $(ECO2_PNR)/final.gds --report $(ECO2_BUILD)/reports/mask_count.rpt
+
+# The mask count on release 2.0's GDS against itself (no layer) and against a copy with one box added on Metal3
+# and one standard cell moved a site (one placement gone and one new), which it must count with Metal3 and fail on
+# for the base layers
+ECO2_MASKS_TEST := $(ECO2_BUILD)/masks_test
+eco2-masks-test: $(COMPACT_PNR)/final.gds
+	@mkdir -p $(ECO2_MASKS_TEST)
+	python3 scripts/mask_count.py $(COMPACT_PNR)/final.gds $(COMPACT_PNR)/final.gds | tail -n 1 | tee $(ECO2_MASKS_TEST)/same.log
+	@grep -q '^mask_count: 0 mask layers differ (none), 0 top-cell instances differ$$' $(ECO2_MASKS_TEST)/same.log \
+	  || { echo "eco2-masks-test: the GDS against itself was not counted as equal"; exit 1; }
+	python3 tests/masks/plant_change.py $(COMPACT_PNR)/final.gds $(ECO2_MASKS_TEST)/planted.gds
+	@if python3 scripts/mask_count.py $(COMPACT_PNR)/final.gds $(ECO2_MASKS_TEST)/planted.gds > $(ECO2_MASKS_TEST)/planted.log; then \
+	  cat $(ECO2_MASKS_TEST)/planted.log; echo "eco2-masks-test: a moved standard cell passed"; exit 1; fi
+	@cat $(ECO2_MASKS_TEST)/planted.log
+	@grep -q '^mask_count: [0-9]* mask layers differ (.*Metal3.*), 2 top-cell instances differ; base layers among them: ' \
+	  $(ECO2_MASKS_TEST)/planted.log || { echo "eco2-masks-test: the planted changes were not counted"; exit 1; }
+	@echo "eco2-masks-test: the same GDS counts no layer, and the planted box and moved cell are counted"
+
+# Hand-off views, with the pin plan and the spare table, which marks the spares that the ECO uses
+ECO2_SPARE_TABLE := $(ECO2_BUILD)/views/$(DESIGN)_spares.csv
+eco2-views: $(ECO2_PNR)/final.gds
+	rm -f $(foreach view,v spef gds,$(ECO2_BUILD)/views/$(DESIGN).$(view))
+	$(ECO2_MAKE) views PIN_TABLE_SECTION=compact
+	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(ECO2_BUILD)/views/$(DESIGN).lef
+	$(call ECO2_SPARES,$(ECO2_PNR)/final.def) --table $(ECO2_SPARE_TABLE)
+	python3 scripts/spare_table.py $(ECO2_SPARE_TABLE) doc/integration.rst --check
+
+eco2-spare-table: $(ECO2_PNR)/final.def
+	@mkdir -p $(dir $(ECO2_SPARE_TABLE))
+	$(call ECO2_SPARES,$(ECO2_PNR)/final.def) --table $(ECO2_SPARE_TABLE)
+	python3 scripts/spare_table.py $(ECO2_SPARE_TABLE) doc/integration.rst
+
+# The ECO netlist against the patched RTL, scan enable held low
+eco2-equivalence: $(ECO2_PNR)/final.v eco2-synth
+	$(ECO2_MAKE) equivalence EQ_NETLIST=$(ECO2_PNR)/final.v
+
+# Sign-off of revision 2.1, after the derivative's in make signoff
+eco2-signoff: $(ECO2_PNR)/final.gds eco2-synth
+	signoff run signoff/rivulet_das-compact-eco2.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO2_BUILD)/signoff_full; status=$$?; \
+	  $(MAKE) eco2-checks eco2-views eco2-spares-test eco2-masks-test || status=1; exit $$status
+
+# Picture of the ECO layout with the used spares and the rerouted nets marked
+ECO2_WINDOW ?= 560 880 1040 1200
+eco2-image: $(ECO2_PNR)/final.def
+	@mkdir -p $(ECO2_BUILD)/reports
+	cut -d , -f 1 $(ECO2_PNR)/eco2_edits.csv | sort -u > $(ECO2_BUILD)/used_spares.txt
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(ECO2_PNR)/final.def \
+	  | grep -vxF -f $(ECO2_BUILD)/used_spares.txt > $(ECO2_BUILD)/base_cells.txt
+	python3 scripts/eco_image.py $(ECO2_PNR)/final.def $(ECO2_BUILD)/base_cells.txt $(ECO2_BUILD)/reports/eco2.png 900 \
+	  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) --wires $(ECO2_PNR)/touched_nets.txt
+	python3 scripts/eco_image.py $(ECO2_PNR)/final.def $(ECO2_BUILD)/base_cells.txt $(ECO2_BUILD)/reports/eco2_zoom.png 900 \
+	  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) --wires $(ECO2_PNR)/touched_nets.txt \
+	  --window $(ECO2_WINDOW)
+
 # Bench, planted faults and the four-state reset of revision 2.1
 include eco2/bench.mk

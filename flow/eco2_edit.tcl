@@ -722,6 +722,9 @@ foreach name [lsort [dict keys $used]] {
       [expr {$net eq "NULL" ? "" : [$net getName]}] $role] ","]
   }
 }
+foreach name [lsort [dict keys $released_nets]] {
+  puts $edits ",,,$name,released"
+}
 close $edits
 
 # Touched nets lose their wires; the routing stage routes them alone

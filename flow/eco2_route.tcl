@@ -80,6 +80,20 @@ if {$markers > 0 || $antennas > 0} {
   exit 1
 }
 
+# Do-not-touch flags of the spares and their nets, which the DEF does not carry, for the spare check
+set flags [open $eco/pnr/spare_flags.txt w]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    puts $flags "inst [$inst getName] [$inst isDoNotTouch]"
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    puts $flags "net [$net getName] [$net isDoNotTouch]"
+  }
+}
+close $flags
+
 # Views before extraction, which drops the router's patches
 write_db $eco/pnr/final.odb
 write_def $eco/pnr/final.def

@@ -109,6 +109,40 @@ def read_chains(path):
     return names
 
 
+uses = {}
+
+
+def read_edits(path):
+    """Used spares as name -> {pin: net}, and the tie nets they left; each spare's use goes to uses"""
+    used = {}
+    released = set()
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            if row.get("role") == "released":
+                released.add(row["net"])
+            elif row.get("cell") and row.get("pin"):
+                used.setdefault(row["cell"], {})[row["pin"]] = row["net"]
+                uses[row["cell"]] = "patch gate" if row["role"] == "gate" else row["role"].replace("\\", "")
+            else:
+                raise DefError("edit list row not understood: %s" % row)
+    if not used:
+        raise DefError("no used spares in %s" % path)
+    return used, released
+
+
+def read_flags(path):
+    flags = {}
+    with open(path) as handle:
+        for line in handle:
+            kind, name, flag = line.split()
+            if kind not in ("inst", "net") or flag not in ("0", "1"):
+                raise DefError("flag line not understood: %s" % line.strip())
+            flags[(kind, name.replace("\\", ""))] = flag == "1"
+    if not flags:
+        raise DefError("no flags in %s" % path)
+    return flags
+
+
 def plan_groups(rows, row_height, reach):
     """Tiles of at most reach * sqrt(2) on a side over the rows' extent; each tile with a row needs a group."""
     x_low = min(row[0] for row in rows)
@@ -138,14 +172,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("chain_report")
-    parser.add_argument("--table", help="write the spare table (name, type, x, y, orientation) as CSV")
+    parser.add_argument("--table", help="write the spare table (name, type, x, y, orientation, and the use of each "
+                                        "spare that the edit list names) as CSV")
     parser.add_argument("--reach", type=float, default=150.0, help="distance in um from any row to a group")
     parser.add_argument("--tie-fanout", type=int, default=8)
+    parser.add_argument("--edits", help="edit list of a metal-only ECO: every pin of each spare it uses, and the tie "
+                                        "nets those spares left")
+    parser.add_argument("--flags", help="do-not-touch flags of the spares and their nets, from the database")
     args = parser.parse_args()
 
     try:
         rows, components, nets = read_def(args.def_file)
         chained = read_chains(args.chain_report)
+        used, released = read_edits(args.edits) if args.edits else ({}, set())
+        flags = read_flags(args.flags) if args.flags else None
     except (OSError, DefError) as error:
         print("FAIL input: %s" % error)
         print("check_spares: input not readable")
@@ -236,6 +276,15 @@ def main():
             if master not in GROUP_CELLS:
                 continue
             inputs, outputs, _ = PINS[master]
+            if name in used:
+                for pin in inputs + outputs:
+                    listed = used[name].get(pin)
+                    found = net_of.get((name, pin))
+                    if listed is None:
+                        fault("%s/%s is not in the edit list of a used spare" % (name, pin))
+                    elif found != listed:
+                        fault("%s/%s is on net %s, the edit list gives %s" % (name, pin, found, listed))
+                continue
             for pin in inputs:
                 net = net_of.get((name, pin))
                 tie = "sg13g2_tiehi" if pin in TIE_HIGH_PINS else "sg13g2_tielo"
@@ -243,7 +292,8 @@ def main():
                     fault("%s/%s is on no net, planned on a %s" % (name, pin, tie))
                     continue
                 if not net.startswith("spare_"):
-                    fault("%s/%s is on net %s, not a spare_* net" % (name, pin, net))
+                    fault("%s/%s is on net %s, not a spare_* net%s" % (
+                        name, pin, net, ", and the edit list does not give it" if args.edits else ""))
                 others = [(inst, other) for inst, other in nets[net] if not is_spare_input(inst, other)
                           and components.get(inst, {}).get("master") != ANTENNA_DIODE]
                 ties = [(inst, other) for inst, other in others
@@ -257,7 +307,8 @@ def main():
                     continue
                 loads = [pair for pair in nets[net] if pair != (name, pin)]
                 if loads:
-                    fault("%s/%s drives %d pins on net %s" % (name, pin, len(loads), net))
+                    fault("%s/%s drives %d pins on net %s%s" % (
+                        name, pin, len(loads), net, ", which the edit list does not give" if args.edits else ""))
 
     # Tie nets: one tie cell driving spare inputs only, within the fanout limit
     for net, pins in sorted(nets.items()):
@@ -275,6 +326,22 @@ def main():
             fault("tie net %s drives %d inputs, over the fanout limit of %d" % (net, len(spare_loads), args.tie_fanout))
         if not net.startswith("spare_"):
             fault("tie net %s of %s is not named spare_*" % (net, ties[0][0]))
+
+    for name in sorted(set(used) - set(components)):
+        fault("the edit list uses %s, which the layout lacks" % name)
+
+    # Do-not-touch: cleared on the used spares and the tie nets they left, set on every other spare and tie net
+    if flags is not None:
+        for members in groups.values():
+            for name in members:
+                flag = flags.get(("inst", name))
+                if flag is None:
+                    fault("%s has no do-not-touch flag in %s" % (name, args.flags))
+                elif flag != (name not in used):
+                    fault("%s is %sdo-not-touch" % (name, "" if flag else "not "))
+        for net in sorted(name for kind, name in flags if kind == "net"):
+            if flags[("net", net)] != (net not in released):
+                fault("net %s is %sdo-not-touch" % (net, "" if flags[("net", net)] else "not "))
 
     # Scan chains: no spare at a chain's end in the stitcher's report
     for name in chained:
@@ -301,6 +368,24 @@ def main():
         if worst > args.reach:
             fault("row point (%.2f, %.2f) is %.1f um from the nearest group, over %.0f um" % (worst_at + (worst, args.reach)))
 
+    # Reach over the spares left, by type: the row point farthest from a free spare of that type
+    left_reach = {}
+    if used and centres:
+        samples = []
+        for x, y, _, count, step in rows:
+            row_high = x + count * step
+            sample = math.ceil(x / SAMPLE_STEP) * SAMPLE_STEP
+            samples_x = [x, row_high]
+            while sample < row_high:
+                samples_x.append(sample)
+                sample += SAMPLE_STEP
+            samples += [(sample_x, sample_y) for sample_y in (y, y + row_height) for sample_x in samples_x]
+        for master in sorted(GROUP_CELLS):
+            free = [component["location"] for members in groups.values() for name, component in members.items()
+                    if component["master"] == master and name not in used and component["location"]]
+            left_reach[master] = max(min(math.hypot(fx - sx, fy - sy) for fx, fy in free) for sx, sy in samples) \
+                if free else math.inf
+
     # Share of all cells, fill and antenna diodes apart
     cells = sum(1 for component in components.values()
                 if component["master"].startswith("sg13g2_") and not PHYSICAL_ONLY.match(component["master"]))
@@ -311,11 +396,12 @@ def main():
     if args.table:
         with open(args.table, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["name", "type", "x", "y", "orientation"])
+            writer.writerow(["name", "type", "x", "y", "orientation"] + (["use"] if used else []))
             for group, members in sorted(groups.items()):
                 for name, component in sorted(members.items()):
                     x, y = component["location"] or (float("nan"), float("nan"))
-                    writer.writerow([name, component["master"], "%.2f" % x, "%.2f" % y, component["orient"] or ""])
+                    use = [uses.get(name, "")] if used else []
+                    writer.writerow([name, component["master"], "%.2f" % x, "%.2f" % y, component["orient"] or ""] + use)
 
     for line in faults:
         print("FAIL " + line)
@@ -323,6 +409,10 @@ def main():
         len(groups), spare_cells, tie_cells, share, cells, worst)
     if worst_at:
         summary += " at (%.1f, %.1f)" % worst_at
+    if used:
+        summary += "; %d spares used as listed; reach over the spares left: %s" % (
+            len(used), ", ".join("%s %.1f um" % (master.replace("sg13g2_", ""), value)
+                                 for master, value in left_reach.items()))
     if faults:
         print("check_spares: %s; %d faults" % (summary, len(faults)))
         return 1

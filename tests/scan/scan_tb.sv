@@ -7,14 +7,18 @@ package scan_watch;
   int probe;
   int held_in_reset;
   int enable_rises;
+  bit used_spare[string];
 endpackage
 
 // Bound into every scan flop: a reset pin that leaves 1 while the chains shift is a failure
-// Spare flops (instances spare_*) are on no chain and their reset is tied high, so the watch leaves them out.
+// Spare flops (instances spare_*) are on no chain and their reset is tied high, so the watch leaves them out,
+// except those that a metal-only ECO has put to use (+used_spares=FILE, one instance name a line).
 module scan_reset_watch (
   input logic reset_n
 );
+  localparam string DUT_PATH = "scan_tb.dut.";
   localparam string SPARE_PATH = "scan_tb.dut.spare_";
+  localparam string WATCH_NAME = ".u_reset_watch";
   string path;
   bit spare;
 
@@ -23,14 +27,19 @@ module scan_reset_watch (
     spare = path.len() > SPARE_PATH.len() && path.substr(0, SPARE_PATH.len() - 1) == SPARE_PATH;
   end
 
+  function automatic bit left_out();
+    return spare && !scan_watch::used_spare.exists(
+      path.substr(DUT_PATH.len(), path.len() - WATCH_NAME.len() - 1));
+  endfunction
+
   always @(scan_watch::probe) begin
-    if (!spare && reset_n === 1'b0) begin
+    if (!left_out() && reset_n === 1'b0) begin
       scan_watch::held_in_reset++;
     end
   end
 
   always @(reset_n) begin
-    if (!spare && scan_watch::shifting && reset_n !== 1'b1) begin
+    if (!left_out() && scan_watch::shifting && reset_n !== 1'b1) begin
       scan_watch::reset_hits++;
       if (scan_watch::reset_hits <= 10) begin
         $display("reset pin at %b while shifting: %m at %t", reset_n, $realtime);
@@ -148,6 +157,21 @@ module scan_tb;
       end
     end
     $fclose(file);
+
+    // Spares that a metal-only ECO uses are flops like any other
+    if ($value$plusargs("used_spares=%s", path)) begin
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        $fatal(1, "cannot open %s", path);
+      end
+      while ($fgets(line, file) > 0) begin
+        if ($sscanf(line, "%s", domain) == 1) begin
+          scan_watch::used_spare[domain] = 1'b1;
+        end
+      end
+      $fclose(file);
+      $display("%0d spares in use watched as flops", scan_watch::used_spare.size());
+    end
   endtask
 
   // Shortest length that explains what came out over at least the last EXTRA_CYCLES shifts, 0 if none does
