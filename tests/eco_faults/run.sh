@@ -1,18 +1,40 @@
 #!/usr/bin/env bash
-# Planted faults of revision 1.1, each on its own copy of the patched sources; run by make eco1-faults
+# Planted faults of a revision, each on its own copy of the patched sources; run by make eco1-faults and
+# make eco2-faults, which set REVISION
 set -u
 cd "$(dirname "$0")/../.."
 
-: "${SIMULATE:?the simulator command, set by make eco1-faults}"
-: "${SIM_MODELS:?the SRAM models, set by make eco1-faults}"
+REVISION=${REVISION:-eco1}
+: "${SIMULATE:?the simulator command, set by make $REVISION-faults}"
+: "${SIM_MODELS:?the SRAM models, set by make $REVISION-faults}"
 BUILD=${BUILD:-build}
-source=$BUILD/eco1/src
-work=$BUILD/eco1/faults
-faults=tests/eco_faults
-top_runs="config_change apb_map"
-period=$(python3 -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])')
 
-[ -f "$source/files.f" ] || { echo "no patched copy in $source: run make eco-sources"; exit 1; }
+# Revision 1.1 changes the outlier logic, revision 2.1 the APB register block only
+case $REVISION in
+  eco1)
+    faults=tests/eco_faults
+    sources=eco-sources
+    design=eco/design.json
+    top_runs="config_change apb_map"
+    all_units="apb_regs gauge_unwrap"
+    ;;
+  eco2)
+    faults=tests/eco2_faults
+    sources=eco2-sources
+    design=eco2/design.json
+    top_runs="apb_map stop"
+    all_units="apb_regs"
+    ;;
+  *)
+    echo "REVISION=$REVISION names no revision with planted faults"
+    exit 1
+    ;;
+esac
+source=$BUILD/$REVISION/src
+work=$BUILD/$REVISION/faults
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+
+[ -f "$source/files.f" ] || { echo "no patched copy in $source: run make $sources"; exit 1; }
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
@@ -51,7 +73,7 @@ unit_run() {
 
 # Unit benches of the modules that a fault changes; fault 0 runs them all
 units_of() {
-  [ -z "$1" ] && { echo "apb_regs gauge_unwrap"; return; }
+  [ -z "$1" ] && { echo "$all_units"; return; }
   grep -E '^\+\+\+ ' "$1" | while read -r _ path _; do
     case $path in
       */apb_regs.sv) echo apb_regs ;;
@@ -126,7 +148,7 @@ for patch in "${patches[@]}"; do
   if [ "$number" -eq 0 ]; then
     if [ ${#failed[@]} -ne 0 ]; then
       printf '%-5s  %-27s  %-38s  %s\n' 0 none "$list" "$message" | tee -a "$summary"
-      echo "eco1-faults: FAIL, the patched copy without a fault must pass every run"
+      echo "$REVISION-faults: FAIL, the patched copy without a fault must pass every run"
       exit 1
     else
       message="every run passes"
@@ -147,6 +169,6 @@ done
 
 echo "$((SECONDS - start)) s; logs in $work"
 if [ "$status" -ne 0 ]; then
-  echo "eco1-faults: FAIL"
+  echo "$REVISION-faults: FAIL"
 fi
 exit $status
