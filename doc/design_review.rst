@@ -11,6 +11,8 @@ the same review and its rows are added here. Rows E1 to E11 belong to revision 1
 rule made as an ECO on release 1.0: E1 to E4 were found while the change was planned, and E5 to E11 by a
 reading of the requirements and the revised specification alone, before the RTL patch was written. Rows C1
 to C6 belong to the compact derivative (release 2.0), from one reading of its plan before its layout.
+Rows M1 to M5 belong to revision 2.1, the metal-only ECO on release 2.0. Its ECO stage is not yet in the
+flow, so the checks that rows M1 and M3 to M5 name, and the equivalence proof of M2, have not run yet.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -390,3 +392,42 @@ reaches is marked "not yet covered".
      - minor
      - The specification states the block's outline only.
      - None needed.
+   * - M1 stitched synchronizer flops with a tied scan enable
+     - Spare flops have their scan enable on a tie-low net. Stitched into the clk_apb chain with it still
+       tied low, the pair takes its data input in ``shift`` instead of the chain, so every flop after it
+       in the chain shifts wrong data.
+     - serious
+     - Both scan enables join a ``scan_en`` buffer net with room for two more loads, and the pair is
+       stitched as previous flop, first stage, second stage, next flop. A pair that cannot be stitched
+       stays off the chains and is listed in the hand-off.
+     - The scan shift simulation through every chain on the ECO netlist (``make eco2-checks``).
+   * - M2 three resets for ``STOP_REQ``
+     - The change's descriptions named three different resets for the new bit. On the APB domain reset,
+       for example, the first access after an APB reset alone reads ``STOP_REQ`` as 0 while a stop is
+       held.
+     - serious
+     - The power-on reset of bits 1 to 6. The synchronizer's reset value is widened with the new bit at
+       0, and both reset pins join the ``apb_por_rst_n`` tree. The bench checks 0 after ``por_n`` and the
+       live level in the first access after an APB reset alone.
+     - ``+test=apb_map`` (a read held across a ``por_n`` release with ``stop_req`` high, and the first
+       access after an APB reset alone during a stop and after it, which planted fault 3 of revision 2.1
+       fails), and the equivalence proof of the ECO netlist.
+   * - M3 clock leaf of the synchronizer pair
+     - ECO 1's leaf rule places one flop at a time, so the two flops can land on different leaves, and it
+       may add a leaf buffer, which a metal-only ECO cannot do.
+     - minor
+     - One leaf takes both flops: an ungated clk_apb leaf with at most six sinks near the group, or else
+       the group's spare buffer as a new leaf.
+     - The frozen check of the revision 2.1 sign-off configuration and the own clock report.
+   * - M4 patch finder on the routed netlist
+     - Run against the routed netlist, the patch finder stops on registers that it does not know.
+     - minor
+     - Release 2.0's synthesized netlist is compared with the synthesis of the 2.1 copy, and the patch is
+       mapped onto the routed database by name.
+     - The ECO stage's patch report (``build/eco2/pnr/eco2_patch.rpt``).
+   * - M5 do-not-touch spares
+     - Spares are marked do-not-touch from the floorplan on, so the reconnection of their pins is refused.
+     - minor
+     - The flag is cleared only on the spares and tie nets in the edit list, and the spare check confirms
+       that it stands on every other spare.
+     - The spare check on the ECO's routed database (``make eco2-checks``).

@@ -232,7 +232,7 @@ strobes are honoured on the read-write registers, a write with a byte's strobe l
    * - 0x000
      - ``ID``
      - RO
-     - 0x5244_0001 (1.0), 0x5244_0002 (1.1)
+     - 0x5244_0001 (1.0), 0x5244_0002 (1.1 and 2.0), 0x5244_0003 (2.1)
      - block identifier, which tells the revision
    * - 0x004
      - ``CTRL``
@@ -418,9 +418,16 @@ Unwrapper.
    * - 6
      - ``OUT_CLK_LOST``
      - the clk_out monitor has seen no edge for 8 clk_core cycles
+   * - 7
+     - ``STOP_REQ``
+     - ``stop_req`` is high (revision 2.1; 0 in earlier revisions)
 
 Bits 1 to 6 pass a two-flop synchronizer in clk_apb and show a change within 60 ns. They reset to the
 values of all three domains in reset, so ``STATUS`` reads 0x0000_000E until the synchronizer has caught up.
+In revision 2.1 bit 7 passes the same synchronizer, shows a change of ``stop_req`` within 60 ns as well
+and resets to 0, so ``STATUS`` still resets to 0x0000_000E. The synchronizer is on the power-on reset only,
+so an APB reset alone leaves bits 1 to 7 following their sources, and the first access after it reads the
+live levels.
 
 Counters
 --------

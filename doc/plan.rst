@@ -1160,3 +1160,46 @@ point from a group is 136.6 um away, at the south-east corner of the core.
 Spare flops are scan flops on no chain, so the scan stitcher, the floorplan check and the scan shift bench
 leave out the ``spare_`` prefix (review C3), and the spare check confirms that each is on no chain and tied.
 A spare table (name, type, place) goes into the hand-off.
+
+
+Revision 2.1
+============
+
+Revision 2.1 is release 2.0 with a new ``ID`` and one more status bit, which shows the level of
+``stop_req``. It is made as a metal-only ECO on the compact derivative's routed layout. Nothing else
+changes: the processing, the other registers and bits, the ports, the outline and the pin plan are those of
+release 2.0, which are revision 1.1's function in the derivative's layout.
+
+Function
+--------
+
+``ID`` reads 0x5244_0003. ``STATUS`` bit 7, ``STOP_REQ``, is the level of the ``stop_req`` input through
+the two-flop status synchronizer in clk_apb. It is the ``sync2`` instance of bits 1 to 6, widened from six
+bits to seven, with its reset value widened the same way and the new bit's reset value 0. Like bits 1 to
+6 it is on the APB power-on reset (``apb_por_rst_n``) only, so ``STOP_REQ`` is 0 after ``por_n`` until the
+synchronizer has caught up, and an APB reset alone (``apb_presetn``) leaves it following ``stop_req``.
+
+A change of ``stop_req`` passes the two flops on the next two clk_apb edges, and a read registered on the
+edge after those shows it. That is within 60 ns: two or three clk_apb cycles of 20 ns, depending on where
+the change falls, plus the read. For example, a change 1 ns after an edge is still the old level in a read
+registered on the 2nd edge after it and the new level in one registered on the 3rd, 59 ns after the change.
+``STOP_REQ`` is therefore 1 from shortly after ``stop_req`` rises, through the drain before ``stop_ack``
+and the whole stop, until shortly after ``stop_req`` falls, whatever ``stop_ack`` shows.
+
+The synchronizer of ``stop_req`` in clk_core and the stop handshake are unchanged.
+
+Metal-only ECO
+--------------
+
+The change is made on release 2.0's routed database and is made with its spare cells only. No cell is
+added, removed, moved or resized, and only the nets that the change touches are rerouted.
+
+* The two flops of the new bit are the two spare scan flops of one group, and any gate that the read path of
+  bit 7 needs is a spare gate as well.
+* Both flops hang on one clk_apb leaf of the existing tree, so that the pair sees one clock arrival.
+* Their reset pins leave the group's tie-high net and join the ``apb_por_rst_n`` tree.
+* Their scan enables leave the tie-low net and join ``scan_en``, and the pair is stitched into the clk_apb
+  chain as previous flop, first stage, second stage, next flop. The clk_apb chain then holds 199 flops.
+  A pair that cannot be stitched stays off the chains and is listed in the hand-off.
+
+Design review rows M1 to M5 give the rules of the stage that maps the patch onto the spares.
