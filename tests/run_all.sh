@@ -46,12 +46,21 @@ for unit in apb_regs gauge_unwrap; do
   step "eco_unit_$unit" env BUILD_DIR="$BUILD/eco1/unit/$unit" bash "$BUILD/eco1/src/tests/unit/run_$unit.sh"
 done
 
-# Sign-off: lock, design description and the top-level bench on both copies. The base RTL is locked and its
-# bench stays as it is, so mutants and coverage run on the patched copy only.
+# Revision 2.1: its copy on revision 1.1's, the model and the APB unit bench that its patch changes
+step eco2_sources make eco2-sources BUILD="$BUILD"
+step eco2_model python3 -m pytest -q "$BUILD/eco2/src/model"
+step eco2_unit_apb_regs env BUILD_DIR="$BUILD/eco2/unit/apb_regs" bash "$BUILD/eco2/src/tests/unit/run_apb_regs.sh"
+
+# Sign-off: lock, design description and the top-level bench on the three copies. Mutants and coverage run on
+# revision 2.1 only, whose RTL and bench carry revision 1.1's, to keep CI near 20 minutes.
 step signoff_bench signoff run signoff/rivulet_das.toml --only lock,design,bench --out "$BUILD/signoff_bench"
 step signoff_eco_bench signoff run signoff/rivulet_das-eco1.toml --only lock,design,bench --out "$BUILD/signoff_eco_bench"
-step signoff_eco_mutants signoff run signoff/rivulet_das-eco1.toml --only mutants --out "$BUILD/signoff_eco_mutants"
-step signoff_eco_coverage signoff run signoff/rivulet_das-eco1.toml --only coverage --out "$BUILD/signoff_eco_coverage"
+step signoff_eco2_bench signoff run signoff/rivulet_das-compact-eco2.toml --only lock,design,bench \
+  --out "$BUILD/signoff_eco2_bench"
+step signoff_eco2_mutants signoff run signoff/rivulet_das-compact-eco2.toml --only mutants \
+  --out "$BUILD/signoff_eco2_mutants"
+step signoff_eco2_coverage signoff run signoff/rivulet_das-compact-eco2.toml --only coverage \
+  --out "$BUILD/signoff_eco2_coverage"
 
 # Layout through placement, floorplan and scan targets, equivalence of the placed netlist
 step flow make ci-flow BUILD="$BUILD"
@@ -69,10 +78,11 @@ step compact_early signoff run signoff/rivulet_das-compact.toml --early "$BUILD/
 # Strict antenna check on planted plates
 step antenna_strict make antenna-strict-test BUILD="$BUILD"
 
-# Scan shift through the placed chains, and the four-state power-on reset of the RTL
+# Scan shift through the placed chains, and the four-state power-on reset of the RTL of each revision
 step scan_sim make scan-sim BUILD="$BUILD"
 step reset_sim make reset-sim BUILD="$BUILD"
 step eco_reset_sim make eco1-reset-sim BUILD="$BUILD"
+step eco2_reset_sim make eco2-reset-sim BUILD="$BUILD"
 
 echo
 if [ "$failed" -ne 0 ]; then
