@@ -1191,15 +1191,16 @@ The synchronizer of ``stop_req`` in clk_core and the stop handshake are unchange
 Metal-only ECO
 --------------
 
-The change is made on release 2.0's routed database and is made with its spare cells only. No cell is
-added, removed, moved or resized, and only the nets that the change touches are rerouted.
+The change is made on release 2.0's routed database with its spare cells only. No cell is added, removed,
+moved or resized, and only the nets that the change touches are rerouted.
 
 * The two flops of the new bit are the two spare scan flops of one group, and any gate that the read path of
   bit 7 needs is a spare gate as well.
-* Both flops hang on one clk_apb leaf of the existing tree, so that the pair sees one clock arrival.
+* Both flops hang on one ungated clk_apb leaf, an existing one near the group or else the group's spare
+  buffer as a new leaf, so that the two stages see one clock arrival.
 * Their reset pins leave the group's tie-high net and join the ``apb_por_rst_n`` tree.
 * Their scan enables leave the tie-low net and join ``scan_en``, and the pair is stitched into the clk_apb
-  chain as previous flop, first stage, second stage, next flop. The clk_apb chain then holds 199 flops.
-  A pair that cannot be stitched stays off the chains and is listed in the hand-off.
+  chain as previous flop, first stage, second stage, next flop. With the pair stitched, the clk_apb chain
+  holds 199 flops. A pair that cannot be stitched stays off the chains and is listed in the hand-off.
 
 Design review rows M1 to M5 give the rules of the stage that maps the patch onto the spares.
