@@ -7,7 +7,6 @@ eco2-faults: eco2-sources
 	@REVISION=eco2 SIMULATE="$(SIM_COMMAND)" SIM_MODELS="$(SRAM_MODELS)" BUILD=$(BUILD) bash tests/eco_faults/run.sh $(FAULTS)
 
 # Four-state power-on of the 2.1 RTL, for continuous integration
-ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) -o $(ECO2_NETLIST)
 .PHONY: eco2-reset-sim
 eco2-reset-sim: eco2-synth
 	$(ECO2_MAKE) reset-sim RESET_TESTS=$(ECO2_SRC)/tests/reset
