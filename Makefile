@@ -281,14 +281,15 @@ $(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
 # per domain, the scan shift through the chains, the four-state power-on, the strict antenna deck, and
 # the hand-off views with their read-back, and the floorplan check (utilization at the start of placement,
 # outline, macros, pins and chains) on the databases at the start and end of placement and on the routed one.
-# Revision 1.1 and the compact derivative follow, each with its own checks and views. SIGNOFF_FLAGS=--record
+# Revision 1.1, the compact derivative and its revision 2.1 follow, each with its own checks and views. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
 	  $(MAKE) clock_report scan-sim reset-sim antenna-strict views || status=1; \
 	  $(MAKE) check_floorplan CHECK_ROUTED=$(PNR)/final.odb || status=1; \
 	  $(MAKE) eco1-signoff || status=1; \
-	  $(MAKE) compact-signoff || status=1; exit $$status
+	  $(MAKE) compact-signoff || status=1; \
+	  $(MAKE) eco2-signoff || status=1; exit $$status
 
 # Power of the workload at the slow and fast corners, for the integration notes. The whole sign-off reports
 # the typical corner; each other corner gets a configuration of its own and a power-only run.

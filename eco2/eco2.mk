@@ -33,7 +33,8 @@ eco2-synth: eco2-sources
 ECO2_PNR := $(ECO2_BUILD)/pnr
 ECO2_ENV = $(TREE_ENV) ECO2_DIR=$(abspath $(ECO2_BUILD)) ECO2_START=$(abspath $(COMPACT_PNR))
 
-$(ECO2_PNR)/eco2_patch.tcl: $(COMPACT_BUILD)/synth/$(DESIGN).v $(COMPACT_PNR)/final.def eco2-synth flow/eco2_patch.py flow/eco_patch.py
+# Release 2.0's layout comes from its own make rules, so its files are reached through compact-gds
+$(ECO2_PNR)/eco2_patch.tcl: compact-gds eco2-synth flow/eco2_patch.py flow/eco_patch.py
 	@mkdir -p $(ECO2_PNR)
 	PYTHONHASHSEED=0 python3 flow/eco2_patch.py $(COMPACT_BUILD)/synth/$(DESIGN).v $(ECO2_NETLIST) --liberty $(ECO_LIBERTY) \
 	  --placed $(COMPACT_PNR)/final.def --patched-units u_apb_regs. --tcl $@.new --report $(ECO2_PNR)/eco2_patch.rpt
@@ -114,7 +115,7 @@ eco2-spares-test: $(ECO2_PNR)/final.def
 	@echo "eco2-spares-test: the ECO's spares pass, and $(ECO2_UNLISTED_CELL)/A on $(ECO2_UNLISTED_NET) fails"
 
 # Mask layers whose shapes differ from release 2.0's GDS; a base layer among them fails
-eco2-masks: $(ECO2_PNR)/final.gds $(COMPACT_PNR)/final.gds
+eco2-masks: $(ECO2_PNR)/final.gds compact-gds
 	@mkdir -p $(ECO2_BUILD)/reports
 	python3 scripts/mask_count.py $(COMPACT_PNR)/final.gds $(ECO2_PNR)/final.gds --report $(ECO2_BUILD)/reports/mask_count.rpt
 
@@ -122,7 +123,7 @@ eco2-masks: $(ECO2_PNR)/final.gds $(COMPACT_PNR)/final.gds
 # and one standard cell moved a site (one placement gone and one new), which it must count with Metal3 and fail on
 # for the base layers
 ECO2_MASKS_TEST := $(ECO2_BUILD)/masks_test
-eco2-masks-test: $(COMPACT_PNR)/final.gds
+eco2-masks-test: compact-gds
 	@mkdir -p $(ECO2_MASKS_TEST)
 	python3 scripts/mask_count.py $(COMPACT_PNR)/final.gds $(COMPACT_PNR)/final.gds | tail -n 1 | tee $(ECO2_MASKS_TEST)/same.log
 	@grep -q '^mask_count: 0 mask layers differ (none), 0 top-cell instances differ$$' $(ECO2_MASKS_TEST)/same.log \

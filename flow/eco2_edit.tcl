@@ -540,6 +540,7 @@ proc signal_places {signal} {
 }
 
 set gate_spare {}
+set spare_use {}
 set patch_outputs {}
 foreach item $rectifies {
   lassign $item endpoint pin old_source mode literals
@@ -599,6 +600,7 @@ foreach item $rectifies {
     set spare [lindex [free_spares $group $type] 0]
     dict set used [$spare getName] 1
     dict set gate_spare $id [list $spare $inputs]
+    dict set spare_use [$spare getName] "gate of $endpoint/$pin"
   }
   lappend patch_outputs [list $endpoint $pin $output]
 }
@@ -707,7 +709,7 @@ set edits [open $eco/pnr/eco2_edits.csv w]
 puts $edits "cell,master,pin,net,role"
 foreach name [lsort [dict keys $used]] {
   set inst [find_inst $name]
-  set role gate
+  set role [expr {[dict exists $spare_use $name] ? [dict get $spare_use $name] : ""}]
   foreach register $registers {
     if {[dict get $register_spare $register] eq $inst} {
       set role $register

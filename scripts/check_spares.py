@@ -122,7 +122,7 @@ def read_edits(path):
                 released.add(row["net"])
             elif row.get("cell") and row.get("pin"):
                 used.setdefault(row["cell"], {})[row["pin"]] = row["net"]
-                uses[row["cell"]] = "patch gate" if row["role"] == "gate" else row["role"].replace("\\", "")
+                uses[row["cell"]] = row["role"].replace("\\", "")
             else:
                 raise DefError("edit list row not understood: %s" % row)
     if not used:

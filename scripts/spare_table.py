@@ -86,7 +86,7 @@ for row in used:
         "     - %s" % row["type"].replace("sg13g2_", ""),
         "     - %s" % row["x"],
         "     - %s" % row["y"],
-        "     - %s" % ("``%s``" % row["use"] if row["use"] != "patch gate" else row["use"]),
+        "     - %s" % re.sub(r"(\S+\$\S+)", r"``\1``", row["use"]),
     ]
 used_lines += ["", USED_END]
 
