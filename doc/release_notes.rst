@@ -2,6 +2,32 @@
 Rivulet-DAS release notes
 =========================
 
+Revision 2.1
+============
+
+Revision 2.1 is a metal-only ECO on the routed layout of release 2.0. ``ID`` reads 0x5244_0003, and
+``STATUS`` bit 7, ``STOP_REQ``, shows the level of ``stop_req`` through the status synchronizer in clk_apb,
+on the power-on reset only. Nothing else changes. Releases 1.0, 1.1 and 2.0 still build byte for byte.
+
+Its patches over revision 1.1's copy, its design description and make rules are in ``eco2/``, the stages in
+``flow/eco2_patch.py``, ``flow/eco2_edit.tcl`` and ``flow/eco2_route.tcl``, and its sign-off configuration in
+``signoff/rivulet_das-compact-eco2.toml``. The specification describes it in section Revision 2.1, review
+rows M1 to M5 cover it, and run records ECO 2 bench and ECO 2 give its runs.
+
+Changes
+-------
+
+* Every cell of 2.0 keeps its master, place and orientation, the fill too; the frozen check of the working
+  build found 0 changes to base layers, placement, pins, pin order, outline and clock tree, with the two
+  used spare flops the only new clock sinks. No cell was added, removed, moved or resized, and 24 nets were
+  routed again, exactly those that the stage touched.
+* Eight spares are used: the two flops of group 42 as the synchronizer, and six gates of groups 42 and 43,
+  which add one term to the read-data inputs of ``apb_prdata[0]`` and ``[7]``. The integration notes list
+  them, and the hand-off spare table marks them.
+* The pair is on one clk_apb leaf, the power-on reset tree and the ``scan_en`` tree, and is stitched into
+  the clk_apb chain, which now has 199 flops.
+* Metal1 to Metal5 and Via1 to Via4 differ from 2.0's GDS, nine masks.
+
 Release 2.0
 ===========
 
@@ -27,9 +53,10 @@ Changes
   and each group's clock at its middle. Every offset differs from releases 1.0 and 1.1. The pin check
   (``make compact-pins`` at ``4c68df2``) finds all 176 pins as planned in the routed DEF.
 * 46 groups of spare cells (552 cells and 230 tie cells), fixed, tied and on no scan chain. The target was
-  about 1.5% of the netlist with every point of the rows within 150 um of a group. The spare check
-  (``make compact-spares`` at ``4c68df2``) gives 1.50% and 136.4 um as the farthest point. The hand-off
-  carries a spare table.
+  about 1.5% of the netlist with every point of the rows within 150 um of a group. The spare stage's report
+  gives 1.50% of the 36,900 cells that it counts (the swapped netlist with the spares), and the spare check
+  (``make compact-spares`` at ``4c68df2``) 136.4 um as the farthest point of the rows. The hand-off carries a
+  spare table.
 * The scan chains have 1,245 flops in each clk_core chain and 145, 232 and 197 in the others.
 * The sign-off configuration ``signoff/rivulet_das-compact.toml`` includes the derivative's locked limits,
   the modes, macros and crossings that every level shares (``signoff/rivulet_das.common.toml``) and its own
