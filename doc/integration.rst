@@ -1984,8 +1984,9 @@ Revision 2.1 is release 2.0 with ``ID`` 0x5244_0003 and ``STATUS`` bit 7, ``STOP
 a metal-only ECO on the routed layout of release 2.0, built by ``make eco2-gds``. For the chip:
 
 * Every cell of 2.0 keeps its master, place and orientation, fill included, and no pin, macro, outline or
-  grid shape moves. The pin table of the compact derivative holds as it is, and the abstract is the same
-  apart from its antenna figures on nets that the ECO rerouted.
+  grid shape moves. The pin table of the compact derivative holds as it is. The abstract has the same pins
+  and antenna figures as 2.0's, and its obstructions differ only where the ECO's wires run (``make
+  eco2-views`` checks its pins against the pin plan).
 * The GDS differs from 2.0's on the masks of Metal1 to Metal5 and Via1 to Via4, nine layers in all
   (``make eco2-masks``, which counts the differing shapes layer by layer and fails on any base layer). The
   front-end masks and TopVia1 to TopMetal2 are those of 2.0.

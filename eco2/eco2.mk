@@ -34,6 +34,8 @@ ECO2_PNR := $(ECO2_BUILD)/pnr
 ECO2_ENV = $(TREE_ENV) ECO2_DIR=$(abspath $(ECO2_BUILD)) ECO2_START=$(abspath $(COMPACT_PNR))
 
 # Release 2.0's layout comes from its own make rules, so its files are reached through compact-gds
+$(COMPACT_PNR)/final.odb $(COMPACT_PNR)/final.def $(COMPACT_PNR)/final.gds $(COMPACT_PNR)/final.spef \
+  $(COMPACT_PNR)/pdn.odb $(COMPACT_BUILD)/synth/$(DESIGN).v: | compact-gds ;
 $(ECO2_PNR)/eco2_patch.tcl: compact-gds eco2-synth flow/eco2_patch.py flow/eco_patch.py
 	@mkdir -p $(ECO2_PNR)
 	PYTHONHASHSEED=0 python3 flow/eco2_patch.py $(COMPACT_BUILD)/synth/$(DESIGN).v $(ECO2_NETLIST) --liberty $(ECO_LIBERTY) \
