@@ -11,8 +11,8 @@ the same review and its rows are added here. Rows E1 to E11 belong to revision 1
 rule made as an ECO on release 1.0: E1 to E4 were found while the change was planned, and E5 to E11 by a
 reading of the requirements and the revised specification alone, before the RTL patch was written. Rows C1
 to C6 belong to the compact derivative (release 2.0), from one reading of its plan before its layout.
-Rows M1 to M5 belong to revision 2.1, the metal-only ECO on release 2.0. Its ECO stage is not yet in the
-flow, so the checks that rows M1 and M3 to M5 name, and the equivalence proof of M2, have not run yet.
+Rows M1 to M5 belong to revision 2.1, the metal-only ECO on release 2.0, from one reading of its plan
+before the ECO stage was written. Run record ECO 2 gives the runs of the checks that they name.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -400,7 +400,8 @@ reaches is marked "not yet covered".
      - Both scan enables join a ``scan_en`` buffer net with room for two more loads, and the pair is
        stitched as previous flop, first stage, second stage, next flop. A pair that cannot be stitched
        stays off the chains and is listed in the hand-off.
-     - The scan shift simulation through every chain on the ECO netlist (``make eco2-checks``).
+     - The scan shift simulation through every chain on the ECO netlist (``make eco2-checks``), with
+       chain 7 at 199 flops.
    * - M2 three resets for ``STOP_REQ``
      - The change's descriptions named three different resets for the new bit. On the APB domain reset,
        for example, the first access after an APB reset alone reads ``STOP_REQ`` as 0 while a stop is
@@ -418,13 +419,16 @@ reaches is marked "not yet covered".
      - minor
      - One leaf takes both flops: an ungated clk_apb leaf with at most six sinks near the group, or else
        the group's spare buffer as a new leaf.
-     - The frozen check of the revision 2.1 sign-off configuration and the own clock report.
+     - The frozen check of the revision 2.1 sign-off configuration (the two flops the only clock tree
+       changes) and the own clock report (clk_apb at 199 flops, skew 0.035 ns). No spare buffer became
+       a leaf.
    * - M4 patch finder on the routed netlist
      - Run against the routed netlist, the patch finder stops on registers that it does not know.
      - minor
      - Release 2.0's synthesized netlist is compared with the synthesis of the 2.1 copy, and the patch is
        mapped onto the routed database by name.
-     - The ECO stage's patch report (``build/eco2/pnr/eco2_patch.rpt``).
+     - The ECO stage's patch report (``build/eco2/pnr/eco2_patch.rpt``: 2 registers added, none removed,
+       2 register inputs changed).
    * - M5 do-not-touch spares
      - Spares are marked do-not-touch from the floorplan on, so the reconnection of their pins is refused.
      - minor

@@ -9,9 +9,10 @@ is one flat level, `rivulet_das`, in IHP SG13G2 at 120 MHz, with four clock doma
 
 Release 1.0 is the block itself, and release 1.1 adds a programmable outlier rule as a functional ECO on
 its routed layout. Release 2.0 lays revision 1.1 out again in an outline 24.8% smaller, with a pin plan and
-spare cells, and revision 2.1 will be a metal-only ECO on those spares. The release notes give each change.
+spare cells, and revision 2.1 (`ID` 0x5244_0003, `STATUS.STOP_REQ`) is a metal-only ECO on those spares:
+eight spares used, 24 nets rerouted, no cell added, moved or resized. The release notes give each change.
 
-<img src="runs/compact-layout.png" width="480" alt="Release 2.0, routed">
+<img src="runs/eco2-layout-die.png" width="480" alt="Revision 2.1: used spares in red, rerouted nets in cyan">
 
 ## Status
 
