@@ -28,6 +28,20 @@ Changes
   the clk_apb chain, which now has 199 flops.
 * Metal1 to Metal5 and Via1 to Via4 differ from 2.0's GDS, nine masks.
 
+Closed since release 2.0
+------------------------
+
+These were known misses of release 2.0. None changes its layout, which still builds byte for byte.
+
+* The derivative's extra power is traced (run record compact power): switching on flop outputs of the FFT
+  datapath, whose routes are longer with more Metal5 and more coupling at 73%. No flow change was made.
+* The floorplan check judges routed databases too (macro places and orientation, pin sides, chains), and
+  ``make signoff`` runs it on the routed database of every level. Utilization is judged at the start of
+  placement only, and the routed run reports it. The script error on routed databases came from the
+  scan-out tracer, which asked the port buffers that the clock-tree stage adds for an inverter's output pin.
+* The views check compares the derivative's abstract with the pin plan (``make compact-views``, and
+  ``make compact-abstract-pins-test`` shows it failing on a moved pin).
+
 Release 2.0
 ===========
 

@@ -33,7 +33,7 @@ input_ns = [0.0, 2.0]
 [[crossing]]
 scheme = "synchroniser"
 from = ["stop_req"]
-reason = "asynchronous handshake input from the chip, taken by a two-flop synchronizer in clk_core"
+reason = "asynchronous handshake input from the chip, taken by a two-flop synchronizer in clk_core, and in revision 2.1 also by the status synchronizer in clk_apb"
 
 [[crossing]]
 scheme = "synchroniser"
