@@ -1992,7 +1992,9 @@ a metal-only ECO on the routed layout of release 2.0, built by ``make eco2-gds``
   front-end masks and TopVia1 to TopMetal2 are those of 2.0.
 * Eight spares are used: the two flops of group 42 as the synchronizer, and six gates of groups 42 and 43
   for the read path of ``ID`` bit 0 and ``STATUS`` bit 7. They are listed below, from the spare table of
-  the ECO layout. Every other spare is still tied and do-not-touch.
+  the ECO layout. Every other spare is still tied and do-not-touch. Over the spares left, every point of
+  the rows is still within 148 um of a free spare of each type: 147.1 um for a NAND2, 144.3 um for a NOR2
+  and 137.7 to 141.5 um for the others (``make eco2-spares``).
 * The synchronizer pair is on clk_apb leaf ``clknet_leaf_16__00440_``, on the ``apb_por_rst_n`` tree and on
   the ``scan_en`` tree, and is stitched into the clk_apb chain between ``apb_pslverr`` and
   ``apb_prdata[3]``. Chain 7 therefore has 199 flops. The other seven chains are unchanged, and the longest

@@ -59,20 +59,20 @@ Python 3 with NumPy and pytest, and the z3 solver for the ECO patch. `build/` ma
 folder, and every result is rebuilt from committed files.
 
 `make test` is the test command, which continuous integration runs (about 20 minutes, steps in
-`tests/run_all.sh`). It covers the models, cases and unit benches of 1.0 and 1.1, the bench on both with
-mutants and coverage on 1.1, placement of 1.0 and 2.0 with their own checks, proofs, planted faults and
-early sign-off runs, the strict antenna check on planted plates, and the scan shift and reset simulations.
-`make signoff` builds 1.0, 1.1 and 2.0 in turn from a clean checkout to GDS and runs the sign-off, own
-checks, strict antenna deck and views on each (about three and a half hours on 4 cores).
+`tests/run_all.sh`). It covers the models, cases and unit benches of 1.0, 1.1 and 2.1, the bench on all
+three copies with mutants and coverage on 2.1, placement of 1.0 and 2.0 with their own checks, proofs,
+planted faults and early sign-off runs, the strict antenna check on planted plates, and the scan shift and
+reset simulations. `make signoff` builds 1.0, 1.1, 2.0 and 2.1 in turn from a clean checkout to GDS and runs
+the sign-off, own checks, strict antenna deck and views on each (about four and a half hours on 4 cores).
 `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and
 compares the figures with the record.
 
 | Level | Make targets |
 |---|---|
-| 1.0 | `make` (synthesis to detailed placement and the floorplan check), `gds` (clock trees, routing, the ECO on extracted wires, GDS), `antenna-strict` (strict deck on the GDS, ten minutes), `antenna-strict-test` (planted plates), `views` (hand-off views, read back and checked), `pin_table` (the integration notes' pin table), `power-corners` (slow and fast corners), and the own checks `clock_report`, `scan-sim`, `reset-sim` |
+| 1.0 | `make` (synthesis to detailed placement and the floorplan check), `gds` (clock trees, routing, the ECO on extracted wires, GDS), `antenna-strict` (strict deck on the GDS, ten minutes), `antenna-strict-test` (planted plates), `views` (hand-off views, read back and checked), `pin_table` (the integration notes' pin table), `power-corners` (slow and fast corners), the own checks `clock_report`, `scan-sim`, `reset-sim`, and `floorplan-routed-test` (the floorplan check on planted faults of the routed database) |
 | 1.1 | `eco-sources` (patched copy in `build/eco1/src`), `eco-synth`, `eco1-place`, `eco1-route` and `eco1-gds` (ECO stages on the routed database of 1.0), `eco1-signoff`, `eco1-checks`, `eco1-views`, `eco1-equivalence`, `eco1-image`, `eco1-faults` (nineteen planted faults, six minutes) |
-| 2.0 | `compact-place` or `compact-gds` (synthesized again and laid out in `build/compact`), `compact-signoff`, `compact-checks`, `compact-views`, `compact-images`, the CI steps `compact-ci-flow`, `compact-pins-test`, `compact-spares-test`, and `compact-pin-plan` (from the top's ports), `compact-pin-table`, `compact-spare-table` (integration notes) |
-| 2.1 | `eco2-sources` (1.1's copy with the 2.1 patches in `build/eco2/src`), `eco2-synth` |
+| 2.0 | `compact-place` or `compact-gds` (synthesized again and laid out in `build/compact`), `compact-signoff`, `compact-checks`, `compact-views`, `compact-images`, the CI steps `compact-ci-flow`, `compact-pins-test`, `compact-spares-test`, the planted-fault tests of the routed checks `compact-abstract-pins-test` and `compact-floorplan-test`, and `compact-pin-plan` (from the top's ports), `compact-pin-table`, `compact-spare-table` (integration notes) |
+| 2.1 | `eco2-sources` (1.1's copy with the 2.1 patches in `build/eco2/src`), `eco2-synth`, `eco2-edit`, `eco2-route` and `eco2-gds` (metal-only ECO stages on the routed database of 2.0), `eco2-signoff`, `eco2-checks`, `eco2-views`, `eco2-equivalence`, `eco2-image`, `eco2-spare-table`, the planted-fault tests `eco2-spares-test` and `eco2-masks-test`, `eco2-faults` (nine planted RTL faults, three minutes), `eco2-reset-sim` |
 
 ## Where things are
 
