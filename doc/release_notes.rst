@@ -28,6 +28,25 @@ Changes
   the clk_apb chain, which now has 199 flops.
 * Metal1 to Metal5 and Via1 to Via4 differ from 2.0's GDS, nine masks.
 
+Status
+------
+
+Revision 2.1 is not yet released and not signed off. Its recorded sign-off from a clean checkout of
+``7e0e42e`` (run record ECO 2 sign-off 1) ends ``SIGNOFF OPEN``: 29 checks pass, among them frozen (0
+changes to base layers, placement, pins, pin order, outline and clock tree), the ECO goals (0 cells added,
+removed, moved or resized, 24 nets rerouted against a goal of 48), equivalence, DRC, LVS, slack (setup
++0.790 ns, hold +0.085 ns) and IR, and the mutant draw, listed in ``signoff/pending``, is the one open item.
+The own checks and views pass on that build. Still open:
+
+* The release run of all four levels from one clean checkout of the 2.1 release commit (``make signoff
+  SIGNOFF_FLAGS=--release``, about four and a half hours) has not been run, so no level's figures have
+  been compared with the record in one run.
+* Every metal and via mask up to Metal5 changes (nine), since nets that lose a pin must be routed again and
+  their old wires reach Metal4 and Metal5. Two tries to keep the upper masks failed (run record ECO 2).
+* The first clean-checkout attempt ended with exit status 2 from make and no error message, though every
+  step printed its pass line; the cause was not found. The recorded run took the steps apart, and each
+  ended with status 0.
+
 Closed since release 2.0
 ------------------------
 

@@ -25,3 +25,7 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-24,compact-signoff-1,4c68df2,sign-off,0.790,0.0,0.085,0,0,2240962,73.1,44071,make compact-signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF OPEN with 28 passed and mutants (21 of 30) open; own checks and views pass; recorded
 2026-12-24,release-2.0,a885ace,release,0.790,0.0,0.085,0,0,2240962,73.1,44071,make compact-signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF FAIL with mutants (all 21 of 30) the only failed check; record 16 of 16; own checks and views pass; 46 min
 2026-12-24,compact-power,0df6e50,power,,,,,,,,,signoff --only power on revision 1.1 and the derivative: 65.91 and 66.05 mW; +0.124 mW is switching on flop outputs of the FFT datapath (longer routes with more Metal5 and coupling); clock trees +0.016 mW in all; spare ties 5.2 pF with no power
+2026-12-24,eco2-bench,abcf2e4,bench,,,,,,,,,revision 2.1 bench through the sign-off (19 of 19); coverage 99.59/99.27%; mutants 21 of 30 with 1.1's survivors and none in the new logic; nine planted faults of the new logic all caught
+2026-12-24,eco2-route-trials,d61731b,route,0.754,0.0,0.100,0,0,2240962,73.1,44071,five runs of the metal-only ECO stage on 2.0's routed database: 2 then 1 router markers (unreachable spare output under held Metal2; tie net rerouted round a held wire), then hold -0.004 and +0.001 ns on the chain neighbour's scan pin; the committed stage ends with 0 markers and 2.0's timing; 24 nets rerouted
+2026-12-24,eco2-signoff-working,6e14150,sign-off,0.790,0.0,0.085,0,0,2240962,73.1,44071,signoff of revision 2.1 on the working build: 29 passed; mutants (21 of 30) open; record failed for want of a row; frozen 0 changes; nets rerouted 24
+2026-12-24,eco2-signoff-1,7e0e42e,sign-off,0.790,0.0,0.085,0,0,2240962,73.1,44071,revision 2.1 from a clean clone: make eco2-gds then signoff --record (SIGNOFF OPEN with 29 passed and mutants open) and the own checks and views each with exit 0; recorded; 64 min

@@ -27,6 +27,20 @@ rivulet_das-compact,setup_slack_ns,0.78954
 rivulet_das-compact,synth_cells,36118
 rivulet_das-compact,timed_endpoints,41272
 rivulet_das-compact,wire_length_um,1.92475e+06
+rivulet_das-compact-eco2,bench_frame_cycles,5504
+rivulet_das-compact-eco2,cell_area_um2,786114
+rivulet_das-compact-eco2,core_area_um2,2.24096e+06
+rivulet_das-compact-eco2,die_area_um2,2.30823e+06
+rivulet_das-compact-eco2,excepted_endpoints,474
+rivulet_das-compact-eco2,exceptions,10
+rivulet_das-compact-eco2,hold_slack_ns,0.084829
+rivulet_das-compact-eco2,max_delays_ns,6
+rivulet_das-compact-eco2,period_ns,8.333
+rivulet_das-compact-eco2,power_mw,66.0515
+rivulet_das-compact-eco2,setup_slack_ns,0.789528
+rivulet_das-compact-eco2,synth_cells,36118
+rivulet_das-compact-eco2,timed_endpoints,41284
+rivulet_das-compact-eco2,wire_length_um,1.92674e+06
 rivulet_das-eco1,bench_frame_cycles,5504
 rivulet_das-eco1,cell_area_um2,776277
 rivulet_das-eco1,core_area_um2,2.99375e+06

@@ -19,28 +19,30 @@ eight spares used, 24 nets rerouted, no cell added, moved or resized. The releas
 Nothing is signed off. Only `SIGNOFF PASS` from the machine's `signoff` command signs a level off, and the
 release runs of release 1.0 (commit `02193a6`), 1.1 (`277ae97`) and 2.0 (`a885ace`), each from a clean
 checkout, end in `SIGNOFF FAIL` with one failed check: the mutant check's full draw, listed in
-`signoff/pending`. The bench catches 21 of 30 mutants where 26 are needed, and 1.1 and 2.0 share the RTL
-and bench that the draw judges. Every other check passed, the comparison with the figures recorded by
-sign-off 5 (`acc62b8`), ECO sign-off 2 (`2a424d9`) and compact sign-off 1 (`4c68df2`) included, and so did
-the own checks and views. Without the release bars the same item leaves a run `SIGNOFF OPEN`. Revision 2.1
-(`eco2/`, `ID` 0x5244_0003, `STATUS.STOP_REQ`) has its RTL patch, synthesis rules and a first sign-off
-configuration, with no layout or sign-off run yet. The release notes list what else is open or was not run.
+`signoff/pending`. The bench catches 21 of 30 mutants where 26 are needed, and 1.1, 2.0 and 2.1 share the
+RTL and bench that the draw judges, apart from 2.1's two new register bits. Every other check passed, the
+comparison with the figures recorded by sign-off 5 (`acc62b8`), ECO sign-off 2 (`2a424d9`) and compact
+sign-off 1 (`4c68df2`) included, and so did the own checks and views. Revision 2.1's recorded sign-off from
+a clean checkout (ECO 2 sign-off 1, `7e0e42e`) ends `SIGNOFF OPEN` with the same draw its only open item,
+and its own checks and views pass. Revision 2.1 has had no release run yet, and no `make signoff` of all
+four levels from one checkout has been run. The release notes list what else is open or was not run.
 
 ## Targets
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 2.1 |
 |---|---|---|---|---|---|
-| Outline, 1.6 : 1, long side west-east | at most 3,071,500 um2 (2.0: 2,330,000) | 2,208.00 x 1,391.04 um, 3,071,416 um2, fixed; sign-off 5 `acc62b8` | unchanged, frozen check passed with 0 cells moved; ECO sign-off 2 `2a424d9` | 1,914.24 x 1,205.82 um, 2,308,229 um2; compact sign-off 1 `4c68df2` | not yet run |
-| Utilization at the start of placement | 52% (2.0: 70% within 2 points) | 52.0% (54.2% routed); placement 1 `fc4e71c`, sign-off 5 `acc62b8` | - | 70.1% (73.1% routed); floorplan check and compact sign-off 1 `4c68df2` | not yet run |
-| Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504; sign-off 5 bench `acc62b8` | - | 5,504; compact sign-off 1 `4c68df2` | not yet run |
-| Worst setup (slow, 5% OCV, 3% uncertainty) and hold (slow, typical, fast), func / shift | >= 0 | setup +0.848 / +18.09, hold +0.064 / +0.113 ns; sign-off 5 `acc62b8` | setup +0.849 / +19.025, hold +0.064 / +0.092 ns; ECO sign-off 2 `2a424d9` | setup +0.790 / +18.608, hold +0.085 / +0.119 ns; compact sign-off 1 `4c68df2` | not yet run |
-| Clock skew per domain (clk_out), insertion, slow | 0.6 ns (0.5 ns), 2.7 ns | clk_core 0.142, clk_out 0.059, insertion 1.654 ns; own clock report, sign-off 5 `acc62b8` | clk_core 0.201, insertion 1.714 ns; own clock report, release 1.1 run `277ae97` | clk_core 0.160, clk_out 0.041, insertion 1.649 ns; own clock report `4c68df2` | not yet run |
-| Recovery / removal, every domain and corner | >= 0 | >= 2.383 / >= 0.227 ns; own clock report, sign-off 5 `acc62b8` | >= 2.340 / >= 0.229 ns; ECO sign-off 2 `2a424d9` | >= 2.163 / >= 0.209 ns; own clock report `4c68df2` | not yet run |
-| Static IR drop per rail | 3% | 0.078% (0.94 mV) at the chip's TopMetal2 crossings; sign-off 5 `acc62b8` | - | 0.093% (1.11 mV); compact sign-off 1 `4c68df2` | not yet run |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1; DRC (kit deck), LVS, router markers; strict antenna deck | as stated; clean; ratio at most 200 (220 may stand) | as stated, clean with the extra rules, markers 0, strict deck no violation; sign-off 5 `acc62b8`, `make antenna-strict` on its layout | clean, markers 0, strict deck 0 markers; ECO sign-off 2 `2a424d9`, release 1.1 run with its own checks `277ae97` | as stated, clean, markers 0, strict deck 0 markers; compact sign-off 1 and its own checks `4c68df2` | not yet run |
-| Line / branch coverage | 90% | 99.6% / 99.3%; sign-off 5 `acc62b8` | 99.59% / 99.27%; ECO sign-off 2 `2a424d9` and CI | 99.59% / 99.27%; compact sign-off 1 `4c68df2` | not yet run |
-| Mutant check, full draw (control) | 85% (70%) | 70%, 21 of 30, **open** (control 80%, 16 of 20); sign-off 5 `acc62b8`, release 1 `02193a6` | 70%, 21 of 30, **open** (control 80%); ECO sign-off 2 `2a424d9`, release 1.1 run `277ae97` | 70%, 21 of 30, **open** (control 80%); compact sign-off 1 `4c68df2` | not yet run |
-| Power of the workload, typical corner | no limit | 65.8 mW; sign-off 5 `acc62b8` | 65.91 mW; release 1.1 run `277ae97` | 66.05 mW; compact sign-off 1 `4c68df2` | not yet run |
+| Outline, 1.6 : 1, long side west-east | at most 3,071,500 um2 (2.0: 2,330,000) | 2,208.00 x 1,391.04 um, 3,071,416 um2, fixed; sign-off 5 `acc62b8` | unchanged, frozen check passed with 0 cells moved; ECO sign-off 2 `2a424d9` | 1,914.24 x 1,205.82 um, 2,308,229 um2; compact sign-off 1 `4c68df2` | unchanged, frozen check passed with 0 base-layer, placement and outline changes; ECO 2 sign-off 1 `7e0e42e` |
+| Utilization at the start of placement | 52% (2.0: 70% within 2 points) | 52.0% (54.2% routed); placement 1 `fc4e71c`, sign-off 5 `acc62b8` | - | 70.1% (73.1% routed); floorplan check and compact sign-off 1 `4c68df2` | - (2.0's cells and places, frozen) |
+| Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504; sign-off 5 bench `acc62b8` | - | 5,504; compact sign-off 1 `4c68df2` | 5,504; ECO 2 sign-off 1 `7e0e42e` |
+| Worst setup (slow, 5% OCV, 3% uncertainty) and hold (slow, typical, fast), func / shift | >= 0 | setup +0.848 / +18.09, hold +0.064 / +0.113 ns; sign-off 5 `acc62b8` | setup +0.849 / +19.025, hold +0.064 / +0.092 ns; ECO sign-off 2 `2a424d9` | setup +0.790 / +18.608, hold +0.085 / +0.119 ns; compact sign-off 1 `4c68df2` | setup +0.790 / +18.607, hold +0.085 / +0.119 ns; ECO 2 sign-off 1 `7e0e42e` |
+| Clock skew per domain (clk_out), insertion, slow | 0.6 ns (0.5 ns), 2.7 ns | clk_core 0.142, clk_out 0.059, insertion 1.654 ns; own clock report, sign-off 5 `acc62b8` | clk_core 0.201, insertion 1.714 ns; own clock report, release 1.1 run `277ae97` | clk_core 0.160, clk_out 0.041, insertion 1.649 ns; own clock report `4c68df2` | clk_core 0.160, clk_out 0.041, clk_apb 0.035, insertion 1.649 ns; own clock report `7e0e42e` |
+| Recovery / removal, every domain and corner | >= 0 | >= 2.383 / >= 0.227 ns; own clock report, sign-off 5 `acc62b8` | >= 2.340 / >= 0.229 ns; ECO sign-off 2 `2a424d9` | >= 2.163 / >= 0.209 ns; own clock report `4c68df2` | >= 2.163 / >= 0.209 ns; own clock report `7e0e42e` |
+| Static IR drop per rail | 3% | 0.078% (0.94 mV) at the chip's TopMetal2 crossings; sign-off 5 `acc62b8` | - | 0.093% (1.11 mV); compact sign-off 1 `4c68df2` | 0.093% (1.11 mV); ECO 2 sign-off 1 `7e0e42e` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1; DRC (kit deck), LVS, router markers; strict antenna deck | as stated; clean; ratio at most 200 (220 may stand) | as stated, clean with the extra rules, markers 0, strict deck no violation; sign-off 5 `acc62b8`, `make antenna-strict` on its layout | clean, markers 0, strict deck 0 markers; ECO sign-off 2 `2a424d9`, release 1.1 run with its own checks `277ae97` | as stated, clean, markers 0, strict deck 0 markers; compact sign-off 1 and its own checks `4c68df2` | as stated, clean, markers 0, strict deck 0 markers; 9 masks differ from 2.0 (Metal1 to Metal5, Via1 to Via4); ECO 2 sign-off 1 `7e0e42e` and its own checks |
+| Line / branch coverage | 90% | 99.6% / 99.3%; sign-off 5 `acc62b8` | 99.59% / 99.27%; ECO sign-off 2 `2a424d9` and CI | 99.59% / 99.27%; compact sign-off 1 `4c68df2` | 99.59% / 99.27%; ECO 2 sign-off 1 `7e0e42e` |
+| Mutant check, full draw (control) | 85% (70%) | 70%, 21 of 30, **open** (control 80%, 16 of 20); sign-off 5 `acc62b8`, release 1 `02193a6` | 70%, 21 of 30, **open** (control 80%); ECO sign-off 2 `2a424d9`, release 1.1 run `277ae97` | 70%, 21 of 30, **open** (control 80%); compact sign-off 1 `4c68df2` | 70%, 21 of 30, **open** (control 80%), no drawn mutant in the new logic; ECO 2 sign-off 1 `7e0e42e` |
+| Power of the workload, typical corner | no limit | 65.8 mW; sign-off 5 `acc62b8` | 65.91 mW; release 1.1 run `277ae97` | 66.05 mW; compact sign-off 1 `4c68df2` | 66.05 mW; ECO 2 sign-off 1 `7e0e42e` |
+| Metal-only ECO size (2.1) | 0 cells added, removed, moved, resized; rerouted nets at most twice the stage's estimate (48) | - | - | - | 0, 0, 0, 0; 24 nets rerouted; ECO 2 sign-off 1 `7e0e42e` |
 
 Per-domain recovery and removal slack from the own clock script (`make clock_report`, sign-off 5 layout, ns):
 
