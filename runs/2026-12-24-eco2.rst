@@ -46,8 +46,8 @@ synchronizer's ``stage1[6]`` (data from ``stop_req``) and ``q[6]``.
 Runs of the stage
 -----------------
 
-Each run below is ``make eco2-route`` from the same patch, about 30 s for the edit stage and 15 s for the
-route. The route makes every net that it must not route special for the route, with its wire's shapes as
+Each run below is ``make eco2-route`` from the same patch (the committed stages took 6.6 s for the edit and
+14.6 s for the route in the router's own timing). The route makes every net that it must not route special for the route, with its wire's shapes as
 special boxes, routes the touched nets, and gives every held net its own wire back; it stops if the router
 wired a held net.
 

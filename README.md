@@ -65,7 +65,8 @@ folder, and every result is rebuilt from committed files.
 three copies with mutants and coverage on 2.1, placement of 1.0 and 2.0 with their own checks, proofs,
 planted faults and early sign-off runs, the strict antenna check on planted plates, and the scan shift and
 reset simulations. `make signoff` builds 1.0, 1.1, 2.0 and 2.1 in turn from a clean checkout to GDS and runs
-the sign-off, own checks, strict antenna deck and views on each (about four and a half hours on 4 cores).
+the sign-off, own checks, strict antenna deck and views on each. It has not yet run over all four levels;
+from the separate runs (98 min for 1.0 and 1.1, 46 min for 2.0, 64 min for 2.1) about four hours are expected.
 `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and
 compares the figures with the record.
 
