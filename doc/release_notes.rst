@@ -39,7 +39,7 @@ removed, moved or resized, 24 nets rerouted against a goal of 48), equivalence, 
 The own checks and views pass on that build. Still open:
 
 * The release run of all four levels from one clean checkout of the 2.1 release commit (``make signoff
-  SIGNOFF_FLAGS=--release``, about four and a half hours) has not been run, so no level's figures have
+  SIGNOFF_FLAGS=--release``, estimated at about four hours) has not been run, so no level's figures have
   been compared with the record in one run.
 * Every metal and via mask up to Metal5 changes (nine), since nets that lose a pin must be routed again and
   their old wires reach Metal4 and Metal5. Two tries to keep the upper masks failed (run record ECO 2).

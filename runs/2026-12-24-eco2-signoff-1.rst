@@ -123,4 +123,4 @@ with exit status 2 and no error message in its log. That run was not kept as the
 steps apart so that each status is known.
 
 Not run here: the release run of all four levels from one checkout (``make signoff
-SIGNOFF_FLAGS=--release``), which takes about four and a half hours and is still open for revision 2.1.
+SIGNOFF_FLAGS=--release``), estimated at about four hours, which is still open for revision 2.1.
