@@ -34,6 +34,13 @@ compact-pin-plan:
 compact-pin-table: compact-pin-plan
 	python3 scripts/pin_plan.py --table doc/integration.rst
 
+# $(call moved_pin_check,target,layout,copy): the copy of a layout with clk_core one track east must differ from
+# it, and the pin check must fail on the copy for that pin
+moved_pin_check = if cmp -s $(2) $(3); then echo "$(1): clk_core was not moved in the copy"; exit 1; fi; \
+  python3 scripts/check_pin_plan.py flow/compact_pins.csv $(3) > $(3).log; status=$$?; cat $(3).log; \
+  if [ $$status -ne 1 ] || ! grep -q '^FAIL moved: clk_core ' $(3).log; then \
+    echo "$(1): the copy with clk_core one track east was not failed for that pin"; exit 1; fi
+
 # The pin check on the placed DEF, and on a copy with clk_core one Metal2 track (480 units) east, which it must
 # fail for that pin
 COMPACT_PINS_TEST := $(COMPACT_BUILD)/pins_test
@@ -44,12 +51,7 @@ compact-pins-test: compact-place
 	awk '/^PINS /{pins = 1} /^END PINS/{pins = 0} pins && $$1 == "-" {pin = $$2} \
 	  pins && pin == "clk_core" && ($$2 == "FIXED" || $$2 == "PLACED") {$$4 += 480} {print}' \
 	  $(COMPACT_PNR)/placed.def > $(COMPACT_PINS_TEST)/moved.def
-	@if cmp -s $(COMPACT_PNR)/placed.def $(COMPACT_PINS_TEST)/moved.def; then \
-	  echo "compact-pins-test: clk_core was not moved in the copy"; exit 1; fi
-	@python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_PINS_TEST)/moved.def \
-	  > $(COMPACT_PINS_TEST)/moved.log; status=$$?; cat $(COMPACT_PINS_TEST)/moved.log; \
-	  if [ $$status -ne 1 ] || ! grep -q '^FAIL moved: clk_core ' $(COMPACT_PINS_TEST)/moved.log; then \
-	    echo "compact-pins-test: the copy with clk_core one track east was not failed for that pin"; exit 1; fi
+	@$(call moved_pin_check,compact-pins-test,$(COMPACT_PNR)/placed.def,$(COMPACT_PINS_TEST)/moved.def)
 	@echo "compact-pins-test: the placed pins match the plan, and clk_core one track east fails"
 
 compact-spares: $(COMPACT_PNR)/final.def
@@ -105,12 +107,7 @@ compact-abstract-pins-test: compact-gds
 	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_ABSTRACT)
 	awk '/^ *PIN clk_core$$/{pin = 1} /^ *END clk_core$$/{pin = 0} pin && $$1 == "RECT" {$$2 += 0.48; $$4 += 0.48} {print}' \
 	  $(COMPACT_ABSTRACT) > $(ABSTRACT_PINS_TEST)/moved.lef
-	@if cmp -s $(COMPACT_ABSTRACT) $(ABSTRACT_PINS_TEST)/moved.lef; then \
-	  echo "compact-abstract-pins-test: clk_core was not moved in the copy"; exit 1; fi
-	@python3 scripts/check_pin_plan.py flow/compact_pins.csv $(ABSTRACT_PINS_TEST)/moved.lef \
-	  > $(ABSTRACT_PINS_TEST)/moved.log; status=$$?; cat $(ABSTRACT_PINS_TEST)/moved.log; \
-	  if [ $$status -ne 1 ] || ! grep -q '^FAIL moved: clk_core ' $(ABSTRACT_PINS_TEST)/moved.log; then \
-	    echo "compact-abstract-pins-test: the copy with clk_core one track east was not failed for that pin"; exit 1; fi
+	@$(call moved_pin_check,compact-abstract-pins-test,$(COMPACT_ABSTRACT),$(ABSTRACT_PINS_TEST)/moved.lef)
 	@echo "compact-abstract-pins-test: the abstract's pins match the plan, and clk_core one track east fails"
 
 # The routed floorplan check on its planted faults, which needs the routed layout
