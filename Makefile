@@ -270,6 +270,12 @@ images: $(PNR)/placed.def $(PNR)/final.def
 	  convert $(BUILD)/reports/$$stage.png -colors 64 PNG8:$(BUILD)/reports/$$stage.png; \
 	done
 
+# Steps of the sign-off recipes. Every step runs; a step that ends non-zero is named with its exit status, and
+# the recipe ends with status 1 after its last step, naming every step that failed, so that make's own closing
+# error line is never the only trace of a failure.
+step = { $(2); } || { rc=$$?; echo "$@: step $(1) ended with exit status $$rc"; failed="$$failed $(1)"; }
+steps_end = if [ -n "$$failed" ]; then echo "$@: failed steps:$$failed"; exit 1; fi; echo "$@: every step ended with exit status 0"
+
 # The whole sign-off. It reads the files under build/; a build elsewhere gets a copy of the configuration
 # that points into it.
 SIGNOFF_CONFIG := $(if $(filter build,$(BUILD)),signoff/$(DESIGN).toml,$(BUILD)/signoff_config/$(DESIGN).toml)
@@ -284,12 +290,18 @@ $(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
 # Revision 1.1, the compact derivative and its revision 2.1 follow, each with its own checks and views. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
-	  $(MAKE) clock_report scan-sim reset-sim antenna-strict views || status=1; \
-	  $(MAKE) check_floorplan CHECK_ROUTED=$(PNR)/final.odb || status=1; \
-	  $(MAKE) eco1-signoff || status=1; \
-	  $(MAKE) compact-signoff || status=1; \
-	  $(MAKE) eco2-signoff || status=1; exit $$status
+	@failed=; \
+	$(call step,signoff-1.0,signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full); \
+	$(call step,clock_report,$(MAKE) clock_report); \
+	$(call step,scan-sim,$(MAKE) scan-sim); \
+	$(call step,reset-sim,$(MAKE) reset-sim); \
+	$(call step,antenna-strict,$(MAKE) antenna-strict); \
+	$(call step,views,$(MAKE) views); \
+	$(call step,check_floorplan,$(MAKE) check_floorplan CHECK_ROUTED=$(PNR)/final.odb); \
+	$(call step,eco1-signoff,$(MAKE) eco1-signoff); \
+	$(call step,compact-signoff,$(MAKE) compact-signoff); \
+	$(call step,eco2-signoff,$(MAKE) eco2-signoff); \
+	$(steps_end)
 
 # Power of the workload at the slow and fast corners, for the integration notes. The whole sign-off reports
 # the typical corner; each other corner gets a configuration of its own and a power-only run.

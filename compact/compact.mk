@@ -78,14 +78,15 @@ compact-spares-test: compact-synth
 
 # The own checks on the compact layout
 compact-checks: compact-gds
-	status=0; \
-	$(COMPACT_MAKE) clock_report || status=1; \
-	$(COMPACT_MAKE) scan-sim SCAN_NETLIST=$(COMPACT_PNR)/final.v || status=1; \
-	$(COMPACT_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset || status=1; \
-	$(COMPACT_MAKE) antenna-strict || status=1; \
-	$(COMPACT_MAKE) check_floorplan CHECK_ROUTED=$(COMPACT_PNR)/final.odb || status=1; \
-	$(MAKE) --no-print-directory compact-pins compact-spares || status=1; \
-	exit $$status
+	@failed=; \
+	$(call step,clock_report,$(COMPACT_MAKE) clock_report); \
+	$(call step,scan-sim,$(COMPACT_MAKE) scan-sim SCAN_NETLIST=$(COMPACT_PNR)/final.v); \
+	$(call step,reset-sim,$(COMPACT_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset); \
+	$(call step,antenna-strict,$(COMPACT_MAKE) antenna-strict); \
+	$(call step,check_floorplan,$(COMPACT_MAKE) check_floorplan CHECK_ROUTED=$(COMPACT_PNR)/final.odb); \
+	$(call step,compact-pins,$(MAKE) --no-print-directory compact-pins); \
+	$(call step,compact-spares,$(MAKE) --no-print-directory compact-spares); \
+	$(steps_end)
 
 # Hand-off views, with the abstract's pins against the plan, the spare table beside them and its group table in
 # the integration notes
@@ -130,8 +131,13 @@ compact-ci-flow: compact-place
 
 # Sign-off of the derivative, after revision 1.1's in make signoff
 compact-signoff: compact-gds
-	signoff run signoff/rivulet_das-compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(COMPACT_BUILD)/signoff_full; status=$$?; \
-	  $(MAKE) compact-checks compact-views compact-abstract-pins-test compact-floorplan-test || status=1; exit $$status
+	@failed=; \
+	$(call step,signoff-2.0,signoff run signoff/rivulet_das-compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(COMPACT_BUILD)/signoff_full); \
+	$(call step,compact-checks,$(MAKE) compact-checks); \
+	$(call step,compact-views,$(MAKE) compact-views); \
+	$(call step,compact-abstract-pins-test,$(MAKE) compact-abstract-pins-test); \
+	$(call step,compact-floorplan-test,$(MAKE) compact-floorplan-test); \
+	$(steps_end)
 
 compact-images: compact-gds
 	$(COMPACT_MAKE) images

@@ -76,14 +76,14 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/stream_gds.py
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_PNR)/final.odb -o $(ECO_PNR)/final.def \
   -o $(ECO_PNR)/final.gds -o $(ECO_PNR)/final.v -o $(ECO_PNR)/final.spef -o $(ECO_NETLIST)
 eco1-checks: $(ECO_PNR)/final.gds eco-synth
-	status=0; \
-	$(ECO_MAKE) clock_report || status=1; \
-	$(ECO_MAKE) scan-sim SCAN_NETLIST=$(ECO_PNR)/final.v || status=1; \
-	$(ECO_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset || status=1; \
-	$(ECO_MAKE) antenna-strict || status=1; \
-	$(ECO_MAKE) check_floorplan CHECK_START=$(abspath $(PNR)/pdn.odb) CHECK_PLACED= CHECK_ROUTED=$(ECO_PNR)/final.odb \
-	  || status=1; \
-	exit $$status
+	@failed=; \
+	$(call step,clock_report,$(ECO_MAKE) clock_report); \
+	$(call step,scan-sim,$(ECO_MAKE) scan-sim SCAN_NETLIST=$(ECO_PNR)/final.v); \
+	$(call step,reset-sim,$(ECO_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset); \
+	$(call step,antenna-strict,$(ECO_MAKE) antenna-strict); \
+	$(call step,check_floorplan,$(ECO_MAKE) check_floorplan CHECK_START=$(abspath $(PNR)/pdn.odb) CHECK_PLACED= \
+	  CHECK_ROUTED=$(ECO_PNR)/final.odb); \
+	$(steps_end)
 
 # The copied views are taken afresh, since -o hides the dates that would renew them
 eco1-views: $(ECO_PNR)/final.gds
@@ -96,8 +96,11 @@ eco1-equivalence: $(ECO_PNR)/final.v eco-synth
 
 # Sign-off of the ECO, after the base's in make signoff
 eco1-signoff: $(ECO_PNR)/final.gds eco-synth
-	signoff run signoff/rivulet_das-eco1.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff_full; status=$$?; \
-	  $(MAKE) eco1-checks eco1-views || status=1; exit $$status
+	@failed=; \
+	$(call step,signoff-1.1,signoff run signoff/rivulet_das-eco1.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff_full); \
+	$(call step,eco1-checks,$(MAKE) eco1-checks); \
+	$(call step,eco1-views,$(MAKE) eco1-views); \
+	$(steps_end)
 
 # Four-state power-on of the patched RTL, for continuous integration
 .PHONY: eco1-reset-sim

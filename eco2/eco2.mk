@@ -80,18 +80,19 @@ ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) FLOW_LEVEL=$(COMPAC
 ECO2_SPARES = python3 scripts/check_spares.py $(1) $(ECO2_PNR)/scan_chains.rpt --edits $(ECO2_PNR)/eco2_edits.csv \
   --flags $(ECO2_PNR)/spare_flags.txt
 eco2-checks: $(ECO2_PNR)/final.gds eco2-synth
-	status=0; \
-	$(ECO2_MAKE) clock_report || status=1; \
-	grep -o '^spare_[0-9]*_flop_[0-9]*' $(ECO2_PNR)/eco2_edits.csv | sort -u > $(ECO2_BUILD)/used_flops.txt; \
-	$(ECO2_MAKE) scan-sim SCAN_NETLIST=$(ECO2_PNR)/final.v SCAN_PLUSARGS=+used_spares=$(ECO2_BUILD)/used_flops.txt \
-	  || status=1; \
-	$(ECO2_MAKE) reset-sim RESET_TESTS=$(ECO2_SRC)/tests/reset || status=1; \
-	$(ECO2_MAKE) antenna-strict || status=1; \
-	$(ECO2_MAKE) check_floorplan CHECK_START=$(abspath $(COMPACT_PNR)/pdn.odb) CHECK_PLACED= \
-	  CHECK_ROUTED=$(ECO2_PNR)/final.odb || status=1; \
-	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(ECO2_PNR)/final.def || status=1; \
-	$(MAKE) --no-print-directory eco2-spares eco2-masks || status=1; \
-	exit $$status
+	@failed=; \
+	$(call step,clock_report,$(ECO2_MAKE) clock_report); \
+	$(call step,used-spares,grep -o '^spare_[0-9]*_flop_[0-9]*' $(ECO2_PNR)/eco2_edits.csv | sort -u > $(ECO2_BUILD)/used_flops.txt); \
+	$(call step,scan-sim,$(ECO2_MAKE) scan-sim SCAN_NETLIST=$(ECO2_PNR)/final.v \
+	  SCAN_PLUSARGS=+used_spares=$(ECO2_BUILD)/used_flops.txt); \
+	$(call step,reset-sim,$(ECO2_MAKE) reset-sim RESET_TESTS=$(ECO2_SRC)/tests/reset); \
+	$(call step,antenna-strict,$(ECO2_MAKE) antenna-strict); \
+	$(call step,check_floorplan,$(ECO2_MAKE) check_floorplan CHECK_START=$(abspath $(COMPACT_PNR)/pdn.odb) CHECK_PLACED= \
+	  CHECK_ROUTED=$(ECO2_PNR)/final.odb); \
+	$(call step,check_pin_plan,python3 scripts/check_pin_plan.py flow/compact_pins.csv $(ECO2_PNR)/final.def); \
+	$(call step,eco2-spares,$(MAKE) --no-print-directory eco2-spares); \
+	$(call step,eco2-masks,$(MAKE) --no-print-directory eco2-masks); \
+	$(steps_end)
 
 # Used spares connected as the edit list gives, every other spare tied and do-not-touch
 eco2-spares: $(ECO2_PNR)/final.def
@@ -158,8 +159,13 @@ eco2-equivalence: $(ECO2_PNR)/final.v eco2-synth
 
 # Sign-off of revision 2.1, after the derivative's in make signoff
 eco2-signoff: $(ECO2_PNR)/final.gds eco2-synth
-	signoff run signoff/rivulet_das-compact-eco2.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO2_BUILD)/signoff_full; status=$$?; \
-	  $(MAKE) eco2-checks eco2-views eco2-spares-test eco2-masks-test || status=1; exit $$status
+	@failed=; \
+	$(call step,signoff-2.1,signoff run signoff/rivulet_das-compact-eco2.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO2_BUILD)/signoff_full); \
+	$(call step,eco2-checks,$(MAKE) eco2-checks); \
+	$(call step,eco2-views,$(MAKE) eco2-views); \
+	$(call step,eco2-spares-test,$(MAKE) eco2-spares-test); \
+	$(call step,eco2-masks-test,$(MAKE) eco2-masks-test); \
+	$(steps_end)
 
 # Picture of the ECO layout with the used spares and the rerouted nets marked
 ECO2_WINDOW ?= 560 880 1040 1200
