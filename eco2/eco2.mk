@@ -73,8 +73,8 @@ $(ECO2_PNR)/final.gds: $(ECO2_PNR)/final.def flow/stream_gds.py
 # The own checks on the ECO layout, with the block's targets pointed at the ECO build and the derivative's level
 # settings. Its databases are made by the ECO stages above, never by the block's stage rules, which -o keeps
 # from running there.
-.PHONY: eco2-checks eco2-spares eco2-spares-test eco2-masks eco2-masks-test eco2-views eco2-signoff eco2-equivalence \
-  eco2-image
+.PHONY: eco2-checks eco2-spares eco2-spares-test eco2-masks eco2-masks-test eco2-mask-nets eco2-mask-nets-test eco2-views \
+  eco2-signoff eco2-equivalence eco2-image
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) FLOW_LEVEL=$(COMPACT) -o $(ECO2_PNR)/final.odb \
   -o $(ECO2_PNR)/final.def -o $(ECO2_PNR)/final.gds -o $(ECO2_PNR)/final.v -o $(ECO2_PNR)/final.spef -o $(ECO2_NETLIST)
 ECO2_SPARES = python3 scripts/check_spares.py $(1) $(ECO2_PNR)/scan_chains.rpt --edits $(ECO2_PNR)/eco2_edits.csv \
@@ -138,6 +138,43 @@ eco2-masks-test: compact-gds
 	@grep -q '^mask_count: [0-9]* mask layers differ (.*Metal3.*), 2 top-cell instances differ; base layers among them: ' \
 	  $(ECO2_MASKS_TEST)/planted.log || { echo "eco2-masks-test: the planted changes were not counted"; exit 1; }
 	@echo "eco2-masks-test: the same GDS counts no layer, and the planted box and moved cell are counted"
+
+# Nets whose wires differ from release 2.0's on each mask layer, their layers against the mask count's, and the
+# layers that a stage cutting only the branches to freed pins would change, estimated from the two DEFs. The
+# layouts can be taken from another build with ECO2_MASK_BASE and ECO2_MASK_ECO.
+ECO2_MASK_BASE ?= $(COMPACT_PNR)
+ECO2_MASK_ECO ?= $(ECO2_PNR)
+ECO2_MASK_NETS = python3 scripts/mask_nets.py $(1) $(2) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --edits $(ECO2_MASK_ECO)/eco2_edits.csv \
+  --touched $(ECO2_MASK_ECO)/touched_nets.txt --gds-report $(3)
+eco2-mask-nets: $(ECO2_MASK_BASE)/final.gds $(ECO2_MASK_ECO)/final.gds $(ECO2_MASK_BASE)/final.def \
+  $(ECO2_MASK_ECO)/final.def
+	@mkdir -p $(ECO2_BUILD)/reports
+	python3 scripts/mask_count.py $(ECO2_MASK_BASE)/final.gds $(ECO2_MASK_ECO)/final.gds \
+	  --report $(ECO2_BUILD)/reports/mask_count.rpt > /dev/null
+	$(call ECO2_MASK_NETS,$(ECO2_MASK_BASE)/final.def,$(ECO2_MASK_ECO)/final.def,$(ECO2_BUILD)/reports/mask_count.rpt) \
+	  --report $(ECO2_BUILD)/reports/mask_nets.rpt
+
+# The net listing on a copy of the ECO's DEF without its NETS section, and on a copy of the mask count without
+# Metal5, which it must both fail on
+ECO2_MASK_NETS_TEST := $(ECO2_BUILD)/mask_nets_test
+eco2-mask-nets-test: eco2-mask-nets
+	@mkdir -p $(ECO2_MASK_NETS_TEST)
+	sed '/^NETS /,/^END NETS/d' $(ECO2_MASK_ECO)/final.def > $(ECO2_MASK_NETS_TEST)/no_nets.def
+	@if $(call ECO2_MASK_NETS,$(ECO2_MASK_BASE)/final.def,$(ECO2_MASK_NETS_TEST)/no_nets.def,\
+	    $(ECO2_BUILD)/reports/mask_count.rpt) > $(ECO2_MASK_NETS_TEST)/no_nets.log 2>&1; then \
+	  cat $(ECO2_MASK_NETS_TEST)/no_nets.log; echo "eco2-mask-nets-test: a DEF without nets passed"; exit 1; fi
+	@cat $(ECO2_MASK_NETS_TEST)/no_nets.log
+	@grep -q '^mask_nets: .*no_nets.def has no NETS section$$' $(ECO2_MASK_NETS_TEST)/no_nets.log \
+	  || { echo "eco2-mask-nets-test: the DEF without nets is not what failed"; exit 1; }
+	grep -v '^Metal5 ' $(ECO2_BUILD)/reports/mask_count.rpt > $(ECO2_MASK_NETS_TEST)/no_metal5.rpt
+	@if $(call ECO2_MASK_NETS,$(ECO2_MASK_BASE)/final.def,$(ECO2_MASK_ECO)/final.def,\
+	    $(ECO2_MASK_NETS_TEST)/no_metal5.rpt) > $(ECO2_MASK_NETS_TEST)/no_metal5.log 2>&1; then \
+	  tail -n 3 $(ECO2_MASK_NETS_TEST)/no_metal5.log; echo "eco2-mask-nets-test: a count without Metal5 passed"; exit 1; fi
+	@tail -n 1 $(ECO2_MASK_NETS_TEST)/no_metal5.log
+	@grep -q '^FAIL layers differ between the DEF nets (.*Metal5) and the GDS count (.*Via4)$$' \
+	  $(ECO2_MASK_NETS_TEST)/no_metal5.log || { echo "eco2-mask-nets-test: the missing Metal5 is not what failed"; exit 1; }
+	@echo "eco2-mask-nets-test: a DEF without nets and a count without Metal5 fail"
 
 # Hand-off views, with the pin plan and the spare table, which marks the spares that the ECO uses
 ECO2_SPARE_TABLE := $(ECO2_BUILD)/views/$(DESIGN)_spares.csv
