@@ -151,6 +151,133 @@ Paths through the new cells (``build/eco2/reports/eco2_paths.rpt``, slack in ns)
     min func_fast   0.175  spare_42_flop_0 -> spare_42_flop_1
     min func_fast   0.286  spare_42_flop_1 -> u_apb_regs.apb_prdata[7]
 
+Nets behind the changed masks
+-----------------------------
+
+``scripts/mask_nets.py`` (``make eco2-mask-nets``) compares the wiring of every net of the two routed DEFs,
+merged per layer, and lists the nets whose shapes differ on each layer with the pins that each lost and gained.
+It fails if the layers it finds are not those of the GDS mask count, which it runs first. The tables below are
+condensed from its report (``build/eco2/reports/mask_nets.rpt``), made on the release build's layouts with::
+
+    make eco2-mask-nets ECO2_MASK_BASE=<release build>/compact/pnr ECO2_MASK_ECO=<release build>/eco2/pnr
+
+The mask count gave the same figures as before, and the DEF comparison found exactly the 24 touched nets, on
+the same nine layers (3.7 s for the DEFs, 13 s for the GDS count). ``make eco2-mask-nets-test`` fails it on a
+copy of the ECO's DEF without its NETS section (``no_nets.def has no NETS section``) and on a copy of the mask
+count without its Metal5 line (``FAIL layers differ``).
+
+.. list-table:: Nets whose wires differ from 2.0's, per layer
+   :header-rows: 1
+
+   * - Layer
+     - GDS shapes or instances
+     - Nets
+   * - Metal1, Via1, Metal2
+     - 94, 67, 265
+     - all 24
+   * - Via2, Metal3
+     - 117, 233
+     - 23, all but ``eco2_net_3``
+   * - Via3, Metal4
+     - 43, 89
+     - 7: ``_00679_``, ``_00706_``, ``_00723_``, ``_00853_``, ``clknet_leaf_16__00440_``, ``net8436``,
+       ``net8471``
+   * - Via4, Metal5
+     - 18, 26
+     - 5: ``_00706_``, ``_00853_``, ``clknet_leaf_16__00440_``, ``net8436``, ``net8471``
+
+Only two of the nets above Metal3 lose a pin. The other five only gain pins, and they reach Via3 to Metal5
+because the stage routes every touched net again from scratch. They are the three literals, the clock leaf and
+``stop_req``'s buffered net, whose new load is 1.07 mm from its old wire.
+
+We also estimated, without a run, which layers a stage would change if it kept every held wire, cut the branch
+of each freed pin back to the nearest remaining pin or branch point, and routed the new connections on Metal1
+to Metal3. The script builds each net's route graph from 2.0's DEF, protects the pieces on the pins that stay,
+and prunes the rest back from the loose ends. A new connection is counted as a pin access (Metal1, Via1,
+Metal2) and, unless it lands straight on kept Metal2, a Via2 and Metal3. Where a tie net's kept wire runs over
+a freed pin, a Metal1 to Metal2 bridge is counted. The "open" column takes off only the shapes on the freed
+pin and leaves the rest of the branch on the net as a dangling wire.
+
+.. list-table:: Estimate for a cut-only stage (no run)
+   :header-rows: 1
+
+   * - Net
+     - Role
+     - Pins lost, gained
+     - Cut branch
+     - Open at the pin
+     - New wire
+   * - ``_00723_``
+     - old data net of ``apb_prdata[0]``
+     - 1, 1
+     - Metal1 to Metal4, Via1 to Via3
+     - Metal1, Via1, Metal2
+     - Metal1 to Metal3
+   * - ``_00793_``
+     - old data net of ``apb_prdata[7]``
+     - 1, 1
+     - Metal1 to Metal3
+     - Metal1, Via1, Metal2
+     - Metal1 to Metal3
+   * - ``net8471``
+     - chain net (``apb_pslverr`` to ``apb_prdata[3]``)
+     - 1, 1
+     - Metal1, Via1, Metal2
+     - Metal1, Via1, Metal2
+     - Metal1 to Metal3
+   * - ``spare_42_hi``, ``spare_42_lo_0``
+     - tie nets
+     - 2 and 8, 0
+     - Metal1 to Metal3
+     - Metal1, Via1, Metal2
+     - none
+   * - ``spare_42_lo_1``, ``spare_42_lo_2``, ``spare_43_lo_1``, ``spare_43_lo_2``
+     - tie nets, the first three with their wire over a freed pin
+     - 2, 5, 2 and 1, 0
+     - Metal1, Via1, Metal2
+     - Metal1, Via1, Metal2
+     - none
+   * - ``_00679_``, ``_00706_``, ``_00853_``
+     - literals
+     - 0, 1
+     - none
+     - none
+     - Metal1 to Metal3
+   * - ``clknet_leaf_16__00440_``, ``net7642``, ``net1431``
+     - clock leaf, reset and scan enable nets of the pair
+     - 0, 2
+     - none
+     - none
+     - Metal1 to Metal3
+   * - ``net8436``
+     - ``stop_req`` buffered, to ``stage1[6]``
+     - 0, 1
+     - none
+     - none
+     - Metal1 to Metal3, 1.07 mm
+   * - ``eco2_net_0`` to ``eco2_net_7``
+     - new nets of the patch and the pair
+     - 0, 2 or 3
+     - none
+     - none
+     - Metal1 to Metal3
+
+Such a stage would change seven masks, Metal1 to Metal4 and Via1 to Via3, and keep Via4 and Metal5. Only
+``_00723_`` holds Via3 and Metal4 in its cut: it is a two-pin net whose only load was the D pin of
+``apb_prdata[0]``, so its whole wire goes back to the driver, and the jump to the D pin is on Metal4. Tapping the
+new load onto its Metal2 run, 21 um away, would still cut that jump. Opening the freed pins and leaving the
+branches dangling would change five masks, Metal1 to Metal3 and Via1 and Via2.
+
+The next metal-only ECO should start from this. Its route must hold the wires of the touched nets and add only
+the new branches on Metal1 to Metal3, which the router here did not do (in the second dropped run it rerouted
+the gain-only nets too). Freed pins should be opened at their access via, and the dangling branches left on
+their nets. A tie net whose Metal1 runs over a freed pin needs a bridge on Metal2.
+
+Not checked: the estimate is no layout, so its branches may not route, above all the 1.07 mm branch of
+``net8436`` on Metal2 and Metal3, and the dangling wires were put through no DRC, antenna check or timing.
+The new-wire model is coarse and puts Metal3 on every new connection. The script reads standard-cell pins only
+(a changed net with a port or a macro pin fails it) and N, S, FN and FS placements only.
+
 Own checks on this layout
 -------------------------
 
