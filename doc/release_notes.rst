@@ -41,8 +41,11 @@ The own checks and views pass on that build. Still open:
 * The release run of all four levels from one clean checkout of the 2.1 release commit (``make signoff
   SIGNOFF_FLAGS=--release``, estimated at about four hours) has not been run, so no level's figures have
   been compared with the record in one run.
-* Every metal and via mask up to Metal5 changes (nine), since nets that lose a pin must be routed again and
-  their old wires reach Metal4 and Metal5. Two tries to keep the upper masks failed (run record ECO 2).
+* Every metal and via mask up to Metal5 changes (nine), since the router routes every touched net again
+  from scratch: seven of the 24 nets have wires above Metal3, five of which only gain pins. Two tries to
+  keep the upper masks failed. By an estimate from the DEFs, a stage that kept the held wires and cut only
+  the branches to freed pins would change seven masks, and one that left those branches open five (run
+  record ECO 2, section Nets behind the changed masks).
 * The first clean-checkout attempt ended with exit status 2 from make and no error message, though every
   step printed its pass line; the cause was not found. The recorded run took the steps apart, and each
   ended with status 0.

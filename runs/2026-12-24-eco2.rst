@@ -78,9 +78,10 @@ wired a held net.
 
 Two more runs looked for fewer changed masks and were dropped: routing the touched nets on Metal1 to Metal3
 only, and keeping the wires of the seven nets that only gain pins. Both still changed all nine metal and via
-masks up to Metal5, because the nets that lose a pin (tie nets, the old data nets of the two read-data
-flops, the chain net) must be routed again and their old wires reach Metal4 and Metal5; in the second, the
-router also rerouted the gain-only nets (8 of 37 wire lines of ``_00853_`` kept).
+masks up to Metal5, because the router routed every touched net again from scratch. Of the seven nets with
+wires above Metal3, two lose a pin (the old data net of ``apb_prdata[0]`` and the chain net) and five only
+gain pins; in the second run the router rerouted the gain-only nets as well (8 of 37 wire lines of
+``_00853_`` kept). Section Nets behind the changed masks gives each layer's nets.
 
 What the stage did
 ------------------
