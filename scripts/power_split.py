@@ -341,6 +341,7 @@ class Layout:
                     changed += 1
             if not changed:
                 break
+        self.inst_label = inst_label
 
         for net, data in self.nets.items():
             driver = self.driver.get(net, ("", ""))[0]
