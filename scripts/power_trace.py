@@ -347,36 +347,37 @@ def main(argv):
                           "unit": power_split.unit_of(name) or "top"}
         per_flop.append(rows)
 
-    def flop_table(title, key):
+    def flop_table(title, key, figures):
+        # figures: (label, function of the summed row) pairs, each shown for every run
         keys = sorted({row[key] for row in per_flop[0].values()},
                       key=lambda k: -sum(r["internal"] for r in per_flop[0].values() if r[key] == k))
         lines = []
-        totals = [collections.Counter() for _ in runs]
         for value in keys + ["total"]:
-            line = [value]
-            for rows, total in zip(per_flop, totals):
-                chosen = [r for r in rows.values() if r[key] == value] if value != "total" else list(rows.values())
-                sums = collections.Counter()
+            sums = []
+            for rows in per_flop:
+                chosen = [r for r in rows.values() if value in ("total", r[key])]
+                total = collections.Counter()
                 for r in chosen:
-                    sums.update({k: r[k] for k in ("internal", "clock_pin", "idle", "switching", "edges", "changes")})
-                if value == "total":
-                    line = [value, f"{len(chosen):,}"] if len(line) == 1 else line
-                elif len(line) == 1:
-                    line.append(f"{len(chosen):,}")
-                toggles = sums["changes"] / sums["edges"] if sums["edges"] else 0.0
-                line += [f"{sums['internal']:.3f}", f"{sums['clock_pin']:.3f}", f"{sums['idle']:.3f}",
-                         f"{sums['internal'] - sums['idle']:.3f}", f"{sums['switching']:.3f}", f"{toggles:.3f}"]
+                    total.update({k: r[k] for k in ("internal", "clock_pin", "idle", "switching", "edges", "changes")})
+                total["flops"] = len(chosen)
+                sums.append(total)
+            line = [value, f"{sums[0]['flops']:,}"]
+            for _, figure in figures:
+                line += [figure(total) for total in sums]
             lines.append(line)
-        header = [key, "flops"]
-        for name in names:
-            header += [f"internal {name}", f"clock pin {name}", f"idle edges {name}", f"rest {name}",
-                       f"Q switching {name}", f"toggles per edge {name}"]
+        header = [key, "flops"] + [f"{label} {name}" for label, _ in figures for name in names]
         table(title, header, lines)
 
-    flop_table("Flops by unit (mW): internal power, clock-pin part on every edge, clock-pin part on edges "
-               "with D equal to Q, the rest of the internal power, Q-net switching; Q changes per clock edge",
-               "unit")
-    flop_table("Flops by clock domain (mW), as above", "domain")
+    power_figures = [("internal", lambda t: f"{t['internal']:.3f}"), ("clock pin", lambda t: f"{t['clock_pin']:.3f}")]
+    idle_figures = [("idle edges", lambda t: f"{t['idle']:.3f}"),
+                    ("changes per edge", lambda t: f"{t['changes'] / t['edges']:.3f}" if t["edges"] else "-"),
+                    ("Q switching", lambda t: f"{t['switching']:.3f}")]
+    flop_table("Flops by unit: internal power and its clock-pin part on every clock edge (mW)", "unit", power_figures)
+    flop_table("Flops by unit: clock-pin power on edges at which Q keeps its value (mW), Q changes per clock "
+               "edge, switching of the Q nets (mW)", "unit", idle_figures)
+    flop_table("Flops by clock domain: internal power and its clock-pin part (mW)", "domain", power_figures)
+    flop_table("Flops by clock domain: idle-edge clock-pin power, Q changes per edge, Q switching", "domain",
+               idle_figures)
 
     # Gating ceiling: the clock-pin energy of idle edges, by how often a flop's Q changes per edge
     lines = []
@@ -555,9 +556,9 @@ def main(argv):
     # Estimates of the plan
     core_gates = [row for row in gate_rows if row[1] == "clk_core"]
     gate_cost = [statistics.mean(run.mw(row[0]) for row in core_gates) for run in runs]
-    lines = []
+    lines, notes = [], []
     for limit in (0.01, 0.1, 0.25):
-        line = [f"gate ungated clk_core flops under {limit} changes per edge"]
+        line = [f"gating, ungated clk_core flops under {limit} Q changes per edge"]
         for index, rows in enumerate(per_flop):
             chosen = [(n, r) for n, r in rows.items() if r["domain"] == "clk_core" and gated_by.get(n) is None
                       and r["edges"] and r["changes"] / r["edges"] < limit]
@@ -565,31 +566,36 @@ def main(argv):
             gates = sum(-(-count // 8) for count in by_unit.values())
             idle = sum(r["idle"] for _, r in chosen)
             leaf = sum(leaf_switching[("clk_core", index)] * (1.0 - r["changes"] / r["edges"]) for _, r in chosen)
-            line += [f"{len(chosen):,} flops, {gates} gates: {idle:.2f} + {leaf:.2f} - {gates * gate_cost[index]:.2f} "
-                     f"= {idle + leaf - gates * gate_cost[index]:.2f}"]
+            line.append(idle + leaf - gates * gate_cost[index])
+            notes.append(f"{line[0]}, {names[index]}: {len(chosen):,} flops in banks of 8 by unit, {gates} gates; "
+                         f"idle-edge clock pins {idle:.2f}, leaf switching {leaf:.2f}, gates "
+                         f"{gates * gate_cost[index]:.2f} mW")
         lines.append(line)
     leaves = leaf_switching[("clk_core", "leaves")]
     big = [i for i in leaves if trees.cells[i] in ("sg13g2_buf_8", "sg13g2_buf_16")]
     small = [i for i in leaves if trees.cells[i] == "sg13g2_buf_4"]
-    line = [f"{len(big)} buf_8 and buf_16 clk_core leaves as buf_4"]
-    for run in runs:
-        line.append(f"{sum(run.mw(i) for i in big) - len(big) * statistics.mean(run.mw(i) for i in small):.2f}")
-    lines.append(line)
-    line = ["clk_core leaves outside the gates at 16 sinks, not 8 (half their internal power)"]
-    for index, _ in enumerate(runs):
-        line.append(f"{leaf_switching[('clk_core', index, 'internal')] / 2:.2f}")
-    lines.append(line)
-    line = ["transpose reads only of written slots (sign-off model; per access)"]
-    for saving in transpose_saving:
-        line.append(f"{saving[0]:.2f}; {saving[1]:.2f}")
-    lines.append(line)
-    line = ["isolation of the twiddle and 16-point pass multipliers in the 5 empty slots of 48 (ceiling)"]
-    for index, _ in enumerate(runs):
-        line.append(f"{(unit_power['u_twiddle'][index] + unit_power['u_fft_pass16'][index]) * 5 / 48:.2f}")
-    lines.append(line)
-    table(f"Estimates for the plan (mW): gating as idle-edge clock pins plus leaf switching less gates at "
-          f"{', '.join(f'{c * 1e3:.1f}' for c in gate_cost)} uW each (the mean of the clk_core gates)",
-          ["change"] + names, lines)
+    lines.append([f"{len(big)} buf_8 and buf_16 clk_core leaves outside the gates as buf_4"]
+                 + [sum(run.mw(i) for i in big) - len(big) * statistics.mean(run.mw(i) for i in small) for run in runs])
+    lines.append([f"{len(leaves)} clk_core leaves outside the gates at 16 sinks, not 8 (half their internal power)"]
+                 + [leaf_switching[("clk_core", index, "internal")] / 2 for index, _ in enumerate(runs)])
+    drivers = {a for a, _ in trees.inverter_pairs(trees.walk("clk_core")[0])[0]}
+    lines.append([f"no inverter pairs in clk_core ({len(drivers)} driving inverters)"]
+                 + [sum(run.mw(i) for i in drivers) for run in runs])
+    lines.append(["transpose reads only of written slots, sign-off model"] + [saving[0] for saving in transpose_saving])
+    lines.append(["the same, per access"] + [saving[1] for saving in transpose_saving])
+    lines.append(["isolation of the twiddle and 16-point pass multipliers in 5 empty slots of 48"]
+                 + [(unit_power["u_twiddle"][index] + unit_power["u_fft_pass16"][index]) * 5 / 48
+                    for index, _ in enumerate(runs)])
+    steady = [index for index, run in enumerate(runs) if run.window]
+    lines = [line[:1] + [f"{value:.2f}" for value in line[1:]]
+             + ([f"{statistics.mean(line[1 + i] for i in steady):.2f}"] if steady else []) for line in lines]
+    table(f"Estimates for the plan, upper bounds (mW): gating as idle-edge clock pins plus leaf switching less "
+          f"gates at {', '.join(f'{c * 1e3:.1f}' for c in gate_cost)} uW each (the mean of the clk_core gates); "
+          f"steady is the mean of the windows",
+          ["change"] + names + (["steady"] if steady else []), lines)
+    for note in notes:
+        print(f"- {note}")
+    print()
 
     # Every flop's internal power must be in the sign-off's sequential group, or the sums are off
     failed = False
