@@ -31,24 +31,26 @@ Changes
 Status
 ------
 
-Revision 2.1 is not yet released and not signed off. Its recorded sign-off from a clean checkout of
-``7e0e42e`` (run record ECO 2 sign-off 1) ends ``SIGNOFF OPEN``: 29 checks pass, among them frozen (0
-changes to base layers, placement, pins, pin order, outline and clock tree), the ECO goals (0 cells added,
-removed, moved or resized, 24 nets rerouted against a goal of 48), equivalence, DRC, LVS, slack (setup
-+0.790 ns, hold +0.085 ns) and IR, and the mutant draw, listed in ``signoff/pending``, is the one open item.
-The own checks and views pass on that build. Still open:
+Revision 2.1 is released at commit ``0ae4c08`` and is not signed off. Its release run (run record release
+2.1), ``make signoff SIGNOFF_FLAGS=--release`` of all four levels from one clean checkout in 2 h 54 min,
+ends ``SIGNOFF FAIL`` on each configuration with the listed mutant row the only failed check (29, 30, 29
+and 30 checks passed on 1.0, 1.1, 2.0 and 2.1). The record check found every recorded figure within its
+tolerance, the routed DEFs equal the recorded ones byte for byte, and every own check and view of every
+level ended with status 0. Make ends with status 2 and names the four sign-off steps as the failed ones.
+Its recorded sign-off from a clean checkout of ``7e0e42e`` (run record ECO 2 sign-off 1) ends
+``SIGNOFF OPEN`` with the same row open: frozen (0 changes to base layers, placement, pins, pin order,
+outline and clock tree), the ECO goals (0 cells added, removed, moved or resized, 24 nets rerouted against a
+goal of 48), equivalence, DRC, LVS, slack (setup +0.790 ns, hold +0.085 ns) and IR pass. Still open:
 
-* The release run of all four levels from one clean checkout of the 2.1 release commit (``make signoff
-  SIGNOFF_FLAGS=--release``, estimated at about four hours) has not been run, so no level's figures have
-  been compared with the record in one run.
+* The mutant draw, 21 of 30 where 26 are needed, listed in ``signoff/pending``.
 * Every metal and via mask up to Metal5 changes (nine), since the router routes every touched net again
   from scratch: seven of the 24 nets have wires above Metal3, five of which only gain pins. Two tries to
   keep the upper masks failed. By an estimate from the DEFs, a stage that kept the held wires and cut only
   the branches to freed pins would change seven masks, and one that left those branches open five (run
   record ECO 2, section Nets behind the changed masks).
-* The first clean-checkout attempt ended with exit status 2 from make and no error message, though every
-  step printed its pass line; the cause was not found. The recorded run took the steps apart, and each
-  ended with status 0.
+* The exit status 2 of the first clean-checkout attempt at the record cannot be traced to a step: its kept
+  status file holds 0, and the session job's own files are lost. The sign-off recipes now name every step
+  that ends non-zero (run record release 2.1).
 
 Closed since release 2.0
 ------------------------

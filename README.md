@@ -16,16 +16,15 @@ eight spares used, 24 nets rerouted, no cell added, moved or resized. The releas
 
 ## Status
 
-Nothing is signed off. Only `SIGNOFF PASS` from the machine's `signoff` command signs a level off, and the
-release runs of release 1.0 (commit `02193a6`), 1.1 (`277ae97`) and 2.0 (`a885ace`), each from a clean
-checkout, end in `SIGNOFF FAIL` with one failed check: the mutant check's full draw, listed in
-`signoff/pending`. The bench catches 21 of 30 mutants where 26 are needed, and 1.1, 2.0 and 2.1 share the
-RTL and bench that the draw judges, apart from 2.1's two new register bits. Every other check passed, the
-comparison with the figures recorded by sign-off 5 (`acc62b8`), ECO sign-off 2 (`2a424d9`) and compact
-sign-off 1 (`4c68df2`) included, and so did the own checks and views. Revision 2.1's recorded sign-off from
-a clean checkout (ECO 2 sign-off 1, `7e0e42e`) ends `SIGNOFF OPEN` with the same draw its only open item,
-and its own checks and views pass. Revision 2.1 has had no release run yet, and no `make signoff` of all
-four levels from one checkout has been run. The release notes list what else is open or was not run.
+Nothing is signed off. Only `SIGNOFF PASS` from the machine's `signoff` command signs a level off. The
+release run of revision 2.1 (commit `0ae4c08`, `make signoff SIGNOFF_FLAGS=--release` of all four levels from
+one clean checkout, 2 h 54 min) ends in `SIGNOFF FAIL` on 1.0, 1.1, 2.0 and 2.1 with one failed check on
+each: the mutant check's full draw, listed in `signoff/pending`. The bench catches 21 of 30 mutants where 26
+are needed, and 1.1, 2.0 and 2.1 share the RTL and bench that the draw judges, apart from 2.1's two new
+register bits. Every other check passed, the comparison with the recorded figures included, and so did the
+own checks and views of every level; make ends with status 2 and names the four sign-off steps. The earlier
+release runs of 1.0 (`02193a6`), 1.1 (`277ae97`) and 2.0 (`a885ace`) gave the same verdicts. The release
+notes list what else is open or was not run.
 
 ## Targets
 
@@ -65,8 +64,8 @@ folder, and every result is rebuilt from committed files.
 three copies with mutants and coverage on 2.1, placement of 1.0 and 2.0 with their own checks, proofs,
 planted faults and early sign-off runs, the strict antenna check on planted plates, and the scan shift and
 reset simulations. `make signoff` builds 1.0, 1.1, 2.0 and 2.1 in turn from a clean checkout to GDS and runs
-the sign-off, own checks, strict antenna deck and views on each. It has not yet run over all four levels;
-from the separate runs (98 min for 1.0 and 1.1, 46 min for 2.0, 64 min for 2.1) about four hours are expected.
+the sign-off, own checks, strict antenna deck and views on each (2 h 54 min in the release run of 2.1). Every
+step runs, and a step that ends non-zero is named with its exit status.
 `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and
 compares the figures with the record.
 
