@@ -32,9 +32,10 @@ estimate_parasitics -placement
 repair_design
 
 # Trees
-# Leaves drive at most 8 pins, the Liberty fanout limit. The skew bound keeps the builder from spending skew on
-# timing.
-build_clock_trees 0.3 -sink_clustering_size 8
+build_clock_trees $clock_tree_max_skew {*}$clock_tree_options
+if {$clock_tree_steps ne ""} {
+  source [file dirname [info script]]/$clock_tree_steps
+}
 
 # Port budgets follow the trees
 set ::clock_tree_built 1

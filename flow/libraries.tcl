@@ -49,6 +49,13 @@ set scan_order {clk_core clk_adc clk_out clk_apb}
 # Signals stay on Metal1 to Metal5, and the grid owns TopMetal1
 set signal_layers Metal1-Metal5
 
+# Clock trees
+# Leaves drive at most 8 pins, the Liberty fanout limit. The skew bound keeps the builder from spending skew on
+# timing. A level may add its own steps on the built trees, ahead of timing repair.
+set clock_tree_max_skew 0.3
+set clock_tree_options {-sink_clustering_size 8}
+set clock_tree_steps ""
+
 # A derivative level's own outline and arrangement
 if {[info exists ::env(FLOW_LEVEL)]} {
   source [file dirname [info script]]/level_$::env(FLOW_LEVEL).tcl
