@@ -1,8 +1,12 @@
 # laypnr's own commands and options, behind the procs that the layout stages from the clock tree on call
 
 # Clock trees
-# laypnr's builder spends skew on timing unless -max_skew bounds it.
+# laypnr's builder spends skew on timing unless -max_skew bounds it. A level's clock_tree_max_slew replaces the
+# libraries' slew aim at the clock pins (-max_slew), at the slow corner.
 proc build_clock_trees {max_skew args} {
+  if {[info exists ::clock_tree_max_slew] && $::clock_tree_max_slew ne ""} {
+    lappend args -max_slew $::clock_tree_max_slew
+  }
   clock_tree_synthesis {*}$args -max_skew $max_skew
 }
 
