@@ -54,6 +54,7 @@ set signal_layers Metal1-Metal5
 # timing. A level may add its own steps on the built trees, ahead of timing repair.
 set clock_tree_max_skew 0.3
 set clock_tree_options {-sink_clustering_size 8}
+set clock_tree_max_slew ""
 set clock_tree_steps ""
 
 # A derivative level's own outline and arrangement
