@@ -80,7 +80,8 @@ $(PNR)/placed.v $(PNR)/placed.def: $(PNR)/placed.odb
 CHECK_START ?= $(PNR)/pdn.odb
 CHECK_PLACED ?= $(PNR)/placed.odb
 CHECK_ROUTED ?=
-CHECK_ENV = $(LEVEL_ENV) BUILD_DIR=$(abspath $(BUILD)) CHECK_MACROS=$(abspath $(PNR)/check_macros.txt)
+CHECK_MACROS ?= $(PNR)/check_macros.txt
+CHECK_ENV = $(LEVEL_ENV) BUILD_DIR=$(abspath $(BUILD)) CHECK_MACROS=$(abspath $(CHECK_MACROS))
 CHECK_LOGS = $(PNR)/check_start.log $(if $(CHECK_PLACED),$(PNR)/check_placed.log) \
   $(if $(CHECK_ROUTED),$(PNR)/check_routed.log)
 check_floorplan: $(CHECK_START) $(CHECK_PLACED) $(CHECK_ROUTED)
@@ -259,6 +260,16 @@ $(foreach view,v spef gds,$(VIEWS)/$(DESIGN).$(view)): $(VIEWS)/$(DESIGN).%: $(P
 clock_report: $(PNR)/final.odb
 	$(TREE_ENV) $(call place_route,scripts/clock_report.tcl,$(BUILD)/reports/clock_report.log)
 	@cat $(BUILD)/reports/clock_report.rpt
+
+# The trees on the clock tree stage's database, on wires estimated from the placement: cells by level and master,
+# sinks per leaf, load and tree power at the typical corner, then skew, insertion and reset timing per domain
+.PHONY: cts_report
+cts_report: $(PNR)/cts.odb
+	@mkdir -p $(BUILD)/reports
+	$(TREE_ENV) CLOCK_TREE_STAGE=cts $(call place_route,scripts/clock_tree.tcl,$(BUILD)/reports/clock_tree_cts.log)
+	$(TREE_ENV) CLOCK_REPORT_STAGE=cts $(call place_route,scripts/clock_report.tcl,$(BUILD)/reports/clock_report_cts.log)
+	@tail -n 4 $(BUILD)/reports/clock_tree_cts.log
+	@cat $(BUILD)/reports/clock_report_cts.rpt
 
 # Pictures of the placed and routed layouts, cut to 64 colours
 images: $(PNR)/placed.def $(PNR)/final.def

@@ -41,75 +41,94 @@ moved_pin_check = if cmp -s $(2) $(3); then echo "$(1): clk_core was not moved i
   if [ $$status -ne 1 ] || ! grep -q '^FAIL moved: clk_core ' $(3).log; then \
     echo "$(1): the copy with clk_core one track east was not failed for that pin"; exit 1; fi
 
-# The pin check on the placed DEF, and on a copy with clk_core one Metal2 track (480 units) east, which it must
-# fail for that pin
+# $(call placed_pins_test,target,layout folder,test folder): the pin check on the placed DEF, and on a copy with
+# clk_core one Metal2 track (480 units) east, which it must fail for that pin
+define placed_pins_test
+@mkdir -p $(3)
+python3 scripts/pin_plan.py --check
+python3 scripts/check_pin_plan.py flow/compact_pins.csv $(2)/placed.def
+awk '/^PINS /{pins = 1} /^END PINS/{pins = 0} pins && $$1 == "-" {pin = $$2} \
+  pins && pin == "clk_core" && ($$2 == "FIXED" || $$2 == "PLACED") {$$4 += 480} {print}' \
+  $(2)/placed.def > $(3)/moved.def
+@$(call moved_pin_check,$(1),$(2)/placed.def,$(3)/moved.def)
+@echo "$(1): the placed pins match the plan, and clk_core one track east fails"
+endef
+
 COMPACT_PINS_TEST := $(COMPACT_BUILD)/pins_test
 compact-pins-test: compact-place
-	@mkdir -p $(COMPACT_PINS_TEST)
-	python3 scripts/pin_plan.py --check
-	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_PNR)/placed.def
-	awk '/^PINS /{pins = 1} /^END PINS/{pins = 0} pins && $$1 == "-" {pin = $$2} \
-	  pins && pin == "clk_core" && ($$2 == "FIXED" || $$2 == "PLACED") {$$4 += 480} {print}' \
-	  $(COMPACT_PNR)/placed.def > $(COMPACT_PINS_TEST)/moved.def
-	@$(call moved_pin_check,compact-pins-test,$(COMPACT_PNR)/placed.def,$(COMPACT_PINS_TEST)/moved.def)
-	@echo "compact-pins-test: the placed pins match the plan, and clk_core one track east fails"
+	$(call placed_pins_test,compact-pins-test,$(COMPACT_PNR),$(COMPACT_PINS_TEST))
 
 compact-spares: $(COMPACT_PNR)/final.def
 	python3 scripts/check_spares.py $(COMPACT_PNR)/final.def $(COMPACT_PNR)/scan_chains.rpt
 
-# The spare check on the placed layout with its spare table, and on a copy with one spare input taken off its
-# tie net, which must fail on that input
-SPARES_TEST := $(COMPACT_BUILD)/spares_test
+# $(call placed_spares_test,target,level make,layout folder,test folder): the spare check on the placed layout
+# with its spare table, and on a copy with one spare input taken off its tie net, which must fail on that input
 SPARES_UNTIED_CELL := spare_0_flop_0
 SPARES_UNTIED_PIN := SCE
-compact-spares-test: compact-synth
-	$(COMPACT_MAKE) detail_place
-	@mkdir -p $(SPARES_TEST)
-	python3 scripts/check_spares.py $(COMPACT_PNR)/placed.def $(COMPACT_PNR)/scan_chains.rpt --table $(SPARES_TEST)/spares.csv
-	sed 's/ ( $(SPARES_UNTIED_CELL) $(SPARES_UNTIED_PIN) )//' $(COMPACT_PNR)/placed.def > $(SPARES_TEST)/untied.def
-	@if cmp -s $(COMPACT_PNR)/placed.def $(SPARES_TEST)/untied.def; then \
-	  echo "compact-spares-test: $(SPARES_UNTIED_CELL)/$(SPARES_UNTIED_PIN) is on no net of the placed DEF"; exit 1; fi
-	@if python3 scripts/check_spares.py $(SPARES_TEST)/untied.def $(COMPACT_PNR)/scan_chains.rpt > $(SPARES_TEST)/untied.log; \
-	  then cat $(SPARES_TEST)/untied.log; echo "compact-spares-test: the untied spare passed"; exit 1; fi
-	@cat $(SPARES_TEST)/untied.log
-	@grep -q '^FAIL $(SPARES_UNTIED_CELL)/$(SPARES_UNTIED_PIN) is on no net' $(SPARES_TEST)/untied.log \
-	  || { echo "compact-spares-test: the untied input is not what failed"; exit 1; }
-	@echo "compact-spares-test: the placed spares pass, and $(SPARES_UNTIED_CELL)/$(SPARES_UNTIED_PIN) untied fails"
+define placed_spares_test
+$(2) detail_place
+@mkdir -p $(4)
+python3 scripts/check_spares.py $(3)/placed.def $(3)/scan_chains.rpt --table $(4)/spares.csv
+sed 's/ ( $(SPARES_UNTIED_CELL) $(SPARES_UNTIED_PIN) )//' $(3)/placed.def > $(4)/untied.def
+@if cmp -s $(3)/placed.def $(4)/untied.def; then \
+  echo "$(1): $(SPARES_UNTIED_CELL)/$(SPARES_UNTIED_PIN) is on no net of the placed DEF"; exit 1; fi
+@if python3 scripts/check_spares.py $(4)/untied.def $(3)/scan_chains.rpt > $(4)/untied.log; \
+  then cat $(4)/untied.log; echo "$(1): the untied spare passed"; exit 1; fi
+@cat $(4)/untied.log
+@grep -q '^FAIL $(SPARES_UNTIED_CELL)/$(SPARES_UNTIED_PIN) is on no net' $(4)/untied.log \
+  || { echo "$(1): the untied input is not what failed"; exit 1; }
+@echo "$(1): the placed spares pass, and $(SPARES_UNTIED_CELL)/$(SPARES_UNTIED_PIN) untied fails"
+endef
 
-# The own checks on the compact layout
-compact-checks: compact-gds
-	@failed=; \
-	$(call step,clock_report,$(COMPACT_MAKE) clock_report); \
-	$(call step,scan-sim,$(COMPACT_MAKE) scan-sim SCAN_NETLIST=$(COMPACT_PNR)/final.v); \
-	$(call step,reset-sim,$(COMPACT_MAKE) reset-sim RESET_TESTS=$(ECO_SRC)/tests/reset); \
-	$(call step,antenna-strict,$(COMPACT_MAKE) antenna-strict); \
-	$(call step,check_floorplan,$(COMPACT_MAKE) check_floorplan CHECK_ROUTED=$(COMPACT_PNR)/final.odb); \
-	$(call step,compact-pins,$(MAKE) --no-print-directory compact-pins); \
-	$(call step,compact-spares,$(MAKE) --no-print-directory compact-spares); \
+SPARES_TEST := $(COMPACT_BUILD)/spares_test
+compact-spares-test: compact-synth
+	$(call placed_spares_test,compact-spares-test,$(COMPACT_MAKE),$(COMPACT_PNR),$(SPARES_TEST))
+
+# $(call layout_checks,level make,layout folder,reset tests,level prefix,more steps): the own checks on a level's
+# routed layout, with the level's own pin and spare targets, after any steps of its own
+layout_checks = failed=; $(5) \
+	$(call step,clock_report,$(1) clock_report); \
+	$(call step,scan-sim,$(1) scan-sim SCAN_NETLIST=$(2)/final.v); \
+	$(call step,reset-sim,$(1) reset-sim RESET_TESTS=$(3)); \
+	$(call step,antenna-strict,$(1) antenna-strict); \
+	$(call step,check_floorplan,$(1) check_floorplan CHECK_ROUTED=$(2)/final.odb); \
+	$(call step,$(4)-pins,$(MAKE) --no-print-directory $(4)-pins); \
+	$(call step,$(4)-spares,$(MAKE) --no-print-directory $(4)-spares); \
 	$(steps_end)
 
-# Hand-off views, with the abstract's pins against the plan, the spare table beside them and its group table in
-# the integration notes
+compact-checks: compact-gds
+	+@$(call layout_checks,$(COMPACT_MAKE),$(COMPACT_PNR),$(ECO_SRC)/tests/reset,compact)
+
+# $(call level_views,level make,build folder): hand-off views, with the abstract's pins against the plan, the
+# spare table beside them and its group table in the integration notes
+define level_views
+$(1) views PIN_TABLE_SECTION=compact
+python3 scripts/check_pin_plan.py flow/compact_pins.csv $(2)/views/$(DESIGN).lef
+python3 scripts/check_spares.py $(2)/pnr/final.def $(2)/pnr/scan_chains.rpt --table $(2)/views/$(DESIGN)_spares.csv
+python3 scripts/spare_table.py $(2)/views/$(DESIGN)_spares.csv doc/integration.rst --check
+endef
+
 COMPACT_SPARE_TABLE := $(COMPACT_BUILD)/views/$(DESIGN)_spares.csv
 COMPACT_ABSTRACT := $(COMPACT_BUILD)/views/$(DESIGN).lef
 compact-views: compact-gds
-	$(COMPACT_MAKE) views PIN_TABLE_SECTION=compact
-	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_ABSTRACT)
-	python3 scripts/check_spares.py $(COMPACT_PNR)/final.def $(COMPACT_PNR)/scan_chains.rpt --table $(COMPACT_SPARE_TABLE)
-	python3 scripts/spare_table.py $(COMPACT_SPARE_TABLE) doc/integration.rst --check
+	$(call level_views,$(COMPACT_MAKE),$(COMPACT_BUILD))
 
-# The abstract's pin check, on the abstract and on a copy with clk_core one Metal2 track (0.48 um) east, which it
-# must fail for that pin. The abstract comes from the routed layout, which CI does not build, so make signoff runs
-# this after the derivative's views.
+# $(call abstract_pins_test,target,level make,build folder,test folder): the abstract's pin check, on the
+# abstract and on a copy with clk_core one Metal2 track (0.48 um) east, which it must fail for that pin. The
+# abstract comes from the routed layout, which CI does not build, so make signoff runs this after the views.
+define abstract_pins_test
+$(2) $(3)/views/$(DESIGN).lef
+@mkdir -p $(4)
+python3 scripts/check_pin_plan.py flow/compact_pins.csv $(3)/views/$(DESIGN).lef
+awk '/^ *PIN clk_core$$/{pin = 1} /^ *END clk_core$$/{pin = 0} pin && $$1 == "RECT" {$$2 += 0.48; $$4 += 0.48} {print}' \
+  $(3)/views/$(DESIGN).lef > $(4)/moved.lef
+@$(call moved_pin_check,$(1),$(3)/views/$(DESIGN).lef,$(4)/moved.lef)
+@echo "$(1): the abstract's pins match the plan, and clk_core one track east fails"
+endef
+
 ABSTRACT_PINS_TEST := $(COMPACT_BUILD)/abstract_pins_test
 compact-abstract-pins-test: compact-gds
-	$(COMPACT_MAKE) $(COMPACT_ABSTRACT)
-	@mkdir -p $(ABSTRACT_PINS_TEST)
-	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(COMPACT_ABSTRACT)
-	awk '/^ *PIN clk_core$$/{pin = 1} /^ *END clk_core$$/{pin = 0} pin && $$1 == "RECT" {$$2 += 0.48; $$4 += 0.48} {print}' \
-	  $(COMPACT_ABSTRACT) > $(ABSTRACT_PINS_TEST)/moved.lef
-	@$(call moved_pin_check,compact-abstract-pins-test,$(COMPACT_ABSTRACT),$(ABSTRACT_PINS_TEST)/moved.lef)
-	@echo "compact-abstract-pins-test: the abstract's pins match the plan, and clk_core one track east fails"
+	$(call abstract_pins_test,compact-abstract-pins-test,$(COMPACT_MAKE),$(COMPACT_BUILD),$(ABSTRACT_PINS_TEST))
 
 # The routed floorplan check on its planted faults, which needs the routed layout
 compact-floorplan-test: compact-gds

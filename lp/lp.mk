@@ -5,6 +5,9 @@ LP := lp
 LP_BUILD := $(BUILD)/$(LP)
 LP_SRC := $(LP_BUILD)/src
 LP_PATCHES := $(sort $(wildcard lp/*.patch))
+LP_PNR := $(LP_BUILD)/pnr
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_LIST=$(LP_SRC)/files.f FLOW_LEVEL=$(LP) \
+  LEVEL_FLOORPLAN_INPUTS="$(COMPACT_INPUTS) flow/level_compact.tcl"
 
 .PHONY: lp-sources lp-synth
 lp-sources: $(LP_SRC)/sources.sha
@@ -26,4 +29,75 @@ $(LP_SRC)/sources.sha: $(ECO2_SRC)/sources.sha FORCE
 # Synthesis of the patched copy, with the block's script and constraints
 LP_NETLIST := $(LP_BUILD)/synth/$(DESIGN).v
 lp-synth: lp-sources
-	$(MAKE) --no-print-directory synth BUILD=$(LP_BUILD) RTL_LIST=$(LP_SRC)/files.f
+	$(LP_MAKE) synth
+
+# Layout: release 2.0's stages and level settings in the derivative's build folder, with its own clock trees
+.PHONY: lp-place lp-cts lp-clock-tree lp-gds lp-checks lp-views lp-signoff lp-equivalence lp-ci-flow lp-pins \
+  lp-spares lp-macros lp-images lp-pins-test lp-spares-test lp-abstract-pins-test lp-floorplan-test
+
+lp-place: lp-synth
+	$(LP_MAKE) detail_place check_floorplan
+
+lp-cts: lp-synth
+	$(LP_MAKE) cts
+
+lp-gds: lp-synth
+	$(LP_MAKE) gds
+
+# The trees after clock tree synthesis, judged before routing
+lp-clock-tree: lp-synth
+	$(LP_MAKE) cts_report
+
+lp-pins: $(LP_PNR)/final.def
+	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(LP_PNR)/final.def
+
+lp-spares: $(LP_PNR)/final.def
+	python3 scripts/check_spares.py $(LP_PNR)/final.def $(LP_PNR)/scan_chains.rpt
+
+# Macro places and orientations as release 2.0's: the floorplan check records them at 2.0's start of placement
+# and holds the derivative's placed and routed databases to that record
+lp-macros: $(COMPACT_PNR)/pdn.odb lp-gds
+	$(LP_MAKE) check_floorplan CHECK_START=$(abspath $(COMPACT_PNR)/pdn.odb) CHECK_ROUTED=$(LP_PNR)/final.odb \
+	  CHECK_MACROS=$(LP_PNR)/check_macros_2.0.txt
+
+# The own checks on the routed layout, after 2.0's macro places, whose floorplan check writes the same logs
+lp-checks: lp-gds
+	+@$(call layout_checks,$(LP_MAKE),$(LP_PNR),$(LP_SRC)/tests/reset,lp,\
+	  $(call step,lp-macros,$(MAKE) --no-print-directory lp-macros);)
+
+lp-views: lp-gds
+	$(call level_views,$(LP_MAKE),$(LP_BUILD))
+
+lp-pins-test: lp-place
+	$(call placed_pins_test,lp-pins-test,$(LP_PNR),$(LP_BUILD)/pins_test)
+
+lp-spares-test: lp-synth
+	$(call placed_spares_test,lp-spares-test,$(LP_MAKE),$(LP_PNR),$(LP_BUILD)/spares_test)
+
+lp-abstract-pins-test: lp-gds
+	$(call abstract_pins_test,lp-abstract-pins-test,$(LP_MAKE),$(LP_BUILD),$(LP_BUILD)/abstract_pins_test)
+
+lp-floorplan-test: lp-gds
+	$(LP_MAKE) floorplan-routed-test
+
+lp-equivalence: lp-place
+	$(LP_MAKE) equivalence
+
+lp-ci-flow: lp-place
+	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(LP_PNR)/placed.def
+	python3 scripts/check_spares.py $(LP_PNR)/placed.def $(LP_PNR)/scan_chains.rpt
+	$(LP_MAKE) equivalence
+
+lp-images: lp-gds
+	$(LP_MAKE) images
+
+# Sign-off of the derivative, after revision 2.1's in make signoff
+lp-signoff: lp-gds
+	@failed=; \
+	$(call step,signoff-2.2,signoff run signoff/rivulet_das-compact-lp.toml -j 4 $(SIGNOFF_FLAGS) --out $(LP_BUILD)/signoff_full); \
+	$(call step,lp-checks,$(MAKE) lp-checks); \
+	$(call step,lp-views,$(MAKE) lp-views); \
+	$(call step,lp-abstract-pins-test,$(MAKE) lp-abstract-pins-test); \
+	$(call step,lp-floorplan-test,$(MAKE) lp-floorplan-test); \
+	$(steps_end)
+

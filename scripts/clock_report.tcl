@@ -1,10 +1,20 @@
 # Skew, insertion delay and reset checks of each clock tree on the routed design
 
 source [file dirname [info script]]/../flow/corners.tcl
-read_db $build/pnr/final.odb
+
+# The routed design by default; CLOCK_REPORT_STAGE names an earlier stage, timed on wires estimated from the
+# placement, for judging a tree before routing
+set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "final"}]
+read_db $build/pnr/$stage.odb
 set ::clock_tree_built 1
 read_modes
-read_spef $build/pnr/final.spef
+if {$stage eq "final"} {
+  read_spef $build/pnr/final.spef
+  set report_file $build/reports/clock_report.rpt
+} else {
+  estimate_parasitics -placement
+  set report_file $build/reports/clock_report_$stage.rpt
+}
 
 set clocks {clk_core clk_adc clk_out clk_apb}
 set skew_limit {clk_core 0.6 clk_adc 0.6 clk_out 0.5 clk_apb 0.6}
@@ -30,7 +40,7 @@ proc worst_check {clock scene delay group} {
   return "-"
 }
 
-set report [open $build/reports/clock_report.rpt w]
+set report [open $report_file w]
 set failures 0
 puts $report [format "%-9s %-5s %6s %7s %7s %7s %7s %8s %8s %9s %8s" clock corner flops first last skew spread \
   insertion macros recovery removal]
@@ -91,7 +101,7 @@ foreach scene {func_slow func_fast} {
 }
 puts $report "clock_report: $failures failures"
 close $report
-puts [read [open $build/reports/clock_report.rpt]]
+puts [read [open $report_file]]
 if {$failures > 0} {
   exit 1
 }

@@ -118,6 +118,8 @@ foreach {clock root_name} $roots {
   set pin_cap 0.0
   set leaf_wire_cap 0.0
   set wire_length 0
+  set worst_slew 0.0
+  set worst_slew_pin -
   set front [list [list $root 0]]
   while {[llength $front] > 0} {
     set next {}
@@ -146,6 +148,12 @@ foreach {clock root_name} $roots {
           sink {
             dict incr sinks_of $inst
             incr sink_count
+            set sink_pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [get_property $sink_pin slew_max]
+            if {$slew > $worst_slew} {
+              set worst_slew $slew
+              set worst_slew_pin [get_full_name $sink_pin]
+            }
             if {[[[$iterm getInst] getMaster] isBlock]} {
               incr macro_sinks
             }
@@ -227,13 +235,14 @@ foreach {clock root_name} $roots {
     [expr {$leaves ? double($sink_count) / $leaves : 0}] [join $spread " "] [join $leaf_list ", "]]
   puts $out [format "  inverter pairs %d, wire %.0f fF (leaf nets %.0f fF), pins %.0f fF, routed wire %.0f um" \
     $inverter_pairs $wire_cap $leaf_wire_cap $pin_cap [expr {double($wire_length) / [$block getDefUnits]}]]
+  puts $out [format "  worst sink slew %.0f ps at %s" [expr {$worst_slew * 1e3}] $worst_slew_pin]
 
   # Power of the tree's cells, which carries the switching of their output nets, the sinks' pins among them
   lassign [tree_power [lrange $cells 1 end]] internal switching leakage total
   puts $out [format "  tree power %.3f mW (internal %.3f, switching %.3f, leakage %.4f), root excluded\n" \
     $total $internal $switching $leakage]
-  lappend summary [format "%s cells %d leaves %d sinks %d pairs %d wire_fF %.0f power_mW %.3f" $clock \
-    [expr {[llength $cells] - 1}] $leaves $sink_count $inverter_pairs $wire_cap $total]
+  lappend summary [format "%s cells %d leaves %d sinks %d pairs %d wire_fF %.0f slew_ps %.0f power_mW %.3f" $clock \
+    [expr {[llength $cells] - 1}] $leaves $sink_count $inverter_pairs $wire_cap [expr {$worst_slew * 1e3}] $total]
 }
 close $out
 puts [read [open $report_file]]
