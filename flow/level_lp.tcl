@@ -9,3 +9,7 @@ source [file dirname [info script]]/level_compact.tcl
 # of the same drive, so inverter leaves stay in the list. Clock-pin slew stays near 100 ps at the typical
 # corner, against the 150 ps limit.
 set clock_tree_max_slew 0.13
+
+# Spares: release 2.0's plan of 10 x 6 tiles and 46 groups, kept for its metal-only ECOs although the gated
+# netlist's size would ask for more
+set spare_tiles {10 6}

@@ -125,8 +125,12 @@ proc tiles_with_rows {columns tile_rows} {
 set tile_side [expr {$spare_reach * sqrt(2.0)}]
 set columns [expr {int(ceil([um [$core_box dx]] / $tile_side - 1e-9))}]
 set tile_rows [expr {int(ceil([um [$core_box dy]] / $tile_side - 1e-9))}]
+# A level that keeps another level's spare plan gives its tiles, whatever its own netlist's size
+if {[info exists spare_tiles]} {
+  lassign $spare_tiles columns tile_rows
+}
 set tiles [tiles_with_rows $columns $tile_rows]
-while {[llength $tiles] * $cells_per_group < $spare_share * $netlist_cells} {
+while {![info exists spare_tiles] && [llength $tiles] * $cells_per_group < $spare_share * $netlist_cells} {
   if {double([$core_box dx]) / $columns >= double([$core_box dy]) / $tile_rows} {
     incr columns
   } else {
