@@ -27,3 +27,4 @@ $(LP_SRC)/sources.sha: $(ECO2_SRC)/sources.sha FORCE
 LP_NETLIST := $(LP_BUILD)/synth/$(DESIGN).v
 lp-synth: lp-sources
 	$(MAKE) --no-print-directory synth BUILD=$(LP_BUILD) RTL_LIST=$(LP_SRC)/files.f
+include lp/bench.mk

@@ -1,0 +1,24 @@
+# Low-power derivative: idle-edge trace of revision 2.1 and the checks of the 2.2 clock gates
+
+# Bench file list of a patched copy: its RTL, the cell stand-ins, the SRAM models and its bench
+# $(call lp_bench_list,copy folder,output file)
+lp_bench_list = { echo -DFUNCTIONAL; cat $(1)/files.f; echo $(1)/tb/cells/sg13g2_cells.sv; \
+  printf '%s\n' $(SRAM_MODELS); echo $(1)/tb/rivulet_das_tb.sv; } > $(2)
+
+# Period of the first clock and the plusargs of the workload run, as lp/design.json gives them
+LP_PERIOD := $(shell python3 -c 'import json; print(json.load(open("lp/design.json"))["clocks"][0]["period_ns"])')
+LP_WORKLOAD := $(shell python3 -c 'import json; print(next(p for p in json.load(open("lp/design.json"))["bench"]["plusargs"] if "test=workload" in p))')
+
+# Idle clock edges of every register bank of 2.1 in the workload run, whole and over the steady pulses
+LP_IDLE := $(LP_BUILD)/idle_edges
+LP_LIBERTY_TYP := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: lp-idle-edges
+lp-idle-edges: eco2-sources
+	@mkdir -p $(LP_IDLE)
+	python3 tests/power_trace/register_banks.py $(ECO2_SRC)/files.f --out $(LP_IDLE) \
+	  --models $(ECO2_SRC)/tb/cells/sg13g2_cells.sv $(SRAM_MODELS)
+	@$(call lp_bench_list,$(ECO2_SRC),$(LP_IDLE)/bench.f) && echo $(LP_IDLE)/idle_probe.sv >> $(LP_IDLE)/bench.f
+	$(call simulate,$(LP_IDLE)/bench.f,rivulet_das_tb,$(LP_IDLE)/workload.log,$(LP_WORKLOAD) +period_ns=$(LP_PERIOD)) \
+	  || { tail -n 20 $(LP_IDLE)/workload.log; exit 1; }
+	python3 tests/power_trace/idle_table.py $(LP_IDLE)/banks.json $(LP_IDLE)/workload.log --liberty $(LP_LIBERTY_TYP) \
+	  --csv $(LP_IDLE)/idle_edges.csv --note $(LP_IDLE)/idle_edges.md
