@@ -22,3 +22,18 @@ lp-idle-edges: eco2-sources
 	  || { tail -n 20 $(LP_IDLE)/workload.log; exit 1; }
 	python3 tests/power_trace/idle_table.py $(LP_IDLE)/banks.json $(LP_IDLE)/workload.log --liberty $(LP_LIBERTY_TYP) \
 	  --csv $(LP_IDLE)/idle_edges.csv --note $(LP_IDLE)/idle_edges.md
+
+# Lockstep of the 2.1 and 2.2 RTL on every bench run: each register behind a new gate against its 2.1 twin
+LP_LOCKSTEP := $(LP_BUILD)/lockstep
+LP_LOCKSTEP_ENV = SIMULATE="$(SIM_COMMAND)" SIM_MODELS="$(SRAM_MODELS)" REFERENCE=$(ECO2_SRC)
+.PHONY: lp-lockstep lp-lockstep-fault
+lp-lockstep: lp-sources
+	@$(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $(LP_SRC) $(LP_LOCKSTEP)
+
+# The same on a copy with a planted wrong gate enable, which the lockstep must catch
+LP_FAULT := $(LP_BUILD)/lockstep_fault
+lp-lockstep-fault: lp-sources
+	@rm -rf $(LP_FAULT) && mkdir -p $(LP_FAULT) && cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_FAULT)/
+	@sed 's|^$(LP_SRC)/|$(LP_FAULT)/|' $(LP_SRC)/files.f > $(LP_FAULT)/files.f
+	@patch -p1 -s -d $(LP_FAULT) --no-backup-if-mismatch < tests/lp_lockstep/wrong_enable.patch
+	@$(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $(LP_FAULT) $(LP_FAULT)/run mismatch

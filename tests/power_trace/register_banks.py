@@ -118,12 +118,23 @@ def find_banks(proc, enables):
         for bit in cell["connections"]["Q"]:
             register, index, width = register_of[bit]
             scope = re.sub(r"\.[^.]*$", "", register) if "." in register else ""
-            key = (line, scope, clock, enable)
+            key = (line, scope, clock, enable, enable_bit)
             bank = banks.setdefault(key, collections.OrderedDict())
             bank.setdefault(register, [width, []])[1].append(index)
 
+    # Clock gates: each gated clock net and the clock it gates
+    gated_from = {}
+    for cell in enables["cells"].values():
+        if cell["type"] == "sg13g2_slgcp_1":
+            gated_from[net_name(names, cell["connections"]["GCLK"][0])] = net_name(names, cell["connections"]["CLK"][0])
+
+    def root_of(clock):
+        while clock in gated_from:
+            clock = gated_from[clock]
+        return clock
+
     rows = []
-    for (line, scope, clock, enable), registers in banks.items():
+    for (line, scope, clock, enable, _), registers in banks.items():
         unit = scope.split(".")[0] if scope else "top"
         unit = unit[2:] if unit.startswith("u_") else unit
         short = [register[len(scope) + 1:] if scope else register for register in registers]
@@ -132,6 +143,7 @@ def find_banks(proc, enables):
         if len(short) > 1:
             name += f"+{len(short) - 1}"
         rows.append({"bank": name, "unit": unit, "clock": ROOT_CLOCKS.get(clock, clock), "clock_net": clock,
+                     "root_net": root_of(clock),
                      "flops": flops, "enable": enable, "source": line, "registers": registers})
     rows.sort(key=lambda row: (row["unit"], row["source"], row["bank"]))
     seen = collections.Counter(row["bank"] for row in rows)

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Lockstep of the 2.1 and 2.2 RTL on every bench run of lp/design.json; run by make lp-lockstep and
+# make lp-lockstep-fault. Arguments: the 2.2 copy, the output folder, and "mismatch" where a planted
+# fault must make the lockstep fail.
+set -u
+cd "$(dirname "$0")/../.."
+
+: "${SIMULATE:?the simulator command, set by make lp-lockstep}"
+: "${SIM_MODELS:?the SRAM models, set by make lp-lockstep}"
+: "${REFERENCE:?the 2.1 copy, set by make lp-lockstep}"
+design=$1
+work=$2
+expect=${3:-pass}
+
+[ -f "$design/files.f" ] && [ -f "$REFERENCE/files.f" ] || { echo "lockstep: no copy in $design or $REFERENCE"; exit 1; }
+mkdir -p "$work"
+python3 tests/lp_lockstep/lockstep.py --reference "$REFERENCE/files.f" --design "$design/files.f" \
+  --models "$design/tb/cells/sg13g2_cells.sv" $SIM_MODELS --out "$work" || exit 1
+{
+  echo -DFUNCTIONAL
+  cat "$design/files.f"
+  cat "$work/reference.f"
+  echo "$design/tb/cells/sg13g2_cells.sv"
+  printf '%s\n' $SIM_MODELS
+  echo "$design/tb/rivulet_das_tb.sv"
+  echo "$work/lp_lockstep.sv"
+} > "$work/bench.f"
+
+period=$(python3 -c 'import json; print(json.load(open("lp/design.json"))["clocks"][0]["period_ns"])')
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("lp/design.json"))["bench"]["plusargs"]))')
+
+status=0
+caught=0
+printf '%-24s  %-6s  %-6s  %s\n' run bench lockstep result
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log=$work/$name.log
+  # shellcheck disable=SC2086
+  $SIMULATE -f "$work/bench.f" --top rivulet_das_tb $plusargs +period_ns="$period" > "$log" 2>&1
+  code=$?
+  bench=FAIL
+  [ "$(grep -v '^LOCKSTEP\|LOCKSTEP mismatch\|LOCKSTEP FAIL' "$log" | grep -v '^\s*$' | tail -n 1)" = "BENCH PASS" ] \
+    && ! grep -q 'BENCH FAIL' "$log" && bench=PASS
+  lockstep=FAIL
+  grep -qx 'LOCKSTEP PASS' "$log" && [ "$code" -eq 0 ] && lockstep=PASS
+  summary=$(grep -m 1 '^LOCKSTEP [0-9]' "$log")
+  first=$(grep -m 1 'LOCKSTEP mismatch' "$log" | sed 's/.*LOCKSTEP mismatch //')
+  printf '%-24s  %-6s  %-6s  %s\n' "$name" "$bench" "$lockstep" "${summary#LOCKSTEP }${first:+; first: $first}"
+  [ "$lockstep" = FAIL ] && caught=1
+  if [ "$expect" = pass ] && { [ "$bench" = FAIL ] || [ "$lockstep" = FAIL ]; }; then
+    status=1
+  fi
+done
+
+if [ "$expect" = mismatch ]; then
+  if [ "$caught" -eq 1 ]; then
+    echo "lockstep: the planted fault is caught"
+  else
+    echo "lockstep: FAIL, the planted fault passes every run"
+    status=1
+  fi
+elif [ "$status" -ne 0 ]; then
+  echo "lockstep: FAIL"
+else
+  echo "lockstep: every run passes"
+fi
+exit $status
