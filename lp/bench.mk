@@ -37,3 +37,16 @@ lp-lockstep-fault: lp-sources
 	@sed 's|^$(LP_SRC)/|$(LP_FAULT)/|' $(LP_SRC)/files.f > $(LP_FAULT)/files.f
 	@patch -p1 -s -d $(LP_FAULT) --no-backup-if-mismatch < tests/lp_lockstep/wrong_enable.patch
 	@$(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $(LP_FAULT) $(LP_FAULT)/run mismatch
+
+# Expected saving of each new gate: the idle-edge probe on the 2.2 copy, its gated clocks against their roots
+LP_GATES := $(LP_BUILD)/gate_savings
+.PHONY: lp-gate-savings
+lp-gate-savings: lp-sources lp-idle-edges
+	@mkdir -p $(LP_GATES)
+	python3 tests/power_trace/register_banks.py $(LP_SRC)/files.f --out $(LP_GATES) \
+	  --models $(LP_SRC)/tb/cells/sg13g2_cells.sv $(SRAM_MODELS)
+	@$(call lp_bench_list,$(LP_SRC),$(LP_GATES)/bench.f) && echo $(LP_GATES)/idle_probe.sv >> $(LP_GATES)/bench.f
+	$(call simulate,$(LP_GATES)/bench.f,rivulet_das_tb,$(LP_GATES)/workload.log,$(LP_WORKLOAD) +period_ns=$(LP_PERIOD)) \
+	  || { tail -n 20 $(LP_GATES)/workload.log; exit 1; }
+	python3 tests/power_trace/gate_table.py $(LP_IDLE)/banks.json $(LP_GATES)/banks.json $(LP_GATES)/workload.log \
+	  --liberty $(LP_LIBERTY_TYP) --out $(LP_GATES)/gates.md
