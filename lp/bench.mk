@@ -50,3 +50,14 @@ lp-gate-savings: lp-sources lp-idle-edges
 	  || { tail -n 20 $(LP_GATES)/workload.log; exit 1; }
 	python3 tests/power_trace/gate_table.py $(LP_IDLE)/banks.json $(LP_GATES)/banks.json $(LP_GATES)/workload.log \
 	  --liberty $(LP_LIBERTY_TYP) --out $(LP_GATES)/gates.md
+
+# The locked bench alone on the 2.2 copy, every run
+.PHONY: lp-bench
+lp-bench: lp-sources
+	@$(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $(LP_SRC) $(LP_BUILD)/bench bench
+
+# Equivalence of the 2.2 netlist against the 2.1 RTL, gates as enables and test_mode at 0
+include tools/lp_equivalence.mk
+.PHONY: lp-equivalence
+lp-equivalence: lp-synth eco2-synth
+	$(call gate_equivalence,$(ECO2_SRC)/files.f,$(LP_NETLIST),$(ECO2_BUILD)/synth/stages,$(LP_BUILD)/synth/stages,$(LP_BUILD)/equivalence)

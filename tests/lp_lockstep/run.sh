@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Lockstep of the 2.1 and 2.2 RTL on every bench run of lp/design.json; run by make lp-lockstep and
-# make lp-lockstep-fault. Arguments: the 2.2 copy, the output folder, and "mismatch" where a planted
-# fault must make the lockstep fail.
+# Lockstep of the 2.1 and 2.2 RTL on every bench run of lp/design.json; run by make lp-lockstep,
+# make lp-lockstep-fault and make lp-bench. Arguments: the 2.2 copy, the output folder, and "mismatch"
+# where a planted fault must make the lockstep fail, or "bench" for the bench alone on the copy.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -14,8 +14,12 @@ expect=${3:-pass}
 
 [ -f "$design/files.f" ] && [ -f "$REFERENCE/files.f" ] || { echo "lockstep: no copy in $design or $REFERENCE"; exit 1; }
 mkdir -p "$work"
-python3 tests/lp_lockstep/lockstep.py --reference "$REFERENCE/files.f" --design "$design/files.f" \
-  --models "$design/tb/cells/sg13g2_cells.sv" $SIM_MODELS --out "$work" || exit 1
+if [ "$expect" != bench ]; then
+  python3 tests/lp_lockstep/lockstep.py --reference "$REFERENCE/files.f" --design "$design/files.f" \
+    --models "$design/tb/cells/sg13g2_cells.sv" $SIM_MODELS --out "$work" || exit 1
+else
+  : > "$work/reference.f"
+fi
 {
   echo -DFUNCTIONAL
   cat "$design/files.f"
@@ -23,7 +27,7 @@ python3 tests/lp_lockstep/lockstep.py --reference "$REFERENCE/files.f" --design 
   echo "$design/tb/cells/sg13g2_cells.sv"
   printf '%s\n' $SIM_MODELS
   echo "$design/tb/rivulet_das_tb.sv"
-  echo "$work/lp_lockstep.sv"
+  [ "$expect" = bench ] || echo "$work/lp_lockstep.sv"
 } > "$work/bench.f"
 
 period=$(python3 -c 'import json; print(json.load(open("lp/design.json"))["clocks"][0]["period_ns"])')
@@ -43,11 +47,15 @@ for plusargs in "${runs[@]}"; do
     && ! grep -q 'BENCH FAIL' "$log" && bench=PASS
   lockstep=FAIL
   grep -qx 'LOCKSTEP PASS' "$log" && [ "$code" -eq 0 ] && lockstep=PASS
+  if [ "$expect" = bench ]; then
+    lockstep=-
+    [ "$code" -eq 0 ] || bench=FAIL
+  fi
   summary=$(grep -m 1 '^LOCKSTEP [0-9]' "$log")
   first=$(grep -m 1 'LOCKSTEP mismatch' "$log" | sed 's/.*LOCKSTEP mismatch //')
   printf '%-24s  %-6s  %-6s  %s\n' "$name" "$bench" "$lockstep" "${summary#LOCKSTEP }${first:+; first: $first}"
   [ "$lockstep" = FAIL ] && caught=1
-  if [ "$expect" = pass ] && { [ "$bench" = FAIL ] || [ "$lockstep" = FAIL ]; }; then
+  if [ "$expect" != mismatch ] && { [ "$bench" = FAIL ] || [ "$lockstep" = FAIL ]; }; then
     status=1
   fi
 done
@@ -60,8 +68,8 @@ if [ "$expect" = mismatch ]; then
     status=1
   fi
 elif [ "$status" -ne 0 ]; then
-  echo "lockstep: FAIL"
+  echo "$expect: FAIL"
 else
-  echo "lockstep: every run passes"
+  echo "$( [ "$expect" = bench ] && echo bench || echo lockstep ): every run passes"
 fi
 exit $status
