@@ -101,3 +101,5 @@ lp-signoff: lp-gds
 	$(call step,lp-floorplan-test,$(MAKE) lp-floorplan-test); \
 	$(steps_end)
 
+# Checks of the clock gates against revision 2.1
+include lp/bench.mk

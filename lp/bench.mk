@@ -1,0 +1,63 @@
+# Low-power derivative: idle-edge trace of revision 2.1 and the checks of the 2.2 clock gates
+
+# Bench file list of a patched copy: its RTL, the cell stand-ins, the SRAM models and its bench
+# $(call lp_bench_list,copy folder,output file)
+lp_bench_list = { echo -DFUNCTIONAL; cat $(1)/files.f; echo $(1)/tb/cells/sg13g2_cells.sv; \
+  printf '%s\n' $(SRAM_MODELS); echo $(1)/tb/rivulet_das_tb.sv; } > $(2)
+
+# Period of the first clock and the plusargs of the workload run, as lp/design.json gives them
+LP_PERIOD := $(shell python3 -c 'import json; print(json.load(open("lp/design.json"))["clocks"][0]["period_ns"])')
+LP_WORKLOAD := $(shell python3 -c 'import json; print(next(p for p in json.load(open("lp/design.json"))["bench"]["plusargs"] if "test=workload" in p))')
+
+# Idle clock edges of every register bank of 2.1 in the workload run, whole and over the steady pulses
+LP_IDLE := $(LP_BUILD)/idle_edges
+LP_LIBERTY_TYP := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: lp-idle-edges
+lp-idle-edges: eco2-sources
+	@mkdir -p $(LP_IDLE)
+	python3 tests/power_trace/register_banks.py $(ECO2_SRC)/files.f --out $(LP_IDLE) \
+	  --models $(ECO2_SRC)/tb/cells/sg13g2_cells.sv $(SRAM_MODELS)
+	@$(call lp_bench_list,$(ECO2_SRC),$(LP_IDLE)/bench.f) && echo $(LP_IDLE)/idle_probe.sv >> $(LP_IDLE)/bench.f
+	$(call simulate,$(LP_IDLE)/bench.f,rivulet_das_tb,$(LP_IDLE)/workload.log,$(LP_WORKLOAD) +period_ns=$(LP_PERIOD)) \
+	  || { tail -n 20 $(LP_IDLE)/workload.log; exit 1; }
+	python3 tests/power_trace/idle_table.py $(LP_IDLE)/banks.json $(LP_IDLE)/workload.log --liberty $(LP_LIBERTY_TYP) \
+	  --csv $(LP_IDLE)/idle_edges.csv --note $(LP_IDLE)/idle_edges.md
+
+# Lockstep of the 2.1 and 2.2 RTL on every bench run: each register behind a new gate against its 2.1 twin
+LP_LOCKSTEP := $(LP_BUILD)/lockstep
+LP_LOCKSTEP_ENV = SIMULATE="$(SIM_COMMAND)" SIM_MODELS="$(SRAM_MODELS)" REFERENCE=$(ECO2_SRC)
+.PHONY: lp-lockstep lp-lockstep-fault
+lp-lockstep: lp-sources
+	@$(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $(LP_SRC) $(LP_LOCKSTEP)
+
+# The same on a copy with a planted wrong gate enable, which the lockstep must catch
+LP_FAULT := $(LP_BUILD)/lockstep_fault
+lp-lockstep-fault: lp-sources
+	@rm -rf $(LP_FAULT) && mkdir -p $(LP_FAULT) && cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_FAULT)/
+	@sed 's|^$(LP_SRC)/|$(LP_FAULT)/|' $(LP_SRC)/files.f > $(LP_FAULT)/files.f
+	@patch -p1 -s -d $(LP_FAULT) --no-backup-if-mismatch < tests/lp_lockstep/wrong_enable.patch
+	@$(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $(LP_FAULT) $(LP_FAULT)/run mismatch
+
+# Expected saving of each new gate: the idle-edge probe on the 2.2 copy, its gated clocks against their roots
+LP_GATES := $(LP_BUILD)/gate_savings
+.PHONY: lp-gate-savings
+lp-gate-savings: lp-sources lp-idle-edges
+	@mkdir -p $(LP_GATES)
+	python3 tests/power_trace/register_banks.py $(LP_SRC)/files.f --out $(LP_GATES) \
+	  --models $(LP_SRC)/tb/cells/sg13g2_cells.sv $(SRAM_MODELS)
+	@$(call lp_bench_list,$(LP_SRC),$(LP_GATES)/bench.f) && echo $(LP_GATES)/idle_probe.sv >> $(LP_GATES)/bench.f
+	$(call simulate,$(LP_GATES)/bench.f,rivulet_das_tb,$(LP_GATES)/workload.log,$(LP_WORKLOAD) +period_ns=$(LP_PERIOD)) \
+	  || { tail -n 20 $(LP_GATES)/workload.log; exit 1; }
+	python3 tests/power_trace/gate_table.py $(LP_IDLE)/banks.json $(LP_GATES)/banks.json $(LP_GATES)/workload.log \
+	  --liberty $(LP_LIBERTY_TYP) --out $(LP_GATES)/gates.md
+
+# The locked bench alone on the 2.2 copy, every run
+.PHONY: lp-bench
+lp-bench: lp-sources
+	@$(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $(LP_SRC) $(LP_BUILD)/bench bench
+
+# Equivalence of the 2.2 netlist against the 2.1 RTL, gates as enables and test_mode at 0 (no answer so far)
+include tools/lp_equivalence.mk
+.PHONY: lp-equivalence-21
+lp-equivalence-21: lp-synth eco2-synth
+	$(call gate_equivalence,$(ECO2_SRC)/files.f,$(LP_NETLIST),$(ECO2_BUILD)/synth/stages,$(LP_BUILD)/synth/stages,$(LP_BUILD)/equivalence_21)
