@@ -12,7 +12,9 @@ rule made as an ECO on release 1.0: E1 to E4 were found while the change was pla
 reading of the requirements and the revised specification alone, before the RTL patch was written. Rows C1
 to C6 belong to the compact derivative (release 2.0), from one reading of its plan before its layout.
 Rows M1 to M5 belong to revision 2.1, the metal-only ECO on release 2.0, from one reading of its plan
-before the ECO stage was written. Run record ECO 2 gives the runs of the checks that they name.
+before the ECO stage was written. Run record ECO 2 gives the runs of the checks that they name. Rows P1 to
+P5 belong to release 2.2, the low-power layout of revision 2.1, from one reading of its plan before the RTL
+patch was written.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -435,3 +437,40 @@ reaches is marked "not yet covered".
      - The flag is cleared only on the spares and tie nets in the edit list, and the spare check confirms
        that it stands on every other spare.
      - The spare check on the ECO's routed database (``make eco2-checks``).
+   * - P1 gates held open in the test-mode run
+     - The bench's ``test_mode`` run holds every gate open and clocks the block on scan_clk. A register whose
+       enable moved into its gate would load on every edge, so ``FRAMES_STARTED`` would count scan_clk edges
+       and read non-zero.
+     - serious
+     - Every gated register keeps its own enable in its next-state logic, so an open gate changes nothing,
+       and the equivalence run holds ``test_mode`` at 0.
+     - ``+test=test_mode`` on the 2.2 copy (``make lp-bench`` and the sign-off's bench and netlist
+       simulations), and the lockstep check on every bench run (``make lp-lockstep``).
+   * - P2 idle time in the workload figure
+     - The workload cuts four records short and has quiet spans at its ends, about a sixth of the run with no
+       core work, where a chip in service idles about 640 of 6,144 cycles a pulse. Gates that follow the
+       chain's activity close through all of it.
+     - serious
+     - The goal stays on the whole run. 2.1 and 2.2 are also measured over pulses 1 to 2 and 17 to 18 by a
+       windowed power run used only for measurement, changes are ranked by that figure, and every claimed
+       saving gives both.
+     - Run record low-power trace (2.1: 66.05 mW whole, 71.29 and 71.26 mW over the two windows) and the
+       before-and-after tables of the 2.2 sign-off record.
+   * - P3 the gate's drive
+     - ``sg13g2_slgcp_1`` reaches the clock-pin slew limit at about 35 fF, eight scan flops and 80 um of wire.
+     - minor
+     - Gates stay next to their banks and are buffered for slew, never moved up the tree.
+     - The sign-off's slew check (electrical) and the own clock report of the 2.2 layout.
+   * - P4 memory enables
+     - The macros' Liberty gives the clock pin no energy when enabled with neither read nor write, and the
+       address pins about the same either way, so enable changes cannot lower the figure.
+     - minor
+     - The memory enables are 2.1's. The SRAMs' power falls only with fewer accesses, and none is dropped.
+     - Run record low-power trace (SRAM power against accesses).
+   * - P5 operand isolation outside the gating checks
+     - Isolation changes pipeline registers that have no gate, which neither the lockstep nor the proof
+       against 2.1 sees.
+     - minor
+     - No operand path is isolated in 2.2 and no gate holds a value that is later used without a rewrite
+       (every gate is exact), so no assertion is needed. An isolation added later needs one per path.
+     - Not applicable in 2.2: the patch has no isolated path (``lp/rtl.patch``).

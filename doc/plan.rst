@@ -1204,3 +1204,126 @@ moved or resized, and only the nets that the change touches are rerouted.
   holds 199 flops. A pair that cannot be stitched stays off the chains and is listed in the hand-off.
 
 Design review rows M1 to M5 give the rules of the stage that maps the patch onto the spares.
+
+
+Release 2.2
+===========
+
+Release 2.2 is revision 2.1's function laid out again from synthesis in the compact derivative's outline,
+pin plan, macro places and spare plan, as a drop-in replacement for 2.0 and 2.1 that draws at most 59.4 mW
+on the workload at the typical corner (2.1: 66.05 mW). Ports, registers, ``ID`` (0x5244_0003) and throughput
+(5,504 core cycles a frame) are those of revision 2.1. The power trace of 2.1 (run record low-power trace)
+found most of the power at the flops' clock pins, 17.5 mW of it on edges at which the flop keeps its value,
+and about 10 mW in the clock trees. The release therefore gates the clock of register banks that hold their
+value for most edges, and builds the clk_core tree with fewer, smaller leaf buffers.
+
+Clock gates
+-----------
+
+Each new gate is an instance of the ``clock_gate`` wrapper (``sg13g2_slgcp_1``, test enable on
+``test_mode``, open while its registers are in reset) next to the bank that it clocks. Every gate is exact:
+it closes only on edges at which each of its registers would keep its value, so each register holds 2.1's
+value on every edge. A gated register keeps its own enable in its next-state logic, so a gate held open
+(in test mode, where the bench runs the block on scan_clk, in reset or in scan shift) changes nothing
+(review P1). There is no data gating and no operand isolation, and the memory enables are those of 2.1
+(review P4).
+
+The gate opens on the enable in the table and is closed on every other edge. Where the table gives a
+compare, the gate opens on edges at which the bank's next value differs from its present one. The unwrapper's
+eight channel stages each open one edge after the stage before it opened, by a token flop per stage. The
+read-data register of each SRAM wrapper takes the macro's output on the edge after a read and on the first
+edge after reset (``settled``), and holds it otherwise, which is exact because the macro's output changes
+only on a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 44
+
+   * - Unit
+     - Gate (gated clock)
+     - Clock
+     - Opens on
+   * - ``apb_regs``
+     - ``counters_clk``
+     - clk_core
+     - ``frame_event``: a frame counter or the cycle count changes
+   * - ``apb_regs``
+     - ``read_clk``
+     - clk_apb
+     - an access set-up phase, or read data not yet cleared to zero between accesses
+   * - ``axis_tx``
+     - ``clk_pointer``
+     - clk_out
+     - a pointer clear or an output buffer read
+   * - ``axis_tx``
+     - ``clk_data``
+     - clk_out
+     - a pop, the first cycle, or a word arriving or waiting in the spare slots
+   * - ``band_select``
+     - ``clk_slot_tag``, ``clk_out_tag``
+     - clk_core
+     - ``in_start``, and ``pipe_start[1]``
+   * - ``cordic``
+     - ``clk_handoff``
+     - clk_core
+     - ``handoff``
+   * - ``fft_pass8``
+     - ``clk_sums``, ``clk_lines``, ``clk_tags``
+     - clk_core
+     - ``a_position[0]``; a compare of the start and valid lines; ``in_start`` or the last start line
+   * - ``gauge_diff``
+     - ``clk_beat``, ``clk_difference``
+     - clk_core
+     - an input beat or a first-tag start; ``beat_valid_q``
+   * - SRAM wrappers (7)
+     - ``clk_rdata``
+     - clk_core, clk_out
+     - the edge after a read, or ``~settled`` after reset
+   * - ``out_writer``
+     - ``clk_read``, ``clk_visible``, ``clk_pins``, ``clk_counts``, ``clk_low``, ``clk_base``
+     - clk_core
+     - a read pointer compare; a pointer clear or visible step; ``write_decide``; a blocked write, frame
+       start, data word or fill; an even channel; a pointer clear or an admitted frame
+   * - ``seg_reader``
+     - ``clk_decide``, ``clk_final``, ``clk_target``, ``clk_early``
+     - clk_core
+     - a slot decision or end clear; a finalize or end clear; a pointer clear or finalize; a start in the
+       third pipeline stage or a beat marker
+   * - ``transpose``
+     - ``clk_tags``, ``clk_pipe``
+     - clk_core
+     - a segment tag strobe, last write or third-stage start; a compare of the read pipeline
+   * - ``unwrapper``
+     - ``clk_a``, ``clk_b``, ``clk_c``, ``clk_d``, ``clk_state``, ``clk_outputs``
+     - clk_core
+     - a compare of each stage's next and present value (the outputs also on ``pipe_end[8]``)
+   * - ``unwrapper``
+     - ``clk_stage`` (8), ``clk_pins`` (2), ``clk_history``
+     - clk_core
+     - the stage's token; a bank read or write request; a frame start or write commit
+
+Together the 48 gates clock 1,944 flops. The gate savings table (``make lp-gate-savings``) expects 8.17 mW
+less at the flops' clock pins over the whole workload and 8.01 mW over the steady pulses. The ``fft_pass16``
+delay lines are not gated, since a compare would cost about what it saves while data moves.
+
+Clock trees
+-----------
+
+The clk_core leaves drive at most eight clock pins, the Liberty's fanout limit, as before, but are sized
+for a 130 ps slew at the slow corner in place of the library's 92.5 ps, so two-drive buffers and inverters
+serve where 2.0 placed four- and eight-drive ones. Inverter pairs stay where they are cheaper than a buffer
+of the same drive (an ``sg13g2_buf_4`` draws about four times the internal power of an ``sg13g2_inv_4``). A
+gate is never moved up the tree, and its sub-tree is buffered for slew by the tree builder (review P3). Run
+record low-power clock trees 1 gives the tries and the tree at each step.
+
+Checks
+------
+
+The locked bench runs on the 2.2 copy in every run (``make lp-bench``), and a lockstep simulation holds the
+2.1 and 2.2 RTL in one run of every bench test and compares each register behind a new gate with its 2.1
+twin on every edge of the gate's clock (``make lp-lockstep``, seen failing on a gate that opens one edge
+late, ``make lp-lockstep-fault``). The equivalence tool has not proved the 2.2 RTL against 2.1's: it cannot
+read the 2.2 RTL as a candidate, and with the 2.2 netlist against the 2.1 RTL and the gates as enables it
+ends without an answer (``make lp-equivalence-21``). The lockstep simulation stands in.
+
+Design review rows P1 to P5 belong to this release.
