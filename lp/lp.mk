@@ -99,6 +99,7 @@ lp-signoff: lp-gds
 	$(call step,lp-views,$(MAKE) lp-views); \
 	$(call step,lp-abstract-pins-test,$(MAKE) lp-abstract-pins-test); \
 	$(call step,lp-floorplan-test,$(MAKE) lp-floorplan-test); \
+	$(call step,lp-lockstep,$(MAKE) lp-lockstep); \
 	$(steps_end)
 
 # Checks of the clock gates against revision 2.1

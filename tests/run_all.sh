@@ -51,16 +51,22 @@ step eco2_sources make eco2-sources BUILD="$BUILD"
 step eco2_model python3 -m pytest -q "$BUILD/eco2/src/model"
 step eco2_unit_apb_regs env BUILD_DIR="$BUILD/eco2/unit/apb_regs" bash "$BUILD/eco2/src/tests/unit/run_apb_regs.sh"
 
-# Sign-off: lock, design description and the top-level bench on the three copies. Mutants and coverage run on
-# revision 2.1 only, whose RTL and bench carry revision 1.1's, to keep CI near 20 minutes.
+# Release 2.2: its sources, and the lockstep of its clock gates against 2.1, which a late gate enable fails
+step lp_sources make lp-sources BUILD="$BUILD"
+step lp_lockstep_fault make lp-lockstep-fault BUILD="$BUILD"
+
+# Sign-off: lock, design description and the top-level bench on the four copies. Mutants and coverage run on
+# release 2.2 only, whose RTL and bench carry those of 2.1 and 1.1, to keep CI near 20 minutes.
 step signoff_bench signoff run signoff/rivulet_das.toml --only lock,design,bench --out "$BUILD/signoff_bench"
 step signoff_eco_bench signoff run signoff/rivulet_das-eco1.toml --only lock,design,bench --out "$BUILD/signoff_eco_bench"
 step signoff_eco2_bench signoff run signoff/rivulet_das-compact-eco2.toml --only lock,design,bench \
   --out "$BUILD/signoff_eco2_bench"
-step signoff_eco2_mutants signoff run signoff/rivulet_das-compact-eco2.toml --only mutants \
-  --out "$BUILD/signoff_eco2_mutants"
-step signoff_eco2_coverage signoff run signoff/rivulet_das-compact-eco2.toml --only coverage \
-  --out "$BUILD/signoff_eco2_coverage"
+step signoff_lp_bench signoff run signoff/rivulet_das-compact-lp.toml --only lock,design,bench \
+  --out "$BUILD/signoff_lp_bench"
+step signoff_lp_mutants signoff run signoff/rivulet_das-compact-lp.toml --only mutants \
+  --out "$BUILD/signoff_lp_mutants"
+step signoff_lp_coverage signoff run signoff/rivulet_das-compact-lp.toml --only coverage \
+  --out "$BUILD/signoff_lp_coverage"
 
 # Layout through placement, floorplan and scan targets, equivalence of the placed netlist
 step flow make ci-flow BUILD="$BUILD"
