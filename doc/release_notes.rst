@@ -2,6 +2,27 @@
 Rivulet-DAS release notes
 =========================
 
+Release 2.2 (in progress)
+=========================
+
+Release 2.2 lays revision 2.1's function out again from synthesis in release 2.0's outline, pin plan, macro
+places and spare plan, with 48 exact clock gates in the RTL (``lp/rtl.patch``) and a clk_core tree sized for
+a 130 ps leaf slew. The specification describes it in section Release 2.2, review rows P1 to P5 cover it,
+and run records low-power trace, low-power clock trees 1 and low-power layout 1 give its runs. Releases 1.0,
+1.1, 2.0 and 2.1 still build byte for byte after the flow changes (working build at ``f510ea6``).
+
+Status: not released and not signed off. On the routed layout the sign-off's power check gives 56.008 mW on
+the whole workload (goal 59.4 mW, 2.1 66.05 mW) and 61.44 and 61.47 mW over the steady pulses (2.1 71.29 and
+71.26 mW); slack and electrical pass in an ``--only`` run; the own checks, views and the lockstep of the
+gates against 2.1 pass. Open:
+
+* No whole sign-off of 2.2 from a clean checkout, and no release run of the five levels.
+* The mutant draw on the 2.2 RTL catches 20 of 30 (26 needed), one fewer than on 2.1; its survivors are not
+  traced. Listed in ``signoff/pending``.
+* The equivalence tool has not proved the 2.2 RTL or netlist against 2.1's RTL (no answer with the gates as
+  enables); the lockstep simulation stands in.
+* The power split by unit and clock domain of the two sign-off runs, and the integration notes for 2.2.
+
 Revision 2.1
 ============
 

@@ -22,7 +22,7 @@ through the eight chains (10 passed), four-state reset of the 2.2 RTL (17 passed
 0 markers, floorplan check at the start and end of placement and on the routed database, release 2.0's
 macro record, pin plan on the routed DEF, spare check (46 groups, worst row point 136.4 um), views read back.
 The lockstep of the gates against 2.1 passes on all twelve bench runs (``make lp-lockstep``, 23 s, 0
-mismatches in 102 M compares).
+mismatches in about 100 M compares).
 
 Clocks from the own clock report (slow corner, ns):
 

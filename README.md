@@ -10,7 +10,9 @@ is one flat level, `rivulet_das`, in IHP SG13G2 at 120 MHz, with four clock doma
 Release 1.0 is the block itself, and release 1.1 adds a programmable outlier rule as a functional ECO on
 its routed layout. Release 2.0 lays revision 1.1 out again in an outline 24.8% smaller, with a pin plan and
 spare cells, and revision 2.1 (`ID` 0x5244_0003, `STATUS.STOP_REQ`) is a metal-only ECO on those spares:
-eight spares used, 24 nets rerouted, no cell added, moved or resized. The release notes give each change.
+eight spares used, 24 nets rerouted, no cell added, moved or resized. Release 2.2 (in progress) lays 2.1 out
+again in 2.0's outline and pin plan with 48 clock gates and a smaller clk_core tree, at 56.0 mW on the workload
+against 2.1's 66.05 mW. The release notes give each change.
 
 <img src="runs/eco2-layout-die.png" width="480" alt="Revision 2.1: used spares in red, rerouted nets in cyan">
 
@@ -23,8 +25,10 @@ each: the mutant check's full draw, listed in `signoff/pending`. The bench catch
 are needed, and 1.1, 2.0 and 2.1 share the RTL and bench that the draw judges, apart from 2.1's two new
 register bits. Every other check passed, the comparison with the recorded figures included, and so did the
 own checks and views of every level; make ends with status 2 and names the four sign-off steps. The earlier
-release runs of 1.0 (`02193a6`), 1.1 (`277ae97`) and 2.0 (`a885ace`) gave the same verdicts. The release
-notes list what else is open or was not run.
+release runs of 1.0 (`02193a6`), 1.1 (`277ae97`) and 2.0 (`a885ace`) gave the same verdicts. Release 2.2 is
+not released: its layout passes the sign-off's power (56.008 mW against the 59.4 mW goal), slack and electrical
+checks in `--only` runs and its own checks (run record low-power layout 1), but no whole sign-off of it has
+been run. The release notes list what else is open or was not run.
 
 ## Targets
 
@@ -40,7 +44,7 @@ notes list what else is open or was not run.
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1; DRC (kit deck), LVS, router markers; strict antenna deck | as stated; clean; ratio at most 200 (220 may stand) | as stated, clean with the extra rules, markers 0, strict deck no violation; sign-off 5 `acc62b8`, `make antenna-strict` on its layout | clean, markers 0, strict deck 0 markers; ECO sign-off 2 `2a424d9`, release 1.1 run with its own checks `277ae97` | as stated, clean, markers 0, strict deck 0 markers; compact sign-off 1 and its own checks `4c68df2` | as stated, clean, markers 0, strict deck 0 markers; 9 masks differ from 2.0 (Metal1 to Metal5, Via1 to Via4); ECO 2 sign-off 1 `7e0e42e` and its own checks |
 | Line / branch coverage | 90% | 99.6% / 99.3%; sign-off 5 `acc62b8` | 99.59% / 99.27%; ECO sign-off 2 `2a424d9` and CI | 99.59% / 99.27%; compact sign-off 1 `4c68df2` | 99.59% / 99.27%; ECO 2 sign-off 1 `7e0e42e` |
 | Mutant check, full draw (control) | 85% (70%) | 70%, 21 of 30, **open** (control 80%, 16 of 20); sign-off 5 `acc62b8`, release 1 `02193a6` | 70%, 21 of 30, **open** (control 80%); ECO sign-off 2 `2a424d9`, release 1.1 run `277ae97` | 70%, 21 of 30, **open** (control 80%); compact sign-off 1 `4c68df2` | 70%, 21 of 30, **open** (control 80%), no drawn mutant in the new logic; ECO 2 sign-off 1 `7e0e42e` |
-| Power of the workload, typical corner | no limit | 65.8 mW; sign-off 5 `acc62b8` | 65.91 mW; release 1.1 run `277ae97` | 66.05 mW; compact sign-off 1 `4c68df2` | 66.05 mW; ECO 2 sign-off 1 `7e0e42e` |
+| Power of the workload, typical corner | no limit (2.2: at most 59.4 mW; 56.008 mW, `--only power`, run record low-power layout 1 `17f8378`) | 65.8 mW; sign-off 5 `acc62b8` | 65.91 mW; release 1.1 run `277ae97` | 66.05 mW; compact sign-off 1 `4c68df2` | 66.05 mW; ECO 2 sign-off 1 `7e0e42e` |
 | Metal-only ECO size (2.1) | 0 cells added, removed, moved, resized; rerouted nets at most twice the stage's estimate (48) | - | - | - | 0, 0, 0, 0; 24 nets rerouted; ECO 2 sign-off 1 `7e0e42e` |
 
 Per-domain recovery and removal slack from the own clock script (`make clock_report`, sign-off 5 layout, ns):
@@ -61,10 +65,11 @@ folder, and every result is rebuilt from committed files.
 
 `make test` is the test command, which continuous integration runs (about 20 minutes, steps in
 `tests/run_all.sh`). It covers the models, cases and unit benches of 1.0, 1.1 and 2.1, the bench on all
-three copies with mutants and coverage on 2.1, placement of 1.0 and 2.0 with their own checks, proofs,
+four copies with mutants and coverage on 2.2, the planted gate fault of the 2.2 lockstep, placement of 1.0 and 2.0 with their own checks, proofs,
 planted faults and early sign-off runs, the strict antenna check on planted plates, and the scan shift and
-reset simulations. `make signoff` builds 1.0, 1.1, 2.0 and 2.1 in turn from a clean checkout to GDS and runs
-the sign-off, own checks, strict antenna deck and views on each (2 h 54 min in the release run of 2.1). Every
+reset simulations. `make signoff` builds 1.0, 1.1, 2.0, 2.1 and 2.2 in turn from a clean checkout to GDS and runs
+the sign-off, own checks, strict antenna deck and views on each (the four levels up to 2.1 took 2 h 54 min in
+the release run of 2.1; the fifth has not run in it). Every
 step runs, and a step that ends non-zero is named with its exit status.
 `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and
 compares the figures with the record.
@@ -74,6 +79,7 @@ compares the figures with the record.
 | 1.0 | `make` (synthesis to detailed placement and the floorplan check), `gds` (clock trees, routing, the ECO on extracted wires, GDS), `antenna-strict` (strict deck on the GDS, ten minutes), `antenna-strict-test` (planted plates), `views` (hand-off views, read back and checked), `pin_table` (the integration notes' pin table), `power-corners` (slow and fast corners), the own checks `clock_report`, `scan-sim`, `reset-sim`, and `floorplan-routed-test` (the floorplan check on planted faults of the routed database) |
 | 1.1 | `eco-sources` (patched copy in `build/eco1/src`), `eco-synth`, `eco1-place`, `eco1-route` and `eco1-gds` (ECO stages on the routed database of 1.0), `eco1-signoff`, `eco1-checks`, `eco1-views`, `eco1-equivalence`, `eco1-image`, `eco1-faults` (nineteen planted faults, six minutes) |
 | 2.0 | `compact-place` or `compact-gds` (synthesized again and laid out in `build/compact`), `compact-signoff`, `compact-checks`, `compact-views`, `compact-images`, the CI steps `compact-ci-flow`, `compact-pins-test`, `compact-spares-test`, the planted-fault tests of the routed checks `compact-abstract-pins-test` and `compact-floorplan-test`, and `compact-pin-plan` (from the top's ports), `compact-pin-table`, `compact-spare-table` (integration notes) |
+| 2.2 | `lp-sources`, `lp-synth`, `lp-place`, `lp-cts`, `lp-clock-tree`, `lp-gds` (laid out again in `build/lp`), `lp-signoff`, `lp-checks`, `lp-views`, `lp-lockstep` (2.1 and 2.2 RTL side by side on every bench run), `lp-lockstep-fault`, `lp-bench`, `lp-idle-edges` and `lp-gate-savings` (idle clock edges and the gates' expected savings), `lp-equivalence-21` (no answer yet), and the planted-fault tests `lp-pins-test`, `lp-spares-test`, `lp-abstract-pins-test`, `lp-floorplan-test` |
 | 2.1 | `eco2-sources` (1.1's copy with the 2.1 patches in `build/eco2/src`), `eco2-synth`, `eco2-edit`, `eco2-route` and `eco2-gds` (metal-only ECO stages on the routed database of 2.0), `eco2-signoff`, `eco2-checks`, `eco2-views`, `eco2-equivalence`, `eco2-image`, `eco2-spare-table`, `eco2-mask-nets` (nets behind each changed mask, and the layers of a cut-only stage), the planted-fault tests `eco2-spares-test`, `eco2-masks-test` and `eco2-mask-nets-test`, `eco2-faults` (nine planted RTL faults, three minutes), `eco2-reset-sim` |
 
 ## Where things are
