@@ -2057,3 +2057,23 @@ Used spares
      - gate of ``u_apb_regs.apb_prdata[0]$_DFFE_PN0P_/D``
 
 .. End of the generated used spare table.
+
+
+Release 2.2 (in progress)
+=========================
+
+Release 2.2 has revision 2.1's function, ports and registers, laid out again from synthesis in release
+2.0's outline (1,914.24 x 1,205.82 um), pin plan, macro places and spare plan, with 48 more clock gates. It is
+meant as a drop-in replacement for 2.0 and 2.1. It is not released, and the figures below come from the
+``--only`` runs and own checks of run record low-power layout 1, not from a whole sign-off. For the chip:
+
+* The abstract has the pins of the compact derivative's pin table (``make lp-views`` checks them against the
+  pin plan). Obstructions, timing views, netlist, SPEF and GDS are new and replace those of 2.0 and 2.1.
+* Power on the workload at the typical corner is 56.008 mW, against 66.05 mW for 2.0 and 2.1, and 61.4 mW
+  over steady pulses against 71.3 mW. The IR drop has not been measured on this layout.
+* Clock figures at the slow corner: clk_core skew 0.157 ns and insertion 1.699 ns, clk_out 0.098 and
+  1.211 ns, clk_adc 0.015 and 0.894 ns, clk_apb 0.062 and 1.429 ns. The new gates hold their sub-trees
+  inside the block, and every gate is open while ``test_mode`` is high, so scan shift is as before.
+* The scan chains are restitched: the five clk_core chains hold 1,250 or 1,251 flops each, clk_adc 145,
+  clk_out 234 and clk_apb 199. The longest loads in 1,251 scan_clk cycles.
+* The 46 spare groups are in the same tiles, so later metal-only ECOs keep their reach.
