@@ -2070,7 +2070,8 @@ meant as a drop-in replacement for 2.0 and 2.1. It is not released, and the figu
 * The abstract has the pins of the compact derivative's pin table (``make lp-views`` checks them against the
   pin plan). Obstructions, timing views, netlist, SPEF and GDS are new and replace those of 2.0 and 2.1.
 * Power on the workload at the typical corner is 56.008 mW, against 66.05 mW for 2.0 and 2.1, and 61.4 mW
-  over steady pulses against 71.3 mW. The IR drop has not been measured on this layout.
+  over steady pulses against 71.3 mW. The static IR drop is 0.087% (1.04 mV) at the chip's TopMetal2
+  crossings (``--only power,ir`` on the routed layout, which gave 56.008 mW again).
 * Clock figures at the slow corner: clk_core skew 0.157 ns and insertion 1.699 ns, clk_out 0.098 and
   1.211 ns, clk_adc 0.015 and 0.894 ns, clk_apb 0.062 and 1.429 ns. The new gates hold their sub-trees
   inside the block, and every gate is open while ``test_mode`` is high, so scan shift is as before.

@@ -59,5 +59,8 @@ the gate savings table expected at their clock pins. The clock trees give 3.36 a
 leaves and the gated sub-trees. The gates' enables and compares cost 0.17 to 0.21 mW more in the
 combinational group, and the SRAMs are unchanged, as review P4 says.
 
+A later ``--only power,ir`` run on the same layout in the working build gave 56.008 mW again and a static
+IR drop of 0.087% (1.04 mV), within the 3% limit.
+
 Not made here: the split by unit and clock domain from the power split script, a whole sign-off, and the
 proof of the 2.2 RTL against 2.1's (the equivalence tool gave no answer, specification section Release 2.2).
