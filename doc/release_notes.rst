@@ -21,8 +21,8 @@ gates against 2.1 pass. Open:
   traced. Listed in ``signoff/pending``.
 * The equivalence tool has not proved the 2.2 RTL or netlist against 2.1's RTL (no answer with the gates as
   enables); the lockstep simulation stands in.
-* The power split by unit and clock domain of the two sign-off runs. The integration notes for 2.2 rest
-  on the ``--only`` runs.
+* The power split of the steady windows by unit and domain (the whole run's is in run record low-power
+  layout 1). The integration notes for 2.2 rest on the ``--only`` runs.
 
 Revision 2.1
 ============

@@ -59,8 +59,56 @@ the gate savings table expected at their clock pins. The clock trees give 3.36 a
 leaves and the gated sub-trees. The gates' enables and compares cost 0.17 to 0.21 mW more in the
 combinational group, and the SRAMs are unchanged, as review P4 says.
 
+Split by cell group and clock domain, whole run, from ``python3 scripts/power_split.py
+2.1=build/eco2/pnr,build/so_eco2_full 2.2=build/lp/pnr,build/lp/so_ir`` (the sign-off folders of ECO 2 sign-off 1's
+working-build run and of the ``--only power,ir`` run). Both cell tables add up to their sign-off's figures,
+but the script ended with status 1, because 2.1's folder also read release 2.0's DEF, the frozen check's
+start, which the script takes for a folder made on another layout. The table (internal / switching, mW)::
+
+    =========================  =========  =========  ===============  ===============  ==========
+    group                      cells 2.1  cells 2.2  power 2.1        power 2.2        difference
+    =========================  =========  =========  ===============  ===============  ==========
+    flops on clk_core              6,225      6,254   27.612 / 1.720   21.349 / 1.768      -6.215
+    SRAM macros                        7          7   14.445 / 0.025   14.445 / 0.025      -0.001
+    clock tree clk_core            1,029      1,174    4.560 / 5.257    2.825 / 3.885      -3.107
+    gates of u_ifft32              6,505      6,545    0.806 / 1.685    0.836 / 1.690      +0.035
+    gates of u_fft_pass16          5,393      5,436    0.690 / 1.289    0.706 / 1.328      +0.055
+    gates of u_twiddle             4,253      4,304    0.682 / 1.326    0.688 / 1.333      +0.013
+    gates of u_fft_pass8           2,723      2,747    0.321 / 0.638    0.327 / 0.640      +0.008
+    gates of u_cordic              2,293      2,287    0.306 / 0.642    0.302 / 0.639      -0.008
+    flops on clk_out                 232        234    0.901 / 0.008    0.293 / 0.009      -0.607
+    flops on clk_adc                 145        145    0.551 / 0.042    0.551 / 0.045      +0.003
+    clock tree clk_out                60         65    0.242 / 0.259    0.168 / 0.129      -0.203
+    gates of u_band_select         2,505      2,511    0.125 / 0.238    0.123 / 0.240      -0.000
+    gates of u_transpose             530        583    0.087 / 0.199    0.088 / 0.185      -0.012
+    clock tree clk_adc                32         29    0.148 / 0.130    0.108 / 0.127      -0.043
+    flops on clk_apb                 197        199    0.231 / 0.002    0.198 / 0.002      -0.032
+    clock tree clk_apb                70         49    0.119 / 0.097    0.113 / 0.097      -0.005
+    gates of u_unwrapper           1,902      2,482    0.031 / 0.068    0.067 / 0.112      +0.080
+    gates of u_gauge_diff          1,114      1,165    0.032 / 0.103    0.037 / 0.109      +0.010
+    gates of u_adc_capture           391        411    0.061 / 0.068    0.049 / 0.061      -0.019
+    gates of u_frame_buffer          172        179    0.044 / 0.082    0.038 / 0.089      +0.001
+    gates of u_seg_reader          1,178      1,165    0.020 / 0.043    0.022 / 0.047      +0.005
+    gates of u_axis_tx               649        616    0.005 / 0.020    0.006 / 0.022      +0.003
+    gates of u_rst_clk_ctrl          115        123    0.003 / 0.021    0.002 / 0.018      -0.003
+    gates of u_apb_regs              737        756    0.004 / 0.018    0.005 / 0.017      -0.000
+    gates of u_out_writer            688        715    0.006 / 0.016    0.006 / 0.016      -0.000
+    gates of u_out_buffer             87         98    0.001 / 0.003    0.002 / 0.004      +0.002
+    spare cells                      782        782    0.004 / 0.000    0.000 / 0.000      -0.005
+    drivers of port nets              77         77    0.001 / 0.002    0.001 / 0.002      +0.000
+    drivers of reset tree          1,308      1,309    0.000 / 0.000    0.000 / 0.000      -0.000
+    clock tree scan_clk                8          8    0.000 / 0.000    0.000 / 0.000      +0.000
+    drivers of scan_en tree        1,189      1,198    0.000 / 0.000    0.000 / 0.000      +0.000
+    drivers of test_mode tree         64        101    0.000 / 0.000    0.000 / 0.000      +0.000
+    drivers of tie, netlist        1,418      1,418    0.000 / 0.000    0.000 / 0.000      +0.000
+    total                         44,078     45,172  52.039 / 14.001  43.358 / 12.638     -10.043
+
+The flops on clk_core give 6.22 mW and those on clk_out 0.61 mW, the clk_core tree 3.11 mW although it has
+145 more cells (the gates and their sub-trees), and the unwrapper's compares 0.08 mW. The split of the
+windowed runs was not made.
+
 A later ``--only power,ir`` run on the same layout in the working build gave 56.008 mW again and a static
 IR drop of 0.087% (1.04 mV), within the 3% limit.
 
-Not made here: the split by unit and clock domain from the power split script, a whole sign-off, and the
+Not made here: a whole sign-off, and the
 proof of the 2.2 RTL against 2.1's (the equivalence tool gave no answer, specification section Release 2.2).
