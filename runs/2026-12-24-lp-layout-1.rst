@@ -10,6 +10,13 @@ The 2.2 copy (revision 2.1 with ``lp/rtl.patch``, 48 exact clock gates) was synt
 Layout
 ------
 
+.. image:: lp-layout.png
+   :width: 600
+
+The picture is the routed layout from ``make lp-images`` (working build, same DEF), with 2.0's macro
+arrangement.
+
+
 Synthesis gives 37,061 cells with 6,832 registers and 70 ``sg13g2_slgcp_1`` (22 of 2.1, 48 new); the placed
 layout holds 45,165 cells with spares and ties. Utilization is 70.2% at the start of placement and 74% routed.
 Global routing ends with 4 gcell edges over their adjusted capacity, all with free tracks, and detailed
