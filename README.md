@@ -32,25 +32,25 @@ been run. The release notes list what else is open or was not run.
 
 ## Targets
 
-| Target | Limit | 1.0 | 1.1 | 2.0 | 2.1 |
-|---|---|---|---|---|---|
-| Outline, 1.6 : 1, long side west-east | at most 3,071,500 um2 (2.0: 2,330,000) | 2,208.00 x 1,391.04 um, 3,071,416 um2, fixed; sign-off 5 `acc62b8` | unchanged, frozen check passed with 0 cells moved; ECO sign-off 2 `2a424d9` | 1,914.24 x 1,205.82 um, 2,308,229 um2; compact sign-off 1 `4c68df2` | unchanged, frozen check passed with 0 base-layer, placement and outline changes; ECO 2 sign-off 1 `7e0e42e` |
-| Utilization at the start of placement | 52% (2.0: 70% within 2 points) | 52.0% (54.2% routed); placement 1 `fc4e71c`, sign-off 5 `acc62b8` | - | 70.1% (73.1% routed); floorplan check and compact sign-off 1 `4c68df2` | - (2.0's cells and places, frozen) |
-| Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504; sign-off 5 bench `acc62b8` | - | 5,504; compact sign-off 1 `4c68df2` | 5,504; ECO 2 sign-off 1 `7e0e42e` |
-| Worst setup (slow, 5% OCV, 3% uncertainty) and hold (slow, typical, fast), func / shift | >= 0 | setup +0.848 / +18.09, hold +0.064 / +0.113 ns; sign-off 5 `acc62b8` | setup +0.849 / +19.025, hold +0.064 / +0.092 ns; ECO sign-off 2 `2a424d9` | setup +0.790 / +18.608, hold +0.085 / +0.119 ns; compact sign-off 1 `4c68df2` | setup +0.790 / +18.607, hold +0.085 / +0.119 ns; ECO 2 sign-off 1 `7e0e42e` |
-| Clock skew per domain (clk_out), insertion, slow | 0.6 ns (0.5 ns), 2.7 ns | clk_core 0.142, clk_out 0.059, insertion 1.654 ns; own clock report, sign-off 5 `acc62b8` | clk_core 0.201, insertion 1.714 ns; own clock report, release 1.1 run `277ae97` | clk_core 0.160, clk_out 0.041, insertion 1.649 ns; own clock report `4c68df2` | clk_core 0.160, clk_out 0.041, clk_apb 0.035, insertion 1.649 ns; own clock report `7e0e42e` |
-| Recovery / removal, every domain and corner | >= 0 | >= 2.383 / >= 0.227 ns; own clock report, sign-off 5 `acc62b8` | >= 2.340 / >= 0.229 ns; ECO sign-off 2 `2a424d9` | >= 2.163 / >= 0.209 ns; own clock report `4c68df2` | >= 2.163 / >= 0.209 ns; own clock report `7e0e42e` |
-| Static IR drop per rail | 3% | 0.078% (0.94 mV) at the chip's TopMetal2 crossings; sign-off 5 `acc62b8` | - | 0.093% (1.11 mV); compact sign-off 1 `4c68df2` | 0.093% (1.11 mV); ECO 2 sign-off 1 `7e0e42e` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1; DRC (kit deck), LVS, router markers; strict antenna deck | as stated; clean; ratio at most 200 (220 may stand) | as stated, clean with the extra rules, markers 0, strict deck no violation; sign-off 5 `acc62b8`, `make antenna-strict` on its layout | clean, markers 0, strict deck 0 markers; ECO sign-off 2 `2a424d9`, release 1.1 run with its own checks `277ae97` | as stated, clean, markers 0, strict deck 0 markers; compact sign-off 1 and its own checks `4c68df2` | as stated, clean, markers 0, strict deck 0 markers; 9 masks differ from 2.0 (Metal1 to Metal5, Via1 to Via4); ECO 2 sign-off 1 `7e0e42e` and its own checks |
-| Line / branch coverage | 90% | 99.6% / 99.3%; sign-off 5 `acc62b8` | 99.59% / 99.27%; ECO sign-off 2 `2a424d9` and CI | 99.59% / 99.27%; compact sign-off 1 `4c68df2` | 99.59% / 99.27%; ECO 2 sign-off 1 `7e0e42e` |
-| Mutant check, full draw (control) | 85% (70%) | 70%, 21 of 30, **open** (control 80%, 16 of 20); sign-off 5 `acc62b8`, release 1 `02193a6` | 70%, 21 of 30, **open** (control 80%); ECO sign-off 2 `2a424d9`, release 1.1 run `277ae97` | 70%, 21 of 30, **open** (control 80%); compact sign-off 1 `4c68df2` | 70%, 21 of 30, **open** (control 80%), no drawn mutant in the new logic; ECO 2 sign-off 1 `7e0e42e` |
-| Power of the workload, typical corner | no limit (2.2: at most 59.4 mW; 56.008 mW, `--only power`, run record low-power layout 1 `17f8378`) | 65.8 mW; sign-off 5 `acc62b8` | 65.91 mW; release 1.1 run `277ae97` | 66.05 mW; compact sign-off 1 `4c68df2` | 66.05 mW; ECO 2 sign-off 1 `7e0e42e` |
-| Metal-only ECO size (2.1) | 0 cells added, removed, moved, resized; rerouted nets at most twice the stage's estimate (48) | - | - | - | 0, 0, 0, 0; 24 nets rerouted; ECO 2 sign-off 1 `7e0e42e` |
+| Target | Limit | 1.0 | 1.1 | 2.0 | 2.1 | 2.2 (not released) |
+|---|---|---|---|---|---|---|
+| Outline, 1.6 : 1, long side west-east | at most 3,071,500 um2 (2.0: 2,330,000) | 2,208.00 x 1,391.04 um, 3,071,416 um2, fixed; sign-off 5 `acc62b8` | unchanged, frozen check passed with 0 cells moved; ECO sign-off 2 `2a424d9` | 1,914.24 x 1,205.82 um, 2,308,229 um2; compact sign-off 1 `4c68df2` | unchanged, frozen check passed with 0 base-layer, placement and outline changes; ECO 2 sign-off 1 `7e0e42e` | 2.0's die and pin plan, 1,914.24 x 1,205.82 um; own floorplan and pin plan checks, low-power layout 1 `17f8378` |
+| Utilization at the start of placement | 52% (2.0: 70% within 2 points) | 52.0% (54.2% routed); placement 1 `fc4e71c`, sign-off 5 `acc62b8` | - | 70.1% (73.1% routed); floorplan check and compact sign-off 1 `4c68df2` | - (2.0's cells and places, frozen) | 70.2% (74% routed); low-power layout 1 `17f8378` |
+| Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504; sign-off 5 bench `acc62b8` | - | 5,504; compact sign-off 1 `4c68df2` | 5,504; ECO 2 sign-off 1 `7e0e42e` | 5,504; `--only bench`, low-power layout 1 |
+| Worst setup (slow, 5% OCV, 3% uncertainty) and hold (slow, typical, fast), func / shift | >= 0 | setup +0.848 / +18.09, hold +0.064 / +0.113 ns; sign-off 5 `acc62b8` | setup +0.849 / +19.025, hold +0.064 / +0.092 ns; ECO sign-off 2 `2a424d9` | setup +0.790 / +18.608, hold +0.085 / +0.119 ns; compact sign-off 1 `4c68df2` | setup +0.790 / +18.607, hold +0.085 / +0.119 ns; ECO 2 sign-off 1 `7e0e42e` | setup +1.004 / +17.365, hold +0.077 / +0.094 ns; `--only slack,electrical`, low-power layout 1 `17f8378` |
+| Clock skew per domain (clk_out), insertion, slow | 0.6 ns (0.5 ns), 2.7 ns | clk_core 0.142, clk_out 0.059, insertion 1.654 ns; own clock report, sign-off 5 `acc62b8` | clk_core 0.201, insertion 1.714 ns; own clock report, release 1.1 run `277ae97` | clk_core 0.160, clk_out 0.041, insertion 1.649 ns; own clock report `4c68df2` | clk_core 0.160, clk_out 0.041, clk_apb 0.035, insertion 1.649 ns; own clock report `7e0e42e` | clk_core 0.157, clk_out 0.098, insertion 1.699 ns; own clock report, low-power layout 1 |
+| Recovery / removal, every domain and corner | >= 0 | >= 2.383 / >= 0.227 ns; own clock report, sign-off 5 `acc62b8` | >= 2.340 / >= 0.229 ns; ECO sign-off 2 `2a424d9` | >= 2.163 / >= 0.209 ns; own clock report `4c68df2` | >= 2.163 / >= 0.209 ns; own clock report `7e0e42e` | >= 1.852 / >= 0.220 ns; own clock report, low-power layout 1 |
+| Static IR drop per rail | 3% | 0.078% (0.94 mV) at the chip's TopMetal2 crossings; sign-off 5 `acc62b8` | - | 0.093% (1.11 mV); compact sign-off 1 `4c68df2` | 0.093% (1.11 mV); ECO 2 sign-off 1 `7e0e42e` | 0.087% (1.04 mV); `--only power,ir`, low-power layout 1 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1; DRC (kit deck), LVS, router markers; strict antenna deck | as stated; clean; ratio at most 200 (220 may stand) | as stated, clean with the extra rules, markers 0, strict deck no violation; sign-off 5 `acc62b8`, `make antenna-strict` on its layout | clean, markers 0, strict deck 0 markers; ECO sign-off 2 `2a424d9`, release 1.1 run with its own checks `277ae97` | as stated, clean, markers 0, strict deck 0 markers; compact sign-off 1 and its own checks `4c68df2` | as stated, clean, markers 0, strict deck 0 markers; 9 masks differ from 2.0 (Metal1 to Metal5, Via1 to Via4); ECO 2 sign-off 1 `7e0e42e` and its own checks | router markers 0, strict deck 0 markers; DRC and LVS **not run** (no whole sign-off); low-power layout 1 |
+| Line / branch coverage | 90% | 99.6% / 99.3%; sign-off 5 `acc62b8` | 99.59% / 99.27%; ECO sign-off 2 `2a424d9` and CI | 99.59% / 99.27%; compact sign-off 1 `4c68df2` | 99.59% / 99.27%; ECO 2 sign-off 1 `7e0e42e` | 99.61% / 99.32%; `--only` run, low-power layout 1 |
+| Mutant check, full draw (control) | 85% (70%) | 70%, 21 of 30, **open** (control 80%, 16 of 20); sign-off 5 `acc62b8`, release 1 `02193a6` | 70%, 21 of 30, **open** (control 80%); ECO sign-off 2 `2a424d9`, release 1.1 run `277ae97` | 70%, 21 of 30, **open** (control 80%); compact sign-off 1 `4c68df2` | 70%, 21 of 30, **open** (control 80%), no drawn mutant in the new logic; ECO 2 sign-off 1 `7e0e42e` | 66.7%, 20 of 30, **open** (control 80%); `--only` run, low-power layout 1 |
+| Power of the workload, typical corner | no limit (2.2: at most 59.4 mW) | 65.8 mW; sign-off 5 `acc62b8` | 65.91 mW; release 1.1 run `277ae97` | 66.05 mW; compact sign-off 1 `4c68df2` | 66.05 mW; ECO 2 sign-off 1 `7e0e42e` | 56.008 mW, goal 59.4 met in `--only power` (61.4 mW over steady pulses); low-power layout 1 `17f8378` |
+| Metal-only ECO size (2.1) | 0 cells added, removed, moved, resized; rerouted nets at most twice the stage's estimate (48) | - | - | - | 0, 0, 0, 0; 24 nets rerouted; ECO 2 sign-off 1 `7e0e42e` | - |
 
 Per-domain recovery and removal slack from the own clock script (`make clock_report`, sign-off 5 layout, ns):
 
 | Clock | Recovery slow / fast | Removal slow / fast |
-|---|---|---|
+|---|---|---|---|
 | clk_core | 2.828 / 4.742 | 0.645 / 0.227 |
 | clk_adc | 3.223 / 4.854 | 0.776 / 0.279 |
 | clk_out | 2.383 / 4.509 | 0.745 / 0.267 |
@@ -75,7 +75,7 @@ step runs, and a step that ends non-zero is named with its exit status.
 compares the figures with the record.
 
 | Level | Make targets |
-|---|---|
+|---|---|---|
 | 1.0 | `make` (synthesis to detailed placement and the floorplan check), `gds` (clock trees, routing, the ECO on extracted wires, GDS), `antenna-strict` (strict deck on the GDS, ten minutes), `antenna-strict-test` (planted plates), `views` (hand-off views, read back and checked), `pin_table` (the integration notes' pin table), `power-corners` (slow and fast corners), the own checks `clock_report`, `scan-sim`, `reset-sim`, and `floorplan-routed-test` (the floorplan check on planted faults of the routed database) |
 | 1.1 | `eco-sources` (patched copy in `build/eco1/src`), `eco-synth`, `eco1-place`, `eco1-route` and `eco1-gds` (ECO stages on the routed database of 1.0), `eco1-signoff`, `eco1-checks`, `eco1-views`, `eco1-equivalence`, `eco1-image`, `eco1-faults` (nineteen planted faults, six minutes) |
 | 2.0 | `compact-place` or `compact-gds` (synthesized again and laid out in `build/compact`), `compact-signoff`, `compact-checks`, `compact-views`, `compact-images`, the CI steps `compact-ci-flow`, `compact-pins-test`, `compact-spares-test`, the planted-fault tests of the routed checks `compact-abstract-pins-test` and `compact-floorplan-test`, and `compact-pin-plan` (from the top's ports), `compact-pin-table`, `compact-spare-table` (integration notes) |
@@ -85,7 +85,7 @@ compares the figures with the record.
 ## Where things are
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table, integration and release notes |
 | `rtl/`, `model/` | RTL, one module per file, with the SRAM, synchronizer, clock-gate and test-mux wrappers in `rtl/lib`; bit-exact reference model |
 | `tb/`, `tests/` | testbench, unit benches, scan and reset simulations, test cases |
