@@ -459,8 +459,11 @@ reaches is marked "not yet covered".
    * - P3 the gate's drive
      - ``sg13g2_slgcp_1`` reaches the clock-pin slew limit at about 35 fF, eight scan flops and 80 um of wire.
      - minor
-     - Gates stay next to their banks and are buffered for slew, never moved up the tree.
-     - The sign-off's slew check (electrical) and the own clock report of the 2.2 layout.
+     - Gates are cloned by slew and never moved up the tree. Not done in the first 2.2 layout: its gates
+       are not cloned, and the tree builder buffers each gated clock net as a tree of its own.
+     - The sign-off's electrical check (``--only slack,electrical``, passed) and the own clock report of the
+       2.2 layout (0 failures, worst clock-pin slew 87 ps at the typical corner). Each gate's load against
+       its 35 fF point is not yet read.
    * - P4 memory enables
      - The macros' Liberty gives the clock pin no energy when enabled with neither read nor write, and the
        address pins about the same either way, so enable changes cannot lower the figure.

@@ -1221,7 +1221,7 @@ Clock gates
 -----------
 
 Each new gate is an instance of the ``clock_gate`` wrapper (``sg13g2_slgcp_1``, test enable on
-``test_mode``, open while its registers are in reset) next to the bank that it clocks. Every gate is exact:
+``test_mode``, open while its registers are in reset) in the module of the bank that it clocks. Every gate is exact:
 it closes only on edges at which each of its registers would keep its value, so each register holds 2.1's
 value on every edge. A gated register keeps its own enable in its next-state logic, so a gate held open
 (in test mode, where the bench runs the block on scan_clk, in reset or in scan shift) changes nothing
@@ -1313,7 +1313,9 @@ The clk_core leaves drive at most eight clock pins, the Liberty's fanout limit, 
 for a 130 ps slew at the slow corner in place of the library's 92.5 ps, so two-drive buffers and inverters
 serve where 2.0 placed four- and eight-drive ones. Inverter pairs stay where they are cheaper than a buffer
 of the same drive (an ``sg13g2_buf_4`` draws about four times the internal power of an ``sg13g2_inv_4``). A
-gate is never moved up the tree, and its sub-tree is buffered for slew by the tree builder (review P3). Run
+gate is never moved up the tree. Review P3 asks for gates cloned by slew; the layout does not clone them,
+and leaves each gated clock net to the tree builder as a tree of its own. The sign-off's electrical check
+passed on it, but the load of each gate has not been read against the gate's slew point of about 35 fF. Run
 record low-power clock trees 1 gives the tries and the tree at each step.
 
 Checks
