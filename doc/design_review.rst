@@ -462,7 +462,7 @@ reaches is marked "not yet covered".
      - Gates are cloned by slew and never moved up the tree. Not done in the first 2.2 layout: its gates
        are not cloned, and the tree builder buffers each gated clock net as a tree of its own.
      - The sign-off's electrical check (``--only slack,electrical``, passed) and the own clock report of the
-       2.2 layout (0 failures, worst clock-pin slew 87 ps at the typical corner). Each gate's load against
+       2.2 layout (0 failures) and its clock tree report (worst clock-pin slew 87 ps at the typical corner). Each gate's load against
        its 35 fF point is not yet read.
    * - P4 memory enables
      - The macros' Liberty gives the clock pin no energy when enabled with neither read nor write, and the
