@@ -201,9 +201,9 @@ antenna-strict-test:
 	  -rd out=$(ANTENNA_TEST)/within.gds -rd ratios="150 210"
 	klayout -zz -r tests/cases/antenna_plates.py -rd cells=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  -rd out=$(ANTENNA_TEST)/over.gds -rd ratios="150 210 300"
-	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_TEST)/within.gds ANTENNA_TOP=antenna_plates \
+	$(SUBMAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_TEST)/within.gds ANTENNA_TOP=antenna_plates \
 	  ANTENNA_DIR=$(ANTENNA_TEST)/within
-	@if $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_TEST)/over.gds ANTENNA_TOP=antenna_plates \
+	@if $(SUBMAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_TEST)/over.gds ANTENNA_TOP=antenna_plates \
 	  ANTENNA_DIR=$(ANTENNA_TEST)/over; then echo "antenna-strict-test: a ratio of 300 passed"; exit 1; fi
 	@grep -q '^FAIL   Ant.b_Metal2     ratio 300.0' $(ANTENNA_TEST)/over/antenna_strict.rpt \
 	  || { echo "antenna-strict-test: the ratio of 300 is not what failed"; exit 1; }
@@ -271,6 +271,20 @@ cts_report: $(PNR)/cts.odb
 	@tail -n 4 $(BUILD)/reports/clock_tree_cts.log
 	@cat $(BUILD)/reports/clock_report_cts.rpt
 
+# Load, slew and enable timing of each clock gate at the three corners. CLOCK_GATE_STAGE=placed reads the
+# placement, where each gate still drives its bank directly and the loads pass the gate's point.
+CLOCK_GATE_STAGE ?= final
+clock_gate_corner = $(TREE_ENV) CLOCK_GATE_STAGE=$(CLOCK_GATE_STAGE) CLOCK_GATE_CORNER=$(1) \
+  CLOCK_GATE_OLD_NAMES="$(CLOCK_GATE_OLD_NAMES)" \
+  $(call place_route,scripts/clock_gate_loads.tcl,$(BUILD)/reports/clock_gates_$(CLOCK_GATE_STAGE)_$(1).log)
+.PHONY: clock_gates
+clock_gates: $(PNR)/$(CLOCK_GATE_STAGE).odb
+	@mkdir -p $(BUILD)/reports
+	$(call clock_gate_corner,slow)
+	$(call clock_gate_corner,typ)
+	$(call clock_gate_corner,fast)
+	@tail -n 1 $(BUILD)/reports/clock_gates_$(CLOCK_GATE_STAGE)_*.rpt
+
 # Pictures of the placed and routed layouts, cut to 64 colours
 images: $(PNR)/placed.def $(PNR)/final.def
 	@mkdir -p $(BUILD)/reports
@@ -280,6 +294,10 @@ images: $(PNR)/placed.def $(PNR)/final.def
 	    || { tail -20 $(BUILD)/reports/$$stage.image.log; exit 1; }; \
 	  convert $(BUILD)/reports/$$stage.png -colors 64 PNG8:$(BUILD)/reports/$$stage.png; \
 	done
+
+# Recipes start sub-makes through SUBMAKE. Make runs a recipe line that names MAKE itself even under -n, so a
+# dry run of make signoff would start the sign-off; through a variable the line is printed instead.
+SUBMAKE = $(MAKE)
 
 # Steps of the sign-off recipes. Every step runs; a step that ends non-zero is named with its exit status, and
 # the recipe ends with status 1 after its last step, naming every step that failed, so that make's own closing
@@ -304,16 +322,16 @@ $(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
 signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 	@failed=; \
 	$(call step,signoff-1.0,signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full); \
-	$(call step,clock_report,$(MAKE) clock_report); \
-	$(call step,scan-sim,$(MAKE) scan-sim); \
-	$(call step,reset-sim,$(MAKE) reset-sim); \
-	$(call step,antenna-strict,$(MAKE) antenna-strict); \
-	$(call step,views,$(MAKE) views); \
-	$(call step,check_floorplan,$(MAKE) check_floorplan CHECK_ROUTED=$(PNR)/final.odb); \
-	$(call step,eco1-signoff,$(MAKE) eco1-signoff); \
-	$(call step,compact-signoff,$(MAKE) compact-signoff); \
-	$(call step,eco2-signoff,$(MAKE) eco2-signoff); \
-	$(call step,lp-signoff,$(MAKE) lp-signoff); \
+	$(call step,clock_report,$(SUBMAKE) clock_report); \
+	$(call step,scan-sim,$(SUBMAKE) scan-sim); \
+	$(call step,reset-sim,$(SUBMAKE) reset-sim); \
+	$(call step,antenna-strict,$(SUBMAKE) antenna-strict); \
+	$(call step,views,$(SUBMAKE) views); \
+	$(call step,check_floorplan,$(SUBMAKE) check_floorplan CHECK_ROUTED=$(PNR)/final.odb); \
+	$(call step,eco1-signoff,$(SUBMAKE) eco1-signoff); \
+	$(call step,compact-signoff,$(SUBMAKE) compact-signoff); \
+	$(call step,eco2-signoff,$(SUBMAKE) eco2-signoff); \
+	$(call step,lp-signoff,$(SUBMAKE) lp-signoff); \
 	$(steps_end)
 
 # Power of the workload at the slow and fast corners, for the integration notes. The whole sign-off reports
@@ -332,8 +350,8 @@ power-corners: $(PNR)/final.def $(SIGNOFF_CONFIG)
 
 # What CI runs: placement with the chains, then the checks and the equivalence proof
 ci-flow: $(PNR)/placed.odb
-	$(MAKE) check_floorplan
-	$(MAKE) equivalence
+	$(SUBMAKE) check_floorplan
+	$(SUBMAKE) equivalence
 
 # Every check of continuous integration; the README's test command
 test:

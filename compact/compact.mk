@@ -92,12 +92,12 @@ layout_checks = failed=; $(5) \
 	$(call step,reset-sim,$(1) reset-sim RESET_TESTS=$(3)); \
 	$(call step,antenna-strict,$(1) antenna-strict); \
 	$(call step,check_floorplan,$(1) check_floorplan CHECK_ROUTED=$(2)/final.odb); \
-	$(call step,$(4)-pins,$(MAKE) --no-print-directory $(4)-pins); \
-	$(call step,$(4)-spares,$(MAKE) --no-print-directory $(4)-spares); \
+	$(call step,$(4)-pins,$(SUBMAKE) --no-print-directory $(4)-pins); \
+	$(call step,$(4)-spares,$(SUBMAKE) --no-print-directory $(4)-spares); \
 	$(steps_end)
 
 compact-checks: compact-gds
-	+@$(call layout_checks,$(COMPACT_MAKE),$(COMPACT_PNR),$(ECO_SRC)/tests/reset,compact)
+	@$(call layout_checks,$(COMPACT_MAKE),$(COMPACT_PNR),$(ECO_SRC)/tests/reset,compact)
 
 # $(call level_views,level make,build folder): hand-off views, with the abstract's pins against the plan, the
 # spare table beside them and its group table in the integration notes
@@ -152,10 +152,10 @@ compact-ci-flow: compact-place
 compact-signoff: compact-gds
 	@failed=; \
 	$(call step,signoff-2.0,signoff run signoff/rivulet_das-compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(COMPACT_BUILD)/signoff_full); \
-	$(call step,compact-checks,$(MAKE) compact-checks); \
-	$(call step,compact-views,$(MAKE) compact-views); \
-	$(call step,compact-abstract-pins-test,$(MAKE) compact-abstract-pins-test); \
-	$(call step,compact-floorplan-test,$(MAKE) compact-floorplan-test); \
+	$(call step,compact-checks,$(SUBMAKE) compact-checks); \
+	$(call step,compact-views,$(SUBMAKE) compact-views); \
+	$(call step,compact-abstract-pins-test,$(SUBMAKE) compact-abstract-pins-test); \
+	$(call step,compact-floorplan-test,$(SUBMAKE) compact-floorplan-test); \
 	$(steps_end)
 
 compact-images: compact-gds

@@ -29,7 +29,7 @@ $(ECO_SRC)/sources.sha: FORCE
 .PHONY: eco-synth
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 eco-synth: eco-sources
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_SRC)/files.f
+	$(SUBMAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_SRC)/files.f
 
 # The patch: the functional difference of the two netlists, as edits to the routed database
 ECO_PNR := $(ECO_BUILD)/pnr
@@ -98,8 +98,8 @@ eco1-equivalence: $(ECO_PNR)/final.v eco-synth
 eco1-signoff: $(ECO_PNR)/final.gds eco-synth
 	@failed=; \
 	$(call step,signoff-1.1,signoff run signoff/rivulet_das-eco1.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff_full); \
-	$(call step,eco1-checks,$(MAKE) eco1-checks); \
-	$(call step,eco1-views,$(MAKE) eco1-views); \
+	$(call step,eco1-checks,$(SUBMAKE) eco1-checks); \
+	$(call step,eco1-views,$(SUBMAKE) eco1-views); \
 	$(steps_end)
 
 # Four-state power-on of the patched RTL, for continuous integration

@@ -26,7 +26,7 @@ $(ECO2_SRC)/sources.sha: $(ECO_SRC)/sources.sha FORCE
 # Synthesis of the patched copy, with the block's script and constraints
 ECO2_NETLIST := $(ECO2_BUILD)/synth/$(DESIGN).v
 eco2-synth: eco2-sources
-	$(MAKE) --no-print-directory synth BUILD=$(ECO2_BUILD) RTL_LIST=$(ECO2_SRC)/files.f
+	$(SUBMAKE) --no-print-directory synth BUILD=$(ECO2_BUILD) RTL_LIST=$(ECO2_SRC)/files.f
 
 # The patch: changed register inputs rebuilt from their old nets and existing ones, and the new registers, found
 # between release 2.0's synthesis and the patched one
@@ -90,8 +90,8 @@ eco2-checks: $(ECO2_PNR)/final.gds eco2-synth
 	$(call step,check_floorplan,$(ECO2_MAKE) check_floorplan CHECK_START=$(abspath $(COMPACT_PNR)/pdn.odb) CHECK_PLACED= \
 	  CHECK_ROUTED=$(ECO2_PNR)/final.odb); \
 	$(call step,check_pin_plan,python3 scripts/check_pin_plan.py flow/compact_pins.csv $(ECO2_PNR)/final.def); \
-	$(call step,eco2-spares,$(MAKE) --no-print-directory eco2-spares); \
-	$(call step,eco2-masks,$(MAKE) --no-print-directory eco2-masks); \
+	$(call step,eco2-spares,$(SUBMAKE) --no-print-directory eco2-spares); \
+	$(call step,eco2-masks,$(SUBMAKE) --no-print-directory eco2-masks); \
 	$(steps_end)
 
 # Used spares connected as the edit list gives, every other spare tied and do-not-touch
@@ -198,10 +198,10 @@ eco2-equivalence: $(ECO2_PNR)/final.v eco2-synth
 eco2-signoff: $(ECO2_PNR)/final.gds eco2-synth
 	@failed=; \
 	$(call step,signoff-2.1,signoff run signoff/rivulet_das-compact-eco2.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO2_BUILD)/signoff_full); \
-	$(call step,eco2-checks,$(MAKE) eco2-checks); \
-	$(call step,eco2-views,$(MAKE) eco2-views); \
-	$(call step,eco2-spares-test,$(MAKE) eco2-spares-test); \
-	$(call step,eco2-masks-test,$(MAKE) eco2-masks-test); \
+	$(call step,eco2-checks,$(SUBMAKE) eco2-checks); \
+	$(call step,eco2-views,$(SUBMAKE) eco2-views); \
+	$(call step,eco2-spares-test,$(SUBMAKE) eco2-spares-test); \
+	$(call step,eco2-masks-test,$(SUBMAKE) eco2-masks-test); \
 	$(steps_end)
 
 # Picture of the ECO layout with the used spares and the rerouted nets marked

@@ -33,7 +33,7 @@ lp-synth: lp-sources
 
 # Layout: release 2.0's stages and level settings in the derivative's build folder, with its own clock trees
 .PHONY: lp-place lp-cts lp-clock-tree lp-gds lp-checks lp-views lp-signoff lp-equivalence lp-ci-flow lp-pins \
-  lp-spares lp-macros lp-images lp-pins-test lp-spares-test lp-abstract-pins-test lp-floorplan-test
+  lp-spares lp-macros lp-images lp-clock-gates lp-clock-gates-test lp-pins-test lp-spares-test lp-abstract-pins-test lp-floorplan-test
 
 lp-place: lp-synth
 	$(LP_MAKE) detail_place check_floorplan
@@ -62,8 +62,24 @@ lp-macros: $(COMPACT_PNR)/pdn.odb lp-gds
 
 # The own checks on the routed layout, after 2.0's macro places, whose floorplan check writes the same logs
 lp-checks: lp-gds
-	+@$(call layout_checks,$(LP_MAKE),$(LP_PNR),$(LP_SRC)/tests/reset,lp,\
-	  $(call step,lp-macros,$(MAKE) --no-print-directory lp-macros);)
+	@$(call layout_checks,$(LP_MAKE),$(LP_PNR),$(LP_SRC)/tests/reset,lp,\
+	  $(call step,lp-macros,$(SUBMAKE) --no-print-directory lp-macros);)
+
+# Each gate's load, slew and enable timing on the routed layout; the gates that revision 2.1 already has are
+# found by their instance names in its copy
+LP_OLD_GATES = $$(grep -rhoE 'clock_gate +u_[a-z0-9_]+' $(ECO2_SRC)/rtl | awk '{print $$2}' | sort -u | tr '\n' ' ')
+lp-clock-gates: lp-gds
+	$(LP_MAKE) clock_gates CLOCK_GATE_OLD_NAMES="$(LP_OLD_GATES)"
+
+lp-clock-gates-test: lp-place
+	@mkdir -p $(LP_BUILD)/reports && rm -f $(LP_BUILD)/reports/clock_gates_placed_*
+	@if $(LP_MAKE) clock_gates CLOCK_GATE_STAGE=placed CLOCK_GATE_OLD_NAMES="$(LP_OLD_GATES)" \
+	  > $(LP_BUILD)/reports/clock_gates_test.log 2>&1; then \
+	  echo "lp-clock-gates-test: the placed database, with every gate on its bank, passed"; exit 1; fi
+	@grep -q 'load over point' $(LP_BUILD)/reports/clock_gates_placed_slow.rpt \
+	  || { echo "lp-clock-gates-test: failed without a gate over its load point"; exit 1; }
+	@echo "lp-clock-gates-test: the placed database fails, $$(grep -c 'load over point' \
+	  $(LP_BUILD)/reports/clock_gates_placed_slow.rpt) gates over the load point at slow"
 
 lp-views: lp-gds
 	$(call level_views,$(LP_MAKE),$(LP_BUILD))
@@ -95,11 +111,13 @@ lp-images: lp-gds
 lp-signoff: lp-gds
 	@failed=; \
 	$(call step,signoff-2.2,signoff run signoff/rivulet_das-compact-lp.toml -j 4 $(SIGNOFF_FLAGS) --out $(LP_BUILD)/signoff_full); \
-	$(call step,lp-checks,$(MAKE) lp-checks); \
-	$(call step,lp-views,$(MAKE) lp-views); \
-	$(call step,lp-abstract-pins-test,$(MAKE) lp-abstract-pins-test); \
-	$(call step,lp-floorplan-test,$(MAKE) lp-floorplan-test); \
-	$(call step,lp-lockstep,$(MAKE) lp-lockstep); \
+	$(call step,lp-checks,$(SUBMAKE) lp-checks); \
+	$(call step,lp-views,$(SUBMAKE) lp-views); \
+	$(call step,lp-abstract-pins-test,$(SUBMAKE) lp-abstract-pins-test); \
+	$(call step,lp-floorplan-test,$(SUBMAKE) lp-floorplan-test); \
+	$(call step,lp-lockstep,$(SUBMAKE) lp-lockstep); \
+	$(call step,lp-clock-gates,$(SUBMAKE) lp-clock-gates); \
+	$(call step,lp-clock-gates-test,$(SUBMAKE) lp-clock-gates-test); \
 	$(steps_end)
 
 # Checks of the clock gates against revision 2.1
