@@ -279,7 +279,7 @@ clock_gate_corner = $(TREE_ENV) CLOCK_GATE_STAGE=$(CLOCK_GATE_STAGE) CLOCK_GATE_
   $(call place_route,scripts/clock_gate_loads.tcl,$(BUILD)/reports/clock_gates_$(CLOCK_GATE_STAGE)_$(1).log)
 .PHONY: clock_gates
 clock_gates: $(PNR)/$(CLOCK_GATE_STAGE).odb
-	@mkdir -p $(BUILD)/reports
+	@mkdir -p $(BUILD)/reports && rm -f $(BUILD)/reports/clock_gates_$(CLOCK_GATE_STAGE)_*
 	$(call clock_gate_corner,slow)
 	$(call clock_gate_corner,typ)
 	$(call clock_gate_corner,fast)

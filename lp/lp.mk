@@ -70,9 +70,11 @@ lp-checks: lp-gds
 LP_OLD_GATES = $$(grep -rhoE 'clock_gate +u_[a-z0-9_]+' $(ECO2_SRC)/rtl | awk '{print $$2}' | sort -u | tr '\n' ' ')
 lp-clock-gates: lp-gds
 	$(LP_MAKE) clock_gates CLOCK_GATE_OLD_NAMES="$(LP_OLD_GATES)"
+	python3 scripts/clock_gate_table.py $(LP_BUILD)/reports final > $(LP_BUILD)/reports/clock_gates_final.rst
+	@tail -n 1 $(LP_BUILD)/reports/clock_gates_final.rst
 
 lp-clock-gates-test: lp-place
-	@mkdir -p $(LP_BUILD)/reports && rm -f $(LP_BUILD)/reports/clock_gates_placed_*
+	@mkdir -p $(LP_BUILD)/reports
 	@if $(LP_MAKE) clock_gates CLOCK_GATE_STAGE=placed CLOCK_GATE_OLD_NAMES="$(LP_OLD_GATES)" \
 	  > $(LP_BUILD)/reports/clock_gates_test.log 2>&1; then \
 	  echo "lp-clock-gates-test: the placed database, with every gate on its bank, passed"; exit 1; fi
