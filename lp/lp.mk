@@ -104,3 +104,48 @@ lp-signoff: lp-gds
 
 # Checks of the clock gates against revision 2.1
 include lp/bench.mk
+
+# Enable cones of the clock gates in the routed and the synthesized netlist, each gate of revision 2.1 apart from
+# the new ones: the test enable of every gate must come from test_mode, and the table counts the combinational
+# cells of each cone and of their union
+LP_CONES := $(LP_BUILD)/enable_cones
+LP_CONES_ROUTED ?= $(LP_PNR)/final.v
+LP_CONES_SYNTH ?= $(LP_NETLIST)
+LP_CONES_REFERENCE_ROUTED ?= $(ECO2_PNR)/final.v
+LP_CONES_REFERENCE_SYNTH ?= $(ECO2_NETLIST)
+LP_CONES_CHECK = python3 scripts/enable_cones.py $(1) --liberty $(CELL_LIB) $(SRAM_LIBS) --reference $(2) \
+  --patch lp/rtl.patch --out $(3).txt --flops $(3)_flops.txt
+.PHONY: lp-enable-cones lp-enable-cones-test
+lp-enable-cones: $(LP_CONES_ROUTED) $(LP_CONES_SYNTH) $(LP_CONES_REFERENCE_ROUTED) $(LP_CONES_REFERENCE_SYNTH)
+	@mkdir -p $(LP_CONES)
+	$(call LP_CONES_CHECK,$(LP_CONES_ROUTED),$(LP_CONES_REFERENCE_ROUTED),$(LP_CONES)/routed)
+	$(call LP_CONES_CHECK,$(LP_CONES_SYNTH),$(LP_CONES_REFERENCE_SYNTH),$(LP_CONES)/synth)
+
+# The check on copies of the routed netlist that it must fail on: the first gate's test enable moved to scan_en,
+# every gate taken out, and the netlist cut off at its middle
+LP_CONES_TEST := $(LP_CONES)/test
+LP_CONES_FAULT_scan_en := ^FAIL .*: SCE comes from scan_en, not test_mode$$
+LP_CONES_FAULT_no_gate := ^enable_cones: no sg13g2_slgcp_1 in
+LP_CONES_FAULT_cut := ^enable_cones: .*: unexpected end at token
+lp-enable-cones-test: $(LP_CONES_ROUTED) $(LP_CONES_REFERENCE_ROUTED)
+	@mkdir -p $(LP_CONES_TEST)
+	awk '/^ *sg13g2_slgcp_1 / && !done { gate = 1 } gate && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(scan_en)"); \
+	  gate = 0; done = 1 } { print }' $(LP_CONES_ROUTED) > $(LP_CONES_TEST)/scan_en.v
+	awk '/^ *sg13g2_slgcp_1 / { skip = 1 } !skip { print } skip && /\);$$/ { skip = 0 }' $(LP_CONES_ROUTED) \
+	  > $(LP_CONES_TEST)/no_gate.v
+	head -c $$(( $$(wc -c < $(LP_CONES_ROUTED)) / 2 )) $(LP_CONES_ROUTED) > $(LP_CONES_TEST)/cut.v
+	@status=0; for fault in scan_en no_gate cut; do \
+	  case $$fault in scan_en) pattern='$(LP_CONES_FAULT_scan_en)';; no_gate) pattern='$(LP_CONES_FAULT_no_gate)';; \
+	    *) pattern='$(LP_CONES_FAULT_cut)';; esac; \
+	  if $(call LP_CONES_CHECK,$(LP_CONES_TEST)/$$fault.v,$(LP_CONES_REFERENCE_ROUTED),$(LP_CONES_TEST)/$$fault) \
+	      > $(LP_CONES_TEST)/$$fault.log 2>&1; then \
+	    echo "lp-enable-cones-test: the copy with the $$fault fault passed"; status=1; \
+	  elif grep -q "$$pattern" $(LP_CONES_TEST)/$$fault.log; then \
+	    grep -h "$$pattern" $(LP_CONES_TEST)/$$fault.log; \
+	  else \
+	    tail -n 5 $(LP_CONES_TEST)/$$fault.log; \
+	    echo "lp-enable-cones-test: the copy with the $$fault fault did not fail on it"; status=1; \
+	  fi; \
+	  rm -f $(LP_CONES_TEST)/$$fault.v; \
+	done; exit $$status
+	@echo "lp-enable-cones-test: the test enable on scan_en, the netlist without gates and the cut netlist each fail"
