@@ -2078,3 +2078,48 @@ meant as a drop-in replacement for 2.0 and 2.1. It is not released, and the figu
 * The scan chains are restitched: the five clk_core chains hold 1,250 or 1,251 flops each, clk_adc 145,
   clk_out 234 and clk_apb 199. The longest loads in 1,251 scan_clk cycles.
 * The 46 spare groups are in the same tiles, so later metal-only ECOs keep their reach.
+
+Clock gates in scan capture
+---------------------------
+
+Every clock gate of release 2.2, the 22 of revision 2.1 and the 48 new ones (70 ``sg13g2_slgcp_1`` cells),
+takes ``test_mode`` on its test enable (SCE). While ``test_mode`` is high every gate is open, in capture
+cycles as well as in shift, so the logic that computes the gates' enables is not observed by any scan test. A
+fault in it only changes when a gate would close, and no gate closes in test. The scan protocol is kept as
+release 1.0's, so that the chip's test program works unchanged with a drop-in, and this is a known weakness of
+the release.
+
+The cells in the enable cones were counted back from each gate's GATE pin to flops, SRAM outputs, ports and
+tie cells by ``make lp-enable-cones``, on the netlists of run record low-power layout 1. A gate is counted with
+revision 2.1's when 2.1's netlist has it. The target also fails if any gate's test enable does not come from
+``test_mode`` through buffers alone, and every one does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Netlist
+     - 22 gates of 2.1
+     - 48 new gates
+     - All 70, each cell once
+     - Buffers and inverters among them
+   * - Routed
+     - 334
+     - 2,457
+     - 2,684
+     - 870
+   * - Synthesized
+     - 144
+     - 2,074
+     - 2,204
+     - 390
+
+The cones start at 906 flops, the APB inputs, ``axis_tready``, and ``por_n`` and ``test_mode`` through the
+reset of each gate's registers, which also opens the gate. Most of the routed netlist's extra buffers were
+added by the layout's repair. A further 25 flops load nothing but enable cones, the ``read_taken`` and
+``settled`` flags of the SRAM read-data gates and nine bits of the unwrapper's channel index among them, so
+their outputs go unobserved in capture as well.
+
+A later release would take the test enable from ``scan_en``. The gates would then be open only in shift, and
+in capture each would follow its own enable, so the enable cones would be observed through the registers they
+gate. That changes the scan protocol that the chip's test program sees, and the patterns must model the gates.
