@@ -386,6 +386,7 @@ include eco2/eco2.mk
 
 # Low-power derivative: revision 2.1 laid out again from synthesis in the compact outline
 include lp/lp.mk
+include lp/survivors.mk
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(BUILD)/equivalence $(BUILD)/reports
