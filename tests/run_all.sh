@@ -51,9 +51,12 @@ step eco2_sources make eco2-sources BUILD="$BUILD"
 step eco2_model python3 -m pytest -q "$BUILD/eco2/src/model"
 step eco2_unit_apb_regs env BUILD_DIR="$BUILD/eco2/unit/apb_regs" bash "$BUILD/eco2/src/tests/unit/run_apb_regs.sh"
 
-# Release 2.2: its sources, and the lockstep of its clock gates against 2.1, which a late gate enable fails
+# Release 2.2: its sources, the lockstep of its clock gates against 2.1, which a late gate enable fails, and
+# the counter wrap case of a mutant survivor with its planted fault
 step lp_sources make lp-sources BUILD="$BUILD"
 step lp_lockstep_fault make lp-lockstep-fault BUILD="$BUILD"
+step lp_survivors make lp-survivors BUILD="$BUILD"
+step lp_survivors_fault make lp-survivors-fault BUILD="$BUILD"
 
 # Sign-off: lock, design description and the top-level bench on the four copies. Mutants and coverage run on
 # release 2.2 only, whose RTL and bench carry those of 2.1 and 1.1, to keep CI near 20 minutes.
