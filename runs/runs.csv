@@ -32,3 +32,4 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-24,lp-trace,5fcc36a,power,,,,,,,,,"signoff --only power of revision 2.1 over pulses 1-2 and 17-18: 71.29 and 71.26 mW against 66.05 whole; flop clock pins 21.8 mW, 17.5 of it on idle edges steady; clk_core tree 9.82 mW, 816 leaves of up to 8 sinks; transpose reads in empty slots; gating ceiling 6.6 to 9.4 mW"
 2026-12-24,release-2.1,0ae4c08,release,0.790,0.0,0.085,0,0,2240962,73.1,44071,make signoff --release of 1.0 1.1 2.0 2.1 from a clean clone: each SIGNOFF FAIL on the listed mutant row alone (29/30/29/30 passed); record 16 of 16 each; own checks and views exit 0; DEFs byte for byte; make exit 2 naming the four sign-off steps; 2 h 54 min
 2026-12-24,lp-layout-1,17f8378,route,1.004,0.0,0.077,0,0,2240962,74.0,45165,release 2.2 routed with 48 clock gates and the 130 ps leaf slew aim: --only power 56.008 mW whole (2.1 66.05), 61.44/61.47 mW over pulses 1-2 and 17-18 (2.1 71.29/71.26); --only slack electrical pass; own checks and views exit 0; lockstep 0 mismatches; no whole sign-off
+2026-12-24,lp-mutants,477078c,bench,,,,,,,,,"survivors of the 2.2 draw traced (all 20 of 30, control 16 of 20): nine are 2.1's renumbered; new 4 and 105 (read-data gate without ~settled) pass the bench and fail the lockstep; 106 changes FRAMES_SENT after 32,768 frames: make lp-survivors passes on 2.2 and fails on it"
