@@ -174,7 +174,9 @@ clock pins in the last column.
      - 1.452 ns
      - 0.599 ns
      - 0.644 ns
-     - no SRAM The block generates no clocks. A clock that stops must stop
+     - no SRAM
+
+The block generates no clocks. A clock that stops must stop
 cleanly, without a runt pulse. The block sees a stop of clk_adc or clk_out after 8 clk_core cycles and
 holds that domain in reset until the clock runs again.
 
