@@ -50,7 +50,7 @@ been run. The release notes list what else is open or was not run.
 Per-domain recovery and removal slack from the own clock script (`make clock_report`, sign-off 5 layout, ns):
 
 | Clock | Recovery slow / fast | Removal slow / fast |
-|---|---|---|---|
+|---|---|---|
 | clk_core | 2.828 / 4.742 | 0.645 / 0.227 |
 | clk_adc | 3.223 / 4.854 | 0.776 / 0.279 |
 | clk_out | 2.383 / 4.509 | 0.745 / 0.267 |
@@ -75,23 +75,24 @@ step runs, and a step that ends non-zero is named with its exit status.
 compares the figures with the record.
 
 | Level | Make targets |
-|---|---|---|
+|---|---|
 | 1.0 | `make` (synthesis to detailed placement and the floorplan check), `gds` (clock trees, routing, the ECO on extracted wires, GDS), `antenna-strict` (strict deck on the GDS, ten minutes), `antenna-strict-test` (planted plates), `views` (hand-off views, read back and checked), `pin_table` (the integration notes' pin table), `power-corners` (slow and fast corners), the own checks `clock_report`, `scan-sim`, `reset-sim`, and `floorplan-routed-test` (the floorplan check on planted faults of the routed database) |
 | 1.1 | `eco-sources` (patched copy in `build/eco1/src`), `eco-synth`, `eco1-place`, `eco1-route` and `eco1-gds` (ECO stages on the routed database of 1.0), `eco1-signoff`, `eco1-checks`, `eco1-views`, `eco1-equivalence`, `eco1-image`, `eco1-faults` (nineteen planted faults, six minutes) |
 | 2.0 | `compact-place` or `compact-gds` (synthesized again and laid out in `build/compact`), `compact-signoff`, `compact-checks`, `compact-views`, `compact-images`, the CI steps `compact-ci-flow`, `compact-pins-test`, `compact-spares-test`, the planted-fault tests of the routed checks `compact-abstract-pins-test` and `compact-floorplan-test`, and `compact-pin-plan` (from the top's ports), `compact-pin-table`, `compact-spare-table` (integration notes) |
-| 2.2 | `lp-sources`, `lp-synth`, `lp-place`, `lp-cts`, `lp-clock-tree`, `lp-gds` (laid out again in `build/lp`), `lp-signoff`, `lp-checks`, `lp-views`, `lp-lockstep` (2.1 and 2.2 RTL side by side on every bench run), `lp-lockstep-fault`, `lp-bench`, `lp-idle-edges` and `lp-gate-savings` (idle clock edges and the gates' expected savings), `lp-equivalence-21` (no answer yet), `lp-survivors` (status counters through bit 15 and the wrap, for a survivor of the mutant draw), and the planted-fault tests `lp-survivors-fault`, `lp-pins-test`, `lp-spares-test`, `lp-abstract-pins-test`, `lp-floorplan-test` |
 | 2.1 | `eco2-sources` (1.1's copy with the 2.1 patches in `build/eco2/src`), `eco2-synth`, `eco2-edit`, `eco2-route` and `eco2-gds` (metal-only ECO stages on the routed database of 2.0), `eco2-signoff`, `eco2-checks`, `eco2-views`, `eco2-equivalence`, `eco2-image`, `eco2-spare-table`, `eco2-mask-nets` (nets behind each changed mask, and the layers of a cut-only stage), the planted-fault tests `eco2-spares-test`, `eco2-masks-test` and `eco2-mask-nets-test`, `eco2-faults` (nine planted RTL faults, three minutes), `eco2-reset-sim` |
+| 2.2 | `lp-sources`, `lp-synth`, `lp-place`, `lp-cts`, `lp-clock-tree`, `lp-gds` (laid out again in `build/lp`), `lp-signoff`, `lp-checks`, `lp-views`, `lp-lockstep` (2.1 and 2.2 RTL side by side on every bench run), `lp-lockstep-fault`, `lp-bench`, `lp-idle-edges` and `lp-gate-savings` (idle clock edges and the gates' expected savings), `lp-equivalence-21` (no answer yet), `lp-survivors` (status counters through bit 15 and the wrap, for a survivor of the mutant draw), `lp-clock-gates` (each gate's sinks, load, slew and enable timing at three corners), `lp-enable-cones` (cells in the gates' enable cones), and the planted-fault tests `lp-survivors-fault`, `lp-clock-gates-test`, `lp-enable-cones-test`, `lp-pins-test`, `lp-spares-test`, `lp-abstract-pins-test`, `lp-floorplan-test` |
 
 ## Where things are
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table, integration and release notes |
 | `rtl/`, `model/` | RTL, one module per file, with the SRAM, synchronizer, clock-gate and test-mux wrappers in `rtl/lib`; bit-exact reference model |
 | `tb/`, `tests/` | testbench, unit benches, scan and reset simulations, test cases |
 | `constraints/`, `flow/`, `scripts/` | SDC for modes `func` and `shift`, layout stages with the level settings, own checks |
 | `eco/`, `eco2/` | patches to the RTL (and for 1.1 the bench and model), design description and make rules of 1.1 and 2.1 |
 | `compact/` | make rules of 2.0 |
+| `lp/` | power patch to 2.1's RTL, design description, make rules and clock-gate checks of 2.2 |
 | `signoff/` | configuration of each level, locked limits, open items (`pending`) |
 | `runs/` | run table, recorded figures (`signoff.csv`), a record of each run that decided something |
 | `tools/` | everything that names the team's tools; `tools/README.rst` gives the tool for each step |
