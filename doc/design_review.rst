@@ -14,7 +14,8 @@ to C6 belong to the compact derivative (release 2.0), from one reading of its pl
 Rows M1 to M5 belong to revision 2.1, the metal-only ECO on release 2.0, from one reading of its plan
 before the ECO stage was written. Run record ECO 2 gives the runs of the checks that they name. Rows P1 to
 P5 belong to release 2.2, the low-power layout of revision 2.1, from one reading of its plan before the RTL
-patch was written.
+patch was written. Rows L2 to L7 also belong to release 2.2, from a reading of its first routed layout,
+checks and make rules before its whole sign-off.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -459,11 +460,11 @@ reaches is marked "not yet covered".
    * - P3 the gate's drive
      - ``sg13g2_slgcp_1`` reaches the clock-pin slew limit at about 35 fF, eight scan flops and 80 um of wire.
      - minor
-     - Gates are cloned by slew and never moved up the tree. Not done in the first 2.2 layout: its gates
-       are not cloned, and the tree builder buffers each gated clock net as a tree of its own.
-     - The sign-off's electrical check (``--only slack,electrical``, passed) and the own clock report of the
-       2.2 layout (0 failures) and its clock tree report (worst clock-pin slew 87 ps at the typical corner). Each gate's load against
-       its 35 fF point is not yet read.
+     - Gates are never moved up the tree. They are not cloned: the tree builder buffers each gated clock net
+       as a tree of its own, so every gate drives one tree cell (row L2 gives the loads).
+     - ``make lp-clock-gates`` on the routed 2.2 layout: worst gate load 21.7 fF (fast corner), worst gate
+       output slew 135 ps at the slow corner, worst clock-pin slew of a gated register 124 ps slow and 92 ps
+       typical, no gate flagged. The sign-off's electrical check and the own clock report also passed.
    * - P4 memory enables
      - The macros' Liberty gives the clock pin no energy when enabled with neither read nor write, and the
        address pins about the same either way, so enable changes cannot lower the figure.
@@ -477,3 +478,52 @@ reaches is marked "not yet covered".
      - No operand path is isolated in 2.2 and no gate holds a value that is later used without a rewrite
        (every gate is exact), so no assertion is needed. An isolation added later needs one per path.
      - Not applicable in 2.2: the patch has no isolated path (``lp/rtl.patch``).
+   * - L2 gate loads never read
+     - The first 2.2 layout gave no gate's sinks, load, slew or enable timing, so a gate past its 35 fF point
+       or a clock-gating check at its enable pin could pass unseen behind the electrical check's summary.
+     - minor
+     - A report of every one of the 70 gates at the slow, typical and fast corners from the routed database
+       (sinks below the gate through the tree, load, output slew, worst clock-pin slew of its registers,
+       setup and hold at the enable pin), which fails on a gate over 35 fF, a register clock pin over 150 ps
+       at the typical corner, or a violated or missing enable check. Every gate drives one tree cell, with
+       at most 21.7 fF, and the enable checks hold with at least +1.220 ns setup (slow) and +0.286 ns hold
+       (fast), so the layout did not change.
+     - ``make lp-clock-gates`` (table in ``build/lp/reports/clock_gates_final.rst``), a step of
+       ``make lp-signoff``, and ``make lp-clock-gates-test``, which fails on the placed database where each
+       gate still drives its bank directly (66 of 70 gates over 35 fF).
+   * - L3 enable cones in scan capture
+     - Every clock gate, the 22 of 2.1 and the 48 new ones, takes ``test_mode`` as its test enable, so every
+       gate is open in scan capture and the enable logic is not observed by any scan test: 2,684 cells in
+       the routed netlist (2,204 synthesized), 2,457 of them in the new gates' cones, and 25 flops that load
+       nothing else.
+     - minor
+     - None in 2.2, which keeps 1.0's scan protocol as a drop-in. The integration notes list the weakness
+       and the change a later release would make (test enable on ``scan_en``).
+     - ``make lp-enable-cones`` (counts, and fails on a gate whose test enable is not ``test_mode``), and
+       ``make lp-enable-cones-test`` (test enable moved to ``scan_en``, no gates, a cut netlist).
+   * - L4 untraced mutant survivors
+     - The 2.2 draw catches 20 of 30 and its survivors were untraced. Control survivor 106 (bit 15 of the
+       ``FRAMES_SENT`` increment stuck at 0) changes ``FRAMES_SENT`` after 32,768 sent frames, an input the
+       specification allows, and no bench run reaches it.
+     - minor
+     - Each survivor is traced by mechanism in the pending row and run record low-power mutants. Nine are
+       2.1's survivors renumbered; the new 4 and 105 (the state banks' read-data gate without its
+       ``~settled`` term) change only ``ch_rate`` while ``ch_valid`` is low. A new case reads every 16-bit
+       status counter over APB across bit 15 and the wrap. The design and the draw are unchanged, so 106
+       stays a survivor of the sign-off's draw.
+     - ``make lp-survivors`` (60 of 60 on the 2.2 copy) and ``make lp-survivors-fault`` (fails at 32,768
+       frames), both in CI; the lockstep on a copy carrying mutants 4 and 105 fails in 11 of 12 runs.
+   * - L6 dry run of the sign-off
+     - ``make -n signoff`` started a whole sign-off, because make runs recipe lines that name ``$(MAKE)``
+       even under ``-n``, and the sign-off step shares its line with the sub-makes.
+     - minor
+     - Recipes start sub-makes through the ``SUBMAKE`` variable, so a dry run prints those lines.
+     - ``make -n signoff`` on a clean clone: before the change it ran the sign-off (its design check
+       passed, ``build/signoff_full`` was written, stopped by a 120 s time-out); after it, 0.3 s, exit 0,
+       no ``build/`` folder made.
+   * - L7 README tables
+     - ``lp/`` was missing from the folder table, the make-target table gave 2.2 before 2.1, and three
+       tables had a delimiter row one column wider than their header, so they did not render as tables.
+     - minor
+     - Tables mended.
+     - Read in the README.

@@ -1313,10 +1313,12 @@ The clk_core leaves drive at most eight clock pins, the Liberty's fanout limit, 
 for a 130 ps slew at the slow corner in place of the library's 92.5 ps, so two-drive buffers and inverters
 serve where 2.0 placed four- and eight-drive ones. Inverter pairs stay where they are cheaper than a buffer
 of the same drive (an ``sg13g2_buf_4`` draws about four times the internal power of an ``sg13g2_inv_4``). A
-gate is never moved up the tree. Review P3 asks for gates cloned by slew; the layout does not clone them,
-and leaves each gated clock net to the tree builder as a tree of its own. The sign-off's electrical check
-passed on it, but the load of each gate has not been read against the gate's slew point of about 35 fF. Run
-record low-power clock trees 1 gives the tries and the tree at each step.
+gate is never moved up the tree, and none is cloned. The tree builder buffers each gated clock net as a tree
+of its own, so every gate drives one tree cell. On the routed layout the largest gate load is 21.7 fF
+against the gate's slew point of about 35 fF, the largest gate output slew is 135 ps at the slow corner, and
+the enable checks at the gates hold with at least 1.220 ns of setup and 0.286 ns of hold
+(``make lp-clock-gates``, which fails on a gate over 35 fF). Run record low-power clock trees 1 gives the
+tries and the tree at each step.
 
 Checks
 ------
