@@ -3,7 +3,8 @@
 """Usage: power_split.py NAME=LAYOUT_DIR,SIGNOFF_DIR NAME=LAYOUT_DIR,SIGNOFF_DIR [--nets FILE]
 
 LAYOUT_DIR holds the routed final.def and final.spef, SIGNOFF_DIR the --out folder of a sign-off power run
-on that layout. Differences are the second layout less the first."""
+on that layout, or a whole sign-off folder, whose frozen check may also have read the base release's DEF.
+Differences are the second layout less the first."""
 
 import collections
 import hashlib
@@ -233,6 +234,17 @@ def read_instance_power(path):
             name, cell, internal, switching, leakage, total = line.rstrip("\n").split("\t")
             power[name] = (float(internal), float(switching), float(leakage))
     return power
+
+
+def start_def(signoff_dir):
+    # An ECO level's frozen check also reads its base release's DEF, which the check's own script names
+    script = signoff_dir / "frozen" / "start.tcl"
+    if not script.exists():
+        return None
+    match = re.search(r'^set ::so::file "(.+)"$', script.read_text(), re.M)
+    if not match:
+        sys.exit(f"power_split: {script} names no start DEF")
+    return match.group(1)
 
 
 def unit_of(name):
@@ -609,9 +621,12 @@ def main(argv):
             if abs(summed - recorded) > 1e-3 * recorded:
                 failed = True
         report = json.loads((layout.signoff_dir / "report.json").read_text())
-        signed = [digest for path, digest in report["inputs"].items() if path.endswith("final.def")]
+        start = start_def(layout.signoff_dir)
+        signed = [digest for path, digest in report["inputs"].items()
+                  if path.endswith(".def") and not (start and start.endswith("/" + path))]
         measured = hashlib.sha256(layout.def_path.read_bytes()).hexdigest()
-        print(f"{layout.name} {layout.def_path}: sha256 {measured[:12]}, sign-off read {[d[:12] for d in signed]}")
+        print(f"{layout.name} {layout.def_path}: sha256 {measured[:12]}, sign-off read {[d[:12] for d in signed]}"
+              + (f", frozen check's start {start}" if start else ""))
         if signed != [measured]:
             failed = True
     if failed:
