@@ -610,6 +610,16 @@ def main(argv):
     table("Sign-off power per cell group, internal / switching (mW)",
           ["group"] + [f"cells {n}" for n in names] + [f"power {n}" for n in names] + ["difference"], lines)
 
+    # Clock domains: their flops, other clocked cells and tree, from the groups above
+    lines = []
+    for domain in DOMAINS:
+        kinds = [f"flops on {domain}", f"other clocked cells on {domain}", f"clock tree {domain}"]
+        cells = [sum(g[k]["cells"] for k in kinds) for g in groups]
+        totals = [sum(g[k][key] for k in kinds for key in ("internal_mw", "switching_mw", "leakage_mw")) for g in groups]
+        lines.append([domain] + [f"{c:,}" for c in cells] + [f"{t:.3f}" for t in totals] + [f"{totals[-1] - totals[0]:+.3f}"])
+    table("Sign-off power per clock domain, its flops, other clocked cells and clock tree (mW)",
+          ["domain"] + [f"cells {n}" for n in names] + [f"power {n}" for n in names] + ["difference"], lines)
+
     # The cell table must add up to the sign-off's own figures, or the folders do not belong together
     failed = False
     for layout, group_sum in zip(layouts, sums):
