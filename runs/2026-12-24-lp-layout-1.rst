@@ -66,11 +66,56 @@ the gate savings table expected at their clock pins. The clock trees give 3.36 a
 leaves and the gated sub-trees. The gates' enables and compares cost 0.17 to 0.21 mW more in the
 combinational group, and the SRAMs are unchanged, as review P4 says.
 
-Split by cell group and clock domain, whole run, from ``python3 scripts/power_split.py
-2.1=build/eco2/pnr,build/so_eco2_full 2.2=build/lp/pnr,build/lp/so_ir`` (the sign-off folders of ECO 2 sign-off 1's
-working-build run and of the ``--only power,ir`` run). Both cell tables add up to their sign-off's figures,
-but the script ended with status 1, because 2.1's folder also read release 2.0's DEF, the frozen check's
-start, which the script takes for a folder made on another layout. The table (internal / switching, mW)::
+A later ``--only power,ir`` run on the same layout in the working build gave 56.008 mW again and a static
+IR drop of 0.087% (1.04 mV), within the 3% limit.
+
+Power split by cell group and clock domain
+------------------------------------------
+
+The split comes from ``scripts/power_split.py`` at ``dc48c41``, once for the whole run and once for each
+steady window, each time with revision 2.1's routed layout (DEF ``f2ba3d8c017d...``) against 2.2's
+(``a105154b04ee...``)::
+
+    python3 scripts/power_split.py 2.1=build/eco2/pnr,build/so_eco2_full 2.2=build/lp/pnr,build/lp/so_ir
+    python3 scripts/power_split.py 2.1=build/eco2/pnr,build/so_eco2_pulses_1_2 \
+        2.2=build/lp/pnr,build/lp/so_pulses_1-2
+    python3 scripts/power_split.py 2.1=build/eco2/pnr,build/so_eco2_pulses_17_18 \
+        2.2=build/lp/pnr,build/lp/so_pulses_17-18
+
+For 2.1 the whole run is the sign-off folder of ECO 2 sign-off 1's working-build run, and the windows are
+the two ``--only power`` runs of run record low-power trace, made at ``5fcc36a`` with the same window
+configurations as 2.2's apart from the included level. For 2.2 the whole run is the ``--only power,ir`` run
+and the windows are this record's two windowed ``--only power`` runs, all on the layout built at
+``17f8378``. The folders of ECO 2 sign-off 1 (clean clone of ``7e0e42e``) and of release 2.1's
+``make signoff --release`` (clean clone of ``0ae4c08``) give the same whole-run tables. All four runs
+exit 0, and in each the cell table adds up to the sign-off's internal and switching figures.
+
+Before ``0377262`` the script stopped with status 1 on every whole sign-off folder of 2.1. Such a folder
+also reads release 2.0's DEF (``802949020f38...``) as the start of the frozen check, and the script took
+any second DEF among the inputs for a sign-off made on another layout. The folder's own frozen check
+script (``frozen/start.tcl``) names that start DEF, so the script now sets it aside and still requires
+every other DEF that the sign-off read to be the layout's own. It still stops with status 1 on planted
+copies of release 2.1's folder: one whose inputs hold 2.2's DEF beside 2.1's, one whose layout DEF was
+swapped for 2.2's with 2.0's start kept, and one whose start script has no DEF line that it can read.
+
+By clock domain, each domain's flops, other clocked cells and clock tree (internal, switching and
+leakage, mW):
+
+========  =========  =========  ======  ==========  ==========  ======  ============  ============  ======
+Domain    2.1 whole  2.2 whole  Diff.   2.1 p. 1-2  2.2 p. 1-2  Diff.   2.1 p. 17-18  2.2 p. 17-18  Diff.
+========  =========  =========  ======  ==========  ==========  ======  ============  ============  ======
+clk_core  39.153     29.832     -9.321  40.765      31.581      -9.184  40.754        31.620        -9.134
+clk_adc   0.871      0.831      -0.040  0.906       0.866       -0.040  0.906         0.866         -0.040
+clk_out   1.410      0.600      -0.810  1.422       0.650       -0.772  1.421         0.640         -0.781
+clk_apb   0.448      0.411      -0.038  0.449       0.404       -0.045  0.451         0.415         -0.036
+scan_clk  0.000      0.000      +0.000  0.000       0.000       +0.000  0.000         0.000         +0.000
+========  =========  =========  ======  ==========  ==========  ======  ============  ============  ======
+
+The clk_core domain gives 9.32 mW over the whole run and 9.18 and 9.13 mW over the steady pulses, and
+clk_out 0.81 mW whole and 0.77 and 0.78 mW steady. clk_adc and clk_apb move by less than 0.05 mW, and
+scan_clk's eight tree cells draw nothing in mode ``func``.
+
+By cell group, whole run (internal / switching, mW; the difference also holds leakage)::
 
     =========================  =========  =========  ===============  ===============  ==========
     group                      cells 2.1  cells 2.2  power 2.1        power 2.2        difference
@@ -109,13 +154,95 @@ start, which the script takes for a folder made on another layout. The table (in
     drivers of test_mode tree         64        101    0.000 / 0.000    0.000 / 0.000      +0.000
     drivers of tie, netlist        1,418      1,418    0.000 / 0.000    0.000 / 0.000      +0.000
     total                         44,078     45,172  52.039 / 14.001  43.358 / 12.638     -10.043
+    =========================  =========  =========  ===============  ===============  ==========
 
-The flops on clk_core give 6.22 mW and those on clk_out 0.61 mW, the clk_core tree 3.11 mW although it has
-145 more cells (the gates and their sub-trees), and the unwrapper's compares 0.08 mW. The split of the
-windowed runs was not made.
+Pulses 1 to 2::
 
-A later ``--only power,ir`` run on the same layout in the working build gave 56.008 mW again and a static
-IR drop of 0.087% (1.04 mV), within the 3% limit.
+    =========================  =========  =========  ===============  ===============  ==========
+    group                      cells 2.1  cells 2.2  power 2.1        power 2.2        difference
+    =========================  =========  =========  ===============  ===============  ==========
+    flops on clk_core              6,225      6,254   28.917 / 2.018   22.713 / 2.071      -6.151
+    SRAM macros                        7          7   16.897 / 0.026   16.897 / 0.026      -0.001
+    clock tree clk_core            1,029      1,174    4.562 / 5.263    2.861 / 3.933      -3.032
+    gates of u_ifft32              6,505      6,545    0.929 / 1.927    0.965 / 1.933      +0.042
+    gates of u_fft_pass16          5,393      5,436    0.766 / 1.420    0.784 / 1.462      +0.061
+    gates of u_twiddle             4,253      4,304    0.723 / 1.412    0.728 / 1.421      +0.014
+    gates of u_fft_pass8           2,723      2,747    0.379 / 0.731    0.387 / 0.732      +0.009
+    gates of u_cordic              2,293      2,287    0.339 / 0.699    0.337 / 0.693      -0.008
+    flops on clk_out                 232        234    0.906 / 0.011    0.323 / 0.011      -0.582
+    flops on clk_adc                 145        145    0.577 / 0.049    0.576 / 0.052      +0.003
+    clock tree clk_out                60         65    0.244 / 0.261    0.179 / 0.136      -0.190
+    gates of u_band_select         2,505      2,511    0.135 / 0.259    0.133 / 0.261      -0.000
+    gates of u_transpose             530        583    0.100 / 0.232    0.102 / 0.219      -0.010
+    clock tree clk_adc                32         29    0.149 / 0.131    0.109 / 0.128      -0.043
+    flops on clk_apb                 197        199    0.232 / 0.001    0.195 / 0.002      -0.037
+    clock tree clk_apb                70         49    0.119 / 0.097    0.111 / 0.096      -0.008
+    gates of u_unwrapper           1,902      2,482    0.034 / 0.078    0.073 / 0.125      +0.086
+    gates of u_gauge_diff          1,114      1,165    0.039 / 0.125    0.045 / 0.130      +0.012
+    gates of u_frame_buffer          172        179    0.053 / 0.099    0.046 / 0.107      +0.001
+    gates of u_adc_capture           391        411    0.068 / 0.081    0.055 / 0.072      -0.021
+    gates of u_seg_reader          1,178      1,165    0.023 / 0.049    0.024 / 0.054      +0.006
+    gates of u_axis_tx               649        616    0.007 / 0.024    0.008 / 0.027      +0.003
+    gates of u_out_writer            688        715    0.008 / 0.020    0.008 / 0.020      -0.000
+    gates of u_rst_clk_ctrl          115        123    0.003 / 0.021    0.002 / 0.018      -0.003
+    gates of u_apb_regs              737        756    0.004 / 0.018    0.005 / 0.016      -0.001
+    gates of u_out_buffer             87         98    0.002 / 0.004    0.003 / 0.006      +0.002
+    spare cells                      782        782    0.004 / 0.000    0.000 / 0.000      -0.004
+    drivers of port nets              77         77    0.001 / 0.002    0.002 / 0.002      +0.000
+    clock tree scan_clk                8          8    0.000 / 0.000    0.000 / 0.000      +0.000
+    drivers of reset tree          1,308      1,309    0.000 / 0.000    0.000 / 0.000      -0.000
+    drivers of scan_en tree        1,189      1,198    0.000 / 0.000    0.000 / 0.000      +0.000
+    drivers of test_mode tree         64        101    0.000 / 0.000    0.000 / 0.000      +0.000
+    drivers of tie, netlist        1,418      1,418    0.000 / 0.000    0.000 / 0.000      +0.000
+    total                         44,078     45,172  56.220 / 15.056  47.671 / 13.752      -9.852
+    =========================  =========  =========  ===============  ===============  ==========
+
+Pulses 17 to 18::
+
+    =========================  =========  =========  ===============  ===============  ==========
+    group                      cells 2.1  cells 2.2  power 2.1        power 2.2        difference
+    =========================  =========  =========  ===============  ===============  ==========
+    flops on clk_core              6,225      6,254   28.895 / 2.028   22.739 / 2.083      -6.102
+    SRAM macros                        7          7   16.866 / 0.027   16.866 / 0.026      -0.001
+    clock tree clk_core            1,029      1,174    4.562 / 5.264    2.861 / 3.933      -3.032
+    gates of u_ifft32              6,505      6,545    0.929 / 1.926    0.965 / 1.932      +0.042
+    gates of u_fft_pass16          5,393      5,436    0.766 / 1.419    0.784 / 1.461      +0.060
+    gates of u_twiddle             4,253      4,304    0.723 / 1.412    0.728 / 1.421      +0.014
+    gates of u_fft_pass8           2,723      2,747    0.379 / 0.731    0.387 / 0.732      +0.009
+    gates of u_cordic              2,293      2,287    0.339 / 0.699    0.337 / 0.693      -0.008
+    flops on clk_out                 232        234    0.906 / 0.010    0.317 / 0.011      -0.588
+    flops on clk_adc                 145        145    0.577 / 0.049    0.576 / 0.052      +0.003
+    clock tree clk_out                60         65    0.244 / 0.261    0.177 / 0.135      -0.193
+    gates of u_band_select         2,505      2,511    0.135 / 0.259    0.133 / 0.261      -0.000
+    gates of u_transpose             530        583    0.100 / 0.232    0.102 / 0.219      -0.011
+    clock tree clk_adc                32         29    0.149 / 0.131    0.109 / 0.128      -0.043
+    flops on clk_apb                 197        199    0.233 / 0.002    0.201 / 0.003      -0.031
+    gates of u_unwrapper           1,902      2,482    0.039 / 0.084    0.084 / 0.140      +0.101
+    clock tree clk_apb                70         49    0.119 / 0.097    0.114 / 0.097      -0.004
+    gates of u_gauge_diff          1,114      1,165    0.039 / 0.125    0.045 / 0.130      +0.012
+    gates of u_frame_buffer          172        179    0.053 / 0.099    0.046 / 0.107      +0.001
+    gates of u_adc_capture           391        411    0.068 / 0.081    0.055 / 0.072      -0.021
+    gates of u_seg_reader          1,178      1,165    0.023 / 0.049    0.024 / 0.054      +0.006
+    gates of u_axis_tx               649        616    0.007 / 0.024    0.007 / 0.026      +0.003
+    gates of u_out_writer            688        715    0.008 / 0.019    0.008 / 0.019      -0.000
+    gates of u_rst_clk_ctrl          115        123    0.003 / 0.021    0.002 / 0.018      -0.003
+    gates of u_apb_regs              737        756    0.004 / 0.019    0.005 / 0.017      -0.000
+    gates of u_out_buffer             87         98    0.002 / 0.004    0.003 / 0.005      +0.002
+    spare cells                      782        782    0.004 / 0.000    0.000 / 0.000      -0.005
+    drivers of port nets              77         77    0.001 / 0.002    0.002 / 0.002      +0.000
+    clock tree scan_clk                8          8    0.000 / 0.000    0.000 / 0.000      +0.000
+    drivers of reset tree          1,308      1,309    0.000 / 0.000    0.000 / 0.000      -0.000
+    drivers of scan_en tree        1,189      1,198    0.000 / 0.000    0.000 / 0.000      +0.000
+    drivers of test_mode tree         64        101    0.000 / 0.000    0.000 / 0.000      +0.000
+    drivers of tie, netlist        1,418      1,418    0.000 / 0.000    0.000 / 0.000      +0.000
+    total                         44,078     45,172  56.172 / 15.073  47.678 / 13.779      -9.788
+    =========================  =========  =========  ===============  ===============  ==========
+
+The flops on clk_core give 6.22 mW whole and 6.15 and 6.10 mW steady, the clk_core tree 3.11 mW whole
+and 3.03 mW steady although it has 145 more cells (the gates and their sub-trees), and the clk_out flops
+0.61 mW whole and 0.58 and 0.59 mW steady. The unwrapper's compares cost 0.08 mW whole and 0.09 and
+0.10 mW steady. So the steady saving (9.85 and 9.79 mW) is within 0.26 mW of the whole run's (10.04 mW),
+and nearly all of it is the flops' internal power on clk_core and clk_out and the two domains' trees.
 
 Not made here: a whole sign-off, and the
 proof of the 2.2 RTL against 2.1's (the equivalence tool gave no answer, specification section Release 2.2).
