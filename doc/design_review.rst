@@ -513,6 +513,19 @@ reaches is marked "not yet covered".
        stays a survivor of the sign-off's draw.
      - ``make lp-survivors`` (60 of 60 on the 2.2 copy) and ``make lp-survivors-fault`` (fails at 32,768
        frames), both in CI; the lockstep on a copy carrying mutants 4 and 105 fails in 11 of 12 runs.
+   * - L5 power split on a two-DEF folder
+     - ``scripts/power_split.py`` ended with status 1 on every whole sign-off folder of an ECO level, because
+       such a folder also reads the frozen design's routed DEF as the frozen check's start and the script
+       took any second DEF for a folder of another layout (seen on release 2.1's and ECO 2 sign-off 1's
+       folders).
+     - minor
+     - The script reads the start DEF from the folder's own frozen check script and sets it aside; every
+       other DEF that the sign-off read must still be the layout's own by its digest, and a start script
+       whose DEF line cannot be read stops it too. It also prints a table per clock domain.
+     - The split of 2.1 against 2.2 over the whole run and pulses 1 to 2 and 17 to 18 (run record low-power
+       layout 1, section Power split by cell group and clock domain), each exit 0; exit 1 on three planted
+       copies of release 2.1's folder (2.2's DEF added, 2.1's DEF swapped for 2.2's, an unreadable start
+       line). The planted copies are not kept as a test.
    * - L6 dry run of the sign-off
      - ``make -n signoff`` started a whole sign-off, because make runs recipe lines that name ``$(MAKE)``
        even under ``-n``, and the sign-off step shares its line with the sub-makes.
