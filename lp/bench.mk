@@ -61,3 +61,36 @@ include tools/lp_equivalence.mk
 .PHONY: lp-equivalence-21
 lp-equivalence-21: lp-synth eco2-synth
 	$(call gate_equivalence,$(ECO2_SRC)/files.f,$(LP_NETLIST),$(ECO2_BUILD)/synth/stages,$(LP_BUILD)/synth/stages,$(LP_BUILD)/equivalence_21)
+
+# Each changed unit of 2.2 against its 2.1 module, gates as enables and test_mode at 0, one time budget a unit.
+# Ends non-zero unless every unit is proven: a unit without an answer stays open.
+LP_UNITS := $(LP_BUILD)/equivalence_units
+LP_UNIT_WALL ?= 300
+# $(call unit_proofs,2.2 file list,work folder,units or empty for all)
+define unit_proofs
+	@mkdir -p $(2) && : > $(2)/verdicts.csv
+	@printf '%-16s %-16s %6s\n' unit verdict seconds
+	@grep -v '^#' lp/equivalence_units.txt | while read -r unit clocks resets boxes gates; do \
+	  [ -z "$(3)" ] || echo " $(3) " | grep -q " $$unit " || continue; \
+	  bash tools/unit_equivalence.sh $$unit $$clocks $$resets $$boxes $(ECO2_SRC)/files.f $(1) $(2)/$$unit \
+	    $(LP_UNIT_WALL); \
+	  cat $(2)/$$unit/verdict.csv >> $(2)/verdicts.csv; done
+endef
+
+.PHONY: lp-equivalence-units lp-equivalence-units-fault
+lp-equivalence-units: lp-sources eco2-sources
+	$(call unit_proofs,$(LP_SRC)/files.f,$(LP_UNITS))
+	@open=$$(grep -vc ',proven,' $(LP_UNITS)/verdicts.csv); \
+	  if [ $$open -ne 0 ]; then echo "unit proofs: $$open of $$(wc -l < $(LP_UNITS)/verdicts.csv) units not proven"; exit 1; fi; \
+	  echo "unit proofs: every unit proven"
+
+# The band selector on the copy with the planted wrong enable, which must come out not equivalent
+LP_UNITS_FAULT := $(LP_BUILD)/equivalence_units_fault
+lp-equivalence-units-fault: lp-sources eco2-sources
+	@rm -rf $(LP_UNITS_FAULT) && mkdir -p $(LP_UNITS_FAULT) && cp -r $(LP_SRC)/rtl $(LP_UNITS_FAULT)/
+	@sed 's|^$(LP_SRC)/|$(LP_UNITS_FAULT)/|' $(LP_SRC)/files.f > $(LP_UNITS_FAULT)/files.f
+	@patch -p1 -s -d $(LP_UNITS_FAULT) --no-backup-if-mismatch < tests/lp_lockstep/wrong_enable.patch
+	$(call unit_proofs,$(LP_UNITS_FAULT)/files.f,$(LP_UNITS_FAULT)/run,band_select)
+	@if grep -q '^band_select,not-equivalent,' $(LP_UNITS_FAULT)/run/verdicts.csv; then \
+	  echo "unit proofs: the planted wrong enable is caught"; \
+	else echo "unit proofs: FAIL, the planted wrong enable is not caught"; exit 1; fi
