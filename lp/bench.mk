@@ -38,6 +38,18 @@ lp-lockstep-fault: lp-sources
 	@patch -p1 -s -d $(LP_FAULT) --no-backup-if-mismatch < tests/lp_lockstep/wrong_enable.patch
 	@$(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $(LP_FAULT) $(LP_FAULT)/run mismatch
 
+# Each invariant that a gate rests on, broken by its own planted fault, which the invariant's check must catch
+LP_INVARIANT_FAULTS := read_hold token gray
+.PHONY: lp-lockstep-invariant-fault
+lp-lockstep-invariant-fault: lp-sources
+	@for invariant in $(LP_INVARIANT_FAULTS); do \
+	  work=$(LP_BUILD)/invariant_fault/$$invariant; \
+	  rm -rf $$work && mkdir -p $$work && cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $$work/ \
+	  && sed "s|^$(LP_SRC)/|$$work/|" $(LP_SRC)/files.f > $$work/files.f \
+	  && patch -p1 -s -d $$work --no-backup-if-mismatch < tests/lp_lockstep/$${invariant}_fault.patch \
+	  && echo "$$invariant:" && $(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $$work $$work/run invariant:$$invariant \
+	  || exit 1; done
+
 # Expected saving of each new gate: the idle-edge probe on the 2.2 copy, its gated clocks against their roots
 LP_GATES := $(LP_BUILD)/gate_savings
 .PHONY: lp-gate-savings

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Lockstep of the 2.1 and 2.2 RTL on every bench run of lp/design.json; run by make lp-lockstep,
-# make lp-lockstep-fault and make lp-bench. Arguments: the 2.2 copy, the output folder, and "mismatch"
-# where a planted fault must make the lockstep fail, or "bench" for the bench alone on the copy.
+# make lp-lockstep-fault, make lp-lockstep-invariant-fault and make lp-bench. Arguments: the 2.2 copy, the
+# output folder, and "mismatch" where a planted fault must make the lockstep fail, "invariant:NAME" where it
+# must break that invariant, or "bench" for the bench alone on the copy.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -28,6 +29,7 @@ fi
   printf '%s\n' $SIM_MODELS
   echo "$design/tb/rivulet_das_tb.sv"
   [ "$expect" = bench ] || echo "$work/lp_lockstep.sv"
+  [ "$expect" = bench ] || echo tests/lp_lockstep/invariants.sv
 } > "$work/bench.f"
 
 period=$(python3 -c 'import json; print(json.load(open("lp/design.json"))["clocks"][0]["period_ns"])')
@@ -54,15 +56,22 @@ for plusargs in "${runs[@]}"; do
   summary=$(grep -m 1 '^LOCKSTEP [0-9]' "$log")
   first=$(grep -m 1 'LOCKSTEP mismatch' "$log" | sed 's/.*LOCKSTEP mismatch //')
   printf '%-24s  %-6s  %-6s  %s\n' "$name" "$bench" "$lockstep" "${summary#LOCKSTEP }${first:+; first: $first}"
-  [ "$lockstep" = FAIL ] && caught=1
-  if [ "$expect" != mismatch ] && { [ "$bench" = FAIL ] || [ "$lockstep" = FAIL ]; }; then
+  case $expect in
+    mismatch) [ "$lockstep" = FAIL ] && caught=1 ;;
+    invariant:*) grep -q "LOCKSTEP mismatch invariant ${expect#invariant:} " "$log" && caught=1 ;;
+  esac
+  if { [ "$expect" = pass ] || [ "$expect" = bench ]; } && { [ "$bench" = FAIL ] || [ "$lockstep" = FAIL ]; }; then
     status=1
   fi
 done
 
-if [ "$expect" = mismatch ]; then
+if [ "$expect" != pass ] && [ "$expect" != bench ]; then
   if [ "$caught" -eq 1 ]; then
-    echo "lockstep: the planted fault is caught"
+    if [ "$expect" = mismatch ]; then
+      echo "lockstep: the planted fault is caught"
+    else
+      echo "lockstep: the planted fault is caught by invariant ${expect#invariant:}"
+    fi
   else
     echo "lockstep: FAIL, the planted fault passes every run"
     status=1
