@@ -1237,70 +1237,97 @@ only on a read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 18 44
+   :widths: 13 20 11 30 26
 
    * - Unit
      - Gate (gated clock)
      - Clock
      - Opens on
+     - Exact by
    * - ``apb_regs``
      - ``counters_clk``
      - clk_core
      - ``frame_event``: a frame counter or the cycle count changes
+     - logic: the event of every counter
    * - ``apb_regs``
      - ``read_clk``
      - clk_apb
      - an access set-up phase, or read data not yet cleared to zero between accesses
+     - logic: the load conditions, the clear as a compare with zero
    * - ``axis_tx``
      - ``clk_pointer``
      - clk_out
      - a pointer clear or an output buffer read
+     - logic
    * - ``axis_tx``
      - ``clk_data``
      - clk_out
      - a pop, the first cycle, or a word arriving or waiting in the spare slots
+     - logic
    * - ``band_select``
      - ``clk_slot_tag``, ``clk_out_tag``
      - clk_core
      - ``in_start``, and ``pipe_start[1]``
+     - logic, both
    * - ``cordic``
      - ``clk_handoff``
      - clk_core
      - ``handoff``
+     - logic
    * - ``fft_pass8``
      - ``clk_sums``, ``clk_lines``, ``clk_tags``
      - clk_core
      - ``a_position[0]``; a compare of the start and valid lines; ``in_start`` or the last start line
+     - logic, all three (``clk_lines`` a compare)
    * - ``gauge_diff``
      - ``clk_beat``, ``clk_difference``
      - clk_core
      - an input beat or a first-tag start; ``beat_valid_q``
+     - logic, both
    * - SRAM wrappers (7)
      - ``clk_rdata``
      - clk_core, clk_out
      - the edge after a read, or ``~settled`` after reset
+     - invariant: the macro's read data moves only on a read
    * - ``out_writer``
      - ``clk_read``, ``clk_visible``, ``clk_pins``, ``clk_counts``, ``clk_low``, ``clk_base``
      - clk_core
      - a read pointer compare; a pointer clear or visible step; ``write_decide``; a blocked write, frame
        start, data word or fill; an even channel; a pointer clear or an admitted frame
+     - ``clk_visible``: invariant, ``ob_wr_ptr_gray`` equals the Gray code of ``visible``. The other five:
+       logic (``clk_read`` a compare)
    * - ``seg_reader``
      - ``clk_decide``, ``clk_final``, ``clk_target``, ``clk_early``
      - clk_core
      - a slot decision or end clear; a finalize or end clear; a pointer clear or finalize; a start in the
        third pipeline stage or a beat marker
+     - logic, all four
    * - ``transpose``
      - ``clk_tags``, ``clk_pipe``
      - clk_core
      - a segment tag strobe, last write or third-stage start; a compare of the read pipeline
+     - logic, both (``read_go`` is ``write_last``)
    * - ``unwrapper``
      - ``clk_a``, ``clk_b``, ``clk_c``, ``clk_d``, ``clk_state``, ``clk_outputs``
      - clk_core
      - a compare of each stage's next and present value (the outputs also on ``pipe_end[8]``)
+     - logic, all six (compares)
    * - ``unwrapper``
      - ``clk_stage`` (8), ``clk_pins`` (2), ``clk_history``
      - clk_core
      - the stage's token; a bank read or write request; a frame start or write commit
+     - stage 1 (a compare), ``clk_pins`` and ``clk_history``: logic. Stages 2 to 8: invariant, a stage
+       whose token is low holds what the stage before it holds
+
+A gate is exact by logic where its enable covers every load condition of its registers in 2.1's
+next-state logic, or is a compare of their next and present value, so it is exact in any state. The
+others are exact only in the states that the design reaches: their gate closes on edges where 2.1 would load
+the register again, and this keeps 2.1's value only because an invariant makes the two equal. Two such
+invariants lie inside one unit (the unwrapper's stage tokens, the output writer's Gray copy), and the unit
+proofs below reach them from reset. The read-data hold belongs to the SRAM macro, which a proof sees only at
+its pins, so the lockstep run checks it instead. The RTL has a ninth channel stage in the unwrapper, read
+only by its schedule assertions, which synthesis removes with its gate, as it removes the stage from 2.1.
+The 48 gates are those of the netlist.
 
 Together the 48 gates clock 1,944 flops. The gate savings table (``make lp-gate-savings``) expects 8.17 mW
 less at the flops' clock pins over the whole workload and 8.01 mW over the steady pulses. The ``fft_pass16``
@@ -1324,8 +1351,19 @@ Checks
 The locked bench runs on the 2.2 copy in every run (``make lp-bench``), and a lockstep simulation holds the
 2.1 and 2.2 RTL in one run of every bench test and compares each register behind a new gate with its 2.1
 twin on every edge of the gate's clock (``make lp-lockstep``, seen failing on a gate that opens one edge
-late, ``make lp-lockstep-fault``). The equivalence tool has not proved the 2.2 RTL against 2.1's: it cannot
-read the 2.2 RTL as a candidate, and with the 2.2 netlist against the 2.1 RTL and the gates as enables it
-ends without an answer (``make lp-equivalence-21``). The lockstep simulation stands in.
+late, ``make lp-lockstep-fault``). Each of the three invariants is checked at every edge of the same
+lockstep runs, and each check was seen failing on a planted break of its invariant
+(``make lp-lockstep-invariant-fault``).
+
+The equivalence tool did not prove the whole 2.2 design against 2.1's: with the 2.2 netlist against the 2.1
+RTL and the gates as enables it ends without an answer (``make lp-equivalence-21``). It proves the changed
+units one at a time instead (``make lp-equivalence-units``): each 2.2 module, synthesized, against its 2.1
+module, with the gates read as enables, ``test_mode`` held at 0 and the module's resets held for eight
+ticks. The SRAM wrappers inside the transpose and the unwrapper stay black boxes there. Ten of the thirteen
+units are proven, 41 of the 48 gates. The three SRAM wrappers come out not equivalent, since the macro's
+output is free at its pins and may change on an edge with no read. They stay open, and the lockstep run
+with its read-data check stands in for them. The top module, whose one change connects
+``test_mode`` to the output stream, is not proved, nor is the composition of the units into it. A planted wrong enable in the band
+selector comes out not equivalent (``make lp-equivalence-units-fault``).
 
 Design review rows P1 to P5 belong to this release.

@@ -19,8 +19,9 @@ gates against 2.1 pass. Open:
 * No whole sign-off of 2.2 from a clean checkout, and no release run of the five levels.
 * The mutant draw on the 2.2 RTL catches 20 of 30 (26 needed), one fewer than on 2.1; its survivors are not
   traced. Listed in ``signoff/pending``.
-* The equivalence tool has not proved the 2.2 RTL or netlist against 2.1's RTL (no answer with the gates as
-  enables); the lockstep simulation stands in.
+* The equivalence tool has not proved the whole 2.2 design against 2.1's (no answer with the gates as
+  enables). Unit by unit it proves ten of the thirteen changed modules against 2.1's, 41 of the 48 gates; the
+  three SRAM wrappers stay open, and the lockstep simulation with its read-data check stands in for them.
 * The power split of the steady windows by unit and domain (the whole run's is in run record low-power
   layout 1). The integration notes for 2.2 rest on the ``--only`` runs.
 

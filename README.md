@@ -79,7 +79,7 @@ compares the figures with the record.
 | 1.0 | `make` (synthesis to detailed placement and the floorplan check), `gds` (clock trees, routing, the ECO on extracted wires, GDS), `antenna-strict` (strict deck on the GDS, ten minutes), `antenna-strict-test` (planted plates), `views` (hand-off views, read back and checked), `pin_table` (the integration notes' pin table), `power-corners` (slow and fast corners), the own checks `clock_report`, `scan-sim`, `reset-sim`, and `floorplan-routed-test` (the floorplan check on planted faults of the routed database) |
 | 1.1 | `eco-sources` (patched copy in `build/eco1/src`), `eco-synth`, `eco1-place`, `eco1-route` and `eco1-gds` (ECO stages on the routed database of 1.0), `eco1-signoff`, `eco1-checks`, `eco1-views`, `eco1-equivalence`, `eco1-image`, `eco1-faults` (nineteen planted faults, six minutes) |
 | 2.0 | `compact-place` or `compact-gds` (synthesized again and laid out in `build/compact`), `compact-signoff`, `compact-checks`, `compact-views`, `compact-images`, the CI steps `compact-ci-flow`, `compact-pins-test`, `compact-spares-test`, the planted-fault tests of the routed checks `compact-abstract-pins-test` and `compact-floorplan-test`, and `compact-pin-plan` (from the top's ports), `compact-pin-table`, `compact-spare-table` (integration notes) |
-| 2.2 | `lp-sources`, `lp-synth`, `lp-place`, `lp-cts`, `lp-clock-tree`, `lp-gds` (laid out again in `build/lp`), `lp-signoff`, `lp-checks`, `lp-views`, `lp-lockstep` (2.1 and 2.2 RTL side by side on every bench run), `lp-lockstep-fault`, `lp-bench`, `lp-idle-edges` and `lp-gate-savings` (idle clock edges and the gates' expected savings), `lp-equivalence-21` (no answer yet), and the planted-fault tests `lp-pins-test`, `lp-spares-test`, `lp-abstract-pins-test`, `lp-floorplan-test` |
+| 2.2 | `lp-sources`, `lp-synth`, `lp-place`, `lp-cts`, `lp-clock-tree`, `lp-gds` (laid out again in `build/lp`), `lp-signoff`, `lp-checks`, `lp-views`, `lp-lockstep` (2.1 and 2.2 RTL side by side on every bench run), `lp-lockstep-fault`, `lp-lockstep-invariant-fault` (a planted break of each invariant that a gate rests on), `lp-bench`, `lp-idle-edges` and `lp-gate-savings` (idle clock edges and the gates' expected savings), `lp-equivalence-21` (no answer), `lp-equivalence-units` (each changed unit against 2.1's; the SRAM wrappers stay open, so it ends non-zero) and `lp-equivalence-units-fault`, and the planted-fault tests `lp-pins-test`, `lp-spares-test`, `lp-abstract-pins-test`, `lp-floorplan-test` |
 | 2.1 | `eco2-sources` (1.1's copy with the 2.1 patches in `build/eco2/src`), `eco2-synth`, `eco2-edit`, `eco2-route` and `eco2-gds` (metal-only ECO stages on the routed database of 2.0), `eco2-signoff`, `eco2-checks`, `eco2-views`, `eco2-equivalence`, `eco2-image`, `eco2-spare-table`, `eco2-mask-nets` (nets behind each changed mask, and the layers of a cut-only stage), the planted-fault tests `eco2-spares-test`, `eco2-masks-test` and `eco2-mask-nets-test`, `eco2-faults` (nine planted RTL faults, three minutes), `eco2-reset-sim` |
 
 ## Where things are
