@@ -45,7 +45,7 @@ for plusargs in "${runs[@]}"; do
   $SIMULATE -f "$work/bench.f" --top rivulet_das_tb $plusargs +period_ns="$period" > "$log" 2>&1
   code=$?
   bench=FAIL
-  [ "$(grep -v '^LOCKSTEP\|LOCKSTEP mismatch\|LOCKSTEP FAIL' "$log" | grep -v '^\s*$' | tail -n 1)" = "BENCH PASS" ] \
+  [ "$(grep -v '^LOCKSTEP\|LOCKSTEP mismatch\|LOCKSTEP FAIL\|Scope: rivulet_das_tb\.u_lp_' "$log" | grep -v '^\s*$' | tail -n 1)" = "BENCH PASS" ] \
     && ! grep -q 'BENCH FAIL' "$log" && bench=PASS
   lockstep=FAIL
   grep -qx 'LOCKSTEP PASS' "$log" && [ "$code" -eq 0 ] && lockstep=PASS
