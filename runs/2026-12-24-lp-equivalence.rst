@@ -52,6 +52,9 @@ register takes the new value where 2.2's holds. Whether that can happen is a pro
 of the wrapper, and the lockstep run checks it below. The top module, whose one change connects
 ``test_mode`` to the output stream, is not proved, nor is the composition of the units.
 
+With a wall budget of 1 s the unwrapper alone ends ``no-answer`` (the checker's ``INCONCLUSIVE (exit 2):
+budget-exhausted``) and the unit script exits 1, so a unit out of time counts as open.
+
 ``make lp-equivalence-units-fault`` applies ``tests/lp_lockstep/wrong_enable.patch`` (the band selector's
 output tag gate opens on ``pipe_start[2]`` in place of ``pipe_start[1]``) and proves the band selector:
 ``not-equivalent`` in 3 s, and the target reports the fault caught. Before the target was narrowed to that
