@@ -38,6 +38,18 @@ lp-lockstep-fault: lp-sources
 	@patch -p1 -s -d $(LP_FAULT) --no-backup-if-mismatch < tests/lp_lockstep/wrong_enable.patch
 	@$(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $(LP_FAULT) $(LP_FAULT)/run mismatch
 
+# Each invariant that a gate rests on, broken by its own planted fault, which the invariant's check must catch
+LP_INVARIANT_FAULTS := read_hold token gray
+.PHONY: lp-lockstep-invariant-fault
+lp-lockstep-invariant-fault: lp-sources
+	@for invariant in $(LP_INVARIANT_FAULTS); do \
+	  work=$(LP_BUILD)/invariant_fault/$$invariant; \
+	  rm -rf $$work && mkdir -p $$work && cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $$work/ \
+	  && sed "s|^$(LP_SRC)/|$$work/|" $(LP_SRC)/files.f > $$work/files.f \
+	  && patch -p1 -s -d $$work --no-backup-if-mismatch < tests/lp_lockstep/$${invariant}_fault.patch \
+	  && echo "$$invariant:" && $(LP_LOCKSTEP_ENV) bash tests/lp_lockstep/run.sh $$work $$work/run invariant:$$invariant \
+	  || exit 1; done
+
 # Expected saving of each new gate: the idle-edge probe on the 2.2 copy, its gated clocks against their roots
 LP_GATES := $(LP_BUILD)/gate_savings
 .PHONY: lp-gate-savings
@@ -61,3 +73,36 @@ include tools/lp_equivalence.mk
 .PHONY: lp-equivalence-21
 lp-equivalence-21: lp-synth eco2-synth
 	$(call gate_equivalence,$(ECO2_SRC)/files.f,$(LP_NETLIST),$(ECO2_BUILD)/synth/stages,$(LP_BUILD)/synth/stages,$(LP_BUILD)/equivalence_21)
+
+# Each changed unit of 2.2 against its 2.1 module, gates as enables and test_mode at 0, one time budget a unit.
+# Ends non-zero unless every unit is proven: a unit without an answer stays open.
+LP_UNITS := $(LP_BUILD)/equivalence_units
+LP_UNIT_WALL ?= 300
+# $(call unit_proofs,2.2 file list,work folder,units or empty for all)
+define unit_proofs
+	@mkdir -p $(2) && : > $(2)/verdicts.csv
+	@printf '%-16s %-16s %6s\n' unit verdict seconds
+	@grep -v '^#' lp/equivalence_units.txt | while read -r unit clocks resets boxes gates; do \
+	  [ -z "$(3)" ] || echo " $(3) " | grep -q " $$unit " || continue; \
+	  bash tools/unit_equivalence.sh $$unit $$clocks $$resets $$boxes $(ECO2_SRC)/files.f $(1) $(2)/$$unit \
+	    $(LP_UNIT_WALL); \
+	  cat $(2)/$$unit/verdict.csv >> $(2)/verdicts.csv; done
+endef
+
+.PHONY: lp-equivalence-units lp-equivalence-units-fault
+lp-equivalence-units: lp-sources eco2-sources
+	$(call unit_proofs,$(LP_SRC)/files.f,$(LP_UNITS))
+	@open=$$(grep -vc ',proven,' $(LP_UNITS)/verdicts.csv); \
+	  if [ $$open -ne 0 ]; then echo "unit proofs: $$open of $$(wc -l < $(LP_UNITS)/verdicts.csv) units not proven"; exit 1; fi; \
+	  echo "unit proofs: every unit proven"
+
+# The band selector on the copy with the planted wrong enable, which must come out not equivalent
+LP_UNITS_FAULT := $(LP_BUILD)/equivalence_units_fault
+lp-equivalence-units-fault: lp-sources eco2-sources
+	@rm -rf $(LP_UNITS_FAULT) && mkdir -p $(LP_UNITS_FAULT) && cp -r $(LP_SRC)/rtl $(LP_UNITS_FAULT)/
+	@sed 's|^$(LP_SRC)/|$(LP_UNITS_FAULT)/|' $(LP_SRC)/files.f > $(LP_UNITS_FAULT)/files.f
+	@patch -p1 -s -d $(LP_UNITS_FAULT) --no-backup-if-mismatch < tests/lp_lockstep/wrong_enable.patch
+	$(call unit_proofs,$(LP_UNITS_FAULT)/files.f,$(LP_UNITS_FAULT)/run,band_select)
+	@if grep -q '^band_select,not-equivalent,' $(LP_UNITS_FAULT)/run/verdicts.csv; then \
+	  echo "unit proofs: the planted wrong enable is caught"; \
+	else echo "unit proofs: FAIL, the planted wrong enable is not caught"; exit 1; fi
