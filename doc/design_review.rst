@@ -14,7 +14,7 @@ to C6 belong to the compact derivative (release 2.0), from one reading of its pl
 Rows M1 to M5 belong to revision 2.1, the metal-only ECO on release 2.0, from one reading of its plan
 before the ECO stage was written. Run record ECO 2 gives the runs of the checks that they name. Rows P1 to
 P5 belong to release 2.2, the low-power layout of revision 2.1, from one reading of its plan before the RTL
-patch was written. Rows L2 to L7 also belong to release 2.2, from a reading of its first routed layout,
+patch was written. Rows L1 to L7 also belong to release 2.2, from a reading of its first routed layout,
 checks and make rules before its whole sign-off.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
@@ -478,6 +478,22 @@ reaches is marked "not yet covered".
      - No operand path is isolated in 2.2 and no gate holds a value that is later used without a rewrite
        (every gate is exact), so no assertion is needed. An isolation added later needs one per path.
      - Not applicable in 2.2: the patch has no isolated path (``lp/rtl.patch``).
+   * - L1 equivalence of 2.2 with 2.1
+     - The whole-design proof of the 2.2 netlist against the 2.1 RTL, with the gates read as enables, ends
+       without an answer (``make lp-equivalence-21``), so no proof shows the new gates exact. Fifteen of them
+       are exact only by an invariant: the seven SRAM read-data gates (the macro's output moves only on a
+       read), unwrapper stages 2 to 8 (stage tokens) and the output writer's ``clk_visible`` (its Gray copy
+       equals the code of ``visible``).
+     - serious
+     - The gate table gives each gate's kind. Each changed unit is proved against its 2.1 module with the
+       gates as enables and ``test_mode`` at 0: 10 of 13 units (41 gates) are proven, the token and Gray
+       invariants with them from reset. The three SRAM wrappers stay open, since the macro is free at its
+       pins in the proof. The lockstep run checks each invariant on every edge, the read-data hold after the
+       SG13G2 SRAM datasheets, section Timing Diagrams.
+     - ``make lp-equivalence-units`` (ends non-zero while the SRAM units are open) and
+       ``make lp-equivalence-units-fault`` (a planted wrong enable comes out not equivalent); ``make
+       lp-lockstep`` (12 runs, no broken invariant) and ``make lp-lockstep-invariant-fault`` (each planted
+       break caught in 11 of 12 runs); run record low-power equivalence.
    * - L2 gate loads never read
      - The first 2.2 layout gave no gate's sinks, load, slew or enable timing, so a gate past its 35 fF point
        or a clock-gating check at its enable pin could pass unseen behind the electrical check's summary.
