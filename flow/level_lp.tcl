@@ -13,3 +13,9 @@ set clock_tree_max_slew 0.13
 # Spares: release 2.0's plan of 10 x 6 tiles and 46 groups, kept for its metal-only ECOs although the gated
 # netlist's size would ask for more
 set spare_tiles {10 6}
+
+# Antennas
+# The sign-off's antenna check reads each SRAM input's gate area from the pin's own layer, where the router
+# reads it from Metal3, and it found a long Metal2 wire on an address pin of the first 2.2 layout (ratio 214
+# against 200) that the router's check passed.
+set macro_gate_area_on_pin_layer 1

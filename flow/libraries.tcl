@@ -57,6 +57,10 @@ set clock_tree_options {-sink_clustering_size 8}
 set clock_tree_max_slew ""
 set clock_tree_steps ""
 
+# Antennas
+# Macro gates count from the layer that their views give
+set macro_gate_area_on_pin_layer 0
+
 # A derivative level's own outline and arrangement
 if {[info exists ::env(FLOW_LEVEL)]} {
   source [file dirname [info script]]/level_$::env(FLOW_LEVEL).tcl

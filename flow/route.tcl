@@ -6,6 +6,37 @@ read_db $build/pnr/cts.odb
 set ::clock_tree_built 1
 read_modes
 
+# Antenna gates of the macros
+# The SRAM views give each input's gate area on Metal3, where the macro joins its pin to the gate, and the
+# router's check counts the gate from there. The sign-off's antenna check counts it from the pin's own layer
+# (Metal2). A level that sets macro_gate_area_on_pin_layer gives each such pin the same gate area on its own
+# layer as well, so that the cures below meet the stricter reading.
+if {$macro_gate_area_on_pin_layer} {
+  foreach master_name $sram_masters {
+    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+      if {![$mterm hasDefaultAntennaModel]} {
+        continue
+      }
+      set pin_layer ""
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING" &&
+              ($pin_layer eq "" || [$layer getRoutingLevel] < [$pin_layer getRoutingLevel])} {
+            set pin_layer $layer
+          }
+        }
+      }
+      set model [$mterm getDefaultAntennaModel]
+      set entries [$model getGateArea]
+      set layers [lmap entry $entries {[lindex $entry 1] getName}]
+      if {$pin_layer ne "" && [$pin_layer getName] ni $layers && [llength $entries] > 0} {
+        $model addGateAreaEntry [lindex $entries 0 0] $pin_layer
+      }
+    }
+  }
+}
+
 # Global route
 # Capacity is cut most on the lower layers, where the cells' pins crowd, so that detailed routing keeps room
 # there.
