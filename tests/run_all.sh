@@ -55,6 +55,8 @@ step eco2_unit_apb_regs env BUILD_DIR="$BUILD/eco2/unit/apb_regs" bash "$BUILD/e
 # the counter wrap case of a mutant survivor with its planted fault
 step lp_sources make lp-sources BUILD="$BUILD"
 step lp_lockstep_fault make lp-lockstep-fault BUILD="$BUILD"
+step lp_lockstep_invariant_fault make lp-lockstep-invariant-fault BUILD="$BUILD"
+step lp_equivalence_units_fault make lp-equivalence-units-fault BUILD="$BUILD"
 step lp_survivors make lp-survivors BUILD="$BUILD"
 step lp_survivors_fault make lp-survivors-fault BUILD="$BUILD"
 
