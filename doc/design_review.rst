@@ -15,7 +15,7 @@ Rows M1 to M5 belong to revision 2.1, the metal-only ECO on release 2.0, from on
 before the ECO stage was written. Run record ECO 2 gives the runs of the checks that they name. Rows P1 to
 P5 belong to release 2.2, the low-power layout of revision 2.1, from one reading of its plan before the RTL
 patch was written. Rows L1 to L7 also belong to release 2.2, from a reading of its first routed layout,
-checks and make rules before its whole sign-off.
+checks and make rules before its whole sign-off, and row L8 from the first attempt at that sign-off.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -556,3 +556,14 @@ reaches is marked "not yet covered".
      - minor
      - Tables mended.
      - Read in the README.
+   * - L8 antenna gate layer of the SRAM pins
+     - The SRAM views give each input's gate area on Metal3, and the router's antenna check counts the gate
+       from there, while the sign-off's check counts it from the pin's own layer. The first recorded
+       sign-off of 2.2 failed on ``net3081`` at ``u_out_buffer.u_macro/A_ADDR[2]``: 211 um of Metal2 on the
+       pin's side of a jumper, ratio 214.24 against 200.
+     - serious
+     - The 2.2 route stage gives each such pin the same gate area on its own layer as well
+       (``macro_gate_area_on_pin_layer``), so the router's cure meets the stricter reading. One more jumper
+       is placed, next to the pin; the earlier levels keep their layouts byte for byte.
+     - The sign-off's antenna check on the mended layout (run record low-power layout 2, and the recorded
+       sign-off of 2.2).
