@@ -33,7 +33,7 @@ lp-synth: lp-sources
 
 # Layout: release 2.0's stages and level settings in the derivative's build folder, with its own clock trees
 .PHONY: lp-place lp-cts lp-clock-tree lp-gds lp-checks lp-views lp-signoff lp-equivalence lp-ci-flow lp-pins \
-  lp-spares lp-macros lp-images lp-clock-gates lp-clock-gates-test lp-pins-test lp-spares-test lp-abstract-pins-test lp-floorplan-test
+  lp-spares lp-macros lp-images lp-power-windows lp-clock-gates lp-clock-gates-test lp-pins-test lp-spares-test lp-abstract-pins-test lp-floorplan-test
 
 lp-place: lp-synth
 	$(LP_MAKE) detail_place check_floorplan
@@ -169,3 +169,18 @@ lp-enable-cones-test: $(LP_CONES_ROUTED) $(LP_CONES_REFERENCE_ROUTED)
 	  rm -f $(LP_CONES_TEST)/$$fault.v; \
 	done; exit $$status
 	@echo "lp-enable-cones-test: the test enable on scan_en, the netlist without gates and the cut netlist each fail"
+
+# Power over the steady pulses 1 to 2 and 17 to 18, beside the whole run that the sign-off judges. The windows
+# are the activity bounds of run record low-power trace; each gets a configuration and a power-only run.
+LP_WINDOWS := 1-2:57205.2:159605.2 17-18:876405.2:978805.2
+.PHONY: lp-power-windows
+lp-power-windows: lp-gds
+	@mkdir -p $(LP_BUILD)/window
+	@status=0; for window in $(LP_WINDOWS); do \
+	  name=$${window%%:*}; bounds=$${window#*:}; \
+	  printf 'include = ["signoff/rivulet_das-compact-lp.toml"]\n\n[power]\nfrom_ns = %s\nto_ns = %s\n' \
+	    $${bounds%%:*} $${bounds#*:} > $(LP_BUILD)/window/lp-pulses-$$name.toml; \
+	  signoff run $(LP_BUILD)/window/lp-pulses-$$name.toml --only power -j 4 --out $(LP_BUILD)/so_pulses_$$name \
+	    > $(LP_BUILD)/so_pulses_$$name.log 2>&1 || status=1; \
+	  grep -h '^figures:' $(LP_BUILD)/so_pulses_$$name.log | sed "s/^/pulses $$name: /"; \
+	done; exit $$status
