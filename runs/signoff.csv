@@ -41,6 +41,20 @@ rivulet_das-compact-eco2,setup_slack_ns,0.789528
 rivulet_das-compact-eco2,synth_cells,36118
 rivulet_das-compact-eco2,timed_endpoints,41284
 rivulet_das-compact-eco2,wire_length_um,1.92674e+06
+rivulet_das-compact-lp,bench_frame_cycles,5504
+rivulet_das-compact-lp,cell_area_um2,800521
+rivulet_das-compact-lp,core_area_um2,2.24096e+06
+rivulet_das-compact-lp,die_area_um2,2.30823e+06
+rivulet_das-compact-lp,excepted_endpoints,474
+rivulet_das-compact-lp,exceptions,10
+rivulet_das-compact-lp,hold_slack_ns,0.076584
+rivulet_das-compact-lp,max_delays_ns,6
+rivulet_das-compact-lp,period_ns,8.333
+rivulet_das-compact-lp,power_mw,56.008
+rivulet_das-compact-lp,setup_slack_ns,1.00394
+rivulet_das-compact-lp,synth_cells,37054
+rivulet_das-compact-lp,timed_endpoints,41545
+rivulet_das-compact-lp,wire_length_um,2.00852e+06
 rivulet_das-eco1,bench_frame_cycles,5504
 rivulet_das-eco1,cell_area_um2,776277
 rivulet_das-eco1,core_area_um2,2.99375e+06
