@@ -10,7 +10,7 @@ is one flat level, `rivulet_das`, in IHP SG13G2 at 120 MHz, with four clock doma
 Release 1.0 is the block itself, and release 1.1 adds a programmable outlier rule as a functional ECO on
 its routed layout. Release 2.0 lays revision 1.1 out again in an outline 24.8% smaller, with a pin plan and
 spare cells, and revision 2.1 (`ID` 0x5244_0003, `STATUS.STOP_REQ`) is a metal-only ECO on those spares:
-eight spares used, 24 nets rerouted, no cell added, moved or resized. Release 2.2 (in progress) lays 2.1 out
+eight spares used, 24 nets rerouted, no cell added, moved or resized. Release 2.2 lays 2.1 out
 again in 2.0's outline and pin plan with 48 clock gates and a smaller clk_core tree, at 56.0 mW on the workload
 against 2.1's 66.05 mW. The release notes give each change.
 
@@ -25,26 +25,26 @@ each: the mutant check's full draw, listed in `signoff/pending`. The bench catch
 are needed, and 1.1, 2.0 and 2.1 share the RTL and bench that the draw judges, apart from 2.1's two new
 register bits. Every other check passed, the comparison with the recorded figures included, and so did the
 own checks and views of every level; make ends with status 2 and names the four sign-off steps. The earlier
-release runs of 1.0 (`02193a6`), 1.1 (`277ae97`) and 2.0 (`a885ace`) gave the same verdicts. Release 2.2 is
-not released: its layout passes the sign-off's power (56.008 mW against the 59.4 mW goal), slack and electrical
-checks in `--only` runs and its own checks (run record low-power layout 1), but no whole sign-off of it has
-been run. The release notes list what else is open or was not run.
+release runs of 1.0 (`02193a6`), 1.1 (`277ae97`) and 2.0 (`a885ace`) gave the same verdicts. Release 2.2's recorded
+whole sign-off (release 2.2 sign-off 1, clean clone of `b51bd1e`) ends in `SIGNOFF OPEN` with the same one
+open check, the listed mutant draw (20 of 30), and meets its power goal there: 56.008 mW on the workload
+against at most 59.4 mW. Its own checks, views, lockstep and clock gate report pass. The release notes list what else is open or was not run.
 
 ## Targets
 
-| Target | Limit | 1.0 | 1.1 | 2.0 | 2.1 | 2.2 (not released) |
+| Target | Limit | 1.0 | 1.1 | 2.0 | 2.1 | 2.2 |
 |---|---|---|---|---|---|---|
-| Outline, 1.6 : 1, long side west-east | at most 3,071,500 um2 (2.0: 2,330,000) | 2,208.00 x 1,391.04 um, 3,071,416 um2, fixed; sign-off 5 `acc62b8` | unchanged, frozen check passed with 0 cells moved; ECO sign-off 2 `2a424d9` | 1,914.24 x 1,205.82 um, 2,308,229 um2; compact sign-off 1 `4c68df2` | unchanged, frozen check passed with 0 base-layer, placement and outline changes; ECO 2 sign-off 1 `7e0e42e` | 2.0's die and pin plan, 1,914.24 x 1,205.82 um; own floorplan and pin plan checks, low-power layout 1 `17f8378` |
-| Utilization at the start of placement | 52% (2.0: 70% within 2 points) | 52.0% (54.2% routed); placement 1 `fc4e71c`, sign-off 5 `acc62b8` | - | 70.1% (73.1% routed); floorplan check and compact sign-off 1 `4c68df2` | - (2.0's cells and places, frozen) | 70.2% (74% routed); low-power layout 1 `17f8378` |
-| Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504; sign-off 5 bench `acc62b8` | - | 5,504; compact sign-off 1 `4c68df2` | 5,504; ECO 2 sign-off 1 `7e0e42e` | 5,504; `--only bench`, low-power layout 1 |
-| Worst setup (slow, 5% OCV, 3% uncertainty) and hold (slow, typical, fast), func / shift | >= 0 | setup +0.848 / +18.09, hold +0.064 / +0.113 ns; sign-off 5 `acc62b8` | setup +0.849 / +19.025, hold +0.064 / +0.092 ns; ECO sign-off 2 `2a424d9` | setup +0.790 / +18.608, hold +0.085 / +0.119 ns; compact sign-off 1 `4c68df2` | setup +0.790 / +18.607, hold +0.085 / +0.119 ns; ECO 2 sign-off 1 `7e0e42e` | setup +1.004 / +17.365, hold +0.077 / +0.094 ns; `--only slack,electrical`, low-power layout 1 `17f8378` |
-| Clock skew per domain (clk_out), insertion, slow | 0.6 ns (0.5 ns), 2.7 ns | clk_core 0.142, clk_out 0.059, insertion 1.654 ns; own clock report, sign-off 5 `acc62b8` | clk_core 0.201, insertion 1.714 ns; own clock report, release 1.1 run `277ae97` | clk_core 0.160, clk_out 0.041, insertion 1.649 ns; own clock report `4c68df2` | clk_core 0.160, clk_out 0.041, clk_apb 0.035, insertion 1.649 ns; own clock report `7e0e42e` | clk_core 0.157, clk_out 0.098, insertion 1.699 ns; own clock report, low-power layout 1 |
-| Recovery / removal, every domain and corner | >= 0 | >= 2.383 / >= 0.227 ns; own clock report, sign-off 5 `acc62b8` | >= 2.340 / >= 0.229 ns; ECO sign-off 2 `2a424d9` | >= 2.163 / >= 0.209 ns; own clock report `4c68df2` | >= 2.163 / >= 0.209 ns; own clock report `7e0e42e` | >= 1.852 / >= 0.220 ns; own clock report, low-power layout 1 |
-| Static IR drop per rail | 3% | 0.078% (0.94 mV) at the chip's TopMetal2 crossings; sign-off 5 `acc62b8` | - | 0.093% (1.11 mV); compact sign-off 1 `4c68df2` | 0.093% (1.11 mV); ECO 2 sign-off 1 `7e0e42e` | 0.087% (1.04 mV); `--only power,ir`, low-power layout 1 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1; DRC (kit deck), LVS, router markers; strict antenna deck | as stated; clean; ratio at most 200 (220 may stand) | as stated, clean with the extra rules, markers 0, strict deck no violation; sign-off 5 `acc62b8`, `make antenna-strict` on its layout | clean, markers 0, strict deck 0 markers; ECO sign-off 2 `2a424d9`, release 1.1 run with its own checks `277ae97` | as stated, clean, markers 0, strict deck 0 markers; compact sign-off 1 and its own checks `4c68df2` | as stated, clean, markers 0, strict deck 0 markers; 9 masks differ from 2.0 (Metal1 to Metal5, Via1 to Via4); ECO 2 sign-off 1 `7e0e42e` and its own checks | router markers 0, strict deck 0 markers; DRC and LVS **not run** (no whole sign-off); low-power layout 1 |
-| Line / branch coverage | 90% | 99.6% / 99.3%; sign-off 5 `acc62b8` | 99.59% / 99.27%; ECO sign-off 2 `2a424d9` and CI | 99.59% / 99.27%; compact sign-off 1 `4c68df2` | 99.59% / 99.27%; ECO 2 sign-off 1 `7e0e42e` | 99.61% / 99.32%; `--only` run, low-power layout 1 |
-| Mutant check, full draw (control) | 85% (70%) | 70%, 21 of 30, **open** (control 80%, 16 of 20); sign-off 5 `acc62b8`, release 1 `02193a6` | 70%, 21 of 30, **open** (control 80%); ECO sign-off 2 `2a424d9`, release 1.1 run `277ae97` | 70%, 21 of 30, **open** (control 80%); compact sign-off 1 `4c68df2` | 70%, 21 of 30, **open** (control 80%), no drawn mutant in the new logic; ECO 2 sign-off 1 `7e0e42e` | 66.7%, 20 of 30, **open** (control 80%); `--only` run, low-power layout 1 |
-| Power of the workload, typical corner | no limit (2.2: at most 59.4 mW) | 65.8 mW; sign-off 5 `acc62b8` | 65.91 mW; release 1.1 run `277ae97` | 66.05 mW; compact sign-off 1 `4c68df2` | 66.05 mW; ECO 2 sign-off 1 `7e0e42e` | 56.008 mW, goal 59.4 met in `--only power` (61.4 mW over steady pulses); low-power layout 1 `17f8378` |
+| Outline, 1.6 : 1, long side west-east | at most 3,071,500 um2 (2.0: 2,330,000) | 2,208.00 x 1,391.04 um, 3,071,416 um2, fixed; sign-off 5 `acc62b8` | unchanged, frozen check passed with 0 cells moved; ECO sign-off 2 `2a424d9` | 1,914.24 x 1,205.82 um, 2,308,229 um2; compact sign-off 1 `4c68df2` | unchanged, frozen check passed with 0 base-layer, placement and outline changes; ECO 2 sign-off 1 `7e0e42e` | 2.0's die and pin plan, 1,914.24 x 1,205.82 um, 2,308,229 um2; release 2.2 sign-off 1 `b51bd1e` with its own floorplan and pin plan checks |
+| Utilization at the start of placement | 52% (2.0: 70% within 2 points) | 52.0% (54.2% routed); placement 1 `fc4e71c`, sign-off 5 `acc62b8` | - | 70.1% (73.1% routed); floorplan check and compact sign-off 1 `4c68df2` | - (2.0's cells and places, frozen) | 70.2% (73.7% routed); low-power layout 1 `17f8378`, release 2.2 sign-off 1 `b51bd1e` |
+| Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504; sign-off 5 bench `acc62b8` | - | 5,504; compact sign-off 1 `4c68df2` | 5,504; ECO 2 sign-off 1 `7e0e42e` | 5,504; release 2.2 sign-off 1 `b51bd1e` |
+| Worst setup (slow, 5% OCV, 3% uncertainty) and hold (slow, typical, fast), func / shift | >= 0 | setup +0.848 / +18.09, hold +0.064 / +0.113 ns; sign-off 5 `acc62b8` | setup +0.849 / +19.025, hold +0.064 / +0.092 ns; ECO sign-off 2 `2a424d9` | setup +0.790 / +18.608, hold +0.085 / +0.119 ns; compact sign-off 1 `4c68df2` | setup +0.790 / +18.607, hold +0.085 / +0.119 ns; ECO 2 sign-off 1 `7e0e42e` | setup +1.004 / +17.365, hold +0.077 / +0.094 ns; release 2.2 sign-off 1 `b51bd1e` |
+| Clock skew per domain (clk_out), insertion, slow | 0.6 ns (0.5 ns), 2.7 ns | clk_core 0.142, clk_out 0.059, insertion 1.654 ns; own clock report, sign-off 5 `acc62b8` | clk_core 0.201, insertion 1.714 ns; own clock report, release 1.1 run `277ae97` | clk_core 0.160, clk_out 0.041, insertion 1.649 ns; own clock report `4c68df2` | clk_core 0.160, clk_out 0.041, clk_apb 0.035, insertion 1.649 ns; own clock report `7e0e42e` | clk_core 0.157, clk_out 0.098, insertion 1.699 ns; own clock report, release 2.2 sign-off 1 `b51bd1e` |
+| Recovery / removal, every domain and corner | >= 0 | >= 2.383 / >= 0.227 ns; own clock report, sign-off 5 `acc62b8` | >= 2.340 / >= 0.229 ns; ECO sign-off 2 `2a424d9` | >= 2.163 / >= 0.209 ns; own clock report `4c68df2` | >= 2.163 / >= 0.209 ns; own clock report `7e0e42e` | >= 1.852 / >= 0.220 ns; own clock report, release 2.2 sign-off 1 `b51bd1e` |
+| Static IR drop per rail | 3% | 0.078% (0.94 mV) at the chip's TopMetal2 crossings; sign-off 5 `acc62b8` | - | 0.093% (1.11 mV); compact sign-off 1 `4c68df2` | 0.093% (1.11 mV); ECO 2 sign-off 1 `7e0e42e` | 0.087% (1.04 mV); release 2.2 sign-off 1 `b51bd1e` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1; DRC (kit deck), LVS, router markers; strict antenna deck | as stated; clean; ratio at most 200 (220 may stand) | as stated, clean with the extra rules, markers 0, strict deck no violation; sign-off 5 `acc62b8`, `make antenna-strict` on its layout | clean, markers 0, strict deck 0 markers; ECO sign-off 2 `2a424d9`, release 1.1 run with its own checks `277ae97` | as stated, clean, markers 0, strict deck 0 markers; compact sign-off 1 and its own checks `4c68df2` | as stated, clean, markers 0, strict deck 0 markers; 9 masks differ from 2.0 (Metal1 to Metal5, Via1 to Via4); ECO 2 sign-off 1 `7e0e42e` and its own checks | as stated, clean, markers 0, strict deck 0 markers; release 2.2 sign-off 1 `b51bd1e` and its own checks |
+| Line / branch coverage | 90% | 99.6% / 99.3%; sign-off 5 `acc62b8` | 99.59% / 99.27%; ECO sign-off 2 `2a424d9` and CI | 99.59% / 99.27%; compact sign-off 1 `4c68df2` | 99.59% / 99.27%; ECO 2 sign-off 1 `7e0e42e` | 99.61% / 99.32%; release 2.2 sign-off 1 `b51bd1e` |
+| Mutant check, full draw (control) | 85% (70%) | 70%, 21 of 30, **open** (control 80%, 16 of 20); sign-off 5 `acc62b8`, release 1 `02193a6` | 70%, 21 of 30, **open** (control 80%); ECO sign-off 2 `2a424d9`, release 1.1 run `277ae97` | 70%, 21 of 30, **open** (control 80%); compact sign-off 1 `4c68df2` | 70%, 21 of 30, **open** (control 80%), no drawn mutant in the new logic; ECO 2 sign-off 1 `7e0e42e` | 66.7%, 20 of 30, **open** (control 80%), survivors traced; release 2.2 sign-off 1 `b51bd1e` |
+| Power of the workload, typical corner | no limit (2.2: at most 59.4 mW) | 65.8 mW; sign-off 5 `acc62b8` | 65.91 mW; release 1.1 run `277ae97` | 66.05 mW; compact sign-off 1 `4c68df2` | 66.05 mW; ECO 2 sign-off 1 `7e0e42e` | 56.008 mW, goal 59.4 met (61.4 mW over the steady pulses); release 2.2 sign-off 1 `b51bd1e` |
 | Metal-only ECO size (2.1) | 0 cells added, removed, moved, resized; rerouted nets at most twice the stage's estimate (48) | - | - | - | 0, 0, 0, 0; 24 nets rerouted; ECO 2 sign-off 1 `7e0e42e` | - |
 
 Per-domain recovery and removal slack from the own clock script (`make clock_report`, sign-off 5 layout, ns):
@@ -65,7 +65,7 @@ folder, and every result is rebuilt from committed files.
 
 `make test` is the test command, which continuous integration runs (about 20 minutes, steps in
 `tests/run_all.sh`). It covers the models, cases and unit benches of 1.0, 1.1 and 2.1, the bench on all
-four copies with mutants and coverage on 2.2, the planted gate fault of the 2.2 lockstep, placement of 1.0 and 2.0 with their own checks, proofs,
+four copies with mutants and coverage on 2.2, the planted gate fault and invariant breaks of the 2.2 lockstep, the planted wrong enable of its unit proofs, the counter wrap case, placement of 1.0 and 2.0 with their own checks, proofs,
 planted faults and early sign-off runs, the strict antenna check on planted plates, and the scan shift and
 reset simulations. `make signoff` builds 1.0, 1.1, 2.0, 2.1 and 2.2 in turn from a clean checkout to GDS and runs
 the sign-off, own checks, strict antenna deck and views on each (the four levels up to 2.1 took 2 h 54 min in
@@ -80,7 +80,7 @@ compares the figures with the record.
 | 1.1 | `eco-sources` (patched copy in `build/eco1/src`), `eco-synth`, `eco1-place`, `eco1-route` and `eco1-gds` (ECO stages on the routed database of 1.0), `eco1-signoff`, `eco1-checks`, `eco1-views`, `eco1-equivalence`, `eco1-image`, `eco1-faults` (nineteen planted faults, six minutes) |
 | 2.0 | `compact-place` or `compact-gds` (synthesized again and laid out in `build/compact`), `compact-signoff`, `compact-checks`, `compact-views`, `compact-images`, the CI steps `compact-ci-flow`, `compact-pins-test`, `compact-spares-test`, the planted-fault tests of the routed checks `compact-abstract-pins-test` and `compact-floorplan-test`, and `compact-pin-plan` (from the top's ports), `compact-pin-table`, `compact-spare-table` (integration notes) |
 | 2.1 | `eco2-sources` (1.1's copy with the 2.1 patches in `build/eco2/src`), `eco2-synth`, `eco2-edit`, `eco2-route` and `eco2-gds` (metal-only ECO stages on the routed database of 2.0), `eco2-signoff`, `eco2-checks`, `eco2-views`, `eco2-equivalence`, `eco2-image`, `eco2-spare-table`, `eco2-mask-nets` (nets behind each changed mask, and the layers of a cut-only stage), the planted-fault tests `eco2-spares-test`, `eco2-masks-test` and `eco2-mask-nets-test`, `eco2-faults` (nine planted RTL faults, three minutes), `eco2-reset-sim` |
-| 2.2 | `lp-sources`, `lp-synth`, `lp-place`, `lp-cts`, `lp-clock-tree`, `lp-gds` (laid out again in `build/lp`), `lp-signoff`, `lp-checks`, `lp-views`, `lp-lockstep` (2.1 and 2.2 RTL side by side on every bench run, with the invariants that some gates rest on), `lp-bench`, `lp-idle-edges` and `lp-gate-savings` (idle clock edges and the gates' expected savings), `lp-equivalence-21` (no answer), `lp-equivalence-units` (each changed unit against 2.1's; the SRAM wrappers stay open, so it ends non-zero), `lp-survivors` (status counters through bit 15 and the wrap, for a survivor of the mutant draw), `lp-clock-gates` (each gate's sinks, load, slew and enable timing at three corners), `lp-enable-cones` (cells in the gates' enable cones), and the planted-fault tests `lp-lockstep-fault`, `lp-lockstep-invariant-fault`, `lp-equivalence-units-fault`, `lp-survivors-fault`, `lp-clock-gates-test`, `lp-enable-cones-test`, `lp-pins-test`, `lp-spares-test`, `lp-abstract-pins-test`, `lp-floorplan-test` |
+| 2.2 | `lp-sources`, `lp-synth`, `lp-place`, `lp-cts`, `lp-clock-tree`, `lp-gds` (laid out again in `build/lp`), `lp-signoff`, `lp-checks`, `lp-views`, `lp-lockstep` (2.1 and 2.2 RTL side by side on every bench run, with the invariants that some gates rest on), `lp-bench`, `lp-idle-edges` and `lp-gate-savings` (idle clock edges and the gates' expected savings), `lp-power-windows` (power over the steady pulses), `lp-equivalence-21` (no answer), `lp-equivalence-units` (each changed unit against 2.1's; the SRAM wrappers stay open, so it ends non-zero), `lp-survivors` (status counters through bit 15 and the wrap, for a survivor of the mutant draw), `lp-clock-gates` (each gate's sinks, load, slew and enable timing at three corners), `lp-enable-cones` (cells in the gates' enable cones), and the planted-fault tests `lp-lockstep-fault`, `lp-lockstep-invariant-fault`, `lp-equivalence-units-fault`, `lp-survivors-fault`, `lp-clock-gates-test`, `lp-enable-cones-test`, `lp-pins-test`, `lp-spares-test`, `lp-abstract-pins-test`, `lp-floorplan-test` |
 
 ## Where things are
 
