@@ -2061,19 +2061,22 @@ Used spares
 .. End of the generated used spare table.
 
 
-Release 2.2 (in progress)
-=========================
+Release 2.2
+===========
 
 Release 2.2 has revision 2.1's function, ports and registers, laid out again from synthesis in release
 2.0's outline (1,914.24 x 1,205.82 um), pin plan, macro places and spare plan, with 48 more clock gates. It is
-meant as a drop-in replacement for 2.0 and 2.1. It is not released, and the figures below come from the
-``--only`` runs and own checks of run record low-power layout 1, not from a whole sign-off. For the chip:
+meant as a drop-in replacement for 2.0 and 2.1. The figures below come from its recorded whole sign-off and
+own checks (run record release 2.2 sign-off 1, clean clone of ``b51bd1e``), which ended ``SIGNOFF OPEN``
+with the mutant draw the only open check. For the chip:
 
 * The abstract has the pins of the compact derivative's pin table (``make lp-views`` checks them against the
   pin plan). Obstructions, timing views, netlist, SPEF and GDS are new and replace those of 2.0 and 2.1.
 * Power on the workload at the typical corner is 56.008 mW, against 66.05 mW for 2.0 and 2.1, and 61.4 mW
-  over steady pulses against 71.3 mW. The static IR drop is 0.087% (1.04 mV) at the chip's TopMetal2
-  crossings (``--only power,ir`` on the routed layout, which gave 56.008 mW again).
+  over steady pulses against 71.3 mW. The static IR drop is 0.087% (1.04 mV) on VDD and 0.071% on VSS at
+  the chip's TopMetal2 crossings. DRC with the kit's deck, LVS and the strict antenna deck are clean.
+* Timing at the block's ports and inside it is met with setup +1.004 ns and hold +0.077 ns in func, and
+  setup +17.365 ns and hold +0.094 ns in shift, against the same port budgets as 2.0 and 2.1.
 * Clock figures at the slow corner: clk_core skew 0.157 ns and insertion 1.699 ns, clk_out 0.098 and
   1.211 ns, clk_adc 0.015 and 0.894 ns, clk_apb 0.062 and 1.429 ns. The new gates hold their sub-trees
   inside the block, and every gate is open while ``test_mode`` is high, so scan shift is as before.
@@ -2092,7 +2095,8 @@ release 1.0's, so that the chip's test program works unchanged with a drop-in, a
 the release.
 
 The cells in the enable cones were counted back from each gate's GATE pin to flops, SRAM outputs, ports and
-tie cells by ``make lp-enable-cones``, on the netlists of run record low-power layout 1. A gate is counted with
+tie cells by ``make lp-enable-cones``, on the netlists of run record low-power layout 1, whose routed netlist
+layout 2 keeps unchanged. A gate is counted with
 revision 2.1's when 2.1's netlist has it. The target also fails if any gate's test enable does not come from
 ``test_mode`` through buffers alone, and every one does.
 
