@@ -2,28 +2,49 @@
 Rivulet-DAS release notes
 =========================
 
-Release 2.2 (in progress)
-=========================
+Release 2.2
+===========
 
 Release 2.2 lays revision 2.1's function out again from synthesis in release 2.0's outline, pin plan, macro
 places and spare plan, with 48 exact clock gates in the RTL (``lp/rtl.patch``) and a clk_core tree sized for
-a 130 ps leaf slew. The specification describes it in section Release 2.2, review rows P1 to P5 cover it,
-and run records low-power trace, low-power clock trees 1 and low-power layout 1 give its runs. Releases 1.0,
-1.1, 2.0 and 2.1 still build byte for byte after the flow changes (working build at ``f510ea6``).
+a 130 ps leaf slew. It is a drop-in for 2.0 and 2.1: same ports, registers, pins and scan protocol. The
+specification describes it in section Release 2.2, review rows P1 to P5 and L1 to L8 cover it, and run
+records low-power trace, low-power clock trees 1, low-power layout 1 and 2, low-power mutants, low-power
+equivalence and release 2.2 sign-off 1 give its runs. Releases 1.0, 1.1, 2.0 and 2.1 still build byte for
+byte after the flow changes.
 
-Status: not released and not signed off. On the routed layout the sign-off's power check gives 56.008 mW on
-the whole workload (goal 59.4 mW, 2.1 66.05 mW) and 61.44 and 61.47 mW over the steady pulses (2.1 71.29 and
-71.26 mW); slack and electrical pass in an ``--only`` run; the own checks, views and the lockstep of the
-gates against 2.1 pass. Open:
+Changes
+-------
 
-* No whole sign-off of 2.2 from a clean checkout, and no release run of the five levels.
-* The mutant draw on the 2.2 RTL catches 20 of 30 (26 needed), one fewer than on 2.1; its survivors are not
-  traced. Listed in ``signoff/pending``.
-* The equivalence tool has not proved the whole 2.2 design against 2.1's (no answer with the gates as
-  enables). Unit by unit it proves ten of the thirteen changed modules against 2.1's, 41 of the 48 gates; the
-  three SRAM wrappers stay open, and the lockstep simulation with its read-data check stands in for them.
-* The power split of the steady windows by unit and domain (the whole run's is in run record low-power
-  layout 1). The integration notes for 2.2 rest on the ``--only`` runs.
+* Power on the workload at the typical corner falls from 66.05 mW to 56.008 mW (goal at most 59.4 mW), and
+  over the steady pulses from 71.29 and 71.26 mW to 61.435 and 61.468 mW. Flops on clk_core give 6.2 mW of
+  it and the clk_core tree 3.1 mW.
+* 48 new clock gates over 1,944 flops, 70 in all. Each gated register keeps its own enable, so a gate held
+  open changes nothing. 40 gates are exact by their enable logic, 15 by an invariant of the design (the SRAM
+  read-data registers, the unwrapper's stage tokens and the output writer's Gray copy), which the lockstep
+  run checks on every edge.
+* The route stage counts each SRAM input's antenna gate area from the pin's own layer as well, as the
+  sign-off's antenna check does (review row L8).
+* Every clock gate drives one tree cell; the worst gate load is 21.7 fF against its point of about 35 fF
+  (``make lp-clock-gates``).
+
+Status
+------
+
+The recorded whole sign-off (run record release 2.2 sign-off 1, clean clone of ``b51bd1e``) ends
+``SIGNOFF OPEN`` with the full mutant draw the only open check; every other check passed, DRC, LVS, antenna,
+IR (0.087%), slack (setup +1.004 ns, hold +0.077 ns) and the power goal included, and every own check, view,
+lockstep and clock gate step ended with status 0. Still open:
+
+* The mutant draw, 20 of 30 where 26 are needed, listed in ``signoff/pending`` with each survivor traced.
+  Control survivor 106 changes ``FRAMES_SENT`` after 32,768 frames; ``make lp-survivors`` covers it outside
+  the locked bench, so the draw still counts it.
+* The equivalence tool proves 10 of the 13 changed units against 2.1's (41 of the 48 gates); the three SRAM
+  wrappers stay unproved, and the whole-design proof gives no answer. The lockstep and its read-data check
+  stand in.
+* Every clock gate takes ``test_mode`` as its test enable, so the 2,684 cells of the enable cones are not
+  observed by scan tests (integration notes, section Clock gates in scan capture).
+* The gate savings count the Liberty's two clock-pin groups summed, as the sign-off's power engine does.
 
 Revision 2.1
 ============
