@@ -31,7 +31,12 @@ Changes
 Status
 ------
 
-The recorded whole sign-off (run record release 2.2 sign-off 1, clean clone of ``b51bd1e``) ends
+Release 2.2 is released at commit ``08ee798`` and is not signed off. Its release run (run record release
+2.2), ``make signoff SIGNOFF_FLAGS=--release`` of all five levels from one clean checkout in 3 h 50 min, ends
+``SIGNOFF FAIL`` on each configuration with the listed mutant row the only failed check (29, 30, 29, 30 and
+29 checks passed on 1.0, 1.1, 2.0, 2.1 and 2.2). The record check found every recorded figure within its
+tolerance, the routed DEFs equal the recorded ones byte for byte, and every own check and view of every
+level ended with status 0. The recorded whole sign-off (run record release 2.2 sign-off 1, clean clone of ``b51bd1e``) ends
 ``SIGNOFF OPEN`` with the full mutant draw the only open check; every other check passed, DRC, LVS, antenna,
 IR (0.087%), slack (setup +1.004 ns, hold +0.077 ns) and the power goal included, and every own check, view,
 lockstep and clock gate step ended with status 0. Still open:

@@ -35,3 +35,4 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-24,lp-mutants,477078c,bench,,,,,,,,,"survivors of the 2.2 draw traced (all 20 of 30, control 16 of 20): nine are 2.1's renumbered; new 4 and 105 (read-data gate without ~settled) pass the bench and fail the lockstep; 106 changes FRAMES_SENT after 32,768 frames: make lp-survivors passes on 2.2 and fails on it"
 2026-12-24,lp-layout-2,9ce90c4,route,1.004,0.0,0.077,0,0,2240962,74.0,45165,"recorded sign-off try 1 at 0946f1e stopped on antenna FAIL (net3081 Metal2 ratio 214.24 at an SRAM address pin, gate area counted from Metal3 by the router); SRAM gate areas also on the pin layer for 2.2: one more jumper, 8 DEF lines; --only antenna pass, slack electrical power routing pass (56.008 mW); 70 clock gates read at three corners, worst load 21.7 fF"
 2026-12-24,lp-signoff-1,b51bd1e,signoff,1.004,0.0,0.077,0,0,2240962,73.7,45165,"make lp-signoff --record from a clean clone: SIGNOFF OPEN, 28 passed, the listed mutant draw open; 56.008 mW against the 59.4 mW goal (goals pass), windows 61.435/61.468 mW; DRC, LVS, antenna, strict deck clean; IR 0.087%; own checks, views, lockstep, clock gates exit 0; make exit 0; 74 min"
+2026-12-24,release-2.2,08ee798,release,1.004,0.0,0.077,0,0,2240962,73.7,45165,"make signoff --release of 1.0 1.1 2.0 2.1 2.2 from one clean clone: each SIGNOFF FAIL on the listed mutant row alone (29/30/29/30/29 passed); record 16 of 16 each; own checks, views, lockstep, clock gates exit 0; DEFs byte for byte; make exit 2 naming the sign-off steps; 3 h 50 min"

@@ -25,10 +25,13 @@ each: the mutant check's full draw, listed in `signoff/pending`. The bench catch
 are needed, and 1.1, 2.0 and 2.1 share the RTL and bench that the draw judges, apart from 2.1's two new
 register bits. Every other check passed, the comparison with the recorded figures included, and so did the
 own checks and views of every level; make ends with status 2 and names the four sign-off steps. The earlier
-release runs of 1.0 (`02193a6`), 1.1 (`277ae97`) and 2.0 (`a885ace`) gave the same verdicts. Release 2.2's recorded
-whole sign-off (release 2.2 sign-off 1, clean clone of `b51bd1e`) ends in `SIGNOFF OPEN` with the same one
-open check, the listed mutant draw (20 of 30), and meets its power goal there: 56.008 mW on the workload
-against at most 59.4 mW. Its own checks, views, lockstep and clock gate report pass. The release notes list what else is open or was not run.
+release runs of 1.0 (`02193a6`), 1.1 (`277ae97`) and 2.0 (`a885ace`) gave the same verdicts. Release 2.2 is
+released at `08ee798` and not signed off: the release run of all five levels from one clean checkout
+(run record release 2.2, 3 h 50 min) ends in `SIGNOFF FAIL` on each level with the listed mutant draw the only
+failed check (29, 30, 29, 30 and 29 passed on 1.0, 1.1, 2.0, 2.1 and 2.2), every recorded figure within its
+tolerance and every own check and view passing. 2.2's recorded whole sign-off (release 2.2 sign-off 1,
+`b51bd1e`) ends in `SIGNOFF OPEN` with its draw at 20 of 30, and meets the power goal there: 56.008 mW on
+the workload against at most 59.4 mW. The release notes list what else is open or was not run.
 
 ## Targets
 
@@ -68,8 +71,7 @@ folder, and every result is rebuilt from committed files.
 four copies with mutants and coverage on 2.2, the planted gate fault and invariant breaks of the 2.2 lockstep, the planted wrong enable of its unit proofs, the counter wrap case, placement of 1.0 and 2.0 with their own checks, proofs,
 planted faults and early sign-off runs, the strict antenna check on planted plates, and the scan shift and
 reset simulations. `make signoff` builds 1.0, 1.1, 2.0, 2.1 and 2.2 in turn from a clean checkout to GDS and runs
-the sign-off, own checks, strict antenna deck and views on each (the four levels up to 2.1 took 2 h 54 min in
-the release run of 2.1; the fifth has not run in it). Every
+the sign-off, own checks, strict antenna deck and views on each (3 h 50 min in the release run of 2.2). Every
 step runs, and a step that ends non-zero is named with its exit status.
 `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and
 compares the figures with the record.
