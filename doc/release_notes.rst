@@ -20,7 +20,7 @@ Changes
   over the steady pulses from 71.29 and 71.26 mW to 61.435 and 61.468 mW. Flops on clk_core give 6.2 mW of
   it and the clk_core tree 3.1 mW.
 * 48 new clock gates over 1,944 flops, 70 in all. Each gated register keeps its own enable, so a gate held
-  open changes nothing. 40 gates are exact by their enable logic, 15 by an invariant of the design (the SRAM
+  open changes nothing. 33 gates are exact by their enable logic, 15 by an invariant of the design (the SRAM
   read-data registers, the unwrapper's stage tokens and the output writer's Gray copy), which the lockstep
   run checks on every edge.
 * The route stage counts each SRAM input's antenna gate area from the pin's own layer as well, as the

@@ -33,7 +33,8 @@ For the 2.2 level the route stage gives every SRAM input whose view has its gate
 layer the same gate area on the pin's own layer (``macro_gate_area_on_pin_layer`` in ``flow/level_lp.tcl``,
 off for the earlier levels; commit ``9ce90c4``). The cure then sees the stricter reading. The detailed
 router found 104 nets over their ratio (103 before) and placed 106 jumpers (105), the extra one a Metal3
-bridge next to ``A_ADDR[2]``. Eight lines of ``final.def`` differ, all on ``net3081``.
+bridge next to ``A_ADDR[2]``. Eight lines of ``final.def`` differ, all on ``net3081``. The layout picture of run record low-power layout 1
+(``runs/lp-layout.png``) was not drawn again, since no cell moved and only that net's wires changed.
 
 =============================  ==================  ==================
 Figure                         Layout 1            Layout 2
