@@ -12,7 +12,9 @@ SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
 NETLIST := $(SYNTH)/$(DESIGN).v
-SDC_FILES := $(SDC_FUNC) /opt/signoff/sdc.tcl
+# SDC_MORE names the files that SDC_FUNC reads in turn, so that their content counts in the stamps
+SDC_MORE ?=
+SDC_FILES := $(SDC_FUNC) $(SDC_MORE) /opt/signoff/sdc.tcl
 FLOW_LEVEL ?=
 FLOW_COMMON := flow/libraries.tcl tools/tools.mk $(if $(FLOW_LEVEL),flow/level_$(FLOW_LEVEL).tcl)
 LEVEL_ENV := $(if $(FLOW_LEVEL),FLOW_LEVEL=$(FLOW_LEVEL))
@@ -139,7 +141,10 @@ early: $(PNR)/placed.def
 # Clock trees, routing, the ECO on extracted wires and the sign-off views, timed in both modes at both corners
 .PHONY: cts route eco final gds clock_report images signoff
 SDC_SHIFT ?= constraints/shift.sdc
-TREE_COMMON := flow/corners.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) /opt/signoff/sdc.tcl
+# LEVEL_TREE_INPUTS names a level's own files that the stages from the clock tree on read
+LEVEL_TREE_INPUTS ?=
+TREE_COMMON := flow/corners.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_MORE) $(SDC_SHIFT) /opt/signoff/sdc.tcl \
+  $(LEVEL_TREE_INPUTS)
 TREE_ENV = $(PNR_ENV) SDC_SHIFT=$(abspath $(SDC_SHIFT))
 STAMP_INPUTS_cts := $(PNR)/placed.odb flow/cts.tcl $(TREE_COMMON)
 STAMP_INPUTS_route := $(PNR)/cts.odb flow/route.tcl $(TREE_COMMON)
@@ -405,6 +410,9 @@ include eco2/eco2.mk
 # Low-power derivative: revision 2.1 laid out again from synthesis in the compact outline
 include lp/lp.mk
 include lp/survivors.mk
+
+# Speed grade: release 2.2 with clk_core at 140 MHz, laid out again from synthesis in the compact outline
+include fast/fast.mk
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(STAMPS) $(BUILD)/equivalence $(BUILD)/reports

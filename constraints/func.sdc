@@ -7,8 +7,13 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # clk_core: processing chain, ring read side, output write side, reset controller
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
-set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+# Its period and setup uncertainty are the level's. A speed grade sets core_period_ns and
+# core_setup_uncertainty_ns in its own mode file, which then reads this one; releases 1.0 to 2.2 set neither and
+# take 8.333 and 0.25 here.
+if {![info exists core_period_ns]} { set core_period_ns 8.333 }
+if {![info exists core_setup_uncertainty_ns]} { set core_setup_uncertainty_ns 0.25 }
+create_clock -name clk_core -period $core_period_ns [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty_ns [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_adc: capture and ring write, forwarded with the ADC data

@@ -1369,3 +1369,16 @@ with its read-data check stands in for them. The top module, whose one change co
 selector comes out not equivalent (``make lp-equivalence-units-fault``).
 
 Design review rows P1 to P5 belong to this release.
+
+Speed grade (release 3.0)
+=========================
+
+Release 3.0 is release 2.2's function with clk_core at 140 MHz (7.142 ns, setup uncertainty 0.215 ns),
+laid out again from synthesis in release 2.0's outline, pin plan, macro places and spare plan, as a faster
+drop-in grade of 2.2. Ports, registers, ``ID`` (0x5244_0003), the frame schedule (5,504 core cycles a frame,
+now 39.3 us) and the output latency are those of 2.2. At 140 MHz the segment reader takes up to 105 MS/s
+(96 samples every 128 cycles). The other clocks and every interface budget stay as they are.
+
+The func constraints of the grade are ``constraints/func_fast.sdc``, which sets clk_core's period and setup
+uncertainty and then reads release 2.2's func constraints unchanged. Releases 1.0 to 2.2 read
+``constraints/func.sdc`` alone and keep 8.333 ns and 0.25 ns there.

@@ -1,12 +1,5 @@
-# Rivulet-DAS sign-off settings that release 1.0 and its ECOs share: modes, macros, scan, crossings and structure
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Rivulet-DAS sign-off settings that every level shares: macros, scan, crossings and structure. The modes stand
+# apart, since the speed grade reads its own func constraints.
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,5 +1,5 @@
 # Rivulet-DAS block sign-off: paths and lists that follow the implementation
-include = ["signoff/rivulet_das.limits.toml", "signoff/power_sources.toml", "signoff/rivulet_das.common.toml"]
+include = ["signoff/rivulet_das.limits.toml", "signoff/power_sources.toml", "signoff/rivulet_das.common.toml", "signoff/rivulet_das.modes.toml"]
 design = "design.json"
 patience = 3
 
