@@ -61,3 +61,68 @@ fast-profile:
 	  FLOW_LEVEL=$(if $(filter $(LP_BUILD),$(PROFILE_BUILD)),$(LP),$(FAST)) PROFILE_OUT=$(abspath $(BUILD))/profile/$(PROFILE_NAME) \
 	  $(call place_route,scripts/timing_profile.tcl,$(BUILD)/profile/$(PROFILE_NAME).log)
 	@head -n 20 $(BUILD)/profile/$(PROFILE_NAME).rpt
+
+# Own checks and views on the routed layout
+.PHONY: fast-pins fast-spares fast-macros fast-checks fast-views fast-clock-gates fast-abstract-pins-test \
+  fast-floorplan-test fast-images fast-equivalence fast-signoff fast-same-rtl fast-same-rtl-test
+
+fast-pins: $(FAST_PNR)/final.def
+	python3 scripts/check_pin_plan.py flow/compact_pins.csv $(FAST_PNR)/final.def
+
+fast-spares: $(FAST_PNR)/final.def
+	python3 scripts/check_spares.py $(FAST_PNR)/final.def $(FAST_PNR)/scan_chains.rpt
+
+# Macro places and orientations as release 2.0's, recorded at 2.0's start of placement
+fast-macros: $(COMPACT_PNR)/pdn.odb fast-gds
+	$(FAST_MAKE) check_floorplan CHECK_START=$(abspath $(COMPACT_PNR)/pdn.odb) CHECK_ROUTED=$(FAST_PNR)/final.odb \
+	  CHECK_MACROS=$(FAST_PNR)/check_macros_2.0.txt
+
+fast-checks: fast-gds
+	@$(call layout_checks,$(FAST_MAKE),$(FAST_PNR),$(FAST_SRC)/tests/reset,fast,\
+	  $(call step,fast-macros,$(SUBMAKE) --no-print-directory fast-macros);)
+
+# Each gate's load, slew and enable timing on the routed layout; the gates of revision 2.1 by their names
+fast-clock-gates: fast-gds
+	$(FAST_MAKE) clock_gates CLOCK_GATE_OLD_NAMES="$(LP_OLD_GATES)"
+	python3 scripts/clock_gate_table.py $(FAST_BUILD)/reports final > $(FAST_BUILD)/reports/clock_gates_final.rst
+	@tail -n 1 $(FAST_BUILD)/reports/clock_gates_final.rst
+
+fast-views: fast-gds
+	$(call level_views,$(FAST_MAKE),$(FAST_BUILD))
+
+fast-abstract-pins-test: fast-gds
+	$(call abstract_pins_test,fast-abstract-pins-test,$(FAST_MAKE),$(FAST_BUILD),$(FAST_BUILD)/abstract_pins_test)
+
+fast-floorplan-test: fast-gds
+	$(FAST_MAKE) floorplan-routed-test
+
+fast-equivalence: fast-place
+	$(FAST_MAKE) equivalence
+
+fast-images: fast-gds
+	$(FAST_MAKE) images
+
+# The speed grade changes no RTL: its copy equals release 2.2's file by file, which the units' proofs against
+# 2.2 would otherwise have to show
+fast-same-rtl: fast-sources
+	@diff -r $(LP_SRC)/rtl $(FAST_SRC)/rtl && echo "fast-same-rtl: the 3.0 RTL equals release 2.2's"
+
+# The comparison on a copy with one changed line, which it must fail on
+fast-same-rtl-test: fast-sources
+	@rm -rf $(FAST_BUILD)/same_rtl_test && mkdir -p $(FAST_BUILD)/same_rtl_test && cp -r $(FAST_SRC)/rtl $(FAST_BUILD)/same_rtl_test/
+	@sed -i 's/settled <= 1.b1;/settled <= 1'"'"'b0;/' $(FAST_BUILD)/same_rtl_test/rtl/lib/ram_2p_512x32.sv
+	@if diff -rq $(LP_SRC)/rtl $(FAST_BUILD)/same_rtl_test/rtl; then \
+	  echo "fast-same-rtl-test: the changed copy compared equal"; exit 1; fi
+	@echo "fast-same-rtl-test: the copy with one changed line differs"
+
+# Sign-off of the speed grade with its own checks and views
+fast-signoff: fast-gds
+	@failed=; \
+	$(call step,signoff-3.0,signoff run signoff/rivulet_das-fast.toml -j 4 $(SIGNOFF_FLAGS) --out $(FAST_BUILD)/signoff_full); \
+	$(call step,fast-checks,$(SUBMAKE) fast-checks); \
+	$(call step,fast-views,$(SUBMAKE) fast-views); \
+	$(call step,fast-abstract-pins-test,$(SUBMAKE) fast-abstract-pins-test); \
+	$(call step,fast-floorplan-test,$(SUBMAKE) fast-floorplan-test); \
+	$(call step,fast-clock-gates,$(SUBMAKE) fast-clock-gates); \
+	$(call step,fast-same-rtl,$(SUBMAKE) fast-same-rtl); \
+	$(steps_end)

@@ -18,6 +18,11 @@ set scan_twin {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 
+# A level may give the registers that take some macros' read data the scan flop with set and reset instead, whose
+# setup at the slow corner is about 0.1 ns shorter; its set input is then tied high
+set scan_fast_setup_macros {}
+set scan_fast_setup_twin sg13g2_sdfbbp_1
+
 # Floorplan targets
 set target_utilization 0.52
 set aspect_ratio 1.6

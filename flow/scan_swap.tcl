@@ -8,6 +8,22 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Registers whose D input a listed macro's read data drive
+set fast_setup {}
+foreach macro_name $scan_fast_setup_macros {
+  foreach iterm [[$block findInst $macro_name] getITerms] {
+    if {![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        dict set fast_setup [[$load getInst] getName] 1
+      }
+    }
+  }
+}
+set tie_master [$db findMaster sg13g2_tiehi]
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -35,17 +51,27 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
 
-  set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
+  set twin_name [dict get $scan_twin $master_name]
+  if {[dict exists $fast_setup $name]} {
+    set twin_name $scan_fast_setup_twin
+  }
+  set twin [odb::dbInst_create $block [$db findMaster $twin_name] $name]
   foreach {pin net} $connections {
     [$twin findITerm $pin] connect $net
   }
   [$twin findITerm SCE] connect $scan_enable
+  if {[dict exists $fast_setup $name]} {
+    set tie [odb::dbInst_create $block $tie_master tie_set_$swapped]
+    set tie_net [odb::dbNet_create $block tie_set_net_$swapped]
+    [$tie findITerm L_HI] connect $tie_net
+    [$twin findITerm SET_B] connect $tie_net
+  }
   if {$group ne "NULL"} {
     $group addInst $twin
   }
   incr swapped
 }
-puts "Scan swap: $swapped flops swapped, $kept sequential cells without a twin"
+puts "Scan swap: $swapped flops swapped, [dict size $fast_setup] of them to $scan_fast_setup_twin, $kept sequential cells without a twin"
 if {$kept > 0} {
   exit 1
 }

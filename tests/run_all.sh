@@ -60,18 +60,25 @@ step lp_equivalence_units_fault make lp-equivalence-units-fault BUILD="$BUILD"
 step lp_survivors make lp-survivors BUILD="$BUILD"
 step lp_survivors_fault make lp-survivors-fault BUILD="$BUILD"
 
-# Sign-off: lock, design description and the top-level bench on the four copies. Mutants and coverage run on
-# release 2.2 only, whose RTL and bench carry those of 2.1 and 1.1, to keep CI near 20 minutes.
+# Release 3.0: its sources, which must equal release 2.2's RTL, and the comparison's planted change
+step fast_sources make fast-sources BUILD="$BUILD"
+step fast_same_rtl make fast-same-rtl BUILD="$BUILD"
+step fast_same_rtl_test make fast-same-rtl-test BUILD="$BUILD"
+
+# Sign-off: lock, design description and the top-level bench on the five copies. Mutants and coverage run on
+# release 3.0 only, whose RTL and bench carry those of 2.2, 2.1 and 1.1, to keep CI near 20 minutes.
 step signoff_bench signoff run signoff/rivulet_das.toml --only lock,design,bench --out "$BUILD/signoff_bench"
 step signoff_eco_bench signoff run signoff/rivulet_das-eco1.toml --only lock,design,bench --out "$BUILD/signoff_eco_bench"
 step signoff_eco2_bench signoff run signoff/rivulet_das-compact-eco2.toml --only lock,design,bench \
   --out "$BUILD/signoff_eco2_bench"
 step signoff_lp_bench signoff run signoff/rivulet_das-compact-lp.toml --only lock,design,bench \
   --out "$BUILD/signoff_lp_bench"
-step signoff_lp_mutants signoff run signoff/rivulet_das-compact-lp.toml --only mutants \
-  --out "$BUILD/signoff_lp_mutants"
-step signoff_lp_coverage signoff run signoff/rivulet_das-compact-lp.toml --only coverage \
-  --out "$BUILD/signoff_lp_coverage"
+step signoff_fast_bench signoff run signoff/rivulet_das-fast.toml --only lock,design,bench \
+  --out "$BUILD/signoff_fast_bench"
+step signoff_fast_mutants signoff run signoff/rivulet_das-fast.toml --only mutants \
+  --out "$BUILD/signoff_fast_mutants"
+step signoff_fast_coverage signoff run signoff/rivulet_das-fast.toml --only coverage \
+  --out "$BUILD/signoff_fast_coverage"
 
 # Layout through placement, floorplan and scan targets, equivalence of the placed netlist
 step flow make ci-flow BUILD="$BUILD"
