@@ -261,20 +261,45 @@ $(foreach view,v spef gds,$(VIEWS)/$(DESIGN).$(view)): $(VIEWS)/$(DESIGN).%: $(P
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# Skew, insertion delay and reset timing of each tree on the routed design
-clock_report: $(PNR)/final.odb
-	$(TREE_ENV) $(call place_route,scripts/clock_report.tcl,$(BUILD)/reports/clock_report.log)
-	@cat $(BUILD)/reports/clock_report.rpt
+# Skew, insertion delay, SRAM clock offsets and reset timing of each tree on the routed design, in a session per
+# corner, joined into one report. CLOCK_REPORT_BUILD names the build whose layout is read and CLOCK_REPORT_DIR the
+# folder that takes the reports, which stays in this build, so that another build's layout is judged without
+# writing into it.
+CLOCK_REPORT_BUILD ?= $(BUILD)
+CLOCK_REPORT_DIR ?= $(BUILD)/reports
+CLOCK_CORNERS := slow typ fast
+CLOCK_REPORT_ENV = $(TREE_ENV) BUILD_DIR=$(abspath $(CLOCK_REPORT_BUILD)) CLOCK_REPORT_DIR=$(abspath $(CLOCK_REPORT_DIR))
+
+# $(call clock_report_corners,stage,report name): every corner runs, and a corner whose session ends without its
+# closing line counts as a failure
+define clock_report_corners
+mkdir -p $(CLOCK_REPORT_DIR)
+rm -f $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/$(2)_$(corner).rpt) $(CLOCK_REPORT_DIR)/$(2).rpt
+for corner in $(CLOCK_CORNERS); do \
+  ( $(CLOCK_REPORT_ENV) CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=$$corner \
+    $(call place_route,scripts/clock_report.tcl,$(CLOCK_REPORT_DIR)/$(2)_$$corner.log) ) > /dev/null; \
+done; true
+@failures=0; for corner in $(CLOCK_CORNERS); do \
+  report=$(CLOCK_REPORT_DIR)/$(2)_$$corner.rpt; \
+  count=$$(sed -n "s/^clock_report $$corner: \([0-9]*\) failures$$/\1/p" $$report 2> /dev/null); \
+  if [ -n "$$count" ]; then cat $$report; echo; \
+  else echo "FAIL $$corner: the session ended without its report, see $(CLOCK_REPORT_DIR)/$(2)_$$corner.log"; count=1; fi; \
+  failures=$$((failures + count)); \
+done > $(CLOCK_REPORT_DIR)/$(2).rpt; echo "clock_report: $$failures failures" >> $(CLOCK_REPORT_DIR)/$(2).rpt; \
+cat $(CLOCK_REPORT_DIR)/$(2).rpt; [ $$failures -eq 0 ]
+endef
+
+clock_report: $(CLOCK_REPORT_BUILD)/pnr/final.odb
+	$(call clock_report_corners,final,clock_report)
 
 # The trees on the clock tree stage's database, on wires estimated from the placement: cells by level and master,
-# sinks per leaf, load and tree power at the typical corner, then skew, insertion and reset timing per domain
+# sinks per leaf, load and tree power at the typical corner, then skew, insertion, offsets and reset timing
 .PHONY: cts_report
 cts_report: $(PNR)/cts.odb
 	@mkdir -p $(BUILD)/reports
 	$(TREE_ENV) CLOCK_TREE_STAGE=cts $(call place_route,scripts/clock_tree.tcl,$(BUILD)/reports/clock_tree_cts.log)
-	$(TREE_ENV) CLOCK_REPORT_STAGE=cts $(call place_route,scripts/clock_report.tcl,$(BUILD)/reports/clock_report_cts.log)
 	@tail -n 4 $(BUILD)/reports/clock_tree_cts.log
-	@cat $(BUILD)/reports/clock_report_cts.rpt
+	$(call clock_report_corners,cts,clock_report_cts)
 
 # Load, slew and enable timing of each clock gate at the three corners. CLOCK_GATE_STAGE=placed reads the
 # placement, where each gate still drives its bank directly and the loads pass the gate's point.
