@@ -292,6 +292,33 @@ endef
 clock_report: $(CLOCK_REPORT_BUILD)/pnr/final.odb
 	$(call clock_report_corners,final,clock_report)
 
+# The clock report on a copy of the routed database with one 512-word SRAM's clock pin moved up its tree, at least
+# CLOCK_TEST_LEAD earlier at the slow corner, which it must fail on for that pin's offset; the layout itself must
+# pass. The copy keeps the layout's extracted wires, and the moved pin's two nets are estimated.
+.PHONY: clock-report-test
+CLOCK_TEST := $(BUILD)/clock_report_test
+CLOCK_TEST_PIN ?= u_frame_buffer.u_bank0.u_macro/B_CLK
+CLOCK_TEST_LEAD ?= 0.6
+clock-report-test: $(CLOCK_REPORT_BUILD)/pnr/final.odb
+	rm -rf $(CLOCK_TEST) && mkdir -p $(CLOCK_TEST)/early/pnr
+	@$(SUBMAKE) --no-print-directory clock_report CLOCK_REPORT_DIR=$(CLOCK_TEST)/layout > $(CLOCK_TEST)/layout.log 2>&1 \
+	  || { grep '^FAIL\|^clock_report' $(CLOCK_TEST)/layout.log; echo "clock-report-test: the layout itself fails"; exit 1; }
+	@grep '^clock_report' $(CLOCK_TEST)/layout/clock_report.rpt
+	$(TREE_ENV) EARLY_PIN='$(CLOCK_TEST_PIN)' EARLY_LEAD=$(CLOCK_TEST_LEAD) \
+	  EARLY_DB=$(abspath $(CLOCK_REPORT_BUILD))/pnr EARLY_OUT=$(abspath $(CLOCK_TEST))/early/pnr \
+	  $(call place_route,tests/clock/plant_early_pin.tcl,$(CLOCK_TEST)/plant.log)
+	@grep '^plant_early_pin:' $(CLOCK_TEST)/plant.log
+	ln -s $(abspath $(CLOCK_REPORT_BUILD))/pnr/final.spef $(CLOCK_TEST)/early/pnr/final.spef
+	@if $(SUBMAKE) --no-print-directory clock_report CLOCK_REPORT_BUILD=$(CLOCK_TEST)/early \
+	  CLOCK_REPORT_DIR=$(CLOCK_TEST)/early/reports > $(CLOCK_TEST)/early.log 2>&1; then \
+	  echo "clock-report-test: the copy with $(CLOCK_TEST_PIN) moved early passed"; exit 1; fi
+	@grep -F 'FAIL $(CLOCK_TEST_PIN) ' $(CLOCK_TEST)/early/reports/clock_report.rpt | grep -q ' slow: offset ' \
+	  || { grep '^FAIL\|^clock_report' $(CLOCK_TEST)/early.log; \
+	    echo "clock-report-test: the copy did not fail on the offset of $(CLOCK_TEST_PIN)"; exit 1; }
+	@grep '^FAIL\|^clock_report' $(CLOCK_TEST)/early/reports/clock_report.rpt
+	@rm -f $(CLOCK_TEST)/early/pnr/final.odb
+	@echo "clock-report-test: the layout passes, and $(CLOCK_TEST_PIN) moved at least $(CLOCK_TEST_LEAD) ns early fails on its offset"
+
 # The trees on the clock tree stage's database, on wires estimated from the placement: cells by level and master,
 # sinks per leaf, load and tree power at the typical corner, then skew, insertion, offsets and reset timing
 .PHONY: cts_report
