@@ -78,7 +78,7 @@ compares the figures with the record.
 
 | Level | Make targets |
 |---|---|
-| 1.0 | `make` (synthesis to detailed placement and the floorplan check), `gds` (clock trees, routing, the ECO on extracted wires, GDS), `antenna-strict` (strict deck on the GDS, ten minutes), `antenna-strict-test` (planted plates), `views` (hand-off views, read back and checked), `pin_table` (the integration notes' pin table), `power-corners` (slow and fast corners), the own checks `clock_report`, `scan-sim`, `reset-sim`, and `floorplan-routed-test` (the floorplan check on planted faults of the routed database) |
+| 1.0 | `make` (synthesis to detailed placement and the floorplan check), `gds` (clock trees, routing, the ECO on extracted wires, GDS), `antenna-strict` (strict deck on the GDS, ten minutes), `antenna-strict-test` (planted plates), `views` (hand-off views, read back and checked), `pin_table` (the integration notes' pin table), `power-corners` (slow and fast corners), the own checks `clock_report` (skew with the SRAM clock pins counted, each SRAM clock pin's offset from its capture registers and the SRAM enable setup, at the slow, typical and fast corners), `scan-sim`, `reset-sim`, and the planted-fault tests `floorplan-routed-test` (the floorplan check on planted faults of the routed database) and `clock-report-test` (the clock report on a copy with an SRAM clock pin moved early; `CLOCK_REPORT_BUILD` names another level's build) |
 | 1.1 | `eco-sources` (patched copy in `build/eco1/src`), `eco-synth`, `eco1-place`, `eco1-route` and `eco1-gds` (ECO stages on the routed database of 1.0), `eco1-signoff`, `eco1-checks`, `eco1-views`, `eco1-equivalence`, `eco1-image`, `eco1-faults` (nineteen planted faults, six minutes) |
 | 2.0 | `compact-place` or `compact-gds` (synthesized again and laid out in `build/compact`), `compact-signoff`, `compact-checks`, `compact-views`, `compact-images`, the CI steps `compact-ci-flow`, `compact-pins-test`, `compact-spares-test`, the planted-fault tests of the routed checks `compact-abstract-pins-test` and `compact-floorplan-test`, and `compact-pin-plan` (from the top's ports), `compact-pin-table`, `compact-spare-table` (integration notes) |
 | 2.1 | `eco2-sources` (1.1's copy with the 2.1 patches in `build/eco2/src`), `eco2-synth`, `eco2-edit`, `eco2-route` and `eco2-gds` (metal-only ECO stages on the routed database of 2.0), `eco2-signoff`, `eco2-checks`, `eco2-views`, `eco2-equivalence`, `eco2-image`, `eco2-spare-table`, `eco2-mask-nets` (nets behind each changed mask, and the layers of a cut-only stage), the planted-fault tests `eco2-spares-test`, `eco2-masks-test` and `eco2-mask-nets-test`, `eco2-faults` (nine planted RTL faults, three minutes), `eco2-reset-sim` |
