@@ -1382,3 +1382,68 @@ now 39.3 us) and the output latency are those of 2.2. At 140 MHz the segment rea
 The func constraints of the grade are ``constraints/func_fast.sdc``, which sets clk_core's period and setup
 uncertainty and then reads release 2.2's func constraints unchanged. Releases 1.0 to 2.2 read
 ``constraints/func.sdc`` alone and keep 8.333 ns and 0.25 ns there.
+
+Bench figures at 7.142 ns
+-------------------------
+
+The top-level testbench takes clk_core's period from its plusarg, but two of its clock figures are fixed
+at 120 MHz: clk_adc gaps of 100 ns for the monitor and a lossless core stop of 3.43 us. At 7.142 ns both
+change, and a case of the grade's own tests them on the 3.0 copy (``make fast-bench-figures``).
+
+The clk_adc monitor counts clk_core cycles, so its reach in time shrinks with the period. The 12 cycles
+within which it must reset the ADC domain are 85.7 ns at 7.142 ns, so every gap of 85.7 ns or more must
+reset the domain before clk_adc returns, and the case runs gaps of 86 ns at random phases. A window two
+cycles too long acts within 14 cycles, which is 100.0 ns at 7.142 ns, so a 100 ns gap cannot tell it from
+the right one, while the case fails on it (``make fast-bench-figures-fault``). A gap shorter than the
+8-cycle window (57.1 ns) is not seen, and the case runs gaps of 57 ns to show it. Over six seeds the reset
+followed the last clk_adc edge by 11.0 to 12.0 clk_core cycles.
+
+The longest lossless stop follows from section Stop and restart with the slot of 914.2 ns, which brings
+A = 128 x 80 / 140 = 73.1 samples. Terms in clk_core cycles shrink with the period, while the two clk_adc
+cycles in each pointer crossing stay 25 ns. The crossing at a decision (two clk_adc and four clk_core
+cycles) therefore holds 4.3 samples, and the restart lasts 131 + 3 x 128 + 6 = 521 clk_core cycles and two
+clk_adc cycles before the first freed sample reaches the ADC side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Phase
+     - 120 MHz
+     - 140 MHz
+     - Derivation at 140 MHz
+   * - waiting when the slot in hand ends
+     - 207.3
+     - 182.6
+     - 128 + 4.3 + 2 A - 96
+   * - arriving during the drain
+     - 256
+     - 219.4
+     - D x A
+   * - arriving after the restart before a segment frees any
+     - 285.3
+     - 235.7
+     - (521 x 7.142 + 25) / 12.5 - 64
+   * - longest lossless stop
+     - 3.43 us
+     - 4.83 us
+     - (1,024 - 182.6 - 219.4 - 235.7) x 12.5 ns
+
+The case checks the bound against the RTL at the worst case. It moves a record by whole samples so that
+segment 41 waits a whole slot with the ring at its fullest, raises ``stop_req`` just after that segment is
+decided, and lowers it in cycle 126 of a slot, so the first reading decision comes 129.7 cycles later. The
+last segment, the empty slot after it and the next record's first segment then pass before a sample is
+freed. At 4.83 us the ring peaked at 1,020 or 1,021 samples over twelve seeds and every frame matched the
+model. In four seeds a stop of 4.86 us did not overrun and one of 4.88 us did, so the derivation holds
+about 3 samples in hand. Most of them are in the crossing term, since segment 41 was decided with 202 or 203
+samples from its start against the 205.4 assumed, and the rest in the 131 cycles, which allow for a
+metastable synchronizer flop. A stop at a random point of a record, with clk_core running again two cycles
+before ``stop_req`` falls, loses nothing at 4.83 us either.
+
+Just beyond the bound the ring overruns after the restart, not during the stop. At 4.90 us it overran
+3.7 us after ``stop_req`` fell, while the reader was catching up. The frame in hand is sent whole, since
+its record is complete in the ring, and the frame of the record being written is aborted with the
+channels read so far (52) and padded, as *Rivulet-DAS ports and registers* gives for an overrun, so the
+next frame does not prime. Only a stop that fills the ring while ``stop_ack`` is still high primes the next
+frame as section Stop and restart says, which takes at least (1,024 - 182.6 - 219.4) x 12.5 ns = 7.8 us.
+The testbench's 16 us stop passes at 7.142 ns with that prime.
