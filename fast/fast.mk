@@ -11,7 +11,7 @@ FAST_SDC := constraints/func_fast.sdc
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_LIST=$(FAST_SRC)/files.f FLOW_LEVEL=$(FAST) \
   SDC_FUNC=$(FAST_SDC) SDC_MORE=constraints/func.sdc \
   LEVEL_FLOORPLAN_INPUTS="$(COMPACT_INPUTS) flow/level_compact.tcl flow/level_lp.tcl" \
-  LEVEL_TREE_INPUTS="flow/level_compact.tcl flow/level_lp.tcl flow/macro_skew.tcl"
+  LEVEL_TREE_INPUTS="flow/level_compact.tcl flow/level_lp.tcl flow/macro_skew.tcl flow/macro_skew_lib.tcl flow/macro_skew_eco.tcl"
 
 .PHONY: fast-sources fast-synth fast-place fast-cts fast-clock-tree fast-route fast-gds fast-profile
 
@@ -126,3 +126,6 @@ fast-signoff: fast-gds
 	$(call step,fast-clock-gates,$(SUBMAKE) fast-clock-gates); \
 	$(call step,fast-same-rtl,$(SUBMAKE) fast-same-rtl); \
 	$(steps_end)
+
+# Clock figures of the grade at its own clk_core period
+include fast/bench.mk

@@ -40,6 +40,10 @@ proc layout_state {} {
 
 # Before
 set slacks_before [worst_slacks $build/pnr/route.spef]
+if {$eco_steps ne ""} {
+  source [file dirname [info script]]/$eco_steps
+  set slacks_before [worst_slacks $build/pnr/route.spef]
+}
 lassign [layout_state] masters_before wires_before
 
 # Repair

@@ -62,6 +62,9 @@ set clock_tree_options {-sink_clustering_size 8}
 set clock_tree_max_slew ""
 set clock_tree_steps ""
 
+# A level may add its own steps on the routed layout, ahead of the ECO stage's repair
+set eco_steps ""
+
 # Antennas
 # Macro gates count from the layer that their views give
 set macro_gate_area_on_pin_layer 0

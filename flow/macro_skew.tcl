@@ -2,201 +2,18 @@
 #
 # A 512-word macro's read data reach its capture registers too late at the slow corner for a balanced tree at
 # 7.142 ns. Each macro's capture registers hang behind one read-data gate, so buffers after that gate delay them
-# all, one at a time, until the read paths keep macro_skew_target_slack or the registers lie
-# macro_skew_max_offset behind the macro's clock pin. The macro's own pins and the gate's enable keep their timing.
+# all, until the read paths keep the macro's target slack or the registers lie its largest offset behind the macro's
+# clock pin (macro_skew_macros gives both for each macro). The macro's own pins and the gate's enable keep their timing.
+
+source [file dirname [info script]]/macro_skew_lib.tcl
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Latest rising arrival of clk_core at a pin, at the slow corner
-proc macro_skew_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene func_slow -digits 5 $pin}
-  if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    puts stderr "macro_skew: no clk_core arrival at [get_full_name $pin]"
-    exit 1
-  }
-  return $late
-}
-
-# Registers whose D input a macro's read-data pins drive
-proc macro_skew_captures {macro_name} {
-  set block [ord::get_db_block]
-  set registers {}
-  foreach iterm [[$block findInst $macro_name] getITerms] {
-    if {![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D"} {
-        lappend registers [$load getInst]
-      }
-    }
-  }
-  return [lsort -unique $registers]
-}
-
-# The clock gate above a register, through the buffers and inverters of its tree
-proc macro_skew_gate {register} {
-  set net [[$register findITerm CLK] getNet]
-  for {set level 0} {$level < 12} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    if {[string match sg13g2_*lgcp* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  puts stderr "macro_skew: no clock gate above [$register getName]"
-  exit 1
-}
-
-# Worst read slack, earliest and latest register behind the macro, and the registers' total shortfall against
-# the target slack
-proc macro_skew_state {macro_name clock_pin registers} {
-  set data_pins [get_pins -quiet [lmap register $registers {string cat [$register getName] /D}]]
-  set clock_pins [get_pins -quiet [lmap register $registers {string cat [$register getName] /CLK}]]
-  set paths [find_timing_paths -path_delay max -scenes func_slow -from $clock_pin -to $data_pins \
-    -group_path_count [llength $registers] -endpoint_path_count 1]
-  if {[llength $paths] == 0 || [llength $clock_pins] != [llength $registers]} {
-    puts stderr "macro_skew: no read path from $macro_name, or a register without its clock pin"
-    exit 1
-  }
-  set worst ""
-  set shortfall 0.0
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    set shortfall [expr {$shortfall + max(0.0, $::macro_skew_target_slack - $slack)}]
-  }
-  set arrivals [lsort -real [lmap pin $clock_pins {macro_skew_arrival $pin}]]
-  set macro_arrival [macro_skew_arrival $clock_pin]
-  return [list $worst [expr {[lindex $arrivals 0] - $macro_arrival}] [expr {[lindex $arrivals end] - $macro_arrival}] \
-    $shortfall]
-}
-
-# A state is better with a higher worst slack, or the same and a smaller shortfall
-proc macro_skew_better {trial state} {
-  if {[lindex $trial 0] > [lindex $state 0] + 0.002} {
-    return 1
-  }
-  return [expr {[lindex $trial 0] > [lindex $state 0] - 0.001 && [lindex $trial 3] < [lindex $state 3] - 0.02}]
-}
-
-proc macro_skew_report {label macro_name state} {
-  lassign $state slack earliest latest
-  puts [format "macro_skew: %s %s: read slack %.3f ns, registers %.3f to %.3f ns behind the macro" $macro_name $label \
-    $slack $earliest $latest]
-}
-
-# Buffers and inverters of the tree below a gate
-proc macro_skew_subtree {gate} {
-  set cells {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
-        lappend cells $inst
-        lappend nets [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
-      }
-    }
-  }
-  return $cells
-}
-
-# The next weaker (step 1) or stronger (step -1) master of a buffer or inverter, or nothing
-proc macro_skew_resized {inst step} {
-  if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [[$inst getMaster] getName] -> base drive]} {
-    return ""
-  }
-  set drives {16 8 4 2 1}
-  set index [expr {[lsearch $drives $drive] + $step}]
-  if {[lsearch $drives $drive] < 0 || $index < 0 || $index >= [llength $drives]} {
-    return ""
-  }
-  set master [[ord::get_db] findMaster ${base}_[lindex $drives $index]]
-  return [expr {$master eq "NULL" ? "" : $master}]
-}
-
-proc macro_skew_clock_slew {registers} {
-  set worst 0.0
-  foreach register $registers {
-    set slew [get_property [get_pins [$register getName]/CLK] actual_rise_transition_max]
-    set worst [expr {max($worst, $slew)}]
-  }
-  return $worst
-}
-
-proc macro_skew_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# The registers with the earliest and the latest clock
-proc macro_skew_extremes {registers} {
-  set arrivals [lmap register $registers {list $register [macro_skew_arrival [get_pins [$register getName]/CLK]]}]
-  set arrivals [lsort -real -index 1 $arrivals]
-  return [list [lindex $arrivals 0 0] [lindex $arrivals end 0]]
-}
-
-# A move and its undoing
-proc macro_skew_apply {move} {
-  if {[lindex $move 0] eq "resize"} {
-    lassign $move kind cell new_master
-    set master [$cell getMaster]
-    $cell swapMaster $new_master
-    return [list resize $cell $master]
-  }
-  lassign $move kind gate buffer_master
-  set gate_net [[$gate findITerm GCLK] getNet]
-  lassign [$gate getLocation] x y
-  set name [format "macro_skew_buf_%s" [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]]
-  set buffer [insert_buffer -buffer_cell $buffer_master -net [get_nets [$gate_net getName]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]
-  return [list unbuffer [[ord::get_db_block] findInst [$buffer getName]]]
-}
-
-proc macro_skew_undo {undo} {
-  if {[lindex $undo 0] eq "resize"} {
-    lassign $undo kind cell master
-    $cell swapMaster $master
-    return
-  }
-  set buffer [lindex $undo 1]
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
-}
-
 set block [ord::get_db_block]
 set db [ord::get_db]
-foreach macro_name $macro_skew_macros {
+foreach {macro_name ::macro_skew_target_slack macro_skew_max_offset} $macro_skew_macros {
   set macro [$block findInst $macro_name]
   set clock_term [expr {[[$macro getMaster] findMTerm B_CLK] ne "NULL" ? "B_CLK" : "A_CLK"}]
   set clock_pin [get_pins $macro_name/$clock_term]
@@ -210,45 +27,55 @@ foreach macro_name $macro_skew_macros {
   set state [macro_skew_state $macro_name $clock_pin $registers]
   macro_skew_report before $macro_name $state
 
-  # The gate moves onto the macro's own clock net, so that the macro and its registers share the tree down to
-  # that net and the timer's reconvergence credit covers all of it. It moves back if its registers then lie
-  # beyond the offset.
-  set gate_clock [$gate findITerm CLK]
-  set old_clock_net [$gate_clock getNet]
-  set macro_clock_net [[$macro findITerm $clock_term] getNet]
-  if {$macro_clock_net ne $old_clock_net} {
-    $gate_clock disconnect
-    $gate_clock connect $macro_clock_net
-    estimate_parasitics -placement
-    set trial [macro_skew_state $macro_name $clock_pin $registers]
-    macro_skew_report "with the gate on [$macro_clock_net getName]" $macro_name $trial
-    if {[lindex $trial 2] > $macro_skew_max_offset || [lindex $trial 0] < [lindex $state 0]} {
-      $gate_clock disconnect
-      $gate_clock connect $old_clock_net
-      estimate_parasitics -placement
-    } else {
-      set state $trial
-    }
-  }
-
   # Moves, the best of each round first: a buffer after the gate, at the gate, which delays every register (with
-  # the tree's first cell one step stronger or as it was), the leaf of the earliest register one step weaker, or
-  # the leaf of the latest one one step stronger. A weaker leaf also slows the clock edge, which shortens the
+  # the tree's first cell or its leaves one step stronger, or as they were), every leaf one step weaker or
+  # stronger, the cell that clocks the macro alone one step weaker or stronger, the leaf of the earliest register
+  # one step weaker, or the leaf of the latest one one step stronger. A weaker leaf also slows the clock edge, which shortens the
   # registers' setup. A move counts only while the latest register stays within
-  # macro_skew_max_offset of the macro and the registers' clock slew within macro_skew_max_clock_slew.
+  # the largest offset of the macro and the registers' clock slew within macro_skew_max_clock_slew.
   set added 0
   set resized 0
   for {set round 0} {$round < $macro_skew_rounds && [lindex $state 0] < $macro_skew_target_slack} {incr round} {
     set best ""
     set subtree [macro_skew_subtree $gate]
+    set leaves [lsort -unique [lmap register $registers {macro_skew_driver [[$register findITerm CLK] getNet]}]]
     set moves {}
+    foreach step {1 -1} {
+      set resizes [macro_skew_resize_all $leaves $step]
+      if {$resizes ne ""} {
+        lappend moves $resizes
+      }
+    }
     foreach master_name $macro_skew_buffers {
       lappend moves [list [list buffer $gate $master_name]]
       set stronger [macro_skew_resized [lindex $subtree 0] -1]
       if {$stronger ne ""} {
         lappend moves [list [list buffer $gate $master_name] [list resize [lindex $subtree 0] $stronger]]
       }
+      set resizes [macro_skew_resize_all $leaves -1]
+      if {$resizes ne ""} {
+        lappend moves [concat [list [list buffer $gate $master_name]] $resizes]
+      }
     }
+    # The cell that clocks the macro alone, one step either way, which moves the macro against its registers
+    set macro_net [[$macro findITerm $clock_term] getNet]
+    set macro_driver [macro_skew_driver $macro_net]
+    if {$macro_driver ne "" && [llength [$macro_net getITerms]] == 2} {
+      foreach step {1 -1} {
+        set master [macro_skew_resized $macro_driver $step]
+        if {$master ne ""} {
+          lappend moves [list [list resize $macro_driver $master]]
+        }
+      }
+      # A buffer after the gate with the macro's cell weaker, which trims the buffer's step
+      set weaker [macro_skew_resized $macro_driver 1]
+      if {$weaker ne ""} {
+        foreach master_name $macro_skew_buffers {
+          lappend moves [list [list buffer $gate $master_name] [list resize $macro_driver $weaker]]
+        }
+      }
+    }
+
     # The leaf of the earliest register one step weaker, and the leaf of the latest one step stronger
     lassign [macro_skew_extremes $registers] earliest latest
     foreach {register step} [list $earliest 1 $latest -1] {
@@ -283,6 +110,47 @@ foreach macro_name $macro_skew_macros {
       }
     }
   }
+  # Then the leaf of the latest register one step stronger, while that pulls the latest register in and costs the
+  # worst read slack at most 3 ps, so that routing's drift keeps within the offset
+  for {set round 0} {$round < $macro_skew_rounds} {incr round} {
+    lassign [macro_skew_extremes $registers] earliest latest
+    set leaf [macro_skew_driver [[$latest findITerm CLK] getNet]]
+    set master [expr {$leaf eq "" ? "" : [macro_skew_resized $leaf -1]}]
+    if {$master eq ""} {
+      break
+    }
+    set undo [macro_skew_apply [list resize $leaf $master]]
+    estimate_parasitics -placement
+    set trial [macro_skew_state $macro_name $clock_pin $registers]
+    if {[lindex $trial 2] > [lindex $state 2] - 0.002 || [lindex $trial 0] < [lindex $state 0] - 0.003} {
+      macro_skew_undo $undo
+      break
+    }
+    set state $trial
+    incr resized
+  }
+
+  # And the leaf of the earliest register one step weaker, while that gains read slack and leaves the latest
+  # register where it was
+  for {set round 0} {$round < $macro_skew_rounds} {incr round} {
+    lassign [macro_skew_extremes $registers] earliest latest
+    set leaf [macro_skew_driver [[$earliest findITerm CLK] getNet]]
+    set master [expr {$leaf eq "" ? "" : [macro_skew_resized $leaf 1]}]
+    if {$master eq ""} {
+      break
+    }
+    set undo [macro_skew_apply [list resize $leaf $master]]
+    estimate_parasitics -placement
+    set trial [macro_skew_state $macro_name $clock_pin $registers]
+    if {[lindex $trial 2] > [lindex $state 2] + 0.001 || [lindex $trial 0] < [lindex $state 0] + 0.001
+        || [macro_skew_clock_slew $registers] > $macro_skew_max_clock_slew} {
+      macro_skew_undo $undo
+      break
+    }
+    set state $trial
+    incr resized
+  }
+
   estimate_parasitics -placement
   set state [macro_skew_state $macro_name $clock_pin $registers]
   macro_skew_report "after $added buffers and $resized resized cells" $macro_name $state
