@@ -123,6 +123,7 @@ fast-signoff: fast-gds
 	$(call step,fast-views,$(SUBMAKE) fast-views); \
 	$(call step,fast-abstract-pins-test,$(SUBMAKE) fast-abstract-pins-test); \
 	$(call step,fast-floorplan-test,$(SUBMAKE) fast-floorplan-test); \
+	$(call step,fast-clock-report-test,$(FAST_MAKE) clock-report-test); \
 	$(call step,fast-clock-gates,$(SUBMAKE) fast-clock-gates); \
 	$(call step,fast-same-rtl,$(SUBMAKE) fast-same-rtl); \
 	$(steps_end)

@@ -60,10 +60,13 @@ step lp_equivalence_units_fault make lp-equivalence-units-fault BUILD="$BUILD"
 step lp_survivors make lp-survivors BUILD="$BUILD"
 step lp_survivors_fault make lp-survivors-fault BUILD="$BUILD"
 
-# Release 3.0: its sources, which must equal release 2.2's RTL, and the comparison's planted change
+# Release 3.0: its sources, which must equal release 2.2's RTL, the comparison's planted change, and the clock
+# figures at 7.142 ns with their planted faults
 step fast_sources make fast-sources BUILD="$BUILD"
 step fast_same_rtl make fast-same-rtl BUILD="$BUILD"
 step fast_same_rtl_test make fast-same-rtl-test BUILD="$BUILD"
+step fast_bench_figures make fast-bench-figures BUILD="$BUILD"
+step fast_bench_figures_fault make fast-bench-figures-fault BUILD="$BUILD"
 
 # Sign-off: lock, design description and the top-level bench on the five copies. Mutants and coverage run on
 # release 3.0 only, whose RTL and bench carry those of 2.2, 2.1 and 1.1, to keep CI near 20 minutes.
