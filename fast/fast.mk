@@ -115,6 +115,11 @@ fast-same-rtl-test: fast-sources
 	  echo "fast-same-rtl-test: the changed copy compared equal"; exit 1; fi
 	@echo "fast-same-rtl-test: the copy with one changed line differs"
 
+# The clock report on the layout and on a copy with an SRAM clock pin moved early, which it must fail
+.PHONY: fast-clock-report-test
+fast-clock-report-test: fast-gds
+	$(FAST_MAKE) clock-report-test
+
 # Sign-off of the speed grade with its own checks and views
 fast-signoff: fast-gds
 	@failed=; \
@@ -123,7 +128,7 @@ fast-signoff: fast-gds
 	$(call step,fast-views,$(SUBMAKE) fast-views); \
 	$(call step,fast-abstract-pins-test,$(SUBMAKE) fast-abstract-pins-test); \
 	$(call step,fast-floorplan-test,$(SUBMAKE) fast-floorplan-test); \
-	$(call step,fast-clock-report-test,$(FAST_MAKE) clock-report-test); \
+	$(call step,fast-clock-report-test,$(SUBMAKE) fast-clock-report-test); \
 	$(call step,fast-clock-gates,$(SUBMAKE) fast-clock-gates); \
 	$(call step,fast-same-rtl,$(SUBMAKE) fast-same-rtl); \
 	$(steps_end)
