@@ -1383,6 +1383,68 @@ The func constraints of the grade are ``constraints/func_fast.sdc``, which sets 
 uncertainty and then reads release 2.2's func constraints unchanged. Releases 1.0 to 2.2 read
 ``constraints/func.sdc`` alone and keep 8.333 ns and 0.25 ns there.
 
+SRAM reads at 7.142 ns
+----------------------
+
+At the slow corner the 512-word macros give read data 6.42 to 6.86 ns after the clock, over the clock slew and
+load of their Liberty tables (1P 512x64 and 2P 512x32), and the sign-off's 5% late derate makes that 6.74 to
+7.21 ns. Address hold into them reaches 1.38 ns. The budget of a read into a register at the macro's pins is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 512-word macros (ns)
+     - 256-word macros (ns)
+   * - clk_core period
+     - 7.142
+     - 7.142
+   * - setup uncertainty, 3%
+     - -0.215
+     - -0.215
+   * - read access at 1.08 V, 125 C, at the clock slew and load of the layout
+     - -6.59
+     - -5.4
+   * - the same with the 5% late derate
+     - -6.92
+     - -5.7
+   * - setup of the scan flop with set and reset (``sg13g2_sdfbbp_1``)
+     - -0.22
+     - -0.33 (``sg13g2_sdfrbpq_1``)
+   * - left for the clocks' lead and on-chip variation
+     - -0.21
+     - 0.90
+
+So no read of a frame-buffer or state bank can be taken in one cycle with a balanced tree. Release 3.0 keeps
+one-cycle reads and gives each 512-word macro's capture registers a later clock than the macro's own
+(useful skew). Every capture register of a macro hangs behind the bank's read-data gate, so the tree stage
+adds buffers after that gate and resizes its leaves until the read slack reaches its target or the latest
+capture register lies 0.35 ns behind the macro's clock pin, the specification's limit. Its offset counts
+the late arrivals at the slow corner, where it is largest. The capture registers use the scan flop with set and
+reset, whose setup is about 0.1 ns shorter than that of the flop with reset alone, with the set input tied
+high. On the routed layout a step of the ECO stage trims each macro's offset again on extracted wires. The
+macros' enable and write-enable pins keep their timing, since the macro's own clock does not move, and they
+have more than 4 ns of setup to spare. Run record speed grade profile gives the choice, and run record
+speed grade layout the tries.
+
+Two-cycle reads were not taken. The frame buffer's stride order alternates banks only while a record starts at
+a multiple of eight, and every slot reads 128 beats in 128 cycles, so a read of the same bank in two
+consecutive cycles could not be skipped without a reorder buffer and a longer reader pipe.
+
+The state banks keep release 2.2's slot schedule: a channel's state is read on the second edge after the
+channel enters, registered on the third and written on the ninth, with channels four cycles apart, so a read
+and a write in one bank would need two entries seven cycles apart and never meet. The assertions of section
+State banks and SRAM read timing stand unchanged.
+
+Clock trees
+-----------
+
+The trees are built as release 2.2's, with leaves of at most eight sinks and a 130 ps slew aim at the slow
+corner. The clk_core skew with the SRAM clock pins counted stays at most 0.5 ns at slow, typical and fast,
+since the capture registers are the latest sinks of the domain. ``make clock_report`` on the level's layout
+gives each macro's offset from its capture registers at the three corners and fails above 0.35 ns.
+
 Bench figures at 7.142 ns
 -------------------------
 
