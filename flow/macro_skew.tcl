@@ -100,7 +100,7 @@ foreach {macro_name ::macro_skew_target_slack macro_skew_max_offset} $macro_skew
     if {$best eq ""} {
       break
     }
-    lassign $best move state
+    lassign $best move
     foreach step $move {
       macro_skew_apply $step
       if {[lindex $step 0] eq "buffer"} {
@@ -109,6 +109,9 @@ foreach {macro_name ::macro_skew_target_slack macro_skew_max_offset} $macro_skew
         incr resized
       }
     }
+    # Applied again, a buffer can land on another legal site than in its trial, so the state is measured anew
+    estimate_parasitics -placement
+    set state [macro_skew_state $macro_name $clock_pin $registers]
   }
   # Then the leaf of the latest register one step stronger, while that pulls the latest register in and costs the
   # worst read slack at most 3 ps, so that routing's drift keeps within the offset

@@ -1,11 +1,9 @@
 # Trim of the useful skew at the 512-word macros on the routed layout, before the ECO stage's repair
 #
 # The tree stage sets each macro's offset on wires estimated from the placement, and routing moves it by up to
-# 0.03 ns. Here, on extracted wires, a macro whose offset is over macro_skew_eco_max_offset gets the cell that
-# clocks it alone one step weaker where its read slack can pay for that, and else the leaf of its latest capture
-# register one step stronger; a macro whose read slack is under the target gets the leaf of its earliest register
-# one step weaker where the offset allows. Only the resized leaves move, and only their nets are routed
-# again.
+# 0.04 ns. Here, on extracted wires, the buffers and inverters of each macro's capture tree and the cell that
+# clocks the macro alone are resized, one step at a time, until the offset is within macro_skew_eco_max_offset
+# and the read slack at its target. Only the resized cells move, and only their nets are routed again.
 
 source [file dirname [info script]]/macro_skew_lib.tcl
 
@@ -19,57 +17,64 @@ foreach {macro_name ::macro_skew_target_slack} $macro_skew_eco_macros {
   set state [macro_skew_state $macro_name $clock_pin $registers]
   macro_skew_report "routed" $macro_name $state
 
+  # Candidates: every buffer and inverter of the capture registers' tree below the gate, and the cell that clocks
+  # the macro alone, each one step either way. Each round takes the candidate that gains most: while over the
+  # offset, the one that pulls the latest register in furthest and keeps the read slack at its target (or, with
+  # none such, loses least); else, while under the target slack, the one that gains most slack within the offset.
+  set gate [macro_skew_gate [lindex $registers 0]]
   set macro_net [[$macro findITerm $clock_term] getNet]
-  set macro_driver [macro_skew_driver $macro_net]
-  if {[llength [$macro_net getITerms]] != 2} {
-    set macro_driver ""
+  set cells [macro_skew_subtree $gate]
+  if {[llength [$macro_net getITerms]] == 2} {
+    lappend cells [macro_skew_driver $macro_net]
   }
-  set tried {}
   for {set round 0} {$round < $macro_skew_rounds} {incr round} {
-    lassign [macro_skew_extremes $registers] earliest latest
-    if {[lindex $state 2] > $macro_skew_eco_max_offset && [lindex $state 0] > $macro_skew_target_slack + 0.02
-        && $macro_driver ne "" && $macro_driver ni $tried} {
-      # Over the offset with slack to spare: the cell that clocks the macro alone one step weaker
-      set leaf $macro_driver
-      set step 1
-    } elseif {[lindex $state 2] > $macro_skew_eco_max_offset} {
-      set leaf [macro_skew_driver [[$latest findITerm CLK] getNet]]
-      set step -1
-    } elseif {[lindex $state 0] < $macro_skew_target_slack} {
-      set leaf [macro_skew_driver [[$earliest findITerm CLK] getNet]]
-      set step 1
-    } else {
+    set over [expr {[lindex $state 2] > $macro_skew_eco_max_offset}]
+    if {!$over && [lindex $state 0] >= $macro_skew_target_slack} {
       break
     }
-    set master [expr {$leaf eq "" ? "" : [macro_skew_resized $leaf $step]}]
-    if {$master eq ""} {
-      break
-    }
-    set undo [macro_skew_apply [list resize $leaf $master]]
-    set trial [macro_skew_state $macro_name $clock_pin $registers]
-    if {$step < 0 || $leaf eq $macro_driver} {
-      set kept [expr {[lindex $trial 2] < [lindex $state 2] - 0.001}]
-    } else {
-      set kept [expr {[lindex $trial 0] > [lindex $state 0] + 0.001 && [lindex $trial 2] <= $macro_skew_eco_max_offset
-        && [macro_skew_clock_slew $registers] <= $macro_skew_max_clock_slew}]
-    }
-    if {!$kept} {
-      macro_skew_undo $undo
-      if {$leaf eq $macro_driver} {
-        lappend tried $macro_driver
-        continue
+    set best ""
+    foreach cell $cells {
+      foreach step {1 -1} {
+        set master [macro_skew_resized $cell $step]
+        if {$master eq ""} {
+          continue
+        }
+        set undo [macro_skew_apply [list resize $cell $master]]
+        set trial [macro_skew_state $macro_name $clock_pin $registers]
+        set slew_ok [expr {[macro_skew_clock_slew $registers] <= $macro_skew_max_clock_slew}]
+        macro_skew_undo $undo
+        if {!$slew_ok} {
+          continue
+        }
+        if {$over} {
+          if {[lindex $trial 2] >= [lindex $state 2] - 0.001} {
+            continue
+          }
+          set score [expr {[lindex $trial 0] >= $macro_skew_target_slack ? 10.0 - [lindex $trial 2] : [lindex $trial 0]}]
+        } else {
+          if {[lindex $trial 2] > $macro_skew_eco_max_offset || [lindex $trial 0] <= [lindex $state 0] + 0.001} {
+            continue
+          }
+          set score [lindex $trial 0]
+        }
+        if {$best eq "" || $score > [lindex $best 0]} {
+          set best [list $score $cell $master $trial]
+        }
       }
+    }
+    if {$best eq ""} {
       break
     }
-    set state $trial
-    lappend resized_cells $leaf
+    lassign $best score cell master state
+    macro_skew_apply [list resize $cell $master]
+    lappend resized_cells $cell
   }
   macro_skew_report "trimmed" $macro_name $state
 }
 
-# The resized leaves take their new widths with every other cell held in place, and their nets are routed again
+# The resized cells take their new widths with every other cell held in place, and their nets are routed again
 set resized_cells [lsort -unique $resized_cells]
-puts "macro_skew_eco: [llength $resized_cells] leaves resized"
+puts "macro_skew_eco: [llength $resized_cells] cells resized"
 if {[llength $resized_cells] > 0} {
   remove_fillers
   global_route -start_incremental

@@ -12,7 +12,7 @@ foreach domain [dict keys $scan_chains_per_domain] {
 }
 set orphans 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+  if {![string match sg13g2_sdf?bp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [clock_domain [$inst findITerm CLK]]

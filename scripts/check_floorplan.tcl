@@ -67,7 +67,7 @@ if {$stage eq "start"} {
     if {[string match spare_* [$inst getName]]} {
       continue
     }
-    if {[string match sg13g2_sdfrbp* $master]} {
+    if {[string match sg13g2_sdf?bp* $master]} {
       incr scan_flops
     } elseif {[dict exists $scan_twin $master]} {
       incr plain_flops
@@ -494,7 +494,7 @@ foreach {domain count} $scan_chains_per_domain {
 set unchained 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {([string match sg13g2_sdfrbp* $master] || [dict exists $scan_twin $master]) && ![string match spare_* [$inst getName]] &&
+  if {([string match sg13g2_sdf?bp* $master] || [dict exists $scan_twin $master]) && ![string match spare_* [$inst getName]] &&
       ![dict exists $chained [$inst getName]]} {
     if {$unchained < 5} {
       fault "[$inst getName] ($master) is on no chain"

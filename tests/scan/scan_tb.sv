@@ -61,6 +61,7 @@ endmodule
 
 bind sg13g2_sdfrbpq_1 scan_reset_watch u_reset_watch (.reset_n(RESET_B));
 bind sg13g2_sdfrbpq_2 scan_reset_watch u_reset_watch (.reset_n(RESET_B));
+bind sg13g2_sdfbbp_1 scan_reset_watch u_reset_watch (.reset_n(RESET_B));
 bind RM_IHPSG13_2P_512x32_c2_bm_bist scan_enable_watch u_write_enable_watch (.enable(A_MEN));
 bind RM_IHPSG13_2P_512x32_c2_bm_bist scan_enable_watch u_read_enable_watch (.enable(B_MEN));
 bind RM_IHPSG13_1P_256x32_c2_bm_bist scan_enable_watch u_enable_watch (.enable(A_MEN));
