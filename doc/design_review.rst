@@ -15,7 +15,9 @@ Rows M1 to M5 belong to revision 2.1, the metal-only ECO on release 2.0, from on
 before the ECO stage was written. Run record ECO 2 gives the runs of the checks that they name. Rows P1 to
 P5 belong to release 2.2, the low-power layout of revision 2.1, from one reading of its plan before the RTL
 patch was written. Rows L1 to L7 also belong to release 2.2, from a reading of its first routed layout,
-checks and make rules before its whole sign-off, and row L8 from the first attempt at that sign-off.
+checks and make rules before its whole sign-off, and row L8 from the first attempt at that sign-off. Rows S1
+to S8 belong to release 3.0, the 140 MHz speed grade of 2.2, from one reading of its plan before the RTL and
+flow work, and row S9 from the first attempt at its recorded sign-off.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -567,3 +569,79 @@ reaches is marked "not yet covered".
        is placed, next to the pin; the earlier levels keep their layouts byte for byte.
      - The sign-off's antenna check on the mended layout (run record low-power layout 2, and the recorded
        sign-off of 2.2).
+   * - S1 two-cycle reads captured on the first edge
+     - 2.2's read-data gate opens on ``read_taken``, registered from the read, so with a two-cycle exception
+       the register would still load on the first edge, while the 2P macro's data are changing, and the
+       exception would hide it. Zero-delay simulation sees correct data.
+     - serious
+     - Release 3.0 takes no two-cycle read and declares no exception: every 512-word read stays a one-cycle
+       path, closed by useful skew and a capture flop with a shorter setup (specification section SRAM
+       reads at 7.142 ns, run record speed grade profile). The gate's enable is 2.2's.
+     - The sign-off's setup check of every read path with no exception (recorded sign-off of 3.0). The
+       assertions of a two-cycle read do not exist, since no read is one.
+   * - S2 state reads against the write-back
+     - A state read captured one edge later moves the recursion, and channel c's write at edge 10 meets
+       channel c+2's read, and the write wins the address.
+     - serious
+     - The state banks keep 2.2's slot schedule (read at edge 2, register at 3, write at 9, channels four
+       cycles apart), restated for 3.0 in the specification, because their reads stay one-cycle reads.
+     - The assertions of section State banks and SRAM read timing in every run of the locked bench on the
+       3.0 copy, whose RTL equals 2.2's (``make fast-same-rtl``, seen failing on a changed line,
+       ``make fast-same-rtl-test``). The assertions were not planted to fail for 3.0.
+   * - S3 useful skew at the macros not measured
+     - The clock report took skew from the flops alone and only checked a macro pin against the flops' mean,
+       at slow and fast, so a macro pin 0.6 ns early passed.
+     - serious
+     - The report counts the SRAM clock pins in each domain's skew, gives each pin's earliest and latest
+       offset to its capture registers and the SRAMs' enable setup, at slow, typical and fast, and fails over
+       0.35 ns, with clk_core over 0.5 ns while a macro leads, and on a macro pin after its registers.
+     - ``make clock-report-test`` on 2.2 and on 3.0 (a pin moved 0.6 ns up its tree fails on its offset at
+       all three corners and on the domain's skew); the report on the 1.0, 2.0, 2.1, 2.2 and 3.0 layouts.
+   * - S4 port comparison of 2.2 and 3.0
+     - A comparison at the AXI4-Stream port fails correct designs after a cut frame and misses words that
+       leave in other cycles.
+     - serious
+     - Release 3.0 changes no RTL, so there is no retimed unit to compare and no port comparison is run:
+       the copy's RTL is checked to equal 2.2's file by file, and the locked bench, the netlist
+       simulations and the sign-off's equivalence judge the grade's own netlists.
+     - ``make fast-same-rtl`` in CI, seen failing on a changed line (``make fast-same-rtl-test``). A port
+       comparison and a lockstep at a cycle offset are not written, since no unit is retimed.
+   * - S5 bench figures at 120 MHz
+     - The locked bench's 100 ns clk_adc gap and 3.43 us lossless stop are 120 MHz figures, so a monitor
+       window two cycles long passes and the stop bound is untested at 140 MHz.
+     - serious
+     - Specification section Bench figures at 7.142 ns restates both (85.7 ns, 4.83 us), and a case of the
+       grade's own runs 86 ns gaps at random phases and stops at 4.83 us and 4.90 us on the 3.0 copy.
+     - ``make fast-bench-figures``; ``make fast-bench-figures-fault`` fails the monitor part on a window two
+       cycles longer and the stop part on a four-slot drain. Both in CI.
+   * - S6 Liberty figures
+     - The plan's first read figure for the 512-word macros was low: the 2P 512x32 slow table reaches
+       6.864 ns, and address hold 1.38 ns.
+     - minor
+     - The specification gives 6.42 to 6.86 ns (6.74 to 7.21 ns derated) and the 1.38 ns hold.
+     - Read against the slow Liberty tables of both macros.
+   * - S7 room in a fixed die
+     - 2.2 starts placement at 70.2% against the 72% ceiling, and the 7.142 ns synthesis and its hold cells
+       add cells.
+     - minor
+     - The floorplan check judges the start of placement with the 3.0 synthesis, the swapped scan flops,
+       their tie cells and every spare; the routed area with tree, repair and hold cells is reported beside
+       it.
+     - ``make fast-place``: 70.8% at the start of placement; routed design area 1,650,969 um2 against
+       2.2's 1,651,653 (run record speed grade layout).
+   * - S8 clock-gate enables
+     - 2.2's worst gate enable setup leaves about +0.06 ns at 7.142 ns, and moving a gated sub-tree for
+       skew moves its budget.
+     - minor
+     - ``make fast-clock-gates`` on every 3.0 layout and in the grade's sign-off recipe.
+     - The report on the final layout (run record speed grade layout).
+   * - S9 capture flops on no scan chain
+     - The 154 capture registers of the 512-word macros use a scan flop with set and reset, which the scan
+       stitch, the floorplan check's chain count and the scan bench matched by name for the flop with reset
+       alone, so they were on no chain with their scan input undriven. The own floorplan check passed it;
+       the sign-off's structure check of the first recorded attempt failed on it.
+     - serious
+     - The stitch, the floorplan check and the scan bench take both scan flops.
+     - The floorplan check on the old placement fails with ``u_frame_buffer.u_bank0.rd_data[0] ... is on no
+       chain`` and 149 more; on the new one it passes, the sign-off's structure check passes, and the scan
+       shift through all eight chains passes (run record speed grade layout).
