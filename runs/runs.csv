@@ -26,13 +26,17 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-24,release-2.0,a885ace,release,0.790,0.0,0.085,0,0,2240962,73.1,44071,make compact-signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF FAIL with mutants (all 21 of 30) the only failed check; record 16 of 16; own checks and views pass; 46 min
 2026-12-24,compact-power,0df6e50,power,,,,,,,,,signoff --only power on revision 1.1 and the derivative: 65.91 and 66.05 mW; +0.124 mW is switching on flop outputs of the FFT datapath (longer routes with more Metal5 and coupling); clock trees +0.016 mW in all; spare ties 5.2 pF with no power
 2026-12-24,eco2-bench,abcf2e4,bench,,,,,,,,,revision 2.1 bench through the sign-off (19 of 19); coverage 99.59/99.27%; mutants 21 of 30 with 1.1's survivors and none in the new logic; nine planted faults of the new logic all caught
-2026-12-24,eco2-route-trials,d61731b,route,0.754,0.0,0.100,0,0,2240962,73.1,44071,five runs of the metal-only ECO stage on 2.0's routed database: 2 then 1 router markers (unreachable spare output under held Metal2; tie net rerouted round a held wire), then hold -0.004 and +0.001 ns on the chain neighbour's scan pin; the committed stage ends with 0 markers and 2.0's timing; 24 nets rerouted
+2026-12-24,eco2-route-trials,d61731b,route,0.754,0.0,0.100,0,0,2240962,73.1,44071,"five runs of the metal-only ECO stage on 2.0's routed database: 2 then 1 router markers (unreachable spare output under held Metal2; tie net rerouted round a held wire), then hold -0.004 and +0.001 ns on the chain neighbour's scan pin; the committed stage ends with 0 markers and 2.0's timing; 24 nets rerouted"
 2026-12-24,eco2-signoff-working,6e14150,sign-off,0.790,0.0,0.085,0,0,2240962,73.1,44071,signoff of revision 2.1 on the working build: 29 passed; mutants (21 of 30) open; record failed for want of a row; frozen 0 changes; nets rerouted 24
 2026-12-24,eco2-signoff-1,7e0e42e,sign-off,0.790,0.0,0.085,0,0,2240962,73.1,44071,revision 2.1 from a clean clone: make eco2-gds then signoff --record (SIGNOFF OPEN with 29 passed and mutants open) and the own checks and views each with exit 0; recorded; 64 min
 2026-12-24,lp-trace,5fcc36a,power,,,,,,,,,"signoff --only power of revision 2.1 over pulses 1-2 and 17-18: 71.29 and 71.26 mW against 66.05 whole; flop clock pins 21.8 mW, 17.5 of it on idle edges steady; clk_core tree 9.82 mW, 816 leaves of up to 8 sinks; transpose reads in empty slots; gating ceiling 6.6 to 9.4 mW"
 2026-12-24,release-2.1,0ae4c08,release,0.790,0.0,0.085,0,0,2240962,73.1,44071,make signoff --release of 1.0 1.1 2.0 2.1 from a clean clone: each SIGNOFF FAIL on the listed mutant row alone (29/30/29/30 passed); record 16 of 16 each; own checks and views exit 0; DEFs byte for byte; make exit 2 naming the four sign-off steps; 2 h 54 min
-2026-12-24,lp-layout-1,17f8378,route,1.004,0.0,0.077,0,0,2240962,74.0,45165,release 2.2 routed with 48 clock gates and the 130 ps leaf slew aim: --only power 56.008 mW whole (2.1 66.05), 61.44/61.47 mW over pulses 1-2 and 17-18 (2.1 71.29/71.26); --only slack electrical pass; own checks and views exit 0; lockstep 0 mismatches; no whole sign-off
+2026-12-24,lp-layout-1,17f8378,route,1.004,0.0,0.077,0,0,2240962,74.0,45165,"release 2.2 routed with 48 clock gates and the 130 ps leaf slew aim: --only power 56.008 mW whole (2.1 66.05), 61.44/61.47 mW over pulses 1-2 and 17-18 (2.1 71.29/71.26); --only slack electrical pass; own checks and views exit 0; lockstep 0 mismatches; no whole sign-off"
 2026-12-24,lp-mutants,477078c,bench,,,,,,,,,"survivors of the 2.2 draw traced (all 20 of 30, control 16 of 20): nine are 2.1's renumbered; new 4 and 105 (read-data gate without ~settled) pass the bench and fail the lockstep; 106 changes FRAMES_SENT after 32,768 frames: make lp-survivors passes on 2.2 and fails on it"
 2026-12-24,lp-layout-2,9ce90c4,route,1.004,0.0,0.077,0,0,2240962,74.0,45165,"recorded sign-off try 1 at 0946f1e stopped on antenna FAIL (net3081 Metal2 ratio 214.24 at an SRAM address pin, gate area counted from Metal3 by the router); SRAM gate areas also on the pin layer for 2.2: one more jumper, 8 DEF lines; --only antenna pass, slack electrical power routing pass (56.008 mW); 70 clock gates read at three corners, worst load 21.7 fF"
 2026-12-24,lp-signoff-1,b51bd1e,signoff,1.004,0.0,0.077,0,0,2240962,73.7,45165,"make lp-signoff --record from a clean clone: SIGNOFF OPEN, 28 passed, the listed mutant draw open; 56.008 mW against the 59.4 mW goal (goals pass), windows 61.435/61.468 mW; DRC, LVS, antenna, strict deck clean; IR 0.087%; own checks, views, lockstep, clock gates exit 0; make exit 0; 74 min"
 2026-12-24,release-2.2,08ee798,release,1.004,0.0,0.077,0,0,2240962,73.7,45165,"make signoff --release of 1.0 1.1 2.0 2.1 2.2 from one clean clone: each SIGNOFF FAIL on the listed mutant row alone (29/30/29/30/29 passed); record 16 of 16 each; own checks, views, lockstep, clock gates exit 0; DEFs byte for byte; make exit 2 naming the sign-off steps; 3 h 50 min"
+2026-12-25,fast-profile,e1329db,route,-0.155,,,,,2240962,,,"release 2.2's routed layout timed with the speed grade's func SDC (7.142 ns, 0.215 ns uncertainty), slow corner: 164 failing endpoints, 154 of them SRAM read data (frame buffer -0.155 and -0.128, state banks -0.034 and -0.036), 8 datapath; useful skew chosen per macro pair"
+2026-12-25,fast-layout-1,d06e0c4,route,-0.044,,,,,2240962,,,"capture flops with the shorter setup, one buffer after each read-data gate, offsets capped at 0.30 then 0.34 ns: frame buffer reads -0.019 and -0.044; a buffer step of 0.08 to 0.15 ns too coarse"
+2026-12-25,fast-layout-2,,route,0.004,,,0,0,2240962,,,"settings not committed (between d06e0c4 and 9d13ec3); best-first moves over buffers and leaf sizes, target 0.10 ns for every bank: setup met but three SRAM offsets over 0.35 ns after routing (up to 0.366)"
+2026-12-25,fast-layout-3,8ed864d,route,0.009,0.0,0.100,0,0,2240962,70.8,45366,"per-macro targets and offsets, legalized trials, trim on extracted wires in the ECO stage: final DEF a035881d39f2, hold +0.212 slow / +0.100 fast; SRAM offsets at most 0.341 ns; clock report 0 failures; --only slack,clocks,electrical,structure pass (setup +0.017, hold +0.073)"
