@@ -45,9 +45,20 @@ read_db $build/pnr/final.odb
 # Constraints without the input drivers
 # write_timing_model counts a port's driving cell into every arc from it, and the chip's own driver would
 # count twice, so the model is written from a copy of mode func without set_driving_cell.
-set sdc_file [open $::env(SDC_FUNC)]
-set sdc_text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $sdc_file] {}]
-close $sdc_file
+# A mode file that reads another from its own folder (a speed grade's) gets that file's text in place of the
+# source line, since the copy stands in the views folder, and the driving cells come out of both.
+proc model_sdc_text {path} {
+  set stream [open $path]
+  set text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $stream] {}]
+  close $stream
+  set pattern {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$}
+  while {[regexp -line -indices $pattern $text line name]} {
+    set inner [file join [file dirname $path] [string range $text {*}$name]]
+    set text [string replace $text {*}$line [model_sdc_text $inner]]
+  }
+  return $text
+}
+set sdc_text [model_sdc_text $::env(SDC_FUNC)]
 set model_sdc $views/func_$corner.sdc
 set sdc_file [open $model_sdc w]
 puts -nonewline $sdc_file $sdc_text
