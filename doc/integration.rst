@@ -2129,3 +2129,129 @@ their outputs go unobserved in capture as well.
 A later release would take the test enable from ``scan_en``. The gates would then be open only in shift, and
 in capture each would follow its own enable, so the enable cones would be observed through the registers they
 gate. That changes the scan protocol that the chip's test program sees, and the patterns must model the gates.
+
+Speed grade (release 3.0)
+=========================
+
+Release 3.0 is release 2.2's function, ports, registers and scan protocol with clk_core at 140 MHz, laid out
+again from synthesis in release 2.0's outline (1,914.24 x 1,205.82 um), pin plan, macro places and spare plan.
+It is meant as a faster drop-in for 2.2: the abstract's pins are the compact derivative's pin table, and the
+obstructions, timing views, netlist, SPEF and GDS are new. The figures below come from its recorded whole
+sign-off and own checks (run record release 3.0 sign-off 1, clean clone of ``e34e98e``), unless a line names
+another run.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Frequency
+     - What the chip must give
+   * - ``clk_core``
+     - 140 MHz
+     - a period of at least 7.142 ns, with the chip's jitter and its own tree's uncertainty within the
+       0.215 ns of setup uncertainty (3% of the period) and 50 ps of hold uncertainty that the block is timed
+       with; a slower clk_core only adds setup margin, and at 120 MHz the grade works as release 2.2
+   * - ``clk_adc``
+     - 80 MHz
+     - as release 2.2
+   * - ``clk_out``
+     - 100 MHz
+     - as release 2.2
+   * - ``clk_apb``
+     - 50 MHz
+     - as release 2.2
+   * - ``scan_clk``
+     - 25 MHz
+     - as release 2.2
+
+The port budgets, the asynchronous inputs' 6 ns bound, the ``stop_ack`` bound and the crossings are release
+2.2's, and no port is timed against clk_core alone, so nothing at the block's edge tightens with the faster
+clock.
+
+Two figures that the chip sees are counted in clk_core cycles and so shrink with the period (specification,
+section Bench figures at 7.142 ns):
+
+* The clk_adc monitor resets the ADC domain within 12 clk_core cycles of the last clk_adc edge, 85.7 ns at
+  140 MHz (100 ns at 120 MHz). Every clk_adc gap of 85.7 ns or more therefore resets the ADC domain before
+  clk_adc returns, and a gap shorter than 8 cycles (57.1 ns) is not seen. A forwarded ADC clock that may
+  pause for between 57.1 and 85.7 ns must pause for longer, or not at all.
+* The longest stop of clk_core through the stop handshake that loses no sample is 4.83 us (3.43 us at
+  120 MHz), counted from ``stop_ack`` rising to ``stop_req`` falling with clk_core running again. A longer
+  stop overruns the ring after the restart and aborts one frame, as an overrun does in release 2.2.
+
+A frame takes 5,504 clk_core cycles, 39.3 us at 140 MHz, and the output latency is one clk_core cycle and
+six clk_out cycles, as in release 2.2.
+
+Clock trees
+-----------
+
+The capture registers of each 512-word SRAM are clocked later than the SRAM's own clock pin (useful skew),
+since the SRAM's read data at the slow corner leave too little of the 7.142 ns period for a balanced tree.
+The clk_core skew, SRAM clock pins counted, is therefore larger than in release 2.2 but stays within the
+block's 0.5 ns. Insertion from the clock pin to the registers' clock pins, and to the SRAMs' clock pins in the
+last column, from the clock report of the routed layout (``make fast-checks``, final DEF ``a035881d39f2``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Registers
+     - Slow, first
+     - Slow, last
+     - Fast, first
+     - Fast, last
+     - Skew slow / typical / fast
+   * - ``clk_core``
+     - 6,254
+     - 1.344 ns
+     - 1.836 ns
+     - 0.588 ns
+     - 0.778 ns
+     - 0.492 / 0.294 / 0.190 ns
+   * - ``clk_adc``
+     - 145
+     - 0.696 ns
+     - 0.882 ns
+     - 0.294 ns
+     - 0.384 ns
+     - 0.186 / 0.126 / 0.090 ns
+   * - ``clk_out``
+     - 234
+     - 0.975 ns
+     - 1.245 ns
+     - 0.408 ns
+     - 0.530 ns
+     - 0.270 / 0.176 / 0.122 ns
+   * - ``clk_apb``
+     - 199
+     - 1.421 ns
+     - 1.486 ns
+     - 0.622 ns
+     - 0.661 ns
+     - 0.066 / 0.054 / 0.039 ns
+
+The SRAM clock pins of clk_core arrive at 1.344 to 1.515 ns at the slow corner, and each 512-word SRAM's
+capture registers 0.245 to 0.341 ns after it (the specification's limit is 0.35 ns).
+
+Figures of the layout
+---------------------
+
+* Timing is met at 7.142 ns in func with setup +0.017 ns at the slow corner and hold +0.073 ns at the fast
+  corner, and in shift with setup +18.598 ns and hold +0.102 ns. The thinnest setup margins are the
+  frame buffer's reads (+0.009 and +0.024 ns on the layout's own extraction, +0.017 ns in the sign-off),
+  which rest on the useful skew of the tree. A chip-level flow that rebuilds or retimes the block's clock
+  tree must keep each 512-word SRAM's capture registers as far behind the SRAM's clock pin as the table above
+  gives, and no more than 0.35 ns.
+* Power on the workload at the typical corner is 61.191 mW, against 56.008 mW for release 2.2, and 66.6 mW
+  over steady pulses against 61.4 mW (run record release 3.0 sign-off 1, section Power by group). The static
+  IR drop is 0.108% (1.29 mV) on VDD and 0.107% on VSS at the chip's TopMetal2 crossings. DRC with the kit's
+  deck, LVS and the strict antenna deck are clean.
+* The scan chains hold the same flops as release 2.2's in the same counts: five clk_core chains of 1,250 or
+  1,251 flops, clk_adc 145, clk_out 234 and clk_apb 199. The 154 SRAM capture registers are scan flops with
+  set and reset, the set tied high inside the block, so the scan protocol is unchanged.
+* The 46 spare groups are in the same tiles as in releases 2.0 to 2.2.

@@ -2,6 +2,57 @@
 Rivulet-DAS release notes
 =========================
 
+Release 3.0
+===========
+
+Release 3.0 is a speed grade of release 2.2: the same function, ports, registers, pins and scan protocol with
+clk_core at 140 MHz (7.142 ns, 0.215 ns setup uncertainty) instead of 120 MHz, laid out again from synthesis
+in release 2.0's outline, pin plan, macro places and spare plan. Its RTL is 2.2's file for file
+(``make fast-same-rtl``), so ``fast/`` holds no RTL patch, only its design description and make rules, and
+its sign-off configuration is ``signoff/rivulet_das-fast.toml``. The specification describes it in section Speed grade
+(release 3.0), review rows S1 to S9 cover it, and run records speed grade profile, speed grade layout, release
+3.0 sign-off 1 and release 3.0 give its runs. Releases 1.0 to 2.2 still build byte for byte after the flow
+changes (run record releases rebuilt after the speed grade's constraint change, and the release run).
+
+Changes
+-------
+
+* clk_core's period and setup uncertainty come from one place per level: ``constraints/func_fast.sdc`` sets
+  them and reads release 2.2's func constraints unchanged, and every exception keeps its proof.
+* The 512-word SRAMs' read data arrive too late at the slow corner for a one-cycle read with a balanced tree.
+  Each of the four frame-buffer and state banks' capture registers is clocked later than the SRAM (useful
+  skew): the clock tree stage adds buffers behind the bank's read-data gate and resizes its leaves, and a
+  step of the ECO stage trims each offset again on extracted wires. The offsets are 0.245 to 0.341 ns at the
+  slow corner against the specification's 0.35 ns, and the SRAMs' enable and write-enable inputs keep more
+  than 4.7 ns of setup.
+* The 154 capture registers use the scan flop with set and reset (``sg13g2_sdfbbp_1``, set tied high), whose
+  setup is about 0.1 ns shorter. The scan stitch, the floorplan check and the scan bench take that flop too.
+* The clock report counts each SRAM clock pin in its domain's skew and gives each SRAM's offset from its
+  capture registers at three corners; clk_core's skew is 0.492 ns at the slow corner against 0.5 ns.
+* Two clock figures of the bench that are counted in clk_core cycles are restated at 7.142 ns: the clk_adc
+  monitor's reach of 85.7 ns and the longest lossless core stop of 4.83 us. A case of the grade
+  (``make fast-bench-figures``) tests both on the 3.0 copy.
+* Power on the workload at the typical corner is 61.191 mW against 2.2's 56.008 mW, and 66.611 and
+  66.641 mW over the steady pulses against 61.435 and 61.468 mW; clk_core's flops, tree and SRAMs pay for
+  the faster clock (run record release 3.0 sign-off 1, section Power by group). There is no power goal.
+* The hand-off timing views are written from a copy of mode func that takes in the files it reads.
+
+Status
+------
+
+The recorded whole sign-off (run record release 3.0 sign-off 1, clean clone of ``e34e98e``) ends
+``SIGNOFF OPEN`` with the full mutant draw the only open check; every other check passed, slack at 7.142 ns
+(setup +0.017 ns, hold +0.073 ns), DRC, LVS, antenna and IR (0.108%) included. Its views step failed on the
+grade's two-file func constraints and passed after the fix; every other own check ended with status 0. Still
+open:
+
+* The mutant draw, 20 of 30 where 26 are needed, listed in ``signoff/pending``: the RTL and the draw are
+  2.2's, and so are the traced survivors.
+* The frame buffer's reads close by 0.009 and 0.024 ns on the layout's extraction (0.017 ns in the
+  sign-off), because the read slack of a 512-word SRAM grows only with its capture registers' offset, which
+  the specification holds to 0.35 ns. The margin is met, and thin.
+
+
 Release 2.2
 ===========
 

@@ -69,3 +69,17 @@ rivulet_das-eco1,setup_slack_ns,0.848669
 rivulet_das-eco1,synth_cells,36118
 rivulet_das-eco1,timed_endpoints,41272
 rivulet_das-eco1,wire_length_um,1.98344e+06
+rivulet_das-fast,bench_frame_cycles,5504
+rivulet_das-fast,cell_area_um2,799837
+rivulet_das-fast,core_area_um2,2.24096e+06
+rivulet_das-fast,die_area_um2,2.30823e+06
+rivulet_das-fast,excepted_endpoints,474
+rivulet_das-fast,exceptions,10
+rivulet_das-fast,hold_slack_ns,0.07308
+rivulet_das-fast,max_delays_ns,6
+rivulet_das-fast,period_ns,7.142
+rivulet_das-fast,power_mw,61.1915
+rivulet_das-fast,setup_slack_ns,0.017335
+rivulet_das-fast,synth_cells,37022
+rivulet_das-fast,timed_endpoints,41545
+rivulet_das-fast,wire_length_um,2.00671e+06
