@@ -577,8 +577,9 @@ reaches is marked "not yet covered".
      - Release 3.0 takes no two-cycle read and declares no exception: every 512-word read stays a one-cycle
        path, closed by useful skew and a capture flop with a shorter setup (specification section SRAM
        reads at 7.142 ns, run record speed grade profile). The gate's enable is 2.2's.
-     - The sign-off's setup check of every read path with no exception (recorded sign-off of 3.0). The
-       assertions of a two-cycle read do not exist, since no read is one.
+     - The sign-off's setup check of every read path with no exception (run record release 3.0 sign-off 1:
+       +0.017 ns at slow, the frame buffer's bank 1). The assertions of a two-cycle read do not exist, since
+       no read is one.
    * - S2 state reads against the write-back
      - A state read captured one edge later moves the recursion, and channel c's write at edge 10 meets
        channel c+2's read, and the write wins the address.
@@ -634,7 +635,9 @@ reaches is marked "not yet covered".
        skew moves its budget.
      - minor
      - ``make fast-clock-gates`` on every 3.0 layout and in the grade's sign-off recipe.
-     - The report on the final layout (run record speed grade layout).
+     - The report on the final layout (run record speed grade layout) and in the recorded sign-off (run
+       record release 3.0 sign-off 1): worst enable setup +0.282 ns at slow and hold +0.300 ns at fast over
+       the 70 gates, none flagged.
    * - S9 capture flops on no scan chain
      - The 154 capture registers of the 512-word macros use a scan flop with set and reset, which the scan
        stitch, the floorplan check's chain count and the scan bench matched by name for the flop with reset
