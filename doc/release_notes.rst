@@ -40,7 +40,13 @@ Changes
 Status
 ------
 
-The recorded whole sign-off (run record release 3.0 sign-off 1, clean clone of ``e34e98e``) ends
+Release 3.0 is released at commit ``0a83cc2`` and is not signed off. Its release run (run record release
+3.0), from one clean checkout in 61 min, rebuilt 1.0, 1.1, 2.0, 2.1 and 2.2 to routed DEF and GDS equal to
+release 2.2's release run (15 of 15 files, each GDS with its write dates blanked), so their sign-offs were
+not run again, and ran ``make fast-signoff SIGNOFF_FLAGS=--release``, which ends ``SIGNOFF FAIL`` with the
+listed mutant row the only failed check (29 passed) and every recorded figure within its tolerance; every own
+check, view and planted-fault test ended with status 0, and make ended with status 2 naming the sign-off
+step. The recorded whole sign-off (run record release 3.0 sign-off 1, clean clone of ``e34e98e``) ends
 ``SIGNOFF OPEN`` with the full mutant draw the only open check; every other check passed, slack at 7.142 ns
 (setup +0.017 ns, hold +0.073 ns), DRC, LVS, antenna and IR (0.108%) included. Its views step failed on the
 grade's two-file func constraints and passed after the fix; every other own check ended with status 0. Still

@@ -33,9 +33,11 @@ released at `08ee798` and not signed off: the release run of all five levels fro
 failed check (29, 30, 29, 30 and 29 passed on 1.0, 1.1, 2.0, 2.1 and 2.2), every recorded figure within its
 tolerance and every own check and view passing. 2.2's recorded whole sign-off (release 2.2 sign-off 1,
 `b51bd1e`) ends in `SIGNOFF OPEN` with its draw at 20 of 30, and meets the power goal there: 56.008 mW on
-the workload against at most 59.4 mW. Release 3.0's recorded whole sign-off (release 3.0 sign-off 1,
-`e34e98e`) ends in `SIGNOFF OPEN` with its draw at 20 of 30 (2.2's RTL and draw) the only open check; timing
-closes at 7.142 ns with setup +0.017 ns and hold +0.073 ns. The release notes list what else is open or was
+the workload against at most 59.4 mW. Release 3.0 is released at `0a83cc2` and not signed off: its release run (run
+record release 3.0) ends in `SIGNOFF FAIL` with the listed mutant draw the only failed check (29 passed, 20
+of 30 on 2.2's RTL and draw), every recorded figure within its tolerance and every own check passing, and
+from the same checkout 1.0 to 2.2 rebuild byte for byte. Timing closes at 7.142 ns with setup +0.017 ns and
+hold +0.073 ns (release 3.0 sign-off 1, `e34e98e`, `SIGNOFF OPEN`). The release notes list what else is open or was
 not run.
 
 ## Targets
