@@ -2154,7 +2154,8 @@ Clocks
      - 140 MHz
      - a period of at least 7.142 ns, with the chip's jitter and its own tree's uncertainty within the
        0.215 ns of setup uncertainty (3% of the period) and 50 ps of hold uncertainty that the block is timed
-       with; a slower clk_core only adds setup margin, and at 120 MHz the grade works as release 2.2
+       with. The RTL is release 2.2's, so at 120 MHz its function is 2.2's; the 3.0 layout itself was timed
+       and simulated at 7.142 ns only
    * - ``clk_adc``
      - 80 MHz
      - as release 2.2
@@ -2169,8 +2170,10 @@ Clocks
      - as release 2.2
 
 The port budgets, the asynchronous inputs' 6 ns bound, the ``stop_ack`` bound and the crossings are release
-2.2's, and no port is timed against clk_core alone, so nothing at the block's edge tightens with the faster
-clock.
+2.2's. The only ports timed against clk_core are ``scan_in``, which mode func times with a nominal 2 ns
+outside delay against the mean clk_core arrival so that the stitched paths stay checked (the chip holds them
+static outside test, and mode shift carries their real budget); every functional port's budget is on its own
+clock and does not tighten with the faster clk_core.
 
 Two figures that the chip sees are counted in clk_core cycles and so shrink with the period (specification,
 section Bench figures at 7.142 ns):

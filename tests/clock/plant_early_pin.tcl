@@ -39,7 +39,7 @@ if {$pin_late eq ""} {
   exit 1
 }
 
-# Up the tree through buffers and inverter pairs, to the first net that the clock reaches at least the lead
+# Up the tree through buffers and inverter pairs, to the first net that the clock reaches at least EARLY_LEAD
 # earlier than the pin, or to the root
 set target ""
 set target_late ""
