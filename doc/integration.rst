@@ -221,8 +221,10 @@ acquisitions:
 1. The chip raises ``stop_req`` and keeps clk_core running.
 2. The block finishes the segment in hand and drains its chain for three slots, then raises ``stop_ack``.
    This takes at most 516 clk_core cycles (4.3 us).
-3. The chip stops clk_core cleanly. It may stay stopped for up to 3.43 us without losing data. A longer stop
-   overruns the sample ring, the frame in hand is aborted and padded, and the next frame primes.
+3. The chip stops clk_core cleanly. It may stay stopped for up to 3.43 us without losing data, once the
+   block has caught up with the ADC after any earlier stop, which takes up to 110 us from the fall of that
+   stop's ``stop_req``. A longer stop overruns the sample ring, the frame in hand is aborted and padded, and
+   the next frame primes.
 4. To restart, the chip starts clk_core and lowers ``stop_req``, which it may do at once.
    ``stop_ack`` falls within 4 clk_core cycles, and the block resumes. A loss of capture during the stop
    still primes the next frame.
@@ -350,8 +352,12 @@ Only the frame that an event interrupts is lost, and the counters in the registe
   counted in ``FRAMES_ABORTED`` with its channel count in ``ABORT_CHANNELS``.
 * A frame that finds the output buffer full at its start is not sent and is counted in ``FRAMES_DROPPED``. A
   frame cut by a full buffer is padded as space returns.
-* An output reset or a clk_out stop ends the packet in hand. One closing word 0x80008000 with
-  ``axis_tlast`` follows the release, so that packet is short and the framer should drop it.
+* An output reset or a clk_out stop ends the packet in hand. One closing word 0x80008000 with ``axis_tlast``
+  follows the release, so that packet is shorter than 512 words, unless 511 words had been taken, when it is
+  whole with 0x8000 in channels 1,022 and 1,023. The framer should drop a short packet. ``por_n`` clears the
+  port's word counter, so a packet that it cuts is not closed. A framer that is not reset with the block sees
+  it joined to the next packet, which is then longer than 512 words. The next packet carries the first frame
+  after power-on, which primes, so dropping the joined packet loses no estimate.
 * A core reset loses the frame in hand, which is counted in ``FRAMES_ABORTED`` too.
 * After power-on, a change of carrier or gauge length, capture lost during a clk_core stop or two missed
   pulses, the next frame primes and carries 0x8000 in every channel (``FRAMES_PRIMED``).
@@ -2183,8 +2189,10 @@ section Bench figures at 7.142 ns):
   clk_adc returns, and a gap shorter than 8 cycles (57.1 ns) is not seen. A forwarded ADC clock that may
   pause for between 57.1 and 85.7 ns must pause for longer, or not at all.
 * The longest stop of clk_core through the stop handshake that loses no sample is 4.83 us (3.43 us at
-  120 MHz), counted from ``stop_ack`` rising to ``stop_req`` falling with clk_core running again. A longer
-  stop overruns the ring after the restart and aborts one frame, as an overrun does in release 2.2.
+  120 MHz), counted from ``stop_ack`` rising to ``stop_req`` falling with clk_core running again. It holds
+  once the block has caught up with the ADC after any earlier stop, which takes up to 35.7 us (110 us at
+  120 MHz) from the fall of that stop's ``stop_req``. A longer stop overruns the ring after the restart and
+  aborts one frame, as an overrun does in release 2.2.
 
 A frame takes 5,504 clk_core cycles, 39.3 us at 140 MHz, and the output latency is one clk_core cycle and
 six clk_out cycles, as in release 2.2.

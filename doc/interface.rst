@@ -191,8 +191,9 @@ Inputs are driven by sg13g2_buf_4 and outputs see 10 fF unless stated. In mode `
      - ``shift`` only, 0 while ``test_mode`` is 0
 
 No port accepts a transfer and no output moves while the logic behind it is in reset. ``axis_tdata`` and
-``axis_tlast`` hold their value through an output reset and ``axis_tvalid`` is 0. ``apb_prdata`` and
-``apb_pslverr`` are 0 while the APB domain is in reset. ``stop_ack`` is 0 while the core is in reset.
+``axis_tlast`` hold their value through an output reset other than ``por_n``, which clears them to 0, and
+``axis_tvalid`` is 0. ``apb_prdata`` and ``apb_pslverr`` are 0 while the APB domain is in reset.
+``stop_ack`` is 0 while the core is in reset.
 
 
 ADC interface
@@ -201,8 +202,9 @@ ADC interface
 Samples are taken on every rising edge of clk_adc. A sample with ``adc_marker`` high opens a record, and the
 record takes that sample and the next 4,095. Samples outside a record are dropped. A marker inside an open
 record closes it and opens a new record at that sample (an early marker). ``adc_clk_ok`` low holds the ADC
-domain in reset. A stop of clk_adc longer than the monitor window resets the ADC domain as well, and shorter
-stops are listed in *Rivulet-DAS specification*, section Clock monitors.
+domain in reset. The sample taken on the last clk_adc edge before the ADC domain reset asserts may be lost,
+and a marker there may open no record. A stop of clk_adc longer than the monitor window resets the ADC domain
+as well, and shorter stops are listed in *Rivulet-DAS specification*, section Clock monitors.
 
 
 APB4 registers
@@ -268,7 +270,7 @@ strobes are honoured on the read-write registers, a write with a byte's strobe l
      - ``FRAMES_PRIMED``
      - RO
      - 0
-     - [15:0] frames in which every channel primes
+     - [15:0] frames primed by the prime flag or missed pulses
    * - 0x020
      - ``FRAME_CYCLES``
      - RO
@@ -441,8 +443,9 @@ most 113 ns and its copy into clk_apb at most 80 ns, so an event shows in a read
 ``FRAMES_STARTED`` counts every frame start, including frames that abort before their first segment.
 ``FRAMES_ABORTED`` counts frames ended by an abort slot (an early marker, an overrun or an ADC reset with the
 record incomplete) and frames cut by a core reset, which are counted in the first clk_core cycle of that
-reset. ``FRAMES_PRIMED`` counts frames in which every channel primes: the prime flag (power-on, a change of
-``k_c`` or ``G``, capture lost during a clk_core stop) or two or more missed pulses. ``FRAMES_SENT`` and
+reset. ``FRAMES_PRIMED`` counts frames that the prime flag (power-on, a change of ``k_c`` or ``G``, capture
+lost during a clk_core stop) or two or more missed pulses prime, not a frame whose channels all prime through
+its history alone (for example after two frames that ended with ``K`` = 0). ``FRAMES_SENT`` and
 ``FRAMES_DROPPED`` count frames written in full to the output buffer and frames refused at their start
 (section Frame loss).
 
@@ -470,8 +473,12 @@ six clk_out cycles while ``axis_tready`` is high. The exception is a frame that 
 frame before it is still being padded. Words that it writes before the padding is complete wait in the
 buffer until then, and the limit does not apply to them.
 
-An output reset that cuts a packet is followed, once the domain is released, by one word 0x80008000 with
-``axis_tlast`` high, so that packet is shorter than 512 words. The scoreboard should drop it.
+An output reset other than ``por_n`` that cuts a packet is followed, once the domain is released, by one word
+0x80008000 with ``axis_tlast`` high, so that packet is shorter than 512 words, unless 511 words had been
+taken, when it is whole with 0x8000 in channels 1,022 and 1,023. The framer should drop a short packet.
+``por_n`` clears the port's word counter, so a packet that it cuts is not closed. A framer that is not reset
+with the block sees it joined to the next packet, which is then longer than 512 words. The next packet carries
+the first frame after power-on, which primes, so dropping the joined packet loses no estimate.
 
 
 Frame loss
@@ -682,7 +689,8 @@ Where requests meet
      - ``stop_req`` is seen during a core reset, but ``stop_ack`` stays 0 until the core is released. It
        then rises at the 4th slot decision, 4 x 128 = 512 clk_core cycles after the units' release, and
        no segment is read in between. A core reset while ``stop_ack`` is high drops it. An ADC or output reset does not touch
-       the handshake.
+       the handshake. While ``stop_req`` is high the core starts no ring clear after an ADC reset, so an ADC
+       reset alone is released only after ``stop_req`` falls, even with clk_core running.
    * - A marker during a record (early marker)
      - The record closes and a new one opens at the marker. The frame of the closed record is aborted
        when the core reads the segment that holds the marker, with ``K`` the channels of the segments

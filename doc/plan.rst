@@ -489,8 +489,10 @@ the previous frame, still in the chain, keeps its own settings.
 When the reader finds a marker bit in a fresh sample of a segment it reads (record index above 0, and not in
 the 32 samples that overlap the previous segment), the slot becomes ``SEG_VALID = 0, ABORT = 1``. Its data is
 discarded, and the next record is based at the marker. After an overrun or an ADC reset, a frame whose
-remaining samples are not all in the ring ends with an abort slot. A frame never starts before the previous
-one has ended with ``LAST`` or ``ABORT``.
+remaining samples are not all in the ring ends with an abort slot at the first slot decision with
+``stop_req`` low after the loss has been seen in clk_core for four cycles, so ``K`` counts the channels of
+the segments read before it, even where later segments are already in the ring. A frame never starts before
+the previous one has ended with ``LAST`` or ``ABORT``.
 
 The output writer pads an aborted frame to 512 words at one word every other cycle, which takes about 1,024
 cycles, and somewhat longer while a queued frame's own words take write cycles in between. After an early marker the next frame can start one slot after the abort slot, while that padding is
@@ -498,6 +500,17 @@ still being written. The reader does not wait for it, because the writer queues 
 padding (section Output buffer). When the abort is decided, at most 306 samples of the new record are in the
 ring, and reading at the normal pace gains 10.7 samples a slot on the ADC, so the ring holds the new record
 with room to spare.
+
+That holds for one early marker. Each record that an early marker closes costs the slots that read it, its
+abort slot and the slot before the next frame starts, which is two slots for a record shorter than 128 samples
+and four for one of 224, and the ring keeps what those slots bring less the record's length. A run starts from
+the 306 samples above, and the next full record frees nothing for two more slots and the crossing, while 174
+samples arrive, so the run overruns the ring once it has added 1,024 - 306 - 174 = 544 samples. At 120 MHz
+four records of a few samples in a row (2 x 85.3 = 170.7 each, less their length) can do that, or five of a
+few hundred samples (at most 117.3 each, at 224 samples). At 140 MHz the first abort finds at most 280.8
+samples and the wait for the next record brings 149.4, which leaves 593.8, so it takes five of a few samples
+(146.3 each) or nine of a few hundred (at most 68.6 each). The overrun then ends as *Rivulet-DAS ports and
+registers* gives in section Frame loss.
 
 
 Ring
@@ -649,6 +662,21 @@ clk_core running, is then::
 Each further slot of drain would cost 1.07 us of it, and a drain of 8 slots would leave no lossless stop at
 all. A stop beyond the bound overruns the ring, the frame in hand is aborted and padded, and the next frame
 primes. The ring testbench measures a stop at the bound and one beyond it.
+
+The bound starts from the steady state, in which the reader waits for the ADC now and then. After a stop at
+the bound the reader is behind. The ring is full when the first segment read after the restart frees its
+samples, so at the end of that segment's slot it holds 1,024 - 9 x 2/3 = 1,018 samples from its record's
+start. From there the reader reads in every slot, gaining 96 - A = 10.7 samples a slot on the ADC and
+4,096 - 44 A = 341.3 over a record of 44 slots (43 segments and the empty slot after the last). The decision
+for segment ``s`` of record ``c``, with ``c`` = 0 for that first segment's record, comes 44 c + s - 1 slots
+after that slot's end, and the ring then holds::
+
+   1,018 - A - 341.3 c - 10.7 s = 932.7 - 341.3 c - 10.7 s
+
+samples from the segment's start. It first holds fewer than the 128 that a segment needs at ``c`` = 2,
+``s`` = 12 (122.0), where the reader leaves a slot empty and has caught up. That decision comes
+131 + 3 x 128 + (2 x 44 + 11) x 128 = 13,187 cycles, or 110 us, after ``stop_req`` fell. A further stop is
+lossless up to the bound only once the reader has caught up from the one before.
 
 
 Clock monitors
@@ -1464,7 +1492,9 @@ The longest lossless stop follows from section Stop and restart with the slot of
 A = 128 x 80 / 140 = 73.1 samples. Terms in clk_core cycles shrink with the period, while the two clk_adc
 cycles in each pointer crossing stay 25 ns. The crossing at a decision (two clk_adc and four clk_core
 cycles) therefore holds 4.3 samples, and the restart lasts 131 + 3 x 128 + 6 = 521 clk_core cycles and two
-clk_adc cycles before the first freed sample reaches the ADC side.
+clk_adc cycles before the first freed sample reaches the ADC side. The catch-up after a stop at the bound
+follows as in section Stop and restart, and because the reader gains 22.9 samples a slot at 140 MHz, it
+catches up within the record whose first segment it reads after the restart.
 
 .. list-table::
    :header-rows: 1
@@ -1490,6 +1520,22 @@ clk_adc cycles before the first freed sample reaches the ADC side.
      - 3.43 us
      - 4.83 us
      - (1,024 - 182.6 - 219.4 - 235.7) x 12.5 ns
+   * - ring from the record's start at the end of the first reading slot after a stop at the bound
+     - 1,018
+     - 1,018.6
+     - 1,024 - (6 x 7.142 + 25) / 12.5
+   * - ring at the decision for segment ``s`` of record ``c``
+     - 932.7 - 341.3 c - 10.7 s
+     - 945.4 - 877.7 c - 22.9 s
+     - 1,018.6 - A - (4,096 - 44 A) c - (96 - A) s
+   * - first decision with fewer than 128
+     - c = 2, s = 12 (122.0)
+     - c = 0, s = 36 (122.6)
+     - (945.4 - 128) / 22.86 = 35.8, so s = 36
+   * - caught up after ``stop_req`` fell
+     - 110 us
+     - 35.7 us
+     - (131 + 3 x 128 + 35 x 128) x 7.142 ns
 
 The case checks the bound against the RTL at the worst case. It moves a record by whole samples so that
 segment 41 waits a whole slot with the ring at its fullest, raises ``stop_req`` just after that segment is
