@@ -223,8 +223,8 @@ acquisitions:
    This takes at most 516 clk_core cycles (4.3 us).
 3. The chip stops clk_core cleanly. It may stay stopped for up to 3.43 us without losing data, once the
    block has caught up with the ADC after any earlier stop, which takes up to 110 us from the fall of that
-   stop's ``stop_req``. A longer stop overruns the sample ring, the frame in hand is aborted and padded, and
-   the next frame primes.
+   stop's ``stop_req``. A longer stop overruns the sample ring, and the frame whose record is still being
+   written is aborted and padded. The next frame primes only if the ring filled before ``stop_req`` fell.
 4. To restart, the chip starts clk_core and lowers ``stop_req``, which it may do at once.
    ``stop_ack`` falls within 4 clk_core cycles, and the block resumes. A loss of capture during the stop
    still primes the next frame.

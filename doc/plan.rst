@@ -660,8 +660,10 @@ clk_core running, is then::
    T = (1,024 - 207.3 - D A - 285.3) x 12.5 ns = 274.7 x 12.5 ns = 3.43 us
 
 Each further slot of drain would cost 1.07 us of it, and a drain of 8 slots would leave no lossless stop at
-all. A stop beyond the bound overruns the ring, the frame in hand is aborted and padded, and the next frame
-primes. The ring testbench measures a stop at the bound and one beyond it.
+all. A stop beyond the bound overruns the ring, and the frame whose record is still being written is aborted
+with the channels read so far and padded. The next frame primes only when the ring fills while ``stop_ack``
+is still high, since only that loss is seen as capture lost during the stop. The ring testbench measures a
+stop at the bound and one beyond it.
 
 The bound starts from the steady state, in which the reader waits for the ADC now and then. After a stop at
 the bound the reader is behind. The ring is full when the first segment read after the restart frees its
