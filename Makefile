@@ -466,6 +466,7 @@ include lp/survivors.mk
 
 # Speed grade: release 2.2 with clk_core at 140 MHz, laid out again from synthesis in the compact outline
 include fast/fast.mk
+include fast31/fast31.mk
 
 # Rebuild of the released levels against release 2.2's outputs
 include release.mk
