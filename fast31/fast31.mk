@@ -98,3 +98,6 @@ fast31-clock-report-test: fast31-gds
 
 fast31-images: fast31-gds
 	$(FAST31_MAKE) images
+
+include fast31/reset_race.mk
+include fast31/repair_tests.mk
