@@ -349,7 +349,8 @@ Only the frame that an event interrupts is lost, and the counters in the registe
 
 * An early marker, a ring overrun, an ADC reset or a clk_adc stop while a record is being written aborts
   that frame. It is sent with the channels done so far and padded with 0x80008000 to 512 words, and
-  counted in ``FRAMES_ABORTED`` with its channel count in ``ABORT_CHANNELS``.
+  counted in ``FRAMES_ABORTED`` with its channel count in ``ABORT_CHANNELS``. After an overrun or an ADC
+  reset, each later record whose marker was written opens a frame that aborts at once, with no channels.
 * A frame that finds the output buffer full at its start is not sent and is counted in ``FRAMES_DROPPED``. A
   frame cut by a full buffer is padded as space returns.
 * An output reset or a clk_out stop ends the packet in hand. One closing word 0x80008000 with ``axis_tlast``
@@ -358,7 +359,8 @@ Only the frame that an event interrupts is lost, and the counters in the registe
   port's word counter, so a packet that it cuts is not closed. A framer that is not reset with the block sees
   it joined to the next packet, which is then longer than 512 words. The next packet carries the first frame
   after power-on, which primes, so dropping the joined packet loses no estimate.
-* A core reset loses the frame in hand, which is counted in ``FRAMES_ABORTED`` too.
+* A core reset loses the frame in hand and any frame already decided behind it, each counted in
+  ``FRAMES_STARTED`` and ``FRAMES_ABORTED`` too.
 * After power-on, a change of carrier or gauge length, capture lost during a clk_core stop or two missed
   pulses, the next frame primes and carries 0x8000 in every channel (``FRAMES_PRIMED``).
 

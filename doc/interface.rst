@@ -190,9 +190,13 @@ Inputs are driven by sg13g2_buf_4 and outputs see 10 fF unless stated. In mode `
      - south
      - ``shift`` only, 0 while ``test_mode`` is 0
 
-No port accepts a transfer and no output moves while the logic behind it is in reset. ``axis_tdata`` and
-``axis_tlast`` hold their value through an output reset other than ``por_n``, which clears them to 0, and
-``axis_tvalid`` is 0. ``apb_prdata`` and ``apb_pslverr`` are 0 while the APB domain is in reset.
+No port accepts a transfer and no output moves while the logic behind it is in reset. The capture unit and
+the AXI4-Stream stage take their domain reset on the first edge of their own clock after it asserts. A
+transfer on that clk_out edge completes and is counted, and ``axis_tdata`` and ``axis_tlast`` may take one
+more value there with ``axis_tvalid`` low. From then on ``axis_tvalid`` is 0, and ``axis_tdata`` and
+``axis_tlast`` hold until the release, except that ``por_n`` clears them to 0 at once. While clk_out is
+stopped the port keeps its word and ``axis_tvalid``, and the first edge after clk_out returns can still take
+that word. ``apb_prdata`` and ``apb_pslverr`` are 0 while the APB domain is in reset.
 ``stop_ack`` is 0 while the core is in reset.
 
 
@@ -202,8 +206,9 @@ ADC interface
 Samples are taken on every rising edge of clk_adc. A sample with ``adc_marker`` high opens a record, and the
 record takes that sample and the next 4,095. Samples outside a record are dropped. A marker inside an open
 record closes it and opens a new record at that sample (an early marker). ``adc_clk_ok`` low holds the ADC
-domain in reset. The sample taken on the last clk_adc edge before the ADC domain reset asserts may be lost,
-and a marker there may open no record. A stop of clk_adc longer than the monitor window resets the ADC domain
+domain in reset. The sample taken on the last clk_adc edge before the ADC domain reset asserts is still
+written if it belongs to a record, and a marker there opens a record that the reset then cuts. No later sample
+is written. If clk_adc is stopped, that sample is written on the first edges after it runs again. A stop of clk_adc longer than the monitor window resets the ADC domain
 as well, and shorter stops are listed in *Rivulet-DAS specification*, section Clock monitors.
 
 
@@ -443,7 +448,8 @@ most 113 ns and its copy into clk_apb at most 80 ns, so an event shows in a read
 ``FRAMES_STARTED`` counts every frame start, including frames that abort before their first segment.
 ``FRAMES_ABORTED`` counts frames ended by an abort slot (an early marker, an overrun or an ADC reset with the
 record incomplete) and frames cut by a core reset, which are counted in the first clk_core cycle of that
-reset. ``FRAMES_PRIMED`` counts frames that the prime flag (power-on, a change of ``k_c`` or ``G``, capture
+reset. A core reset cuts the frame in hand and any frame whose first slot was decided before the reset, up to
+three, and each of them is counted once in ``FRAMES_STARTED`` and ``FRAMES_ABORTED``. ``FRAMES_PRIMED`` counts frames that the prime flag (power-on, a change of ``k_c`` or ``G``, capture
 lost during a clk_core stop) or two or more missed pulses prime, not a frame whose channels all prime through
 its history alone (for example after two frames that ended with ``K`` = 0). ``FRAMES_SENT`` and
 ``FRAMES_DROPPED`` count frames written in full to the output buffer and frames refused at their start
@@ -456,8 +462,9 @@ between. The workload run reads it over APB and prints the largest value over it
 
 ``ABORT_CHANNELS`` holds ``K`` of the last aborted frame, the number of channels, from channel 0, whose state
 that frame updated (0 to 1,023). It is the count that a testbench needs to follow the two-pulse differences
-of the next frame. A frame cut by a core reset updates it too, with the channels written before the reset,
-since the stream cannot show that count.
+of the next frame. A frame cut by a core reset updates it too, with the channels written before the reset
+(0 for a frame whose first slot was decided but whose first segment never reached the channel state), since
+the stream cannot show that count.
 
 
 Frame format
@@ -496,10 +503,13 @@ Only the frame that an event interrupts may be lost, and every other frame match
    * - Early marker, ring overrun, ADC reset or clk_adc stop while the record is still being written
      - the ``K`` channels processed so far, then padding up to word 512, counted in ``FRAMES_ABORTED``
      - channels 0 to ``K - 1`` updated, the rest take the two-pulse difference in the next frame
-   * - The same after the record was complete in the ring
+   * - The same after all 4,096 samples of the record were in the ring
      - the frame in full, because the core finishes every frame whose samples are all in the ring
        before it clears the ring
      - unchanged
+   * - Records behind the interrupted one whose markers were written before an overrun or ADC reset
+     - each opens a frame that aborts at its first slot (``K`` = 0), sent padded or refused as above
+     - the rest take the two-pulse difference in the next frame
    * - At the frame's start the output buffer is full, an earlier frame cut by a full buffer is still
        padding, or two earlier frames still owe words
      - nothing, counted in ``FRAMES_DROPPED``
@@ -508,12 +518,14 @@ Only the frame that an event interrupts may be lost, and every other frame match
      - the words before the first one that found it full, then padding up to word 512 as space returns
      - the frame is processed
    * - Output reset or clk_out stop
-     - nothing more of the frame being written, and no padding. Frames that start before the clear has
+     - nothing more of the frame being written after the word taken on the first clk_out edge of the reset,
+       and no padding. Frames that start before the clear has
        finished are dropped. One closing word follows the release if a packet was cut.
      - unchanged
    * - Core reset (``por_n`` or ``CTRL.CORE_RST``)
      - nothing more of the frame in hand, since the output domain is reset with the core
-     - as for an aborted record, with ``K`` the channels written before the reset
+     - as for an aborted record, with ``K`` the channels written before the reset, and 0 for each frame
+       whose first slot was decided before the reset but had not reached the channel state
    * - Power-on, a change of ``k_c`` or ``G``, capture lost during a clk_core stop, two or more missed
        pulses
      - the frame with 0x8000 in every channel
@@ -619,11 +631,12 @@ A reset of one domain alone
      - the working configuration, the counters, the frame history and missed-pulse timer, and the APB
        domain
    * - ADC
-     - capture stops. The core finishes the frame in hand if its samples are all in the ring and aborts it
+     - capture stops on the next clk_adc edge, after the sample taken before the reset. The core finishes the frame in hand if its samples are all in the ring and aborts it
        otherwise, then clears the ring, and the ADC domain is released.
      - the core and output domains
    * - output
-     - ``axis_tvalid`` falls and ``axis_tdata`` and ``axis_tlast`` hold. The core abandons the frame being
+     - ``axis_tvalid`` falls on the next clk_out edge, where a transfer still completes, and ``axis_tdata``
+       and ``axis_tlast`` hold from then on. The core abandons the frame being
        written, clears the output buffer, and the domain is released. A cut packet is then closed.
      - the core and ADC domains, whose frames are processed normally
 

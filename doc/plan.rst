@@ -494,6 +494,17 @@ remaining samples are not all in the ring ends with an abort slot at the first s
 the segments read before it, even where later segments are already in the ring. A frame never starts before
 the previous one has ended with ``LAST`` or ``ABORT``.
 
+No sample enters the ring after the loss, so before the clear the reader searches the samples still in it for
+markers. The abort slot reads the frame's next segment, and further slots read on 96 samples at a time up to
+the write pointer. These search slots send no data and carry an empty tag, or the abort or first tag that they
+were decided with, and they use the fresh-sample rule above. Each marker found bases a new record, whose frame
+opens with a first slot that also aborts (``FIRST = ABORT = 1``, ``K`` = 0) and searches the record's first
+128 samples. The clear starts once the search has reached the write pointer and its last slot has closed
+with no marker. Every record whose marker was written therefore opens a frame, counted in ``FRAMES_STARTED``
+and ``FRAMES_ABORTED``, and sent padded or counted in ``FRAMES_DROPPED``. A frame is finished in full after a
+loss only when all 4,096 samples of its record are in the ring, since the reader finds an early marker only by
+reading up to it.
+
 The output writer pads an aborted frame to 512 words at one word every other cycle, which takes about 1,024
 cycles, and somewhat longer while a queued frame's own words take write cycles in between. After an early marker the next frame can start one slot after the abort slot, while that padding is
 still being written. The reader does not wait for it, because the writer queues the new frame behind the
@@ -702,8 +713,10 @@ Memories
 ========
 
 Every macro sits behind a wrapper. DLY pins are tied to 1 and the BIST pins are tied off. Each macro enable
-is a register on the power-on reset of its clock that falls on the first edge of its domain's reset, so no
-macro input moves at an asynchronous reset edge.
+is a register on the power-on reset of its clock. It falls on the first edge of its domain's reset, or for
+the ring write port on the second, after the write that the capture unit decided on the first, so no macro
+input moves at an asynchronous reset edge. The output buffer's read-data register is on the output power-on
+reset too, because it feeds the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -792,12 +805,24 @@ The exact counts, each domain's sources and what a reset of each domain alone do
 Each domain also has a power-on reset, ``por_n`` through a two-flop synchronizer in its clock. Only this
 reset clears what two domains share or what must outlive a domain reset: the ring and output pointers, the
 clear handshakes, the configuration transfer and the working configuration, the status counters, the frame
-history and missed-pulse timer, the unwrapper's open-frame flag, the port word counter, the clock-monitor
-toggles and the macro enables. A domain reset therefore never makes a Gray pointer jump. After any reset
+history and missed-pulse timer, the unwrapper's open-frame flag and decided frames, the port word counter, the clock-monitor
+toggles and the macro enables. The capture unit and the output stage keep every register on this reset. Each
+takes its domain reset through one flop sampled at its own clock edge (``running``, ``armed``) and clears the
+rest synchronously from it, so every write, pointer and handshake decision changes only at a clock edge. A
+domain reset therefore never makes a Gray pointer jump. After any reset
 that touches a shared pointer pair, the core runs the clear handshake with the partner, and the partner is
-released only when it is done. A frame that a core reset cuts never gets its abort slot, so the open-frame
-flag reports it to the status counters as aborted, with its ``K``, in the first clk_core cycle of the
-reset.
+released only when it is done.
+
+A frame that a core reset cuts never gets its abort slot. The reader takes a frame's configuration, prime and
+missed-pulse count when it decides the frame's first slot, about 350 cycles before that slot's tag reaches the
+history, so the unwrapper keeps the frames in between too. Its open-frame flag marks the frame whose first tag
+has arrived, and a queue holds each decided frame still in the chain with its prime and missed-pulse count
+and whether the reader's tag close has already counted its start and abort. First slots are decided at least
+two slots apart, so the queue holds at most two frames, which an assertion checks. In the first clk_core cycle
+of a core reset, every cut frame is counted once in ``FRAMES_ABORTED``, and in ``FRAMES_STARTED`` and
+``FRAMES_PRIMED`` where that had not happened yet. The queued frames then enter the history in order as
+frames with ``K`` = 0, so the open frame's ``K`` moves into it as if each queued frame had started, and
+``ABORT_CHANNELS`` takes the ``K`` of the last cut frame.
 
 The core reset also resets the ADC and output domains, because both share a pointer pair with the core. An
 ADC or output reset leaves the core running. Its source is caught by a reset synchronizer in clk_core that
