@@ -373,8 +373,8 @@ $(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
 # per domain, the scan shift through the chains, the four-state power-on, the strict antenna deck, and
 # the hand-off views with their read-back, and the floorplan check (utilization at the start of placement,
 # outline, macros, pins and chains) on the databases at the start and end of placement and on the routed one.
-# Revision 1.1, the compact derivative, its revision 2.1, the low-power release 2.2 and the speed grade 3.0
-# follow, each with its own checks and views. SIGNOFF_FLAGS=--record
+# Revision 1.1, the compact derivative, its revision 2.1, the low-power release 2.2, the speed grade 3.0 and
+# its repair 3.1 follow, each with its own checks and views. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 	@failed=; \
@@ -390,6 +390,7 @@ signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 	$(call step,eco2-signoff,$(SUBMAKE) eco2-signoff); \
 	$(call step,lp-signoff,$(SUBMAKE) lp-signoff); \
 	$(call step,fast-signoff,$(SUBMAKE) fast-signoff); \
+	$(call step,fast31-signoff,$(SUBMAKE) fast31-signoff); \
 	$(steps_end)
 
 # Power of the workload at the slow and fast corners, for the integration notes. The whole sign-off reports

@@ -131,6 +131,8 @@ fast-signoff: fast-gds
 	$(call step,fast-clock-report-test,$(SUBMAKE) fast-clock-report-test); \
 	$(call step,fast-clock-gates,$(SUBMAKE) fast-clock-gates); \
 	$(call step,fast-same-rtl,$(SUBMAKE) fast-same-rtl); \
+	$(call step,fast-equivalence-final,$(SUBMAKE) fast-equivalence-final); \
+	$(call step,fast-equivalence-fault,$(SUBMAKE) fast-equivalence-fault); \
 	$(steps_end)
 
 # Clock figures of the grade at its own clk_core period

@@ -101,3 +101,23 @@ fast31-images: fast31-gds
 
 include fast31/reset_race.mk
 include fast31/repair_tests.mk
+include fast31/equivalence.mk
+
+# Sign-off of release 3.1 against the speed grade's limits, with its own checks, views, the repair checks and
+# their planted-fault runs, and the equivalence proof of its netlist
+fast31-signoff: fast31-gds
+	@failed=; \
+	$(call step,signoff-3.1,signoff run signoff/rivulet_das-fast31.toml -j 4 $(SIGNOFF_FLAGS) --out $(FAST31_BUILD)/signoff_full); \
+	$(call step,fast31-checks,$(SUBMAKE) fast31-checks); \
+	$(call step,fast31-views,$(SUBMAKE) fast31-views); \
+	$(call step,fast31-abstract-pins-test,$(SUBMAKE) fast31-abstract-pins-test); \
+	$(call step,fast31-floorplan-test,$(SUBMAKE) fast31-floorplan-test); \
+	$(call step,fast31-clock-report-test,$(SUBMAKE) fast31-clock-report-test); \
+	$(call step,fast31-clock-gates,$(SUBMAKE) fast31-clock-gates); \
+	$(call step,fast31-repair-tests,$(SUBMAKE) fast31-repair-tests); \
+	$(call step,fast31-repair-tests-old,$(SUBMAKE) fast31-repair-tests-old); \
+	$(call step,fast31-reset-race,$(SUBMAKE) fast31-reset-race); \
+	$(call step,fast31-reset-race-old,$(SUBMAKE) fast31-reset-race-old); \
+	$(call step,fast31-equivalence,$(SUBMAKE) fast31-equivalence); \
+	$(call step,fast31-equivalence-fault,$(SUBMAKE) fast31-equivalence-fault); \
+	$(steps_end)

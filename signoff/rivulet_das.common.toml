@@ -75,8 +75,7 @@ what = "unread_input"
 names = ["apb_pprot*", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[7]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "APB4 inputs that no register uses: the protection bits, which the block ignores, and data bits and byte strobes above the widest writable field"
 
-# Registers that synthesis renamed or merged in the unwrapper's bank pipeline; the equivalence check proves
-# the final netlist equal to the RTL with registers free, so the RTL check rests on its random runs here
+# Stages of the unwrapper's event pipeline, one-bit arrays [1:9] that the RTL comparison numbers from the far end
 [[retimed]]
-registers = ["u_unwrapper.*"]
-reason = "synthesis merges the unwrapper's per-bank address and data pipeline registers, which the register-by-register comparison cannot pair; the equivalence check proves the final netlist equal to the RTL"
+registers = ["u_unwrapper.pipe_valid", "u_unwrapper.pipe_start", "u_unwrapper.pipe_primed", "u_unwrapper.pipe_end", "u_unwrapper.pipe_abort"]
+reason = "the RTL comparison reads each of these arrays as one vector with stage k at bit 9-k, while synthesis names the register of stage k pipe_*[k], so pairing by name would take the wrong stage. Listed, they are left unpaired and the comparison proves every other register and macro input of the unwrapper through them. Synthesis merges none of them and drops only stage 9, which only assertions read. The proof of the routed netlist against the RTL in the speed grade's sign-off recipes (make fast-equivalence-final, make fast31-equivalence) covers them too."
