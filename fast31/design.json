@@ -82,15 +82,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_alone",
+      "+test=reset_alone +repair=reset_after_decision",
       "+test=reset_min",
       "+test=stop",
-      "+test=config_change",
+      "+test=config_change +repair=apply_on_decision",
       "+test=backpressure",
       "+test=apb_map",
       "+test=adc_faults",
       "+test=short_stop",
-      "+test=early_marker",
+      "+test=early_marker +repair=overrun_records",
       "+test=test_mode",
       "+test=saturation"
     ]

@@ -68,8 +68,18 @@ step fast_same_rtl_test make fast-same-rtl-test BUILD="$BUILD"
 step fast_bench_figures make fast-bench-figures BUILD="$BUILD"
 step fast_bench_figures_fault make fast-bench-figures-fault BUILD="$BUILD"
 
-# Sign-off: lock, design description and the top-level bench on the five copies. Mutants and coverage run on
-# release 3.0 only, whose RTL and bench carry those of 2.2, 2.1 and 1.1, to keep CI near 20 minutes.
+# Release 3.1: its sources, the repair runs of its bench on 3.1 and on release 3.0's RTL, where each must fail
+# for its own reason, and the gate-level reset race of the capture unit and output stage on both
+step fast31_sources make fast31-sources BUILD="$BUILD"
+step fast31_repair_cases make fast31-repair-cases-check BUILD="$BUILD"
+step fast31_repair_cases_test make fast31-repair-cases-check-test BUILD="$BUILD"
+step fast31_repair_tests make fast31-repair-tests BUILD="$BUILD"
+step fast31_repair_tests_old make fast31-repair-tests-old BUILD="$BUILD"
+step fast31_reset_race make fast31-reset-race BUILD="$BUILD"
+step fast31_reset_race_old make fast31-reset-race-old BUILD="$BUILD"
+
+# Sign-off: lock, design description and the top-level bench on the six copies. Mutants and coverage run on
+# release 3.1 only, whose RTL and bench carry those of 3.0, 2.2, 2.1 and 1.1, to keep CI near 20 minutes.
 step signoff_bench signoff run signoff/rivulet_das.toml --only lock,design,bench --out "$BUILD/signoff_bench"
 step signoff_eco_bench signoff run signoff/rivulet_das-eco1.toml --only lock,design,bench --out "$BUILD/signoff_eco_bench"
 step signoff_eco2_bench signoff run signoff/rivulet_das-compact-eco2.toml --only lock,design,bench \
@@ -78,10 +88,12 @@ step signoff_lp_bench signoff run signoff/rivulet_das-compact-lp.toml --only loc
   --out "$BUILD/signoff_lp_bench"
 step signoff_fast_bench signoff run signoff/rivulet_das-fast.toml --only lock,design,bench \
   --out "$BUILD/signoff_fast_bench"
-step signoff_fast_mutants signoff run signoff/rivulet_das-fast.toml --only mutants \
-  --out "$BUILD/signoff_fast_mutants"
-step signoff_fast_coverage signoff run signoff/rivulet_das-fast.toml --only coverage \
-  --out "$BUILD/signoff_fast_coverage"
+step signoff_fast31_bench signoff run signoff/rivulet_das-fast31.toml --only lock,design,bench \
+  --out "$BUILD/signoff_fast31_bench"
+step signoff_fast31_mutants signoff run signoff/rivulet_das-fast31.toml --only mutants \
+  --out "$BUILD/signoff_fast31_mutants"
+step signoff_fast31_coverage signoff run signoff/rivulet_das-fast31.toml --only coverage \
+  --out "$BUILD/signoff_fast31_coverage"
 
 # Layout through placement, floorplan and scan targets, equivalence of the placed netlist
 step flow make ci-flow BUILD="$BUILD"
