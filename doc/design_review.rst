@@ -17,7 +17,10 @@ P5 belong to release 2.2, the low-power layout of revision 2.1, from one reading
 patch was written. Rows L1 to L7 also belong to release 2.2, from a reading of its first routed layout,
 checks and make rules before its whole sign-off, and row L8 from the first attempt at that sign-off. Rows S1
 to S8 belong to release 3.0, the 140 MHz speed grade of 2.2, from one reading of its plan before the RTL and
-flow work, and row S9 from the first attempt at its recorded sign-off.
+flow work, and row S9 from the first attempt at its recorded sign-off. Rows F1 to F7 belong to release 3.1, the repair of release 3.0:
+F1 to F5 are faults of the delivered RTL and sign-off configuration that simulation from the ports and a
+reading of the configuration showed, and F6 and F7 came up while the repair's documents and tests were
+written.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -648,3 +651,62 @@ reaches is marked "not yet covered".
      - The floorplan check on the old placement fails with ``u_frame_buffer.u_bank0.rd_data[0] ... is on no
        chain`` and 149 more; on the new one it passes, the sign-off's structure check passes, and the scan
        shift through all eight chains passes (run record speed grade layout).
+   * - F1 records behind an overrun
+     - After a ring overrun or ADC reset the frame in hand took its abort slot and the next decision cleared
+       the ring, so records whose markers were already in the ring opened no frame and no counter saw them.
+       Eight two-sample records and a whole one gave 9 frame starts for 11 markers at 140 MHz.
+     - serious
+     - The reader searches the ring up to the write pointer before the clear, and each marker found opens a
+       frame that aborts at its first slot (specification, section Slot timeline and segment tag).
+     - ``+test=early_marker +repair=overrun_records``; ``make fast31-repair-tests-old`` fails it on 3.0's RTL.
+   * - F2 core reset between decision and history
+     - The reader consumes a frame's prime, missed-pulse count and configuration change when it decides the
+       first slot, and the history moves only when that slot's tag reaches the unwrapper some 350 cycles
+       later. A core reset in between lost the frame: not counted, and the next frame differenced against a
+       state two pulses old as if one, or against the old carrier.
+     - serious
+     - The unwrapper keeps the decided frames on the power-on reset and enters them into the history with
+       ``K`` = 0 at a core reset, counting each cut frame once (specification, section Resets).
+     - ``+test=reset_alone +repair=reset_after_decision`` cuts four frames, 1 to 245 cycles after the decision;
+       it fails on 3.0's RTL.
+   * - F3 change flag on the decision edge
+     - The change flag cleared on the take registered a cycle late, so a working-copy load on the decision
+       edge set it and the late take cleared it: the first frame with the new carrier did not prime. The
+       prime flag had the same race with a loss seen in the restart window.
+     - serious
+     - Both flags clear on the take of the same edge, and a set on that edge wins.
+     - ``+test=config_change +repair=apply_on_decision`` finds the edge from the ports and fails on 3.0's RTL.
+       The prime flag's race is not covered by a run.
+   * - F4 domain resets into power-on registers
+     - The capture unit's write decision and the output stage's handshake came from flops that the domain
+       reset clears asynchronously, and fed the ring write pointer, the ring write port, the port word
+       counter and the read pointer on the power-on reset, so a reset landing near a clock edge could leave a
+       pointer over an unwritten sample or a counter with mixed bits.
+     - serious
+     - Each unit takes its domain reset through one flop at its clock edge and keeps every other register on
+       the power-on reset; the output buffer's read side is on the power-on reset.
+     - ``make fast31-reset-race`` (gate level, 20 ps per cell, 166 points a unit) passes on 3.1;
+       ``make fast31-reset-race-old`` finds 92 and 42 failing points on 3.0.
+   * - F5 equivalence waiver
+     - The ``[[retimed]]`` entry took every unwrapper register out of the RTL comparison, with a reason that
+       named a proof that no sign-off recipe of the delivered level ran.
+     - serious
+     - The entry names only the five event-pipeline arrays that the comparison numbers from the far end, and
+       the speed grade's sign-off recipes prove the routed netlist against the RTL.
+     - ``make fast31-equivalence`` and ``make fast-equivalence-final`` in the recipes, their planted faults;
+       the rtl check with the narrow entry passed on the 1.0, 2.2, 3.0 and 3.1 netlists.
+   * - F6 ring at the first early-marker abort
+     - Section Slot timeline and segment tag gives at most 306 samples of the new record in the ring when an
+       early marker's abort is decided. Counted across a record boundary, segment 0 can be decided with up to
+       314 samples and an abort in segment 1 can find up to 359, so three very short records in a row can
+       overrun the ring at 120 MHz where the section says four.
+     - minor
+     - None yet: the figures are a reading of the specification's own slot arithmetic and were not run.
+     - not yet covered
+   * - F7 when a frame start is counted
+     - ``FRAMES_STARTED`` counts a frame at its first slot's tag close, about 132 clk_core cycles after the
+       decision, and ``FRAMES_PRIMED`` when the first tag leaves the unwrapper, about 350 cycles after it,
+       while the counters' 250 ns rule reads from the event.
+     - minor
+     - The port document's section Counters gives the edge of each count.
+     - The repair runs read the counters 6 us after the decision, clear of both.

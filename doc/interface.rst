@@ -443,7 +443,9 @@ The counters live in clk_core on the power-on reset only and wrap at 2\ :sup:`16
 snapshot of all seven registers taken in a single clk_core cycle, so two registers read one after the other
 may come from different snapshots, but a register never shows a partly updated value. A snapshot loop takes at
 most 113 ns and its copy into clk_apb at most 80 ns, so an event shows in a read whose setup phase ends
-250 ns or more after it.
+250 ns or more after it. A frame's start, abort and done count when its slot's tag closes, 132 clk_core
+cycles after the slot was decided, and its prime when its first tag leaves the unwrapper, about 350 cycles
+after the decision. A core reset counts the frames it cuts in its first cycle.
 
 ``FRAMES_STARTED`` counts every frame start, including frames that abort before their first segment.
 ``FRAMES_ABORTED`` counts frames ended by an abort slot (an early marker, an overrun or an ADC reset with the
