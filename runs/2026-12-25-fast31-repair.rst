@@ -64,7 +64,8 @@ Tests
 
 ``make fast31-repair-tests-old`` and ``make fast31-reset-race-old`` pass only when 3.0 fails for those
 reasons. The twelve locked runs pass on the 3.1 copy unchanged. With the three repair runs joined to them,
-the sign-off's runs took 45 s in Verilator against the 40 s the help gives for gatesim and mutants.
+the sign-off's runs took 37 to 47 s in Verilator, depending on the machine's load, against the 40 s above
+which the sign-off warns that gatesim and mutants slow down.
 
 Equivalence waiver
 ------------------
@@ -111,8 +112,12 @@ Mutants
 
 A draw on 3.1 before the repair runs joined the signed-off bench caught 19 of 30 (control 15 of 20). Three
 survivors were in the new logic: the condition of ``base_started``'s clear (103), the first term of
-``scan_pending`` (104) and the overrun term of the capture unit's ``record_sample`` (21). The draw in run
-record release 3.1 sign-off 1 judges the bench with the repair runs.
+``scan_pending`` (104) and the overrun term of the capture unit's ``record_sample`` (21). Each was applied by
+hand to a copy and passed every run, so ``overrun_records`` got a second part, a ring search after an overrun
+with records of several lengths behind it. It catches all three (21: 15 frame starts for 10 markers, since
+the writer fills the freed room; 103: the killed frame takes the pending prime; 104: the search stops after
+the long record's first slot). The same draw then caught 20 of 30 (control 17 of 20), with coverage at
+99.63% of lines and 99.35% of branches. The ten survivors are 2.2's.
 
 Not run
 -------
