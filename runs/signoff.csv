@@ -83,3 +83,17 @@ rivulet_das-fast,setup_slack_ns,0.017335
 rivulet_das-fast,synth_cells,37022
 rivulet_das-fast,timed_endpoints,41545
 rivulet_das-fast,wire_length_um,2.00671e+06
+rivulet_das-fast31,bench_frame_cycles,5504
+rivulet_das-fast31,cell_area_um2,803469
+rivulet_das-fast31,core_area_um2,2.24096e+06
+rivulet_das-fast31,die_area_um2,2.30823e+06
+rivulet_das-fast31,excepted_endpoints,474
+rivulet_das-fast31,exceptions,10
+rivulet_das-fast31,hold_slack_ns,0.078211
+rivulet_das-fast31,max_delays_ns,6
+rivulet_das-fast31,period_ns,7.142
+rivulet_das-fast31,power_mw,61.408
+rivulet_das-fast31,setup_slack_ns,0.005948
+rivulet_das-fast31,synth_cells,37369
+rivulet_das-fast31,timed_endpoints,41825
+rivulet_das-fast31,wire_length_um,2.00389e+06
