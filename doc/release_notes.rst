@@ -2,6 +2,55 @@
 Rivulet-DAS release notes
 =========================
 
+Release 3.1
+===========
+
+Release 3.1 repairs release 3.0 and replaces it: the same ports, registers, pins, scan protocol and clock at
+140 MHz, with four faults of the RTL mended, laid out again from synthesis in release 2.0's outline, pin plan,
+macro places and spare plan with 3.0's level settings. Its RTL and bench are 3.0's copy with the patches in
+``fast31/``, and its sign-off configuration is ``signoff/rivulet_das-fast31.toml`` with the speed grade's
+limits. Review rows F1 to F7 cover it, and run records release 3.1 repair and release 3.1 sign-off 1 give
+its runs. Releases 1.0 to 3.0 still build byte for byte (``make releases-rebuild``, 18 of 18 files).
+
+Changes
+-------
+
+* After a ring overrun or an ADC reset, the reader searches the ring up to the write pointer before it
+  clears it, and every record whose marker was written opens a frame that aborts at its first slot, counted
+  and sent padded or dropped. 3.0 dropped such records without a count.
+* A core reset that comes after a frame's first slot is decided and before that slot reaches the frame
+  history counts the frame as started and aborted with ``K`` = 0 and enters it into the history, so the next
+  frame differences against the right pulse and primes where the cut frame carried a prime. Each cut frame
+  is counted once in ``FRAMES_ABORTED``.
+* A configuration loaded on the clk_core edge that decides a frame's first slot makes the next frame prime,
+  and so does a capture loss seen on that edge during the restart window.
+* The capture unit and the output stage take their domain resets through one flop at their own clock edge,
+  so no ring pointer, ring write, word counter or read pointer takes a mixed value when the reset lands near
+  an edge. The ports see the change: the sample taken before an ADC reset is still written, a transfer on
+  the first clk_out edge of an output reset completes, and ``axis_tvalid`` holds while clk_out is stopped
+  (*Rivulet-DAS ports and registers*, sections Ports, ADC interface and Resets).
+* The sign-off configuration leaves only the unwrapper's five event-pipeline arrays out of the RTL
+  comparison, and the speed grade's sign-off recipes prove the routed netlist against the RTL.
+* Setup closes at +0.006 ns against 3.0's +0.017 ns, on the same frame-buffer read, and the workload takes
+  61.408 mW against 61.191 mW.
+
+Status
+------
+
+Release 3.1 is not signed off. Its recorded whole sign-off (run record release 3.1 sign-off 1, clean clone of
+``3f17917``, 94 min) ends ``SIGNOFF OPEN`` with the full mutant draw the only open check; every other check
+passed, DRC, LVS, antenna and IR (0.098%) included, and make ended with status 0 with every own check, view,
+repair run, reset race and equivalence proof passing. Still open:
+
+* The mutant draw, 20 of 30 where 26 are needed, listed in ``signoff/pending``. The repair runs catch the
+  three mutants drawn in the new logic; the ten survivors are 2.2's.
+* The frame buffer's read closes by 0.006 ns at sign-off, because its slack follows the capture offset that
+  the specification holds to 0.35 ns.
+* The signed-off runs take 37 to 47 s in Verilator, over the 40 s above which the sign-off warns that gatesim
+  and mutants slow down.
+* Review rows F6 and F7 name a ring figure of the specification that is not the worst case, and the prime
+  flag's race with a loss in the restart window has no run of its own.
+
 Release 3.0
 ===========
 

@@ -80,7 +80,7 @@ The build needs the `signoff` command, the team's synthesis, layout, simulation 
 Python 3 with NumPy and pytest, and the z3 solver for the ECO patch. `build/` may be a link to a cache
 folder, and every result is rebuilt from committed files.
 
-`make test` is the test command, which continuous integration runs (about 20 minutes, steps in
+`make test` is the test command, which continuous integration runs (20 to 30 minutes, steps in
 `tests/run_all.sh`). It covers the models, cases and unit benches of 1.0, 1.1 and 2.1, the bench on all
 six copies with mutants and coverage on 3.1, the repair runs of 3.1 and their failures on 3.0's RTL, the
 reset race of 3.1's capture and output stages and its failures on 3.0's, the grade's clock-figure case and
