@@ -2148,6 +2148,13 @@ obstructions, timing views, netlist, SPEF and GDS are new. The figures below com
 sign-off and own checks (run record release 3.0 sign-off 1, clean clone of ``e34e98e``), unless a line names
 another run.
 
+Release 3.1 replaces 3.0 with the same pins, clocks and requirements on the chip, and new views from its own
+layout (run record release 3.1 sign-off 1, clean clone of ``3f17917``). Its figures differ from those below
+as follows: setup +0.006 ns and hold +0.078 ns at 7.142 ns, clk_core insertion 1.605 ns and skew 0.384 ns
+with the SRAM pins, SRAM capture offsets 0.206 to 0.344 ns, 61.408 mW on the workload. What its repair
+changes at the ports is in *Rivulet-DAS ports and registers* (sections Ports, ADC interface, Counters,
+Frame loss and Resets) and the release notes.
+
 Clocks
 ------
 
