@@ -37,7 +37,12 @@ Changes
 Status
 ------
 
-Release 3.1 is not signed off. Its recorded whole sign-off (run record release 3.1 sign-off 1, clean clone of
+Release 3.1 is released at commit ``0592f0c`` and is not signed off. Its release run (run record release
+3.1), from one clean checkout in 70 min, rebuilt 1.0 to 3.0 equal to release 3.0's release run (18 of 18
+files, each GDS with its write dates blanked) and ran ``make fast31-signoff SIGNOFF_FLAGS=--release``, which
+ends ``SIGNOFF FAIL`` with the listed mutant row the only failed check (28 passed) and every recorded figure
+within its tolerance; every own check, view and planted-fault test ended with status 0, and make ended with
+status 2 naming the sign-off step. Its recorded whole sign-off (run record release 3.1 sign-off 1, clean clone of
 ``3f17917``, 94 min) ends ``SIGNOFF OPEN`` with the full mutant draw the only open check; every other check
 passed, DRC, LVS, antenna and IR (0.098%) included, and make ended with status 0 with every own check, view,
 repair run, reset race and equivalence proof passing. Still open:

@@ -45,3 +45,4 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-25,fast31-layout-1,86e1076,route,0.046,0.0,0.101,0,0,2240962,,,"release 3.1 with the reader, unwrapper and APB patches only (capture and output patches not yet in): sign-off --only slack +0.061 / +0.087; frame buffer offsets 0.296 to 0.335 ns"
 2026-12-25,fast31-layout-2,e68d194,route,0.021,0.0,0.100,0,0,2240962,71.0,45510,"release 3.1 with every patch, final DEF 263298959ec5: sign-off --only slack,clocks,electrical,structure,crossings,rtl,equiv pass, setup +0.006 (frame buffer bank 1 read) / hold +0.078; clock report 0 failures, clk_core skew 0.384, offsets at most 0.344; own checks exit 0"
 2026-12-25,fast31-signoff-1,3f17917,signoff,0.006,0.0,0.078,0,0,2240962,71.0,45510,"make fast31-signoff --record from a clean clone: SIGNOFF OPEN, 27 passed, the listed mutant draw open (20 of 30, control 17 of 20); DRC, LVS, antenna, strict deck clean; IR 0.098%; 61.408 mW; DEF 263298959ec5; own checks, views, repair runs, reset race, equivalence and planted faults exit 0; make exit 0; 94 min"
+2026-12-25,release-3.1,0592f0c,release,0.006,0.0,0.078,0,0,2240962,71.0,45510,"from one clean clone: make releases-rebuild 18 of 18 same as release 3.0's run (312 s), releases-rebuild-test fails the moved spare; make fast31-signoff --release: SIGNOFF FAIL on the listed mutant row alone (28 passed), record 16 of 16; own checks, views, repair runs, reset race, equivalence and planted faults exit 0; DEF 263298959ec5; make exit 2 naming signoff-3.1; 70 min"

@@ -40,7 +40,10 @@ record release 3.0) ends in `SIGNOFF FAIL` with the listed mutant draw the only 
 of 30 on 2.2's RTL and draw), every recorded figure within its tolerance and every own check passing, and
 from the same checkout 1.0 to 2.2 rebuild byte for byte. Timing closes at 7.142 ns with setup +0.017 ns and
 hold +0.073 ns (release 3.0 sign-off 1, `e34e98e`, `SIGNOFF OPEN`). Release 3.1, the repair of 3.0 and the
-level to integrate, is not signed off: its recorded whole sign-off from a clean checkout (release 3.1 sign-off
+level to integrate, is released at `0592f0c` and not signed off: its release run (run record release 3.1,
+70 min) ends in `SIGNOFF FAIL` with the listed mutant draw the only failed check (28 passed, record 16 of 16),
+every own check passing and make naming the sign-off step alone, and from the same checkout 1.0 to 3.0
+rebuild byte for byte (18 of 18 files). Its recorded whole sign-off from a clean checkout (release 3.1 sign-off
 1, `3f17917`, 94 min) ends in `SIGNOFF OPEN` with the listed mutant draw the only open check (20 of 30, the
 three repair runs included), every other check passing, setup +0.006 ns and hold +0.078 ns at 7.142 ns, and
 every own check, view, repair run, reset race and equivalence proof with its planted fault ending with status
