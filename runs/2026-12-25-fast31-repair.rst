@@ -22,7 +22,7 @@ that slot's tag arrived, about 350 cycles later, and a core reset in between los
 keeps the decided frames (at most two, asserted) on the power-on reset, and in the first reset cycle counts
 every cut frame once (started, aborted, primed where not yet counted) and enters the decided ones into the
 history with ``K`` = 0. The same code stops a frame whose abort the reader had already counted from being
-counted again as cut.
+counted again as cut; that case was read in the code and has no run of its own.
 
 Load on the decision edge. The change flag cleared on a take registered one cycle late, so a load on the
 decision edge was cleared by the take of the old values. The flag now clears on the take of the same edge,

@@ -79,7 +79,8 @@ step fast31_reset_race make fast31-reset-race BUILD="$BUILD"
 step fast31_reset_race_old make fast31-reset-race-old BUILD="$BUILD"
 
 # Sign-off: lock, design description and the top-level bench on the six copies. Mutants and coverage run on
-# release 3.1 only, whose RTL and bench carry those of 3.0, 2.2, 2.1 and 1.1, to keep CI near 20 minutes.
+# release 3.1 only, the level to integrate, to keep CI near 20 minutes; the draws of 3.0 and earlier stand in
+# their recorded sign-offs.
 step signoff_bench signoff run signoff/rivulet_das.toml --only lock,design,bench --out "$BUILD/signoff_bench"
 step signoff_eco_bench signoff run signoff/rivulet_das-eco1.toml --only lock,design,bench --out "$BUILD/signoff_eco_bench"
 step signoff_eco2_bench signoff run signoff/rivulet_das-compact-eco2.toml --only lock,design,bench \

@@ -58,13 +58,13 @@ not run.
 | Utilization at the start of placement | 52% (2.0: 70% within 2 points) | 52.0% (54.2% routed); placement 1 `fc4e71c`, sign-off 5 `acc62b8` | - | 70.1% (73.1% routed); floorplan check and compact sign-off 1 `4c68df2` | - (2.0's cells and places, frozen) | 70.2% (73.7% routed); low-power layout 1 `17f8378`, release 2.2 sign-off 1 `b51bd1e` | 70.8% (73.7% routed); release 3.0 sign-off 1 `e34e98e` | 71.0% (73.8% routed); release 3.1 sign-off 1 `3f17917` |
 | Core cycles per frame (`FIGURE frame_cycles`) | at most 5,504 | 5,504; sign-off 5 bench `acc62b8` | - | 5,504; compact sign-off 1 `4c68df2` | 5,504; ECO 2 sign-off 1 `7e0e42e` | 5,504; release 2.2 sign-off 1 `b51bd1e` | 5,504 at 7.142 ns; release 3.0 sign-off 1 `e34e98e` | 5,504 at 7.142 ns; release 3.1 sign-off 1 `3f17917` |
 | Worst setup (slow, 5% OCV, 3% uncertainty) and hold (slow, typical, fast), func / shift | >= 0 | setup +0.848 / +18.09, hold +0.064 / +0.113 ns; sign-off 5 `acc62b8` | setup +0.849 / +19.025, hold +0.064 / +0.092 ns; ECO sign-off 2 `2a424d9` | setup +0.790 / +18.608, hold +0.085 / +0.119 ns; compact sign-off 1 `4c68df2` | setup +0.790 / +18.607, hold +0.085 / +0.119 ns; ECO 2 sign-off 1 `7e0e42e` | setup +1.004 / +17.365, hold +0.077 / +0.094 ns; release 2.2 sign-off 1 `b51bd1e` | at 7.142 ns: setup +0.017 / +18.598, hold +0.073 / +0.102 ns; release 3.0 sign-off 1 `e34e98e` | at 7.142 ns: setup +0.006 / +16.950, hold +0.078 / +0.109 ns; release 3.1 sign-off 1 `3f17917` |
-| Clock skew per domain (clk_out), insertion, slow | 0.6 ns (0.5 ns), 2.7 ns | clk_core 0.142, clk_out 0.059, insertion 1.654 ns; own clock report, sign-off 5 `acc62b8` | clk_core 0.201, insertion 1.714 ns; own clock report, release 1.1 run `277ae97` | clk_core 0.160, clk_out 0.041, insertion 1.649 ns; own clock report `4c68df2` | clk_core 0.160, clk_out 0.041, clk_apb 0.035, insertion 1.649 ns; own clock report `7e0e42e` | clk_core 0.157, clk_out 0.098, insertion 1.699 ns; own clock report, release 2.2 sign-off 1 `b51bd1e` | SRAM pins counted: clk_core 0.492 (at most 0.5 with useful skew), clk_out 0.270, insertion 1.836 ns; SRAM offsets at most 0.341 ns; own clock report, release 3.0 sign-off 1 `e34e98e` | SRAM pins counted: clk_core 0.384, insertion 1.605 ns; SRAM offsets at most 0.344 ns; own clock report, release 3.1 sign-off 1 `3f17917` |
+| Clock skew per domain (clk_out), insertion, slow | 0.6 ns (0.5 ns), 2.7 ns | clk_core 0.142, clk_out 0.059, insertion 1.654 ns; own clock report, sign-off 5 `acc62b8` | clk_core 0.201, insertion 1.714 ns; own clock report, release 1.1 run `277ae97` | clk_core 0.160, clk_out 0.041, insertion 1.649 ns; own clock report `4c68df2` | clk_core 0.160, clk_out 0.041, clk_apb 0.035, insertion 1.649 ns; own clock report `7e0e42e` | clk_core 0.157, clk_out 0.098, insertion 1.699 ns; own clock report, release 2.2 sign-off 1 `b51bd1e` | SRAM pins counted: clk_core 0.492 (at most 0.5 with useful skew), clk_out 0.270, insertion 1.836 ns; SRAM offsets at most 0.341 ns; own clock report, release 3.0 sign-off 1 `e34e98e` | SRAM pins counted: clk_core 0.384 (at most 0.5 with useful skew), clk_out 0.230, insertion 1.605 ns; SRAM offsets at most 0.344 ns; own clock report, release 3.1 sign-off 1 `3f17917` |
 | Recovery / removal, every domain and corner | >= 0 | >= 2.383 / >= 0.227 ns; own clock report, sign-off 5 `acc62b8` | >= 2.340 / >= 0.229 ns; ECO sign-off 2 `2a424d9` | >= 2.163 / >= 0.209 ns; own clock report `4c68df2` | >= 2.163 / >= 0.209 ns; own clock report `7e0e42e` | >= 1.852 / >= 0.220 ns; own clock report, release 2.2 sign-off 1 `b51bd1e` | >= 1.100 / >= 0.180 ns; release 3.0 sign-off 1 `e34e98e` | >= 1.346 / >= 0.227 ns; release 3.1 sign-off 1 `3f17917` |
 | Static IR drop per rail | 3% | 0.078% (0.94 mV) at the chip's TopMetal2 crossings; sign-off 5 `acc62b8` | - | 0.093% (1.11 mV); compact sign-off 1 `4c68df2` | 0.093% (1.11 mV); ECO 2 sign-off 1 `7e0e42e` | 0.087% (1.04 mV); release 2.2 sign-off 1 `b51bd1e` | 0.108% (1.29 mV); release 3.0 sign-off 1 `e34e98e` | 0.098% (1.17 mV); release 3.1 sign-off 1 `3f17917` |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1; DRC (kit deck), LVS, router markers; strict antenna deck | as stated; clean; ratio at most 200 (220 may stand) | as stated, clean with the extra rules, markers 0, strict deck no violation; sign-off 5 `acc62b8`, `make antenna-strict` on its layout | clean, markers 0, strict deck 0 markers; ECO sign-off 2 `2a424d9`, release 1.1 run with its own checks `277ae97` | as stated, clean, markers 0, strict deck 0 markers; compact sign-off 1 and its own checks `4c68df2` | as stated, clean, markers 0, strict deck 0 markers; 9 masks differ from 2.0 (Metal1 to Metal5, Via1 to Via4); ECO 2 sign-off 1 `7e0e42e` and its own checks | as stated, clean, markers 0, strict deck 0 markers; release 2.2 sign-off 1 `b51bd1e` and its own checks | as stated, clean, markers 0, strict deck 0 markers; release 3.0 sign-off 1 `e34e98e` and its own checks | as stated, clean, markers 0, strict deck 0 markers; release 3.1 sign-off 1 `3f17917` and its own checks |
 | Line / branch coverage | 90% | 99.6% / 99.3%; sign-off 5 `acc62b8` | 99.59% / 99.27%; ECO sign-off 2 `2a424d9` and CI | 99.59% / 99.27%; compact sign-off 1 `4c68df2` | 99.59% / 99.27%; ECO 2 sign-off 1 `7e0e42e` | 99.61% / 99.32%; release 2.2 sign-off 1 `b51bd1e` | 99.61% / 99.44%; release 3.0 sign-off 1 `e34e98e` | 99.63% / 99.35%; release 3.1 sign-off 1 `3f17917` |
 | Mutant check, full draw (control) | 85% (70%) | 70%, 21 of 30, **open** (control 80%, 16 of 20); sign-off 5 `acc62b8`, release 1 `02193a6` | 70%, 21 of 30, **open** (control 80%); ECO sign-off 2 `2a424d9`, release 1.1 run `277ae97` | 70%, 21 of 30, **open** (control 80%); compact sign-off 1 `4c68df2` | 70%, 21 of 30, **open** (control 80%), no drawn mutant in the new logic; ECO 2 sign-off 1 `7e0e42e` | 66.7%, 20 of 30, **open** (control 80%), survivors traced; release 2.2 sign-off 1 `b51bd1e` | 66.7%, 20 of 30, **open** (control 80%), 2.2's RTL and survivors; release 3.0 sign-off 1 `e34e98e` | 66.7%, 20 of 30, **open** (control 85%), repair runs included; release 3.1 sign-off 1 `3f17917` |
-| Power of the workload, typical corner | no limit (2.2: at most 59.4 mW) | 65.8 mW; sign-off 5 `acc62b8` | 65.91 mW; release 1.1 run `277ae97` | 66.05 mW; compact sign-off 1 `4c68df2` | 66.05 mW; ECO 2 sign-off 1 `7e0e42e` | 56.008 mW, goal 59.4 met (61.4 mW over the steady pulses); release 2.2 sign-off 1 `b51bd1e` | 61.191 mW, no goal (66.6 mW over the steady pulses); release 3.0 sign-off 1 `e34e98e` | 61.408 mW, no goal; release 3.1 sign-off 1 `3f17917` |
+| Power of the workload, typical corner | no limit (2.2: at most 59.4 mW) | 65.8 mW; sign-off 5 `acc62b8` | 65.91 mW; release 1.1 run `277ae97` | 66.05 mW; compact sign-off 1 `4c68df2` | 66.05 mW; ECO 2 sign-off 1 `7e0e42e` | 56.008 mW, goal 59.4 met (61.4 mW over the steady pulses); release 2.2 sign-off 1 `b51bd1e` | 61.191 mW, no goal (66.6 mW over the steady pulses); release 3.0 sign-off 1 `e34e98e` | 61.408 mW, no goal (steady pulses not run); release 3.1 sign-off 1 `3f17917` |
 | Metal-only ECO size (2.1) | 0 cells added, removed, moved, resized; rerouted nets at most twice the stage's estimate (48) | - | - | - | 0, 0, 0, 0; 24 nets rerouted; ECO 2 sign-off 1 `7e0e42e` | - | - | - |
 
 Per-domain recovery and removal slack from the own clock script (`make clock_report`, sign-off 5 layout, ns):
