@@ -374,7 +374,7 @@ $(BUILD)/signoff_config/$(DESIGN).toml: signoff/$(DESIGN).toml
 # the hand-off views with their read-back, and the floorplan check (utilization at the start of placement,
 # outline, macros, pins and chains) on the databases at the start and end of placement and on the routed one.
 # Revision 1.1, the compact derivative, its revision 2.1, the low-power release 2.2, the speed grade 3.0 and
-# its repair 3.1 follow, each with its own checks and views. SIGNOFF_FLAGS=--record
+# its repairs 3.1 and 3.2 follow, each with its own checks and views. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 	@failed=; \
@@ -391,6 +391,7 @@ signoff: $(NETLIST) $(PNR)/final.def $(PNR)/final.gds $(SIGNOFF_CONFIG)
 	$(call step,lp-signoff,$(SUBMAKE) lp-signoff); \
 	$(call step,fast-signoff,$(SUBMAKE) fast-signoff); \
 	$(call step,fast31-signoff,$(SUBMAKE) fast31-signoff); \
+	$(call step,fast32-signoff,$(SUBMAKE) fast32-signoff); \
 	$(steps_end)
 
 # Power of the workload at the slow and fast corners, for the integration notes. The whole sign-off reports
@@ -468,6 +469,7 @@ include lp/survivors.mk
 # Speed grade: release 2.2 with clk_core at 140 MHz, laid out again from synthesis in the compact outline
 include fast/fast.mk
 include fast31/fast31.mk
+include fast32/fast32.mk
 
 # Rebuild of the released levels against release 2.2's outputs
 include release.mk

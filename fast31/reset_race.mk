@@ -15,7 +15,7 @@ reset_race_rtl_output := rtl/lib/sync2.sv rtl/lib/clock_gate.sv rtl/axis_tx.sv
 reset_race_registers_output := word_count:9 read_binary:10
 reset_race_models_output = $(1)/rtl/lib/ram_2p_512x32.sv $(SRAM_MODELS)
 
-# $(call reset_race_unit,copy folder,work folder,unit): synthesis of the unit alone, then its sweep
+# $(call reset_race_unit,copy folder,work folder,unit[,plusargs]): synthesis of the unit alone, then its sweep
 define reset_race_unit
 	@rm -rf $(2)/$(3) && mkdir -p $(2)/$(3)
 	@printf '$(1)/%s\n' $(reset_race_rtl_$(3)) > $(2)/$(3)/rtl.f
@@ -26,7 +26,7 @@ define reset_race_unit
 	  $(reset_race_registers_$(3))
 	@printf '%s\n' -DFUNCTIONAL $(RESET_RACE_CELLS)/sg13g2_udp.v $(2)/$(3)/cells.v $(2)/$(3)/$(reset_race_top_$(3)).v \
 	  $(call reset_race_models_$(3),$(1)) $(2)/$(3)/probes.svh tests/reset_race/$(3)_race_tb.sv > $(2)/$(3)/sim.f
-	@timeout $(RESET_RACE_LIMIT) $(call simulate_netlist,$(2)/$(3)/sim.f,$(3)_race_tb,$(2)/$(3)/sim.log,) \
+	@timeout $(RESET_RACE_LIMIT) $(call simulate_netlist,$(2)/$(3)/sim.f,$(3)_race_tb,$(2)/$(3)/sim.log,$(4)) \
 	  || { tail -n 20 $(2)/$(3)/sim.log; echo "reset race: the $(3) bench did not run to its end"; exit 1; }
 endef
 

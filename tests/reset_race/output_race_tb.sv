@@ -12,6 +12,8 @@ module output_race_tb;
   localparam int AFTER_EDGES = 20;
   localparam int TARGET_TIMEOUT = 4000;
   localparam logic [31:0] PAD_WORD = 32'h8000_8000;
+  // Time for the reset to pass the cells ahead of the port, five cell delays
+  localparam int PORT_DELAY = 100;
 
   logic        clk = 1'b0;
   logic        clk_core = 1'b0;
@@ -132,6 +134,8 @@ module output_race_tb;
   bit    closing_seen;
   logic [32:0] port_held;
   string reasons;
+  bit    port_checks;
+  time   reset_time;
 
   function automatic bit has_reason(string reason);
     string list;
@@ -226,6 +230,39 @@ module output_race_tb;
     end
   end
 
+  // With +port_checks the port answers the reset at once: once the reset has passed the cells ahead of the
+  // port, axis_tvalid is low and axis_tdata and axis_tlast hold, up to the release
+  bit port_settled;
+
+  always @(negedge rst_n) begin
+    if (checking && port_checks && !released) begin
+      reset_time = $time;
+      port_settled = 1'b0;
+      #(PORT_DELAY);
+      if (!rst_n && !released) begin
+        port_held = {axis_tlast, axis_tdata};
+        port_settled = 1'b1;
+        if (axis_tvalid !== 1'b0) begin
+          fail("valid_in_reset", $sformatf("axis_tvalid %b %0d ps after the reset asserts", axis_tvalid, PORT_DELAY));
+        end
+      end
+    end
+  end
+
+  always @(axis_tvalid) begin
+    if (checking && port_checks && !rst_n && !released && port_settled && axis_tvalid !== 1'b0) begin
+      fail("valid_in_reset", $sformatf("axis_tvalid %b %0d ps after the reset asserts", axis_tvalid,
+                                       $time - reset_time));
+    end
+  end
+
+  always @(axis_tdata or axis_tlast) begin
+    if (checking && port_checks && !rst_n && !released && port_settled && {axis_tlast, axis_tdata} !== port_held) begin
+      fail("port_moved_in_reset", $sformatf("axis_tdata 0x%08h, last %b, %0d ps after the reset asserts",
+                                            axis_tdata, axis_tlast, $time - reset_time));
+    end
+  end
+
   // Word counter, read pointer and held port, settled after each edge
   logic [8:0] count_before;
   logic [9:0] read_before;
@@ -263,7 +300,7 @@ module output_race_tb;
       gray_before = gray;
 
       // From the second edge of the reset to the release the port holds its word with axis_tvalid low
-      if (reset_edge >= 0 && !released && edges == reset_edge + 1) begin
+      if (reset_edge >= 0 && !released && edges == reset_edge + 1 && !port_checks) begin
         port_held = {axis_tlast, axis_tdata};
       end
       if (reset_edge >= 0 && !released && edges > reset_edge + 1 && {axis_tlast, axis_tdata} !== port_held) begin
@@ -374,19 +411,23 @@ module output_race_tb;
   endtask
 
   initial begin
+    int first_ps;
     int max_ps;
     int step_ps;
+    port_checks = $test$plusargs("port_checks");
+    if (!$value$plusargs("first_ps=%d", first_ps)) first_ps = 0;
     if (!$value$plusargs("max_ps=%d", max_ps)) max_ps = 400;
     if (!$value$plusargs("step_ps=%d", step_ps)) step_ps = 10;
-    $display("RACE output plan %0d points, offsets 0 to %0d ps in steps of %0d ps",
-             2 * (2 * (max_ps / step_ps + 1) + 1), max_ps, step_ps);
+    $display("RACE output plan %0d points, offsets %0d to %0d ps in steps of %0d ps%s",
+             2 * (2 * ((max_ps - first_ps) / step_ps + 1) + 1), first_ps, max_ps, step_ps,
+             port_checks ? ", port checks on" : "");
     for (int t = 0; t < 2; t++) begin
       string target;
       target = t == 0 ? "count" : "read";
-      for (int offset = 0; offset <= max_ps; offset += step_ps) begin
+      for (int offset = first_ps; offset <= max_ps; offset += step_ps) begin
         run_point("running", target, 'h1ff, offset);
       end
-      for (int offset = 0; offset <= max_ps; offset += step_ps) begin
+      for (int offset = first_ps; offset <= max_ps; offset += step_ps) begin
         run_point("stopped", target, 'h1ff, offset);
       end
       run_point("lost", target, 'h1ff, 0);

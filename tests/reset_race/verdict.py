@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Verdict of the reset race benches: every point passes, or, for a design with the race, the points fail
-only for the reasons that the race gives."""
+"""Verdict of the reset race benches: every point passes, or, for a design with the race or with a port that
+answers the reset late, the points fail only for the reasons that it gives."""
 
 import argparse
 import re
@@ -13,11 +13,14 @@ RACE_REASONS = {
     "capture": {"pointer_unwritten", "pointer_jump", "write_pointer_mixed", "write_port"},
     "output": {"word_counter_mixed", "word_counter_disagrees", "read_pointer_mixed", "wrong_word", "closing_word"},
 }
-# At least one of these must show where the race is expected
+# Reasons of a port that takes the output reset only at a clock edge
+PORT_REASONS = {"output": {"valid_in_reset", "transfer_in_reset", "port_moved_in_reset"}}
+# At least one of these must show where the race or the late port is expected
 KEY_REASONS = {
     "capture": {"pointer_unwritten"},
     "output": {"word_counter_mixed", "read_pointer_mixed"},
 }
+PORT_KEY_REASONS = {"output": {"valid_in_reset"}}
 
 POINT = re.compile(r"^POINT (\w+) source=(\w+) target=(\S+) offset_ps=(\S+) .*result=(ok|FAIL:(\S+))$")
 PLAN = re.compile(r"^RACE (\w+) plan (\d+) points")
@@ -59,7 +62,7 @@ def read_log(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--expect", choices=("pass", "race"), required=True)
+    parser.add_argument("--expect", choices=("pass", "race", "port"), required=True)
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
 
@@ -84,18 +87,21 @@ def main():
         if args.expect == "pass":
             good &= not failed
             continue
-        unexpected = set(reasons) - RACE_REASONS.get(unit, set())
+        allowed = (RACE_REASONS if args.expect == "race" else PORT_REASONS).get(unit, set())
+        keys = (KEY_REASONS if args.expect == "race" else PORT_KEY_REASONS).get(unit, set())
+        unexpected = set(reasons) - allowed
         if not failed:
             print("  every point passed")
             good = False
         elif unexpected:
-            print(f"  failures for other reasons than the race: {', '.join(sorted(unexpected))}")
+            print(f"  failures for other reasons than the {args.expect}: {', '.join(sorted(unexpected))}")
             good = False
-        elif not set(reasons) & KEY_REASONS[unit]:
-            print(f"  none of the points shows {' or '.join(sorted(KEY_REASONS[unit]))}")
+        elif not set(reasons) & keys:
+            print(f"  none of the points shows {' or '.join(sorted(keys)) or 'a key reason'}")
             good = False
 
-    wanted = "every point must pass" if args.expect == "pass" else "the race must show, and nothing else"
+    wanted = {"pass": "every point must pass", "race": "the race must show, and nothing else",
+              "port": "the late port must show, and nothing else"}[args.expect]
     print(f"reset race: {'PASS' if good else 'FAIL'} ({wanted})")
     sys.exit(0 if good else 1)
 
