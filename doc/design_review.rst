@@ -696,13 +696,17 @@ reaches is marked "not yet covered".
      - ``make fast31-equivalence`` and ``make fast-equivalence-final`` in the recipes, their planted faults;
        the rtl check with the narrow entry passed on the 1.0, 2.2, 3.0 and 3.1 netlists.
    * - F6 ring at the first early-marker abort
-     - Section Slot timeline and segment tag gives at most 306 samples of the new record in the ring when an
+     - Section Slot timeline and segment tag gave at most 306 samples of the new record in the ring when an
        early marker's abort is decided. Counted across a record boundary, segment 0 can be decided with up to
-       314 samples and an abort in segment 1 can find up to 359, so three very short records in a row can
-       overrun the ring at 120 MHz where the section says four.
+       314 samples and an abort in segment 1 can find up to 359, so after a record of 128 samples three very
+       short records in a row can overrun the ring at 120 MHz where the section said four.
      - minor
-     - None yet: the figures are a reading of the specification's own slot arithmetic and were not run.
-     - not yet covered
+     - The section counts a run from the 314 samples at its first record's segment 0 decision (264.9 at
+       140 MHz) and gives 359 (285.4) at an abort in segment 1 and 401 (339.3) in segment 0. A run overruns
+       the ring at 120 MHz with three records of a few samples after one of 128, four of a few samples or six
+       of a few hundred, and at 140 MHz with five of a few samples or ten of a few hundred.
+     - Specification, section Slot timeline and segment tag, derived from its own slot arithmetic. A
+       documents change, not run.
    * - F7 when a frame start is counted
      - ``FRAMES_STARTED`` counts a frame at its first slot's tag close, about 132 clk_core cycles after the
        decision, and ``FRAMES_PRIMED`` when the first tag leaves the unwrapper, about 350 cycles after it,

@@ -508,20 +508,29 @@ reading up to it.
 The output writer pads an aborted frame to 512 words at one word every other cycle, which takes about 1,024
 cycles, and somewhat longer while a queued frame's own words take write cycles in between. After an early marker the next frame can start one slot after the abort slot, while that padding is
 still being written. The reader does not wait for it, because the writer queues the new frame behind the
-padding (section Output buffer). When the abort is decided, at most 306 samples of the new record are in the
-ring, and reading at the normal pace gains 10.7 samples a slot on the ADC, so the ring holds the new record
-with room to spare.
+padding (section Output buffer). The new record has the most samples in the ring when the abort comes soon
+after a record boundary. Segment 41 of a record can be decided with 218 samples from the segment's start in
+the ring, 58 of them already the next record's, and the slots of segments 41 and 42 and the empty slot that
+always follows bring 256 more. The next record's segment 0 can therefore be decided with up to 314 of its
+samples in the ring. An abort is decided with its slot's last beat, 132 cycles (88 samples) after its segment
+was decided. An abort in segment 1, at its first fresh sample (record index 128), then finds at most
+314 + 85.3 + 88 - 128 = 359 samples of the new record, and one in segment 0 at most 314 + 88 - 1 = 401, when
+the aborted record holds one sample. Reading at the normal pace gains 10.7 samples a slot on the ADC, so the
+ring holds the new record with room to spare.
 
 That holds for one early marker. Each record that an early marker closes costs the slots that read it, its
-abort slot and the slot before the next frame starts, which is two slots for a record shorter than 128 samples
-and four for one of 224, and the ring keeps what those slots bring less the record's length. A run starts from
-the 306 samples above, and the next full record frees nothing for two more slots and the crossing, while 174
-samples arrive, so the run overruns the ring once it has added 1,024 - 306 - 174 = 544 samples. At 120 MHz
-four records of a few samples in a row (2 x 85.3 = 170.7 each, less their length) can do that, or five of a
-few hundred samples (at most 117.3 each, at 224 samples). At 140 MHz the first abort finds at most 280.8
-samples and the wait for the next record brings 149.4, which leaves 593.8, so it takes five of a few samples
-(146.3 each) or nine of a few hundred (at most 68.6 each). The overrun then ends as *Rivulet-DAS ports and
-registers* gives in section Frame loss.
+abort slot and the slot before the next frame starts, which is two slots for a record shorter than 128
+samples, three for one of 128 and four for one of 224. The ring keeps what those slots bring less the
+record's length. A run starts from the 314 samples at its first record's segment 0 decision, and the next full
+record frees nothing for a slot and the crossing after its own segment 0 is decided, while 91.3 samples
+arrive. The run therefore overruns the ring once its records have added 1,024 - 314 - 91.3 = 618.7 samples.
+At 120 MHz a record of 128 samples (3 x 85.3 - 128 = 128) followed by three of a few samples
+(2 x 85.3 = 170.7 each, less their length) can do that, and so can four records of a few samples in a row or
+six of a few hundred (at most 117.3 each, at 224 samples). At 140 MHz segment 0 is decided with at most 264.9
+samples, an abort finds at most 285.4 in segment 1 and 339.3 in segment 0, and the wait for the next record
+brings 78.6, which leaves 680.6. It then takes five records of a few samples (146.3 each), whether or not one
+of 128 samples (91.4) comes first, or ten of a few hundred (at most 68.6 each). The overrun then ends as
+*Rivulet-DAS ports and registers* gives in section Frame loss.
 
 
 Ring

@@ -53,8 +53,7 @@ repair run, reset race and equivalence proof passing. Still open:
   the specification holds to 0.35 ns.
 * The signed-off runs take 37 to 47 s in Verilator, over the 40 s above which the sign-off warns that gatesim
   and mutants slow down.
-* Review rows F6 and F7 name a ring figure of the specification that is not the worst case, and the prime
-  flag's race with a loss in the restart window has no run of its own.
+* The prime flag's race with a loss in the restart window has no run of its own (review row F3).
 
 Release 3.0
 ===========
