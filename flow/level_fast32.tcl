@@ -1,5 +1,5 @@
 # Release 3.2: release 3.0's level settings, with the routed trim of the 512-word macros' offsets taking the
-# smallest pull that brings an offset within the limit
+# least pull that brings an offset within the limit
 
 source [file dirname [info script]]/level_fast.tcl
 

@@ -51,11 +51,11 @@ foreach {macro_name ::macro_skew_target_slack} $macro_skew_eco_macros {
             continue
           }
           set score [expr {[lindex $trial 0] >= $macro_skew_target_slack ? 10.0 - [lindex $trial 2] : [lindex $trial 0]}]
-          # With least_pull, a step that lands within the offset at the target slack wins by its slack, so that
-          # the trim pulls the registers in no further than the limit needs
+          # With least_pull, the step that keeps most read slack wins, so that the trim walks the registers in by
+          # small steps and stops as soon as the offset is within the limit
           if {[info exists ::macro_skew_eco_least_pull] && $::macro_skew_eco_least_pull
-              && [lindex $trial 0] >= $macro_skew_target_slack && [lindex $trial 2] <= $macro_skew_eco_max_offset} {
-            set score [expr {20.0 + [lindex $trial 0]}]
+              && [lindex $trial 0] >= $macro_skew_target_slack} {
+            set score [expr {10.0 + [lindex $trial 0]}]
           }
         } else {
           if {[lindex $trial 2] > $macro_skew_eco_max_offset || [lindex $trial 0] <= [lindex $state 0] + 0.001} {
