@@ -87,7 +87,7 @@
       "+test=stop",
       "+test=config_change +repair=apply_on_decision",
       "+test=backpressure",
-      "+test=apb_map",
+      "+test=apb_map +repair=port_in_reset",
       "+test=adc_faults",
       "+test=short_stop",
       "+test=early_marker +repair=overrun_records",

@@ -78,8 +78,16 @@ step fast31_repair_tests_old make fast31-repair-tests-old BUILD="$BUILD"
 step fast31_reset_race make fast31-reset-race BUILD="$BUILD"
 step fast31_reset_race_old make fast31-reset-race-old BUILD="$BUILD"
 
-# Sign-off: lock, design description and the top-level bench on the six copies. Mutants and coverage run on
-# release 3.1 only, the level to integrate, to keep CI near 20 minutes; the draws of 3.0 and earlier stand in
+# Release 3.2: its sources, the port and repair runs of its bench on 3.2 and the port run on release 3.1's
+# RTL, where it must fail for its own reasons, and the reset race with the port checks on 3.2 and on 3.1
+step fast32_sources make fast32-sources BUILD="$BUILD"
+step fast32_port_tests make fast32-port-tests BUILD="$BUILD"
+step fast32_port_tests_old make fast32-port-tests-old BUILD="$BUILD"
+step fast32_reset_race make fast32-reset-race BUILD="$BUILD"
+step fast32_reset_race_old make fast32-reset-race-old BUILD="$BUILD"
+
+# Sign-off: lock, design description and the top-level bench on the seven copies. Mutants and coverage run on
+# release 3.2 only, the level to integrate, to keep CI near 20 minutes; the draws of 3.1 and earlier stand in
 # their recorded sign-offs.
 step signoff_bench signoff run signoff/rivulet_das.toml --only lock,design,bench --out "$BUILD/signoff_bench"
 step signoff_eco_bench signoff run signoff/rivulet_das-eco1.toml --only lock,design,bench --out "$BUILD/signoff_eco_bench"
@@ -91,10 +99,12 @@ step signoff_fast_bench signoff run signoff/rivulet_das-fast.toml --only lock,de
   --out "$BUILD/signoff_fast_bench"
 step signoff_fast31_bench signoff run signoff/rivulet_das-fast31.toml --only lock,design,bench \
   --out "$BUILD/signoff_fast31_bench"
-step signoff_fast31_mutants signoff run signoff/rivulet_das-fast31.toml --only mutants \
-  --out "$BUILD/signoff_fast31_mutants"
-step signoff_fast31_coverage signoff run signoff/rivulet_das-fast31.toml --only coverage \
-  --out "$BUILD/signoff_fast31_coverage"
+step signoff_fast32_bench signoff run signoff/rivulet_das-fast32.toml --only lock,design,bench \
+  --out "$BUILD/signoff_fast32_bench"
+step signoff_fast32_mutants signoff run signoff/rivulet_das-fast32.toml --only mutants \
+  --out "$BUILD/signoff_fast32_mutants"
+step signoff_fast32_coverage signoff run signoff/rivulet_das-fast32.toml --only coverage \
+  --out "$BUILD/signoff_fast32_coverage"
 
 # Layout through placement, floorplan and scan targets, equivalence of the placed netlist
 step flow make ci-flow BUILD="$BUILD"
