@@ -20,7 +20,7 @@ to S8 belong to release 3.0, the 140 MHz speed grade of 2.2, from one reading of
 flow work, and row S9 from the first attempt at its recorded sign-off. Rows F1 to F7 belong to release 3.1, the repair of release 3.0:
 F1 to F5 are faults of the delivered RTL and sign-off configuration that simulation from the ports and a
 reading of the configuration showed, and F6 and F7 came up while the repair's documents and tests were
-written.
+written. Row F8 belongs to release 3.2, the repair of the output port in release 3.1.
 
 Tests are named by their script, or by the top-level bench run (``+test=NAME``). A case that no existing test
 reaches is marked "not yet covered".
@@ -714,3 +714,15 @@ reaches is marked "not yet covered".
      - minor
      - The port document's section Counters gives the edge of each count.
      - The repair runs read the counters 6 us after the decision, clear of both.
+   * - F8 output port in reset
+     - Release 3.1's output stage took the output reset only through ``armed`` at the next clk_out edge, so
+       ``axis_tvalid`` stayed high into the reset and through a whole clk_out stop, and the first edge after
+       clk_out returned completed a transfer with the domain still in reset. ``CTRL.OUT_RST`` and
+       ``CTRL.CORE_RST`` left the port valid up to the next edge, where a transfer still completed.
+     - serious
+     - ``axis_tvalid`` is gated by the reset net, the port word sits behind a clock gate that the reset
+       closes and the word counter behind one enabled by the ``axis_tvalid`` net (specification, section
+       Resets; port document, section Ports).
+     - ``+test=apb_map +repair=port_in_reset`` (clk_out stop, ``CTRL.OUT_RST``, ``CTRL.CORE_RST``), which
+       ``make fast32-port-tests-old`` fails on 3.1's RTL; ``make fast32-reset-race`` with the port checks
+       passes on 3.2, and ``make fast32-reset-race-old`` fails 138 of 162 output points on 3.1.

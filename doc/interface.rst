@@ -190,13 +190,13 @@ Inputs are driven by sg13g2_buf_4 and outputs see 10 fF unless stated. In mode `
      - south
      - ``shift`` only, 0 while ``test_mode`` is 0
 
-No port accepts a transfer and no output moves while the logic behind it is in reset. The capture unit and
-the AXI4-Stream stage take their domain reset on the first edge of their own clock after it asserts. A
-transfer on that clk_out edge completes and is counted, and ``axis_tdata`` and ``axis_tlast`` may take one
-more value there with ``axis_tvalid`` low. From then on ``axis_tvalid`` is 0, and ``axis_tdata`` and
-``axis_tlast`` hold until the release, except that ``por_n`` clears them to 0 at once. While clk_out is
-stopped the port keeps its word and ``axis_tvalid``, and the first edge after clk_out returns can still take
-that word. ``apb_prdata`` and ``apb_pslverr`` are 0 while the APB domain is in reset.
+No port accepts a transfer and no output moves while the logic behind it is in reset. ``axis_tvalid`` falls
+as the output domain reset asserts, also while clk_out is stopped, and ``axis_tdata`` and ``axis_tlast`` hold
+until the release, except that ``por_n`` clears them to 0 at once. No transfer completes on any clk_out edge
+in the reset. A reset that asserts right at a clk_out edge may still let the transfer of that edge through,
+and the block then counts it as the port showed it. The capture unit takes its domain reset on the first
+clk_adc edge after it asserts (section ADC interface). ``apb_prdata`` and ``apb_pslverr`` are 0 while the APB
+domain is in reset.
 ``stop_ack`` is 0 while the core is in reset.
 
 
@@ -520,9 +520,9 @@ Only the frame that an event interrupts may be lost, and every other frame match
      - the words before the first one that found it full, then padding up to word 512 as space returns
      - the frame is processed
    * - Output reset or clk_out stop
-     - nothing more of the frame being written after the word taken on the first clk_out edge of the reset,
-       and no padding. Frames that start before the clear has
-       finished are dropped. One closing word follows the release if a packet was cut.
+     - nothing more of the frame being written after the last word taken before the reset, and no padding.
+       Frames that start before the clear has finished are dropped. One closing word follows the release if
+       a packet was cut.
      - unchanged
    * - Core reset (``por_n`` or ``CTRL.CORE_RST``)
      - nothing more of the frame in hand, since the output domain is reset with the core
@@ -637,9 +637,9 @@ A reset of one domain alone
        otherwise, then clears the ring, and the ADC domain is released.
      - the core and output domains
    * - output
-     - ``axis_tvalid`` falls on the next clk_out edge, where a transfer still completes, and ``axis_tdata``
-       and ``axis_tlast`` hold from then on. The core abandons the frame being
-       written, clears the output buffer, and the domain is released. A cut packet is then closed.
+     - ``axis_tvalid`` falls as the reset asserts, and ``axis_tdata`` and ``axis_tlast`` hold. The core
+       abandons the frame being written, clears the output buffer, and the domain is released. A cut packet
+       is then closed.
      - the core and ADC domains, whose frames are processed normally
 
 The first cycle after a reset

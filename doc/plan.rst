@@ -818,7 +818,12 @@ history and missed-pulse timer, the unwrapper's open-frame flag and decided fram
 toggles and the macro enables. The capture unit and the output stage keep every register on this reset. Each
 takes its domain reset through one flop sampled at its own clock edge (``running``, ``armed``) and clears the
 rest synchronously from it, so every write, pointer and handshake decision changes only at a clock edge. A
-domain reset therefore never makes a Gray pointer jump. After any reset
+domain reset therefore never makes a Gray pointer jump. The AXI4-Stream port answers the output reset at
+once: ``axis_tvalid`` is gated by the reset net itself, the port word and spare entries are clocked through a
+gate that the reset closes, and the word counter through a gate whose enable is the ``axis_tvalid`` net. The
+port then shows nothing and holds its word from the assertion, even with clk_out stopped, and the counter
+takes a transfer exactly when the port showed it, also when the reset falls at that edge. None of these
+registers takes its next value from the reset net, so none can take a mixed value. After any reset
 that touches a shared pointer pair, the core runs the clear handshake with the partner, and the partner is
 released only when it is done.
 
