@@ -2155,6 +2155,17 @@ with the SRAM pins, SRAM capture offsets 0.206 to 0.344 ns, 61.408 mW on the wor
 changes at the ports is in *Rivulet-DAS ports and registers* (sections Ports, ADC interface, Counters,
 Frame loss and Resets) and the release notes.
 
+Release 3.2 replaces 3.1 with the same pins, clocks and requirements on the chip, and new views from its own
+layout (run record release 3.2 sign-off 1, clean clone of ``d2c8eec``). Its figures differ from those below
+as follows: setup +0.015 ns and hold +0.083 ns at 7.142 ns, clk_core insertion 1.737 ns and skew 0.348 ns
+with the SRAM pins, clk_out skew 0.272 ns, SRAM capture offsets at most 0.341 ns, 61.824 mW on the workload.
+Its output port drops ``axis_tvalid`` as soon as the output domain reset asserts, also while clk_out is
+stopped, and holds ``axis_tdata`` and ``axis_tlast`` until the release, so a receiver sees no transfer
+during an output or core reset (*Rivulet-DAS ports and registers*, section Ports). ``axis_tvalid`` has a
+combinational path from the output domain's reset register, timed in mode func against the port's 6.5 ns
+outside budget like the other AXI4-Stream outputs. That path sets the port's setup slack, +0.645 ns at the
+slow corner.
+
 Clocks
 ------
 

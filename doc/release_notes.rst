@@ -2,6 +2,50 @@
 Rivulet-DAS release notes
 =========================
 
+Release 3.2
+===========
+
+Release 3.2 repairs the output port of release 3.1 and replaces it: the same ports, registers, pins, scan
+protocol and clock at 140 MHz, with the AXI4-Stream stage taking the output reset at once, laid out again
+from synthesis in release 2.0's outline, pin plan, macro places and spare plan with 3.0's level settings and
+one change to the routed trim of the macro offsets. Its RTL and bench are 3.1's copy with the patches in
+``fast32/``, and its sign-off configuration is ``signoff/rivulet_das-fast32.toml`` with the speed grade's
+limits. Review row F8 covers it, and run records release 3.2 repair and release 3.2 sign-off 1 give its
+runs.
+
+Changes
+-------
+
+* ``axis_tvalid`` falls as the output domain reset asserts, from ``CTRL.OUT_RST``, ``CTRL.CORE_RST``,
+  ``por_n`` or a clk_out stop, even while clk_out is stopped, and ``axis_tdata`` and ``axis_tlast`` hold
+  until the release. No transfer completes on a clk_out edge in the reset. In 3.1 the port stayed valid up to
+  the next clk_out edge, through a whole clk_out stop, and completed a transfer on that edge (*Rivulet-DAS
+  ports and registers*, sections Ports, Frame loss and Resets).
+* The port word counter takes its clock through a gate enabled by the ``axis_tvalid`` net, so a reset that
+  falls at a clk_out edge either lets that edge's transfer through and counts it, or shows and counts
+  nothing. The closing word after the release follows what the receiver took.
+* The routed trim of the 512-word macros' offsets walks in by the step that keeps most read slack, where 3.0
+  and 3.1 take the largest pull (level setting of 3.2 only).
+* Setup closes at +0.015 ns against 3.1's +0.006 ns, on the same frame-buffer read, and the workload takes
+  61.824 mW against 61.408 mW.
+
+Status
+------
+
+Release 3.2 is not released and not signed off. Its recorded whole sign-off (run record release 3.2 sign-off
+1, clean clone of ``d2c8eec``, 74 min) ends ``SIGNOFF OPEN`` with the full mutant draw the only open check;
+every other check passed, DRC, LVS, antenna and IR (0.101%) included, and make ended with status 0 with every
+own check, view, port and repair run, reset race and equivalence proof passing. Still open:
+
+* The mutant draw, 20 of 30 where 26 are needed, listed in ``signoff/pending``. It is 3.1's draw with the
+  same ten survivors, which are 2.2's.
+* No release run of 3.2 was made, so its rebuild from a clean checkout against a recorded release table has
+  not been run.
+* The gate-level reset race uses one delay per cell, not the layout's. In silicon the ``axis_tvalid`` pin lies
+  a buffer or two beyond the net that the word counter's gate reads, so a reset within about that delay of a
+  clk_out edge can still let the receiver and the counter disagree on that edge's transfer.
+* The prime flag's race with a loss in the restart window has no run of its own (review row F3).
+
 Release 3.1
 ===========
 

@@ -46,3 +46,6 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-25,fast31-layout-2,e68d194,route,0.021,0.0,0.100,0,0,2240962,71.0,45510,"release 3.1 with every patch, final DEF 263298959ec5: sign-off --only slack,clocks,electrical,structure,crossings,rtl,equiv pass, setup +0.006 (frame buffer bank 1 read) / hold +0.078; clock report 0 failures, clk_core skew 0.384, offsets at most 0.344; own checks exit 0"
 2026-12-25,fast31-signoff-1,3f17917,signoff,0.006,0.0,0.078,0,0,2240962,71.0,45510,"make fast31-signoff --record from a clean clone: SIGNOFF OPEN, 27 passed, the listed mutant draw open (20 of 30, control 17 of 20); DRC, LVS, antenna, strict deck clean; IR 0.098%; 61.408 mW; DEF 263298959ec5; own checks, views, repair runs, reset race, equivalence and planted faults exit 0; make exit 0; 94 min"
 2026-12-25,release-3.1,0592f0c,release,0.006,0.0,0.078,0,0,2240962,71.0,45510,"from one clean clone: make releases-rebuild 18 of 18 same as release 3.0's run (312 s), releases-rebuild-test fails the moved spare; make fast31-signoff --release: SIGNOFF FAIL on the listed mutant row alone (28 passed), record 16 of 16; own checks, views, repair runs, reset race, equivalence and planted faults exit 0; DEF 263298959ec5; make exit 2 naming signoff-3.1; 70 min"
+2026-12-25,fast32-layout-1,2e322c9,route,-0.004,-0.017,0.101,0,0,2240962,71.0,,"release 3.2 RTL of 2e322c9 laid out with FLOW_LEVEL=fast (3.0's level settings): frame buffer bank 1 routed 0.363 to 0.368 ns behind its macro, the trim's largest pull took it to 0.303 ns; sign-off --only slack,electrical pass at setup +0.002 / hold +0.083"
+2026-12-25,fast32-layout-3,8bdfecd,route,0.009,0.0,0.101,0,0,2240962,71.0,45676,"release 3.2 with the trim's least_pull and a 0.345 ns limit (level_fast32.tcl): bank 1 trimmed to 0.306 to 0.312 ns; sign-off --only slack,electrical setup +0.015 / hold +0.083; clock report 0 failures, offsets at most 0.341; 71 clock gates; equivalence exit 0; DEF 6b60b80380af"
+2026-12-25,fast32-signoff-1,d2c8eec,signoff,0.015,0.0,0.083,0,0,2240962,71.0,45676,"make fast32-signoff --record from a clean clone: SIGNOFF OPEN, 27 passed, the listed mutant draw open (20 of 30, control 17 of 20); DRC, LVS, antenna, strict deck clean; IR 0.101%; 61.824 mW; DEF 6b60b80380af; own checks, views, port and repair runs, reset race, equivalence and planted faults exit 0; make exit 0; 74 min"

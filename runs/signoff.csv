@@ -97,3 +97,17 @@ rivulet_das-fast31,setup_slack_ns,0.005948
 rivulet_das-fast31,synth_cells,37369
 rivulet_das-fast31,timed_endpoints,41825
 rivulet_das-fast31,wire_length_um,2.00389e+06
+rivulet_das-fast32,bench_frame_cycles,5504
+rivulet_das-fast32,cell_area_um2,807677
+rivulet_das-fast32,core_area_um2,2.24096e+06
+rivulet_das-fast32,die_area_um2,2.30823e+06
+rivulet_das-fast32,excepted_endpoints,474
+rivulet_das-fast32,exceptions,10
+rivulet_das-fast32,hold_slack_ns,0.083158
+rivulet_das-fast32,max_delays_ns,6
+rivulet_das-fast32,period_ns,7.142
+rivulet_das-fast32,power_mw,61.8244
+rivulet_das-fast32,setup_slack_ns,0.015329
+rivulet_das-fast32,synth_cells,37379
+rivulet_das-fast32,timed_endpoints,41828
+rivulet_das-fast32,wire_length_um,2.04496e+06
