@@ -1,10 +1,10 @@
-# Released levels rebuilt to routed DEF and GDS in BUILD, each output against the table of release 3.0's release run
+# Released levels rebuilt to routed DEF and GDS in BUILD, each output against the table of release 3.1's release run
 
-RELEASE_TABLE ?= runs/release-3.0.sha256
-RELEASE_GOALS := gds eco1-gds compact-gds eco2-gds lp-gds fast-gds
+RELEASE_TABLE ?= runs/release-3.1.sha256
+RELEASE_GOALS := gds eco1-gds compact-gds eco2-gds lp-gds fast-gds fast31-gds
 RELEASE_JOBS := 2
 
-# $(call release_rebuild,target,build folder): the six levels' layouts, at most two stages at once, then every
+# $(call release_rebuild,target,build folder): the seven levels' layouts, at most two stages at once, then every
 # file of the table against the build. No sign-off runs. The builds' output goes to a log in the build folder;
 # a failed build still leads to the comparison, whose missing files then fail it.
 release_rebuild = mkdir -p $(2)/logs; start=$$(date +%s); status=0; \
@@ -22,10 +22,10 @@ releases-rebuild:
 # (480 units) east, so that the copy's GDS is streamed again from it. The rebuild must fail with exactly that
 # DEF and that GDS differing. The comparison alone must also fail on a folder without any of the files.
 RELEASE_TEST := $(BUILD)/releases_test
-RELEASE_TEST_FOLDERS := synth pnr stamps $(ECO) $(COMPACT) $(ECO2) $(LP) $(FAST)
+RELEASE_TEST_FOLDERS := synth pnr stamps $(ECO) $(COMPACT) $(ECO2) $(LP) $(FAST) $(FAST31)
 RELEASE_FAULT_DEF := $(ECO2)/pnr/final.def
 RELEASE_FAULT_LINES := ^2\.1 +$(ECO2)/pnr/final\.(def|gds) +differs
-RELEASE_FAULT_END := ^releases-rebuild: 18 files, 16 same, 2 differ, 0 missing$$
+RELEASE_FAULT_END := ^releases-rebuild: 21 files, 19 same, 2 differ, 0 missing$$
 releases-rebuild-test:
 	$(SUBMAKE) --no-print-directory -j $(RELEASE_JOBS) $(RELEASE_GOALS)
 	rm -rf $(RELEASE_TEST) && mkdir -p $(RELEASE_TEST)/empty
@@ -44,7 +44,7 @@ releases-rebuild-test:
 	    > $(RELEASE_TEST)/empty.log; then \
 	  cat $(RELEASE_TEST)/empty.log; echo "releases-rebuild-test: a folder without the files passed"; exit 1; fi
 	@tail -n 1 $(RELEASE_TEST)/empty.log
-	@grep -q '^releases-rebuild: 18 files, 0 same, 0 differ, 18 missing$$' $(RELEASE_TEST)/empty.log \
+	@grep -q '^releases-rebuild: 21 files, 0 same, 0 differ, 21 missing$$' $(RELEASE_TEST)/empty.log \
 	  || { echo "releases-rebuild-test: the empty folder was not failed on missing files"; exit 1; }
 	rm -rf $(addprefix $(RELEASE_TEST)/,$(RELEASE_TEST_FOLDERS))
 	@echo "releases-rebuild-test: the moved spare fails on 2.1's DEF and GDS alone, and a folder without the files fails"

@@ -70,9 +70,10 @@ Changes
   and so does a capture loss seen on that edge during the restart window.
 * The capture unit and the output stage take their domain resets through one flop at their own clock edge,
   so no ring pointer, ring write, word counter or read pointer takes a mixed value when the reset lands near
-  an edge. The ports see the change: the sample taken before an ADC reset is still written, a transfer on
-  the first clk_out edge of an output reset completes, and ``axis_tvalid`` holds while clk_out is stopped
-  (*Rivulet-DAS ports and registers*, sections Ports, ADC interface and Resets).
+  an edge. The ports see the change: the sample taken before an ADC reset is still written, and in 3.1 a
+  transfer on the first clk_out edge of an output reset completes and ``axis_tvalid`` holds while clk_out is
+  stopped, which release 3.2 mends (*Rivulet-DAS ports and registers*, sections Ports, ADC interface and
+  Resets).
 * The sign-off configuration leaves only the unwrapper's five event-pipeline arrays out of the RTL
   comparison, and the speed grade's sign-off recipes prove the routed netlist against the RTL.
 * Setup closes at +0.006 ns against 3.0's +0.017 ns, on the same frame-buffer read, and the workload takes

@@ -99,9 +99,9 @@ its planted faults, the comparison of 3.0's RTL with 2.2's, the planted gate fau
 planted faults and early sign-off runs, the strict antenna check on planted plates, and the scan shift and
 reset simulations. `make signoff` builds 1.0, 1.1, 2.0, 2.1, 2.2, 3.0, 3.1 and 3.2 in turn from a clean checkout to GDS and runs
 the sign-off, own checks, strict antenna deck and views on each (3 h 50 min for the first five in the release
-run of 2.2; 73 min for 3.0 alone in release 3.0 sign-off 1). `make releases-rebuild` rebuilds 1.0 to 3.0 to
-routed DEF and GDS and compares each netlist, DEF and GDS with release 3.0's release run
-(`runs/release-3.0.sha256`). Every
+run of 2.2; 73 min for 3.0 alone in release 3.0 sign-off 1). `make releases-rebuild` rebuilds 1.0 to 3.1 to
+routed DEF and GDS and compares each netlist, DEF and GDS with release 3.1's release run
+(`runs/release-3.1.sha256`). Every
 step runs, and a step that ends non-zero is named with its exit status.
 `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars and
 compares the figures with the record.
