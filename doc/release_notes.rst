@@ -10,8 +10,8 @@ protocol and clock at 140 MHz, with the AXI4-Stream stage taking the output rese
 from synthesis in release 2.0's outline, pin plan, macro places and spare plan with 3.0's level settings and
 one change to the routed trim of the macro offsets. Its RTL and bench are 3.1's copy with the patches in
 ``fast32/``, and its sign-off configuration is ``signoff/rivulet_das-fast32.toml`` with the speed grade's
-limits. Review row F8 covers it, and run records release 3.2 repair and release 3.2 sign-off 1 give its
-runs.
+limits. Review row F8 covers it, and run records release 3.2 repair, release 3.2 sign-off 1 and release 3.2
+give its runs. Releases 1.0 to 3.1 still build byte for byte (``make releases-rebuild``, 21 of 21 files).
 
 Changes
 -------
@@ -32,15 +32,18 @@ Changes
 Status
 ------
 
-Release 3.2 is not released and not signed off. Its recorded whole sign-off (run record release 3.2 sign-off
-1, clean clone of ``d2c8eec``, 74 min) ends ``SIGNOFF OPEN`` with the full mutant draw the only open check;
+Release 3.2 is released at commit ``6ad1204`` and is not signed off. Its release run (run record release
+3.2), from one clean checkout in 77 min, rebuilt 1.0 to 3.1 equal to release 3.1's release run (21 of 21
+files, each GDS with its write dates blanked) and ran ``make fast32-signoff SIGNOFF_FLAGS=--release``, which
+ends ``SIGNOFF FAIL`` with the listed mutant row the only failed check (28 passed) and every recorded figure
+within its tolerance; every own check, view and planted-fault test ended with status 0, and make ended with
+status 2 naming the sign-off step. Its recorded whole sign-off (run record release 3.2 sign-off 1, clean clone
+of ``d2c8eec``, 74 min) ends ``SIGNOFF OPEN`` with the full mutant draw the only open check;
 every other check passed, DRC, LVS, antenna and IR (0.101%) included, and make ended with status 0 with every
 own check, view, port and repair run, reset race and equivalence proof passing. Still open:
 
 * The mutant draw, 20 of 30 where 26 are needed, listed in ``signoff/pending``. It is 3.1's draw with the
   same ten survivors, which are 2.2's.
-* No release run of 3.2 was made, so its rebuild from a clean checkout against a recorded release table has
-  not been run.
 * The gate-level reset race uses one delay per cell, not the layout's. In silicon the ``axis_tvalid`` pin lies
   a buffer or two beyond the net that the word counter's gate reads, so a reset within about that delay of a
   clk_out edge can still let the receiver and the counter disagree on that edge's transfer.

@@ -95,4 +95,4 @@ record release 3.2 repair). The workload takes 0.42 mW more than on 3.1. A likel
 new gate, which opens on every cycle with a word on offer; no split by cell group was run to show it.
 
 Not run: the power windows over the steady pulses and their split by group (``make fast-power-split`` covers
-2.2 and 3.0 only), and a release run of 3.2.
+2.2 and 3.0 only). The release run is in run record release 3.2.

@@ -49,3 +49,4 @@ date,run,commit,stage,clk_core_wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_area_
 2026-12-25,fast32-layout-1,2e322c9,route,-0.004,-0.017,0.101,0,0,2240962,71.0,,"release 3.2 RTL of 2e322c9 laid out with FLOW_LEVEL=fast (3.0's level settings): frame buffer bank 1 routed 0.363 to 0.368 ns behind its macro, the trim's largest pull took it to 0.303 ns; sign-off --only slack,electrical pass at setup +0.002 / hold +0.083"
 2026-12-25,fast32-layout-3,8bdfecd,route,0.009,0.0,0.101,0,0,2240962,71.0,45676,"release 3.2 with the trim's least_pull and a 0.345 ns limit (level_fast32.tcl): bank 1 trimmed to 0.306 to 0.312 ns; sign-off --only slack,electrical setup +0.015 / hold +0.083; clock report 0 failures, offsets at most 0.341; 71 clock gates; equivalence exit 0; DEF 6b60b80380af"
 2026-12-25,fast32-signoff-1,d2c8eec,signoff,0.015,0.0,0.083,0,0,2240962,71.0,45676,"make fast32-signoff --record from a clean clone: SIGNOFF OPEN, 27 passed, the listed mutant draw open (20 of 30, control 17 of 20); DRC, LVS, antenna, strict deck clean; IR 0.101%; 61.824 mW; DEF 6b60b80380af; own checks, views, port and repair runs, reset race, equivalence and planted faults exit 0; make exit 0; 74 min"
+2026-12-26,release-3.2,6ad1204,release,0.015,0.0,0.083,0,0,2240962,71.0,45676,"from one clean clone: make releases-rebuild 21 of 21 same as release 3.1's run (406 s), releases-rebuild-test fails the moved spare; make fast32-signoff --release: SIGNOFF FAIL on the listed mutant row alone (28 passed), record 16 of 16; own checks, views, port and repair runs, reset race, equivalence and planted faults exit 0; DEF 6b60b80380af; make exit 2 naming signoff-3.2; 77 min"

@@ -49,8 +49,10 @@ rebuild byte for byte (18 of 18 files). Its recorded whole sign-off from a clean
 1, `3f17917`, 94 min) ends in `SIGNOFF OPEN` with the listed mutant draw the only open check (20 of 30, the
 three repair runs included), every other check passing, setup +0.006 ns and hold +0.078 ns at 7.142 ns, and
 every own check, view, repair run, reset race and equivalence proof with its planted fault ending with status
-0. Release 3.2, the repair of 3.1's output port and the level to integrate, is not released and not signed
-off. Its recorded whole sign-off from a clean checkout (release 3.2 sign-off 1, `d2c8eec`, 74 min) ends in
+0. Release 3.2, the repair of 3.1's output port and the level to integrate, is released at `6ad1204` and not
+signed off: its release run (run record release 3.2, 77 min) ends in `SIGNOFF FAIL` with the listed mutant draw
+the only failed check (28 passed, record 16 of 16), every own check passing and make naming the sign-off step
+alone, and from the same checkout 1.0 to 3.1 rebuild byte for byte (21 of 21 files). Its recorded whole sign-off from a clean checkout (release 3.2 sign-off 1, `d2c8eec`, 74 min) ends in
 `SIGNOFF OPEN` with the listed mutant draw the only open check (20 of 30, the port and repair runs included),
 every other check passing, setup +0.015 ns and hold +0.083 ns at 7.142 ns, and every own check, view, port
 and repair run, reset race and equivalence proof with its planted fault ending with status 0. Releases 3.1
