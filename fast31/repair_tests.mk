@@ -16,8 +16,9 @@ FAST31_REPAIR_REASONS_overrun_records := FRAMES_STARTED counts [0-9]+ frame star
 FAST31_REPAIR_REASONS_reset_after_decision := is not counted as aborted with no channel|record [0-9]+ after the cut: [0-9]+ of 512 words differ
 FAST31_REPAIR_REASONS_apply_on_decision := the first frame with the new configuration \(record [0-9]+\) did not prime
 
-# $(call repair_runs,copy folder,work folder,runs): the bench list, and one log a run (RUN or RUN:REPAIR), with
-# its wall time. The steady case is read from $(FAST31_REPAIR_CASE), the bench's default.
+# $(call repair_runs,copy folder,work folder,runs[,period]): the bench list, and one log a run (RUN or
+# RUN:REPAIR), with its wall time, at the 3.1 period unless another is given. The steady case is read from
+# $(FAST31_REPAIR_CASE), the bench's default.
 define repair_runs
 	@mkdir -p $(2)
 	@$(call lp_bench_list,$(1),$(2)/bench.f)
@@ -25,21 +26,26 @@ define repair_runs
 	  name=$$(echo $$run | tr ':' '.'); plusargs="+test=$${run%%:*}"; \
 	  case $$run in *:*) plusargs="$$plusargs +repair=$${run#*:}";; esac; \
 	  start=$$(date +%s.%N); \
-	  $(call simulate,$(2)/bench.f,rivulet_das_tb,$(2)/$$name.log,$$plusargs +period_ns=$(FAST31_PERIOD)); \
+	  $(call simulate,$(2)/bench.f,rivulet_das_tb,$(2)/$$name.log,$$plusargs +period_ns=$(or $(4),$(FAST31_PERIOD))); \
 	  echo $$? > $(2)/$$name.rc; \
 	  awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f\n", end - start }' > $(2)/$$name.seconds; \
 	done
+endef
+
+# $(call repair_verdict,work folder,runs): each run's line, and a failure unless every run ended BENCH PASS
+define repair_verdict
+	@status=0; for run in $(2); do \
+	  name=$$(echo $$run | tr ':' '.'); log=$(1)/$$name.log; rc=$$(cat $(1)/$$name.rc); \
+	  printf '%-36s exit %d, %5s s: %s\n' $$name $$rc $$(cat $(1)/$$name.seconds) "$$(tail -n 1 $$log)"; \
+	  [ $$rc -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS' || { grep -m 5 ' FAIL ' $$log; status=1; }; \
+	done; exit $$status
 endef
 
 .PHONY: fast31-repair-tests fast31-repair-tests-old fast31-repair-cases-check fast31-repair-cases-check-test
 
 fast31-repair-tests: fast31-sources
 	$(call repair_runs,$(FAST31_SRC),$(FAST31_REPAIR),$(FAST31_REPAIR_TESTS) $(FAST31_SIGNED_REPAIRS))
-	@status=0; for run in $(FAST31_REPAIR_TESTS) $(FAST31_SIGNED_REPAIRS); do \
-	  name=$$(echo $$run | tr ':' '.'); log=$(FAST31_REPAIR)/$$name.log; rc=$$(cat $(FAST31_REPAIR)/$$name.rc); \
-	  printf '%-36s exit %d, %5s s: %s\n' $$name $$rc $$(cat $(FAST31_REPAIR)/$$name.seconds) "$$(tail -n 1 $$log)"; \
-	  [ $$rc -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS' || { grep -m 5 ' FAIL ' $$log; status=1; }; \
-	done; exit $$status
+	$(call repair_verdict,$(FAST31_REPAIR),$(FAST31_REPAIR_TESTS) $(FAST31_SIGNED_REPAIRS))
 
 # Release 3.0's copy with the bench patch alone
 fast31-repair-tests-old: fast-sources

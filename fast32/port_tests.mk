@@ -16,30 +16,11 @@ FAST32_PORT_REASONS_stop := axis_tvalid high [0-9]+ ns into a clk_out stop with 
 FAST32_PORT_REASONS_out_rst := axis_tvalid high on clk_out edge 1 after CTRL\.OUT_RST,
 FAST32_PORT_REASONS_core_rst := axis_tvalid high on clk_out edge 1 after CTRL\.CORE_RST,
 
-# $(call port_runs,copy folder,work folder,runs): the bench list, and one log a run (RUN or RUN:REPAIR) at
-# the 3.2 period, with its exit code and wall time
-define port_runs
-	@mkdir -p $(2)
-	@$(call lp_bench_list,$(1),$(2)/bench.f)
-	@for run in $(3); do \
-	  name=$$(echo $$run | tr ':' '.'); plusargs="+test=$${run%%:*}"; \
-	  case $$run in *:*) plusargs="$$plusargs +repair=$${run#*:}";; esac; \
-	  start=$$(date +%s.%N); \
-	  $(call simulate,$(2)/bench.f,rivulet_das_tb,$(2)/$$name.log,$$plusargs +period_ns=$(FAST32_PERIOD)); \
-	  echo $$? > $(2)/$$name.rc; \
-	  awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f\n", end - start }' > $(2)/$$name.seconds; \
-	done
-endef
-
 .PHONY: fast32-port-tests fast32-port-tests-old
 
 fast32-port-tests: fast32-sources
-	$(call port_runs,$(FAST32_SRC),$(FAST32_PORT),$(FAST32_PORT_TESTS) $(FAST32_SIGNED_REPAIRS))
-	@status=0; for run in $(FAST32_PORT_TESTS) $(FAST32_SIGNED_REPAIRS); do \
-	  name=$$(echo $$run | tr ':' '.'); log=$(FAST32_PORT)/$$name.log; rc=$$(cat $(FAST32_PORT)/$$name.rc); \
-	  printf '%-36s exit %d, %5s s: %s\n' $$name $$rc $$(cat $(FAST32_PORT)/$$name.seconds) "$$(tail -n 1 $$log)"; \
-	  [ $$rc -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS' || { grep -m 5 ' FAIL ' $$log; status=1; }; \
-	done; exit $$status
+	$(call repair_runs,$(FAST32_SRC),$(FAST32_PORT),$(FAST32_PORT_TESTS) $(FAST32_SIGNED_REPAIRS),$(FAST32_PERIOD))
+	$(call repair_verdict,$(FAST32_PORT),$(FAST32_PORT_TESTS) $(FAST32_SIGNED_REPAIRS))
 
 # Release 3.1's copy with the 3.2 bench patch alone
 fast32-port-tests-old: fast31-sources
@@ -47,7 +28,7 @@ fast32-port-tests-old: fast31-sources
 	@cp -r $(FAST31_SRC)/rtl $(FAST31_SRC)/tb $(FAST31_SRC)/model $(FAST31_SRC)/tests $(FAST32_PORT_OLD)/src/
 	@patch -p1 -s -d $(FAST32_PORT_OLD)/src --no-backup-if-mismatch < fast32/tb.patch
 	@sed 's|^$(FAST31_SRC)/|$(FAST32_PORT_OLD)/src/|' $(FAST31_SRC)/files.f > $(FAST32_PORT_OLD)/src/files.f
-	$(call port_runs,$(FAST32_PORT_OLD)/src,$(FAST32_PORT_OLD),$(FAST32_PORT_TESTS))
+	$(call repair_runs,$(FAST32_PORT_OLD)/src,$(FAST32_PORT_OLD),$(FAST32_PORT_TESTS),$(FAST32_PERIOD))
 	@log=$(FAST32_PORT_OLD)/port_in_reset.log; rc=$$(cat $(FAST32_PORT_OLD)/port_in_reset.rc); \
 	if [ $$rc -eq 0 ] || tail -n 1 $$log | grep -q '^BENCH PASS'; then \
 	  printf 'port_in_reset does not fail on 3.1 (exit %d, %s)\n' $$rc "$$(tail -n 1 $$log)"; exit 1; fi; \
