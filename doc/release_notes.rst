@@ -46,7 +46,9 @@ own check, view, port and repair run, reset race and equivalence proof passing. 
   same ten survivors, which are 2.2's.
 * The gate-level reset race uses one delay per cell, not the layout's. In silicon the ``axis_tvalid`` pin lies
   a buffer or two beyond the net that the word counter's gate reads, so a reset within about that delay of a
-  clk_out edge can still let the receiver and the counter disagree on that edge's transfer.
+  clk_out edge can still let the receiver and the counter disagree on that edge's transfer. On the 10 ps
+  grid the sweep shows that window as 4 of 166 failing points, where the reset reaches ``axis_tvalid`` exactly
+  at the edge (``make fast32-reset-race-grid``, a listed miss); the signed-off sweep runs 5 ps off that grid.
 * The prime flag's race with a loss in the restart window has no run of its own (review row F3).
 
 Release 3.1

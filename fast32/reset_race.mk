@@ -19,3 +19,14 @@ fast32-reset-race: fast32-sources
 fast32-reset-race-old: fast31-sources
 	$(call reset_race_unit,$(FAST31_SRC),$(FAST32_RESET_RACE_OLD),output,$(FAST32_RACE_ARGS))
 	@python3 tests/reset_race/verdict.py --expect port $(FAST32_RESET_RACE_OLD)/output/sim.log
+
+# Listed miss: the output sweep with the port checks on the 10 ps grid from 0 ps. At 20 ps the reset reaches
+# axis_tvalid in the same time step as the clock edge, and the bench's receiver and the word counter's gate
+# take that step's two events in different orders, so 4 of 166 points fail on word_counter_disagrees. It is
+# kept as a target of its own, outside CI and the sign-off recipe, and fails until that window is closed.
+FAST32_RESET_RACE_GRID := $(FAST32_BUILD)/reset_race_grid
+
+.PHONY: fast32-reset-race-grid
+fast32-reset-race-grid: fast32-sources
+	$(call reset_race_unit,$(FAST32_SRC),$(FAST32_RESET_RACE_GRID),output,+port_checks)
+	@python3 tests/reset_race/verdict.py --expect pass $(FAST32_RESET_RACE_GRID)/output/sim.log

@@ -47,6 +47,12 @@ Tests
      - 138 of 162 points fail, offsets 65 to 395 ps and both ``lost`` points, with ``valid_in_reset`` and
        ``port_moved_in_reset`` alone
      - 162 of 162 pass, and the capture unit 166 of 166
+   * - Reset race, output unit with port checks on the 10 ps grid from 0 ps (``make fast32-reset-race-grid``,
+       run after the sign-off)
+     - not run
+     - 4 of 166 points fail, at 20 ps in both targets and both sources, with ``word_counter_disagrees``: the
+       reset reaches ``axis_tvalid`` exactly at the edge, and the bench's receiver and the counter's gate
+       order that time step's events differently. A listed miss, outside CI and the recipe
    * - Reset race without port checks (``make fast31-reset-race``)
      - 166 and 166 pass, as recorded for 3.1
      - not run: 3.2's target runs with the port checks

@@ -117,7 +117,7 @@ compares the figures with the record.
 | 2.2 | `lp-sources`, `lp-synth`, `lp-place`, `lp-cts`, `lp-clock-tree`, `lp-gds` (laid out again in `build/lp`), `lp-signoff`, `lp-checks`, `lp-views`, `lp-lockstep` (2.1 and 2.2 RTL side by side on every bench run, with the invariants that some gates rest on), `lp-bench`, `lp-idle-edges` and `lp-gate-savings` (idle clock edges and the gates' expected savings), `lp-power-windows` (power over the steady pulses), `lp-equivalence-21` (no answer), `lp-equivalence-units` (each changed unit against 2.1's; the SRAM wrappers stay open, so it ends non-zero), `lp-survivors` (status counters through bit 15 and the wrap, for a survivor of the mutant draw), `lp-clock-gates` (each gate's sinks, load, slew and enable timing at three corners), `lp-enable-cones` (cells in the gates' enable cones), and the planted-fault tests `lp-lockstep-fault`, `lp-lockstep-invariant-fault`, `lp-equivalence-units-fault`, `lp-survivors-fault`, `lp-clock-gates-test`, `lp-enable-cones-test`, `lp-pins-test`, `lp-spares-test`, `lp-abstract-pins-test`, `lp-floorplan-test` |
 | 3.0 | `fast-sources` (2.2's copy, in `build/fast/src`), `fast-synth`, `fast-place`, `fast-cts`, `fast-clock-tree`, `fast-gds` (laid out again at 7.142 ns in `build/fast`), `fast-signoff`, `fast-checks`, `fast-views`, `fast-profile` (setup profile by endpoint class, of 2.2's layout by default), `fast-clock-gates`, `fast-power-split` (whole run and steady pulses of 2.2 and 3.0, split by cell group and clock domain), `fast-bench-figures` (clk_adc monitor reach and longest lossless core stop at 7.142 ns), `fast-same-rtl` (3.0's RTL against 2.2's), `fast-equivalence` (placed netlist), `fast-equivalence-final` (routed netlist), `fast-images`, and the planted-fault tests `fast-bench-figures-fault`, `fast-same-rtl-test`, `fast-clock-report-test`, `fast-abstract-pins-test`, `fast-floorplan-test`, `fast-equivalence-fault` |
 | 3.1 | `fast31-sources` (3.0's copy with the patches of `fast31/`, in `build/fast31/src`), `fast31-bench` (the twelve runs' first parts), `fast31-synth`, `fast31-place`, `fast31-cts`, `fast31-clock-tree`, `fast31-gds` (laid out again at 7.142 ns in `build/fast31`), `fast31-signoff`, `fast31-checks`, `fast31-views`, `fast31-clock-gates`, `fast31-images`, `fast31-repair-tests` (the three repair runs alone and as signed off), `fast31-repair-cases-check` (the steady-strain case against its generator), `fast31-reset-race` (gate-level sweep of the ADC and output domain resets), `fast31-equivalence` (routed netlist against the RTL), and the planted-fault tests `fast31-repair-tests-old` and `fast31-reset-race-old` (each must fail on 3.0's RTL for its own reason), `fast31-repair-cases-check-test`, `fast31-equivalence-fault`, `fast31-clock-report-test`, `fast31-abstract-pins-test`, `fast31-floorplan-test` |
-| 3.2 | `fast32-sources` (3.1's copy with the patches of `fast32/`, in `build/fast32/src`), `fast32-bench` (the twelve runs, each with its second part; `TEST32` names runs), `fast32-synth`, `fast32-place`, `fast32-cts`, `fast32-clock-tree`, `fast32-gds` (laid out again at 7.142 ns in `build/fast32`, level settings `flow/level_fast32.tcl`), `fast32-signoff`, `fast32-checks`, `fast32-views`, `fast32-clock-gates`, `fast32-images`, `fast32-port-tests` (the port run and the repair runs, alone and as signed off), `fast32-reset-race` (the gate-level sweep with the port checks), `fast32-equivalence` (routed netlist against the RTL), and the planted-fault tests `fast32-port-tests-old` and `fast32-reset-race-old` (each must fail on 3.1's RTL for its own reasons), `fast32-equivalence-fault`, `fast32-clock-report-test`, `fast32-abstract-pins-test`, `fast32-floorplan-test` |
+| 3.2 | `fast32-sources` (3.1's copy with the patches of `fast32/`, in `build/fast32/src`), `fast32-bench` (the twelve runs, each with its second part; `TEST32` names runs), `fast32-synth`, `fast32-place`, `fast32-cts`, `fast32-clock-tree`, `fast32-gds` (laid out again at 7.142 ns in `build/fast32`, level settings `flow/level_fast32.tcl`), `fast32-signoff`, `fast32-checks`, `fast32-views`, `fast32-clock-gates`, `fast32-images`, `fast32-port-tests` (the port run and the repair runs, alone and as signed off), `fast32-reset-race` (the gate-level sweep with the port checks), `fast32-reset-race-grid` (the same on the 10 ps grid, which fails at 4 points, a listed miss in the release notes), `fast32-equivalence` (routed netlist against the RTL), and the planted-fault tests `fast32-port-tests-old` and `fast32-reset-race-old` (each must fail on 3.1's RTL for its own reasons), `fast32-equivalence-fault`, `fast32-clock-report-test`, `fast32-abstract-pins-test`, `fast32-floorplan-test` |
 
 ## Where things are
 
